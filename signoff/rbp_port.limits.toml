@@ -1,0 +1,43 @@
+# rbp_port: the link-port partition, hardened once and placed four times in rbp_top
+kind = "block"
+kit = "asap7"
+
+# twice the planned 23,000 cells
+cells = 46000
+
+# the partition's share of the 3% static drop per rail
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_64x64 = 0.8
+
+# functional mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.8888
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "rx_clk*"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.100]
+
+# scan shift, one scan clock on each root
+[[timing.clock]]
+name = "scan_clk*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.200]
