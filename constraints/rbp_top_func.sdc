@@ -1,0 +1,93 @@
+# rbp_top in functional mode, in ps and fF
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name core_clk -period 888.8 [get_ports core_clk]
+foreach link {0 1 2 3} {
+    create_clock -name rx_clk$link -period 1000.0 [get_ports rx_clk$link]
+}
+create_clock -name ring_clk -period 5000.0 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 25.0 [get_clocks core_clk]
+set_clock_uncertainty -setup 30.0 [get_clocks rx_clk*]
+set_clock_uncertainty -setup 100.0 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8.0 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test pins
+# Functional mode holds scan shift off, and the clock gates and reset synchronisers in their normal paths.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so they are derated by 10% at every corner.
+foreach macro {fakeram7_64x256 fakeram7_128x64 fakeram_256x64 fakeram7_256x32} {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+}
+
+# Drivers and loads
+# The driver is left out while the block's timing views are written, or every arc of the view would include it.
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+}
+set_load 4.0 [all_outputs]
+set_max_transition 90.0 -clock_path [all_clocks]
+
+# Links on the west edge, each against its forwarded clock at the pin
+foreach link {0 1 2 3} {
+    set link_inputs [get_ports "rx${link}_flit_valid rx${link}_flit_data\[*\]"]
+    set link_outputs [get_ports "rx${link}_credit rx${link}_ready"]
+    set_input_delay -clock rx_clk$link -max 400.0 $link_inputs
+    set_input_delay -clock rx_clk$link -min 400.0 $link_inputs
+    set_output_delay -clock rx_clk$link -max 400.0 $link_outputs
+    set_output_delay -clock rx_clk$link -min 0.0 $link_outputs
+}
+
+# Mesh stop on the east edge
+set mesh_inputs [get_ports {mesh_snp_valid mesh_snp_queue[*] mesh_snp_line[*] mesh_rel_valid mesh_rel_queue[*] mesh_rel_head[*]}]
+set mesh_outputs [get_ports {mesh_snp_ready mesh_rel_ready mesh_wr_* mesh_tail_* mesh_snp_rsp_*}]
+set core_edge [at_mean_arrival core_clk]
+set_input_delay {*}$core_edge -max 440.0 $mesh_inputs
+set_input_delay {*}$core_edge -min 440.0 $mesh_inputs
+set_output_delay {*}$core_edge -max 480.0 $mesh_outputs
+set_output_delay {*}$core_edge -min 0.0 $mesh_outputs
+
+# Register ring on the south edge
+# The controller takes ring_out_* with the same 2.0 ns that it needs to drive ring_in_*, which leaves
+# 2.9 ns after uncertainty for the return wire from the last partition at the north end of the column.
+set ring_edge [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_edge -max 2000.0 [get_ports ring_in_*]
+set_input_delay {*}$ring_edge -min 2000.0 [get_ports ring_in_*]
+set_output_delay {*}$ring_edge -max 2000.0 [get_ports ring_out_*]
+set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_out_*]
+
+# Resets
+# Each reset is asserted asynchronously and released through a synchroniser of its own domain,
+# so its pin is bounded by that clock's period, without latency, and has no removal check.
+foreach link {0 1 2 3} {
+    set_max_delay -ignore_clock_latency 1000.0 -from [get_ports rx_rst_n$link]
+}
+set_max_delay -ignore_clock_latency 888.8 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 5000.0 -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports {rx_rst_n* core_rst_n ring_rst_n}]
+
+# Scan ports
+# The chains carry no functional data, since scan_en is 0 in this mode: scan_in and scan_out are timed in shift mode.
+set_false_path -from [get_ports scan_in[*]]
+set_false_path -to [get_ports scan_out[*]]
+
+# Crossings between ring_clk and core_clk
+# The two clocks are asynchronous. The ring node's paths into core_clk end at a synchroniser or at data that its
+# handshake holds still, and so do the counters read back, so each is bounded by the core period without clock latency.
+set_max_delay -ignore_clock_latency 888.8 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 888.8 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,0 +1,82 @@
+# rbp_port as built: modes, files, macros and the partition's own port budgets
+include = "signoff/rbp_port.limits.toml"
+design = "designs/rbp_port.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rbp_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rbp_port_shift.sdc"]
+
+[files]
+synth = "build/rbp_port/synth.v"
+def = "build/rbp_port/final.def"
+gds = "build/rbp_port/final.gds"
+
+# elastic buffer, two per partition
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after synthesis, and scan_out is tied low in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "lockup latches where chain 1 passes from the rx_clk tree to the ring_clk tree"
+
+# Link on the west edge: the top's 400 ps at its pins, widened by 50 ps for its port buffers and the wire to ours
+[[timing.port]]
+name = ["rx_flit_*"]
+modes = ["func"]
+input_ns = [0.35, 0.45]
+against = "pin"
+
+[[timing.port]]
+name = ["rx_credit", "rx_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+against = "pin"
+
+# East edge, registered on both sides: half the period each side of the pin, and inputs as early as
+# the 100 ps core_clk skew limit less the top's 20 ps clock-to-output at the fast corner
+[[timing.port]]
+name = ["alloc_*", "sched_*", "line_*"]
+modes = ["func"]
+input_ns = [-0.08, 0.4444]
+output_ns = [0.0, 0.4444]
+
+# Register ring and the port number strap: half the period each side, and 80 ps of ring_clk skew
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "port_id*"]
+modes = ["func"]
+input_ns = [-0.06, 2.5]
+output_ns = [0.0, 2.5]
+
+# Scan shift: the tester gets 40% of the period on each side of a pin
+[[timing.port]]
+name = ["rx_flit_*", "rx_credit", "rx_ready"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+against = "pin"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Drivers and loads at every port: a mid-size buffer outside, and 20 um of wire with a register's input
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

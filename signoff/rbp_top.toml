@@ -1,0 +1,97 @@
+# rbp_top as built: modes, files, macros and the budgets that the locked limits leave to the implementation
+include = "signoff/rbp_top.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rbp_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rbp_top_shift.sdc"]
+
+[files]
+synth = "build/rbp_top/synth.v"
+def = "build/rbp_top/final.def"
+gds = "build/rbp_top/final.gds"
+
+# the partition, hardened once and placed four times
+[[macro]]
+name = "rbp_port"
+lef = "build/rbp_port/views/rbp_port.lef"
+gds = "build/rbp_port/final.gds"
+lib = { slow = "build/rbp_port/views/rbp_port_slow.lib", typical = "build/rbp_port/views/rbp_port_typical.lib", fast = "build/rbp_port/views/rbp_port_fast.lib" }
+
+# elastic buffer, inside each partition
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+# staging data
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+# staging index and fill
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+# queue context and tails
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+# released heads
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
+model = ["sim/macros/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, and scan_out is tied low in the RTL"
+
+# rxN_ready leaves with the credits, so it takes their budget
+[[timing.port]]
+name = ["rx*_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+against = "pin"
+
+# The ring controller takes ring_out_* with the 2.0 ns that it needs to drive ring_in_*
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+# Scan shift: the tester gets 40% of the period on each side of a pin
+[[timing.port]]
+name = ["rx*_flit_*", "rx*_credit", "rx*_ready"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+against = "pin"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Drivers and loads at every port: a mid-size buffer outside, and 20 um of wire with a register's input
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
