@@ -1,0 +1,38 @@
+# Tools of the flow: synthesis, layout, simulation and equivalence
+
+SYNTHESIS := gatesyn
+LAYOUT := /usr/local/bin/laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# synthesis of level $(1) into $(2)
+define synthesize
+	rm -rf $(2)/stages
+	mkdir -p $(2)
+	@echo "synthesis of $(1)"
+	@SYNTH_OUT=$(abspath $(2)) \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_TOP=$(1) \
+	SYNTH_SOURCES="$($(1)_SOURCES)" \
+	SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
+	SYNTH_PARAMETERS="$($(1)_PARAMETERS)" \
+	SYNTH_SDC=$(abspath $($(1)_SDC)) \
+	SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_LIBERTY="$(SLOW_STDCELL_LIBERTY)" \
+	SYNTH_MACRO_LIBERTY="$($(1)_SLOW_MACRO_LIBERTY)" \
+	SYNTH_LEF="$(TECH_LEF) $(STDCELL_LEF) $($(1)_MACRO_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTHESIS) tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; false; }
+endef
+
+# layout runs through the flow scripts with the router as its OpenROAD
+LAYOUT_VARIABLES := OPENROAD_EXE=$(LAYOUT)
+
+versions:
+	@$(SYNTHESIS) --version
+	@$(LAYOUT) -version
+	@$(SIMULATOR) --version
+	@$(EQUIVALENCE) --version
+
+# equivalence of level $(1) after flow stage $(2)
+equivalence = BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) tools/eqcheck.sh $(1) $(2)
