@@ -1,0 +1,168 @@
+# Masham-RBP: synthesis, layout and checks of both levels
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+LIBERTY := $(KIT)/lib/NLDM
+SIGNOFF_SDC_DIR := /opt/signoff
+PYTHON := python3
+
+# threads: one level's layout at a time
+SYNTH_THREADS := 4
+LAYOUT_THREADS := 8
+
+# staging cache banks (1, 2 or 4), chosen by the first synthesis of each level
+STAGING_BANKS := 2
+
+# libraries
+VTS := R L SL
+SLOW_STDCELL_LIBERTY := $(foreach vt,$(VTS),\
+  $(LIBERTY)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIBERTY)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIBERTY)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIBERTY)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIBERTY)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
+STDCELL_LEF := $(foreach vt,$(VTS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Flops map only to cells with a scan twin; scan flops, clock gates and
+# latches come from the RTL and the scan stitch alone.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL*
+
+# partition
+rbp_port_SOURCES := rtl/rbp_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv))
+rbp_port_SDC := constraints/rbp_port_func.sdc
+rbp_port_MACROS := fakeregfile_64x64
+
+# top, with the partition as a black box
+rbp_top_SOURCES := rtl/rbp_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv)) \
+  $(sort $(wildcard rtl/top/*.sv))
+rbp_top_SDC := constraints/rbp_top_func.sdc
+rbp_top_MACROS := fakeram7_64x256 fakeram7_128x64 fakeram_256x64 fakeram7_256x32
+rbp_top_BLACKBOXES := rbp_port
+rbp_top_PARAMETERS := STAGING_BANKS=$(STAGING_BANKS)
+rbp_top_FLOORPLAN_ARGS = --partition-lef $(BUILD)/rbp_port/views/rbp_port.lef
+
+LEVELS := rbp_port rbp_top
+$(foreach level,$(LEVELS),\
+  $(eval $(level)_SLOW_MACRO_LIBERTY := $(foreach m,$($(level)_MACROS),$(LIBERTY)/$(m).lib))\
+  $(eval $(level)_MACRO_LEF := $(foreach m,$($(level)_MACROS),$(KIT)/lef/$(m).lef)))
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+# flow scripts of a level, by stage
+FLOORPLAN_INPUTS = flow/$*.mk flow/common.mk flow/floorplan.py flow/hooks/$*_footprint.tcl flow/place_macros.tcl \
+  flow/pin_edges.tcl flow/$*_pins.tcl flow/$*_pdn.tcl flow/scan_swap.tcl flow/hooks/post_floorplan.tcl
+PLACE_INPUTS = flow/$*.mk flow/common.mk flow/scan_stitch.tcl flow/hooks/post_global_place_skip_io.tcl
+
+results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk WORK_HOME=$(abspath $(BUILD))/$(1)/orfs \
+  FLOW_BUILD=$(abspath $(BUILD))/$(1) NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT_VARIABLES)
+write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYOUT) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(2).log 2>&1
+
+# A stamp holds the sums of a stage's inputs and is rewritten only when they change,
+# so a stage is redone when the content of its inputs changes, not their dates.
+stamp = mkdir -p $(dir $@) && { echo '$(2)'; sha256sum $(1); } > $@.new && \
+  { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+$(BUILD)/%/stamps/synth: FORCE
+	@$(call stamp,$($*_SOURCES) $($*_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE) $($*_PARAMETERS))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth
+	$(call synthesize,$*,$(BUILD)/$*/synth)
+	cp $(BUILD)/$*/synth/netlist.v $@
+
+# floorplan: outline, macros, pins, supply grid and scan flops
+$(BUILD)/%/stamps/floorplan: FORCE $(BUILD)/%/synth.v
+	@$(call stamp,$(BUILD)/$*/synth.v $($*_SDC) $(FLOORPLAN_INPUTS) $(if $($*_FLOORPLAN_ARGS),$(BUILD)/rbp_port/views/rbp_port.lef),)
+
+$(BUILD)/%/floorplan.def: $(BUILD)/%/stamps/floorplan
+	$(PYTHON) flow/floorplan.py $* $(BUILD)/$*/synth.v $(BUILD)/$*/floorplan $($*_FLOORPLAN_ARGS)
+	mkdir -p $(call results,$*)
+	cp $(BUILD)/$*/synth.v $(call results,$*)/1_2_yosys.v
+	echo "source $(CURDIR)/$($*_SDC)" > $(call results,$*)/1_2_yosys.sdc
+	$(call orfs,$*) do-1_synth do-floorplan
+	$(call write_def,$(call results,$*)/2_floorplan.odb,$@)
+
+$(BUILD)/rbp_top/stamps/floorplan: $(BUILD)/rbp_port/views/rbp_port.lef
+
+# global placement with the scan chains stitched
+$(BUILD)/%/stamps/placed: FORCE $(BUILD)/%/floorplan.def
+	@$(call stamp,$(call results,$*)/2_floorplan.odb $(PLACE_INPUTS),)
+
+$(BUILD)/%/placed.def: $(BUILD)/%/stamps/placed
+	$(call orfs,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call write_def,$(call results,$*)/3_3_place_gp.odb,$@)
+
+# legal placement after repair
+$(BUILD)/%/stamps/detail_placed: FORCE $(BUILD)/%/placed.def
+	@$(call stamp,$(call results,$*)/3_3_place_gp.odb flow/$*.mk flow/common.mk flow/report_timing.tcl,)
+
+$(BUILD)/%/detail_placed.def: $(BUILD)/%/stamps/detail_placed
+	$(call orfs,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call write_def,$(call results,$*)/3_place.odb,$@)
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=place_timing \
+	  TIMING_STAGE=3_place TIMING_REPORT=$(abspath $(BUILD))/$*/reports/place_timing.rpt
+
+# partition views for the top
+$(BUILD)/rbp_port/views/rbp_port.lef: $(BUILD)/rbp_port/detail_placed.def flow/abstract.tcl
+	mkdir -p $(dir $@)
+	$(call orfs,rbp_port) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract \
+	  ABSTRACT_STAGE=3_place VIEWS_DIR=$(CURDIR)/$(dir $@)
+
+# pictures
+PICTURE_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(rbp_port_MACROS) $(rbp_top_MACROS),$(KIT)/lef/$(m).lef)
+doc/images/rbp_top_placed.png: PICTURE_LEFS += $(BUILD)/rbp_port/views/rbp_port.lef
+doc/images/rbp_port_placed.png: PICTURE_RESOLUTION := 0.08
+doc/images/rbp_top_placed.png: PICTURE_RESOLUTION := 0.25
+
+doc/images/%_placed.png: $(BUILD)/%/detail_placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_LEFS="$(PICTURE_LEFS)" \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_init -no_splash -exit flow/picture.tcl \
+	  > $(BUILD)/$*/picture.log 2>&1
+
+.PHONY: synth floorplan place synth-port floorplan-port place-port synth-top floorplan-top place-top
+synth-port: $(BUILD)/rbp_port/synth.v
+floorplan-port: $(BUILD)/rbp_port/floorplan.def
+place-port: $(BUILD)/rbp_port/detail_placed.def
+synth-top: $(BUILD)/rbp_top/synth.v
+floorplan-top: $(BUILD)/rbp_top/floorplan.def
+place-top: $(BUILD)/rbp_top/detail_placed.def
+synth: synth-port synth-top
+floorplan: floorplan-port floorplan-top
+place: place-port place-top
+
+# CI: the partition through global placement, held to its constraints in both modes
+check_placed = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_$(3) \
+  CHECK_STAGE=$(2) CHECK_MODE=$(3) CHECK_SDC=$(CURDIR)/constraints/$(1)_$(3).sdc $(4)
+
+.PHONY: ci-flow
+ci-flow: $(BUILD)/rbp_port/placed.def
+	$(call check_placed,rbp_port,3_3_place_gp,shift)
+	$(call check_placed,rbp_port,3_3_place_gp,func,CHECK_OTHER_MODES=shift)
+
+.PHONY: images
+images: doc/images/rbp_port_placed.png doc/images/rbp_top_placed.png
+
+.PHONY: model
+model:
+	$(MAKE) -C model/protocol check
+
+-include tb/bench.mk
+.PHONY: bench
+
+.PHONY: all
+all: place images

@@ -1,0 +1,32 @@
+# Settings shared by both levels
+
+export PLATFORM = asap7
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# cells: every Vt, the slow corner for timing and the fast one for hold
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan, generated from the synthesized area
+include $(FLOW_BUILD)/floorplan/floorplan.mk
+export FLOORPLAN_TCL = $(FLOW_BUILD)/floorplan/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/hooks/$(DESIGN_NAME)_footprint.tcl
+export PDN_TCL = $(FLOW_DIR)/$(DESIGN_NAME)_pdn.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# scan
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/hooks/post_global_place_skip_io.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# routing
+export MIN_ROUTING_LAYER = M2

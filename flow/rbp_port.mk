@@ -1,0 +1,18 @@
+# rbp_port: the link-port partition
+
+export DESIGN_NAME = rbp_port
+export DESIGN_NICKNAME = rbp_port
+
+export MACRO_SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export MACRO_FAST_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/rbp_port_func.sdc
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth.v
+
+# chain 0 core_clk, chain 1 rx_clk then ring_clk
+export SCAN_CHAINS = 0:core_clk 1:rx_clk,ring_clk
+
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,19 @@
+# Timing of a saved stage at each corner, with placement parasitics
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(TIMING_STAGE).odb $::env(TIMING_STAGE).sdc
+estimate_parasitics -placement
+
+set report $::env(TIMING_REPORT)
+file mkdir [file dirname $report]
+sta::redirect_file_begin $report
+foreach corner $::env(CORNERS) {
+  puts "== corner $corner"
+  report_checks -path_delay max -corner $corner -group_path_count 1 -format end
+}
+report_tns
+report_wns
+report_worst_slack -max
+puts "== worst setup paths, slow corner"
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -fields {fanout}
+sta::redirect_file_end
