@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Runs each of the project's own checks on the cases in tests/cases/checks, good and bad, and compares the verdicts."""
+
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = "tests/cases/checks"
+FLAT = f"{CASES}/flat"
+
+
+def floorplan(level, layout, settings, *more):
+    return ["checks/floorplan_scan.py", "--level", level, "--def", f"{CASES}/{layout}", "--settings", f"{CASES}/{settings}", *more]
+
+
+def flat(port, *more):
+    return ["checks/flat_timing.py", "--modes", "func", "--corners", "SS", "--top-netlist", f"{FLAT}/top.v",
+            "--port-netlist", f"{FLAT}/{port}", "--top-spef", f"{FLAT}/top.spef", "--port-spef", f"{FLAT}/port.spef",
+            "--partitions", "u_port0", "--sdc", f"{FLAT}/flat_{{mode}}.sdc", "--out", "build/checks/cases/flat", *more]
+
+
+TOP_LEF = ["--lef", f"{CASES}/rbp_port_small.lef"]
+
+# name, command, exit code, words that the output must hold
+RUNS = [
+    ("partition as planned", floorplan("rbp_port", "port_good.def", "port.mk"), 0, "floorplan_scan rbp_port: PASS"),
+    ("link pin on the east edge", floorplan("rbp_port", "port_bad_pin_side.def", "port.mk"), 1, "FAIL floorplan_scan/rbp_port/pin_sides"),
+    ("chain without a lockup latch", floorplan("rbp_port", "port_bad_lockup.def", "port.mk"), 1, "with no lockup latch"),
+    ("register file facing the edge", floorplan("rbp_port", "port_bad_orientation.def", "port.mk"), 1, "FAIL floorplan_scan/rbp_port/macro_orientation"),
+    ("cell inside a keep-out", floorplan("rbp_port", "port_bad_keepout.def", "port.mk"), 1, "FAIL floorplan_scan/rbp_port/keepouts"),
+    ("scan flop on no chain", floorplan("rbp_port", "port_bad_loose_flop.def", "port.mk"), 1, "FAIL floorplan_scan/rbp_port/scan_flops"),
+    ("core at 25% utilisation", floorplan("rbp_port", "port_bad_utilisation.def", "port.mk"), 1, "FAIL floorplan_scan/rbp_port/utilisation"),
+    ("routing up to M7 in the partition", floorplan("rbp_port", "port_good.def", "port_bad_layer.mk"), 1, "FAIL floorplan_scan/rbp_port/routing_setting"),
+    ("missing DEF", floorplan("rbp_port", "no_such.def", "port.mk"), 2, "can't read"),
+    ("open item listed as pending", floorplan("rbp_port", "port_bad_utilisation.def", "port.mk", "--pending", f"{CASES}/pending_open"), 0, "OPEN floorplan_scan/rbp_port/utilisation"),
+    ("pending row that covers nothing", floorplan("rbp_port", "port_good.def", "port.mk", "--pending", f"{CASES}/pending_open"), 1, "must be removed"),
+    ("top as planned", floorplan("rbp_top", "top_good.def", "top.mk", *TOP_LEF), 0, "floorplan_scan rbp_top: PASS"),
+    ("15 um channels between partitions", floorplan("rbp_top", "top_bad_channel.def", "top.mk", *TOP_LEF), 1, "FAIL floorplan_scan/rbp_top/channels"),
+    ("cells as planned", ["checks/cell_share.py", "--level", "rbp_port", "--def", f"{CASES}/port_good.def"], 0, "cell_share rbp_port: PASS"),
+    ("hold buffers and SLVT everywhere", ["checks/cell_share.py", "--level", "rbp_port", "--def", f"{CASES}/port_bad_cell_share.def"], 1,
+     "FAIL cell_share/rbp_port/hold_buffers"),
+    ("flat timing as planned", flat("port.v"), 0, "flat_timing rbp_top: PASS"),
+    ("partition clock behind a buffer chain", flat("port_skewed.v"), 1, "FAIL flat_timing/rbp_top/skew/func/SS/core_clk/flat"),
+    ("missing parasitics", flat("port.v", "--top-spef", f"{FLAT}/top_{{corner}}.spef"), 1, "missing"),
+]
+
+
+def main():
+    right = wrong = 0
+    for name, command, code, words in RUNS:
+        result = subprocess.run([sys.executable, *command], cwd=ROOT, capture_output=True, text=True)
+        output = result.stdout + result.stderr
+        if result.returncode == code and words in output:
+            right += 1
+            print(f"as expected: {name} (exit {code})")
+        else:
+            wrong += 1
+            print(f"NOT as expected: {name}: exit {result.returncode} (wanted {code}), '{words}' {'found' if words in output else 'missing'}")
+            print("    " + "\n    ".join(output.strip().splitlines()[-6:]))
+    print(f"check cases: {right} as expected, {wrong} not")
+    return 1 if wrong else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
