@@ -117,11 +117,43 @@ $(BUILD)/%/detail_placed.def: $(BUILD)/%/stamps/detail_placed
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=place_timing \
 	  TIMING_STAGE=3_place TIMING_REPORT=$(abspath $(BUILD))/$*/reports/place_timing.rpt
 
-# partition views for the top
-$(BUILD)/rbp_port/views/rbp_port.lef: $(BUILD)/rbp_port/detail_placed.def flow/abstract.tcl
+# clock tree, routing and the finished layout
+CTS_INPUTS = flow/$*.mk flow/common.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl $($*_SDC)
+
+$(BUILD)/%/stamps/cts: FORCE $(BUILD)/%/detail_placed.def
+	@$(call stamp,$(call results,$*)/3_place.odb $(CTS_INPUTS),)
+
+$(BUILD)/%/cts.def: $(BUILD)/%/stamps/cts
+	$(call orfs,$*) do-cts
+	$(call write_def,$(call results,$*)/4_cts.odb,$@)
+
+$(BUILD)/%/stamps/route: FORCE $(BUILD)/%/cts.def
+	@$(call stamp,$(call results,$*)/4_cts.odb flow/$*.mk flow/common.mk,)
+
+$(BUILD)/%/routed.def: $(BUILD)/%/stamps/route
+	$(call orfs,$*) do-route
+	$(call write_def,$(call results,$*)/5_route.odb,$@)
+
+$(BUILD)/%/final.def: $(BUILD)/%/routed.def
+	$(call orfs,$*) do-finish do-gds
+	cp $(call results,$*)/6_final.def $@
+	cp $(call results,$*)/6_final.gds $(BUILD)/$*/final.gds
+
+# Partition views for the top, each corner in a session of its own: from the
+# placed partition while the top is placed, from the finished one for sign-off.
+VIEW_STAGE := 3_place
+VIEW_DEF_3_place := detail_placed.def
+VIEW_DEF_6_final := final.def
+
+$(BUILD)/rbp_port/stamps/views: FORCE $(BUILD)/rbp_port/$(VIEW_DEF_$(VIEW_STAGE))
+	@$(call stamp,$(call results,rbp_port)/$(VIEW_STAGE).odb flow/abstract.tcl $(rbp_port_SDC),$(VIEW_STAGE))
+
+$(BUILD)/rbp_port/views/rbp_port.lef: $(BUILD)/rbp_port/stamps/views
 	mkdir -p $(dir $@)
-	$(call orfs,rbp_port) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract \
-	  ABSTRACT_STAGE=3_place VIEWS_DIR=$(CURDIR)/$(dir $@)
+	for corner in slow typical fast; do \
+	  $(call orfs,rbp_port) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_STAGE=$(VIEW_STAGE) VIEWS_DIR=$(abspath $(dir $@)) CORNERS=$$corner > /dev/null; \
+	done
 
 # pictures
 PICTURE_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(rbp_port_MACROS) $(rbp_top_MACROS),$(KIT)/lef/$(m).lef)
@@ -130,6 +162,7 @@ doc/images/rbp_port_placed.png: PICTURE_RESOLUTION := 0.08
 doc/images/rbp_top_placed.png: PICTURE_RESOLUTION := 0.25
 
 doc/images/%_placed.png: $(BUILD)/%/detail_placed.def flow/picture.tcl
+	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_LEFS="$(PICTURE_LEFS)" \
 	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_init -no_splash -exit flow/picture.tcl \
 	  > $(BUILD)/$*/picture.log 2>&1
@@ -156,6 +189,15 @@ ci-flow: $(BUILD)/rbp_port/placed.def
 
 .PHONY: images
 images: doc/images/rbp_port_placed.png doc/images/rbp_top_placed.png
+
+# sign-off: every level to GDS, the partition's views from its finished layout, then the sign-off command
+.PHONY: signoff
+signoff:
+	$(MAKE) $(BUILD)/rbp_port/final.def
+	$(MAKE) VIEW_STAGE=6_final $(BUILD)/rbp_port/views/rbp_port.lef
+	$(MAKE) VIEW_STAGE=6_final $(BUILD)/rbp_top/final.def
+	signoff run signoff/rbp_port.toml
+	signoff run signoff/rbp_top.toml
 
 .PHONY: model
 model:

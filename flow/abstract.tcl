@@ -1,11 +1,18 @@
-# Partition views: abstract LEF and one timing model per corner
+# Partition views: the abstract LEF, and the timing model of the one corner loaded
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ABSTRACT_STAGE).odb $::env(ABSTRACT_STAGE).sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
+
+# The views leave out the input driver, which the top supplies itself.
+set ::timing_views 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 set views $::env(VIEWS_DIR)
-write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
-foreach corner $::env(CORNERS) {
-  write_timing_model -corner $corner $views/$::env(DESIGN_NAME)_$corner.lib
+set corner $::env(CORNERS)
+write_timing_model -corner $corner $views/$::env(DESIGN_NAME)_$corner.lib
+if {$corner == "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }

@@ -10,6 +10,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_TYPICAL_LIBS)
 export ADDITIONAL_LIBS = $(MACRO_SLOW_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -30,3 +31,10 @@ export PLACE_DENSITY = 0.60
 
 # routing
 export MIN_ROUTING_LAYER = M2
+
+# clock tree, with timing repair after the constraints are read again
+export FLOW_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10

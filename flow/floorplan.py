@@ -115,10 +115,12 @@ def partition(figures, sizes):
     # two-clock buffers against the west core edge, pins turned east
     width, height = sizes["fakeregfile_64x64"]
     count = figures["macros"].get("fakeregfile_64x64", 0)
-    bottom = snap((core[1] + core[3] - count * height) / 2, ROW_HEIGHT)
-    slots = {"fakeregfile_64x64": [(core[0], round(bottom + i * height, 4), "MY") for i in range(count)]}
+    gap = 2 * ROW_HEIGHT
+    stack = count * height + (count - 1) * gap
+    bottom = snap((core[1] + core[3] - stack) / 2, ROW_HEIGHT)
+    slots = {"fakeregfile_64x64": [(core[0], round(bottom + i * (height + gap), 4), "MY") for i in range(count)]}
     spans = {
-        "west": (bottom, round(bottom + count * height, 4)),
+        "west": (bottom, round(bottom + stack, 4)),
         "east": (core[1], core[3]),
         "south": (core[0], core[2]),
         "north": (core[0], core[2]),

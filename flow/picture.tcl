@@ -5,7 +5,6 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Instances/Names" visible true
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
+# cells and macros, without the supply grid
+save_image -resolution $::env(PICTURE_RESOLUTION) \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)

@@ -5,6 +5,7 @@ export DESIGN_NICKNAME = rbp_port
 
 export MACRO_SLOW_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export MACRO_FAST_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export MACRO_TYPICAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk

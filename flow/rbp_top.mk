@@ -1,0 +1,21 @@
+# rbp_top: the shared logic and staging cache around four partitions
+
+export DESIGN_NAME = rbp_top
+export DESIGN_NICKNAME = rbp_top
+
+SRAMS = fakeram7_64x256 fakeram7_128x64 fakeram_256x64 fakeram7_256x32
+PARTITION_VIEWS = $(FLOW_BUILD)/../rbp_port/views
+export MACRO_SLOW_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PARTITION_VIEWS)/rbp_port_slow.lib
+export MACRO_FAST_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PARTITION_VIEWS)/rbp_port_fast.lib
+export MACRO_TYPICAL_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PARTITION_VIEWS)/rbp_port_typical.lib
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) $(PARTITION_VIEWS)/rbp_port.lef
+
+include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/rbp_top_func.sdc
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth.v
+
+# chains 8 to 10 core_clk, 11 ring_clk; chains 0 to 7 pass through the partitions
+export SCAN_CHAINS = 8:core_clk 9:core_clk 10:core_clk 11:ring_clk
+
+export MAX_ROUTING_LAYER = M7
