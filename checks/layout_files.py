@@ -222,15 +222,22 @@ def read_def(path):
     return design
 
 
-def read_settings(path):
-    """Plain make assignments, with $(NAME) taken from earlier ones or the environment."""
+def read_settings(path, found=None):
+    """Plain make assignments, with $(NAME) taken from earlier ones or the environment, and included files followed."""
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
         raise ReadError(f"can't read {path}: {error}") from error
-    found = {}
+    found = {} if found is None else found
     for line in lines:
         line = line.split("#", 1)[0].strip()
+        included = re.match(r"-?include\s+(.*)$", line)
+        if included:
+            name = included[1].replace("$(dir $(lastword $(MAKEFILE_LIST)))", f"{Path(path).parent}/")
+            name = re.sub(r"\$\((\w+)\)", lambda m: found.get(m[1], os.environ.get(m[1], "")), name)
+            if Path(name).is_file():
+                read_settings(name, found)
+            continue
         match = re.match(r"(?:export\s+)?([A-Za-z_]\w*)\s*([:?+]?=)\s*(.*)$", line)
         if not match:
             continue

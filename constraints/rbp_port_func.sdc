@@ -39,7 +39,7 @@ set_max_transition 90.0 -clock_path [all_clocks]
 
 # Link on the west edge, against rx_clk at its pin
 # The top's 400 ps either way, widened by 50 ps for the top's port buffers and the wire to this pin.
-set link_inputs [get_ports {rx_flit_valid rx_flit_data[*]}]
+set link_inputs [get_ports {rx_flit_valid rx_flit_data*}]
 set link_outputs [get_ports {rx_credit rx_ready}]
 set_input_delay -clock rx_clk -max 450.0 $link_inputs
 set_input_delay -clock rx_clk -min 350.0 $link_inputs
@@ -59,7 +59,7 @@ set_output_delay {*}$core_edge -min 0.0 $east_outputs
 
 # Register ring, south in and north out, registered at every node
 # Half the period on each side, and 80 ps of ring_clk skew less 20 ps of clock-to-output for the earliest arrival.
-set ring_inputs [get_ports {ring_in_* port_id[*]}]
+set ring_inputs [get_ports ring_in_*]
 set ring_outputs [get_ports ring_out_*]
 set ring_edge [at_mean_arrival ring_clk]
 set_input_delay {*}$ring_edge -max 2500.0 $ring_inputs
@@ -75,10 +75,25 @@ set_max_delay -ignore_clock_latency 888.8 -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 5000.0 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rx_rst_n core_rst_n ring_rst_n}]
 
-# Scan ports
-# The chains carry no functional data, since scan_en is 0 in this mode: scan_in and scan_out are timed in shift mode.
-set_false_path -from [get_ports scan_in[*]]
-set_false_path -to [get_ports scan_out[*]]
+# Port number strap
+# The top ties port_id, and the ring node takes it through a synchroniser, so it is bounded by the ring period.
+set_max_delay -ignore_clock_latency 5000.0 -from [get_ports port_id*]
+set_false_path -hold -from [get_ports port_id*]
+
+# Scan chains
+# Chain 0 holds the core_clk flops, and chain 1 starts on the rx_clk flops and ends on the ring_clk flops.
+# The chains only carry data in shift mode, but the pins keep 40% of the period on each side here too.
+set scan_core_edge [at_mean_arrival core_clk]
+set_input_delay {*}$scan_core_edge -max 355.5 [get_ports scan_in[0]]
+set_input_delay {*}$scan_core_edge -min 0.0 [get_ports scan_in[0]]
+set_output_delay {*}$scan_core_edge -max 355.5 [get_ports scan_out[0]]
+set_output_delay {*}$scan_core_edge -min 0.0 [get_ports scan_out[0]]
+set scan_rx_edge [at_mean_arrival rx_clk]
+set_input_delay {*}$scan_rx_edge -max 400.0 [get_ports scan_in[1]]
+set_input_delay {*}$scan_rx_edge -min 0.0 [get_ports scan_in[1]]
+set scan_ring_edge [at_mean_arrival ring_clk]
+set_output_delay {*}$scan_ring_edge -max 2000.0 [get_ports scan_out[1]]
+set_output_delay {*}$scan_ring_edge -min 0.0 [get_ports scan_out[1]]
 
 # Crossings between rx_clk, core_clk and ring_clk
 # The three clocks are asynchronous. Every path between them ends at a synchroniser or at data that a synchronised
@@ -88,8 +103,10 @@ set_max_delay -ignore_clock_latency 888.8 -from [get_clocks core_clk] -to [get_c
 set_max_delay -ignore_clock_latency 888.8 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 888.8 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency 1000.0 -from [get_clocks rx_clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 1000.0 -from [get_clocks ring_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks rx_clk]

@@ -55,8 +55,8 @@ set_output_delay {*}$ring_edge -max 4000.0 [get_ports scan_out[1]]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports scan_out[1]]
 
 # Functional ports, 40% of the period each side, the link against rx_clk at its pin as in functional mode
-set_input_delay -clock scan_clk_rx -max 4000.0 [get_ports {rx_flit_valid rx_flit_data[*]}]
-set_input_delay -clock scan_clk_rx -min 0.0 [get_ports {rx_flit_valid rx_flit_data[*]}]
+set_input_delay -clock scan_clk_rx -max 4000.0 [get_ports {rx_flit_valid rx_flit_data*}]
+set_input_delay -clock scan_clk_rx -min 0.0 [get_ports {rx_flit_valid rx_flit_data*}]
 set_output_delay -clock scan_clk_rx -max 4000.0 [get_ports {rx_credit rx_ready}]
 set_output_delay -clock scan_clk_rx -min 0.0 [get_ports {rx_credit rx_ready}]
 
@@ -67,7 +67,7 @@ set_input_delay {*}$core_edge -min 0.0 $east_inputs
 set_output_delay {*}$core_edge -max 4000.0 $east_outputs
 set_output_delay {*}$core_edge -min 0.0 $east_outputs
 
-set ring_inputs [get_ports {ring_in_* port_id[*]}]
+set ring_inputs [get_ports {ring_in_* port_id*}]
 set ring_outputs [get_ports ring_out_*]
 set_input_delay {*}$ring_edge -max 4000.0 $ring_inputs
 set_input_delay {*}$ring_edge -min 0.0 $ring_inputs
@@ -75,9 +75,11 @@ set_output_delay {*}$ring_edge -max 4000.0 $ring_outputs
 set_output_delay {*}$ring_edge -min 0.0 $ring_outputs
 
 # Trees without a chain between them
-# No chain passes between these trees, so their paths are functional crossings into unscanned synchroniser
-# stages or into scan flops that take SI while scan_en is 1. Setup is still timed, but hold cannot fail a shift.
+# Chain 1 passes from the rx_clk tree to the ring_clk tree and nowhere else. The other pairs carry only functional
+# crossings into unscanned synchroniser stages or into scan flops that take SI while scan_en is 1, so setup is
+# still timed but hold cannot fail a shift.
 set_false_path -hold -from [get_clocks scan_clk_rx] -to [get_clocks scan_clk_core]
 set_false_path -hold -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_rx]
 set_false_path -hold -from [get_clocks scan_clk_ring] -to [get_clocks scan_clk_core]
 set_false_path -hold -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_ring]
+set_false_path -hold -from [get_clocks scan_clk_ring] -to [get_clocks scan_clk_rx]

@@ -1,12 +1,14 @@
 # Partition crossings for flat timing of rbp_top in functional mode, read after rbp_top_func.sdc
 
-# Each partition crosses its own rx clock into core_clk and ring_clk as in the partition's constraints:
+# Each partition crosses its own rx clock with core_clk and ring_clk as in the partition's constraints:
 # through synchronisers or handshake-held data, bounded by the shorter period, without latency or hold check.
 foreach link {0 1 2 3} {
     set_max_delay -ignore_clock_latency 888.8 -from [get_clocks rx_clk$link] -to [get_clocks core_clk]
     set_max_delay -ignore_clock_latency 888.8 -from [get_clocks core_clk] -to [get_clocks rx_clk$link]
     set_max_delay -ignore_clock_latency 1000.0 -from [get_clocks rx_clk$link] -to [get_clocks ring_clk]
+    set_max_delay -ignore_clock_latency 1000.0 -from [get_clocks ring_clk] -to [get_clocks rx_clk$link]
     set_false_path -hold -from [get_clocks rx_clk$link] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$link]
     set_false_path -hold -from [get_clocks rx_clk$link] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks rx_clk$link]
 }

@@ -43,7 +43,7 @@ set_max_transition 90.0 -clock_path [all_clocks]
 
 # Links on the west edge, each against its forwarded clock at the pin
 foreach link {0 1 2 3} {
-    set link_inputs [get_ports "rx${link}_flit_valid rx${link}_flit_data\[*\]"]
+    set link_inputs [get_ports "rx${link}_flit_valid rx${link}_flit_data*"]
     set link_outputs [get_ports "rx${link}_credit rx${link}_ready"]
     set_input_delay -clock rx_clk$link -max 400.0 $link_inputs
     set_input_delay -clock rx_clk$link -min 400.0 $link_inputs
@@ -52,7 +52,7 @@ foreach link {0 1 2 3} {
 }
 
 # Mesh stop on the east edge
-set mesh_inputs [get_ports {mesh_snp_valid mesh_snp_queue[*] mesh_snp_line[*] mesh_rel_valid mesh_rel_queue[*] mesh_rel_head[*]}]
+set mesh_inputs [get_ports {mesh_snp_valid mesh_snp_queue* mesh_snp_line* mesh_rel_valid mesh_rel_queue* mesh_rel_head*}]
 set mesh_outputs [get_ports {mesh_snp_ready mesh_rel_ready mesh_wr_* mesh_tail_* mesh_snp_rsp_*}]
 set core_edge [at_mean_arrival core_clk]
 set_input_delay {*}$core_edge -max 440.0 $mesh_inputs
@@ -79,10 +79,29 @@ set_max_delay -ignore_clock_latency 888.8 -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 5000.0 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rx_rst_n* core_rst_n ring_rst_n}]
 
-# Scan ports
-# The chains carry no functional data, since scan_en is 0 in this mode: scan_in and scan_out are timed in shift mode.
-set_false_path -from [get_ports scan_in[*]]
-set_false_path -to [get_ports scan_out[*]]
+# Scan chains
+# Chains 2N and 2N+1 pass through partition N: 2N holds its core_clk flops, and 2N+1 starts on its rx_clk
+# flops and ends on its ring_clk flops. Chains 8 to 10 hold the top's core_clk flops and chain 11 its ring_clk flops.
+# The chains only carry data in shift mode, but the pins keep 40% of the period on each side here too.
+set core_chains_in [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8] scan_in[9] scan_in[10]}]
+set core_chains_out [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8] scan_out[9] scan_out[10]}]
+set_input_delay {*}$core_edge -max 355.5 $core_chains_in
+set_input_delay {*}$core_edge -min 0.0 $core_chains_in
+set_output_delay {*}$core_edge -max 355.5 $core_chains_out
+set_output_delay {*}$core_edge -min 0.0 $core_chains_out
+
+foreach link {0 1 2 3} {
+    set chain [expr {2 * $link + 1}]
+    set rx_edge [at_mean_arrival rx_clk$link]
+    set_input_delay {*}$rx_edge -max 400.0 [get_ports scan_in\[$chain\]]
+    set_input_delay {*}$rx_edge -min 0.0 [get_ports scan_in\[$chain\]]
+}
+
+set ring_chains_out [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[11]}]
+set_input_delay {*}$ring_edge -max 2000.0 [get_ports scan_in[11]]
+set_input_delay {*}$ring_edge -min 0.0 [get_ports scan_in[11]]
+set_output_delay {*}$ring_edge -max 2000.0 $ring_chains_out
+set_output_delay {*}$ring_edge -min 0.0 $ring_chains_out
 
 # Crossings between ring_clk and core_clk
 # The two clocks are asynchronous. The ring node's paths into core_clk end at a synchroniser or at data that its

@@ -69,7 +69,7 @@ set_output_delay {*}$ring_edge -min 0.0 $ring_chains
 
 # Functional ports, 40% of the period each side, the links against their clocks at the pin as in functional mode
 foreach link {0 1 2 3} {
-    set link_inputs [get_ports "rx${link}_flit_valid rx${link}_flit_data\[*\]"]
+    set link_inputs [get_ports "rx${link}_flit_valid rx${link}_flit_data*"]
     set link_outputs [get_ports "rx${link}_credit rx${link}_ready"]
     set_input_delay -clock scan_clk_rx$link -max 4000.0 $link_inputs
     set_input_delay -clock scan_clk_rx$link -min 0.0 $link_inputs
@@ -77,7 +77,7 @@ foreach link {0 1 2 3} {
     set_output_delay -clock scan_clk_rx$link -min 0.0 $link_outputs
 }
 
-set mesh_inputs [get_ports {mesh_snp_valid mesh_snp_queue[*] mesh_snp_line[*] mesh_rel_valid mesh_rel_queue[*] mesh_rel_head[*]}]
+set mesh_inputs [get_ports {mesh_snp_valid mesh_snp_queue* mesh_snp_line* mesh_rel_valid mesh_rel_queue* mesh_rel_head*}]
 set mesh_outputs [get_ports {mesh_snp_ready mesh_rel_ready mesh_wr_* mesh_tail_* mesh_snp_rsp_*}]
 set_input_delay {*}$core_edge -max 4000.0 $mesh_inputs
 set_input_delay {*}$core_edge -min 0.0 $mesh_inputs
@@ -91,6 +91,7 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_out_*]
 
 # Trees without a chain between them
 # No chain passes between the core_clk and ring_clk trees, so their paths are functional crossings into unscanned
-# synchroniser stages or into scan flops that take SI while scan_en is 1. Setup is still timed, but hold cannot fail a shift.
+# synchroniser stages or into scan flops that take SI while scan_en is 1. Setup is still timed, but hold cannot
+# fail a shift.
 set_false_path -hold -from [get_clocks scan_clk_ring] -to [get_clocks scan_clk_core]
 set_false_path -hold -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_ring]

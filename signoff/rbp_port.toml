@@ -54,12 +54,19 @@ modes = ["func"]
 input_ns = [-0.08, 0.4444]
 output_ns = [0.0, 0.4444]
 
-# Register ring and the port number strap: half the period each side, and 80 ps of ring_clk skew
+# Register ring: half the period each side, and 80 ps of ring_clk skew
 [[timing.port]]
-name = ["ring_in_*", "ring_out_*", "port_id*"]
+name = ["ring_in_*", "ring_out_*"]
 modes = ["func"]
 input_ns = [-0.06, 2.5]
 output_ns = [0.0, 2.5]
+
+# Scan chains in functional mode, where they carry no data: 40% of the period on each side of a pin
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 
 # Scan shift: the tester gets 40% of the period on each side of a pin
 [[timing.port]]

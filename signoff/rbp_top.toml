@@ -76,6 +76,13 @@ name = ["ring_out_*"]
 modes = ["func"]
 output_ns = [0.0, 2.0]
 
+# Scan chains in functional mode, where they carry no data: 40% of the period on each side of a pin
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 # Scan shift: the tester gets 40% of the period on each side of a pin
 [[timing.port]]
 name = ["rx*_flit_*", "rx*_credit", "rx*_ready"]
