@@ -1,0 +1,67 @@
+// Link receive side: flit capture, rx_ready and credit return
+
+module rx_ingress
+  import rbp_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      reset_n,
+
+  // link
+  input  logic                      flit_valid,
+  input  logic [FLIT_BITS-1:0]      flit_data,
+  output logic                      ready,
+  output logic                      credit,
+
+  // elastic buffer
+  input  logic                      buffer_run,
+  input  logic [BUFFER_ADDR_BITS:0] write_pointer,
+  input  logic [BUFFER_ADDR_BITS:0] read_pointer,
+  output logic                      write_valid,
+  output logic [FLIT_BITS-1:0]      write_data,
+
+  output logic [31:0]               flit_count
+);
+
+  logic                      ready_next;
+  logic                      accept;
+  logic                      credit_next;
+  logic [BUFFER_ADDR_BITS:0] credit_pointer;
+  logic [BUFFER_ADDR_BITS:0] credit_span;
+
+  assign ready_next = buffer_run;
+  assign accept     = flit_valid && ready;
+
+  // Credits handed out plus entries in use never pass the buffer depth.
+  assign credit_span = credit_pointer - read_pointer;
+  assign credit_next = ready && ready_next && !credit_span[BUFFER_ADDR_BITS];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ready       <= 1'b0;
+      credit      <= 1'b0;
+      write_valid <= 1'b0;
+      flit_count  <= '0;
+    end else begin
+      ready       <= ready_next;
+      credit      <= credit_next;
+      write_valid <= accept;
+      if (accept) begin
+        flit_count <= flit_count + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_data <= flit_data;
+  end
+
+  // The link drops its credits when ready falls, so the count restarts from the write pointer.
+  always_ff @(posedge clk) begin
+    if (!ready) begin
+      credit_pointer <= write_pointer;
+    end else if (credit_next) begin
+      credit_pointer <= credit_pointer + 1'b1;
+    end
+  end
+
+endmodule

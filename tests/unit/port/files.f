@@ -1,0 +1,14 @@
+rtl/rbp_pkg.sv
+rtl/common/rbp_sync2.sv
+rtl/common/rbp_reset_sync.sv
+rtl/common/rbp_regfile_64x64.sv
+sim/macros/fakeregfile_64x64.sv
+rtl/port/snapshot_crossing.sv
+rtl/port/rx_ingress.sv
+rtl/port/elastic_buffer.sv
+rtl/port/framer.sv
+rtl/port/rotator.sv
+rtl/port/line_assembler.sv
+rtl/port/port_ring_node.sv
+rtl/port/rbp_port.sv
+tests/unit/port/port_tb.sv
