@@ -100,18 +100,18 @@ $(BUILD)/%/floorplan.def: $(BUILD)/%/stamps/floorplan
 $(BUILD)/rbp_top/stamps/floorplan: $(BUILD)/rbp_port/views/rbp_port.lef
 
 # global placement with the scan chains stitched
-$(BUILD)/%/stamps/placed: FORCE $(BUILD)/%/floorplan.def
+$(BUILD)/%/stamps/global_placed: FORCE $(BUILD)/%/floorplan.def
 	@$(call stamp,$(call results,$*)/2_floorplan.odb $(PLACE_INPUTS),)
 
-$(BUILD)/%/placed.def: $(BUILD)/%/stamps/placed
+$(BUILD)/%/global_placed.def: $(BUILD)/%/stamps/global_placed
 	$(call orfs,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call write_def,$(call results,$*)/3_3_place_gp.odb,$@)
 
-# legal placement after repair
-$(BUILD)/%/stamps/detail_placed: FORCE $(BUILD)/%/placed.def
+# legal placement after repair, the level's placed design
+$(BUILD)/%/stamps/placed: FORCE $(BUILD)/%/global_placed.def
 	@$(call stamp,$(call results,$*)/3_3_place_gp.odb flow/$*.mk flow/common.mk flow/report_timing.tcl,)
 
-$(BUILD)/%/detail_placed.def: $(BUILD)/%/stamps/detail_placed
+$(BUILD)/%/placed.def: $(BUILD)/%/stamps/placed
 	$(call orfs,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call write_def,$(call results,$*)/3_place.odb,$@)
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=place_timing \
@@ -120,7 +120,7 @@ $(BUILD)/%/detail_placed.def: $(BUILD)/%/stamps/detail_placed
 # clock tree, routing and the finished layout
 CTS_INPUTS = flow/$*.mk flow/common.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl $($*_SDC)
 
-$(BUILD)/%/stamps/cts: FORCE $(BUILD)/%/detail_placed.def
+$(BUILD)/%/stamps/cts: FORCE $(BUILD)/%/placed.def
 	@$(call stamp,$(call results,$*)/3_place.odb $(CTS_INPUTS),)
 
 $(BUILD)/%/cts.def: $(BUILD)/%/stamps/cts
@@ -142,7 +142,7 @@ $(BUILD)/%/final.def: $(BUILD)/%/routed.def
 # Partition views for the top, each corner in a session of its own: from the
 # placed partition while the top is placed, from the finished one for sign-off.
 VIEW_STAGE := 3_place
-VIEW_DEF_3_place := detail_placed.def
+VIEW_DEF_3_place := placed.def
 VIEW_DEF_6_final := final.def
 
 $(BUILD)/rbp_port/stamps/views: FORCE $(BUILD)/rbp_port/$(VIEW_DEF_$(VIEW_STAGE))
@@ -158,10 +158,10 @@ $(BUILD)/rbp_port/views/rbp_port.lef: $(BUILD)/rbp_port/stamps/views
 # pictures
 PICTURE_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(rbp_port_MACROS) $(rbp_top_MACROS),$(KIT)/lef/$(m).lef)
 doc/images/rbp_top_placed.png: PICTURE_LEFS += $(BUILD)/rbp_port/views/rbp_port.lef
-doc/images/rbp_port_placed.png: PICTURE_RESOLUTION := 0.08
-doc/images/rbp_top_placed.png: PICTURE_RESOLUTION := 0.25
+doc/images/rbp_port_placed.png: PICTURE_RESOLUTION := 0.15
+doc/images/rbp_top_placed.png: PICTURE_RESOLUTION := 0.5
 
-doc/images/%_placed.png: $(BUILD)/%/detail_placed.def flow/picture.tcl
+doc/images/%_placed.png: $(BUILD)/%/placed.def flow/picture.tcl
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_LEFS="$(PICTURE_LEFS)" \
 	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_init -no_splash -exit flow/picture.tcl \
@@ -170,25 +170,43 @@ doc/images/%_placed.png: $(BUILD)/%/detail_placed.def flow/picture.tcl
 .PHONY: synth floorplan place synth-port floorplan-port place-port synth-top floorplan-top place-top
 synth-port: $(BUILD)/rbp_port/synth.v
 floorplan-port: $(BUILD)/rbp_port/floorplan.def
-place-port: $(BUILD)/rbp_port/detail_placed.def
+place-port: $(BUILD)/rbp_port/placed.def
 synth-top: $(BUILD)/rbp_top/synth.v
 floorplan-top: $(BUILD)/rbp_top/floorplan.def
-place-top: $(BUILD)/rbp_top/detail_placed.def
+place-top: $(BUILD)/rbp_top/placed.def
 synth: synth-port synth-top
 floorplan: floorplan-port floorplan-top
 place: place-port place-top
 
-# CI: the partition through global placement, held to its constraints in both modes
+# CI: the partition through placement, held to its constraints in both modes
 check_placed = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_$(3) \
   CHECK_STAGE=$(2) CHECK_MODE=$(3) CHECK_SDC=$(CURDIR)/constraints/$(1)_$(3).sdc $(4)
 
 .PHONY: ci-flow
 ci-flow: $(BUILD)/rbp_port/placed.def
-	$(call check_placed,rbp_port,3_3_place_gp,shift)
-	$(call check_placed,rbp_port,3_3_place_gp,func,CHECK_OTHER_MODES=shift)
+	$(call check_placed,rbp_port,3_place,shift)
+	$(call check_placed,rbp_port,3_place,func,CHECK_OTHER_MODES=shift)
 
 .PHONY: images
 images: doc/images/rbp_port_placed.png doc/images/rbp_top_placed.png
+
+# Staging bank trials: the top synthesized with 1, 2 and 4 banks, counted with four partitions
+STAGING_TRIALS := 1 2 4
+.PHONY: staging-trials
+staging-trials: $(BUILD)/rbp_port/synth.v
+	for banks in $(STAGING_TRIALS); do \
+	  dir=$(BUILD)/staging_trials/banks$$banks; \
+	  mkdir -p $$dir; \
+	  sed 's/localparam int STAGING_BANKS = [0-9]*;/localparam int STAGING_BANKS = '$$banks';/' rtl/rbp_pkg.sv \
+	    > $$dir/rbp_pkg.sv; \
+	  $(MAKE) --no-print-directory BUILD=$$dir \
+	    rbp_top_SOURCES="$$dir/rbp_pkg.sv $(filter-out rtl/rbp_pkg.sv,$(rbp_top_SOURCES))" $$dir/rbp_top/synth.v; \
+	done
+	partition=$$($(PYTHON) flow/floorplan.py rbp_port $(BUILD)/rbp_port/synth.v --count); \
+	for banks in $(STAGING_TRIALS); do \
+	  top=$$($(PYTHON) flow/floorplan.py rbp_top $(BUILD)/staging_trials/banks$$banks/rbp_top/synth.v --count); \
+	  echo "banks $$banks partition $$partition top $$top"; \
+	done | tee $(BUILD)/staging_trials/counts.txt
 
 # sign-off: every level to GDS, the partition's views from its finished layout, then the sign-off command
 .PHONY: signoff

@@ -110,7 +110,7 @@ foreach inst [$block getInsts] {
 set faults [expr {$faults + $open_supply}]
 # Cells off their rows after global placement touch no rail yet.
 set grid_options {}
-if {$::env(CHECK_STAGE) == "3_3_place_gp"} {
+if {[string match 3_3* $::env(CHECK_STAGE)]} {
   lappend grid_options -floorplanning
 }
 foreach net {VDD VSS} {

@@ -213,16 +213,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=["rbp_port", "rbp_top"])
     parser.add_argument("netlist")
-    parser.add_argument("out")
+    parser.add_argument("out", nargs="?")
     parser.add_argument("--partition-lef")
+    parser.add_argument("--count", action="store_true", help="print the cell counts only")
     args = parser.parse_args()
 
     lefs = CELL_LEFS + [os.path.join(KIT, "lef", m + ".lef") for m in MACROS]
     if args.partition_lef:
         lefs.append(args.partition_lef)
     sizes = read_sizes(lefs)
+    if args.partition_lef is None and args.level == "rbp_top":
+        sizes.setdefault("rbp_port", (0.0, 0.0))
     instances = read_instances(args.netlist, sizes)
     figures = measure(instances, sizes)
+    if args.count:
+        print(json.dumps({k: figures[k] for k in ("cells", "flops", "rvt", "lvt", "slvt", "cell_area_um2")}))
+        return
 
     if args.level == "rbp_port":
         die, core, slots, spans, derivation = partition(figures, sizes)

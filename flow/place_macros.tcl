@@ -21,3 +21,15 @@ dict for {master names} $by_master {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   }
 }
+
+# Keep-outs as wide as the rows' halo, so that no cell is placed where no row runs.
+set dbu [ord::microns_to_dbu 1.0]
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] == "BLOCK"} {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+      [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]
+  }
+}
