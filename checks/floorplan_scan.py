@@ -114,7 +114,7 @@ def measure_floorplan(outcome, design, masters, settings, level):
         outcome.cannot("outline", "the DEF has no DIEAREA")
         return
     width, height = design.die[2] - design.die[0], design.die[3] - design.die[1]
-    core = design.core()
+    core = design.core(masters)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
     if "utilisation_pct" in rules:
@@ -146,30 +146,38 @@ def measure_floorplan(outcome, design, masters, settings, level):
             outcome.item("partition_flush", flush, "every partition on the west core edge" if flush else
                          f"west edges at {', '.join(f'{box[0]:.2f}' for box in boxes)} um, core edge at {core[0]:.2f}")
 
-    # keep-outs
+    # keep-outs: rows are cut around every macro, and a legal placement keeps its cells out too
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0) or 0)
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", 0) or 0)
     macros = [c for c in design.components.values() if masters[c.master].kind.startswith("BLOCK")]
-    crowded, bare = [], []
     cells = [(c, placed_box(c, masters[c.master])) for c in design.components.values()
              if not masters[c.master].kind.startswith("BLOCK") and not masters[c.master].physical]
+    row_heights = {round(row[1], 3) for row in design.rows}
+    legal = all(round(box[1], 3) in row_heights for _, box in cells)
+    bare, rows_in, crowded = [], [], []
     for macro in macros:
         left, bottom, right, top = macro.halo if macro.halo else (halo_x, halo_y, halo_x, halo_y)
         if min(left, bottom, right, top) <= 0:
             bare.append(macro.name)
             continue
         box = placed_box(macro, masters[macro.master])
-        zone = (box[0] - left, box[1] - bottom, box[2] + right, box[3] + top)
-        crowded += [(macro.name, cell.name) for cell, cbox in cells
-                    if cbox[0] < zone[2] and cbox[2] > zone[0] and cbox[1] < zone[3] and cbox[3] > zone[1]]
+        zone = (box[0] - left + 0.001, box[1] - bottom + 0.001, box[2] + right - 0.001, box[3] + top - 0.001)
+
+        def inside(other):
+            return other[0] < zone[2] and other[2] > zone[0] and other[1] < zone[3] and other[3] > zone[1]
+
+        rows_in += [macro.name for row in design.rows if inside(row)][:1]
+        if legal:
+            crowded += [(macro.name, cell.name) for cell, cbox in cells if inside(cbox)]
     if not macros:
         outcome.item("keepouts", False, "no macro is placed")
-    else:
-        outcome.item("keepouts", not crowded and not bare,
-                     f"{len(macros)} macros, each with a keep-out of {halo_x:g} x {halo_y:g} um or its own halo, clear of cells"
-                     if not crowded and not bare else
-                     f"no keep-out around {', '.join(bare[:3])}" if bare else
+    elif bare or rows_in or crowded:
+        outcome.item("keepouts", False, f"no keep-out around {', '.join(bare[:3])}" if bare else
+                     f"rows run into the keep-out of {', '.join(rows_in[:3])}" if rows_in else
                      f"{len(crowded)} cells inside a keep-out, such as {crowded[0][1]} by {crowded[0][0]}")
+    else:
+        outcome.item("keepouts", True, f"rows cut {halo_x:g} x {halo_y:g} um around each of {len(macros)} macros, "
+                     + ("and no cell inside" if legal else "and the cells, placed globally and not yet legal, are judged after legalisation"))
 
 
 def measure_pins(outcome, design, masters, level):

@@ -97,11 +97,13 @@ class Design:
     net_layers: set = field(default_factory=set)
     special_layers: set = field(default_factory=set)
 
-    def core(self):
+    def core(self, masters):
+        """The rows' extent, with the macros that rows are cut around."""
         if not self.rows:
             raise ReadError("the DEF has no rows, so the core is unknown")
-        return (min(r[0] for r in self.rows), min(r[1] for r in self.rows),
-                max(r[2] for r in self.rows), max(r[3] for r in self.rows))
+        boxes = self.rows + [placed_box(c, masters[c.master]) for c in self.components.values()
+                             if c.master in masters and masters[c.master].kind.startswith("BLOCK")]
+        return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
 
 
 def kit_lefs():

@@ -14,9 +14,19 @@ def um(value):
 
 
 class Layout:
-    def __init__(self, name, die, margin=1.0):
-        self.name, self.die, self.margin = name, die, margin
+    def __init__(self, name, die, margin=1.0, halo=2.0):
+        self.name, self.die, self.margin, self.halo = name, die, margin, halo
         self.components, self.pins, self.nets, self.special = [], [], {}, []
+        self.keepouts = []
+
+    def row_y(self, row):
+        return self.margin + row * ROW
+
+    def macro(self, name, master, x, y, size, orient="N"):
+        """A macro, with the rows cut around it by the halo."""
+        self.cell(name, master, x, y, orient)
+        width, height = size
+        self.keepouts.append((x - self.halo, y - self.halo, x + width + self.halo, y + height + self.halo))
 
     def cell(self, name, master, x, y, orient="N", halo=None):
         self.components.append((name, master, x, y, orient, halo))
@@ -37,7 +47,17 @@ class Layout:
                  f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA ( 0 0 ) ( {um(width)} {um(height)} ) ;"]
         for row in range(rows):
             orient = "FS" if row % 2 else "N"
-            lines.append(f"ROW ROW_{row} asap7sc7p5t {um(core[0])} {um(core[1] + row * ROW)} {orient} DO {sites} BY 1 STEP {um(SITE)} 0 ;")
+            bottom, starts = core[1] + row * ROW, [core[0]]
+            ends = []
+            for x1, y1, x2, y2 in sorted(self.keepouts):
+                if y1 < bottom + ROW and y2 > bottom:
+                    ends.append(x1)
+                    starts.append(x2)
+            ends.append(core[0] + sites * SITE)
+            for part, (start, end) in enumerate(zip(starts, ends)):
+                count = int((end - start) / SITE)
+                if count > 0:
+                    lines.append(f"ROW ROW_{row}_{part} asap7sc7p5t {um(start)} {um(bottom)} {orient} DO {count} BY 1 STEP {um(SITE)} 0 ;")
         lines.append(f"COMPONENTS {len(self.components)} ;")
         for name, master, x, y, orient, halo in self.components:
             extra = f" + HALO {' '.join(str(um(h)) for h in halo)}" if halo else ""
@@ -62,7 +82,7 @@ def partition(lockup=True, regfile_orient="FN", pin_east=None, crowd=False, loos
     layout = Layout("rbp_port", die)
     width, height = die
     right = width - 1.0
-    layout.cell("u_buffer/u_macro", "fakeregfile_64x64", 3.0, 1.2, regfile_orient)
+    layout.macro("u_buffer/u_macro", "fakeregfile_64x64", 1.0, 1.2, (8.36, 28.0), regfile_orient)
 
     pins = [("rx_clk", "INPUT", "west"), ("rx_flit_valid", "INPUT", "west"), ("rx_credit", "OUTPUT", "west"),
             ("core_clk", "INPUT", "east"), ("line_valid", "OUTPUT", "east"), ("alloc_req_valid", "OUTPUT", "east"),
@@ -78,7 +98,7 @@ def partition(lockup=True, regfile_orient="FN", pin_east=None, crowd=False, loos
         layout.pin(name, direction, *places[side](index))
 
     x0 = 13.5
-    slots = [(x0 + 1.5 * (i % 4), 1.0 + ROW * (2 * (i // 4) + 1)) for i in range(400)]
+    slots = [(x0 + 1.5 * (i % 4), layout.row_y(2 * (i // 4) + 1)) for i in range(400)]
     slot = iter(slots)
 
     # core chain: an ICG and two scan flops
@@ -135,7 +155,7 @@ def partition(lockup=True, regfile_orient="FN", pin_east=None, crowd=False, loos
         layout.connect(f"read_data_{bit}", "u_buffer/u_macro", f"rdata_out[{bit % 64}]")
         layout.connect(f"read_data_{bit}", name, "A")
     if crowd:
-        layout.cell("crowded", "BUFx2_ASAP7_75t_R", 12.0, 10.0)
+        layout.cell("crowded", "BUFx2_ASAP7_75t_R", 10.0, layout.row_y(33))
     assert max(x for _, _, x, _, _, _ in layout.components) < right
     layout.special = [("VDD", "M6"), ("VSS", "M6")]
     return layout
@@ -147,7 +167,7 @@ def top(gap=10.0):
     bottom = 2.0
     for n in range(4):
         y = bottom + n * (30.0 + gap)
-        layout.cell(f"u_port{n}", "rbp_port", 1.0, y, "N")
+        layout.macro(f"u_port{n}", "rbp_port", 1.0, y, (40.0, 30.0))
         layout.pin(f"rx_clk{n}", "INPUT", 0.0, y + 5.0)
         layout.pin(f"rx{n}_flit_valid", "INPUT", 0.0, y + 6.0)
         for chain in (0, 1):
@@ -161,14 +181,14 @@ def top(gap=10.0):
     layout.pin("mesh_wr_valid", "OUTPUT", 120.0, 50.0)
     for chain in range(8, 12):
         name = f"top_{chain}"
-        layout.cell(name, "SDFHx1_ASAP7_75t_R", 60.0, 10.0 + 0.54 * chain)
+        layout.cell(name, "SDFHx1_ASAP7_75t_R", 60.0, layout.row_y(2 * chain))
         layout.connect("ring_clk" if chain == 11 else "core_clk", name, "CLK")
         layout.connect(f"scan_in[{chain}]", name, "SI")
         layout.connect(f"scan_out[{chain}]", name, "QN")
-    layout.cell("u_staging/u_bank0/u_macro", "fakeram7_64x256", 80.0, 20.0, "N")
+    layout.macro("u_staging/u_bank0/u_macro", "fakeram7_64x256", 80.0, 20.0, (33.25, 46.8))
     for bit in range(8):
         name = f"merge_{bit}"
-        layout.cell(name, "BUFx2_ASAP7_75t_R", 70.0, 20.0 + ROW * 2 * bit)
+        layout.cell(name, "BUFx2_ASAP7_75t_R", 70.0, layout.row_y(80 + 2 * bit))
         layout.connect(f"write_data_{bit}", name, "Y")
         layout.connect(f"write_data_{bit}", "u_staging/u_bank0/u_macro", f"wd_in[{bit}]")
     layout.special = [("VDD", "M7"), ("VSS", "M7")]

@@ -4,158 +4,158 @@ BUSBITCHARS "[]" ;
 DESIGN rbp_port ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 28500 42500 ) ;
-ROW ROW_0 asap7sc7p5t 1000 1000 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 1000 1270 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_2 asap7sc7p5t 1000 1540 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_3 asap7sc7p5t 1000 1810 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_4 asap7sc7p5t 1000 2080 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_5 asap7sc7p5t 1000 2350 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_6 asap7sc7p5t 1000 2620 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_7 asap7sc7p5t 1000 2890 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_8 asap7sc7p5t 1000 3160 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_9 asap7sc7p5t 1000 3430 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_10 asap7sc7p5t 1000 3700 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_11 asap7sc7p5t 1000 3970 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_12 asap7sc7p5t 1000 4240 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_13 asap7sc7p5t 1000 4510 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_14 asap7sc7p5t 1000 4780 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_15 asap7sc7p5t 1000 5050 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_16 asap7sc7p5t 1000 5320 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_17 asap7sc7p5t 1000 5590 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_18 asap7sc7p5t 1000 5860 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_19 asap7sc7p5t 1000 6130 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_20 asap7sc7p5t 1000 6400 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_21 asap7sc7p5t 1000 6670 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_22 asap7sc7p5t 1000 6940 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_23 asap7sc7p5t 1000 7210 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_24 asap7sc7p5t 1000 7480 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_25 asap7sc7p5t 1000 7750 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_26 asap7sc7p5t 1000 8020 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_27 asap7sc7p5t 1000 8290 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_28 asap7sc7p5t 1000 8560 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_29 asap7sc7p5t 1000 8830 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_30 asap7sc7p5t 1000 9100 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_31 asap7sc7p5t 1000 9370 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_32 asap7sc7p5t 1000 9640 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_33 asap7sc7p5t 1000 9910 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_34 asap7sc7p5t 1000 10180 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_35 asap7sc7p5t 1000 10450 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_36 asap7sc7p5t 1000 10720 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_37 asap7sc7p5t 1000 10990 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_38 asap7sc7p5t 1000 11260 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_39 asap7sc7p5t 1000 11530 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_40 asap7sc7p5t 1000 11800 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_41 asap7sc7p5t 1000 12070 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_42 asap7sc7p5t 1000 12340 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_43 asap7sc7p5t 1000 12610 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_44 asap7sc7p5t 1000 12880 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_45 asap7sc7p5t 1000 13150 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_46 asap7sc7p5t 1000 13420 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_47 asap7sc7p5t 1000 13690 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_48 asap7sc7p5t 1000 13960 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_49 asap7sc7p5t 1000 14230 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_50 asap7sc7p5t 1000 14500 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_51 asap7sc7p5t 1000 14770 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_52 asap7sc7p5t 1000 15040 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_53 asap7sc7p5t 1000 15310 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_54 asap7sc7p5t 1000 15580 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_55 asap7sc7p5t 1000 15850 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_56 asap7sc7p5t 1000 16120 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_57 asap7sc7p5t 1000 16390 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_58 asap7sc7p5t 1000 16660 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_59 asap7sc7p5t 1000 16930 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_60 asap7sc7p5t 1000 17200 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_61 asap7sc7p5t 1000 17470 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_62 asap7sc7p5t 1000 17740 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_63 asap7sc7p5t 1000 18010 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_64 asap7sc7p5t 1000 18280 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_65 asap7sc7p5t 1000 18550 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_66 asap7sc7p5t 1000 18820 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_67 asap7sc7p5t 1000 19090 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_68 asap7sc7p5t 1000 19360 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_69 asap7sc7p5t 1000 19630 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_70 asap7sc7p5t 1000 19900 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_71 asap7sc7p5t 1000 20170 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_72 asap7sc7p5t 1000 20440 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_73 asap7sc7p5t 1000 20710 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_74 asap7sc7p5t 1000 20980 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_75 asap7sc7p5t 1000 21250 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_76 asap7sc7p5t 1000 21520 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_77 asap7sc7p5t 1000 21790 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_78 asap7sc7p5t 1000 22060 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_79 asap7sc7p5t 1000 22330 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_80 asap7sc7p5t 1000 22600 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_81 asap7sc7p5t 1000 22870 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_82 asap7sc7p5t 1000 23140 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_83 asap7sc7p5t 1000 23410 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_84 asap7sc7p5t 1000 23680 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_85 asap7sc7p5t 1000 23950 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_86 asap7sc7p5t 1000 24220 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_87 asap7sc7p5t 1000 24490 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_88 asap7sc7p5t 1000 24760 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_89 asap7sc7p5t 1000 25030 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_90 asap7sc7p5t 1000 25300 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_91 asap7sc7p5t 1000 25570 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_92 asap7sc7p5t 1000 25840 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_93 asap7sc7p5t 1000 26110 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_94 asap7sc7p5t 1000 26380 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_95 asap7sc7p5t 1000 26650 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_96 asap7sc7p5t 1000 26920 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_97 asap7sc7p5t 1000 27190 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_98 asap7sc7p5t 1000 27460 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_99 asap7sc7p5t 1000 27730 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_100 asap7sc7p5t 1000 28000 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_101 asap7sc7p5t 1000 28270 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_102 asap7sc7p5t 1000 28540 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_103 asap7sc7p5t 1000 28810 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_104 asap7sc7p5t 1000 29080 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_105 asap7sc7p5t 1000 29350 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_106 asap7sc7p5t 1000 29620 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_107 asap7sc7p5t 1000 29890 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_108 asap7sc7p5t 1000 30160 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_109 asap7sc7p5t 1000 30430 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_110 asap7sc7p5t 1000 30700 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_111 asap7sc7p5t 1000 30970 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_112 asap7sc7p5t 1000 31240 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_113 asap7sc7p5t 1000 31510 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_114 asap7sc7p5t 1000 31780 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_115 asap7sc7p5t 1000 32050 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_116 asap7sc7p5t 1000 32320 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_117 asap7sc7p5t 1000 32590 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_118 asap7sc7p5t 1000 32860 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_119 asap7sc7p5t 1000 33130 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_120 asap7sc7p5t 1000 33400 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_121 asap7sc7p5t 1000 33670 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_122 asap7sc7p5t 1000 33940 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_123 asap7sc7p5t 1000 34210 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_124 asap7sc7p5t 1000 34480 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_125 asap7sc7p5t 1000 34750 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_126 asap7sc7p5t 1000 35020 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_127 asap7sc7p5t 1000 35290 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_128 asap7sc7p5t 1000 35560 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_129 asap7sc7p5t 1000 35830 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_130 asap7sc7p5t 1000 36100 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_131 asap7sc7p5t 1000 36370 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_132 asap7sc7p5t 1000 36640 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_133 asap7sc7p5t 1000 36910 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_134 asap7sc7p5t 1000 37180 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_135 asap7sc7p5t 1000 37450 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_136 asap7sc7p5t 1000 37720 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_137 asap7sc7p5t 1000 37990 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_138 asap7sc7p5t 1000 38260 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_139 asap7sc7p5t 1000 38530 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_140 asap7sc7p5t 1000 38800 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_141 asap7sc7p5t 1000 39070 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_142 asap7sc7p5t 1000 39340 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_143 asap7sc7p5t 1000 39610 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_144 asap7sc7p5t 1000 39880 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_145 asap7sc7p5t 1000 40150 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_146 asap7sc7p5t 1000 40420 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_147 asap7sc7p5t 1000 40690 FS DO 490 BY 1 STEP 54 0 ;
-ROW ROW_148 asap7sc7p5t 1000 40960 N DO 490 BY 1 STEP 54 0 ;
-ROW ROW_149 asap7sc7p5t 1000 41230 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_0_1 asap7sc7p5t 11360 1000 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_1_1 asap7sc7p5t 11360 1270 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_2_1 asap7sc7p5t 11360 1540 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_3_1 asap7sc7p5t 11360 1810 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_4_1 asap7sc7p5t 11360 2080 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_5_1 asap7sc7p5t 11360 2350 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_6_1 asap7sc7p5t 11360 2620 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_7_1 asap7sc7p5t 11360 2890 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_8_1 asap7sc7p5t 11360 3160 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_9_1 asap7sc7p5t 11360 3430 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_10_1 asap7sc7p5t 11360 3700 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_11_1 asap7sc7p5t 11360 3970 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_12_1 asap7sc7p5t 11360 4240 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_13_1 asap7sc7p5t 11360 4510 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_14_1 asap7sc7p5t 11360 4780 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_15_1 asap7sc7p5t 11360 5050 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_16_1 asap7sc7p5t 11360 5320 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_17_1 asap7sc7p5t 11360 5590 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_18_1 asap7sc7p5t 11360 5860 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_19_1 asap7sc7p5t 11360 6130 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_20_1 asap7sc7p5t 11360 6400 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_21_1 asap7sc7p5t 11360 6670 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_22_1 asap7sc7p5t 11360 6940 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_23_1 asap7sc7p5t 11360 7210 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_24_1 asap7sc7p5t 11360 7480 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_25_1 asap7sc7p5t 11360 7750 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_26_1 asap7sc7p5t 11360 8020 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_27_1 asap7sc7p5t 11360 8290 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_28_1 asap7sc7p5t 11360 8560 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_29_1 asap7sc7p5t 11360 8830 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_30_1 asap7sc7p5t 11360 9100 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_31_1 asap7sc7p5t 11360 9370 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_32_1 asap7sc7p5t 11360 9640 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_33_1 asap7sc7p5t 11360 9910 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_34_1 asap7sc7p5t 11360 10180 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_35_1 asap7sc7p5t 11360 10450 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_36_1 asap7sc7p5t 11360 10720 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_37_1 asap7sc7p5t 11360 10990 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_38_1 asap7sc7p5t 11360 11260 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_39_1 asap7sc7p5t 11360 11530 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_40_1 asap7sc7p5t 11360 11800 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_41_1 asap7sc7p5t 11360 12070 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_42_1 asap7sc7p5t 11360 12340 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_43_1 asap7sc7p5t 11360 12610 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_44_1 asap7sc7p5t 11360 12880 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_45_1 asap7sc7p5t 11360 13150 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_46_1 asap7sc7p5t 11360 13420 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_47_1 asap7sc7p5t 11360 13690 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_48_1 asap7sc7p5t 11360 13960 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_49_1 asap7sc7p5t 11360 14230 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_50_1 asap7sc7p5t 11360 14500 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_51_1 asap7sc7p5t 11360 14770 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_52_1 asap7sc7p5t 11360 15040 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_53_1 asap7sc7p5t 11360 15310 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_54_1 asap7sc7p5t 11360 15580 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_55_1 asap7sc7p5t 11360 15850 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_56_1 asap7sc7p5t 11360 16120 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_57_1 asap7sc7p5t 11360 16390 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_58_1 asap7sc7p5t 11360 16660 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_59_1 asap7sc7p5t 11360 16930 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_60_1 asap7sc7p5t 11360 17200 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_61_1 asap7sc7p5t 11360 17470 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_62_1 asap7sc7p5t 11360 17740 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_63_1 asap7sc7p5t 11360 18010 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_64_1 asap7sc7p5t 11360 18280 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_65_1 asap7sc7p5t 11360 18550 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_66_1 asap7sc7p5t 11360 18820 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_67_1 asap7sc7p5t 11360 19090 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_68_1 asap7sc7p5t 11360 19360 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_69_1 asap7sc7p5t 11360 19630 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_70_1 asap7sc7p5t 11360 19900 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_71_1 asap7sc7p5t 11360 20170 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_72_1 asap7sc7p5t 11360 20440 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_73_1 asap7sc7p5t 11360 20710 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_74_1 asap7sc7p5t 11360 20980 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_75_1 asap7sc7p5t 11360 21250 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_76_1 asap7sc7p5t 11360 21520 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_77_1 asap7sc7p5t 11360 21790 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_78_1 asap7sc7p5t 11360 22060 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_79_1 asap7sc7p5t 11360 22330 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_80_1 asap7sc7p5t 11360 22600 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_81_1 asap7sc7p5t 11360 22870 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_82_1 asap7sc7p5t 11360 23140 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_83_1 asap7sc7p5t 11360 23410 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_84_1 asap7sc7p5t 11360 23680 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_85_1 asap7sc7p5t 11360 23950 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_86_1 asap7sc7p5t 11360 24220 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_87_1 asap7sc7p5t 11360 24490 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_88_1 asap7sc7p5t 11360 24760 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_89_1 asap7sc7p5t 11360 25030 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_90_1 asap7sc7p5t 11360 25300 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_91_1 asap7sc7p5t 11360 25570 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_92_1 asap7sc7p5t 11360 25840 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_93_1 asap7sc7p5t 11360 26110 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_94_1 asap7sc7p5t 11360 26380 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_95_1 asap7sc7p5t 11360 26650 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_96_1 asap7sc7p5t 11360 26920 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_97_1 asap7sc7p5t 11360 27190 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_98_1 asap7sc7p5t 11360 27460 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_99_1 asap7sc7p5t 11360 27730 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_100_1 asap7sc7p5t 11360 28000 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_101_1 asap7sc7p5t 11360 28270 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_102_1 asap7sc7p5t 11360 28540 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_103_1 asap7sc7p5t 11360 28810 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_104_1 asap7sc7p5t 11360 29080 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_105_1 asap7sc7p5t 11360 29350 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_106_1 asap7sc7p5t 11360 29620 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_107_1 asap7sc7p5t 11360 29890 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_108_1 asap7sc7p5t 11360 30160 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_109_1 asap7sc7p5t 11360 30430 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_110_1 asap7sc7p5t 11360 30700 N DO 298 BY 1 STEP 54 0 ;
+ROW ROW_111_1 asap7sc7p5t 11360 30970 FS DO 298 BY 1 STEP 54 0 ;
+ROW ROW_112_0 asap7sc7p5t 1000 31240 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_113_0 asap7sc7p5t 1000 31510 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_114_0 asap7sc7p5t 1000 31780 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_115_0 asap7sc7p5t 1000 32050 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_116_0 asap7sc7p5t 1000 32320 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_117_0 asap7sc7p5t 1000 32590 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_118_0 asap7sc7p5t 1000 32860 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_119_0 asap7sc7p5t 1000 33130 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_120_0 asap7sc7p5t 1000 33400 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_121_0 asap7sc7p5t 1000 33670 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_122_0 asap7sc7p5t 1000 33940 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_123_0 asap7sc7p5t 1000 34210 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_124_0 asap7sc7p5t 1000 34480 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_125_0 asap7sc7p5t 1000 34750 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_126_0 asap7sc7p5t 1000 35020 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_127_0 asap7sc7p5t 1000 35290 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_128_0 asap7sc7p5t 1000 35560 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_129_0 asap7sc7p5t 1000 35830 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_130_0 asap7sc7p5t 1000 36100 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_131_0 asap7sc7p5t 1000 36370 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_132_0 asap7sc7p5t 1000 36640 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_133_0 asap7sc7p5t 1000 36910 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_134_0 asap7sc7p5t 1000 37180 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_135_0 asap7sc7p5t 1000 37450 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_136_0 asap7sc7p5t 1000 37720 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_137_0 asap7sc7p5t 1000 37990 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_138_0 asap7sc7p5t 1000 38260 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_139_0 asap7sc7p5t 1000 38530 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_140_0 asap7sc7p5t 1000 38800 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_141_0 asap7sc7p5t 1000 39070 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_142_0 asap7sc7p5t 1000 39340 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_143_0 asap7sc7p5t 1000 39610 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_144_0 asap7sc7p5t 1000 39880 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_145_0 asap7sc7p5t 1000 40150 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_146_0 asap7sc7p5t 1000 40420 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_147_0 asap7sc7p5t 1000 40690 FS DO 490 BY 1 STEP 54 0 ;
+ROW ROW_148_0 asap7sc7p5t 1000 40960 N DO 490 BY 1 STEP 54 0 ;
+ROW ROW_149_0 asap7sc7p5t 1000 41230 FS DO 490 BY 1 STEP 54 0 ;
 COMPONENTS 110 ;
-- u_buffer/u_macro fakeregfile_64x64 + PLACED ( 3000 1200 ) FN ;
+- u_buffer/u_macro fakeregfile_64x64 + PLACED ( 1000 1200 ) FN ;
 - u_gate/u_cell ICGx1_ASAP7_75t_R + PLACED ( 13500 1270 ) N ;
 - core_a SDFHx1_ASAP7_75t_R + PLACED ( 15000 1270 ) N ;
 - core_b SDFHx1_ASAP7_75t_R + PLACED ( 16500 1270 ) N ;
