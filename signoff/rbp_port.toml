@@ -33,6 +33,43 @@ what = "latch"
 names = ["lockup_*"]
 reason = "lockup latches where chain 1 passes from the rx_clk tree to the ring_clk tree"
 
+# Crossings between rx_clk, core_clk and ring_clk, and the asynchronous pins
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through the two-flop reset synchroniser of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["port_id"]
+reason = "the port number strap, tied at the top, enters the ring node through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.write_gray", "u_buffer.read_gray"]
+reason = "the elastic buffer's write and read pointers cross as Gray codes, one bit changing at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.flush_request", "u_buffer.core_running", "u_buffer.rx_stopped"]
+reason = "the elastic buffer's flush handshake, whose levels are held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_active", "u_ingress.ready"]
+reason = "status levels that the ring node reports"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_rx_counters.request", "u_ring.u_rx_counters.acknowledge", "u_ring.u_core_counters.request", "u_ring.u_core_counters.acknowledge"]
+reason = "request and acknowledge levels of the counter snapshots, one exchange at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_rx_counters.held", "u_ring.u_core_counters.held"]
+reason = "counter snapshots, held still by the source until the synchronised acknowledge lets the ring node copy them"
+
 # Link on the west edge: the top's 400 ps at its pins, widened by 50 ps for its port buffers and the wire to ours
 [[timing.port]]
 name = ["rx_flit_*"]
