@@ -30,7 +30,7 @@ reason = "scan flops, chains and lockup latches are added after synthesis, and s
 
 [[allow]]
 what = "latch"
-names = ["lockup_*"]
+names = ["scan_lockup_*"]
 reason = "lockup latches where chain 1 passes from the rx_clk tree to the ring_clk tree"
 
 # Crossings between rx_clk, core_clk and ring_clk, and the asynchronous pins
