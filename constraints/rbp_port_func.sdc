@@ -83,17 +83,17 @@ set_false_path -hold -from [get_ports port_id*]
 # Scan chains
 # Chain 0 holds the core_clk flops, and chain 1 starts on the rx_clk flops and ends on the ring_clk flops.
 # The chains only carry data in shift mode, but the pins keep 40% of the period on each side here too.
-set scan_core_edge [at_mean_arrival core_clk]
-set_input_delay {*}$scan_core_edge -max 355.5 [get_ports scan_in[0]]
-set_input_delay {*}$scan_core_edge -min 0.0 [get_ports scan_in[0]]
-set_output_delay {*}$scan_core_edge -max 355.5 [get_ports scan_out[0]]
-set_output_delay {*}$scan_core_edge -min 0.0 [get_ports scan_out[0]]
-set scan_rx_edge [at_mean_arrival rx_clk]
-set_input_delay {*}$scan_rx_edge -max 400.0 [get_ports scan_in[1]]
-set_input_delay {*}$scan_rx_edge -min 0.0 [get_ports scan_in[1]]
-set scan_ring_edge [at_mean_arrival ring_clk]
-set_output_delay {*}$scan_ring_edge -max 2000.0 [get_ports scan_out[1]]
-set_output_delay {*}$scan_ring_edge -min 0.0 [get_ports scan_out[1]]
+set_input_delay {*}$core_edge -max 355.5 [get_ports scan_in[0]]
+set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in[0]]
+set_output_delay {*}$core_edge -max 355.5 [get_ports scan_out[0]]
+set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out[0]]
+
+set rx_edge [at_mean_arrival rx_clk]
+set_input_delay {*}$rx_edge -max 400.0 [get_ports scan_in[1]]
+set_input_delay {*}$rx_edge -min 0.0 [get_ports scan_in[1]]
+
+set_output_delay {*}$ring_edge -max 2000.0 [get_ports scan_out[1]]
+set_output_delay {*}$ring_edge -min 0.0 [get_ports scan_out[1]]
 
 # Crossings between rx_clk, core_clk and ring_clk
 # The three clocks are asynchronous. Every path between them ends at a synchroniser or at data that a synchronised
