@@ -1,0 +1,1 @@
+from .rbp_model import Engine, header_flit, payload_flits
