@@ -1,0 +1,1062 @@
+// Unit testbench of the top's datapath, with models of the allocator and the partitions
+
+`timescale 1ns/1ps
+
+module top_datapath_tb
+  import rbp_pkg::*;
+#(
+  parameter int BANKS = STAGING_BANKS
+);
+
+  localparam int PORTS = 4;
+  localparam int POINTER_SPAN = 1 << POINTER_BITS;
+  localparam int LINE_SPAN = 1 << LINE_POINTER_BITS;
+
+  // ---------------------------------------------------------------- design
+
+  logic                                   clk = 1'b0;
+  logic                                   rst_n = 1'b0;
+
+  logic                                   grant_valid = 1'b0;
+  logic [1:0]                             grant_port = '0;
+  logic [QUEUE_BITS-1:0]                  grant_queue = '0;
+  logic [POINTER_BITS-1:0]                grant_tail = '0;
+  logic [LENGTH_BITS-1:0]                 grant_length = '0;
+  logic [SIZE_BITS-1:0]                   grant_size = '0;
+  logic [BASE_BITS-1:0]                   grant_base = '0;
+  logic                                   clear_valid = 1'b0;
+  logic [QUEUE_BITS-1:0]                  clear_queue = '0;
+  logic                                   clear_ready;
+  logic [3:0]                             sched_avail = '0;
+  logic [3:0]                             sched_header = '0;
+  logic [3:0]                             sched_pop;
+  logic [3:0]                             line_valid = '0;
+  logic [3:0]                             line_abort = '0;
+  logic [3:0][LINE_BYTES-1:0]             line_mask = '0;
+  logic [3:0][LINE_BITS-1:0]              line_data = '0;
+  logic [3:0][8*SPILL_BYTES-1:0]          line_spill = '0;
+  logic                                   mesh_snp_valid = 1'b0;
+  logic [QUEUE_BITS-1:0]                  mesh_snp_queue = '0;
+  logic [LINE_POINTER_BITS-1:0]           mesh_snp_line = '0;
+  logic                                   mesh_snp_ready;
+  logic                                   mesh_wr_valid;
+  logic [BASE_BITS-1:0]                   mesh_wr_addr;
+  logic [LINE_BITS-1:0]                   mesh_wr_data;
+  logic                                   mesh_tail_valid;
+  logic [QUEUE_BITS-1:0]                  mesh_tail_queue;
+  logic [POINTER_BITS-1:0]                mesh_tail_ptr;
+  logic                                   mesh_tail_abort;
+  logic                                   mesh_snp_rsp_valid;
+  logic                                   mesh_snp_rsp_hit;
+  logic [QUEUE_BITS-1:0]                  mesh_snp_rsp_queue;
+  logic [5:0]                             mesh_snp_rsp_fill;
+  logic [LINE_BITS-1:0]                   mesh_snp_rsp_data;
+  logic                                   staging_ready;
+  logic                                   event_tail_update;
+  logic                                   event_abort;
+  logic                                   event_snoop;
+  logic                                   event_snoop_hit;
+
+  logic                                   frame_phase;
+  logic [BANKS-1:0]                       frame_reserve_valid;
+  logic [BANKS-1:0]                       frame_reserve_clear;
+  logic [BANKS-1:0][1:0]                  frame_reserve_port;
+  logic [BANKS-1:0][QUEUE_BITS-1:0]       frame_reserve_queue;
+  logic [BANKS-1:0]                       frame_reserve_read;
+  logic [BANKS-1:0]                       frame_reserve_write;
+  logic [BANKS-1:0]                       frame_reserve_spill;
+  logic [BANKS-1:0][18:0]                 frame_reserve_index;
+  logic                                   snoop_reserve_valid;
+  logic [QUEUE_BITS-1:0]                  snoop_reserve_queue;
+  logic [LINE_POINTER_BITS-1:0]           snoop_reserve_line;
+  logic [2:0]                             line_reserve_valid;
+  logic [2:0][2:0]                        line_reserve_source;
+  logic [2:0][BASE_BITS-1:0]              line_reserve_address;
+  logic [2:0][QUEUE_BITS-1:0]             line_reserve_queue;
+  logic [2:0][LINE_POINTER_BITS-1:0]      line_reserve_line;
+  logic                                   tail_reserve_valid;
+  logic [1:0]                             tail_reserve_port;
+  logic [QUEUE_BITS-1:0]                  tail_reserve_queue;
+  logic [POINTER_BITS-1:0]                tail_reserve_pointer;
+  logic [3:0]                             holder_load;
+  logic [BANKS-1:0][LINE_BITS-1:0]        merge_line;
+  logic                                   snoop_request_valid;
+  logic [QUEUE_BITS-1:0]                  snoop_request_queue;
+  logic [LINE_POINTER_BITS-1:0]           snoop_request_line;
+  logic                                   snoop_result_valid;
+  logic [QUEUE_BITS-1:0]                  snoop_result_queue;
+  logic [LINE_POINTER_BITS-1:0]           snoop_result_line;
+  logic [LINE_POINTER_BITS-1:0]           snoop_result_staged_line;
+  logic [5:0]                             snoop_result_staged_fill;
+  logic [LINE_BITS-1:0]                   snoop_result_data;
+  logic                                   snoop_response_valid;
+  logic                                   snoop_response_hit;
+  logic [QUEUE_BITS-1:0]                  snoop_response_queue;
+  logic [5:0]                             snoop_response_fill;
+  logic [LINE_BITS-1:0]                   snoop_response_data;
+
+  pop_scheduler #(.BANKS(BANKS)) u_scheduler (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .grant_valid          (grant_valid),
+    .grant_port           (grant_port),
+    .grant_queue          (grant_queue),
+    .grant_tail           (grant_tail),
+    .grant_length         (grant_length),
+    .grant_size           (grant_size),
+    .grant_base           (grant_base),
+    .clear_valid          (clear_valid),
+    .clear_queue          (clear_queue),
+    .clear_ready          (clear_ready),
+    .sched_avail          (sched_avail),
+    .sched_header         (sched_header),
+    .line_valid           (line_valid),
+    .sched_pop            (sched_pop),
+    .snoop_request_valid  (snoop_request_valid),
+    .snoop_request_queue  (snoop_request_queue),
+    .snoop_request_line   (snoop_request_line),
+    .frame_phase          (frame_phase),
+    .frame_reserve_valid  (frame_reserve_valid),
+    .frame_reserve_clear  (frame_reserve_clear),
+    .frame_reserve_port   (frame_reserve_port),
+    .frame_reserve_queue  (frame_reserve_queue),
+    .frame_reserve_read   (frame_reserve_read),
+    .frame_reserve_write  (frame_reserve_write),
+    .frame_reserve_spill  (frame_reserve_spill),
+    .frame_reserve_index  (frame_reserve_index),
+    .snoop_reserve_valid  (snoop_reserve_valid),
+    .snoop_reserve_queue  (snoop_reserve_queue),
+    .snoop_reserve_line   (snoop_reserve_line),
+    .line_reserve_valid   (line_reserve_valid),
+    .line_reserve_source  (line_reserve_source),
+    .line_reserve_address (line_reserve_address),
+    .line_reserve_queue   (line_reserve_queue),
+    .line_reserve_line    (line_reserve_line),
+    .tail_reserve_valid   (tail_reserve_valid),
+    .tail_reserve_port    (tail_reserve_port),
+    .tail_reserve_queue   (tail_reserve_queue),
+    .tail_reserve_pointer (tail_reserve_pointer),
+    .holder_load          (holder_load)
+  );
+
+  staging_cache #(.BANKS(BANKS)) u_staging (
+    .clk                      (clk),
+    .rst_n                    (rst_n),
+    .test_mode                (1'b0),
+    .frame_phase              (frame_phase),
+    .frame_reserve_valid      (frame_reserve_valid),
+    .frame_reserve_clear      (frame_reserve_clear),
+    .frame_reserve_port       (frame_reserve_port),
+    .frame_reserve_queue      (frame_reserve_queue),
+    .frame_reserve_read       (frame_reserve_read),
+    .frame_reserve_write      (frame_reserve_write),
+    .frame_reserve_spill      (frame_reserve_spill),
+    .frame_reserve_index      (frame_reserve_index),
+    .snoop_reserve_valid      (snoop_reserve_valid),
+    .snoop_reserve_queue      (snoop_reserve_queue),
+    .snoop_reserve_line       (snoop_reserve_line),
+    .line_mask                (line_mask),
+    .line_data                (line_data),
+    .line_spill               (line_spill),
+    .merge_line               (merge_line),
+    .staging_ready            (staging_ready),
+    .snoop_result_valid       (snoop_result_valid),
+    .snoop_result_queue       (snoop_result_queue),
+    .snoop_result_line        (snoop_result_line),
+    .snoop_result_staged_line (snoop_result_staged_line),
+    .snoop_result_staged_fill (snoop_result_staged_fill),
+    .snoop_result_data        (snoop_result_data)
+  );
+
+  snoop_unit u_snoop (
+    .clk                      (clk),
+    .rst_n                    (rst_n),
+    .context_ready            (1'b1),
+    .staging_ready            (staging_ready),
+    .frame_phase              (frame_phase),
+    .mesh_snp_valid           (mesh_snp_valid),
+    .mesh_snp_queue           (mesh_snp_queue),
+    .mesh_snp_line            (mesh_snp_line),
+    .mesh_snp_ready           (mesh_snp_ready),
+    .snoop_request_valid      (snoop_request_valid),
+    .snoop_request_queue      (snoop_request_queue),
+    .snoop_request_line       (snoop_request_line),
+    .snoop_result_valid       (snoop_result_valid),
+    .snoop_result_queue       (snoop_result_queue),
+    .snoop_result_line        (snoop_result_line),
+    .snoop_result_staged_line (snoop_result_staged_line),
+    .snoop_result_staged_fill (snoop_result_staged_fill),
+    .snoop_result_data        (snoop_result_data),
+    .snoop_response_valid     (snoop_response_valid),
+    .snoop_response_hit       (snoop_response_hit),
+    .snoop_response_queue     (snoop_response_queue),
+    .snoop_response_fill      (snoop_response_fill),
+    .snoop_response_data      (snoop_response_data),
+    .event_snoop              (event_snoop),
+    .event_snoop_hit          (event_snoop_hit)
+  );
+
+  east_egress #(.BANKS(BANKS)) u_egress (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .test_mode            (1'b0),
+    .line_reserve_valid   (line_reserve_valid),
+    .line_reserve_source  (line_reserve_source),
+    .line_reserve_address (line_reserve_address),
+    .line_reserve_queue   (line_reserve_queue),
+    .line_reserve_line    (line_reserve_line),
+    .tail_reserve_valid   (tail_reserve_valid),
+    .tail_reserve_port    (tail_reserve_port),
+    .tail_reserve_queue   (tail_reserve_queue),
+    .tail_reserve_pointer (tail_reserve_pointer),
+    .holder_load          (holder_load),
+    .line_data            (line_data),
+    .line_abort           (line_abort),
+    .merge_line           (merge_line),
+    .snoop_response_valid (snoop_response_valid),
+    .snoop_response_hit   (snoop_response_hit),
+    .snoop_response_queue (snoop_response_queue),
+    .snoop_response_fill  (snoop_response_fill),
+    .snoop_response_data  (snoop_response_data),
+    .mesh_wr_valid        (mesh_wr_valid),
+    .mesh_wr_addr         (mesh_wr_addr),
+    .mesh_wr_data         (mesh_wr_data),
+    .mesh_tail_valid      (mesh_tail_valid),
+    .mesh_tail_queue      (mesh_tail_queue),
+    .mesh_tail_ptr        (mesh_tail_ptr),
+    .mesh_tail_abort      (mesh_tail_abort),
+    .mesh_snp_rsp_valid   (mesh_snp_rsp_valid),
+    .mesh_snp_rsp_hit     (mesh_snp_rsp_hit),
+    .mesh_snp_rsp_queue   (mesh_snp_rsp_queue),
+    .mesh_snp_rsp_fill    (mesh_snp_rsp_fill),
+    .mesh_snp_rsp_data    (mesh_snp_rsp_data),
+    .event_tail_update    (event_tail_update),
+    .event_abort          (event_abort)
+  );
+
+  // ---------------------------------------------------------------- model
+
+  typedef struct {
+    int  port;
+    int  queue;
+    int  tail;
+    int  length;
+    bit  abort;
+    int  pops;
+    int  popped;
+    int  granted_cycle;
+    int  tail_cycle;
+  } message_t;
+
+  typedef struct packed {
+    logic [LINE_BYTES-1:0]      mask;
+    logic [LINE_BITS-1:0]       data;
+    logic [8*SPILL_BYTES-1:0]   spill;
+    logic                       abort;
+  } record_t;
+
+  typedef struct {
+    int       message;
+    int       line;
+    int       earliest;
+    int       latest;
+    logic [LINE_BITS-1:0] data;
+  } expected_line_t;
+
+  typedef struct {
+    int  queue;
+    int  pointer;
+    bit  abort;
+    int  message;
+  } expected_tail_t;
+
+  typedef struct {
+    int  taken;
+    int  queue;
+    int  line;
+    bit  exact;
+  } snoop_t;
+
+  int                cycle;
+  int                passed;
+  int                failed;
+  string             test;
+
+  message_t          messages[$];
+  int                port_messages[PORTS][$];
+  int                port_first_open[PORTS];
+  int                port_avail_given[PORTS];
+  int                port_popped[PORTS];
+  int                port_done[PORTS];
+  record_t           records[PORTS][int];
+  int                header_raised[PORTS];
+  int                header_drop[PORTS];
+
+  int                queue_size[256];
+  longint            queue_base[256];
+  int                queue_tail[256];
+  int                queue_outstanding[256];
+  int                queue_last_grant[256];
+  int                queue_staged_end[256];
+  bit                queue_staged_valid[256];
+  logic [7:0]        memory[int];
+  int                line_left[int];
+  expected_line_t    expected_lines[256][$];
+  expected_tail_t    expected_tails[int];
+  snoop_t            snoops[$];
+
+  int                grant_requests_port[$];
+  int                grant_requests_queue[$];
+  int                grant_requests_length[$];
+  bit                grant_requests_abort[$];
+  int                last_grant_cycle;
+  int                clear_requests[$];
+  int                snoop_requests_queue[$];
+  int                snoop_requests_line[$];
+
+  bit                random_traffic;
+  int                traffic_queues[$];
+  int                avail_percent;
+  int                snoop_percent;
+  int                header_percent;
+  int                lines_seen;
+  int                tails_seen;
+  int                snoops_seen;
+  int                snoop_hits;
+  int                bypass_merge_count;
+  int                bypass_spill_count;
+
+  function automatic void check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL cycle %0d: %s", cycle, what);
+    end
+  endfunction
+
+  function automatic logic [7:0] payload_byte(input int message, input int index);
+    int value;
+
+    value = (message * 131 + index * 29 + 7) ^ (index >> 3);
+    return 8'(value);
+  endfunction
+
+  function automatic int memory_key(input int queue, input int pointer);
+    return queue * POINTER_SPAN + (pointer % POINTER_SPAN);
+  endfunction
+
+  function automatic logic [7:0] memory_byte(input int queue, input int pointer);
+    int key;
+
+    key = memory_key(queue, pointer);
+    return memory.exists(key) ? memory[key] : 8'h00;
+  endfunction
+
+  function automatic int pops_of(input int length);
+    return (length == 0) ? 1 : (length + FLIT_BYTES - 1) / FLIT_BYTES;
+  endfunction
+
+  // Bytes k of a message with first byte at pointer t lie in line (t+k)/64.
+  // Pointers are kept unbounded here and reduced only when compared.
+  function automatic record_t make_record(input int id, input int pop, output int completed_line);
+    record_t    record;
+    message_t   m;
+    int         first;
+    int         last;
+    bit         is_last;
+
+    m              = messages[id];
+    record         = '0;
+    record.abort   = m.abort;
+    completed_line = -1;
+    first          = FLIT_BYTES * pop;
+    last           = (FLIT_BYTES * pop + FLIT_BYTES < m.length) ? FLIT_BYTES * pop + FLIT_BYTES : m.length;
+    is_last        = pop == m.pops - 1;
+
+    for (int k = first; k < last; k++) begin
+      if (((m.tail + k) % LINE_BYTES) == LINE_BYTES - 1) begin
+        completed_line = (m.tail + k) / LINE_BYTES;
+      end
+    end
+
+    if (completed_line >= 0 || (is_last && m.length > 0)) begin
+      int record_line;
+
+      record_line = (completed_line >= 0) ? completed_line : (m.tail + m.length - 1) / LINE_BYTES;
+      for (int k = 0; k < m.length; k++) begin
+        if ((m.tail + k) / LINE_BYTES == record_line) begin
+          int position;
+
+          position = (m.tail + k) % LINE_BYTES;
+          record.mask[position] = 1'b1;
+          record.data[8*position +: 8] = m.abort ? 8'h00 : payload_byte(id, k);
+        end
+        if (is_last && completed_line >= 0 && (m.tail + k) / LINE_BYTES == completed_line + 1) begin
+          int position;
+
+          position = (m.tail + k) % LINE_BYTES;
+          record.spill[8*position +: 8] = m.abort ? 8'h00 : payload_byte(id, k);
+        end
+      end
+    end
+    return record;
+  endfunction
+
+  function automatic logic [LINE_BITS-1:0] memory_line(input int queue, input int line);
+    logic [LINE_BITS-1:0] data;
+
+    for (int j = 0; j < LINE_BYTES; j++) begin
+      data[8*j +: 8] = memory_byte(queue, line * LINE_BYTES + j);
+    end
+    return data;
+  endfunction
+
+  function automatic longint line_address(input int queue, input int line);
+    return queue_base[queue] + longint'(line % (1 << queue_size[queue]));
+  endfunction
+
+  function automatic int queue_of_address(input longint address);
+    return int'(address >> 12);
+  endfunction
+
+  // ---------------------------------------------------------------- traffic
+
+  function automatic void request_grant(input int port, input int queue, input int length, input bit abort);
+    grant_requests_port.push_back(port);
+    grant_requests_queue.push_back(queue);
+    grant_requests_length.push_back(length);
+    grant_requests_abort.push_back(abort);
+  endfunction
+
+  // A partition may ask again only once its last message has had its last
+  // pop at the buffer, which the bench takes as three cycles after sched_pop.
+  function automatic bit port_can_take(input int port);
+    int open;
+
+    open = port_messages[port].size() - port_first_open[port];
+    if (cycle < port_done[port] + 3) begin
+      open++;
+    end
+    return open < 2;
+  endfunction
+
+  task automatic issue_grant();
+    message_t m;
+    int       id;
+    int       index;
+
+    grant_valid <= 1'b0;
+    if (grant_requests_port.size() == 0 || cycle < last_grant_cycle + 2) begin
+      return;
+    end
+
+    index = -1;
+    for (int i = 0; i < grant_requests_port.size(); i++) begin
+      if (index < 0 && port_can_take(grant_requests_port[i])) begin
+        index = i;
+      end
+    end
+    if (index < 0) begin
+      return;
+    end
+
+    m.port          = grant_requests_port[index];
+    m.queue         = grant_requests_queue[index];
+    m.length        = grant_requests_length[index];
+    m.abort         = grant_requests_abort[index];
+    m.tail          = queue_tail[m.queue];
+    m.pops          = pops_of(m.length);
+    m.popped        = 0;
+    m.granted_cycle = cycle;
+    m.tail_cycle    = -1;
+    grant_requests_port.delete(index);
+    grant_requests_queue.delete(index);
+    grant_requests_length.delete(index);
+    grant_requests_abort.delete(index);
+
+    id = messages.size();
+    messages.push_back(m);
+    port_messages[m.port].push_back(id);
+    for (int k = 0; k < m.length; k++) begin
+      memory[memory_key(m.queue, m.tail + k)] = m.abort ? 8'h00 : payload_byte(id, k);
+    end
+    queue_tail[m.queue] = (m.tail + m.length) % POINTER_SPAN;
+    queue_outstanding[m.queue]++;
+    queue_last_grant[m.queue] = cycle;
+    last_grant_cycle = cycle;
+
+    grant_valid  <= 1'b1;
+    grant_port   <= 2'(m.port);
+    grant_queue  <= 8'(m.queue);
+    grant_tail   <= POINTER_BITS'(m.tail);
+    grant_length <= LENGTH_BITS'(m.length);
+    grant_size   <= SIZE_BITS'(queue_size[m.queue]);
+    grant_base   <= BASE_BITS'(queue_base[m.queue]);
+  endtask
+
+  // Pops of a message become available from three cycles after its grant,
+  // the earliest the partition can see alloc_rsp through both registers.
+  function automatic int port_pops_ready(input int port);
+    int count;
+
+    count = 0;
+    foreach (port_messages[port][i]) begin
+      message_t m;
+
+      m = messages[port_messages[port][i]];
+      if (cycle >= m.granted_cycle + 3) begin
+        count += m.pops;
+      end
+    end
+    return count;
+  endfunction
+
+  // ---------------------------------------------------------------- clock and checks
+
+  always #0.5 clk = !clk;
+
+  always @(posedge clk) begin
+    // observe the cycle that has just ended, drive the next one
+    cycle = cycle + 1;
+
+    if (rst_n) begin
+      observe_pops();
+      observe_lines();
+      observe_tails();
+      observe_snoops();
+    end
+
+    drive_records();
+    if (rst_n && staging_ready) begin
+      issue_grant();
+      drive_avail();
+      drive_headers();
+      drive_snoops();
+      drive_clears();
+    end
+  end
+
+  task automatic observe_pops();
+    for (int p = 0; p < PORTS; p++) begin
+      if (sched_pop[p]) begin
+        int       id;
+        int       completed_line;
+        message_t m;
+        record_t  record;
+
+        check(port_popped[p] < port_avail_given[p], $sformatf("port %0d popped without an available pop", p));
+        check(port_first_open[p] < port_messages[p].size(), $sformatf("port %0d popped with no granted message", p));
+        port_popped[p]++;
+        if (port_first_open[p] >= port_messages[p].size()) begin
+          continue;
+        end
+        id = port_messages[p][port_first_open[p]];
+        m  = messages[id];
+
+        record = make_record(id, m.popped, completed_line);
+        records[p][cycle + 8 - 1] = record;
+
+        if (completed_line >= 0) begin
+          expected_line_t e;
+
+          e.message  = id;
+          e.line     = completed_line;
+          e.earliest = cycle - 1 + 13;
+          e.latest   = cycle - 1 + 15;
+          e.data     = memory_line(m.queue, completed_line);
+          expected_lines[m.queue].push_back(e);
+        end
+
+        messages[id].popped++;
+        if (messages[id].popped == m.pops) begin
+          expected_tail_t t;
+
+          t.queue   = m.queue;
+          t.pointer = (m.tail + m.length) % POINTER_SPAN;
+          t.abort   = m.abort;
+          t.message = id;
+          check(!expected_tails.exists(cycle - 1 + 15), "two tail updates booked for one cycle");
+          expected_tails[cycle - 1 + 15] = t;
+          messages[id].tail_cycle = cycle - 1 + 15;
+          port_first_open[p]++;
+          port_done[p] = cycle - 1;
+        end
+      end
+    end
+  endtask
+
+  task automatic observe_lines();
+    if (mesh_wr_valid) begin
+      int              queue;
+      expected_line_t  e;
+
+      lines_seen++;
+      queue = queue_of_address(longint'(mesh_wr_addr));
+      check(queue < 256 && expected_lines[queue].size() > 0, $sformatf("unexpected line write at %h", mesh_wr_addr));
+      if (queue < 256 && expected_lines[queue].size() > 0) begin
+        e = expected_lines[queue].pop_front();
+        check(longint'(mesh_wr_addr) == line_address(queue, e.line),
+              $sformatf("queue %0d line %0d written at %h, expected %h", queue, e.line, mesh_wr_addr, line_address(queue, e.line)));
+        check(mesh_wr_data == e.data, $sformatf("queue %0d line %0d data\n  got  %h\n  want %h", queue, e.line, mesh_wr_data, e.data));
+        check(cycle - 1 >= e.earliest && cycle - 1 <= e.latest,
+              $sformatf("queue %0d line %0d left in cycle %0d, booked %0d to %0d", queue, e.line, cycle - 1, e.earliest, e.latest));
+        line_left[queue * LINE_SPAN + (e.line % LINE_SPAN)] = cycle - 1;
+      end
+    end
+  endtask
+
+  task automatic observe_tails();
+    bit expected;
+
+    expected = expected_tails.exists(cycle - 1);
+    check(mesh_tail_valid == expected, $sformatf("tail update %0b, expected %0b", mesh_tail_valid, expected));
+    check(event_tail_update == mesh_tail_valid, "tail update event");
+    check(event_abort == (mesh_tail_valid && mesh_tail_abort), "abort event");
+    if (expected) begin
+      expected_tail_t t;
+
+      t = expected_tails[cycle - 1];
+      expected_tails.delete(cycle - 1);
+      if (mesh_tail_valid) begin
+        tails_seen++;
+        check(mesh_tail_queue == 8'(t.queue) && mesh_tail_ptr == POINTER_BITS'(t.pointer) && mesh_tail_abort == t.abort,
+              $sformatf("tail update q %0d ptr %0d abort %0b, expected q %0d ptr %0d abort %0b",
+                        mesh_tail_queue, mesh_tail_ptr, mesh_tail_abort, t.queue, t.pointer, t.abort));
+
+        // every line of the message has left by now
+        foreach (expected_lines[t.queue][i]) begin
+          check(expected_lines[t.queue][i].message != t.message,
+                $sformatf("queue %0d line %0d still waits at its tail update", t.queue, expected_lines[t.queue][i].line));
+        end
+
+        queue_outstanding[t.queue]--;
+        queue_staged_end[t.queue]   = t.pointer;
+        queue_staged_valid[t.queue] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic observe_snoops();
+    if (mesh_snp_valid && mesh_snp_ready) begin
+      snoop_t s;
+
+      s.taken = cycle - 1;
+      s.queue = mesh_snp_queue;
+      s.line  = mesh_snp_line;
+      s.exact = queue_outstanding[s.queue] == 0;
+      snoops.push_back(s);
+    end
+
+    check(event_snoop == mesh_snp_rsp_valid, "snoop event");
+    check(event_snoop_hit == (mesh_snp_rsp_valid && mesh_snp_rsp_hit), "snoop hit event");
+
+    if (snoops.size() > 0 && snoops[0].taken + 16 == cycle - 1) begin
+      snoop_t                s;
+      int                    end_pointer;
+      int                    staged_line;
+      int                    staged_fill;
+      bit                    want_hit;
+      int                    key;
+      logic [LINE_BITS-1:0]  want_data;
+
+      s = snoops.pop_front();
+      snoops_seen++;
+      check(mesh_snp_rsp_valid, $sformatf("no snoop response 16 cycles after cycle %0d", s.taken));
+      check(mesh_snp_rsp_queue == 8'(s.queue), "snoop response queue");
+      if (mesh_snp_rsp_hit) begin
+        snoop_hits++;
+      end
+
+      end_pointer = queue_staged_end[s.queue];
+      staged_line = (end_pointer / LINE_BYTES) % LINE_SPAN;
+      staged_fill = end_pointer % LINE_BYTES;
+      if (s.exact && queue_last_grant[s.queue] < s.taken) begin
+        want_hit = queue_staged_valid[s.queue] && staged_fill != 0 && staged_line == s.line;
+        check(mesh_snp_rsp_hit == want_hit,
+              $sformatf("snoop q %0d line %0d hit %0b, expected %0b", s.queue, s.line, mesh_snp_rsp_hit, want_hit));
+        if (want_hit) begin
+          check(mesh_snp_rsp_fill == 6'(staged_fill), "snoop fill");
+        end
+      end
+
+      key = s.queue * LINE_SPAN + s.line;
+      if (line_left.exists(key) && line_left[key] <= s.taken) begin
+        check(!mesh_snp_rsp_hit, $sformatf("snoop q %0d line %0d hit after the line left", s.queue, s.line));
+      end
+
+      want_data = '0;
+      if (mesh_snp_rsp_hit) begin
+        for (int j = 0; j < LINE_BYTES; j++) begin
+          if (j < int'(mesh_snp_rsp_fill)) begin
+            want_data[8*j +: 8] = memory_byte(s.queue, s.line * LINE_BYTES + j);
+          end
+        end
+        check(mesh_snp_rsp_fill != 6'd0, "snoop hit with fill 0");
+      end else begin
+        check(mesh_snp_rsp_fill == 6'd0, "snoop miss with a fill");
+      end
+      check(mesh_snp_rsp_data == want_data,
+            $sformatf("snoop q %0d line %0d fill %0d data\n  got  %h\n  want %h", s.queue, s.line, mesh_snp_rsp_fill, mesh_snp_rsp_data, want_data));
+    end else if (snoops.size() == 0 || snoops[0].taken + 16 != cycle - 1) begin
+      check(!mesh_snp_rsp_valid, "snoop response with no snoop 16 cycles before");
+    end
+  endtask
+
+  // Both bypasses are counted in the merge cycle of each bank.
+  int bypass_merge_per_bank[BANKS];
+  int bypass_spill_per_bank[BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bypass_probe
+    initial begin
+      bypass_merge_per_bank[b] = 0;
+      bypass_spill_per_bank[b] = 0;
+    end
+
+    always @(posedge clk) begin
+      if (rst_n && frame_phase && u_staging.g_bank[b].u_bank.stage2.valid
+          && !u_staging.g_bank[b].u_bank.stage2.snoop && !u_staging.g_bank[b].u_bank.stage2.clear
+          && u_staging.g_bank[b].u_bank.stage2_bypass) begin
+        if (u_staging.g_bank[b].u_bank.stage2_bypass_spill) begin
+          bypass_spill_per_bank[b]++;
+        end else begin
+          bypass_merge_per_bank[b]++;
+        end
+      end
+    end
+  end
+
+  function automatic void count_bypasses();
+    bypass_merge_count = 0;
+    bypass_spill_count = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      bypass_merge_count += bypass_merge_per_bank[b];
+      bypass_spill_count += bypass_spill_per_bank[b];
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- drivers
+
+  task automatic drive_records();
+    for (int p = 0; p < PORTS; p++) begin
+      if (records[p].exists(cycle)) begin
+        line_valid[p] <= 1'b1;
+        line_abort[p] <= records[p][cycle].abort;
+        line_mask[p]  <= records[p][cycle].mask;
+        line_data[p]  <= records[p][cycle].data;
+        line_spill[p] <= records[p][cycle].spill;
+        records[p].delete(cycle);
+      end else begin
+        line_valid[p] <= 1'b0;
+        line_abort[p] <= 1'b0;
+        line_mask[p]  <= {$urandom, $urandom};
+        line_data[p]  <= {16{$urandom}};
+        line_spill[p] <= {4{$urandom}};
+      end
+    end
+  endtask
+
+  task automatic drive_avail();
+    for (int p = 0; p < PORTS; p++) begin
+      bit give;
+
+      give = port_avail_given[p] < port_pops_ready(p) && ($urandom_range(99) < avail_percent);
+      sched_avail[p] <= give;
+      if (give) begin
+        port_avail_given[p]++;
+      end
+    end
+  endtask
+
+  // A raised header must see a pop-free cycle of its port within five cycles;
+  // the partition then takes three cycles to lower sched_header.
+  task automatic drive_headers();
+    for (int p = 0; p < PORTS; p++) begin
+      if (header_raised[p] >= 0) begin
+        if (header_drop[p] < 0 && !sched_pop[p] && cycle - 1 >= header_raised[p]) begin
+          header_drop[p] = cycle - 1 + 3;
+        end
+        if (header_drop[p] < 0) begin
+          check(cycle - 1 <= header_raised[p] + 5, $sformatf("port %0d header waited past five cycles", p));
+          if (cycle - 1 > header_raised[p] + 5) begin
+            header_drop[p] = cycle;
+          end
+        end
+        if (header_drop[p] >= 0 && cycle >= header_drop[p]) begin
+          sched_header[p] <= 1'b0;
+          header_raised[p] = -1;
+          header_drop[p]   = -1;
+        end
+      end else if ($urandom_range(99) < header_percent) begin
+        sched_header[p] <= 1'b1;
+        header_raised[p] = cycle;
+      end
+    end
+  endtask
+
+  task automatic drive_snoops();
+    if (mesh_snp_valid && mesh_snp_ready) begin
+      mesh_snp_valid <= 1'b0;
+    end
+    if (!(mesh_snp_valid && !mesh_snp_ready) && snoop_requests_queue.size() > 0) begin
+      mesh_snp_valid <= 1'b1;
+      mesh_snp_queue <= 8'(snoop_requests_queue.pop_front());
+      mesh_snp_line  <= LINE_POINTER_BITS'(snoop_requests_line.pop_front());
+    end else if (random_traffic && !(mesh_snp_valid && !mesh_snp_ready) && $urandom_range(99) < snoop_percent) begin
+      int queue;
+      int line;
+
+      queue = traffic_queues[$urandom_range(traffic_queues.size() - 1)];
+      line  = ((queue_tail[queue] / LINE_BYTES) - int'($urandom_range(2)) + LINE_SPAN) % LINE_SPAN;
+      mesh_snp_valid <= 1'b1;
+      mesh_snp_queue <= 8'(queue);
+      mesh_snp_line  <= LINE_POINTER_BITS'(line);
+    end
+  endtask
+
+  task automatic drive_clears();
+    if (clear_valid && clear_ready) begin
+      clear_valid <= 1'b0;
+    end else if (!clear_valid && clear_requests.size() > 0) begin
+      int queue;
+
+      queue = clear_requests.pop_front();
+      clear_valid <= 1'b1;
+      clear_queue <= 8'(queue);
+      queue_tail[queue]         = 0;
+      queue_staged_end[queue]   = 0;
+      queue_staged_valid[queue] = 1'b1;
+    end
+  endtask
+
+  // ---------------------------------------------------------------- tests
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit all_popped();
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_first_open[p] != port_messages[p].size()) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_quiet();
+    int idle;
+
+    idle = 0;
+    while (idle < 40) begin
+      @(posedge clk);
+      if (grant_requests_port.size() == 0 && all_popped() && expected_tails.size() == 0 && snoops.size() == 0
+          && snoop_requests_queue.size() == 0 && !mesh_snp_valid && !clear_valid && clear_requests.size() == 0) begin
+        idle++;
+      end else begin
+        idle = 0;
+      end
+    end
+  endtask
+
+  task automatic snoop_staged(input int queue);
+    snoop_requests_queue.push_back(queue);
+    snoop_requests_line.push_back((queue_tail[queue] / LINE_BYTES) % LINE_SPAN);
+  endtask
+
+  // a message that brings the queue's tail to the given line offset
+  task automatic align_queue(input int port, input int queue, input int offset);
+    int length;
+
+    length = (offset - (queue_tail[queue] % LINE_BYTES) + 2 * LINE_BYTES) % LINE_BYTES;
+    request_grant(port, queue, length + LINE_BYTES, 1'b0);
+    wait_quiet();
+  endtask
+
+  // A completing merge with spill, then two cycles later a merge to the same
+  // queue at the spill's offset, which must take the new-tail register.
+  task automatic test_spill_bypass(input int queue);
+    align_queue(0, queue, 56);
+    request_grant(0, queue, 16, 1'b0);
+    request_grant(1, queue, 8, 1'b0);
+    wait_quiet();
+    snoop_staged(queue);
+    wait_quiet();
+  endtask
+
+  // Two partial merges to one queue two cycles apart take the merge register.
+  task automatic test_merge_bypass(input int queue);
+    align_queue(2, queue, 8);
+    request_grant(2, queue, 8, 1'b0);
+    request_grant(3, queue, 8, 1'b0);
+    request_grant(0, queue, 40, 1'b0);
+    wait_quiet();
+    snoop_staged(queue);
+    wait_quiet();
+  endtask
+
+  task automatic test_directed();
+    int first_queue;
+
+    first_queue = 8;
+    avail_percent = 100;
+    for (int b = 0; b < BANKS; b++) begin
+      test_spill_bypass(first_queue + b);
+      test_merge_bypass(first_queue + 4 + b);
+    end
+
+    avail_percent = 85;
+
+    // zero-length, exact line, long and aborted messages
+    request_grant(1, 20, 0, 1'b0);
+    request_grant(2, 20, 64, 1'b0);
+    request_grant(3, 20, 200, 1'b0);
+    request_grant(0, 20, 0, 1'b0);
+    request_grant(1, 20, 130, 1'b1);
+    request_grant(2, 20, 7, 1'b0);
+    wait_quiet();
+    snoop_staged(20);
+    wait_quiet();
+
+    // a queue of two lines wraps its host address
+    request_grant(0, 30, 100, 1'b0);
+    request_grant(1, 30, 20, 1'b0);
+    request_grant(2, 30, 70, 1'b0);
+    wait_quiet();
+
+    // clearing: the staged line is gone, and the queue starts again at 0
+    snoop_staged(20);
+    wait_quiet();
+    clear_requests.push_back(20);
+    wait_quiet();
+    snoop_requests_queue.push_back(20);
+    snoop_requests_line.push_back(0);
+    request_grant(3, 20, 24, 1'b0);
+    wait_quiet();
+    snoop_staged(20);
+    wait_quiet();
+
+    count_bypasses();
+    check(bypass_spill_count > 0, "no merge took the new-tail register");
+    check(bypass_merge_count > 0, "no merge took the merge register");
+  endtask
+
+  task automatic test_random(input int messages_to_send);
+    random_traffic = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      traffic_queues.push_back(40 + i);
+    end
+    for (int i = 0; i < messages_to_send; i++) begin
+      int length;
+      int kind;
+
+      kind = $urandom_range(9);
+      case (kind)
+        0:       length = 0;
+        1, 2, 3: length = $urandom_range(1, 24);
+        4, 5:    length = $urandom_range(25, 80);
+        6, 7:    length = $urandom_range(81, 260);
+        default: length = 16 * $urandom_range(1, 12);
+      endcase
+      request_grant($urandom_range(3), traffic_queues[$urandom_range(5)], length, $urandom_range(19) == 0);
+      if (grant_requests_port.size() > 8) begin
+        wait_cycles(2 * (grant_requests_port.size() - 8));
+      end
+    end
+    while (grant_requests_port.size() != 0) begin
+      @(posedge clk);
+    end
+    random_traffic = 1'b0;
+    wait_quiet();
+    foreach (traffic_queues[i]) begin
+      snoop_staged(traffic_queues[i]);
+    end
+    wait_quiet();
+  endtask
+
+  // ---------------------------------------------------------------- main
+
+  initial begin
+    int seed;
+
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "directed";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+
+    cycle            = 0;
+    passed           = 0;
+    failed           = 0;
+    last_grant_cycle = -10;
+    random_traffic   = 1'b0;
+    avail_percent    = 85;
+    snoop_percent    = 20;
+    header_percent   = 5;
+    for (int p = 0; p < PORTS; p++) begin
+      port_first_open[p]  = 0;
+      port_avail_given[p] = 0;
+      port_popped[p]      = 0;
+      port_done[p]        = -10;
+      header_raised[p]    = -1;
+      header_drop[p]      = -1;
+    end
+    for (int q = 0; q < 256; q++) begin
+      queue_size[q]         = (q == 30) ? 1 : 4 + (q % 6);
+      queue_base[q]         = longint'(q) << 12;
+      queue_tail[q]         = (q * 977) % POINTER_SPAN;
+      queue_outstanding[q]  = 0;
+      queue_last_grant[q]   = -100;
+      queue_staged_end[q]   = 0;
+      queue_staged_valid[q] = 1'b0;
+    end
+
+    wait_cycles(5);
+    rst_n <= 1'b1;
+    wait_cycles(2);
+    while (!staging_ready) begin
+      @(posedge clk);
+    end
+    check(cycle < 150, "index clearing took too long");
+
+    // before any traffic every queue misses
+    for (int q = 0; q < 4; q++) begin
+      snoop_requests_queue.push_back(q);
+      snoop_requests_line.push_back(0);
+    end
+    wait_quiet();
+
+    case (test)
+      "random": begin
+        test_random(600);
+      end
+      default: begin
+        test_directed();
+      end
+    endcase
+
+    for (int q = 0; q < 256; q++) begin
+      check(expected_lines[q].size() == 0, $sformatf("queue %0d has %0d lines never written", q, expected_lines[q].size()));
+    end
+    check(expected_tails.size() == 0, "tail updates never posted");
+
+    count_bypasses();
+    $display("lines %0d, tail updates %0d, snoops %0d (%0d hits), merge bypasses %0d, new-tail bypasses %0d",
+             lines_seen, tails_seen, snoops_seen, snoop_hits, bypass_merge_count, bypass_spill_count);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $error("top datapath testbench failed");
+    end
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("FAIL: watchdog");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
