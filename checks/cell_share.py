@@ -24,7 +24,7 @@ def main():
     parser.add_argument("--level", required=True, choices=sorted(HOLD_AREA_PCT))
     parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF")
     parser.add_argument("--partition-def", help="at the top, the partition's final DEF, counted once for each of its copies")
-    parser.add_argument("--hold", default="hold*", help="instance names of the hold buffers")
+    parser.add_argument("--hold", default="hold[0-9]*", help="instance names of the hold buffers, as the repair names them")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro beyond the kit's")
     parser.add_argument("--pending")
     args = parser.parse_args()

@@ -240,8 +240,10 @@ def measure_macros(outcome, design, masters, netlist):
             continue
         lx, ly = sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)
         facing = TURNS.get(macro.orient, {}).get(side)
-        toward = max(SIDES, key=lambda s: SIDES[s][0] * (lx - mx) + SIDES[s][1] * (ly - my))
-        if facing != toward:
+        # The logic must lie in front of the pin edge, beyond the line of that edge.
+        ahead = {"west": box[0] - lx, "east": lx - box[2], "south": box[1] - ly, "north": ly - box[3]}
+        if facing is None or ahead[facing] <= 0:
+            toward = max(SIDES, key=lambda s: SIDES[s][0] * (lx - mx) + SIDES[s][1] * (ly - my))
             wrong.append(f"{macro.name} ({macro.orient}) faces {facing}, its logic lies {toward}")
     outcome.item("macro_orientation", checked and not wrong,
                  f"{checked} macros face their logic" if checked and not wrong else "; ".join(wrong[:3]) or "no macro with one pin edge")

@@ -110,10 +110,10 @@ def partition(lockup=True, regfile_orient="FN", pin_east=None, crowd=False, loos
     layout.connect("gated_clk", "core_a", "CLK")
     layout.connect("core_clk", "core_b", "CLK")
     layout.connect("scan_in[0]", "core_a", "SI")
-    layout.cell("hold_0", "BUFx2_ASAP7_75t_R", *next(slot))
+    layout.cell("hold0", "BUFx2_ASAP7_75t_R", *next(slot))
     layout.connect("core_a_qn", "core_a", "QN")
-    layout.connect("core_a_qn", "hold_0", "A")
-    layout.connect("core_a_si", "hold_0", "Y")
+    layout.connect("core_a_qn", "hold0", "A")
+    layout.connect("core_a_si", "hold0", "Y")
     layout.connect("core_a_si", "core_b", "SI")
     layout.connect("scan_out[0]", "core_b", "QN")
 
@@ -150,7 +150,7 @@ def partition(lockup=True, regfile_orient="FN", pin_east=None, crowd=False, loos
     # logic on the register file's pins
     # repaired: the reads all buffered for hold, in SLVT cells
     for bit in range(100):
-        name = f"hold_read_{bit}" if repaired else f"read_{bit}"
+        name = f"hold{bit + 1}" if repaired else f"read_{bit}"
         layout.cell(name, "BUFx12f_ASAP7_75t_SL" if repaired else "BUFx12f_ASAP7_75t_R", *next(slot))
         layout.connect(f"read_data_{bit}", "u_buffer/u_macro", f"rdata_out[{bit % 64}]")
         layout.connect(f"read_data_{bit}", name, "A")

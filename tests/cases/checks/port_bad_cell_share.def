@@ -114,112 +114,112 @@ COMPONENTS 110 ;
 - u_gate/u_cell ICGx1_ASAP7_75t_R + PLACED ( 13500 1270 ) N ;
 - core_a SDFHx1_ASAP7_75t_R + PLACED ( 15000 1270 ) N ;
 - core_b SDFHx1_ASAP7_75t_R + PLACED ( 16500 1270 ) N ;
-- hold_0 BUFx2_ASAP7_75t_R + PLACED ( 18000 1270 ) N ;
+- hold0 BUFx2_ASAP7_75t_R + PLACED ( 18000 1270 ) N ;
 - rx_a SDFHx1_ASAP7_75t_R + PLACED ( 13500 1810 ) N ;
 - rx_b SDFHx1_ASAP7_75t_R + PLACED ( 15000 1810 ) N ;
 - ring_a SDFHx1_ASAP7_75t_R + PLACED ( 16500 1810 ) N ;
 - lockup_0 DLLx1_ASAP7_75t_R + PLACED ( 18000 1810 ) N ;
 - sync_0 DFFHQNx1_ASAP7_75t_R + PLACED ( 13500 2350 ) N ;
-- hold_read_0 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 2350 ) N ;
-- hold_read_1 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 2350 ) N ;
-- hold_read_2 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 2350 ) N ;
-- hold_read_3 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 2890 ) N ;
-- hold_read_4 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 2890 ) N ;
-- hold_read_5 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 2890 ) N ;
-- hold_read_6 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 2890 ) N ;
-- hold_read_7 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 3430 ) N ;
-- hold_read_8 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 3430 ) N ;
-- hold_read_9 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 3430 ) N ;
-- hold_read_10 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 3430 ) N ;
-- hold_read_11 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 3970 ) N ;
-- hold_read_12 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 3970 ) N ;
-- hold_read_13 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 3970 ) N ;
-- hold_read_14 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 3970 ) N ;
-- hold_read_15 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 4510 ) N ;
-- hold_read_16 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 4510 ) N ;
-- hold_read_17 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 4510 ) N ;
-- hold_read_18 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 4510 ) N ;
-- hold_read_19 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 5050 ) N ;
-- hold_read_20 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 5050 ) N ;
-- hold_read_21 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 5050 ) N ;
-- hold_read_22 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 5050 ) N ;
-- hold_read_23 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 5590 ) N ;
-- hold_read_24 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 5590 ) N ;
-- hold_read_25 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 5590 ) N ;
-- hold_read_26 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 5590 ) N ;
-- hold_read_27 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 6130 ) N ;
-- hold_read_28 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 6130 ) N ;
-- hold_read_29 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 6130 ) N ;
-- hold_read_30 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 6130 ) N ;
-- hold_read_31 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 6670 ) N ;
-- hold_read_32 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 6670 ) N ;
-- hold_read_33 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 6670 ) N ;
-- hold_read_34 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 6670 ) N ;
-- hold_read_35 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 7210 ) N ;
-- hold_read_36 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 7210 ) N ;
-- hold_read_37 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 7210 ) N ;
-- hold_read_38 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 7210 ) N ;
-- hold_read_39 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 7750 ) N ;
-- hold_read_40 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 7750 ) N ;
-- hold_read_41 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 7750 ) N ;
-- hold_read_42 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 7750 ) N ;
-- hold_read_43 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 8290 ) N ;
-- hold_read_44 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 8290 ) N ;
-- hold_read_45 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 8290 ) N ;
-- hold_read_46 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 8290 ) N ;
-- hold_read_47 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 8830 ) N ;
-- hold_read_48 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 8830 ) N ;
-- hold_read_49 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 8830 ) N ;
-- hold_read_50 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 8830 ) N ;
-- hold_read_51 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 9370 ) N ;
-- hold_read_52 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 9370 ) N ;
-- hold_read_53 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 9370 ) N ;
-- hold_read_54 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 9370 ) N ;
-- hold_read_55 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 9910 ) N ;
-- hold_read_56 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 9910 ) N ;
-- hold_read_57 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 9910 ) N ;
-- hold_read_58 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 9910 ) N ;
-- hold_read_59 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 10450 ) N ;
-- hold_read_60 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 10450 ) N ;
-- hold_read_61 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 10450 ) N ;
-- hold_read_62 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 10450 ) N ;
-- hold_read_63 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 10990 ) N ;
-- hold_read_64 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 10990 ) N ;
-- hold_read_65 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 10990 ) N ;
-- hold_read_66 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 10990 ) N ;
-- hold_read_67 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 11530 ) N ;
-- hold_read_68 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 11530 ) N ;
-- hold_read_69 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 11530 ) N ;
-- hold_read_70 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 11530 ) N ;
-- hold_read_71 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 12070 ) N ;
-- hold_read_72 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 12070 ) N ;
-- hold_read_73 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 12070 ) N ;
-- hold_read_74 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 12070 ) N ;
-- hold_read_75 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 12610 ) N ;
-- hold_read_76 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 12610 ) N ;
-- hold_read_77 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 12610 ) N ;
-- hold_read_78 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 12610 ) N ;
-- hold_read_79 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 13150 ) N ;
-- hold_read_80 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 13150 ) N ;
-- hold_read_81 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 13150 ) N ;
-- hold_read_82 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 13150 ) N ;
-- hold_read_83 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 13690 ) N ;
-- hold_read_84 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 13690 ) N ;
-- hold_read_85 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 13690 ) N ;
-- hold_read_86 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 13690 ) N ;
-- hold_read_87 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 14230 ) N ;
-- hold_read_88 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 14230 ) N ;
-- hold_read_89 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 14230 ) N ;
-- hold_read_90 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 14230 ) N ;
-- hold_read_91 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 14770 ) N ;
-- hold_read_92 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 14770 ) N ;
-- hold_read_93 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 14770 ) N ;
-- hold_read_94 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 14770 ) N ;
-- hold_read_95 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 15310 ) N ;
-- hold_read_96 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 15310 ) N ;
-- hold_read_97 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 15310 ) N ;
-- hold_read_98 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 15310 ) N ;
-- hold_read_99 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 15850 ) N ;
+- hold1 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 2350 ) N ;
+- hold2 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 2350 ) N ;
+- hold3 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 2350 ) N ;
+- hold4 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 2890 ) N ;
+- hold5 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 2890 ) N ;
+- hold6 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 2890 ) N ;
+- hold7 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 2890 ) N ;
+- hold8 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 3430 ) N ;
+- hold9 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 3430 ) N ;
+- hold10 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 3430 ) N ;
+- hold11 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 3430 ) N ;
+- hold12 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 3970 ) N ;
+- hold13 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 3970 ) N ;
+- hold14 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 3970 ) N ;
+- hold15 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 3970 ) N ;
+- hold16 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 4510 ) N ;
+- hold17 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 4510 ) N ;
+- hold18 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 4510 ) N ;
+- hold19 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 4510 ) N ;
+- hold20 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 5050 ) N ;
+- hold21 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 5050 ) N ;
+- hold22 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 5050 ) N ;
+- hold23 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 5050 ) N ;
+- hold24 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 5590 ) N ;
+- hold25 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 5590 ) N ;
+- hold26 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 5590 ) N ;
+- hold27 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 5590 ) N ;
+- hold28 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 6130 ) N ;
+- hold29 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 6130 ) N ;
+- hold30 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 6130 ) N ;
+- hold31 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 6130 ) N ;
+- hold32 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 6670 ) N ;
+- hold33 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 6670 ) N ;
+- hold34 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 6670 ) N ;
+- hold35 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 6670 ) N ;
+- hold36 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 7210 ) N ;
+- hold37 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 7210 ) N ;
+- hold38 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 7210 ) N ;
+- hold39 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 7210 ) N ;
+- hold40 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 7750 ) N ;
+- hold41 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 7750 ) N ;
+- hold42 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 7750 ) N ;
+- hold43 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 7750 ) N ;
+- hold44 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 8290 ) N ;
+- hold45 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 8290 ) N ;
+- hold46 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 8290 ) N ;
+- hold47 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 8290 ) N ;
+- hold48 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 8830 ) N ;
+- hold49 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 8830 ) N ;
+- hold50 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 8830 ) N ;
+- hold51 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 8830 ) N ;
+- hold52 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 9370 ) N ;
+- hold53 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 9370 ) N ;
+- hold54 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 9370 ) N ;
+- hold55 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 9370 ) N ;
+- hold56 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 9910 ) N ;
+- hold57 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 9910 ) N ;
+- hold58 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 9910 ) N ;
+- hold59 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 9910 ) N ;
+- hold60 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 10450 ) N ;
+- hold61 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 10450 ) N ;
+- hold62 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 10450 ) N ;
+- hold63 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 10450 ) N ;
+- hold64 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 10990 ) N ;
+- hold65 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 10990 ) N ;
+- hold66 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 10990 ) N ;
+- hold67 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 10990 ) N ;
+- hold68 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 11530 ) N ;
+- hold69 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 11530 ) N ;
+- hold70 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 11530 ) N ;
+- hold71 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 11530 ) N ;
+- hold72 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 12070 ) N ;
+- hold73 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 12070 ) N ;
+- hold74 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 12070 ) N ;
+- hold75 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 12070 ) N ;
+- hold76 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 12610 ) N ;
+- hold77 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 12610 ) N ;
+- hold78 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 12610 ) N ;
+- hold79 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 12610 ) N ;
+- hold80 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 13150 ) N ;
+- hold81 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 13150 ) N ;
+- hold82 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 13150 ) N ;
+- hold83 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 13150 ) N ;
+- hold84 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 13690 ) N ;
+- hold85 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 13690 ) N ;
+- hold86 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 13690 ) N ;
+- hold87 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 13690 ) N ;
+- hold88 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 14230 ) N ;
+- hold89 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 14230 ) N ;
+- hold90 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 14230 ) N ;
+- hold91 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 14230 ) N ;
+- hold92 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 14770 ) N ;
+- hold93 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 14770 ) N ;
+- hold94 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 14770 ) N ;
+- hold95 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 14770 ) N ;
+- hold96 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 15310 ) N ;
+- hold97 BUFx12f_ASAP7_75t_SL + PLACED ( 15000 15310 ) N ;
+- hold98 BUFx12f_ASAP7_75t_SL + PLACED ( 16500 15310 ) N ;
+- hold99 BUFx12f_ASAP7_75t_SL + PLACED ( 18000 15310 ) N ;
+- hold100 BUFx12f_ASAP7_75t_SL + PLACED ( 13500 15850 ) N ;
 END COMPONENTS
 PINS 15 ;
 - rx_clk + NET rx_clk + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M4 ( -12 -12 ) ( 12 12 ) + PLACED ( 0 5000 ) N ;
@@ -259,110 +259,110 @@ NETS 121 ;
 - scan_out[0] ( PIN scan_out[0] ) ( core_b QN ) ;
 - scan_out[1] ( PIN scan_out[1] ) ( ring_a QN ) ;
 - gated_clk ( u_gate/u_cell GCLK ) ( core_a CLK ) ;
-- core_a_qn ( core_a QN ) ( hold_0 A ) ;
-- core_a_si ( hold_0 Y ) ( core_b SI ) ;
+- core_a_qn ( core_a QN ) ( hold0 A ) ;
+- core_a_si ( hold0 Y ) ( core_b SI ) ;
 - rx_a_qn ( rx_a QN ) ( rx_b SI ) ;
 - rx_b_qn ( rx_b QN ) ( lockup_0 D ) ( sync_0 D ) ;
 - lockup_q ( lockup_0 Q ) ( ring_a SI ) ;
-- read_data_0 ( u_buffer/u_macro rdata_out[0] ) ( hold_read_0 A ) ;
-- read_data_1 ( u_buffer/u_macro rdata_out[1] ) ( hold_read_1 A ) ;
-- read_data_2 ( u_buffer/u_macro rdata_out[2] ) ( hold_read_2 A ) ;
-- read_data_3 ( u_buffer/u_macro rdata_out[3] ) ( hold_read_3 A ) ;
-- read_data_4 ( u_buffer/u_macro rdata_out[4] ) ( hold_read_4 A ) ;
-- read_data_5 ( u_buffer/u_macro rdata_out[5] ) ( hold_read_5 A ) ;
-- read_data_6 ( u_buffer/u_macro rdata_out[6] ) ( hold_read_6 A ) ;
-- read_data_7 ( u_buffer/u_macro rdata_out[7] ) ( hold_read_7 A ) ;
-- read_data_8 ( u_buffer/u_macro rdata_out[8] ) ( hold_read_8 A ) ;
-- read_data_9 ( u_buffer/u_macro rdata_out[9] ) ( hold_read_9 A ) ;
-- read_data_10 ( u_buffer/u_macro rdata_out[10] ) ( hold_read_10 A ) ;
-- read_data_11 ( u_buffer/u_macro rdata_out[11] ) ( hold_read_11 A ) ;
-- read_data_12 ( u_buffer/u_macro rdata_out[12] ) ( hold_read_12 A ) ;
-- read_data_13 ( u_buffer/u_macro rdata_out[13] ) ( hold_read_13 A ) ;
-- read_data_14 ( u_buffer/u_macro rdata_out[14] ) ( hold_read_14 A ) ;
-- read_data_15 ( u_buffer/u_macro rdata_out[15] ) ( hold_read_15 A ) ;
-- read_data_16 ( u_buffer/u_macro rdata_out[16] ) ( hold_read_16 A ) ;
-- read_data_17 ( u_buffer/u_macro rdata_out[17] ) ( hold_read_17 A ) ;
-- read_data_18 ( u_buffer/u_macro rdata_out[18] ) ( hold_read_18 A ) ;
-- read_data_19 ( u_buffer/u_macro rdata_out[19] ) ( hold_read_19 A ) ;
-- read_data_20 ( u_buffer/u_macro rdata_out[20] ) ( hold_read_20 A ) ;
-- read_data_21 ( u_buffer/u_macro rdata_out[21] ) ( hold_read_21 A ) ;
-- read_data_22 ( u_buffer/u_macro rdata_out[22] ) ( hold_read_22 A ) ;
-- read_data_23 ( u_buffer/u_macro rdata_out[23] ) ( hold_read_23 A ) ;
-- read_data_24 ( u_buffer/u_macro rdata_out[24] ) ( hold_read_24 A ) ;
-- read_data_25 ( u_buffer/u_macro rdata_out[25] ) ( hold_read_25 A ) ;
-- read_data_26 ( u_buffer/u_macro rdata_out[26] ) ( hold_read_26 A ) ;
-- read_data_27 ( u_buffer/u_macro rdata_out[27] ) ( hold_read_27 A ) ;
-- read_data_28 ( u_buffer/u_macro rdata_out[28] ) ( hold_read_28 A ) ;
-- read_data_29 ( u_buffer/u_macro rdata_out[29] ) ( hold_read_29 A ) ;
-- read_data_30 ( u_buffer/u_macro rdata_out[30] ) ( hold_read_30 A ) ;
-- read_data_31 ( u_buffer/u_macro rdata_out[31] ) ( hold_read_31 A ) ;
-- read_data_32 ( u_buffer/u_macro rdata_out[32] ) ( hold_read_32 A ) ;
-- read_data_33 ( u_buffer/u_macro rdata_out[33] ) ( hold_read_33 A ) ;
-- read_data_34 ( u_buffer/u_macro rdata_out[34] ) ( hold_read_34 A ) ;
-- read_data_35 ( u_buffer/u_macro rdata_out[35] ) ( hold_read_35 A ) ;
-- read_data_36 ( u_buffer/u_macro rdata_out[36] ) ( hold_read_36 A ) ;
-- read_data_37 ( u_buffer/u_macro rdata_out[37] ) ( hold_read_37 A ) ;
-- read_data_38 ( u_buffer/u_macro rdata_out[38] ) ( hold_read_38 A ) ;
-- read_data_39 ( u_buffer/u_macro rdata_out[39] ) ( hold_read_39 A ) ;
-- read_data_40 ( u_buffer/u_macro rdata_out[40] ) ( hold_read_40 A ) ;
-- read_data_41 ( u_buffer/u_macro rdata_out[41] ) ( hold_read_41 A ) ;
-- read_data_42 ( u_buffer/u_macro rdata_out[42] ) ( hold_read_42 A ) ;
-- read_data_43 ( u_buffer/u_macro rdata_out[43] ) ( hold_read_43 A ) ;
-- read_data_44 ( u_buffer/u_macro rdata_out[44] ) ( hold_read_44 A ) ;
-- read_data_45 ( u_buffer/u_macro rdata_out[45] ) ( hold_read_45 A ) ;
-- read_data_46 ( u_buffer/u_macro rdata_out[46] ) ( hold_read_46 A ) ;
-- read_data_47 ( u_buffer/u_macro rdata_out[47] ) ( hold_read_47 A ) ;
-- read_data_48 ( u_buffer/u_macro rdata_out[48] ) ( hold_read_48 A ) ;
-- read_data_49 ( u_buffer/u_macro rdata_out[49] ) ( hold_read_49 A ) ;
-- read_data_50 ( u_buffer/u_macro rdata_out[50] ) ( hold_read_50 A ) ;
-- read_data_51 ( u_buffer/u_macro rdata_out[51] ) ( hold_read_51 A ) ;
-- read_data_52 ( u_buffer/u_macro rdata_out[52] ) ( hold_read_52 A ) ;
-- read_data_53 ( u_buffer/u_macro rdata_out[53] ) ( hold_read_53 A ) ;
-- read_data_54 ( u_buffer/u_macro rdata_out[54] ) ( hold_read_54 A ) ;
-- read_data_55 ( u_buffer/u_macro rdata_out[55] ) ( hold_read_55 A ) ;
-- read_data_56 ( u_buffer/u_macro rdata_out[56] ) ( hold_read_56 A ) ;
-- read_data_57 ( u_buffer/u_macro rdata_out[57] ) ( hold_read_57 A ) ;
-- read_data_58 ( u_buffer/u_macro rdata_out[58] ) ( hold_read_58 A ) ;
-- read_data_59 ( u_buffer/u_macro rdata_out[59] ) ( hold_read_59 A ) ;
-- read_data_60 ( u_buffer/u_macro rdata_out[60] ) ( hold_read_60 A ) ;
-- read_data_61 ( u_buffer/u_macro rdata_out[61] ) ( hold_read_61 A ) ;
-- read_data_62 ( u_buffer/u_macro rdata_out[62] ) ( hold_read_62 A ) ;
-- read_data_63 ( u_buffer/u_macro rdata_out[63] ) ( hold_read_63 A ) ;
-- read_data_64 ( u_buffer/u_macro rdata_out[0] ) ( hold_read_64 A ) ;
-- read_data_65 ( u_buffer/u_macro rdata_out[1] ) ( hold_read_65 A ) ;
-- read_data_66 ( u_buffer/u_macro rdata_out[2] ) ( hold_read_66 A ) ;
-- read_data_67 ( u_buffer/u_macro rdata_out[3] ) ( hold_read_67 A ) ;
-- read_data_68 ( u_buffer/u_macro rdata_out[4] ) ( hold_read_68 A ) ;
-- read_data_69 ( u_buffer/u_macro rdata_out[5] ) ( hold_read_69 A ) ;
-- read_data_70 ( u_buffer/u_macro rdata_out[6] ) ( hold_read_70 A ) ;
-- read_data_71 ( u_buffer/u_macro rdata_out[7] ) ( hold_read_71 A ) ;
-- read_data_72 ( u_buffer/u_macro rdata_out[8] ) ( hold_read_72 A ) ;
-- read_data_73 ( u_buffer/u_macro rdata_out[9] ) ( hold_read_73 A ) ;
-- read_data_74 ( u_buffer/u_macro rdata_out[10] ) ( hold_read_74 A ) ;
-- read_data_75 ( u_buffer/u_macro rdata_out[11] ) ( hold_read_75 A ) ;
-- read_data_76 ( u_buffer/u_macro rdata_out[12] ) ( hold_read_76 A ) ;
-- read_data_77 ( u_buffer/u_macro rdata_out[13] ) ( hold_read_77 A ) ;
-- read_data_78 ( u_buffer/u_macro rdata_out[14] ) ( hold_read_78 A ) ;
-- read_data_79 ( u_buffer/u_macro rdata_out[15] ) ( hold_read_79 A ) ;
-- read_data_80 ( u_buffer/u_macro rdata_out[16] ) ( hold_read_80 A ) ;
-- read_data_81 ( u_buffer/u_macro rdata_out[17] ) ( hold_read_81 A ) ;
-- read_data_82 ( u_buffer/u_macro rdata_out[18] ) ( hold_read_82 A ) ;
-- read_data_83 ( u_buffer/u_macro rdata_out[19] ) ( hold_read_83 A ) ;
-- read_data_84 ( u_buffer/u_macro rdata_out[20] ) ( hold_read_84 A ) ;
-- read_data_85 ( u_buffer/u_macro rdata_out[21] ) ( hold_read_85 A ) ;
-- read_data_86 ( u_buffer/u_macro rdata_out[22] ) ( hold_read_86 A ) ;
-- read_data_87 ( u_buffer/u_macro rdata_out[23] ) ( hold_read_87 A ) ;
-- read_data_88 ( u_buffer/u_macro rdata_out[24] ) ( hold_read_88 A ) ;
-- read_data_89 ( u_buffer/u_macro rdata_out[25] ) ( hold_read_89 A ) ;
-- read_data_90 ( u_buffer/u_macro rdata_out[26] ) ( hold_read_90 A ) ;
-- read_data_91 ( u_buffer/u_macro rdata_out[27] ) ( hold_read_91 A ) ;
-- read_data_92 ( u_buffer/u_macro rdata_out[28] ) ( hold_read_92 A ) ;
-- read_data_93 ( u_buffer/u_macro rdata_out[29] ) ( hold_read_93 A ) ;
-- read_data_94 ( u_buffer/u_macro rdata_out[30] ) ( hold_read_94 A ) ;
-- read_data_95 ( u_buffer/u_macro rdata_out[31] ) ( hold_read_95 A ) ;
-- read_data_96 ( u_buffer/u_macro rdata_out[32] ) ( hold_read_96 A ) ;
-- read_data_97 ( u_buffer/u_macro rdata_out[33] ) ( hold_read_97 A ) ;
-- read_data_98 ( u_buffer/u_macro rdata_out[34] ) ( hold_read_98 A ) ;
-- read_data_99 ( u_buffer/u_macro rdata_out[35] ) ( hold_read_99 A ) ;
+- read_data_0 ( u_buffer/u_macro rdata_out[0] ) ( hold1 A ) ;
+- read_data_1 ( u_buffer/u_macro rdata_out[1] ) ( hold2 A ) ;
+- read_data_2 ( u_buffer/u_macro rdata_out[2] ) ( hold3 A ) ;
+- read_data_3 ( u_buffer/u_macro rdata_out[3] ) ( hold4 A ) ;
+- read_data_4 ( u_buffer/u_macro rdata_out[4] ) ( hold5 A ) ;
+- read_data_5 ( u_buffer/u_macro rdata_out[5] ) ( hold6 A ) ;
+- read_data_6 ( u_buffer/u_macro rdata_out[6] ) ( hold7 A ) ;
+- read_data_7 ( u_buffer/u_macro rdata_out[7] ) ( hold8 A ) ;
+- read_data_8 ( u_buffer/u_macro rdata_out[8] ) ( hold9 A ) ;
+- read_data_9 ( u_buffer/u_macro rdata_out[9] ) ( hold10 A ) ;
+- read_data_10 ( u_buffer/u_macro rdata_out[10] ) ( hold11 A ) ;
+- read_data_11 ( u_buffer/u_macro rdata_out[11] ) ( hold12 A ) ;
+- read_data_12 ( u_buffer/u_macro rdata_out[12] ) ( hold13 A ) ;
+- read_data_13 ( u_buffer/u_macro rdata_out[13] ) ( hold14 A ) ;
+- read_data_14 ( u_buffer/u_macro rdata_out[14] ) ( hold15 A ) ;
+- read_data_15 ( u_buffer/u_macro rdata_out[15] ) ( hold16 A ) ;
+- read_data_16 ( u_buffer/u_macro rdata_out[16] ) ( hold17 A ) ;
+- read_data_17 ( u_buffer/u_macro rdata_out[17] ) ( hold18 A ) ;
+- read_data_18 ( u_buffer/u_macro rdata_out[18] ) ( hold19 A ) ;
+- read_data_19 ( u_buffer/u_macro rdata_out[19] ) ( hold20 A ) ;
+- read_data_20 ( u_buffer/u_macro rdata_out[20] ) ( hold21 A ) ;
+- read_data_21 ( u_buffer/u_macro rdata_out[21] ) ( hold22 A ) ;
+- read_data_22 ( u_buffer/u_macro rdata_out[22] ) ( hold23 A ) ;
+- read_data_23 ( u_buffer/u_macro rdata_out[23] ) ( hold24 A ) ;
+- read_data_24 ( u_buffer/u_macro rdata_out[24] ) ( hold25 A ) ;
+- read_data_25 ( u_buffer/u_macro rdata_out[25] ) ( hold26 A ) ;
+- read_data_26 ( u_buffer/u_macro rdata_out[26] ) ( hold27 A ) ;
+- read_data_27 ( u_buffer/u_macro rdata_out[27] ) ( hold28 A ) ;
+- read_data_28 ( u_buffer/u_macro rdata_out[28] ) ( hold29 A ) ;
+- read_data_29 ( u_buffer/u_macro rdata_out[29] ) ( hold30 A ) ;
+- read_data_30 ( u_buffer/u_macro rdata_out[30] ) ( hold31 A ) ;
+- read_data_31 ( u_buffer/u_macro rdata_out[31] ) ( hold32 A ) ;
+- read_data_32 ( u_buffer/u_macro rdata_out[32] ) ( hold33 A ) ;
+- read_data_33 ( u_buffer/u_macro rdata_out[33] ) ( hold34 A ) ;
+- read_data_34 ( u_buffer/u_macro rdata_out[34] ) ( hold35 A ) ;
+- read_data_35 ( u_buffer/u_macro rdata_out[35] ) ( hold36 A ) ;
+- read_data_36 ( u_buffer/u_macro rdata_out[36] ) ( hold37 A ) ;
+- read_data_37 ( u_buffer/u_macro rdata_out[37] ) ( hold38 A ) ;
+- read_data_38 ( u_buffer/u_macro rdata_out[38] ) ( hold39 A ) ;
+- read_data_39 ( u_buffer/u_macro rdata_out[39] ) ( hold40 A ) ;
+- read_data_40 ( u_buffer/u_macro rdata_out[40] ) ( hold41 A ) ;
+- read_data_41 ( u_buffer/u_macro rdata_out[41] ) ( hold42 A ) ;
+- read_data_42 ( u_buffer/u_macro rdata_out[42] ) ( hold43 A ) ;
+- read_data_43 ( u_buffer/u_macro rdata_out[43] ) ( hold44 A ) ;
+- read_data_44 ( u_buffer/u_macro rdata_out[44] ) ( hold45 A ) ;
+- read_data_45 ( u_buffer/u_macro rdata_out[45] ) ( hold46 A ) ;
+- read_data_46 ( u_buffer/u_macro rdata_out[46] ) ( hold47 A ) ;
+- read_data_47 ( u_buffer/u_macro rdata_out[47] ) ( hold48 A ) ;
+- read_data_48 ( u_buffer/u_macro rdata_out[48] ) ( hold49 A ) ;
+- read_data_49 ( u_buffer/u_macro rdata_out[49] ) ( hold50 A ) ;
+- read_data_50 ( u_buffer/u_macro rdata_out[50] ) ( hold51 A ) ;
+- read_data_51 ( u_buffer/u_macro rdata_out[51] ) ( hold52 A ) ;
+- read_data_52 ( u_buffer/u_macro rdata_out[52] ) ( hold53 A ) ;
+- read_data_53 ( u_buffer/u_macro rdata_out[53] ) ( hold54 A ) ;
+- read_data_54 ( u_buffer/u_macro rdata_out[54] ) ( hold55 A ) ;
+- read_data_55 ( u_buffer/u_macro rdata_out[55] ) ( hold56 A ) ;
+- read_data_56 ( u_buffer/u_macro rdata_out[56] ) ( hold57 A ) ;
+- read_data_57 ( u_buffer/u_macro rdata_out[57] ) ( hold58 A ) ;
+- read_data_58 ( u_buffer/u_macro rdata_out[58] ) ( hold59 A ) ;
+- read_data_59 ( u_buffer/u_macro rdata_out[59] ) ( hold60 A ) ;
+- read_data_60 ( u_buffer/u_macro rdata_out[60] ) ( hold61 A ) ;
+- read_data_61 ( u_buffer/u_macro rdata_out[61] ) ( hold62 A ) ;
+- read_data_62 ( u_buffer/u_macro rdata_out[62] ) ( hold63 A ) ;
+- read_data_63 ( u_buffer/u_macro rdata_out[63] ) ( hold64 A ) ;
+- read_data_64 ( u_buffer/u_macro rdata_out[0] ) ( hold65 A ) ;
+- read_data_65 ( u_buffer/u_macro rdata_out[1] ) ( hold66 A ) ;
+- read_data_66 ( u_buffer/u_macro rdata_out[2] ) ( hold67 A ) ;
+- read_data_67 ( u_buffer/u_macro rdata_out[3] ) ( hold68 A ) ;
+- read_data_68 ( u_buffer/u_macro rdata_out[4] ) ( hold69 A ) ;
+- read_data_69 ( u_buffer/u_macro rdata_out[5] ) ( hold70 A ) ;
+- read_data_70 ( u_buffer/u_macro rdata_out[6] ) ( hold71 A ) ;
+- read_data_71 ( u_buffer/u_macro rdata_out[7] ) ( hold72 A ) ;
+- read_data_72 ( u_buffer/u_macro rdata_out[8] ) ( hold73 A ) ;
+- read_data_73 ( u_buffer/u_macro rdata_out[9] ) ( hold74 A ) ;
+- read_data_74 ( u_buffer/u_macro rdata_out[10] ) ( hold75 A ) ;
+- read_data_75 ( u_buffer/u_macro rdata_out[11] ) ( hold76 A ) ;
+- read_data_76 ( u_buffer/u_macro rdata_out[12] ) ( hold77 A ) ;
+- read_data_77 ( u_buffer/u_macro rdata_out[13] ) ( hold78 A ) ;
+- read_data_78 ( u_buffer/u_macro rdata_out[14] ) ( hold79 A ) ;
+- read_data_79 ( u_buffer/u_macro rdata_out[15] ) ( hold80 A ) ;
+- read_data_80 ( u_buffer/u_macro rdata_out[16] ) ( hold81 A ) ;
+- read_data_81 ( u_buffer/u_macro rdata_out[17] ) ( hold82 A ) ;
+- read_data_82 ( u_buffer/u_macro rdata_out[18] ) ( hold83 A ) ;
+- read_data_83 ( u_buffer/u_macro rdata_out[19] ) ( hold84 A ) ;
+- read_data_84 ( u_buffer/u_macro rdata_out[20] ) ( hold85 A ) ;
+- read_data_85 ( u_buffer/u_macro rdata_out[21] ) ( hold86 A ) ;
+- read_data_86 ( u_buffer/u_macro rdata_out[22] ) ( hold87 A ) ;
+- read_data_87 ( u_buffer/u_macro rdata_out[23] ) ( hold88 A ) ;
+- read_data_88 ( u_buffer/u_macro rdata_out[24] ) ( hold89 A ) ;
+- read_data_89 ( u_buffer/u_macro rdata_out[25] ) ( hold90 A ) ;
+- read_data_90 ( u_buffer/u_macro rdata_out[26] ) ( hold91 A ) ;
+- read_data_91 ( u_buffer/u_macro rdata_out[27] ) ( hold92 A ) ;
+- read_data_92 ( u_buffer/u_macro rdata_out[28] ) ( hold93 A ) ;
+- read_data_93 ( u_buffer/u_macro rdata_out[29] ) ( hold94 A ) ;
+- read_data_94 ( u_buffer/u_macro rdata_out[30] ) ( hold95 A ) ;
+- read_data_95 ( u_buffer/u_macro rdata_out[31] ) ( hold96 A ) ;
+- read_data_96 ( u_buffer/u_macro rdata_out[32] ) ( hold97 A ) ;
+- read_data_97 ( u_buffer/u_macro rdata_out[33] ) ( hold98 A ) ;
+- read_data_98 ( u_buffer/u_macro rdata_out[34] ) ( hold99 A ) ;
+- read_data_99 ( u_buffer/u_macro rdata_out[35] ) ( hold100 A ) ;
 END NETS
 END DESIGN

@@ -114,7 +114,7 @@ COMPONENTS 110 ;
 - u_gate/u_cell ICGx1_ASAP7_75t_R + PLACED ( 13500 1270 ) N ;
 - core_a SDFHx1_ASAP7_75t_R + PLACED ( 15000 1270 ) N ;
 - core_b SDFHx1_ASAP7_75t_R + PLACED ( 16500 1270 ) N ;
-- hold_0 BUFx2_ASAP7_75t_R + PLACED ( 18000 1270 ) N ;
+- hold0 BUFx2_ASAP7_75t_R + PLACED ( 18000 1270 ) N ;
 - rx_a SDFHx1_ASAP7_75t_R + PLACED ( 13500 1810 ) N ;
 - rx_b SDFHx1_ASAP7_75t_R + PLACED ( 15000 1810 ) N ;
 - ring_a SDFHx1_ASAP7_75t_R + PLACED ( 16500 1810 ) N ;
@@ -259,8 +259,8 @@ NETS 121 ;
 - scan_out[0] ( PIN scan_out[0] ) ( core_b QN ) ;
 - scan_out[1] ( PIN scan_out[1] ) ( ring_a QN ) ;
 - gated_clk ( u_gate/u_cell GCLK ) ( core_a CLK ) ;
-- core_a_qn ( core_a QN ) ( hold_0 A ) ;
-- core_a_si ( hold_0 Y ) ( core_b SI ) ;
+- core_a_qn ( core_a QN ) ( hold0 A ) ;
+- core_a_si ( hold0 Y ) ( core_b SI ) ;
 - rx_a_qn ( rx_a QN ) ( rx_b SI ) ;
 - rx_b_qn ( rx_b QN ) ( lockup_0 D ) ( sync_0 D ) ;
 - lockup_q ( lockup_0 Q ) ( ring_a SI ) ;
