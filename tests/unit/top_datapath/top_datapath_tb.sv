@@ -1005,7 +1005,7 @@ module top_datapath_tb
     for (int q = 0; q < 256; q++) begin
       queue_size[q]         = (q == 30) ? 1 : 4 + (q % 6);
       queue_base[q]         = longint'(q) << 12;
-      queue_tail[q]         = (q * 977) % POINTER_SPAN;
+      queue_tail[q]         = (q * 977 * LINE_BYTES) % POINTER_SPAN;
       queue_outstanding[q]  = 0;
       queue_last_grant[q]   = -100;
       queue_staged_end[q]   = 0;
