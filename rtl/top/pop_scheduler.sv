@@ -125,6 +125,7 @@ module pop_scheduler
   // message slots, two per port
   logic [SLOTS-1:0]                          slot_valid;
   logic [SLOTS-1:0]                          slot_finishing;
+  logic [SLOTS-1:0]                          slot_fresh;
   logic [SLOTS-1:0][SLOTS-1:0]               slot_wait;
   logic [SLOTS-1:0][QUEUE_BITS-1:0]          slot_queue;
   logic [SLOTS-1:0][BASE_BITS-1:0]           slot_base;
@@ -136,6 +137,7 @@ module pop_scheduler
   logic [SLOTS-1:0][LINE_POINTER_BITS-1:0]   slot_line;
   needs_t [SLOTS-1:0]                        slot_needs;
   needs_t [SLOTS-1:0]                        slot_next_needs;
+  logic [SLOTS-1:0][BASE_BITS-1:0]           slot_address;
 
   // per-port state
   logic [PORTS-1:0]                          head;
@@ -154,6 +156,7 @@ module pop_scheduler
   logic [QUEUE_BITS-1:0]                     clear_held_queue;
 
   // head of each port
+  logic [SLOTS-1:0]                          slot_ready;
   logic [PORTS-1:0][2:0]                     head_slot;
   needs_t [PORTS-1:0]                        head_needs;
   logic [PORTS-1:0][QUEUE_BITS-1:0]          head_queue;
@@ -213,16 +216,13 @@ module pop_scheduler
   // head of each port
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      logic [LINE_POINTER_BITS-1:0] line_offset;
-
       head_slot[p]    = 3'(2 * p) + {2'b00, head[p]};
       head_needs[p]   = slot_needs[head_slot[p]];
       head_queue[p]   = slot_queue[head_slot[p]];
       head_bank[p]    = head_queue[p][1:0] & BANK_MASK;
       head_line[p]    = slot_line[head_slot[p]];
       head_end[p]     = slot_end[head_slot[p]];
-      line_offset     = head_line[p] & ~({LINE_POINTER_BITS{1'b1}} << slot_size[head_slot[p]]);
-      head_address[p] = slot_base[head_slot[p]] + BASE_BITS'(line_offset);
+      head_address[p] = slot_address[head_slot[p]];
       head_index[p]   = head_needs[p].last ? {head_end[p][5:0], head_end[p][POINTER_BITS-1:6]} : 19'd0;
     end
   end
@@ -238,15 +238,18 @@ module pop_scheduler
 
     fixed_offset = frame_phase ? 3'b010 : 3'b001;
 
-    for (int p = 0; p < PORTS; p++) begin
-      logic ready;
-      logic header_gap;
-      logic cleared_queue;
+    // Readiness is found for every slot and then selected by the head, to
+    // keep the head select off the front of the decision.
+    for (int j = 0; j < SLOTS; j++) begin
+      slot_ready[j] = slot_valid[j] && !slot_finishing[j] && !slot_fresh[j] && (slot_wait[j] == '0)
+                   && !(clear_pending && (slot_queue[j] == clear_held_queue));
+    end
 
-      ready         = slot_valid[head_slot[p]] && !slot_finishing[head_slot[p]] && (slot_wait[head_slot[p]] == '0);
-      header_gap    = sched_header[p] && (idle_history[p] == 3'b000);
-      cleared_queue = clear_pending && (head_queue[p] == clear_held_queue);
-      want[p]       = ready && (available[p] != 8'd0) && !header_gap && !cleared_queue;
+    for (int p = 0; p < PORTS; p++) begin
+      logic header_gap;
+
+      header_gap = sched_header[p] && (idle_history[p] == 3'b000);
+      want[p]    = slot_ready[head_slot[p]] && (available[p] != 8'd0) && !header_gap;
 
       feasible[p] = want[p]
                  && (!head_needs[p].frame || bank_open[head_bank[p]])
@@ -314,6 +317,17 @@ module pop_scheduler
     end
   end
 
+  // Host address of each slot's current line. It is worked out for every slot
+  // rather than for each port's head, to keep the head select out of the adder.
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      logic [LINE_POINTER_BITS-1:0] line_offset;
+
+      line_offset     = slot_line[j] & ~({LINE_POINTER_BITS{1'b1}} << slot_size[j]);
+      slot_address[j] = slot_base[j] + BASE_BITS'(line_offset);
+    end
+  end
+
   // next pop of every slot, in case it pops now
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
@@ -344,9 +358,12 @@ module pop_scheduler
     if (!rst_n) begin
       slot_valid     <= '0;
       slot_finishing <= '0;
+      slot_fresh     <= '0;
       slot_wait      <= '0;
       head           <= '0;
     end else begin
+      slot_fresh <= '0;
+
       for (int j = 0; j < SLOTS; j++) begin
         if (slot_finishing[j]) begin
           slot_valid[j]     <= 1'b0;
@@ -368,6 +385,7 @@ module pop_scheduler
 
       if (grant_valid) begin
         slot_valid[grant_slot] <= 1'b1;
+        slot_fresh[grant_slot] <= 1'b1;
         slot_wait[grant_slot]  <= grant_wait;
       end
     end
@@ -383,12 +401,14 @@ module pop_scheduler
         slot_queue[j]     <= grant_queue;
         slot_base[j]      <= grant_base;
         slot_size[j]      <= grant_size;
-        slot_end[j]       <= grant_tail + POINTER_BITS'(grant_length);
         slot_remaining[j] <= grant_length;
         slot_position[j]  <= grant_tail[5:0];
         slot_first[j]     <= grant_tail[5:0] != 6'd0;
         slot_line[j]      <= grant_tail[POINTER_BITS-1:6];
         slot_needs[j]     <= grant_needs;
+      end else if (slot_fresh[j]) begin
+        // the end pointer one cycle after the grant, before any pop
+        slot_end[j] <= {slot_line[j], slot_position[j]} + POINTER_BITS'(slot_remaining[j]);
       end else if (popped && !slot_needs[j].last) begin
         slot_remaining[j] <= slot_remaining[j] - LENGTH_BITS'(FLIT_BYTES);
         slot_position[j]  <= slot_position[j] + 6'(FLIT_BYTES);

@@ -402,8 +402,21 @@ module staging_bank
 
   assign clearing_done = !clearing;
 
-  // snoop result: in the cycle after the read when on time, the next when late
-  assign snoop_valid       = stage2.valid && stage2.snoop && (stage2.late != frame_phase);
+  // Snoop result, in the cycle after the read when on time or the next when
+  // late. The flag is registered to keep frame_phase out of the response path.
+  logic snoop_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_due <= 1'b0;
+    end else if (frame_phase) begin
+      snoop_due <= stage2.valid && stage2.snoop && stage2.late;
+    end else begin
+      snoop_due <= stage1.valid && stage1.snoop && !stage1.late;
+    end
+  end
+
+  assign snoop_valid       = snoop_due;
   assign snoop_queue       = stage2.queue;
   assign snoop_line        = stage2.info[LINE_POINTER_BITS-1:0];
   assign snoop_staged_line = sram_index[LINE_POINTER_BITS-1:0];
