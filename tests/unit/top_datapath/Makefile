@@ -16,6 +16,8 @@ $(BUILD)/banks%/top_datapath_tb: $(HERE)/files.f $(shell cat $(HERE)/files.f)
 
 $(addprefix banks,$(BANK_COUNTS)): banks%: $(BUILD)/banks%/top_datapath_tb
 	$< +test=directed
+	$< +test=throughput
+	$< +test=flood
 	for seed in $(SEEDS); do $< +test=random +seed=$$seed || exit 1; done
 
 # The order assertion must pass the good booking and fire on the bad one.

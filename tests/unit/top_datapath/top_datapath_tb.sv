@@ -325,6 +325,7 @@ module top_datapath_tb
   int                snoop_hits;
   int                bypass_merge_count;
   int                bypass_spill_count;
+  int                total_pops;
 
   function automatic void check(input bit condition, input string what);
     if (condition) begin
@@ -521,6 +522,9 @@ module top_datapath_tb
     cycle = cycle + 1;
 
     if (rst_n) begin
+      check(!$isunknown({sched_pop, clear_ready, mesh_snp_ready, mesh_wr_valid, mesh_tail_valid, mesh_snp_rsp_valid,
+                         staging_ready, event_tail_update, event_abort, event_snoop, event_snoop_hit}),
+            "a control output is unknown");
       observe_pops();
       observe_lines();
       observe_tails();
@@ -548,6 +552,7 @@ module top_datapath_tb
         check(port_popped[p] < port_avail_given[p], $sformatf("port %0d popped without an available pop", p));
         check(port_first_open[p] < port_messages[p].size(), $sformatf("port %0d popped with no granted message", p));
         port_popped[p]++;
+        total_pops++;
         if (port_first_open[p] >= port_messages[p].size()) begin
           continue;
         end
@@ -974,6 +979,58 @@ module top_datapath_tb
     wait_quiet();
   endtask
 
+  // Every port is kept busy with long messages to queues all over the
+  // block, and the pops per port and cycle are counted while all are busy.
+  task automatic test_throughput(input int messages_to_send);
+    int start_cycle;
+    int start_pops;
+
+    avail_percent  = 100;
+    header_percent = 0;
+    for (int i = 0; i < messages_to_send; i++) begin
+      request_grant(i % PORTS, $urandom_range(255), $urandom_range(64, 1024), 1'b0);
+      if (i == 4 * PORTS) begin
+        wait_cycles(100);
+        start_cycle = cycle;
+        start_pops  = total_pops;
+      end
+      if (grant_requests_port.size() > 12) begin
+        wait_cycles(2 * (grant_requests_port.size() - 12));
+      end
+    end
+    $display("pops per port and cycle %0.3f over %0d cycles",
+             real'(total_pops - start_pops) / real'(PORTS * (cycle - start_cycle)), cycle - start_cycle);
+    // 8 flits in 9 core cycles, and one header read for a mean message of 34 flits
+    check(real'(total_pops - start_pops) / real'(PORTS * (cycle - start_cycle)) > 0.92, "pop rate under 0.92");
+    wait_quiet();
+  endtask
+
+  // Short messages to four queues of one bank, each merging into the last,
+  // under a snoop to that bank at every chance.
+  task automatic test_snoop_flood(input int messages_to_send);
+    random_traffic = 1'b1;
+    snoop_percent  = 100;
+    for (int i = 0; i < 4; i++) begin
+      traffic_queues.push_back(64 + BANKS * i);
+    end
+    for (int i = 0; i < messages_to_send; i++) begin
+      request_grant($urandom_range(3), traffic_queues[$urandom_range(3)], $urandom_range(1, 40), 1'b0);
+      if (grant_requests_port.size() > 8) begin
+        wait_cycles(2 * (grant_requests_port.size() - 8));
+      end
+    end
+    while (grant_requests_port.size() != 0) begin
+      @(posedge clk);
+    end
+    random_traffic = 1'b0;
+    wait_quiet();
+    foreach (traffic_queues[i]) begin
+      snoop_staged(traffic_queues[i]);
+    end
+    wait_quiet();
+    check(snoops_seen > messages_to_send / 2, "too few snoops answered in the flood");
+  endtask
+
   // ---------------------------------------------------------------- main
 
   initial begin
@@ -988,6 +1045,7 @@ module top_datapath_tb
 
     cycle            = 0;
     passed           = 0;
+    total_pops       = 0;
     failed           = 0;
     last_grant_cycle = -10;
     random_traffic   = 1'b0;
@@ -1030,6 +1088,12 @@ module top_datapath_tb
     case (test)
       "random": begin
         test_random(600);
+      end
+      "throughput": begin
+        test_throughput(300);
+      end
+      "flood": begin
+        test_snoop_flood(300);
       end
       default: begin
         test_directed();
