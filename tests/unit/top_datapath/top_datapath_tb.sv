@@ -929,6 +929,16 @@ module top_datapath_tb
     request_grant(2, 30, 70, 1'b0);
     wait_quiet();
 
+    // pointers wrap at 2^19, and the longest message
+    queue_tail[50] = POINTER_SPAN - 3 * LINE_BYTES - 24;
+    request_grant(3, 50, 100, 1'b0);
+    request_grant(0, 50, 150, 1'b0);
+    request_grant(1, 50, 65535, 1'b0);
+    request_grant(2, 50, 9, 1'b0);
+    wait_quiet();
+    snoop_staged(50);
+    wait_quiet();
+
     // clearing: the staged line is gone, and the queue starts again at 0
     snoop_staged(20);
     wait_quiet();
