@@ -69,6 +69,10 @@ module pop_scheduler
   localparam int SLOTS = 2 * PORTS;
   localparam logic [1:0] BANK_MASK = 2'(BANKS - 1);
 
+  // A partition may announce every pop of its two granted messages ahead,
+  // zero-filled pops of an aborted message among them: 2 x 4,096 at most.
+  localparam int AVAILABLE_BITS = 14;
+
   // The decision in cycle D is the pop in D+2; line_* reaches the top's input
   // register in D+9, which is when the port's line holder is loaded.
   localparam int DECISION_TO_RECORD = 9;
@@ -141,7 +145,7 @@ module pop_scheduler
 
   // per-port state
   logic [PORTS-1:0]                          head;
-  logic [PORTS-1:0][7:0]                     available;
+  logic [PORTS-1:0][AVAILABLE_BITS-1:0]      available;
   logic [PORTS-1:0][2:0]                     idle_history;
   logic [PORTS-1:0][2:0]                     holder_wait;
   logic [1:0]                                first_port;
@@ -249,7 +253,7 @@ module pop_scheduler
       logic header_gap;
 
       header_gap = sched_header[p] && (idle_history[p] == 3'b000);
-      want[p]    = slot_ready[head_slot[p]] && (available[p] != 8'd0) && !header_gap;
+      want[p]    = slot_ready[head_slot[p]] && (available[p] != '0) && !header_gap;
 
       feasible[p] = want[p]
                  && (!head_needs[p].frame || bank_open[head_bank[p]])
@@ -429,7 +433,7 @@ module pop_scheduler
       frame_phase  <= 1'b0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        available[p]    <= available[p] + 8'(sched_avail[p]) - 8'(grant[p]);
+        available[p]    <= available[p] + AVAILABLE_BITS'(sched_avail[p]) - AVAILABLE_BITS'(grant[p]);
         idle_history[p] <= {idle_history[p][1:0], !grant[p]};
         // A line booked 15 or 16 cycles ahead keeps the port's holder until
         // then, past the load of a full line popped four cycles later. Full
@@ -623,7 +627,7 @@ module pop_scheduler
       line_valid[p] == pop_pipe[p][DECISION_TO_RECORD-1]);
 
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(sched_avail[p] && !grant[p] && (available[p] == 8'hff)));
+      !(sched_avail[p] && !grant[p] && (available[p] == '1)));
   end
 
   // Snoops are spaced by the snoop unit so that their edge is always free.
