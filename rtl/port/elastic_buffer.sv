@@ -113,7 +113,11 @@ module elastic_buffer
   );
 
   assign rx_read_pointer = from_gray(read_gray_at_rx);
-  assign written_pointer = from_gray(write_gray_at_core);
+
+  // The decoded write pointer is registered, which only delays the flits it announces.
+  always_ff @(posedge core_clk) begin
+    written_pointer <= from_gray(write_gray_at_core);
+  end
 
   // rx side states
   typedef enum logic [1:0] {
@@ -261,7 +265,9 @@ module elastic_buffer
     end
   end
 
-  assign entries = written_pointer - read_pointer;
+  always_ff @(posedge core_clk) begin
+    entries <= written_pointer - read_pointer;
+  end
 
   // invariants
   rx_room: assert property (@(posedge rx_clk) disable iff (!rx_reset_n)

@@ -37,7 +37,7 @@ module framer
   output logic                        frame_valid,
   output logic [FLIT_BITS-1:0]        frame_data,
   output logic [5:0]                  frame_position,
-  output logic [4:0]                  frame_count,
+  output logic [FLIT_BYTES-1:0]       frame_mask,
   output logic                        frame_last,
   output logic                        frame_abort,
 
@@ -55,6 +55,7 @@ module framer
 
   typedef logic [SEQUENCE_BITS-1:0] sequence_t;
   typedef logic [SLOT_BITS:0]       slot_pointer_t;
+  typedef logic [INDEX_BITS-1:0]    index_t;
 
   function automatic logic in_buffer(input sequence_t written, input sequence_t position);
     sequence_t distance;
@@ -63,29 +64,34 @@ module framer
   endfunction
 
   // message slots
-  logic [INDEX_BITS-1:0] slot_last_index  [SLOTS];
-  logic [4:0]            slot_last_count  [SLOTS];
-  logic                  slot_has_payload [SLOTS];
-  sequence_t             slot_payload_seq [SLOTS];
-  logic [5:0]            slot_offset      [SLOTS];
-  logic [SLOTS-1:0]      slot_decided;
-  logic [SLOTS-1:0]      slot_granted;
-  logic [SLOTS-1:0]      slot_aborted;
+  index_t     slot_last_index  [SLOTS];
+  logic [4:0] slot_last_count  [SLOTS];
+  sequence_t  slot_payload_seq [SLOTS];
+  logic [5:0] slot_offset      [SLOTS];
+  logic [SLOTS-1:0] slot_has_payload;
+  logic [SLOTS-1:0] slot_decided;
+  logic [SLOTS-1:0] slot_granted;
+  logic [SLOTS-1:0] slot_aborted;
 
   slot_pointer_t head;
   slot_pointer_t tail;
   slot_pointer_t announce;
   slot_pointer_t newest;
   slot_pointer_t head_next;
-  slot_pointer_t announce_next;
+  slot_pointer_t head_plus_one;
+  slot_pointer_t announce_plus_one;
   logic [SLOT_BITS-1:0] head_slot;
   logic [SLOT_BITS-1:0] announce_slot;
   logic [SLOT_BITS-1:0] newest_slot;
+  logic [SLOT_BITS-1:0] tail_slot;
 
-  assign newest        = tail - 1'b1;
-  assign head_slot     = head[SLOT_BITS-1:0];
-  assign announce_slot = announce[SLOT_BITS-1:0];
-  assign newest_slot   = newest[SLOT_BITS-1:0];
+  assign newest            = tail - 1'b1;
+  assign head_plus_one     = head + 1'b1;
+  assign announce_plus_one = announce + 1'b1;
+  assign head_slot         = head[SLOT_BITS-1:0];
+  assign announce_slot     = announce[SLOT_BITS-1:0];
+  assign newest_slot       = newest[SLOT_BITS-1:0];
+  assign tail_slot         = tail[SLOT_BITS-1:0];
 
   logic queue_empty;
   logic queue_full;
@@ -103,9 +109,19 @@ module framer
   sequence_t announce_seq;
   sequence_t written_seq;
   sequence_t consumed_seq;
+  sequence_t consumed_q;
 
+  // The consumed position is registered before it frees entries, which only delays their credits.
   assign consumed_seq     = queue_empty ? header_seq : read_seq;
-  assign consumed_pointer = consumed_seq[BUFFER_ADDR_BITS:0];
+  assign consumed_pointer = consumed_q[BUFFER_ADDR_BITS:0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || buffer_flush) begin
+      consumed_q <= '0;
+    end else begin
+      consumed_q <= consumed_seq;
+    end
+  end
 
   // The written pointer is at most the buffer depth ahead of the consumed one.
   logic [BUFFER_ADDR_BITS:0] buffered;
@@ -113,7 +129,7 @@ module framer
   assign buffered = written_pointer - consumed_pointer;
 
   always_ff @(posedge clk) begin
-    written_seq <= consumed_seq + sequence_t'(buffered);
+    written_seq <= consumed_q + sequence_t'(buffered);
   end
 
   // header reads
@@ -121,65 +137,79 @@ module framer
   logic header_parse;
   logic header_wanted;
   logic header_read;
+  logic header_available;
+  logic header_moved;
   logic create;
 
-  assign header_wanted = buffer_run && !header_fetch && !header_parse && !undecided && !queue_full
-                         && in_buffer(written_seq, header_seq);
+  // Availability is registered, so it is not used in the cycle after the header position moves.
+  assign header_wanted = buffer_run && !header_fetch && !header_parse && !header_moved && !undecided
+                         && !queue_full && header_available;
   assign header_read   = header_wanted && !pop;
   assign create        = header_parse && buffer_run;
 
-  logic [INDEX_BITS-1:0] header_last_index;
-  logic [4:0]            header_last_count;
-  logic                  header_has_payload;
-  logic [LENGTH_BITS-1:0] header_length_less_one;
+  // The payload flit count is formed as the header is fetched, and the next header lies one past the
+  // payload.
+  sequence_t  header_flits;
+  logic       header_has_payload;
+  index_t     header_last_index;
+  logic [4:0] header_last_count;
+  sequence_t  header_seq_next;
 
-  assign header_has_payload     = alloc_req_length != '0;
-  assign header_length_less_one = alloc_req_length - 1'b1;
-  assign header_last_index      = header_has_payload ? header_length_less_one[LENGTH_BITS-1:4] : '0;
-  assign header_last_count      = header_has_payload ? {1'b0, header_length_less_one[3:0]} + 5'd1 : 5'd0;
+  assign header_has_payload = alloc_req_length != '0;
+  assign header_last_index  = header_has_payload ? index_t'(header_flits - 1'b1) : '0;
+  assign header_last_count  = !header_has_payload          ? 5'd0
+                            : alloc_req_length[3:0] == '0 ? 5'd16
+                            : {1'b0, alloc_req_length[3:0]};
+  assign header_seq_next    = header_seq + header_flits + 1'b1;
 
   // head of the queue
-  logic [INDEX_BITS-1:0] head_done;
-  logic head_exists;
-  logic head_last;
-  logic head_granted;
-  logic pop_reads;
-  logic discard;
-  logic skip;
-  logic head_remove;
+  index_t     head_left;
+  logic [1:0] head_block;
+  logic       head_exists;
+  logic       head_last;
+  logic       head_granted;
+  logic       pop_reads;
+  logic       read_available;
+  logic       read_moved;
+  logic       head_discardable;
+  logic       head_skippable;
+  logic       discard;
+  logic       skip;
+  logic       head_remove;
+  logic       head_load;
 
   assign head_exists  = !queue_empty;
-  assign head_last    = head_done == slot_last_index[head_slot];
   assign head_granted = head_exists && slot_decided[head_slot] && slot_granted[head_slot];
   assign pop_reads    = pop && slot_has_payload[head_slot] && !slot_aborted[head_slot];
 
-  assign discard = buffer_run && head_exists && slot_decided[head_slot] && !slot_granted[head_slot]
-                   && slot_has_payload[head_slot] && !slot_aborted[head_slot]
-                   && in_buffer(written_seq, read_seq);
-  assign skip    = head_exists && slot_decided[head_slot] && !slot_granted[head_slot]
-                   && (!slot_has_payload[head_slot] || slot_aborted[head_slot]);
+  // A dropped head is judged from registered flags, which stand only while the head and its read
+  // position have not moved since, so discards and skips take every other cycle at most.
+  assign discard = buffer_run && head_discardable && read_available && !read_moved;
+  assign skip    = head_skippable && !read_moved;
 
   assign head_remove = ((pop || discard) && head_last) || skip;
   assign head_next   = head + head_remove;
+  assign head_load   = create && tail == head_next;
 
   // announcements
-  logic [INDEX_BITS-1:0] announce_done;
-  logic [INDEX_BITS-1:0] announce_done_next;
-  logic announce_exists;
-  logic announce_last;
-  logic announce_fire;
-  logic announce_advance;
+  index_t announce_left;
+  logic   announce_started;
+  logic   announce_last;
+  logic   announce_fire;
+  logic   announce_behind;
+  logic   announce_advance;
+  logic   announce_available;
+  logic   announce_granted;
+  logic   announce_free;
 
-  assign announce_exists = announce != tail;
-  assign announce_last   = announce_done == slot_last_index[announce_slot];
-  assign announce_fire   = announce_exists && slot_decided[announce_slot] && slot_granted[announce_slot]
-                           && (slot_aborted[announce_slot] || !slot_has_payload[announce_slot]
-                               || (buffer_run && in_buffer(written_seq, announce_seq)));
+  // The cursor's slot is granted, and its pops need no flit in the buffer (aborted or empty). Both
+  // flags are registered from the slots' next state at the cursor's next place.
+  assign announce_fire = announce_granted && (announce_free || (buffer_run && announce_available));
 
-  // A dropped slot is passed once it leaves the head, and a granted one once all its pops are announced.
-  assign announce_advance   = (announce_fire && announce_last) || (announce == head && head_remove);
-  assign announce_next      = announce + announce_advance;
-  assign announce_done_next = announce_advance ? '0 : announce_done + announce_fire;
+  // A dropped slot is passed in the cycle after it leaves the head, and a granted one once all its pops
+  // are announced.
+  assign announce_behind  = announce_plus_one == head;
+  assign announce_advance = (announce_fire && announce_last) || announce_behind;
 
   // requests
   logic [1:0] granted_count;
@@ -191,33 +221,38 @@ module framer
   assign granted_in    = alloc_rsp_valid && alloc_rsp_grant;
   assign granted_out   = pop && head_last;
 
-  // queue pointers and counts
+  // queue pointers
+  slot_pointer_t        tail_next;
+  slot_pointer_t        announce_next;
+  logic [SLOT_BITS-1:0] announce_next_slot;
+
+  assign tail_next          = create ? tail + 1'b1 : (buffer_abort && parked) ? newest : tail;
+  assign announce_next      = announce_advance ? announce_plus_one : announce;
+  assign announce_next_slot = announce_next[SLOT_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      announce_granted <= 1'b0;
+      announce_free    <= 1'b0;
+    end else begin
+      announce_granted <= announce_next != tail_next && slot_decided_next[announce_next_slot]
+                          && slot_granted_next[announce_next_slot];
+      announce_free    <= slot_aborted_next[announce_next_slot] || !slot_has_payload_next[announce_next_slot];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head            <= '0;
       tail            <= '0;
       announce        <= '0;
-      head_done       <= '0;
-      announce_done   <= '0;
       granted_count   <= '0;
       alloc_req_valid <= 1'b0;
     end else begin
       head          <= head_next;
+      tail          <= tail_next;
       announce      <= announce_next;
-      announce_done <= announce_done_next;
       granted_count <= granted_count + granted_in - granted_out;
-
-      if (create) begin
-        tail <= tail + 1'b1;
-      end else if (buffer_abort && parked) begin
-        tail <= newest;
-      end
-
-      if (head_remove) begin
-        head_done <= '0;
-      end else if (pop || discard) begin
-        head_done <= head_done + 1'b1;
-      end
 
       if (alloc_rsp_valid) begin
         alloc_req_valid <= 1'b0;
@@ -230,31 +265,99 @@ module framer
   // slot contents
   always_ff @(posedge clk) begin
     if (create) begin
-      slot_last_index[tail[SLOT_BITS-1:0]]  <= header_last_index;
-      slot_last_count[tail[SLOT_BITS-1:0]]  <= header_last_count;
-      slot_has_payload[tail[SLOT_BITS-1:0]] <= header_has_payload;
-      slot_payload_seq[tail[SLOT_BITS-1:0]] <= header_seq + 1'b1;
+      slot_last_index[tail_slot]  <= header_last_index;
+      slot_last_count[tail_slot]  <= header_last_count;
+      slot_payload_seq[tail_slot] <= header_seq + 1'b1;
     end
 
     if (alloc_rsp_valid) begin
-      slot_granted[newest_slot] <= alloc_rsp_grant;
-      slot_offset[newest_slot]  <= alloc_rsp_offset;
+      slot_offset[newest_slot] <= alloc_rsp_offset;
+    end
+  end
+
+  logic [SLOTS-1:0] slot_has_payload_next;
+  logic [SLOTS-1:0] slot_decided_next;
+  logic [SLOTS-1:0] slot_granted_next;
+  logic [SLOTS-1:0] slot_aborted_next;
+
+  always_comb begin
+    slot_has_payload_next = slot_has_payload;
+    slot_decided_next     = slot_decided;
+    slot_granted_next     = slot_granted;
+    slot_aborted_next     = slot_aborted;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (create && tail_slot == SLOT_BITS'(i)) begin
+        slot_has_payload_next[i] = header_has_payload;
+        slot_decided_next[i]     = 1'b0;
+        slot_aborted_next[i]     = 1'b0;
+      end else begin
+        if (alloc_rsp_valid && newest_slot == SLOT_BITS'(i)) begin
+          slot_decided_next[i] = 1'b1;
+          slot_granted_next[i] = alloc_rsp_grant;
+        end
+        if (buffer_abort) begin
+          slot_aborted_next[i] = 1'b1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (create && tail[SLOT_BITS-1:0] == SLOT_BITS'(i)) begin
-        slot_decided[i] <= 1'b0;
-        slot_aborted[i] <= 1'b0;
-      end else begin
-        if (alloc_rsp_valid && newest_slot == SLOT_BITS'(i)) begin
-          slot_decided[i] <= 1'b1;
-        end
-        if (buffer_abort) begin
-          slot_aborted[i] <= 1'b1;
-        end
-      end
+    slot_has_payload <= slot_has_payload_next;
+    slot_decided     <= slot_decided_next;
+    slot_granted     <= slot_granted_next;
+    slot_aborted     <= slot_aborted_next;
+  end
+
+  // head cursor: pops or discards left after the next one, and the 16-byte block within the line
+  // The last flags are kept beside the counts so that no pop waits on a zero test.
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head_left  <= header_last_index;
+      head_last  <= header_last_index == '0;
+      head_block <= '0;
+    end else if (head_remove) begin
+      head_left  <= slot_last_index[head_plus_one[SLOT_BITS-1:0]];
+      head_last  <= slot_last_index[head_plus_one[SLOT_BITS-1:0]] == '0;
+      head_block <= '0;
+    end else if (pop || discard) begin
+      head_left  <= head_left - 1'b1;
+      head_last  <= head_left == index_t'(1);
+      head_block <= head_block + 1'b1;
+    end
+  end
+
+  // announcement cursor, reloaded from its slot until the first pop of the slot is announced
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      announce_started <= 1'b0;
+    end else if (announce_advance) begin
+      announce_started <= 1'b0;
+    end else if (announce_fire) begin
+      announce_started <= 1'b1;
+    end
+  end
+
+  // The availability of the next announcement is found for each position the cursor can take, in
+  // parallel, so that the announcement itself starts from a register.
+  always_ff @(posedge clk) begin
+    if (announce_advance) begin
+      announce_left      <= slot_last_index[announce_plus_one[SLOT_BITS-1:0]];
+      announce_last      <= slot_last_index[announce_plus_one[SLOT_BITS-1:0]] == '0;
+      announce_seq       <= slot_payload_seq[announce_plus_one[SLOT_BITS-1:0]];
+      announce_available <= in_buffer(written_seq, slot_payload_seq[announce_plus_one[SLOT_BITS-1:0]]);
+    end else if (announce_fire) begin
+      announce_left      <= announce_left - 1'b1;
+      announce_last      <= announce_left == index_t'(1);
+      announce_seq       <= announce_seq + 1'b1;
+      announce_available <= in_buffer(written_seq, announce_seq + 1'b1);
+    end else if (!announce_started) begin
+      announce_left      <= slot_last_index[announce_slot];
+      announce_last      <= slot_last_index[announce_slot] == '0;
+      announce_seq       <= slot_payload_seq[announce_slot];
+      announce_available <= in_buffer(written_seq, slot_payload_seq[announce_slot]);
+    end else begin
+      announce_available <= in_buffer(written_seq, announce_seq);
     end
   end
 
@@ -265,15 +368,15 @@ module framer
       read_seq   <= '0;
     end else begin
       if (create) begin
-        header_seq <= header_seq + (header_has_payload ? sequence_t'(header_last_index) + sequence_t'(2) : sequence_t'(1));
+        header_seq <= header_seq_next;
       end
 
       // An aborted slot keeps the position where the new stream starts after the flush.
-      if (create && tail == head_next) begin
+      if (head_load) begin
         read_seq <= header_seq + 1'b1;
       end else if (head_remove) begin
-        if (head_next != tail && !slot_aborted[head_next[SLOT_BITS-1:0]]) begin
-          read_seq <= slot_payload_seq[head_next[SLOT_BITS-1:0]];
+        if (head_plus_one != tail && !slot_aborted[head_plus_one[SLOT_BITS-1:0]]) begin
+          read_seq <= slot_payload_seq[head_plus_one[SLOT_BITS-1:0]];
         end
       end else if (pop_reads || discard) begin
         read_seq <= read_seq + 1'b1;
@@ -282,10 +385,22 @@ module framer
   end
 
   always_ff @(posedge clk) begin
-    if (announce_done_next == '0) begin
-      announce_seq <= slot_payload_seq[announce_next[SLOT_BITS-1:0]];
-    end else if (announce_fire) begin
-      announce_seq <= announce_seq + 1'b1;
+    if (!reset_n) begin
+      header_available <= 1'b0;
+      header_moved     <= 1'b1;
+      read_available   <= 1'b0;
+      read_moved       <= 1'b1;
+      head_discardable <= 1'b0;
+      head_skippable   <= 1'b0;
+    end else begin
+      head_discardable <= head_exists && slot_decided[head_slot] && !slot_granted[head_slot]
+                          && slot_has_payload[head_slot] && !slot_aborted[head_slot];
+      head_skippable   <= head_exists && slot_decided[head_slot] && !slot_granted[head_slot]
+                          && (!slot_has_payload[head_slot] || slot_aborted[head_slot]);
+      header_available <= in_buffer(written_seq, header_seq);
+      header_moved     <= create || buffer_flush;
+      read_available   <= in_buffer(written_seq, read_seq);
+      read_moved       <= head_remove || pop_reads || discard || create || buffer_flush;
     end
   end
 
@@ -307,6 +422,7 @@ module framer
     if (header_fetch) begin
       alloc_req_queue  <= read_data[7:0];
       alloc_req_length <= read_data[23:8];
+      header_flits     <= sequence_t'(read_data[23:12]) + (read_data[11:8] != '0);
     end
   end
 
@@ -335,48 +451,59 @@ module framer
   end
 
   always_ff @(posedge clk) begin
-    pop_position <= {slot_offset[head_slot][5:4] + head_done[1:0], slot_offset[head_slot][3:0]};
+    pop_position <= {slot_offset[head_slot][5:4] + head_block, slot_offset[head_slot][3:0]};
     pop_count    <= head_last ? slot_last_count[head_slot] : 5'd16;
     pop_last     <= head_last;
     pop_abort    <= slot_aborted[head_slot];
     pop_empty    <= !slot_has_payload[head_slot] || slot_aborted[head_slot];
   end
 
+  logic [FLIT_BYTES-1:0] pop_mask;
+
+  always_comb begin
+    for (int b = 0; b < FLIT_BYTES; b++) begin
+      pop_mask[b] = 5'(b) < pop_count;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < FLIT_BYTES; b++) begin
-      frame_data[8*b +: 8] <= (!pop_empty && 5'(b) < pop_count) ? read_data[8*b +: 8] : 8'h00;
+      frame_data[8*b +: 8] <= (!pop_empty && pop_mask[b]) ? read_data[8*b +: 8] : 8'h00;
     end
     frame_position <= pop_position;
-    frame_count    <= pop_count;
+    frame_mask     <= pop_mask;
     frame_last     <= pop_last;
     frame_abort    <= pop_abort;
   end
 
   // counters
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      framed_count  <= '0;
-      dropped_count <= '0;
-      aborted_count <= '0;
-    end else begin
-      if (create) begin
-        framed_count <= framed_count + 1'b1;
-      end
-      if (alloc_rsp_valid && !alloc_rsp_grant) begin
-        dropped_count <= dropped_count + 1'b1;
-      end
-      if (granted_out && slot_aborted[head_slot]) begin
-        aborted_count <= aborted_count + 1'b1;
-      end
-    end
-  end
+  event_counter u_framed (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .increment (create),
+    .count     (framed_count)
+  );
+
+  event_counter u_dropped (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .increment (alloc_rsp_valid && !alloc_rsp_grant),
+    .count     (dropped_count)
+  );
+
+  event_counter u_aborted (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .increment (granted_out && slot_aborted[head_slot]),
+    .count     (aborted_count)
+  );
 
   // invariants
   pop_granted: assert property (@(posedge clk) disable iff (!reset_n)
     pop |-> head_granted);
 
   pop_announced: assert property (@(posedge clk) disable iff (!reset_n)
-    pop |-> announce != head || announce_done > head_done);
+    pop |-> announce != head || (announce_started && announce_left < head_left));
 
   pop_in_run: assert property (@(posedge clk) disable iff (!reset_n)
     pop_reads |-> buffer_run || buffer_abort);

@@ -188,7 +188,7 @@ module rbp_port
   logic                 frame_valid;
   logic [FLIT_BITS-1:0] frame_data;
   logic [5:0]           frame_position;
-  logic [4:0]           frame_count;
+  logic [FLIT_BYTES-1:0] frame_mask;
   logic                 frame_last;
   logic                 frame_abort;
   logic [31:0]          framed_count;
@@ -218,7 +218,7 @@ module rbp_port
     .frame_valid      (frame_valid),
     .frame_data       (frame_data),
     .frame_position   (frame_position),
-    .frame_count      (frame_count),
+    .frame_mask       (frame_mask),
     .frame_last       (frame_last),
     .frame_abort      (frame_abort),
     .framed_count     (framed_count),
@@ -240,7 +240,7 @@ module rbp_port
     .frame_valid          (frame_valid),
     .frame_data           (frame_data),
     .frame_position       (frame_position),
-    .frame_count          (frame_count),
+    .frame_mask           (frame_mask),
     .frame_last           (frame_last),
     .frame_abort          (frame_abort),
     .rotated_valid        (rotated_valid),

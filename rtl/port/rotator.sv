@@ -11,7 +11,7 @@ module rotator
   input  logic                       frame_valid,
   input  logic [FLIT_BITS-1:0]       frame_data,
   input  logic [5:0]                 frame_position,
-  input  logic [4:0]                 frame_count,
+  input  logic [FLIT_BYTES-1:0]      frame_mask,
   input  logic                       frame_last,
   input  logic                       frame_abort,
 
@@ -26,19 +26,12 @@ module rotator
   localparam int WINDOW_BYTES = 2 * FLIT_BYTES;
 
   // stage 1, shift within a block
-  logic [FLIT_BYTES-1:0]     count_mask;
   logic                      window_valid;
   logic [8*WINDOW_BYTES-1:0] window_data;
   logic [WINDOW_BYTES-1:0]   window_mask;
   logic [1:0]                window_block;
   logic                      window_last;
   logic                      window_abort;
-
-  always_comb begin
-    for (int b = 0; b < FLIT_BYTES; b++) begin
-      count_mask[b] = 5'(b) < frame_count;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -50,7 +43,7 @@ module rotator
 
   always_ff @(posedge clk) begin
     window_data  <= {{FLIT_BITS{1'b0}}, frame_data} << (8 * frame_position[3:0]);
-    window_mask  <= {{FLIT_BYTES{1'b0}}, count_mask} << frame_position[3:0];
+    window_mask  <= {{FLIT_BYTES{1'b0}}, frame_mask} << frame_position[3:0];
     window_block <= frame_position[5:4];
     window_last  <= frame_last;
     window_abort <= frame_abort;

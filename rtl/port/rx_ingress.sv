@@ -40,16 +40,19 @@ module rx_ingress
       ready       <= 1'b0;
       credit      <= 1'b0;
       write_valid <= 1'b0;
-      flit_count  <= '0;
     end else begin
       ready       <= ready_next;
       credit      <= credit_next;
       write_valid <= accept;
-      if (accept) begin
-        flit_count <= flit_count + 1'b1;
-      end
     end
   end
+
+  event_counter u_flits (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .increment (write_valid),
+    .count     (flit_count)
+  );
 
   always_ff @(posedge clk) begin
     write_data <= flit_data;

@@ -3,6 +3,7 @@ rtl/common/rbp_sync2.sv
 rtl/common/rbp_reset_sync.sv
 rtl/common/rbp_regfile_64x64.sv
 sim/macros/fakeregfile_64x64.sv
+rtl/port/event_counter.sv
 rtl/port/snapshot_crossing.sv
 rtl/port/rx_ingress.sv
 rtl/port/elastic_buffer.sv
