@@ -1,11 +1,4 @@
-"""Transaction-level reference model of Masham-RBP.
-
-Flits, releases, snoops and ring accesses go in as calls. Line writes, tail
-updates and returned credits come out in the order the block must produce them
-for one queue or one port. Timing is not modelled: every step that can happen
-does so before the call returns, so the model gives outcomes and orders, not
-cycles.
-"""
+"""Transaction-level reference model of Masham-RBP, without cycle timing."""
 
 from collections import deque
 from dataclasses import dataclass, field

@@ -1,0 +1,55 @@
+# Top-level testbench: every run in Verilator, and the same runs in the four-state simulator
+
+BENCH_DIR := $(BUILD)/bench
+BENCH_TESTS := workload lengths shared_queue snoops releases ring rx_reset core_reset ring_reset reset_min
+BENCH_PERIOD_NS := 0.8888
+BENCH_SEED ?= 1
+BENCH_JOBS := 2
+
+BENCH_RTL := rtl/rbp_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+BENCH_MODELS := $(sort $(wildcard sim/macros/*.sv) $(wildcard sim/cells/*.sv))
+BENCH_FILES := $(addprefix tb/,rbp_tb_pkg.sv clock_source.sv link_model.sv mesh_model.sv ring_controller.sv tb_rbp_top.sv)
+BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+
+# A run passes when its last line is BENCH PASS. A failing run listed in tb/pending is reported but does not stop make.
+define bench_verdicts
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  log=$(1)/$$test.log; \
+	  verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^SIGNOFF ' -e '^$$' $$log 2>/dev/null | tail -1); \
+	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+	    printf '%-14s pass %s\n' $$test "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	  elif grep -q "^rbp_top:bench:run/test=$$test\b" tb/pending 2>/dev/null; then \
+	    printf '%-14s open %s\n' $$test "$$(grep -m1 -e 'ERROR' -e 'BENCH FAIL' $$log)"; \
+	  else \
+	    printf '%-14s FAIL %s\n' $$test "$$(grep -m1 -e 'ERROR' -e 'BENCH FAIL' -e '%Error' $$log)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+endef
+
+$(BENCH_DIR)/obj/bench: $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --top-module tb_rbp_top --Mdir $(BENCH_DIR)/obj -o bench -j $(BENCH_JOBS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { grep -m5 '%Error' $(BENCH_DIR)/build.log; false; }
+
+bench: $(BENCH_DIR)/obj/bench
+	printf '%s\n' $(BENCH_TESTS) | xargs -P $(BENCH_JOBS) -I{} sh -c \
+	  '$(BENCH_DIR)/obj/bench +verilator+seed+$(BENCH_SEED) +test={} +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/{}.log 2>&1 || true'
+	$(call bench_verdicts,$(BENCH_DIR))
+
+# The four-state runs take their command from the tools' make include.
+$(BENCH_DIR)/bench.f: $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(BENCH_SOURCES) > $@
+
+bench-four-state: $(BENCH_DIR)/bench.f
+	@test -n '$(value four_state_run)' || { echo "tools/tools.mk defines no four_state_run, so the four-state runs cannot start"; false; }
+	mkdir -p $(BENCH_DIR)/four_state
+	printf '%s\n' $(BENCH_TESTS) | xargs -P $(BENCH_JOBS) -I{} sh -c \
+	  '$(call four_state_run,$(BENCH_DIR)/bench.f,tb_rbp_top,$(BENCH_SEED),+test={} +period_ns=$(BENCH_PERIOD_NS)) > $(BENCH_DIR)/four_state/{}.log 2>&1 || true'
+	$(call bench_verdicts,$(BENCH_DIR)/four_state)
+
+.PHONY: bench bench-four-state

@@ -1,0 +1,130 @@
+// Mesh stop: host memory writes, tail updates, the consumer's releases and snoops
+
+module mesh_model (
+  input  logic         core_clk,
+  input  logic         mesh_wr_valid,
+  input  logic [33:0]  mesh_wr_addr,
+  input  logic [511:0] mesh_wr_data,
+  input  logic         mesh_tail_valid,
+  input  logic [7:0]   mesh_tail_queue,
+  input  logic [18:0]  mesh_tail_ptr,
+  input  logic         mesh_tail_abort,
+  input  logic         mesh_snp_ready,
+  input  logic         mesh_snp_rsp_valid,
+  input  logic         mesh_snp_rsp_hit,
+  input  logic [7:0]   mesh_snp_rsp_queue,
+  input  logic [5:0]   mesh_snp_rsp_fill,
+  input  logic [511:0] mesh_snp_rsp_data,
+  input  logic         mesh_rel_ready,
+  output logic         mesh_snp_valid,
+  output logic [7:0]   mesh_snp_queue,
+  output logic [12:0]  mesh_snp_line,
+  output logic         mesh_rel_valid,
+  output logic [7:0]   mesh_rel_queue,
+  output logic [12:0]  mesh_rel_head
+);
+
+  import rbp_tb_pkg::*;
+
+  bit active = 0;
+
+  // snoop traffic: percent of cycles with a new snoop, over the listed queues
+  int snoop_percent = 0;
+  int snoop_queues[$];
+  bit snoop_hold = 0;
+  bit release_hold = 0;
+  longint snoop_ready_low = 0;
+  longint release_ready_low = 0;
+
+  initial begin
+    mesh_snp_valid = 0;
+    mesh_snp_queue = '0;
+    mesh_snp_line = '0;
+    mesh_rel_valid = 0;
+    mesh_rel_queue = '0;
+    mesh_rel_head = '0;
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (active) begin
+      if (core_resetting) begin
+        if (mesh_wr_valid || mesh_tail_valid || mesh_snp_rsp_valid || mesh_snp_ready || mesh_rel_ready)
+          fail($sformatf("east outputs active in core reset: wr %b tail %b response %b snoop ready %b release ready %b",
+                         mesh_wr_valid, mesh_tail_valid, mesh_snp_rsp_valid, mesh_snp_ready, mesh_rel_ready));
+      end else begin
+        observe();
+      end
+      drive();
+    end
+  end
+
+  task automatic observe();
+    if ($isunknown({mesh_wr_valid, mesh_tail_valid, mesh_snp_rsp_valid, mesh_snp_ready, mesh_rel_ready}))
+      fail("east control outputs unknown");
+    if (mesh_wr_valid) begin
+      if ($isunknown({mesh_wr_addr, mesh_wr_data})) fail("line write carries unknown bits");
+      board.line_written(mesh_wr_addr, mesh_wr_data, core_cycle);
+    end
+    if (mesh_tail_valid) board.tail_update(int'(mesh_tail_queue), int'(mesh_tail_ptr), mesh_tail_abort, core_cycle);
+    if (mesh_snp_valid && mesh_snp_ready) board.snoop_taken(int'(mesh_snp_queue), int'(mesh_snp_line), core_cycle);
+    if (mesh_snp_rsp_valid)
+      board.snoop_response(int'(mesh_snp_rsp_queue), mesh_snp_rsp_hit, int'(mesh_snp_rsp_fill), mesh_snp_rsp_data, core_cycle);
+    if (mesh_rel_valid && mesh_rel_ready) board.release_taken(int'(mesh_rel_queue), int'(mesh_rel_head), core_cycle);
+    if (!mesh_snp_ready) snoop_ready_low++;
+    if (!mesh_rel_ready) release_ready_low++;
+    board.tick(core_cycle);
+  endtask
+
+  // A request stays on the bus until it is taken. Requests are offered in reset too.
+  task automatic drive();
+    bit snoop_taken = mesh_snp_valid && mesh_snp_ready && !core_resetting;
+    bit release_taken = mesh_rel_valid && mesh_rel_ready && !core_resetting;
+    int unsigned head;
+    int q;
+    if (snoop_taken) snoop_hold = 0;
+    if (release_taken) release_hold = 0;
+    if (!mesh_snp_valid || snoop_taken) begin
+      if (!snoop_hold && snoop_queues.size() > 0 && $urandom_range(99) < snoop_percent) begin
+        int choice = $urandom_range(9);
+        int unsigned line;
+        q = snoop_queues[$urandom_range(snoop_queues.size() - 1)];
+        line = (board.queues[q].tail >> 6) & LINE_MASK;
+        if (choice == 7) line = (line - 1) & LINE_MASK;
+        else if (choice == 8) line = (line + 1) & LINE_MASK;
+        else if (choice == 9) line = $urandom_range(LINE_MASK);
+        mesh_snp_valid <= 1;
+        mesh_snp_queue <= 8'(q);
+        mesh_snp_line <= 13'(line);
+      end else if (!snoop_hold) begin
+        mesh_snp_valid <= 0;
+      end
+    end
+    if (!mesh_rel_valid || release_taken) begin
+      q = release_hold ? -1 : board.next_release(core_cycle + 1, head);
+      if (q >= 0) begin
+        mesh_rel_valid <= 1;
+        mesh_rel_queue <= 8'(q);
+        mesh_rel_head <= 13'(head);
+      end else if (!release_hold) begin
+        mesh_rel_valid <= 0;
+      end
+    end
+  endtask
+
+  // a request offered through a reset, taken when ready first rises
+  task automatic offer_snoop(int q, int unsigned line);
+    snoop_hold = 1;
+    mesh_snp_valid <= 1;
+    mesh_snp_queue <= 8'(q);
+    mesh_snp_line <= 13'(line);
+  endtask
+
+  task automatic offer_release(int q, int unsigned head);
+    release_hold = 1;
+    mesh_rel_valid <= 1;
+    mesh_rel_queue <= 8'(q);
+    mesh_rel_head <= 13'(head);
+  endtask
+
+endmodule

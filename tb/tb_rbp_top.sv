@@ -1,0 +1,919 @@
+// Self-checking testbench of rbp_top
+
+module tb_rbp_top;
+
+  import rbp_tb_pkg::*;
+
+  // clocks and resets
+  logic       core_clk;
+  logic       ring_clk;
+  logic [3:0] rx_clk;
+  logic       core_rst_n = 0;
+  logic       ring_rst_n = 0;
+  logic [3:0] rx_rst_n = '0;
+
+  // links
+  logic [3:0]   rx_flit_valid;
+  logic [127:0] rx_flit_data [4];
+  logic [3:0]   rx_credit;
+  logic [3:0]   rx_ready;
+
+  // east edge
+  logic         mesh_snp_valid;
+  logic [7:0]   mesh_snp_queue;
+  logic [12:0]  mesh_snp_line;
+  logic         mesh_snp_ready;
+  logic         mesh_rel_valid;
+  logic [7:0]   mesh_rel_queue;
+  logic [12:0]  mesh_rel_head;
+  logic         mesh_rel_ready;
+  logic         mesh_wr_valid;
+  logic [33:0]  mesh_wr_addr;
+  logic [511:0] mesh_wr_data;
+  logic         mesh_tail_valid;
+  logic [7:0]   mesh_tail_queue;
+  logic [18:0]  mesh_tail_ptr;
+  logic         mesh_tail_abort;
+  logic         mesh_snp_rsp_valid;
+  logic         mesh_snp_rsp_hit;
+  logic [7:0]   mesh_snp_rsp_queue;
+  logic [5:0]   mesh_snp_rsp_fill;
+  logic [511:0] mesh_snp_rsp_data;
+
+  // ring
+  logic        ring_in_valid;
+  logic        ring_in_write;
+  logic [1:0]  ring_in_status;
+  logic [2:0]  ring_in_node;
+  logic [11:0] ring_in_addr;
+  logic [31:0] ring_in_data;
+  logic        ring_out_valid;
+  logic        ring_out_write;
+  logic [1:0]  ring_out_status;
+  logic [2:0]  ring_out_node;
+  logic [11:0] ring_out_addr;
+  logic [31:0] ring_out_data;
+
+  logic [11:0] scan_out;
+
+  clock_source u_core_clock (.clock(core_clk));
+  clock_source u_ring_clock (.clock(ring_clk));
+  clock_source u_rx_clock0 (.clock(rx_clk[0]));
+  clock_source u_rx_clock1 (.clock(rx_clk[1]));
+  clock_source u_rx_clock2 (.clock(rx_clk[2]));
+  clock_source u_rx_clock3 (.clock(rx_clk[3]));
+
+  rbp_top dut (
+    .rx_clk0            (rx_clk[0]),
+    .rx_rst_n0          (rx_rst_n[0]),
+    .rx0_flit_valid     (rx_flit_valid[0]),
+    .rx0_flit_data      (rx_flit_data[0]),
+    .rx0_credit         (rx_credit[0]),
+    .rx0_ready          (rx_ready[0]),
+    .rx_clk1            (rx_clk[1]),
+    .rx_rst_n1          (rx_rst_n[1]),
+    .rx1_flit_valid     (rx_flit_valid[1]),
+    .rx1_flit_data      (rx_flit_data[1]),
+    .rx1_credit         (rx_credit[1]),
+    .rx1_ready          (rx_ready[1]),
+    .rx_clk2            (rx_clk[2]),
+    .rx_rst_n2          (rx_rst_n[2]),
+    .rx2_flit_valid     (rx_flit_valid[2]),
+    .rx2_flit_data      (rx_flit_data[2]),
+    .rx2_credit         (rx_credit[2]),
+    .rx2_ready          (rx_ready[2]),
+    .rx_clk3            (rx_clk[3]),
+    .rx_rst_n3          (rx_rst_n[3]),
+    .rx3_flit_valid     (rx_flit_valid[3]),
+    .rx3_flit_data      (rx_flit_data[3]),
+    .rx3_credit         (rx_credit[3]),
+    .rx3_ready          (rx_ready[3]),
+    .mesh_snp_valid     (mesh_snp_valid),
+    .mesh_snp_queue     (mesh_snp_queue),
+    .mesh_snp_line      (mesh_snp_line),
+    .mesh_snp_ready     (mesh_snp_ready),
+    .mesh_rel_valid     (mesh_rel_valid),
+    .mesh_rel_queue     (mesh_rel_queue),
+    .mesh_rel_head      (mesh_rel_head),
+    .mesh_rel_ready     (mesh_rel_ready),
+    .mesh_wr_valid      (mesh_wr_valid),
+    .mesh_wr_addr       (mesh_wr_addr),
+    .mesh_wr_data       (mesh_wr_data),
+    .mesh_tail_valid    (mesh_tail_valid),
+    .mesh_tail_queue    (mesh_tail_queue),
+    .mesh_tail_ptr      (mesh_tail_ptr),
+    .mesh_tail_abort    (mesh_tail_abort),
+    .mesh_snp_rsp_valid (mesh_snp_rsp_valid),
+    .mesh_snp_rsp_hit   (mesh_snp_rsp_hit),
+    .mesh_snp_rsp_queue (mesh_snp_rsp_queue),
+    .mesh_snp_rsp_fill  (mesh_snp_rsp_fill),
+    .mesh_snp_rsp_data  (mesh_snp_rsp_data),
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .ring_clk           (ring_clk),
+    .ring_rst_n         (ring_rst_n),
+    .ring_in_valid      (ring_in_valid),
+    .ring_in_write      (ring_in_write),
+    .ring_in_status     (ring_in_status),
+    .ring_in_node       (ring_in_node),
+    .ring_in_addr       (ring_in_addr),
+    .ring_in_data       (ring_in_data),
+    .ring_out_valid     (ring_out_valid),
+    .ring_out_write     (ring_out_write),
+    .ring_out_status    (ring_out_status),
+    .ring_out_node      (ring_out_node),
+    .ring_out_addr      (ring_out_addr),
+    .ring_out_data      (ring_out_data),
+    .scan_en            (1'b0),
+    .test_mode          (1'b0),
+    .scan_in            (12'd0),
+    .scan_out           (scan_out)
+  );
+
+  link_model #(.PORT(0)) u_link0 (.rx_clk(rx_clk[0]), .rx_ready(rx_ready[0]), .rx_credit(rx_credit[0]), .flit_valid(rx_flit_valid[0]), .flit_data(rx_flit_data[0]));
+  link_model #(.PORT(1)) u_link1 (.rx_clk(rx_clk[1]), .rx_ready(rx_ready[1]), .rx_credit(rx_credit[1]), .flit_valid(rx_flit_valid[1]), .flit_data(rx_flit_data[1]));
+  link_model #(.PORT(2)) u_link2 (.rx_clk(rx_clk[2]), .rx_ready(rx_ready[2]), .rx_credit(rx_credit[2]), .flit_valid(rx_flit_valid[2]), .flit_data(rx_flit_data[2]));
+  link_model #(.PORT(3)) u_link3 (.rx_clk(rx_clk[3]), .rx_ready(rx_ready[3]), .rx_credit(rx_credit[3]), .flit_valid(rx_flit_valid[3]), .flit_data(rx_flit_data[3]));
+
+  mesh_model u_mesh (.*);
+
+  ring_controller u_ring (.*);
+
+  string test = "workload";
+  real period_ns = 0.8888;
+  bit [1:0] base_top;
+  int epoch [QUEUES];
+  bit counters_kept = 1;
+  bit port_counters_kept = 1;
+  bit checking = 0;
+
+  // ready falls only in a reset, and is low while the logic behind the port is
+
+  int rx_reset_edges [4];
+  int core_reset_rx_edges [4];
+  bit ready_before [4];
+
+  for (genvar p = 0; p < 4; p++) begin : g_ready
+    always @(posedge rx_clk[p]) begin
+      rx_reset_edges[p] = rx_rst_n[p] ? 0 : rx_reset_edges[p] + 1;
+      core_reset_rx_edges[p] = core_rst_n ? 0 : core_reset_rx_edges[p] + 1;
+      if (checking) begin
+        if ($isunknown({rx_ready[p], rx_credit[p]})) fail($sformatf("port %0d ready or credit unknown", p));
+        if (ready_before[p] && !rx_ready[p] && !ready_may_fall[p]) fail($sformatf("port %0d ready fell outside any reset", p));
+        if (rx_ready[p] && rx_reset_edges[p] >= 2) fail($sformatf("port %0d ready high in its link reset", p));
+        if (rx_ready[p] && core_reset_rx_edges[p] >= 6) fail($sformatf("port %0d ready high in core reset", p));
+      end
+      ready_before[p] = rx_ready[p];
+    end
+  end
+
+  // clocks
+
+  function automatic longint offset_period(longint nominal_fs, int ppm);
+    return nominal_fs + nominal_fs / 1_000_000 * ppm;
+  endfunction
+
+  task automatic start_clocks();
+    void'($value$plusargs("period_ns=%f", period_ns));
+    u_core_clock.period_fs = longint'(period_ns * 1.0e6 + 0.5);
+    u_core_clock.phase_fs = 0;
+    u_ring_clock.period_fs = 5_000_000;
+    u_ring_clock.phase_fs = $urandom_range(4_999_000);
+    u_rx_clock0.period_fs = offset_period(1_000_000, $urandom_range(500) - 250);
+    u_rx_clock1.period_fs = offset_period(1_000_000, $urandom_range(500) - 250);
+    u_rx_clock2.period_fs = offset_period(1_000_000, $urandom_range(500) - 250);
+    u_rx_clock3.period_fs = offset_period(1_000_000, $urandom_range(500) - 250);
+    u_rx_clock0.phase_fs = $urandom_range(999_000);
+    u_rx_clock1.phase_fs = $urandom_range(999_000);
+    u_rx_clock2.phase_fs = $urandom_range(999_000);
+    u_rx_clock3.phase_fs = $urandom_range(999_000);
+    u_core_clock.running = 1;
+    u_ring_clock.running = 1;
+    u_rx_clock0.running = 1;
+    u_rx_clock1.running = 1;
+    u_rx_clock2.running = 1;
+    u_rx_clock3.running = 1;
+  endtask
+
+  // waiting
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Waiting on a clock picked by a variable index fails in Verilator, so each port's edge is named.
+  task automatic rx_edge(int p);
+    case (p)
+      0: @(posedge rx_clk[0]);
+      1: @(posedge rx_clk[1]);
+      2: @(posedge rx_clk[2]);
+      default: @(posedge rx_clk[3]);
+    endcase
+  endtask
+
+  task automatic rx_cycles(int p, int count);
+    repeat (count) rx_edge(p);
+  endtask
+
+  task automatic ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  // a random point inside the current cycle of a clock of the given period
+  task automatic within_cycle(real cycle_ns);
+    #(cycle_ns * ($urandom_range(900) + 50) / 1000.0);
+  endtask
+
+  task automatic wait_core_ready();
+    int unsigned status = 0;
+    int tries = 0;
+    while (!status[0] && tries < 200) begin
+      u_ring.read_register(0, REG_STATUS, status);
+      tries++;
+    end
+    if (!status[0]) fail("STATUS never showed the queue state cleared");
+    for (int p = 0; p < 4; p++) wait_port_ready(p);
+  endtask
+
+  task automatic wait_port_ready(int p);
+    for (int i = 0; i < 2000 && !rx_ready[p]; i++) rx_edge(p);
+    if (!rx_ready[p]) fail($sformatf("port %0d ready never rose", p));
+  endtask
+
+  // queues
+
+  function automatic bit [33:0] queue_base(int q);
+    return {base_top, 12'(epoch[q]), 8'(q), 12'h000};
+  endfunction
+
+  task automatic setup_queue(int q, int size, bit enable = 1);
+    epoch[q] = (epoch[q] + 1) & 12'hfff;
+    u_ring.configure(q, queue_base(q), size, enable);
+  endtask
+
+  task automatic send(int p, int q, int length);
+    board.traffic[p].directed_queue.push_back(q);
+    board.traffic[p].directed_length.push_back(length);
+  endtask
+
+  task automatic traffic(int p, int queues[$], int min_length, int max_length, int zero_percent = 0, bit residue = 0);
+    board.traffic[p].queues = queues;
+    board.traffic[p].min_length = min_length;
+    board.traffic[p].max_length = max_length;
+    board.traffic[p].zero_percent = zero_percent;
+    board.traffic[p].residue = residue;
+    board.traffic[p].running = 1;
+  endtask
+
+  task automatic stop_traffic();
+    for (int p = 0; p < 4; p++) board.traffic[p].running = 0;
+  endtask
+
+  function automatic bit links_idle();
+    for (int p = 0; p < 4; p++) if (board.traffic[p].directed_queue.size() > 0) return 0;
+    return u_link0.idle() && u_link1.idle() && u_link2.idle() && u_link3.idle();
+  endfunction
+
+  task automatic wait_sent(int limit_ns);
+    for (int i = 0; i < limit_ns && !links_idle(); i++) #1;
+    if (!links_idle()) fail("links still sending at the end of the test");
+  endtask
+
+  task automatic drain();
+    stop_traffic();
+    wait_sent(40000);
+    for (int i = 0; i < 40000 && board.open_messages() > 0; i++) @(posedge core_clk);
+    u_mesh.snoop_percent = 0;
+    core_cycles(1000);
+  endtask
+
+  // counters and status over the ring
+
+  task automatic check_counters();
+    int unsigned value;
+    int expected [8];
+    string names [8] = '{"grants", "drops for a disabled queue", "drops for length", "tail updates", "aborts", "snoops",
+                         "snoop hits", "releases"};
+    string port_names [4] = '{"flits accepted", "messages framed", "messages dropped", "messages aborted"};
+    expected = '{board.grants, board.drops_disabled, board.drops_length, board.tail_updates, board.aborts, board.snoops_taken,
+                 board.snoop_hits, board.releases};
+    for (int i = 0; i < 8; i++) begin
+      u_ring.read_register(0, REG_COUNTERS + 4 * i, value);
+      if (value != expected[i]) fail($sformatf("counter of %s reads %0d, expected %0d", names[i], value, expected[i]));
+    end
+    for (int p = 0; p < 4 && port_counters_kept; p++) begin
+      int port_expected [4] = '{board.port_flits[p], board.port_headers[p], board.port_drops[p], board.port_aborts[p]};
+      for (int i = 0; i < 4; i++) begin
+        u_ring.read_register(p + 1, REG_PORT_COUNTERS + 4 * i, value);
+        if (value != port_expected[i]) fail($sformatf("port %0d counter of %s reads %0d, expected %0d", p, port_names[i], value, port_expected[i]));
+      end
+    end
+  endtask
+
+  task automatic check_port_status();
+    int unsigned value;
+    for (int p = 0; p < 4; p++) begin
+      u_ring.read_register(p + 1, REG_PORT_STATUS, value);
+      if (value[0] != 1 || value[14:8] != 0 || value[17:16] != 2'(p))
+        fail($sformatf("port %0d STATUS reads %h, expected ready, an empty buffer and port number %0d", p, value, p));
+    end
+  endtask
+
+  task automatic check_context(int q, bit enable, int unsigned tail, int unsigned head, bit check_base = 1);
+    bit [33:0] base;
+    int size;
+    bit enabled;
+    int unsigned tail_seen;
+    int unsigned head_seen;
+    u_ring.read_context(q, base, size, enabled, tail_seen, head_seen);
+    if (enabled != enable || tail_seen != tail || head_seen != head)
+      fail($sformatf("queue %0d context reads enable %0d tail %h head %h, expected %0d %h %h", q, enabled, tail_seen, head_seen, enable, tail, head));
+    if (check_base && (base != board.queues[q].base || size != board.queues[q].size))
+      fail($sformatf("queue %0d context reads base %h size %0d, expected %h %0d", q, base, size, board.queues[q].base, board.queues[q].size));
+  endtask
+
+  task automatic finish_run();
+    drain();
+    board.final_check();
+    if (counters_kept) check_counters();
+    check_port_status();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL with %0d error(s)", errors);
+    $finish;
+  endtask
+
+  // resets
+
+  task automatic rx_reset(int p, int cycles);
+    rx_edge(p);
+    within_cycle(1.0);
+    ready_may_fall[p] = 1;
+    rx_rst_n[p] = 0;
+    board.rx_reset(p);
+    rx_cycles(p, cycles);
+    within_cycle(1.0);
+    rx_rst_n[p] = 1;
+    fork
+      begin
+        wait_port_ready(p);
+        ready_may_fall[p] = 0;
+      end
+    join_none
+  endtask
+
+  task automatic core_reset(int cycles);
+    @(posedge core_clk);
+    within_cycle(period_ns);
+    for (int p = 0; p < 4; p++) ready_may_fall[p] = 1;
+    core_rst_n = 0;
+    fork
+      begin
+        core_cycles(RESET_SETTLE_CYCLES);
+        if (!core_rst_n) begin
+          core_resetting = 1;
+          board.core_reset();
+        end
+      end
+    join_none
+    core_cycles(cycles);
+    within_cycle(period_ns);
+    if (!core_resetting) begin
+      board.core_reset();
+    end
+    core_rst_n = 1;
+    core_resetting = 0;
+    u_ring.forget();
+    after_core_reset();
+  endtask
+
+  // Ready stays low deadline the top has cleared all 256 queues, 128 cycles per bank.
+  task automatic after_core_reset();
+    fork
+      begin
+        int low = 0;
+        while (!mesh_snp_ready && !mesh_rel_ready && core_rst_n && low < 4000) begin
+          @(posedge core_clk);
+          low++;
+        end
+        if (core_rst_n && low < 128) fail($sformatf("east ready rose %0d cycles after core reset, before the queues were cleared", low));
+        if (core_rst_n && mesh_snp_ready != mesh_rel_ready && low < 4000) begin
+          @(posedge core_clk);
+          if (mesh_snp_ready != mesh_rel_ready) fail("snoop and release ready rose apart after core reset");
+        end
+        for (int p = 0; p < 4; p++) begin
+          wait_port_ready(p);
+          ready_may_fall[p] = 0;
+        end
+      end
+    join_none
+  endtask
+
+  task automatic ring_reset(int cycles);
+    @(posedge ring_clk);
+    within_cycle(5.0);
+    u_ring.lost_allowed = 1;
+    ring_rst_n = 0;
+    ring_cycles(cycles);
+    within_cycle(5.0);
+    ring_rst_n = 1;
+    u_ring.forget();
+  endtask
+
+  // tests
+
+  localparam real WINDOW_NS = 4000.0;
+
+  task automatic run_workload();
+    int queues [$];
+    int order [$];
+    int size [QUEUES];
+    longint flits_before;
+    longint flits_after;
+    real gbps;
+    for (int q = 0; q < QUEUES; q++) begin
+      size[q] = $urandom_range(8, 5);
+      queues.push_back(q);
+    end
+    for (int s = 5; s <= 8; s++) for (int q = 0; q < QUEUES; q++) if (size[q] == s) order.push_back(q);
+    foreach (order[i]) setup_queue(order[i], size[order[i]]);
+    core_cycles(100);
+    u_mesh.snoop_queues = queues;
+    u_mesh.snoop_percent = 2;
+    for (int p = 0; p < 4; p++) traffic(p, queues, 64, 1024);
+    #1500;
+    flits_before = u_link0.accepted + u_link1.accepted + u_link2.accepted + u_link3.accepted;
+    #(WINDOW_NS);
+    flits_after = u_link0.accepted + u_link1.accepted + u_link2.accepted + u_link3.accepted;
+    gbps = real'(flits_after - flits_before) * 128.0 / WINDOW_NS;
+    $display("FIGURE rx_gbps %.2f", gbps);
+    if (gbps < 511.5) fail($sformatf("workload accepted %.2f Gb/s, under the 511.5 Gb/s bar", gbps));
+  endtask
+
+  task automatic run_lengths();
+    int short_lengths [$] = '{0, 1, 15, 16, 17, 31, 33, 47, 48, 49, 63};
+    // one queue for each port, so that ports never share a (queue, length)
+    setup_queue(1, 1);
+    setup_queue(2, 2);
+    setup_queue(3, 11);
+    setup_queue(4, 4);
+    setup_queue(5, 3);
+    setup_queue(6, 6, 0);
+    core_cycles(100);
+
+    // size 1: 128 bytes, so 64 is the longest accepted
+    foreach (short_lengths[i]) send(0, 1, short_lengths[i]);
+    send(0, 1, 64);
+    send(0, 1, 65);
+    send(0, 1, 128);
+    send(0, 1, 64);
+    send(0, 1, 0);
+    send(0, 1, 64);
+
+    // size 2: 256 bytes
+    send(1, 2, 192);
+    send(1, 2, 193);
+    send(1, 2, 256);
+    send(1, 2, 0);
+    send(1, 2, 191);
+    send(1, 2, 1);
+    send(1, 2, 192);
+    send(1, 6, 0);
+    send(1, 6, 100);
+
+    // the longest message, to a queue of 2^11 lines
+    send(2, 3, 65535);
+    send(2, 3, 0);
+    send(2, 3, 17);
+
+    // size 4: 1024 bytes
+    send(3, 4, 960);
+    send(3, 4, 961);
+    send(3, 4, 1024);
+    send(3, 4, 959);
+    send(3, 4, 0);
+    for (int i = 0; i < 60; i++) send(3, 5, $urandom_range(200));
+    for (int i = 0; i < 40; i++) send(0, 1, $urandom_range(64));
+    for (int i = 0; i < 40; i++) send(1, 2, $urandom_range(192));
+  endtask
+
+  task automatic run_shared_queue();
+    int all [$] = '{10, 11, 12};
+    int lengths [$] = '{8, 64, 20, 44, 4, 60, 16, 48, 32, 36, 12, 52, 80, 120, 8, 64, 4, 60, 72, 56, 0, 64, 24, 40};
+    setup_queue(10, 6);
+    setup_queue(11, 3);
+    setup_queue(12, 5);
+    core_cycles(100);
+
+    // every port on one queue, lengths told apart by port
+    for (int p = 0; p < 4; p++) traffic(p, '{10}, 0, 100, 5, 1);
+    #2000;
+    stop_traffic();
+    wait_sent(4000);
+
+    // Back-to-back messages of one port meet in the merge loop, and a straddling last flit spills.
+    // Port 0 keeps to multiples of 4, which the other ports' lengths never are.
+    foreach (lengths[i]) send(0, 11, lengths[i]);
+    for (int p = 1; p < 4; p++) traffic(p, '{11}, 1, 40, 0, 1);
+    wait_sent(6000);
+    stop_traffic();
+    wait_sent(4000);
+
+    // a completing merge with spill, then at once another merge to the queue
+    for (int i = 0; i < 12; i++) begin
+      send(0, 12, 8);
+      send(0, 12, 64);
+      send(0, 12, 4 * i + 4);
+      send(0, 12, 60 - 4 * i);
+    end
+    for (int p = 1; p < 4; p++) traffic(p, all, 1, 160, 3, 1);
+    #2500;
+  endtask
+
+  task automatic run_snoops();
+    int queues [$] = '{20, 21, 22, 23, 24, 25, 26, 27};
+    int bank_zero [$] = '{20, 22, 24, 26};
+    longint count_before;
+    for (int i = 0; i < 8; i++) setup_queue(queues[i], 3 + i % 4);
+    setup_queue(28, 4, 0);
+    core_cycles(100);
+    u_mesh.snoop_queues = '{20, 21, 22, 23, 24, 25, 26, 27, 28, 29};
+    u_mesh.snoop_percent = 30;
+    for (int p = 0; p < 4; p++) traffic(p, queues, 1, 200, 5);
+    #2500;
+
+    // a flood on bank 0 must not stop its merges
+    u_mesh.snoop_queues = bank_zero;
+    u_mesh.snoop_percent = 100;
+    for (int p = 0; p < 4; p++) traffic(p, bank_zero, 1, 120);
+    count_before = board.tail_count_by_bank[0];
+    #2000;
+    if (board.tail_count_by_bank[0] - count_before < 100)
+      fail($sformatf("only %0d tail updates on bank 0 in 2 us of snoop flood", board.tail_count_by_bank[0] - count_before));
+    u_mesh.snoop_queues = queues;
+    u_mesh.snoop_percent = 20;
+    for (int p = 0; p < 4; p++) traffic(p, queues, 1, 200, 5);
+    #1000;
+    if (u_mesh.snoop_ready_low == 0) fail("the snoop flood never found mesh_snp_ready low");
+  endtask
+
+  task automatic run_releases();
+    int queues [$] = '{30, 31, 32, 33};
+    longint sent;
+    setup_queue(30, 1);
+    setup_queue(31, 2);
+    setup_queue(32, 3);
+    setup_queue(33, 5);
+    setup_queue(34, 3);
+    core_cycles(100);
+
+    // a slow consumer keeps the queues full
+    board.prompt_release = 0;
+    board.release_delay_min = 100;
+    board.release_delay_max = 600;
+    for (int p = 0; p < 4; p++) traffic(p, '{30, 31, 32, 33}, 0, 64, 5, 1);
+    #2500;
+
+    // one release for each line, so that the release buffer fills
+    board.prompt_release = 1;
+    board.release_by_line = 1;
+    for (int p = 0; p < 4; p++) traffic(p, queues, 1, 200, 0, 1);
+    #1500;
+    if (u_mesh.release_ready_low == 0) fail("releases one line at a time never found mesh_rel_ready low");
+    stop_traffic();
+    wait_sent(4000);
+    board.release_by_line = 0;
+
+    // A large message holds its queue against small ones of other ports.
+    board.prompt_release = 0;
+    board.release_delay_min = 50;
+    board.release_delay_max = 200;
+    for (int p = 1; p < 4; p++) traffic(p, '{34}, 16, 48, 0, 1);
+    #500;
+    sent = board.messages.size();
+    send(0, 34, 448);
+    #3000;
+    for (int i = sent; i < board.messages.size(); i++) begin
+      Message m = board.messages[i];
+      if (m.port == 0 && m.length == 448 && m.fate != GRANTED)
+        fail($sformatf("%s still waits after 3 us among small messages", m.name()));
+    end
+  endtask
+
+  task automatic run_ring();
+    int unsigned value;
+    int status;
+    bit [33:0] base;
+    int size;
+    bit enabled;
+    int unsigned tail;
+    int unsigned head;
+
+    // node identities and refused accesses
+    u_ring.read_register(0, REG_ID, value);
+    if (value != 32'h5242_5030) fail($sformatf("top ID reads %h", value));
+    for (int p = 0; p < 4; p++) begin
+      u_ring.read_register(p + 1, REG_ID, value);
+      if (value != 32'h5242_5031) fail($sformatf("port %0d ID reads %h", p, value));
+    end
+    u_ring.access(5, 0, REG_ID, 0, status, value);
+    if (status != 0) fail($sformatf("node 5 answered status %0d, expected 0", status));
+    u_ring.access(0, 1, REG_ID, 32'h1234, status, value);
+    if (status != 3) fail($sformatf("write to the top ID answered status %0d, expected 3", status));
+    u_ring.access(2, 0, 12'h7fc, 0, status, value);
+    if (status != 3) fail($sformatf("read of an unused partition register answered status %0d, expected 3", status));
+
+    // a disabled queue drops, the others carry on
+    setup_queue(40, 4);
+    setup_queue(41, 5);
+    setup_queue(42, 3);
+    setup_queue(43, 6);
+    setup_queue(44, 4, 0);
+    core_cycles(100);
+    for (int p = 0; p < 4; p++) traffic(p, '{40, 41, 42, 43, 44}, 0, 300, 5);
+    #1000;
+
+    // a new queue set up during traffic
+    setup_queue(45, 5);
+    check_context(45, 1, 0, 0);
+    for (int p = 0; p < 4; p++) board.traffic[p].queues.push_back(45);
+    #1000;
+
+    // queue 41 disabled under traffic, drained, reset and set up again at a new base
+    u_ring.command(41, CMD_CLEAR_ENABLE);
+    board.queues[41].enabled = 0;
+    #1000;
+    for (int p = 0; p < 4; p++) board.traffic[p].queues = '{40, 42, 43, 44, 45};
+    wait_sent(4000);
+    for (int i = 0; i < 4000 && board.open_messages() > 0; i++) @(posedge core_clk);
+    core_cycles(100);
+    check_context(41, 0, board.queues[41].tail, board.queues[41].head_line << 6);
+    u_ring.command(41, CMD_RESET_POINTERS);
+    board.reset_pointers(41);
+    check_context(41, 0, 0, 0);
+    setup_queue(41, 4);
+    check_context(41, 1, 0, 0);
+    for (int p = 0; p < 4; p++) board.traffic[p].queues.push_back(41);
+    #1500;
+    stop_traffic();
+    wait_sent(4000);
+    for (int i = 0; i < 4000 && board.open_messages() > 0; i++) @(posedge core_clk);
+    core_cycles(100);
+    check_context(40, 1, board.queues[40].tail, board.queues[40].head_line << 6);
+    check_context(44, 0, 0, 0);
+  endtask
+
+  task automatic run_rx_reset();
+    int queues [$] = '{50, 51, 52, 53};
+    for (int i = 0; i < 4; i++) setup_queue(queues[i], 5 + i % 2);
+    core_cycles(100);
+    junk_when_idle = 1;
+    for (int p = 0; p < 4; p++) traffic(p, queues, 160, 400, 2);
+    #800;
+    for (int p = 0; p < 4; p++) begin
+      longint credit_start;
+      // reset in mid-message, then the port's link stays quiet so that its 64 credits can be counted
+      while (u_link_next_flit(p) < 4) rx_edge(p);
+      pause_link(p, 1);
+      rx_reset(p, RX_RESET_CYCLES + $urandom_range(12));
+      wait_port_ready(p);
+      rx_cycles(p, 150);
+      if (link_credits(p) != CREDITS) fail($sformatf("port %0d returned %0d credits after its reset, not %0d", p, link_credits(p), CREDITS));
+      pause_link(p, 0);
+      #(600 + $urandom_range(400));
+    end
+    if (board.aborts == 0) fail("no link reset cut a granted message");
+    junk_when_idle = 0;
+  endtask
+
+  task automatic run_core_reset();
+    int queues [$] = '{60, 61, 62, 63};
+    for (int i = 0; i < 4; i++) setup_queue(queues[i], 4 + i);
+    core_cycles(100);
+    junk_when_idle = 1;
+    u_mesh.snoop_queues = queues;
+    u_mesh.snoop_percent = 10;
+    for (int p = 0; p < 4; p++) traffic(p, queues, 1, 300, 3);
+    #1500;
+    u_mesh.snoop_percent = 0;
+    core_reset(CORE_RESET_CYCLES + $urandom_range(24));
+
+    // requests offered from the first cycle after the reset, taken once ready rises
+    u_mesh.offer_snoop(60, 0);
+    u_mesh.offer_release(61, 0);
+    wait_core_ready();
+    for (int i = 0; i < 4; i++) check_context(queues[i], 0, 0, 0, 0);
+    for (int i = 0; i < 4; i++) setup_queue(queues[i], 4 + i);
+    u_mesh.snoop_percent = 10;
+    #2000;
+    junk_when_idle = 0;
+  endtask
+
+  task automatic run_ring_reset();
+    int queues [$] = '{70, 71, 72, 73};
+    int unsigned value;
+    for (int i = 0; i < 4; i++) setup_queue(queues[i], 5);
+    core_cycles(100);
+    for (int p = 0; p < 4; p++) traffic(p, queues, 1, 500, 2);
+    #800;
+
+    // a packet in flight is lost and sent again
+    fork
+      u_ring.read_register(3, REG_ID, value);
+      begin
+        ring_cycles(2);
+        ring_reset(RING_RESET_CYCLES + $urandom_range(6));
+      end
+    join
+    if (value != 32'h5242_5031) fail($sformatf("port 2 ID read across a ring reset gave %h", value));
+    if (u_ring.timeouts == 0) fail("the ring reset lost no packet in flight");
+
+    // an access in the first ring cycle after the reset is answered, or lost and sent again
+    u_ring.read_register(0, REG_ID, value);
+    if (value != 32'h5242_5030) fail($sformatf("top ID after a ring reset reads %h", value));
+    u_ring.lost_allowed = 0;
+    #500;
+
+    // a command already in the core completes across a ring reset
+    setup_queue(74, 4, 0);
+    u_ring.select(74);
+    u_ring.command(74, CMD_SET_ENABLE);
+    ring_reset(RING_RESET_CYCLES);
+    board.queues[74].enabled = 1;
+    check_context(74, 1, 0, 0);
+    u_ring.lost_allowed = 0;
+    core_cycles(300);
+    for (int p = 0; p < 4; p++) board.traffic[p].queues.push_back(74);
+    #1500;
+  endtask
+
+  task automatic run_reset_min();
+    int queues [$] = '{80, 81, 82, 83};
+    for (int i = 0; i < 4; i++) setup_queue(queues[i], 5);
+    setup_queue(84, 4, 0);
+    core_cycles(100);
+    junk_when_idle = 1;
+    u_mesh.snoop_queues = queues;
+    u_mesh.snoop_percent = 5;
+    for (int p = 0; p < 4; p++) traffic(p, queues, 1, 300, 2);
+    #600;
+
+    // link resets, stepped over the cycles that carry a flit into the core clock
+    for (int k = 0; k < 16; k++) begin
+      int p = k % 4;
+      #($urandom_range(300));
+      wait_accept(p);
+      rx_cycles(p, k / 4);
+      rx_reset(p, RX_RESET_CYCLES);
+      wait_port_ready(p);
+    end
+    #500;
+
+    // core resets, stepped the same way
+    for (int k = 0; k < 6; k++) begin
+      #($urandom_range(300));
+      wait_accept(k % 4);
+      core_cycles(k);
+      core_reset(CORE_RESET_CYCLES);
+      wait_core_ready();
+      for (int i = 0; i < 4; i++) setup_queue(queues[i], 5);
+      setup_queue(84, 4, 0);
+      #300;
+    end
+
+    // ring resets, stepped over the crossing of a context command
+    for (int k = 0; k < 4; k++) begin
+      u_ring.command(84, k % 2 ? CMD_CLEAR_ENABLE : CMD_SET_ENABLE);
+      ring_cycles(k);
+      ring_reset(RING_RESET_CYCLES);
+      board.queues[84].enabled = !(k % 2);
+      check_context(84, !(k % 2), 0, 0);
+      u_ring.lost_allowed = 0;
+    end
+
+    // every reset at once
+    #($urandom_range(500));
+    fork
+      rx_reset(0, RX_RESET_CYCLES);
+      rx_reset(1, RX_RESET_CYCLES);
+      rx_reset(2, RX_RESET_CYCLES);
+      rx_reset(3, RX_RESET_CYCLES);
+      core_reset(CORE_RESET_CYCLES);
+      ring_reset(RING_RESET_CYCLES);
+    join
+    wait_core_ready();
+    u_ring.lost_allowed = 0;
+    for (int i = 0; i < 4; i++) setup_queue(queues[i], 5);
+    #1000;
+    junk_when_idle = 0;
+  endtask
+
+  // reach into the bench's own link models
+
+  function automatic int u_link_next_flit(int p);
+    case (p)
+      0: return u_link0.current == null ? 0 : u_link0.next_flit;
+      1: return u_link1.current == null ? 0 : u_link1.next_flit;
+      2: return u_link2.current == null ? 0 : u_link2.next_flit;
+      default: return u_link3.current == null ? 0 : u_link3.next_flit;
+    endcase
+  endfunction
+
+  function automatic int link_credits(int p);
+    case (p)
+      0: return u_link0.credits;
+      1: return u_link1.credits;
+      2: return u_link2.credits;
+      default: return u_link3.credits;
+    endcase
+  endfunction
+
+  function automatic void pause_link(int p, bit paused);
+    case (p)
+      0: u_link0.paused = paused;
+      1: u_link1.paused = paused;
+      2: u_link2.paused = paused;
+      default: u_link3.paused = paused;
+    endcase
+  endfunction
+
+  task automatic wait_accept(int p);
+    longint count_before;
+    case (p)
+      0: count_before = u_link0.accepted;
+      1: count_before = u_link1.accepted;
+      2: count_before = u_link2.accepted;
+      default: count_before = u_link3.accepted;
+    endcase
+    for (int i = 0; i < 2000; i++) begin
+      rx_edge(p);
+      case (p)
+        0: if (u_link0.accepted != count_before) return;
+        1: if (u_link1.accepted != count_before) return;
+        2: if (u_link2.accepted != count_before) return;
+        default: if (u_link3.accepted != count_before) return;
+      endcase
+    end
+  endtask
+
+  // watchdog
+
+  initial begin
+    #200000;
+    $display("BENCH FAIL: watchdog, test %s still running at %0t", test, $time);
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    board = new;
+    base_top = 2'($urandom);
+    foreach (epoch[q]) epoch[q] = $urandom_range(4095);
+    start_clocks();
+
+    // every reset at once, then released apart
+    #30;
+    ring_rst_n = 1;
+    #($urandom_range(7));
+    for (int p = 0; p < 4; p++) rx_rst_n[p] = 1;
+    #($urandom_range(7));
+    core_rst_n = 1;
+    ring_cycles(10);
+    u_ring.active = 1;
+    wait_core_ready();
+    u_link0.active = 1;
+    u_link1.active = 1;
+    u_link2.active = 1;
+    u_link3.active = 1;
+    u_mesh.active = 1;
+    checking = 1;
+
+    case (test)
+      "workload": run_workload();
+      "lengths": run_lengths();
+      "shared_queue": run_shared_queue();
+      "snoops": run_snoops();
+      "releases": run_releases();
+      "ring": run_ring();
+      "rx_reset": begin
+        port_counters_kept = 0;
+        run_rx_reset();
+      end
+      "core_reset": begin
+        counters_kept = 0;
+        run_core_reset();
+      end
+      "ring_reset": begin
+        counters_kept = 0;
+        run_ring_reset();
+      end
+      "reset_min": begin
+        counters_kept = 0;
+        run_reset_min();
+      end
+      default: fail($sformatf("no test named %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
