@@ -930,7 +930,7 @@ module top_datapath_tb
     wait_quiet();
 
     // pointers wrap at 2^19, and the longest message
-    queue_tail[50] = POINTER_SPAN - 3 * LINE_BYTES - 24;
+    queue_tail[50] = POINTER_SPAN - 3 * LINE_BYTES;
     request_grant(3, 50, 100, 1'b0);
     request_grant(0, 50, 150, 1'b0);
     request_grant(1, 50, 65535, 1'b0);
