@@ -17,9 +17,6 @@ PYTHON := python3
 SYNTH_THREADS := 4
 LAYOUT_THREADS := 8
 
-# staging cache banks (1, 2 or 4), chosen by the first synthesis of each level
-STAGING_BANKS := 2
-
 # libraries
 VTS := R L SL
 SLOW_STDCELL_LIBERTY := $(foreach vt,$(VTS),\
@@ -46,7 +43,6 @@ rbp_top_SOURCES := rtl/rbp_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(w
 rbp_top_SDC := constraints/rbp_top_func.sdc
 rbp_top_MACROS := fakeram7_64x256 fakeram7_128x64 fakeram_256x64 fakeram7_256x32
 rbp_top_BLACKBOXES := rbp_port
-rbp_top_PARAMETERS := STAGING_BANKS=$(STAGING_BANKS)
 rbp_top_FLOORPLAN_ARGS = --partition-lef $(BUILD)/rbp_port/views/rbp_port.lef
 
 LEVELS := rbp_port rbp_top
@@ -109,7 +105,7 @@ $(BUILD)/%/global_placed.def: $(BUILD)/%/stamps/global_placed
 
 # legal placement after repair, the level's placed design
 $(BUILD)/%/stamps/placed: FORCE $(BUILD)/%/global_placed.def
-	@$(call stamp,$(call results,$*)/3_3_place_gp.odb flow/$*.mk flow/common.mk flow/report_timing.tcl,)
+	@$(call stamp,$(call results,$*)/3_3_place_gp.odb flow/$*.mk flow/common.mk flow/report_timing.tcl flow/hooks/post_detail_place.tcl,)
 
 $(BUILD)/%/placed.def: $(BUILD)/%/stamps/placed
 	$(call orfs,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

@@ -38,3 +38,6 @@ export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# setup repair once the placement is legal
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl

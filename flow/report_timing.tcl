@@ -14,6 +14,10 @@ foreach corner $::env(CORNERS) {
 report_tns
 report_wns
 report_worst_slack -max
-puts "== worst setup paths, slow corner"
-report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -fields {fanout}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  puts "== worst setup paths of $name, slow corner"
+  report_checks -path_delay max -corner slow -path_group $name -group_path_count 10 -format end
+  report_checks -path_delay max -corner slow -path_group $name -fields {fanout}
+}
 sta::redirect_file_end
