@@ -63,12 +63,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, and scan_out is tied low in the RTL"
 
-# rxN_ready leaves with the credits, so it takes their budget
+# rxN_ready leaves with the credits, so it takes their budget. The top has no rx_clk register of its own, so the
+# budget counts from the clock's edge at the pin, as the credits' does, without naming the reference here.
 [[timing.port]]
 name = ["rx*_ready"]
 modes = ["func"]
 output_ns = [0.0, 0.4]
-against = "pin"
 
 # The ring controller takes ring_out_* with the 2.0 ns that it needs to drive ring_in_*
 [[timing.port]]
@@ -89,7 +89,6 @@ name = ["rx*_flit_*", "rx*_credit", "rx*_ready"]
 modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
-against = "pin"
 
 [[timing.port]]
 name = ["*"]
