@@ -2,6 +2,9 @@
 include = "signoff/rbp_port.limits.toml"
 design = "designs/rbp_port.json"
 
+# One tester drives every scan clock with the same waveform.
+related_clocks = [["scan_clk_core", "scan_clk_rx", "scan_clk_ring"]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rbp_port_func.sdc"]

@@ -2,6 +2,9 @@
 include = "signoff/rbp_top.limits.toml"
 design = "design.json"
 
+# One tester drives every scan clock with the same waveform.
+related_clocks = [["scan_clk_core", "scan_clk_rx0", "scan_clk_rx1", "scan_clk_rx2", "scan_clk_rx3", "scan_clk_ring"]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rbp_top_func.sdc"]
@@ -62,6 +65,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, and scan_out is tied low in the RTL"
+
+# Crossings between ring_clk and core_clk, and the asynchronous pins
+# The partitions synchronise their own resets, so the raw resets that reach them are listed first.
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*", "core_rst_n", "ring_rst_n"]
+to = ["u_port*.rx_rst_n", "u_port*.core_rst_n", "u_port*.ring_rst_n"]
+modes = ["func"]
+reason = "each partition takes its resets through reset synchronisers of its own, which the partition's sign-off holds to their structure"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through the two-flop reset synchroniser of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.u_core_side.acknowledge", "u_ring.u_core_side.active", "u_ring.u_core_side.ready"]
+reason = "the ring node's request and acknowledge levels, one exchange at a time, and the core side's status levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_counter", "u_ring.request_size", "u_ring.request_kind", "u_ring.request_queue", "u_ring.request_command", "u_ring.request_base"]
+reason = "context commands and reads, held still by the ring side while its request is up, and taken by the core side when the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_core_side.return_data"]
+reason = "values read back, held still by the core side until the ring side takes them on the synchronised acknowledge"
 
 # rxN_ready leaves with the credits, so it takes their budget. The top has no rx_clk register of its own, so the
 # budget counts from the clock's edge at the pin, as the credits' does, without naming the reference here.
