@@ -74,14 +74,15 @@ def tcl_list(items):
 
 def session(args, mode, corner, measures, log):
     netlists = [args.port_netlist, args.top_netlist]
-    for path in netlists + [args.top_spef.format(corner=corner), args.port_spef.format(corner=corner)]:
+    spefs = [] if args.no_parasitics else [args.top_spef.format(corner=corner), args.port_spef.format(corner=corner)]
+    for path in netlists + spefs:
         if not Path(path).is_file():
             raise ReadError(f"{path} is missing")
     constraints = [path.format(mode=mode) for path in args.sdc]
     for path in constraints:
         if not Path(path).is_file():
             raise ReadError(f"{path} is missing")
-    parasitics = [[args.top_spef.format(corner=corner), ""]] + [[args.port_spef.format(corner=corner), part] for part in args.partitions]
+    parasitics = [[spefs[0], ""]] + [[spefs[1], part] for part in args.partitions] if spefs else []
     script = "\n".join([
         f"set libs {tcl_list(kit_libs(corner, netlists, args.out))}",
         f"set netlists {tcl_list(netlists)}",
@@ -179,6 +180,7 @@ def main():
     parser.add_argument("--sta", default=os.environ.get("STA", "sta"), help="the timer")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--out", default="build/checks/flat_timing")
+    parser.add_argument("--no-parasitics", action="store_true", help="a trial on an unrouted layout, whose wires are left out")
     parser.add_argument("--pending")
     args = parser.parse_args()
     args.sdc = args.sdc or ["constraints/rbp_top_{mode}.sdc", "constraints/rbp_top_flat_{mode}.tcl"]
@@ -186,6 +188,8 @@ def main():
     measures = args.measure.split(",")
 
     outcome = Outcome("flat_timing", args.top, args.pending)
+    if args.no_parasitics:
+        print("NOTE: no parasitics are read, so these figures leave out every wire: a trial, not a sign-off")
     for mode in args.modes.split(","):
         slew_limit = clock_slew_limit([path.format(mode=mode) for path in args.sdc if Path(path.format(mode=mode)).is_file()])
         for corner in args.corners.split(","):
