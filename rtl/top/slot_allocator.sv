@@ -122,6 +122,7 @@ module slot_allocator
   logic [QUEUE_BITS-1:0]             s2_queue;
   logic [LENGTH_BITS-1:0]            s2_length;
   logic [LENGTH_BITS:0]              s2_length_limit;
+  logic                              s2_same_queue;
 
   logic                              s3_valid;
   logic                              s3_command;
@@ -267,8 +268,14 @@ module slot_allocator
 
   // The previous slot writes its tail and context one edge after this slot
   // read them, so a match on the queue takes the values from its stage 4.
-  assign tail_bypass    = s4_valid && s4_tail_write && s4_queue == s2_queue;
-  assign context_bypass = s4_valid && s4_context_write && s4_queue == s2_queue;
+  // The queues are compared a stage early to keep the compare off the path
+  // from the macro outputs.
+  always_ff @(posedge clk) begin
+    s2_same_queue <= s1_queue == s3_queue;
+  end
+
+  assign tail_bypass    = s4_valid && s4_tail_write && s2_same_queue;
+  assign context_bypass = s4_valid && s4_context_write && s2_same_queue;
   assign tail_now       = tail_bypass ? s4_tail : context_tail;
   assign enabled_now    = context_bypass ? s4_enabled : context_enabled;
   assign size_now       = context_bypass ? s4_size : context_size;
