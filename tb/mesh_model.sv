@@ -32,6 +32,8 @@ module mesh_model (
   int snoop_percent = 0;
   int snoop_queues[$];
   bit snoop_hold = 0;
+  bit release_flood = 0;
+  int release_queues[$];
   bit release_hold = 0;
   longint snoop_ready_low = 0;
   longint release_ready_low = 0;
@@ -84,6 +86,13 @@ module mesh_model (
     int q;
     if (snoop_taken) snoop_hold = 0;
     if (release_taken) release_hold = 0;
+
+    // The consumer's releases name heads of the queues as they were, so a core reset takes them back.
+    if (core_resetting) begin
+      if (!snoop_hold) mesh_snp_valid <= 0;
+      if (!release_hold) mesh_rel_valid <= 0;
+      return;
+    end
     if (!mesh_snp_valid || snoop_taken) begin
       if (!snoop_hold && snoop_queues.size() > 0 && $urandom_range(99) < snoop_percent) begin
         int choice = $urandom_range(9);
@@ -102,6 +111,11 @@ module mesh_model (
     end
     if (!mesh_rel_valid || release_taken) begin
       q = release_hold ? -1 : board.next_release(core_cycle + 1, head);
+      // a release that repeats the head already released changes nothing, and keeps the buffer busy
+      if (q < 0 && release_flood && release_queues.size() > 0) begin
+        q = release_queues[$urandom_range(release_queues.size() - 1)];
+        head = board.queues[q].head_line;
+      end
       if (q >= 0) begin
         mesh_rel_valid <= 1;
         mesh_rel_queue <= 8'(q);

@@ -14,6 +14,10 @@ package rbp_tb_pkg;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 4;
 
+  // Core cycles after a snoop's response within which a tail update may still follow a pop that the
+  // snoop saw, since the tail update leaves 14 cycles after the last pop.
+  localparam int SNOOP_WINDOW = 16;
+
   // core cycles after a core reset is asserted before outputs must be idle
   localparam int RESET_SETTLE_CYCLES = 3;
 
@@ -45,8 +49,11 @@ package rbp_tb_pkg;
   // set by the test while a reset may take a port's ready away
   bit ready_may_fall[PORTS];
   bit core_resetting = 0;
+  bit core_reset_asserted = 0;
+  bit rx_reset_asserted[PORTS];
   bit junk_when_idle = 0;
 
+  string phase = "start";
   int errors = 0;
   int max_errors = 1;
   longint core_cycle = 0;
@@ -94,6 +101,7 @@ package rbp_tb_pkg;
     bit can_lose;
     bit can_abort;
     bit drop_for_length;
+    bit lost_in_core_reset = 0;
 
     longint header_cycle;
     int flits_accepted = 0;
@@ -133,7 +141,7 @@ package rbp_tb_pkg;
     endfunction
 
     function string name();
-      return $sformatf("message %0d (port %0d #%0d, queue %0d, length %0d)", id, port, serial, queue, length);
+      return $sformatf("message %0d (port %0d #%0d, queue %0d, length %0d, header in cycle %0d)", id, port, serial, queue, length, header_cycle);
     endfunction
   endclass
 
@@ -295,7 +303,7 @@ package rbp_tb_pkg;
       for (int p = 0; p < PORTS; p++) begin
         foreach (by_port[p][i]) begin
           Message m = by_port[p][i];
-          if (m.fate == PENDING && m.queue == q) begin
+          if (m.fate == PENDING && m.queue == q && !m.lost_in_core_reset) begin
             m.can_grant = 1;
             m.can_drop = 1;
           end
@@ -309,13 +317,15 @@ package rbp_tb_pkg;
 
     // generation
 
-    function bit clashes(int port, int q, int length);
+    // A tail update names only its queue and end, so two waiting messages of one queue and length could not be
+    // told apart. Messages of one port are taken in order, unless an earlier one may have been dropped.
+    function bit clashes(int port, int q, int length, bit own_port);
       for (int p = 0; p < PORTS; p++) begin
-        if (p == port) continue;
+        if (p == port && !own_port) continue;
         if (presenting[p] != null && presenting[p].queue == q && presenting[p].length == length) return 1;
         for (int i = first_open[p]; i < by_port[p].size(); i++) begin
           Message m = by_port[p][i];
-          if (m.fate == PENDING && m.can_grant && m.queue == q && m.length == length) return 1;
+          if (m.fate == PENDING && m.queue == q && m.length == length && (p != port || m.can_drop || m.can_lose)) return 1;
         end
       end
       return 0;
@@ -336,17 +346,17 @@ package rbp_tb_pkg;
         q = t.queues[$urandom_range(t.queues.size() - 1)];
         if ($urandom_range(99) < t.zero_percent) length = 0;
         else length = $urandom_range(t.max_length, t.min_length);
-        for (int tries = 0; tries < 64; tries++) begin
-          if (t.residue) length = length - (length % PORTS) + port;
-          if (!clashes(port, q, length)) break;
+        if (t.residue) length = length - (length % PORTS) + port;
+        for (int tries = 0; tries < 16 && clashes(port, q, length, 1); tries++) begin
           length = $urandom_range(t.max_length, t.min_length);
+          if (t.residue) length = length - (length % PORTS) + port;
         end
+        if (clashes(port, q, length, 1)) length = t.max_length - (t.max_length % PORTS) + port;
+        while (clashes(port, q, length, 1)) length += PORTS;
         t.generated++;
       end
-      if (clashes(port, q, length)) begin
-        if (directed) fail($sformatf("bench: port %0d would send queue %0d length %0d while another port has the same", port, q, length));
-        else length = length + PORTS * 64 + port;
-      end
+      if (directed && clashes(port, q, length, 0))
+        fail($sformatf("bench: port %0d would send queue %0d length %0d while another port has the same", port, q, length));
       m = new;
       m.port = port;
       m.queue = q;
@@ -379,6 +389,15 @@ package rbp_tb_pkg;
         m.can_grant = 1;
         m.can_drop = 1;
       end
+      if (rx_reset_asserted[m.port]) begin
+        m.can_lose = 1;
+        m.can_abort = 1;
+      end
+      if (core_reset_asserted) begin
+        m.can_grant = 0;
+        m.can_lose = 1;
+        m.lost_in_core_reset = 1;
+      end
       if (!m.can_grant && first_open[m.port] == by_port[m.port].size() - 1) begin
         settle(m);
         advance(m.port);
@@ -390,8 +409,11 @@ package rbp_tb_pkg;
       port_flits[m.port]++;
     endfunction
 
+    // Ready falls only in a reset, so a message cut by it may be aborted or lost.
     function void message_cut(Message m);
       if (m.flits_accepted < m.payload_flits()) m.cut = 1;
+      m.can_lose = 1;
+      m.can_abort = 1;
     endfunction
 
     function void link_dropped(int port);
@@ -415,6 +437,7 @@ package rbp_tb_pkg;
         if (messages[i].fate == PENDING) begin
           messages[i].can_lose = 1;
           messages[i].can_grant = 0;
+          messages[i].lost_in_core_reset = 1;
         end
       end
       for (int q = 0; q < QUEUES; q++) begin
@@ -493,8 +516,8 @@ package rbp_tb_pkg;
         end
       end
       if (found_port < 0) begin
-        fail($sformatf("queue %0d: tail update to %h (abort %0d) after tail %h fits no message waiting (length would be %0d)",
-                       q, finish, abort, qs.tail, length));
+        fail($sformatf("queue %0d: tail update to %h (abort %0d) after tail %h fits no message waiting (length would be %0d)%s",
+                       q, finish, abort, qs.tail, length, waiting_messages()));
         return;
       end
 
@@ -544,6 +567,18 @@ package rbp_tb_pkg;
         qs.check_line = (qs.check_line + 1) & LINE_MASK;
       end
       want_release(q, cycle);
+    endfunction
+
+    function string waiting_messages();
+      string text = "; waiting:";
+      for (int p = 0; p < PORTS; p++)
+        for (int i = first_open[p]; i < by_port[p].size() && i < first_open[p] + 6; i++) begin
+          Message m = by_port[p][i];
+          text = {text, $sformatf(" [port %0d #%0d q%0d len %0d %s%s%s%s%s flits %0d]", p, m.serial, m.queue, m.length,
+                                  m.fate == PENDING ? "" : m.fate.name(), m.can_grant ? "g" : "", m.can_drop ? "d" : "",
+                                  m.can_lose ? "l" : "", m.cut ? "c" : "", m.flits_accepted)};
+        end
+      return text;
     endfunction
 
     function void settle(Message m);
@@ -598,6 +633,22 @@ package rbp_tb_pkg;
       return 0;
     endfunction
 
+    // each byte as seen, with the message and byte that should be there
+    function string line_story(QueueState qs, LineWrite w);
+      string text = "";
+      int last_id = -1;
+      for (int i = 0; i < 64; i++) begin
+        Message m;
+        int k;
+        if (find_byte(qs, ((qs.check_line << 6) + i) & POINTER_MASK, m, k)) begin
+          if (m.id != last_id) text = {text, $sformatf(" | message %0d from byte %0d:", m.id, k)};
+          last_id = m.id;
+          text = {text, $sformatf(" %h/%h", w.data[8 * i +: 8], m.data_byte(k))};
+        end
+      end
+      return text;
+    endfunction
+
     function void check_line(QueueState qs, LineWrite w);
       int unsigned line_start = qs.check_line << 6;
       if (w.address != qs.line_address(qs.check_line)) begin
@@ -613,8 +664,9 @@ package rbp_tb_pkg;
           return;
         end
         if (!byte_matches(m, k, seen)) begin
-          fail($sformatf("queue %0d line %0d (host %h, written in cycle %0d) byte %0d is %h, expected %h, byte %0d of %s%s",
-                         qs.queue, qs.check_line, w.address, w.cycle, i, seen, m.data_byte(k), k, m.name(), m.aborted ? " (aborted)" : ""));
+          fail($sformatf("queue %0d line %0d (host %h, written in cycle %0d) byte %0d is %h, expected %h, byte %0d of %s%s; line %s",
+                         qs.queue, qs.check_line, w.address, w.cycle, i, seen, m.data_byte(k), k, m.name(), m.aborted ? " (aborted)" : "",
+                         line_story(qs, w)));
           return;
         end
       end
@@ -708,10 +760,12 @@ package rbp_tb_pkg;
         fail($sformatf("bench: snoop of queue %0d outlived its tail records", s.queue));
         return;
       end
-      for (int i = first + 1; i < qs.tails.size(); i++) if (qs.tails[i].cycle <= s.response_cycle + 8) last = i;
-      for (int i = first; i <= last; i++) begin
+      for (int i = first + 1; i < qs.tails.size(); i++) if (qs.tails[i].cycle <= s.response_cycle + SNOOP_WINDOW) last = i;
+      for (int i = first; i <= last + 1 && i < qs.tails.size(); i++) begin
         TailRecord r = qs.tails[i];
-        if ((r.finish & 63) == 0 || ((r.finish >> 6) & LINE_MASK) != s.line) miss_allowed = 1;
+        if (i > last) begin
+          // only the first merge of the message after the window can have come before the snoop's read
+        end else if ((r.finish & 63) == 0 || ((r.finish >> 6) & LINE_MASK) != s.line) miss_allowed = 1;
         else if (s.hit && r.finish == finish) hit_allowed = 1;
         // a merge that completes a message's first line leaves fill 0 until its last pop
         if (i >= tails_seen && (r.start & 63) != 0 && pointer_distance(r.start, r.finish) > 64 - (r.start & 63)
@@ -723,8 +777,8 @@ package rbp_tb_pkg;
       end
       if (!s.hit) begin
         if (s.fill != 0 || s.data != 0) fail($sformatf("snoop miss of queue %0d line %0d carries fill %0d or data", s.queue, s.line, s.fill));
-        else if (!miss_allowed) fail($sformatf("snoop of queue %0d line %0d (taken in cycle %0d) missed, the staged line holds %0d bytes",
-                                               s.queue, s.line, s.taken_cycle, qs.tails[last].finish & 63));
+        else if (!miss_allowed) fail($sformatf("snoop of queue %0d line %0d (taken in cycle %0d, answered in %0d) missed, the staged line holds %0d bytes%s",
+                                               s.queue, s.line, s.taken_cycle, s.response_cycle, qs.tails[last].finish & 63, tail_history(qs, first, last)));
         return;
       end
       if (s.line_written) begin
@@ -732,8 +786,8 @@ package rbp_tb_pkg;
         return;
       end
       if (!hit_allowed) begin
-        fail($sformatf("snoop of queue %0d line %0d (taken in cycle %0d) hit with fill %0d, which no message end allows",
-                       s.queue, s.line, s.taken_cycle, s.fill));
+        fail($sformatf("snoop of queue %0d line %0d (taken in cycle %0d, answered in %0d) hit with fill %0d, which no message end allows%s",
+                       s.queue, s.line, s.taken_cycle, s.response_cycle, s.fill, tail_history(qs, first, last)));
         return;
       end
       for (int i = 0; i < 64; i++) begin
@@ -758,10 +812,30 @@ package rbp_tb_pkg;
       end
     endfunction
 
+    function string tail_history(QueueState qs, int first, int last);
+      string text = "; tail updates before and in the window:";
+      for (int i = (first > 2 ? first - 2 : 0); i <= last + 2 && i < qs.tails.size(); i++)
+        text = {text, $sformatf(" %0d:%h-%h", qs.tails[i].cycle, qs.tails[i].start, qs.tails[i].finish)};
+      return text;
+    endfunction
+
+    // A snoop is judged once the queue's next tail update after its window is seen, or the queue has gone quiet.
+    function bit snoop_ready(Snoop s, longint cycle);
+      QueueState qs = queues[s.queue];
+      if (cycle < s.response_cycle + SNOOP_WINDOW) return 0;
+      return qs.tails[qs.tails.size() - 1].cycle > s.response_cycle + SNOOP_WINDOW || cycle > s.response_cycle + 4000;
+    endfunction
+
     function void tick(longint cycle);
-      while (answered.size() > 0 && answered[0].response_cycle + 16 <= cycle) judge_snoop(answered.pop_front());
+      for (int i = 0; i < answered.size(); i++) begin
+        if (snoop_ready(answered[i], cycle)) begin
+          judge_snoop(answered[i]);
+          answered.delete(i);
+          i--;
+        end
+      end
       if (!in_core_reset && open_messages() > 0 && cycle - last_progress_cycle > progress_limit)
-        fail($sformatf("no tail update for %0d cycles while %0d messages wait", cycle - last_progress_cycle, open_messages()));
+        fail($sformatf("no tail update for %0d cycles while %0d messages wait%s", cycle - last_progress_cycle, open_messages(), waiting_messages()));
       if (open_messages() == 0) last_progress_cycle = cycle;
     endfunction
 

@@ -23,6 +23,7 @@ module ring_controller (
   localparam int BUSY_LIMIT = 400;
 
   bit active = 0;
+  bit trace = 0;
   bit outstanding = 0;
   bit lost_allowed = 0;
   int timeouts = 0;
@@ -34,6 +35,7 @@ module ring_controller (
   longint staged_base_high = -1;
 
   initial begin
+    trace = $test$plusargs("ring_trace");
     ring_in_valid = 0;
     ring_in_write = 0;
     ring_in_status = '0;
@@ -45,6 +47,8 @@ module ring_controller (
   always @(posedge ring_clk) begin
     if (active && ring_rst_n) begin
       if ($isunknown(ring_out_valid)) fail("ring output valid unknown");
+      if (ring_out_valid && trace)
+        $display("ring %0t out: node %0d write %b status %0d addr %h data %h", $time, ring_out_node, ring_out_write, ring_out_status, ring_out_addr, ring_out_data);
       if (ring_out_valid) begin
         if (!outstanding && !lost_allowed) fail($sformatf("ring packet returned with none outstanding (node %0d addr %h)", ring_out_node, ring_out_addr));
         outstanding = 0;
@@ -66,6 +70,7 @@ module ring_controller (
       ring_in_addr <= 12'(addr);
       ring_in_data <= data_in;
       outstanding = 1;
+      if (trace) $display("ring %0t in: node %0d write %b addr %h data %h", $time, node, write, addr, data_in);
       @(posedge ring_clk);
       ring_in_valid <= 0;
       for (int i = 0; i < TIMEOUT_CYCLES; i++) begin

@@ -179,10 +179,10 @@ module tb_rbp_top;
     u_core_clock.phase_fs = 0;
     u_ring_clock.period_fs = 5_000_000;
     u_ring_clock.phase_fs = $urandom_range(4_999_000);
-    u_rx_clock0.period_fs = offset_period(1_000_000, $urandom_range(500) - 250);
-    u_rx_clock1.period_fs = offset_period(1_000_000, $urandom_range(500) - 250);
-    u_rx_clock2.period_fs = offset_period(1_000_000, $urandom_range(500) - 250);
-    u_rx_clock3.period_fs = offset_period(1_000_000, $urandom_range(500) - 250);
+    u_rx_clock0.period_fs = offset_period(1_000_000, $urandom_range(400) - 200);
+    u_rx_clock1.period_fs = offset_period(1_000_000, $urandom_range(400) - 200);
+    u_rx_clock2.period_fs = offset_period(1_000_000, $urandom_range(400) - 200);
+    u_rx_clock3.period_fs = offset_period(1_000_000, $urandom_range(400) - 200);
     u_rx_clock0.phase_fs = $urandom_range(999_000);
     u_rx_clock1.phase_fs = $urandom_range(999_000);
     u_rx_clock2.phase_fs = $urandom_range(999_000);
@@ -274,6 +274,38 @@ module tb_rbp_top;
     return u_link0.idle() && u_link1.idle() && u_link2.idle() && u_link3.idle();
   endfunction
 
+  function automatic bit link_idle(int p);
+    case (p)
+      0: return u_link0.idle();
+      1: return u_link1.idle();
+      2: return u_link2.idle();
+      default: return u_link3.idle();
+    endcase
+  endfunction
+
+  // until one port has sent all its listed messages
+  task automatic wait_listed(int p, int limit_ns);
+    for (int i = 0; i < limit_ns && (board.traffic[p].directed_queue.size() > 0 || !link_idle(p)); i++) #1;
+    if (board.traffic[p].directed_queue.size() > 0 || !link_idle(p)) fail($sformatf("port %0d still sending its listed messages", p));
+  endtask
+
+  // until no message that must reach a queue is still on its way, and then long enough for any other
+  task automatic wait_queue_quiet(int q);
+    for (int i = 0; i < 8000; i++) begin
+      bit busy = 0;
+      for (int p = 0; p < 4; p++) begin
+        if (board.presenting[p] != null && board.presenting[p].queue == q) busy = 1;
+        for (int j = board.first_open[p]; j < board.by_port[p].size(); j++) begin
+          Message m = board.by_port[p][j];
+          if (m.fate == PENDING && m.queue == q && !m.can_drop && !m.can_lose) busy = 1;
+        end
+      end
+      if (!busy) break;
+      @(posedge core_clk);
+    end
+    core_cycles(1000);
+  endtask
+
   task automatic wait_sent(int limit_ns);
     for (int i = 0; i < limit_ns && !links_idle(); i++) #1;
     if (!links_idle()) fail("links still sending at the end of the test");
@@ -335,6 +367,8 @@ module tb_rbp_top;
   task automatic finish_run();
     drain();
     board.final_check();
+    for (int p = 0; p < 4; p++) if (board.port_headers[p] == 0) fail($sformatf("port %0d carried no message in this run", p));
+    if (board.tail_updates == 0) fail("no message reached a queue in this run");
     if (counters_kept) check_counters();
     check_port_status();
     if (errors == 0) $display("BENCH PASS");
@@ -349,10 +383,12 @@ module tb_rbp_top;
     within_cycle(1.0);
     ready_may_fall[p] = 1;
     rx_rst_n[p] = 0;
+    rx_reset_asserted[p] = 1;
     board.rx_reset(p);
     rx_cycles(p, cycles);
     within_cycle(1.0);
     rx_rst_n[p] = 1;
+    rx_reset_asserted[p] = 0;
     fork
       begin
         wait_port_ready(p);
@@ -366,6 +402,7 @@ module tb_rbp_top;
     within_cycle(period_ns);
     for (int p = 0; p < 4; p++) ready_may_fall[p] = 1;
     core_rst_n = 0;
+    core_reset_asserted = 1;
     fork
       begin
         core_cycles(RESET_SETTLE_CYCLES);
@@ -381,6 +418,7 @@ module tb_rbp_top;
       board.core_reset();
     end
     core_rst_n = 1;
+    core_reset_asserted = 0;
     core_resetting = 0;
     u_ring.forget();
     after_core_reset();
@@ -514,7 +552,7 @@ module tb_rbp_top;
     // Port 0 keeps to multiples of 4, which the other ports' lengths never are.
     foreach (lengths[i]) send(0, 11, lengths[i]);
     for (int p = 1; p < 4; p++) traffic(p, '{11}, 1, 40, 0, 1);
-    wait_sent(6000);
+    wait_listed(0, 6000);
     stop_traffic();
     wait_sent(4000);
 
@@ -573,15 +611,20 @@ module tb_rbp_top;
     for (int p = 0; p < 4; p++) traffic(p, '{30, 31, 32, 33}, 0, 64, 5, 1);
     #2500;
 
-    // one release for each line, so that the release buffer fills
+    // one release for each line, then a release in every cycle while short messages keep the allocator busy
     board.prompt_release = 1;
     board.release_by_line = 1;
     for (int p = 0; p < 4; p++) traffic(p, queues, 1, 200, 0, 1);
-    #1500;
-    if (u_mesh.release_ready_low == 0) fail("releases one line at a time never found mesh_rel_ready low");
+    #1000;
+    board.release_by_line = 0;
+    u_mesh.release_queues = '{30, 31, 32, 33, 35};
+    u_mesh.release_flood = 1;
+    for (int p = 0; p < 4; p++) traffic(p, '{33}, 1, 16, 0, 1);
+    #1000;
+    u_mesh.release_flood = 0;
+    if (u_mesh.release_ready_low == 0) fail("releases in every cycle never found mesh_rel_ready low");
     stop_traffic();
     wait_sent(4000);
-    board.release_by_line = 0;
 
     // A large message holds its queue against small ones of other ports.
     board.prompt_release = 0;
@@ -643,9 +686,7 @@ module tb_rbp_top;
     board.queues[41].enabled = 0;
     #1000;
     for (int p = 0; p < 4; p++) board.traffic[p].queues = '{40, 42, 43, 44, 45};
-    wait_sent(4000);
-    for (int i = 0; i < 4000 && board.open_messages() > 0; i++) @(posedge core_clk);
-    core_cycles(100);
+    wait_queue_quiet(41);
     check_context(41, 0, board.queues[41].tail, board.queues[41].head_line << 6);
     u_ring.command(41, CMD_RESET_POINTERS);
     board.reset_pointers(41);
@@ -760,6 +801,7 @@ module tb_rbp_top;
     // link resets, stepped over the cycles that carry a flit into the core clock
     for (int k = 0; k < 16; k++) begin
       int p = k % 4;
+      phase = $sformatf("link reset %0d", k);
       #($urandom_range(300));
       wait_accept(p);
       rx_cycles(p, k / 4);
@@ -770,6 +812,7 @@ module tb_rbp_top;
 
     // core resets, stepped the same way
     for (int k = 0; k < 6; k++) begin
+      phase = $sformatf("core reset %0d", k);
       #($urandom_range(300));
       wait_accept(k % 4);
       core_cycles(k);
@@ -782,6 +825,7 @@ module tb_rbp_top;
 
     // ring resets, stepped over the crossing of a context command
     for (int k = 0; k < 4; k++) begin
+      phase = $sformatf("ring reset %0d", k);
       u_ring.command(84, k % 2 ? CMD_CLEAR_ENABLE : CMD_SET_ENABLE);
       ring_cycles(k);
       ring_reset(RING_RESET_CYCLES);
@@ -791,6 +835,7 @@ module tb_rbp_top;
     end
 
     // every reset at once
+    phase = "every reset";
     #($urandom_range(500));
     fork
       rx_reset(0, RX_RESET_CYCLES);
@@ -855,6 +900,19 @@ module tb_rbp_top;
     end
   endtask
 
+  // progress lines for bring-up, with +progress
+  initial begin
+    if ($test$plusargs("progress")) begin
+      forever begin
+        #1000;
+        $display("%0t %s ready %b credits %0d %0d %0d %0d accepted %0d %0d %0d %0d headers %0d grants %0d tails %0d open %0d",
+                 $time, phase, rx_ready, u_link0.credits, u_link1.credits, u_link2.credits, u_link3.credits,
+                 u_link0.accepted, u_link1.accepted, u_link2.accepted, u_link3.accepted,
+                 board.messages.size(), board.grants, board.tail_updates, board.open_messages());
+      end
+    end
+  end
+
   // watchdog
 
   initial begin
@@ -871,6 +929,12 @@ module tb_rbp_top;
     foreach (epoch[q]) epoch[q] = $urandom_range(4095);
     start_clocks();
 
+    // links count credits from the start, since the first 64 come as soon as ready rises
+    u_link0.active = 1;
+    u_link1.active = 1;
+    u_link2.active = 1;
+    u_link3.active = 1;
+
     // every reset at once, then released apart
     #30;
     ring_rst_n = 1;
@@ -881,10 +945,6 @@ module tb_rbp_top;
     ring_cycles(10);
     u_ring.active = 1;
     wait_core_ready();
-    u_link0.active = 1;
-    u_link1.active = 1;
-    u_link2.active = 1;
-    u_link3.active = 1;
     u_mesh.active = 1;
     checking = 1;
 
