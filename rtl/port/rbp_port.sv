@@ -131,6 +131,7 @@ module rbp_port
   // link side
   logic                      buffer_write_valid;
   logic [FLIT_BITS-1:0]      buffer_write_data;
+  logic                      ingress_ready;
   logic                      rx_run;
   logic [BUFFER_ADDR_BITS:0] rx_write_pointer;
   logic [BUFFER_ADDR_BITS:0] rx_read_pointer;
@@ -141,7 +142,8 @@ module rbp_port
     .reset_n       (rx_reset_n),
     .flit_valid    (rx_flit_valid),
     .flit_data     (rx_flit_data),
-    .ready         (rx_ready),
+    .ready         (ingress_ready),
+    .link_ready    (rx_ready),
     .credit        (rx_credit),
     .buffer_run    (rx_run),
     .write_pointer (rx_write_pointer),
@@ -309,7 +311,7 @@ module rbp_port
     .ring_out_addr   (ring_out_addr),
     .ring_out_data   (ring_out_data),
     .rx_clk          (rx_clk),
-    .rx_ready        (rx_ready),
+    .rx_ready        (ingress_ready),
     .flit_count      (flit_count),
     .core_clk        (core_clk),
     .core_active     (core_active),

@@ -10,6 +10,7 @@ module rx_ingress
   input  logic                      flit_valid,
   input  logic [FLIT_BITS-1:0]      flit_data,
   output logic                      ready,
+  output logic                      link_ready,
   output logic                      credit,
 
   // elastic buffer
@@ -30,6 +31,10 @@ module rx_ingress
 
   assign ready_next = buffer_run;
   assign accept     = flit_valid && ready;
+
+  // The link sees ready fall with the reset itself, not at the next edge, so
+  // that no flit is taken at an edge where this side is already in reset.
+  assign link_ready = ready && reset_n;
 
   // Credits handed out plus entries in use never pass the buffer depth.
   assign credit_span = credit_pointer - read_pointer;

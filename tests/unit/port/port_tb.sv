@@ -92,6 +92,17 @@ module port_tb;
     end
   end
 
+  // no flit can be taken at an rx edge where the rx side is already in reset
+  bit rx_started = 1'b0;
+
+  always @(posedge rx_clk) begin
+    if (rx_rst_n) begin
+      rx_started = 1'b1;
+    end else if (rx_started) begin
+      check(rx_ready === 1'b0, "rx_ready is low at every rx edge in reset");
+    end
+  end
+
   always @(negedge core_clk) begin
     core_out_of_reset = core_rst_n ? core_out_of_reset + 1 : 0;
     if (core_out_of_reset > 3 && $isunknown({alloc_req_valid, sched_avail, sched_header, line_valid,
