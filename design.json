@@ -73,6 +73,10 @@
   ],
   "macros": [
     {
+      "name": "rbp_port",
+      "model": "rtl/port/rbp_port.sv"
+    },
+    {
       "name": "fakeregfile_64x64",
       "model": "sim/macros/fakeregfile_64x64.sv"
     },

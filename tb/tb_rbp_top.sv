@@ -468,6 +468,7 @@ module tb_rbp_top;
     longint flits_before;
     longint flits_after;
     real gbps;
+    real ceiling;
     for (int q = 0; q < QUEUES; q++) begin
       size[q] = $urandom_range(8, 5);
       queues.push_back(q);
@@ -483,6 +484,8 @@ module tb_rbp_top;
     #(WINDOW_NS);
     flits_after = u_link0.accepted + u_link1.accepted + u_link2.accepted + u_link3.accepted;
     gbps = real'(flits_after - flits_before) * 128.0 / WINDOW_NS;
+    ceiling = 128.0e6 * (1.0 / u_rx_clock0.period_fs + 1.0 / u_rx_clock1.period_fs + 1.0 / u_rx_clock2.period_fs + 1.0 / u_rx_clock3.period_fs);
+    $display("link clocks allow %.2f Gb/s", ceiling);
     $display("FIGURE rx_gbps %.2f", gbps);
     if (gbps < 511.5) fail($sformatf("workload accepted %.2f Gb/s, under the 511.5 Gb/s bar", gbps));
   endtask
