@@ -151,17 +151,20 @@ $(BUILD)/rbp_port/views/rbp_port.lef: $(BUILD)/rbp_port/stamps/views
 	    ABSTRACT_STAGE=$(VIEW_STAGE) VIEWS_DIR=$(abspath $(dir $@)) CORNERS=$$corner > /dev/null; \
 	done
 
-# pictures
+# Pictures: drawn fine enough that the cells show, then scaled down and reduced to a few colours
 PICTURE_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(rbp_port_MACROS) $(rbp_top_MACROS),$(KIT)/lef/$(m).lef)
 doc/images/rbp_top_placed.png: PICTURE_LEFS += $(BUILD)/rbp_port/views/rbp_port.lef
-doc/images/rbp_port_placed.png: PICTURE_RESOLUTION := 0.15
-doc/images/rbp_top_placed.png: PICTURE_RESOLUTION := 0.5
+doc/images/rbp_port_placed.png: PICTURE_RESOLUTION := 0.08
+doc/images/rbp_top_placed.png: PICTURE_RESOLUTION := 0.2
+doc/images/rbp_port_placed.png: PICTURE_SCALE := 70%
+doc/images/rbp_top_placed.png: PICTURE_SCALE := 45%
 
 doc/images/%_placed.png: $(BUILD)/%/placed.def flow/picture.tcl
 	mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_LEFS="$(PICTURE_LEFS)" \
-	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_init -no_splash -exit flow/picture.tcl \
-	  > $(BUILD)/$*/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $(BUILD))/$*/picture.png \
+	  PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+	convert $(BUILD)/$*/picture.png -resize $(PICTURE_SCALE) -colors 32 $@
 
 .PHONY: synth floorplan place synth-port floorplan-port place-port synth-top floorplan-top place-top
 synth-port: $(BUILD)/rbp_port/synth.v

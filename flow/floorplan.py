@@ -178,12 +178,12 @@ def top(figures, sizes, instances, partition_lef):
     slots["fakeram7_64x256"] = [(data_x, snap(data_bottom + i * (data_height + halo), ROW_HEIGHT), "R0")
                                 for i in range(data_count)]
 
-    # index and fill beside the middle of its bank, pins east toward the merge logic
+    # index and fill beside the middle of its bank, pins west toward the scheduler and snoop logic
     index_count = figures["macros"].get("fakeram7_128x64", 0)
     index_x = snap(data_x - merge_channel - index_width, SITE_WIDTH)
     bank_height = column_height / max(1, index_count)
     slots["fakeram7_128x64"] = [(index_x, snap(data_bottom + (i + 0.5) * bank_height - index_height / 2,
-                                              ROW_HEIGHT), "MY") for i in range(index_count)]
+                                              ROW_HEIGHT), "R0") for i in range(index_count)]
 
     # allocator macros side by side between the partitions and the staging column, pins west
     allocator_x = core[0] + part_width + west_channel
