@@ -1,6 +1,6 @@
-run,level,rtl,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+run,level,rtl,stage,cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
 port-1,rbp_port,dca8006,synthesis,13014,+0.004,,,,,1939,rbp_port_first.rst
-port-1,rbp_port,dca8006,placement,12982,+0.070,0.000,not timed,0.099,not routed,2852,rbp_port_first.rst
+port-1,rbp_port,dca8006,placement,12980,+0.070,0.000,not timed,0.099,not routed,2229,rbp_port_first.rst
 banks-1,rbp_top,44a512b,synthesis,37908,-0.013,,,,,6245,staging_banks.rst
 banks-2,rbp_top,44a512b,synthesis,45624,-0.038,,,,,7802,staging_banks.rst
 banks-4,rbp_top,44a512b,synthesis,61870,-0.044,,,,,10745,staging_banks.rst
