@@ -155,7 +155,7 @@ def top(figures, sizes, instances, partition_lef):
     egress_area = sum(sizes[m][0] * sizes[m][1] for m, n in instances
                       if n.startswith("u_egress.") and m not in MACROS and m != "rbp_port")
     logic_area = (figures["cell_area_um2"] + figures["scan_growth_um2"]) / TOP_LOGIC_DENSITY
-    east_strip = max(EAST_STRIP_MIN, egress_area / TOP_LOGIC_DENSITY / core_height)
+    east_strip = max(EAST_STRIP_MIN, egress_area / TOP_LOGIC_DENSITY / core_height) + halo
     channels = max(3 * PIN_ESCAPE, (logic_area - east_strip * core_height) / core_height)
     west_channel = snap_up(0.4 * channels, SITE_WIDTH)
     middle_channel = snap_up(0.3 * channels, SITE_WIDTH)
@@ -196,6 +196,7 @@ def top(figures, sizes, instances, partition_lef):
                                  snap(middle - head_height / 2, ROW_HEIGHT), "R0")
                                 for _ in range(figures["macros"].get("fakeram7_256x32", 0))]
 
+    slots["east_strip"] = [(round(data_x + data_width + halo, 4), core[2], "")]
     spans = {"west": (core[1], core[3]), "east": (core[1], core[3]),
              "south": (core[0], core[2]), "north": (core[0], core[2])}
     derivation = {
@@ -244,6 +245,9 @@ def main():
     with open(os.path.join(args.out, "floorplan.tcl"), "w") as tcl:
         tcl.write("set floorplan_core {{{} {} {} {}}}\n".format(*core))
         tcl.write("set floorplan_slots [dict create]\n")
+        strip = slots.pop("east_strip", None)
+        if strip:
+            tcl.write("set floorplan_east_strip {{{} {}}}\n".format(*strip[0][:2]))
         for master, places in sorted(slots.items()):
             entries = " ".join("{{{} {} {}}}".format(*p) for p in places)
             tcl.write(f"dict set floorplan_slots {master} {{{entries}}}\n")

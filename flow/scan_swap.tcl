@@ -30,12 +30,16 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_${vt}] $name]
   foreach {pin net} $nets {
     if {$net != "NULL"} {
       [$scan findITerm $pin] connect $net
     }
+  }
+  if {$group != "NULL"} {
+    $group addInst $scan
   }
   [$scan findITerm SE] connect $scan_enable
   incr swapped
