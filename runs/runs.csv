@@ -5,3 +5,6 @@ banks-1,rbp_top,44a512b,synthesis,37908,-0.013,,,,,6245,staging_banks.rst
 banks-2,rbp_top,44a512b,synthesis,45624,-0.038,,,,,7802,staging_banks.rst
 banks-4,rbp_top,44a512b,synthesis,61870,-0.044,,,,,10745,staging_banks.rst
 banks-4,rbp_top,44a512b,placement,60589,-0.008,-0.010,not timed,0.099,not routed,12045,staging_banks.rst
+port-2,rbp_port,424e655,placement,12651,+0.116,0.000,not timed,0.100,not routed,2197,rbp_top_east_edge.rst
+top-1,rbp_top,424e655,placement,,-0.319,-1.400,not timed,,not routed,,rbp_top_east_edge.rst
+top-2,rbp_top,424e655,placement,44215,-0.005,-0.005,not timed,0.100,not routed,8627,rbp_top_east_edge.rst
