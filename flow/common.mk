@@ -22,22 +22,22 @@ export PDN_TCL = $(FLOW_DIR)/$(DESIGN_NAME)_pdn.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
-# scan
+# scan: flops swapped after the floorplan, chains stitched after a first placement
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/hooks/post_global_place_skip_io.tcl
 
-# placement
+# placement, with setup repair once it is legal
 export PLACE_DENSITY = 0.60
-
-# routing
-export MIN_ROUTING_LAYER = M2
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
 
 # clock tree, with timing repair after the constraints are read again
 export FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
+
+# hold margin in ps, the library's unit
 export HOLD_SLACK_MARGIN = 10
 
-# setup repair once the placement is legal
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/post_detail_place.tcl
+# routing
+export MIN_ROUTING_LAYER = M2
