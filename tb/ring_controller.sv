@@ -20,7 +20,7 @@ module ring_controller (
   import rbp_tb_pkg::*;
 
   localparam int TIMEOUT_CYCLES = 40;
-  localparam int BUSY_LIMIT = 400;
+  localparam int BUSY_LIMIT = 100;
 
   bit active = 0;
   bit trace = 0;

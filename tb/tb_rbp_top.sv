@@ -364,8 +364,19 @@ module tb_rbp_top;
       fail($sformatf("queue %0d context reads base %h size %0d, expected %h %0d", q, base, size, board.queues[q].base, board.queues[q].size));
   endtask
 
+  // Tail and head of the queues in use read back as the scoreboard has them.
+  task automatic check_queues(int most);
+    int checked = 0;
+    for (int q = $urandom_range(QUEUES - 1), n = 0; n < QUEUES && checked < most; q = (q + 1) % QUEUES, n++) begin
+      if (!board.queues[q].configured) continue;
+      check_context(q, board.queues[q].enabled, board.queues[q].tail, board.queues[q].head_line << 6);
+      checked++;
+    end
+  endtask
+
   task automatic finish_run();
     drain();
+    check_queues(test == "workload" ? 16 : QUEUES);
     board.final_check();
     for (int p = 0; p < 4; p++) if (board.port_headers[p] == 0) fail($sformatf("port %0d carried no message in this run", p));
     if (board.tail_updates == 0) fail("no message reached a queue in this run");
@@ -619,12 +630,12 @@ module tb_rbp_top;
     board.release_by_line = 1;
     for (int p = 0; p < 4; p++) traffic(p, queues, 1, 200, 0, 1);
     #1000;
-    board.release_by_line = 0;
     u_mesh.release_queues = '{30, 31, 32, 33, 35};
     u_mesh.release_flood = 1;
     for (int p = 0; p < 4; p++) traffic(p, '{33}, 1, 16, 0, 1);
     #1000;
     u_mesh.release_flood = 0;
+    board.release_by_line = 0;
     if (u_mesh.release_ready_low == 0) fail("releases in every cycle never found mesh_rel_ready low");
     stop_traffic();
     wait_sent(4000);
@@ -665,8 +676,26 @@ module tb_rbp_top;
     if (status != 0) fail($sformatf("node 5 answered status %0d, expected 0", status));
     u_ring.access(0, 1, REG_ID, 32'h1234, status, value);
     if (status != 3) fail($sformatf("write to the top ID answered status %0d, expected 3", status));
-    u_ring.access(2, 0, 12'h7fc, 0, status, value);
-    if (status != 3) fail($sformatf("read of an unused partition register answered status %0d, expected 3", status));
+    for (int node = 0; node < 5; node++) begin
+      u_ring.access(node, 0, 12'h7fc, 0, status, value);
+      if (status != 3) fail($sformatf("read of an unused register of node %0d answered status %0d, expected 3", node, status));
+      u_ring.access(node, 1, node == 0 ? REG_STATUS : REG_PORT_STATUS, 0, status, value);
+      if (status != 3) fail($sformatf("write to the STATUS of node %0d answered status %0d, expected 3", node, status));
+    end
+    for (int p = 0; p < 4; p++) begin
+      u_ring.access(p + 1, 1, REG_ID, 0, status, value);
+      if (status != 3) fail($sformatf("write to the ID of port %0d answered status %0d, expected 3", p, status));
+      u_ring.access(p + 1, 1, REG_PORT_COUNTERS + 4 * p, 0, status, value);
+      if (status != 3) fail($sformatf("write to a counter of port %0d answered status %0d, expected 3", p, status));
+    end
+    for (int i = 0; i < 8; i++) begin
+      u_ring.access(0, 1, REG_COUNTERS + 4 * i, 0, status, value);
+      if (status != 3) fail($sformatf("write to top counter %0d answered status %0d, expected 3", i, status));
+    end
+    for (int address = REG_RD_LO; address <= REG_RD_HEAD; address += 4) begin
+      u_ring.access(0, 1, address, 0, status, value);
+      if (status != 3) fail($sformatf("write to the context read register %h answered status %0d, expected 3", address, status));
+    end
 
     // a disabled queue drops, the others carry on
     setup_queue(40, 4);
