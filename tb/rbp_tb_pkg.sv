@@ -18,6 +18,9 @@ package rbp_tb_pkg;
   // snoop saw, since the tail update leaves 14 cycles after the last pop.
   localparam int SNOOP_WINDOW = 16;
 
+  // core cycles after its header when a message that can only be dropped is taken as dropped
+  localparam int DROP_AGE = 2000;
+
   // core cycles after a core reset is asserted before outputs must be idle
   localparam int RESET_SETTLE_CYCLES = 3;
 
@@ -398,9 +401,18 @@ package rbp_tb_pkg;
         m.can_lose = 1;
         m.lost_in_core_reset = 1;
       end
-      if (!m.can_grant && first_open[m.port] == by_port[m.port].size() - 1) begin
-        settle(m);
-        advance(m.port);
+    endfunction
+
+    // A message that can only be dropped is settled once it is old enough that no context command still
+    // in flight could have let it through.
+    function void settle_old_drops(longint cycle);
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = first_open[p]; i < by_port[p].size(); i++) begin
+          Message m = by_port[p][i];
+          if (cycle - m.header_cycle < DROP_AGE) break;
+          if (m.fate == PENDING && m.can_drop && !m.can_grant && !m.can_lose) settle(m);
+        end
+        advance(p);
       end
     endfunction
 
@@ -827,6 +839,7 @@ package rbp_tb_pkg;
     endfunction
 
     function void tick(longint cycle);
+      if (cycle % 256 == 0) settle_old_drops(cycle);
       for (int i = 0; i < answered.size(); i++) begin
         if (snoop_ready(answered[i], cycle)) begin
           judge_snoop(answered[i]);

@@ -606,6 +606,8 @@ module tb_rbp_top;
     for (int p = 0; p < 4; p++) traffic(p, queues, 1, 200, 5);
     #1000;
     if (u_mesh.snoop_ready_low == 0) fail("the snoop flood never found mesh_snp_ready low");
+    if (board.snoop_hits == 0 || board.snoop_hits == board.snoops_taken)
+      fail($sformatf("%0d of %0d snoops hit, so hits and misses were not both seen", board.snoop_hits, board.snoops_taken));
   endtask
 
   task automatic run_releases();
