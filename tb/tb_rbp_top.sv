@@ -712,6 +712,15 @@ module tb_rbp_top;
     // a new queue set up during traffic
     setup_queue(45, 5);
     check_context(45, 1, 0, 0);
+
+    // the staged context registers read back as written
+    u_ring.read_register(0, REG_QSEL, value);
+    if (value != 45) fail($sformatf("QSEL reads %0d, expected 45", value));
+    u_ring.read_register(0, REG_BASE_LO, value);
+    if (value != board.queues[45].base[31:0]) fail($sformatf("CTX_BASE_LO reads %h, expected %h", value, board.queues[45].base[31:0]));
+    u_ring.read_register(0, REG_BASE_HI, value);
+    if (value != (32'(5) << 8 | 32'(board.queues[45].base[33:32])))
+      fail($sformatf("CTX_BASE_HI reads %h, expected size 5 and base bits %0d", value, board.queues[45].base[33:32]));
     for (int p = 0; p < 4; p++) board.traffic[p].queues.push_back(45);
     #1000;
 
