@@ -4,6 +4,7 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_TESTS := workload lengths shared_queue snoops releases ring rx_reset core_reset ring_reset reset_min
 BENCH_PERIOD_NS := 0.8888
 BENCH_SEED ?= 1
+BENCH_START ?= 0
 BENCH_JOBS := 2
 
 BENCH_RTL := rtl/rbp_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -31,13 +32,13 @@ endef
 
 $(BENCH_DIR)/obj/bench: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  --top-module tb_rbp_top --Mdir $(BENCH_DIR)/obj -o bench -j $(BENCH_JOBS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -m5 '%Error' $(BENCH_DIR)/build.log; false; }
 
 bench: $(BENCH_DIR)/obj/bench
 	printf '%s\n' $(BENCH_TESTS) | xargs -P $(BENCH_JOBS) -I{} sh -c \
-	  '$(BENCH_DIR)/obj/bench +verilator+seed+$(BENCH_SEED) +test={} +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/{}.log 2>&1 || true'
+	  '$(BENCH_DIR)/obj/bench +verilator+seed+$(BENCH_SEED) +verilator+rand+reset+$(BENCH_START) +test={} +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/{}.log 2>&1 || true'
 	$(call bench_verdicts,$(BENCH_DIR))
 
 # The four-state runs take their command from the tools' make include.

@@ -15,7 +15,7 @@ module clock_source (
     longint now_ps = 0;
     clock = 0;
     wait (running);
-    edge_fs = phase_fs;
+    edge_fs = phase_fs + period_fs / 2;
     forever begin
       if (edge_fs / 1000 > now_ps) begin
         #(real'(edge_fs / 1000 - now_ps) / 1000.0);

@@ -50,10 +50,10 @@ package rbp_tb_pkg;
   typedef enum int {PENDING, GRANTED, DROPPED, LOST} fate_t;
 
   // set by the test while a reset may take a port's ready away
-  bit ready_may_fall[PORTS];
+  bit ready_may_fall[PORTS] = '{default: 0};
   bit core_resetting = 0;
   bit core_reset_asserted = 0;
-  bit rx_reset_asserted[PORTS];
+  bit rx_reset_asserted[PORTS] = '{default: 0};
   bit junk_when_idle = 0;
 
   string phase = "start";
@@ -291,6 +291,7 @@ package rbp_tb_pkg;
         port_drops[p] = 0;
         port_aborts[p] = 0;
       end
+      foreach (tail_count_by_bank[b]) tail_count_by_bank[b] = 0;
     endfunction
 
     // Context as software set it. Messages around a change may see either context.

@@ -8,9 +8,9 @@ module tb_rbp_top;
   logic       core_clk;
   logic       ring_clk;
   logic [3:0] rx_clk;
-  logic       core_rst_n = 0;
-  logic       ring_rst_n = 0;
-  logic [3:0] rx_rst_n = '0;
+  logic       core_rst_n = 1;
+  logic       ring_rst_n = 1;
+  logic [3:0] rx_rst_n = '1;
 
   // links
   logic [3:0]   rx_flit_valid;
@@ -149,9 +149,9 @@ module tb_rbp_top;
 
   // ready falls only in a reset, and is low while the logic behind the port is
 
-  int rx_reset_edges [4];
-  int core_reset_rx_edges [4];
-  bit ready_before [4];
+  int rx_reset_edges [4] = '{default: 0};
+  int core_reset_rx_edges [4] = '{default: 0};
+  bit ready_before [4] = '{default: 0};
 
   for (genvar p = 0; p < 4; p++) begin : g_ready
     always @(posedge rx_clk[p]) begin
@@ -965,6 +965,12 @@ module tb_rbp_top;
   end
 
   initial begin
+    // Resets fall just after time zero, so that asynchronous resets act on a random start state before any clock edge.
+    #0.05;
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    rx_rst_n = '0;
+
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("max_errors=%d", max_errors));
     board = new;
