@@ -1,0 +1,593 @@
+-- One staging bank's frame, cycle by cycle
+
+const
+  QUEUES : 2;
+  LINE_BYTES : 4;
+  LINE_RANGE : 2;
+  SLOTS : 12;
+
+  -- work offered in one run; with FLOOD set, both ports offer a new tail and
+  -- the mesh a snoop whenever they can, for ever
+  FRAMES : 2;
+  SNOOPS : 1;
+  FLOOD : 0;
+
+  -- pop to bank read, on the even edge of the two
+  READ_EARLY : 8;
+  READ_LATE : 9;
+
+  -- longest wait of a pop for its read edge
+  MERGE_WAIT_LIMIT : 6;
+
+  -- design rules, each 1 as planned (check-bad turns one off at a time)
+  MERGE_BYPASS : 1;
+  NEW_TAIL_BYPASS : 1;
+  SNOOP_SPACING : 1;
+
+type
+  queue_t : scalarset(QUEUES);
+  line_t : 0..LINE_RANGE - 1;
+  offset_t : 0..LINE_BYTES - 1;
+  fill_t : 0..LINE_BYTES;
+  slot_index_t : 0..SLOTS - 1;
+
+  -- a frame's work as the scheduler reserves it at the pop; its line,
+  -- offsets and data follow from the frames of the queue before it
+  kind_t : enum { MERGE, COMPLETE, COMPLETE_SPILL, NEW_TAIL };
+  work_t : record
+    kind : kind_t;
+    queue : queue_t;
+    count : 1..LINE_BYTES - 1;
+  end;
+
+  frame_t : record
+    kind : kind_t;
+    queue : queue_t;
+    line : line_t;
+    low : offset_t;
+    high : fill_t;
+  end;
+
+  snoop_t : record
+    queue : queue_t;
+    line : line_t;
+    left : boolean;
+  end;
+
+  use_t : enum { FREE, FRAME, SNOOP };
+  slot_t : record
+    use : use_t;
+    frame : work_t;
+    snoop : snoop_t;
+  end;
+
+  -- each byte records the queue whose frame wrote it
+  line_state_t : record
+    line : line_t;
+    fill : fill_t;
+    tag : array [offset_t] of queue_t;
+  end;
+
+  pending_t : record
+    valid : boolean;
+    kind : kind_t;
+    count : 1..LINE_BYTES - 1;
+    wait : 0..MERGE_WAIT_LIMIT;
+  end;
+
+  choice_t : enum { NONE, MERGE_ONE, COMPLETE_PLAIN, COMPLETE_WITH_SPILL, NEW_TAIL_ONE };
+
+var
+  even : boolean;
+  slot : array [slot_index_t] of slot_t;
+
+  -- bank pipeline
+  output : slot_t;
+  output_data : line_state_t;
+  merge : line_state_t;
+  merge_queue : queue_t;
+  merge_kind : kind_t;
+  merge_fresh : boolean;
+  new_tail : line_state_t;
+  write_valid : boolean;
+  write_queue : queue_t;
+  write_kind : kind_t;
+  egress_valid : boolean;
+  egress_queue : queue_t;
+  egress_expect : line_state_t;
+
+  -- the bank's tables: index (line, fill) and data
+  table : array [queue_t] of line_state_t;
+
+  -- scheduler
+  pending : array [queue_t] of pending_t;
+  priority : queue_t;
+  snoop_waiting : boolean;
+  snoop_spacing : 0..3;
+  snoop : snoop_t;
+  frames_left : array [queue_t] of 0..FRAMES;
+  snoops_left : 0..SNOOPS;
+
+  -- what the checker knows: the queue's line after every frame issued and
+  -- after every frame merged, and its completed lines not yet sent east
+  issued : array [queue_t] of line_state_t;
+  merged : array [queue_t] of line_state_t;
+  lag : array [queue_t] of 0..3;
+
+function Same(a : line_state_t; b : line_state_t) : boolean;
+begin
+  if a.fill != b.fill then
+    return false;
+  end;
+  if a.fill = 0 then
+    return true;
+  end;
+  if a.line != b.line then
+    return false;
+  end;
+  for i : offset_t do
+    if i < a.fill & a.tag[i] != b.tag[i] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+procedure Empty(var state : line_state_t; line : line_t);
+begin
+  undefine state;
+  state.line := line;
+  state.fill := 0;
+end;
+
+-- what a frame leaves behind in the bank, from the line it started with
+procedure Apply(var state : line_state_t; f : frame_t);
+begin
+  switch f.kind
+  case NEW_TAIL:
+    Empty(state, f.line);
+    for i : offset_t do
+      if i < f.high then
+        state.tag[i] := f.queue;
+      end;
+    end;
+    state.fill := f.high;
+  case MERGE:
+    for i : offset_t do
+      if i >= f.low & i < f.high then
+        state.tag[i] := f.queue;
+      end;
+    end;
+    state.fill := f.high;
+  case COMPLETE:
+    Empty(state, (f.line + 1) % LINE_RANGE);
+  case COMPLETE_SPILL:
+    Empty(state, (f.line + 1) % LINE_RANGE);
+    state.tag[0] := f.queue;
+    state.fill := 1;
+  end;
+end;
+
+-- the full line a completing merge sends east
+procedure Complete(var state : line_state_t; f : frame_t);
+begin
+  for i : offset_t do
+    if i >= f.low then
+      state.tag[i] := f.queue;
+    end;
+  end;
+  state.fill := LINE_BYTES;
+end;
+
+function ReadSlot() : slot_index_t;
+begin
+  if even = (READ_EARLY % 2 = 0) then
+    return READ_EARLY;
+  end;
+  return READ_LATE;
+end;
+
+-- the frame that work makes of the line as it stands
+function Frame(w : work_t; state : line_state_t) : frame_t;
+var f : frame_t;
+begin
+  undefine f;
+  f.kind := w.kind;
+  f.queue := w.queue;
+  f.line := state.line;
+  switch w.kind
+  case NEW_TAIL:
+    f.low := 0;
+    f.high := w.count;
+  case MERGE:
+    f.low := state.fill;
+    f.high := state.fill + w.count;
+  else
+    f.low := state.fill;
+    f.high := LINE_BYTES;
+  end;
+  return f;
+end;
+
+procedure Issue(q : queue_t);
+var w : work_t;
+var at : slot_index_t;
+begin
+  at := ReadSlot();
+  undefine w;
+  w.kind := pending[q].kind;
+  w.queue := q;
+  if w.kind = MERGE | w.kind = NEW_TAIL then
+    w.count := pending[q].count;
+  end;
+  slot[at].use := FRAME;
+  slot[at].frame := w;
+  if w.kind = COMPLETE | w.kind = COMPLETE_SPILL then
+    lag[q] := lag[q] + 1;
+  end;
+  Apply(issued[q], Frame(w, issued[q]));
+  undefine issued[q].tag;
+  undefine pending[q];
+  pending[q].valid := false;
+end;
+
+procedure Offer(q : queue_t; c : choice_t);
+begin
+  if FLOOD = 0 then
+    frames_left[q] := frames_left[q] - 1;
+  end;
+  pending[q].valid := true;
+  pending[q].wait := 0;
+  switch c
+  case MERGE_ONE:
+    pending[q].kind := MERGE;
+    pending[q].count := 1;
+  case COMPLETE_PLAIN:
+    pending[q].kind := COMPLETE;
+  case COMPLETE_WITH_SPILL:
+    pending[q].kind := COMPLETE_SPILL;
+  case NEW_TAIL_ONE:
+    pending[q].kind := NEW_TAIL;
+    pending[q].count := 1;
+  end;
+end;
+
+-- a choice is legal for the bytes the scheduler has issued so far
+function Legal(q : queue_t; c : choice_t) : boolean;
+begin
+  if FLOOD = 1 then
+    return c = NONE | c = NEW_TAIL_ONE;
+  end;
+  switch c
+  case NONE:
+    return true;
+  case MERGE_ONE:
+    return issued[q].fill > 0 & issued[q].fill + 1 < LINE_BYTES;
+  case COMPLETE_PLAIN, COMPLETE_WITH_SPILL:
+    return issued[q].fill > 0;
+  else
+    return issued[q].fill = 0;
+  end;
+end;
+
+-- One queue starts with a byte staged and the other with none, as earlier
+-- traffic would have left them, so that two frames a queue reach every
+-- pair of frame kinds.
+startstate "traffic under way"
+var n : 0..QUEUES;
+begin
+  even := true;
+  for i : slot_index_t do
+    undefine slot[i];
+    slot[i].use := FREE;
+  end;
+  undefine output;
+  output.use := FREE;
+  undefine output_data;
+  undefine merge;
+  undefine merge_queue;
+  undefine merge_kind;
+  merge_fresh := false;
+  undefine new_tail;
+  write_valid := false;
+  undefine write_queue;
+  undefine write_kind;
+  egress_valid := false;
+  undefine egress_queue;
+  undefine egress_expect;
+  n := 0;
+  for q : queue_t do
+    Empty(table[q], 0);
+    if n = 0 then
+      table[q].fill := 1;
+    end;
+    n := n + 1;
+    for i : offset_t do
+      if i < table[q].fill then
+        table[q].tag[i] := q;
+      end;
+    end;
+    issued[q] := table[q];
+    undefine issued[q].tag;
+    merged[q] := table[q];
+    undefine pending[q];
+    pending[q].valid := false;
+    lag[q] := 0;
+    frames_left[q] := FRAMES;
+  end;
+  snoops_left := SNOOPS;
+  for q : queue_t do
+    priority := q;
+  end;
+  snoop_waiting := false;
+  snoop_spacing := 0;
+  undefine snoop;
+end;
+
+function Other(q : queue_t) : queue_t;
+var other : queue_t;
+begin
+  for r : queue_t do
+    if r != q then
+      other := r;
+    end;
+  end;
+  return other;
+end;
+
+function Allowed(q : queue_t; c : choice_t) : boolean;
+begin
+  return c = NONE | !pending[q].valid & frames_left[q] > 0 & Legal(q, c);
+end;
+
+procedure Refuse(q : queue_t);
+begin
+  if pending[q].wait = MERGE_WAIT_LIMIT then
+    error "merge waited past its bound";
+  end;
+  pending[q].wait := pending[q].wait + 1;
+end;
+
+-- One rule is one clock edge. The choices are the work that the ports and
+-- the mesh offer in the cycle after it: a pop for the queue that has the
+-- rotating priority, a pop for the other queue, and a snoop.
+ruleset first : choice_t; second : choice_t; asked : 0..2; back : 0..1 do
+  rule "clock edge"
+    Allowed(priority, first) & Allowed(Other(priority), second)
+    & (asked > 0 | back = 0) & (asked = 0 | snoops_left > 0 & snoop_spacing = 0)
+    & (FLOOD = 0
+       | (first = NEW_TAIL_ONE) = !pending[priority].valid
+         & (second = NEW_TAIL_ONE) = !pending[Other(priority)].valid
+         & (asked > 0) = (snoop_spacing = 0) & back = 0)
+  ==>
+  var old_output : slot_t;
+  var old_output_data : line_state_t;
+  var old_merge : line_state_t;
+  var old_merge_queue : queue_t;
+  var old_merge_kind : kind_t;
+  var old_merge_fresh : boolean;
+  var old_new_tail : line_state_t;
+  var base : line_state_t;
+  var result : line_state_t;
+  var f : frame_t;
+  var q : queue_t;
+  var at : 0..SLOTS;
+  var first_queue : queue_t;
+  var second_queue : queue_t;
+  var hit : boolean;
+  begin
+    old_output := output;
+    old_output_data := output_data;
+    old_merge := merge;
+    old_merge_fresh := merge_fresh;
+    if merge_fresh then
+      old_merge_queue := merge_queue;
+      old_merge_kind := merge_kind;
+    end;
+    old_new_tail := new_tail;
+    first_queue := priority;
+    second_queue := Other(priority);
+
+    if even then
+      -- egress register takes a completed line at read + 4
+      if egress_valid then
+        if !Same(old_merge, egress_expect) then
+          error "completed line changed before it left east";
+        end;
+        lag[egress_queue] := lag[egress_queue] - 1;
+        egress_valid := false;
+        undefine egress_queue;
+        undefine egress_expect;
+      end;
+
+      -- merge register at read + 2
+      merge_fresh := false;
+      if old_output.use = FRAME then
+        q := old_output.frame.queue;
+        f := Frame(old_output.frame, merged[q]);
+        base := old_output_data;
+        if MERGE_BYPASS = 1 & old_merge_fresh & old_merge_queue = q then
+          if NEW_TAIL_BYPASS = 1 & old_merge_kind = COMPLETE_SPILL then
+            base := old_new_tail;
+          else
+            base := old_merge;
+          end;
+        end;
+        if f.kind != NEW_TAIL & !Same(base, merged[q]) then
+          error "merge did not see the latest bytes of its line";
+        end;
+        cover FLOOD = 1 | f.kind != NEW_TAIL & old_merge_fresh & old_merge_queue = q
+                          & old_merge_kind = COMPLETE_SPILL
+          "merge right behind a completing merge with spill";
+        cover FLOOD = 1 | f.kind != NEW_TAIL & old_merge_fresh & old_merge_queue = q
+                          & old_merge_kind = NEW_TAIL
+          "merge right behind a new tail";
+        cover FLOOD = 1 | f.kind != NEW_TAIL & old_merge_fresh & old_merge_queue = q
+                          & old_merge_kind = MERGE
+          "merge right behind a merge";
+        cover FLOOD = 1 | old_merge_fresh & old_merge_queue != q
+          "frame right behind another queue's frame";
+
+        switch f.kind
+        case COMPLETE, COMPLETE_SPILL:
+          result := base;
+          Complete(result, f);
+          merge := result;
+          egress_valid := true;
+          egress_queue := q;
+          egress_expect := merged[q];
+          Complete(egress_expect, f);
+          if f.kind = COMPLETE_SPILL then
+            Empty(new_tail, (f.line + 1) % LINE_RANGE);
+            new_tail.tag[0] := f.queue;
+            new_tail.fill := 1;
+          end;
+        case MERGE:
+          result := base;
+          Apply(result, f);
+          merge := result;
+        case NEW_TAIL:
+          Empty(result, f.line);
+          Apply(result, f);
+          merge := result;
+        end;
+        Apply(merged[q], f);
+        merge_queue := q;
+        merge_kind := f.kind;
+        merge_fresh := true;
+        write_valid := true;
+        write_queue := q;
+        write_kind := f.kind;
+
+      elsif old_output.use = SNOOP then
+        -- snoop response from the output register
+        q := old_output.snoop.queue;
+        hit := old_output_data.fill > 0 & old_output_data.line = old_output.snoop.line;
+        cover hit "snoop hits a staged line";
+        cover FLOOD = 1 | !hit & old_output.snoop.left "snoop misses a line that left east";
+        if hit & old_output.snoop.left then
+          error "snoop hit a line that left east before the snoop was taken";
+        end;
+      end;
+
+      -- read edge
+      cover slot[0].use = SNOOP & old_output.use = FRAME
+            & old_output.frame.queue = slot[0].snoop.queue
+        "snoop reads between a frame's read and its write";
+      undefine output;
+      output.use := FREE;
+      undefine output_data;
+      if slot[0].use = FRAME then
+        output := slot[0];
+        output_data := table[slot[0].frame.queue];
+      elsif slot[0].use = SNOOP then
+        output := slot[0];
+        output_data := table[slot[0].snoop.queue];
+      end;
+
+    else
+      -- write edge at read + 3
+      if write_valid then
+        q := write_queue;
+        switch write_kind
+        case COMPLETE_SPILL:
+          table[q] := old_new_tail;
+        case COMPLETE:
+          Empty(table[q], (old_merge.line + 1) % LINE_RANGE);
+        else
+          table[q] := old_merge;
+        end;
+        if !Same(table[q], merged[q]) then
+          error "bank wrote a line other than the merged one";
+        end;
+        write_valid := false;
+        undefine write_queue;
+        undefine write_kind;
+      end;
+    end;
+
+    -- the next cycle
+    for j := 0 to SLOTS - 2 do
+      slot[j] := slot[j + 1];
+    end;
+    undefine slot[SLOTS - 1];
+    slot[SLOTS - 1].use := FREE;
+    even := !even;
+
+    -- A snoop taken at the last edge reads at the even edge just beyond
+    -- the latest one a pop can reserve now, so it goes ahead of every new
+    -- reservation and its response comes a fixed time after it was taken.
+    if snoop_waiting then
+      at := ReadSlot() + 2;
+      if slot[at].use != FREE then
+        error "snoop's read edge is already reserved";
+      end;
+      cover slot[at - 2].use = FRAME "snoop edge right behind a frame";
+      if SNOOP_SPACING = 1 & slot[at - 2].use = SNOOP then
+        error "snoops on neighbouring read edges";
+      end;
+      slot[at].use := SNOOP;
+      slot[at].snoop := snoop;
+      snoop_waiting := false;
+      undefine snoop;
+    end;
+    if snoop_spacing > 0 then
+      snoop_spacing := snoop_spacing - 1;
+    end;
+
+    -- pops, rotating priority on the shared read edge
+    at := ReadSlot();
+    if pending[first_queue].valid then
+      if slot[at].use = FREE then
+        Issue(first_queue);
+        priority := second_queue;
+      else
+        Refuse(first_queue);
+      end;
+    end;
+    if pending[second_queue].valid then
+      if slot[at].use = FREE then
+        Issue(second_queue);
+        priority := first_queue;
+      else
+        Refuse(second_queue);
+      end;
+    end;
+
+    -- new work, taken at this edge
+    if first != NONE then
+      Offer(first_queue, first);
+    end;
+    if second != NONE then
+      Offer(second_queue, second);
+    end;
+    if asked > 0 then
+      if FLOOD = 0 then
+        snoops_left := snoops_left - 1;
+      end;
+      if asked = 1 then
+        q := first_queue;
+      else
+        q := second_queue;
+      end;
+      snoop_waiting := true;
+      -- mesh_snp_ready stays low until the next snoop's edge is two
+      -- read edges later, so snoops take at most every other read edge
+      if SNOOP_SPACING = 0 then
+        snoop_spacing := 1;
+      elsif even then
+        snoop_spacing := 2;
+      else
+        snoop_spacing := 3;
+      end;
+      snoop.queue := q;
+      snoop.line := (issued[q].line + LINE_RANGE - back) % LINE_RANGE;
+      snoop.left := back = 1 & lag[q] = 0;
+    end;
+  end;
+endruleset;
+
+invariant "the bank's tables hold only committed lines"
+  forall q : queue_t do
+    table[q].fill < LINE_BYTES
+  end;
