@@ -98,7 +98,7 @@ package rbp_tb_pkg;
     int length;
     fate_t fate = PENDING;
 
-    // outcomes the specification allows for this message
+    // allowed outcomes
     bit can_grant;
     bit can_drop;
     bit can_lose;
