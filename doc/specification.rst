@@ -1,0 +1,785 @@
+Masham-RBP specification
+========================
+
+Masham-RBP is the receive buffer placement engine of a server NIC. Four
+coherent-link ports each deliver one 128-bit flit per rx_clk cycle. Every
+message is a header flit followed by its payload, and the block packs the
+payloads back to back into host receive queues. A queue is a circular buffer
+of 64-byte lines in host memory, so most messages share their first or last
+line with a neighbour. The block writes complete lines to the mesh stop on its
+east edge, keeps each queue's partial tail line in a staging cache that the
+mesh can snoop, and posts one tail update per message.
+
+What is seen at the ports and registers, and the outcome wherever requests
+meet on one queue, line or resource, is given in the document "Masham-RBP
+interface". This document is the plan: how the block is built, why, and the
+sizes and margins that follow. The chip-level view is in "Masham-RBP
+integration notes", and the review of this plan in "Masham-RBP design
+review".
+
+Levels, clocks and modes
+------------------------
+
+The block has two levels. ``rbp_port`` is a hardened partition, laid out once
+and placed four times in ``rbp_top`` as ``u_port0`` to ``u_port3``. It takes
+its port number from a strap (``port_id``), so all four instances are the same
+netlist. The top holds what the ports share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - source
+     - reaches
+   * - core_clk
+     - 1.125 GHz (888.8 ps)
+     - NIC clock generator, shared with the mesh stop
+     - the top and the core side of every partition
+   * - rx_clk0 to rx_clk3
+     - 1.0 GHz
+     - forwarded by each link with its data, asynchronous to all others
+     - the rx side of one partition (``rx_clk`` inside it)
+   * - ring_clk
+     - 200 MHz
+     - asynchronous
+     - the register ring, chained through the top and every partition
+   * - scan_clk_core, scan_clk_rx0 to scan_clk_rx3, scan_clk_ring
+     - 100 MHz
+     - the same root pins in shift mode
+     - one scan clock per root, all with one waveform
+
+There are two modes. In functional mode the three kinds of clock run as
+above. In scan shift mode ``test_mode`` and ``scan_en`` are high and each root
+pin carries its own scan clock. The scan clocks are timed against each other,
+so a chain that passes from one tree to another is timed, while each tree keeps
+its own insertion and skew.
+
+Each domain has its own active-low reset (``rx_rst_nN``, ``core_rst_n``,
+``ring_rst_n``). It is asserted asynchronously and released through a
+two-stage synchroniser in its domain. Every other flop resets synchronously,
+because no ASAP7 scan flop has an asynchronous reset.
+
+Data flow
+---------
+
+A message enters on a link, crosses from rx_clk to core_clk through the
+partition's elastic buffer, and is framed there. The framer reads the header
+and asks the top's allocator for a slot in the queue. The allocator grants a
+byte offset at once and advances the queue's tail. From then on the top knows
+where every byte of the message goes. The partition rotates each payload flit
+to its line offset and assembles lines, and the top merges partial lines into
+the staging cache and writes complete lines east.
+
+.. list-table:: Units of the partition
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - rx_ingress
+     - rx_clk
+     - captures flits, writes the elastic buffer, returns credits, drives rx_ready
+   * - elastic_buffer
+     - rx_clk and core_clk
+     - two ``fakeregfile_64x64`` side by side (bits 63:0 and 127:64), 64 flits deep, Gray pointers through two-flop synchronisers, and the reset handshake
+   * - framer
+     - core_clk
+     - reads each header ahead of the payload before it, requests a slot, announces pops to the top, discards dropped payload, completes aborted messages
+   * - rotator
+     - core_clk
+     - rotates the 16 flit bytes to the granted line offset, in two stages
+   * - line_assembler
+     - core_clk
+     - builds 64-byte lines and gives one record per pop: the line this pop completes, or the last partial line, and up to 15 spill bytes
+   * - port_ring_node
+     - ring_clk
+     - ring node ``port_id + 1``, status and counters
+
+.. list-table:: Units of the top
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - queue_context
+     - two ``fakeram_256x64``, one with each queue's tail (written only by the allocator) and one with base, size and enable
+   * - free_space
+     - each queue's released head in one ``fakeram7_256x32``, behind a four-entry release buffer that allocation reads through
+   * - slot_allocator
+     - one grant, drop, held-request poll or ring command every two cycles, round robin over the ports
+   * - pop_scheduler
+     - reserves every resource a pop will need before the pop is made, and keeps a queue's pops in allocation order
+   * - staging_cache
+     - ``STAGING_BANKS`` banks (two) over eight ``fakeram7_64x256`` for 256 tail lines and two ``fakeram7_128x64`` for line pointer and fill
+   * - snoop_unit
+     - takes mesh snoops, spaces them, and answers each one a fixed time later
+   * - east_egress
+     - east-edge registers for line writes, tail updates and snoop responses
+   * - top_ring_node
+     - ring node 0: queue context programming, status and counters
+
+Queue ``q`` lives in bank ``q % STAGING_BANKS``. With two banks each bank owns
+four data macros (two wide for the 512-bit line, two deep for 128 lines) and
+one index macro, so the block has 21 macros: eight register files in the
+partitions and thirteen SRAMs at the top.
+
+The pop pipeline
+----------------
+
+The mesh expects each queue's tail update a fixed count after the flit leaves
+its elastic buffer, so every line must reach the east-edge register within 14
+core cycles of that pop, and nothing may delay it on the way. We meet this by
+construction. A flit is popped only when the pop scheduler has reserved every
+later resource it needs. After the pop, the path is a pipeline without a
+stall. Waiting for a slot happens before the pop and costs only throughput.
+
+.. list-table:: Cycles after the pop (cycle 0 is the elastic-buffer read)
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - where
+   * - 0
+     - elastic-buffer read (the pop)
+     - partition
+   * - 1
+     - register file output register
+     - partition
+   * - 2
+     - framer
+     - partition
+   * - 3, 4
+     - rotator, two stages
+     - partition
+   * - 5
+     - line assembler
+     - partition
+   * - 6
+     - partition output register (``line_*``)
+     - partition
+   * - 7
+     - top input register
+     - top
+   * - 8 or 9
+     - bank read on the even edge of the two, or the delay stage of a full line
+     - top
+   * - read + 1
+     - bank SRAM output register
+     - top
+   * - read + 2
+     - merge register (and new-tail register)
+     - top
+   * - read + 3
+     - write-back or new tail, egress select
+     - top
+   * - 12 to 14
+     - east-edge register (a completing merge takes read + 4)
+     - top
+   * - 14
+     - tail update leaves the east edge
+     - top
+
+The scheduler's ``sched_pop`` register is high in the cycle before the pop,
+so a pop is decided one cycle earlier than cycle 0. Each pop needs, at fixed
+offsets:
+
+* a bank frame (read edge at pop + 8 or pop + 9, whichever is even) for a
+  merge, for a new tail, or for the spill of a last pop;
+* an east-edge slot (pop + 12, 13 or 14, free choice) for a complete line,
+  except that a completing merge takes read + 4;
+* the tail-update slot at exactly pop + 14 for the last pop of a message, one
+  per cycle for the whole block.
+
+One pop can finish a line and also start the next. The last flit of a message
+that straddles a line boundary completes one line and leaves up to 15 bytes
+for the next, so the line record carries a line and a spill field. For
+example, with 8 bytes staged, a 64-byte message's last flit carries bytes 56
+to 71 of the queue's line. It completes the staged line (a merge) and leaves
+8 bytes for the next line (a new tail). Both want the bank's write edge, and
+the completing merge gives its write edge to the new tail.
+
+Staging bank
+------------
+
+Each bank runs a two-cycle frame. SRAM reads happen on even edges and writes
+on odd edges, so a bank takes one merge every two cycles.
+
+.. list-table:: One frame, read on even edge e
+   :header-rows: 1
+
+   * - edge
+     - action
+   * - e
+     - read the tail line (data macros) and its line pointer and fill (index macro)
+   * - e + 1
+     - SRAM output register
+   * - e + 2
+     - merge the new bytes into the merge register; for a completing merge with spill, also load the spill into the new-tail register
+   * - e + 3
+     - write back from the merge register, or from the new-tail register after a completing merge with spill, together with the index
+   * - e + 4
+     - a completed line goes from the merge register to the east-edge register
+
+Every frame writes the index of its queue. A partial merge writes its line
+pointer and new fill. A new tail writes the next line pointer and the spill
+fill. A completed merge writes fill 0, whether its message goes on or ends on
+the line boundary. A full line whose last pop spills writes the spill as a new
+tail through the merge register, like any other new tail.
+
+A frame two cycles behind a frame of the same queue reads its old line before
+that frame has written it back, so it takes its old line from a bypass
+instead of the SRAM. The bypass selects the merge register, or the new-tail
+register when the frame before completed its line and wrote a spill. The bypass
+is used only when the merge register was loaded on the previous even edge for
+the same queue. A frame four cycles behind reads the SRAM, which the earlier
+frame has written by then.
+
+The merge loop is the register-to-register path: merge or new-tail register,
+bypass mux, byte merge, merge register. A merged tail line feeds the next merge
+to the same queue two cycles later, and this loop must keep its setup after
+hold repair. Nothing else sits in it. The SRAM write data branches off after
+the bypass tap, so hold delay for the SRAM inputs goes there and never on the
+merge register's D input.
+
+A snoop reads the SRAM on an even edge and never a bypass. It sees the bank as
+of its read edge. A snoop that reads between a frame's read and its write sees
+the state before that frame. This is a consistent committed state, because the
+frame's write lands by pop + 12 and its tail update leaves at pop + 14, so no
+mesh agent has been told of those bytes when the snoop was taken.
+
+Pop scheduler
+-------------
+
+The top keeps its own copy of each partition's granted messages (start, length,
+queue), at most two per port not yet fully popped, and works out each pop's
+needs from it. A port announces each pop it can make with a ``sched_avail``
+pulse. The scheduler pops a port only when it has an announced pop and every
+need of that pop is reserved. Several ports may pop in one cycle. Where ports
+want the same read edge or east slot, a rotating priority decides.
+
+The order rule keeps each queue in allocation order. The first pop of a
+message comes at least two cycles after the last pop of the message granted
+before it on the same queue, from any port. Merges, line writes and tail
+updates of a queue then follow allocation order, and back-to-back messages of
+one port to one queue meet in the merge loop exactly two cycles apart.
+
+Header reads share the elastic buffer's read port with pops. When a port
+raises ``sched_header`` and has had no pop-free cycle in the previous three,
+the scheduler leaves it one, so a waiting header is read within four cycles.
+The framer reads the next header ahead of the current payload, and the
+allocation round trip then overlaps the payload.
+
+Snoops go ahead of new reservations. A snoop taken in cycle T reads its bank
+on the even edge just beyond the latest edge a pop could have reserved by
+then, so that edge is always free. Its response leaves the east edge in cycle
+T + 16, always, and responses keep their order. After each snoop,
+``mesh_snp_ready`` stays low for two or three cycles, so snoops take at most
+every other read edge of a bank and merges are never starved. The merge
+pipeline model shows that with this spacing a pop waits at most six cycles for its read
+edge even under a continuous flood of snoops, and that without it merges wait
+for ever (see "Protocol model findings").
+
+Throughput
+----------
+
+Four ports offer 4 x 128 bits x 1.0 GHz = 512 Gb/s. The east edge writes one
+512-bit line per core cycle, 512 bits x 1.125 GHz = 576 Gb/s, so the east edge
+is busy 89% of the time at full rate. The throughput workload sends messages
+uniform from 64 to 1,024 bytes to queues uniform over 256, on all four ports as
+fast as credits allow. Its figure must reach 511.5 Gb/s, which allows for the
+small frequency offsets of the rx clocks.
+
+Each port's read port runs at core_clk and receives flits at rx_clk, so it has
+1.125 core cycles for every flit. A message of F payload flits arrives as F + 1
+flits (with its header) and needs F + 1 read cycles (F pops and one header
+read). That leaves 0.125 (F + 1) spare core cycles per message to absorb the
+scheduler's losses, which are:
+
+* a pop that needs a frame loses two cycles when another port holds its read
+  edge, and up to six in the worst case with snoops;
+* a line whose east window (pop + 12 to 14) is full waits a cycle;
+* the first pop of a message to the same queue as the port's previous message
+  waits one cycle for the order rule.
+
+For the workload the mean message is 544 bytes, 34.5 payload flits, so each
+port has 0.125 x 35.5 = 4.4 spare cycles per message. A message needs about two
+frames (its first and last partial lines), and with 0.1 messages per cycle on
+the whole block each bank's read edges are about 20% reserved. The expected
+loss is about 0.8 cycles per message for frames and well under one for east
+slots, far inside the 4.4 cycles.
+
+Short messages are limited elsewhere. The shortest mean length that still runs
+at full rate follows from three limits, each per port at full rate, where a
+message of F payload flits occupies 1.125 (F + 1) core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - cycles per message it needs
+     - shortest mean message
+   * - grants: one every two cycles for four ports
+     - 4 x 2 = 8
+     - F + 1 >= 8 / 1.125 = 7.1, so 6.1 payload flits (98 bytes)
+   * - request round trip: one request outstanding per port, answered after 5 or 6 cycles, the next raised 5 cycles after the answer
+     - 10.5 on average
+     - F + 1 >= 10.5 / 1.125 = 9.3, so 8.3 payload flits (133 bytes)
+   * - read-port spare: about one lost cycle per message
+     - 0.125 (F + 1) >= 1
+     - F + 1 >= 8, so 7 payload flits (112 bytes)
+
+The request round trip binds first. The shortest mean message that runs at
+full rate is therefore about 133 bytes (8.3 payload flits). Below that a port
+cannot ask for slots fast enough, and the two-cycle grant rate would bind at 98
+bytes even with more requests in flight. The workload's 544 bytes is four
+times above this limit.
+
+Staging banks
+-------------
+
+``STAGING_BANKS`` may be 1, 2 or 4, because 256 queues and eight data macros do
+not divide by three. The eight data macros are shared out whatever the count:
+one bank is two wide and four deep, two banks are two by two, four banks two
+by one. One index macro of 128 entries serves two banks' worth of queues, so at
+one bank both index macros serve the single bank, at two banks each bank has
+one, and at four banks each bank needs its own and the block has 23 macros.
+
+The plan was two banks, with the count to be confirmed at the first synthesis
+of each level by the value that brings the whole block nearest 109,000 cells.
+The trial synthesis gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - top cells
+     - all cells (4 partitions + top)
+     - macros
+   * - 1
+     - 37,908
+     - 89,964
+     - 21
+   * - 2
+     - 45,624
+     - 97,680
+     - 21
+   * - 4
+     - 61,870
+     - 113,926
+     - 23
+
+Four banks come nearest 109,000 by count, but the top then has 61,870 cells,
+over its size limit of 1.5 x 34,000 = 51,000 cells, and the block needs 23
+macros against the 21 that the requirements name. Two banks meet both and are
+11,320 cells under 109,000. Throughput is set by the east edge, not by merges,
+and the workload reaches 511.87 Gb/s at two banks. So ``STAGING_BANKS`` is 2.
+
+Size
+----
+
+The estimates were 23,000 cells per partition and 17,000 for the top's own
+logic. We split them by unit from the width of the registers each unit must
+hold, at about three cells per flop for wide registers with their muxes.
+
+.. list-table:: Partition
+   :header-rows: 1
+
+   * - unit
+     - planned cells
+     - flops (first synthesis)
+     - reasoning
+   * - rx_ingress
+     - 1,500
+     - 129 capture, credits, ready
+     - one flit register and a credit counter
+   * - elastic_buffer
+     - 1,000
+     - pointers, synchronisers, handshake
+     - two 7-bit Gray pointers, 50 synchroniser stages
+   * - framer
+     - 3,500
+     - 144 frame register, sequence counters
+     - header read-ahead arithmetic over 4,096-flit messages
+   * - rotator
+     - 6,000
+     - 288 stage 1, 591 stage 2
+     - 16 bytes to 64 positions, two stages
+   * - line_assembler
+     - 8,500
+     - 576 partial line, 698 record, 698 output register
+     - a 64-byte line with masks and spill
+   * - port_ring_node
+     - 2,500
+     - 102 node, 132 counters, 272 counter crossings
+     - four 32-bit counters crossed into ring_clk
+   * - total
+     - 23,000
+     - 4,036
+     - measured 13,014 cells
+
+.. list-table:: Top (own logic, two banks)
+   :header-rows: 1
+
+   * - unit
+     - planned cells
+     - flops (trial synthesis)
+     - reasoning
+   * - slot_allocator, queue_context, free_space
+     - 4,000
+     - pipeline, release buffer, holds
+     - 19-bit pointer arithmetic, four-entry read-through buffer
+   * - pop_scheduler
+     - 4,000
+     - 1,336
+     - eight messages' pop models, reservation tables
+   * - staging_cache
+     - 5,000
+     - 6,003
+     - per bank two record registers, 512-bit output, merge and 120-bit new-tail registers
+   * - snoop_unit
+     - 300
+     - 27
+     - spacing and a response delay
+   * - east_egress
+     - 2,500
+     - 4,300
+     - four 512-bit line holders, east-edge registers, booking tables
+   * - top_ring_node and partition-side registers
+     - 1,200
+     - about 2,800 for the partitions' line records
+     - ring node and counters, top input registers
+   * - total
+     - 17,000
+     -
+     - measured 45,624 cells
+
+The partition came out about 10,000 cells under its estimate and the top about
+28,000 over it. The top's estimate missed the line holders and record
+registers that a fixed-latency egress with a free east slot needs. The whole
+block is 97,680 cells, 11% under 109,000, with every register kept.
+
+Floorplan
+---------
+
+The partition is 62.2 um wide and 93.4 um tall (1.08 um margin), taller than
+wide at 3:2. The outline follows from the synthesized area, with the scan swap
+and the two register files, at 50% utilisation. Its link pins are on the west
+edge and its core-side pins (``alloc_*``, ``sched_*``, ``line_*``) on the east
+edge. The ring enters on the south edge and leaves on the north edge, so the
+chain hops straight from one partition to the next. The two
+``fakeregfile_64x64`` sit against the west edge, one above the other, turned so
+that their pin edge (all pins on one side, on M4) faces the logic. The rx write
+side then stays on a short local tree near the link pins.
+
+The top is 208.7 um wide and 393.9 um tall. The partitions are stacked flush
+with the west die edge, port 0 at the south, with channels of 4.3 um (at most
+12 um allowed). Each port's top-level link pins line up with its partition's
+pins. The staging data macros form a column near the east edge, bank 0 to the
+south and bank 1 to the north, pins facing west toward the merge logic, with
+each bank's index macro beside it. The allocator and its context and
+free-space macros sit between the partitions and the staging column. The
+east-edge registers are fenced in the strip between the staging column and the
+east pins. The ring and the core and ring clocks enter on the south edge.
+
+All floorplan scripts find objects by query and derive every place from the
+measured areas, so the outline follows the netlist.
+
+Clocking
+--------
+
+core_clk has a designed trunk from its south pin. It reaches each partition's
+core_clk pin within about 180 ps, and every core_clk flop, at the top and in
+the partitions, arrives at 300 to 360 ps at the slow corner. That keeps the
+cross-level spread near 60 ps of the 100 ps allowed, the top's flops under
+their 350 ps insertion limit, and the partitions' far under their 600 ps. SRAM
+clock pins hang on the register tree, not on a separate macro tree.
+
+Each rx clock has a short local tree of under 150 ps in its partition, from the
+west pin to the register files' write side and the rx flops. ring_clk runs a
+spine up the partition column with at most 80 ps of skew. In shift mode each
+root carries its own scan clock through the same trees, so each tree keeps its
+own insertion in both modes.
+
+Power grid
+----------
+
+Signals and supply stay at or below M6 in the partitions and M7 at the top. The
+partition brings its supply up to M6 pins, which the top's M7 straps cross and
+join. The top's grid has rails on M1 and M2 and straps on M5, M6 and M7 (M7 at
+10.8 um pitch). The chip feeds the top where its M8 straps cross the top's M7
+straps, at the pitch stated in the integration notes. The static IR-drop limit
+of 3% per rail is shared out between the levels, because their drops add: 1% in
+the partition and 2% at the top.
+
+Scan
+----
+
+Scan flops replace every flop but the synchroniser stages. Chains are grouped
+by clock domain, with a lockup latch wherever a chain passes from one tree to
+another. Each partition has two chains: chain 0 holds the core_clk flops, and
+chain 1 holds the rx_clk flops and then the ring_clk flops behind one lockup
+latch. The top's chains 2N and 2N+1 pass through partition N, chains 8 to 10
+hold the top's core_clk flops and chain 11 its ring_clk flops. ``scan_en`` gets
+a buffer tree. Clock gates are ICG cells behind a wrapper, with their test
+enable tied to ``test_mode``.
+
+Hold plan
+---------
+
+Hold is the main risk, and each fix is planned at its cause.
+
+* The SRAM inputs need 50 ps of hold at every corner, because their views are
+  typical-only, and the top has about 2,400 such pins. Each SRAM's clock pin is
+  placed a little ahead of the registers that write it, which the read side
+  (218 ps clock to output) pays for easily. Any delay left over goes on
+  ``wd_in`` after the branch to the bypass mux, outside the merge loop.
+* The registers behind the 512-bit SRAM outputs, and the partition-to-top
+  buses, are flop-to-flop paths with little logic. Both are held inside the
+  cross-level skew window, and any delay cells go at endpoints outside the
+  merge loop.
+* The two-clock register files are written on the short rx tree and read on
+  the core_clk tree, which arrives up to 600 ps later at partition flops. Their
+  write and read sides are separate pins on separate clocks, so no hold path
+  joins them.
+* Scan crossings between trees get lockup latches.
+* Nothing is ever added inside the merge loop.
+
+Hold buffers must stay under 8% of cell area in each partition and 10% at the
+top (see "Sizes and margins").
+
+Sizes and margins
+-----------------
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets are the requirements'. A partition's budgets follow from the
+top's less the wire and buffers between the top's pin and the partition's pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - top
+     - partition
+     - derivation
+   * - link flits in
+     - 400 ps, against rx_clk at the pin
+     - 350 to 450 ps, against rx_clk at its pin
+     - the top's 400 ps widened by 50 ps each way for the top's port wire
+   * - rxN_credit, rxN_ready out
+     - 400 ps, against rx_clk at the pin
+     - 450 ps at most
+     - as above
+   * - east requests in
+     - 440 ps, from the mean clock arrival
+     - not at the partition
+     -
+   * - east outputs
+     - 480 ps, from the mean clock arrival
+     - not at the partition
+     -
+   * - ``alloc_*``, ``sched_*``, ``line_*``
+     - registered at the top's side
+     - 444.4 ps each side, earliest input -80 ps, output minimum 0
+     - registered on both sides, so each side gets half of 888.8 ps; the top's register may lead by up to the 100 ps cross-level skew less its 20 ps clock to output at the fast corner
+   * - ring in
+     - 2.0 ns
+     - 2.5 ns each side, earliest input -60 ps
+     - half of 5 ns each side, 80 ps ring skew less 20 ps
+   * - ring out
+     - 2.0 ns
+     - 2.5 ns
+     - the same as ring in, leaving 2.9 ns after uncertainty for the return wire from the last partition
+   * - scan pins
+     - 40% of the period each side
+     - 40% of the period each side
+     - shift-mode paths are short; the rest is margin for the chains' wire
+
+Cross-level skew window
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core_clk flops of both levels must lie within 100 ps of each other,
+measured flat. The plan aims every core_clk flop at 300 to 360 ps at the slow
+corner, a 60 ps window, which leaves 40 ps for variation between the two
+levels' trees. With the partition's pin at about 180 ps, the partition's own
+tree must add 120 to 180 ps from its pin.
+
+Hold-buffer budgets
+~~~~~~~~~~~~~~~~~~~
+
+The partition's placed cell area is about 2,200 um2, so its 8% budget is about
+180 um2. Its hold paths are the east-edge registers, which the skew window
+keeps near zero, and its first run to GDS used 543 small hold buffers, about a
+quarter of that budget. The top's cell area is about 8,600 um2, so its 10%
+budget is about 860 um2. Its main consumers are the 2,400 SRAM input pins. With
+the SRAM clock pins placed ahead of their writers, each pin needs at most a
+few small delay cells, which fits the budget with half to spare.
+
+Resets
+------
+
+A reset of each domain alone has a defined outcome. In every case no port
+accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what it does
+     - seen at the ports
+   * - ``rx_rst_nN``
+     - Aborts port N's message in flight. The elastic buffer flushes through its handshake. Every granted message of the port, and a request still waiting at the allocator once it is granted, completes with zero-filled pops and a tail update with the abort flag. Headers not yet read are lost, dropped messages are forgotten. Other ports and queues go on.
+     - ``rxN_ready`` falls with the reset. It rises when the handshake has finished, 10 to 15 rx cycles after the release, and 64 credits come back one per rx cycle. ``mesh_tail_abort`` is set on the aborted messages' tail updates.
+   * - ``core_rst_n``
+     - Resets the top and the core side of every partition. Every partition's buffer flushes through its handshake. Every message in flight is lost with no tail update. The top clears all 256 queues (enable 0, tail 0, head 0, staged fill 0), which takes 256 cycles for the context and free-space macros and 128 for the index macros, in parallel. Software must set up every queue again.
+     - Every ``rxN_ready`` falls with the reset. ``mesh_snp_ready`` and ``mesh_rel_ready`` are low from the reset until the clearing is done, about 258 cycles after the release, and every east valid output is low in that time. Then the ready signals rise, and each port's credits come back. The ring answers busy (status 2) to anything that needs the core side until then.
+   * - ``ring_rst_n``
+     - Resets the ring nodes and the ring side of the crossings. A packet in flight is lost, and so is one that reaches a node in the two ring cycles after the release. A context command that the core side has already taken completes. Traffic is not affected.
+     - The controller sends again after its time-out.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Assertion is asynchronous, so a reset of any length is caught. The minimum
+length is what the synchronously reset logic and the crossings need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - derivation
+   * - ``rx_rst_nN``
+     - 4 rx_clk cycles
+     - two synchroniser stages, the rx_ready register, and one cycle for the buffer's flush request to leave the rx side, so that the core side's synchroniser sees it before the rx side can leave reset
+   * - ``core_rst_n``
+     - 8 core_clk cycles
+     - the top and each partition synchronise their own copy, two stages each, and four registers lie between them on the core side (the top's ``sched_pop`` and ``alloc_rsp`` registers, the partition's input and output registers, the top's input registers). Both synchronisers must hold their side in reset together for at least those four edges, so that no record crosses from a side still running into one already cleared
+   * - ``ring_rst_n``
+     - 4 ring_clk cycles
+     - two synchroniser stages and the input and output registers of a node, so that a packet held in a node is cleared
+
+The elastic buffer's handshake itself does not rest on the reset length. A
+reset of either side freezes that side's pointer, and each pointer is cleared
+only after the other domain has acknowledged, through a synchronised request
+and acknowledge, that it has stopped using it. The handshake goes on after
+the reset pins are released, and ``rxN_ready`` rises only when it has
+finished, so an empty buffer can never look full of old flits.
+
+Protocol model findings
+-----------------------
+
+The allocation and staging protocol was model-checked before its RTL was
+written, with two small models at the smallest size where requests collide.
+The protocol model covers the messages between ports, allocator, staging and
+mesh, where a message that a state does not expect is an error. The merge
+pipeline model covers one staging bank cycle by cycle, with its tables, its
+bypasses and the scheduler's reservation table. ``make model`` runs both.
+
+.. list-table:: Results (two threads)
+   :header-rows: 1
+
+   * - run
+     - size
+     - states
+     - time
+     - result
+   * - protocol model
+     - 2 ports, 2 queues of two 4-byte lines, 2-byte flits, two messages per port of 0, 1, 4 or 5 bytes, one reset or queue disable per run
+     - 2,354,326
+     - 63 s
+     - no error, no deadlock, every cover reached
+   * - merge pipeline model
+     - one bank, 2 queues, two frames each, one snoop
+     - 1,900,570
+     - 64 s
+     - no error, every cover reached
+   * - merge pipeline model, flood
+     - both ports and the mesh offer work in every cycle they can, for ever
+     - 129
+     - under 1 s
+     - no error
+
+The protocol model checks ownership (a staged byte belongs to the message that
+was allocated there, and a staged line is never released), data (every byte
+lands where it was allocated, and snoops return allocated bytes that include
+everything whose tail update was seen), order (lines and tail updates of a
+queue in allocation order) and deadlock freedom (every state that has not
+finished has a step; the model has no other cycles, so every run can finish).
+The merge pipeline model checks that every merge sees the latest bytes of its
+line, that the bank writes the merged line, that a completed line leaves east
+unchanged at read + 4, that a snoop never hits a line that left east before the
+snoop was taken, that a snoop's read edge is always free, and that a pop waits
+at most six cycles for its read edge.
+
+Each rule of the plan was then taken away once, and the models found the
+failing case. Each of these is a testbench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule taken away
+     - what the model found
+     - testbench run
+   * - order rule
+     - Port 0 is granted one byte at tail 0 and port 1 the next message at tail 1. Port 1 pops first, and its merge at offset 1 finds nothing staged.
+     - +test=shared_queue
+   * - hold rule
+     - Two grants fill five of the queue's eight bytes. A 4-byte request then fails for space, and another port's zero-length request to the same queue is granted ahead of it.
+     - +test=releases
+   * - ``rxN_ready`` on core reset
+     - After a core reset alone the link keeps its old credits, and the port returns 64 more.
+     - +test=core_reset
+   * - abort completion on rx reset
+     - A granted message whose flits were flushed never ends, and every later message of its queue waits for ever.
+     - +test=rx_reset
+   * - length limit (queue size less one line)
+     - With one byte staged, a message one line short of the queue size never fits, and its port stops.
+     - +test=lengths
+   * - one empty pop for a zero-length message
+     - The message never posts its tail update and its queue locks.
+     - +test=lengths
+   * - merge-register bypass
+     - A merge two cycles behind a merge of its queue reads the line before the first merge's write.
+     - +test=shared_queue
+   * - new-tail register bypass
+     - A merge two cycles behind a completing merge with spill takes the completed line instead of the spill.
+     - +test=shared_queue
+   * - snoop spacing
+     - Under a flood of snoops, snoops take every read edge of a bank and a merge waits past any bound.
+     - +test=snoops
+
+Writing the models needed these decisions, which the design follows:
+
+* A completed merge writes fill 0 whether its message ends on the line
+  boundary or goes on.
+* A full line whose last pop spills writes the spill as a new tail through the
+  merge register, so the ordinary bypass covers a merge right behind it. Only a
+  completing merge with spill uses the new-tail register.
+* The bypass is taken only when the merge register was loaded on the previous
+  even edge by the same queue. A snoop between two frames leaves the merge
+  register alone, and the later frame reads the SRAM.
+* Snoops never use a bypass. A snoop between a frame's read and its write sees
+  the state before that frame, which is consistent because that frame's tail
+  update has not left.
+* A request still waiting at the allocator when its port's rx reset comes
+  stays pending. When it is granted it completes with zero-filled pops and the
+  abort flag.
+* A held request whose queue is disabled is dropped, and the hold ends with it.
+* A snoop reads on the even edge just beyond the pops' horizon instead of the
+  earliest free edge. The earliest free edge can be the one a waiting pop
+  needs, and the plan's first form of the rule then let a snoop read up to 15
+  cycles after it was taken, too late for a fixed response. With the horizon
+  edge and two or three cycles of spacing, the response is fixed at T + 16.
+
+The models are cut down to run in about two minutes together. The protocol
+model leaves out ring reset (a command lost in flight is the same as one not
+sent), applies releases and ring commands at once (a grant that misses a
+release is the same as a grant made just before it), applies each pop's record
+to its bank at the pop (the pipeline's timing is the merge pipeline model's),
+and allows only one reset or queue disable per run. The merge pipeline model
+leaves out the east-edge table of full lines, the tail-update slot and the
+clearing of a queue's fill, follows line pointers modulo 2, and starts from one
+state, with one queue holding one staged byte and the other none. The flood
+run offers new tails only and does not follow the data.
