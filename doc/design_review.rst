@@ -1,0 +1,147 @@
+Masham-RBP design review
+========================
+
+The plan was reviewed against the requirements by reviewers who had no part in
+it. Each row below is a failing case they worked through, as it held for the
+plan at the time, with the fix that the specification now carries and the test
+or run that covers it. R1 to R11 and S1 to S6 are serious, M1 to M7 minor. S1
+to S6 come from a second review of the fixed plan.
+
+Bench runs are named by their plusarg (for example ``+test=rx_reset``). Layout
+runs marked "to come" have not been run yet, and until they have, the row is
+covered only by the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Port 0 has popped 20 of the 64 payload flits of a message for queue 7 when its rx reset comes. The message never ends, queue 7 keeps a tail already advanced past it, and every port that later sends to queue 7 stops.
+     - serious
+     - The core side completes every granted pop with zero data and posts the tail update with the abort flag.
+     - +test=rx_reset, the protocol model
+   * - R2
+     - An rx reset moves the write pointer's Gray code through several bits at once, so the core side can read a count larger than the buffer and pop stale flits. A core reset alone replays old flits and returns credits the buffer cannot hold.
+     - serious
+     - A reset of either side freezes its pointer, and both pointers are cleared through a synchronised handshake. Credits come back only when both sides are out of reset.
+     - +test=rx_reset, +test=core_reset, +test=reset_min
+   * - R3
+     - The single-port context macro needs a read and a write per grant, so it cannot grant every cycle. A grant that read enable = 1 writes the word back after a ring write of enable = 0 and undoes it.
+     - serious
+     - Tails sit in a macro written only by the allocator, base, size and enable in another. Ring commands pass through the allocator's slots. The short-message limit is derived at one grant every two cycles.
+     - +test=ring, +test=workload
+   * - R4
+     - The last partial line of a queue cannot be released while it is staged, so a message a few bytes shorter than the queue never fits and its port stops. With the tail on a line boundary a full queue also reads as empty.
+     - serious
+     - Pointers carry a wrap bit, and a message longer than the queue size less 64 bytes is dropped and counted.
+     - +test=lengths, the protocol model
+   * - R5
+     - A zero-length message is granted but pops nothing, so its tail update never comes and its queue locks.
+     - serious
+     - A zero-length message makes one empty pop and posts its tail update.
+     - +test=lengths, the protocol model
+   * - R6
+     - With 8 bytes staged, the last flit of a 64-byte message completes one line and opens the next. Both want the same write edge, in about 12% of the workload's messages.
+     - serious
+     - The line record carries a spill field of up to 15 bytes, and a completing merge gives its write edge to the new tail.
+     - +test=shared_queue, the merge pipeline model
+   * - R7
+     - With one message per queue in flight, back-to-back messages of one port to one queue waited for the whole allocation round trip (80% of link rate at 256 bytes), and the merge bypass was never used.
+     - serious
+     - The allocator grants at once and advances the tail at the grant. The scheduler keeps a queue's pops in grant order, at least two cycles apart.
+     - +test=shared_queue, +test=workload, the protocol model
+   * - R8
+     - Fixed offsets for the bank's even edge, the east slot and a snoop edge kept free cost about 5.2 cycles per message against 4.4 spare, about 502 Gb/s.
+     - serious
+     - The bank read falls at pop + 8 or pop + 9 and the east slot at pop + 12 to 14. Snoops take an edge only when one is waiting.
+     - +test=workload (511.87 Gb/s)
+   * - R9
+     - With four data macros per bank, one bank held 128 lines for 256 queues, and four banks needed 16 data macros and a column taller than the die.
+     - serious
+     - The eight data macros are shared out among 1, 2 or 4 banks. Three banks are not allowed.
+     - the trial synthesis at 1, 2 and 4 banks
+   * - R10
+     - Hold repair was planned on the SRAM outputs, which have over 100 ps of slack, while the 2,400 SRAM inputs at the top need 50 ps each. Delay on the write data before its branch would have sat in the merge loop.
+     - serious
+     - SRAM clock pins are placed a little ahead of their writers, and any delay left goes on the write data after the bypass branch.
+     - the routed layout's hold run (to come)
+   * - R11
+     - One scan clock on all six roots gave about 400 ps of insertion against 350 and 250 ps of skew between rx and core trees against 80.
+     - serious
+     - Each root carries its own scan clock in shift mode, all with one waveform and timed together.
+     - the shift-mode timing of the clock-tree and routed runs (to come)
+   * - S1
+     - A core reset alone left the link holding credits from before the reset and in the middle of a message, so after the reset it sent payload where a header was expected, with more credits than the buffer has room for.
+     - serious
+     - Each port has ``rxN_ready``, which falls on either reset. On ready low the link drops its credits and its unfinished message.
+     - +test=core_reset, +test=reset_min, the protocol model
+   * - S2
+     - Snoops to one bank could take every read edge and keep a waiting merge out for ever.
+     - serious
+     - While a merge waits, snoops take at most every other read edge, and ``mesh_snp_ready`` holds further snoops back.
+     - +test=snoops, the merge pipeline model (flood run)
+   * - S3
+     - After a completing merge with spill, the bypass gave the next merge to the same queue the completed line instead of the new tail.
+     - serious
+     - A separate new-tail register holds the spill, and the bypass selects it after such a merge.
+     - +test=shared_queue, the merge pipeline model
+   * - S4
+     - A large message that failed the space check could wait for ever while other ports' small messages took the space as it was freed.
+     - serious
+     - A request that fails the space check holds its queue, and other ports' requests for that queue wait until it is granted or dropped.
+     - +test=releases, the protocol model
+   * - S5
+     - An rx reset could clear one pointer before the other domain had stopped using it, so an empty buffer looked full of old flits.
+     - serious
+     - Each side freezes its pointer, and a pointer is cleared only after the other domain has acknowledged.
+     - +test=rx_reset, +test=reset_min
+   * - S6
+     - A core reset did not clear the queue state held in SRAM, so tails, heads and staged fills from before the reset came back.
+     - serious
+     - After a core reset the top clears all 256 queues before it returns credits or raises the mesh ready signals. Software sets the queues up again.
+     - +test=core_reset
+   * - M1
+     - Releases at about 0.85 a cycle and grants share the free-space macro's single port.
+     - minor
+     - Releases carry the new head, wait in a small buffer that grants read through, and hold off the mesh with ``mesh_rel_ready``.
+     - +test=releases
+   * - M2
+     - A snoop or release in the first cycle after a core reset met logic still in reset and was lost.
+     - minor
+     - ``mesh_snp_ready`` and ``mesh_rel_ready`` stay low while the logic behind them is in reset.
+     - +test=core_reset
+   * - M3
+     - The promised snoop wait did not hold for two snoops to one bank, and edges kept free for snoops cut merges to three in eight cycles.
+     - minor
+     - Snoops take an edge only when one is waiting, ahead of new reservations, and are answered a fixed time later.
+     - +test=snoops
+   * - M4
+     - With 7-bit pointers, a 2,048-byte message put the next header on its own first payload entry.
+     - minor
+     - The framer's read-ahead counters span the longest message.
+     - +test=lengths
+   * - M5
+     - Header reads share the elastic buffer's read port with pops, and without free cycles the round trip would no longer overlap the payload.
+     - minor
+     - The scheduler leaves a port a pop-free cycle within four cycles of ``sched_header``.
+     - +test=workload
+   * - M6
+     - Top flops at 300 to 350 ps with partition flops near 400 ps used the whole 100 ps cross-level window.
+     - minor
+     - Every core_clk flop aims at 300 to 360 ps at the slow corner.
+     - the clock-tree run's cross-level skew (to come)
+   * - M7
+     - A supply mesh on M8 and M9 went beyond the top's M7.
+     - minor
+     - Supply ends at M7 (M6 in the partitions), and the chip feeds the top where its M8 straps cross the top's M7 straps.
+     - the static IR-drop run (to come)
+
+One reviewer also read the shipped Liberty files as the missing models. The
+plan meant the simulation models, which are empty for ``fakeram7_64x256`` and
+``fakeram7_128x64`` and single-port for ``fakeregfile_64x64``. The project
+writes its own simulation models of all five macros.
