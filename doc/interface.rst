@@ -4,9 +4,10 @@ Masham-RBP interface
 Masham-RBP takes messages from four link ports, places their payload bytes into
 host receive queues, and writes complete 64-byte lines, tail updates and snoop
 responses to the mesh stop on its east edge. This document gives what is seen at
-the ports of ``rbp_top`` and ``rbp_port`` and at the ring registers, exactly
-enough to verify the block from. Figures of timing and size are derived in the
-specification.
+the ports of ``rbp_top`` and ``rbp_port`` and at the ring registers, fully
+enough to verify the block from, and the outcome wherever requests meet on one
+queue, line or resource. How the block is built, and the figures of timing and
+size, are in the document "Masham-RBP specification".
 
 Conventions
 -----------
@@ -117,7 +118,22 @@ Flit and credit timing is measured against the clock at the pin.
    * - rxN_ready
      - out
      - 1
-     - the port accepts flits; low while either side of the port is in reset
+     - the port accepts flits; low while either side of the port is in reset, while the top's queue state is being cleared, and until the buffer's reset handshake has finished
+
+The link
+~~~~~~~~
+
+A flit is taken at a rising edge of ``rx_clkN`` when ``rxN_flit_valid`` is
+high and ``rxN_ready`` was high at that edge. ``rxN_ready`` is a register, but
+it falls at once when ``rx_rst_nN`` or ``core_rst_n`` is asserted, so no flit
+is taken at an edge where the rx side is already in reset.
+
+The link counts credits and sends a flit only with a credit in hand. After
+``rxN_ready`` rises the port returns 64 credits, one per ``rx_clkN`` cycle, and
+then one credit for each buffer entry freed. The link never holds more than 64
+credits. When ``rxN_ready`` is low the link discards all its credits and any
+message it has not finished sending. After ``rxN_ready`` rises it starts with a
+header.
 
 East edge, clocked by ``core_clk``.
 
@@ -209,6 +225,34 @@ East edge, clocked by ``core_clk``.
      - 512
      - the staged line (bytes at and past fill are zero)
 
+The mesh
+~~~~~~~~
+
+``mesh_wr_*`` carries at most one complete line a cycle. Lines of one queue
+leave in byte order, and every line of a message leaves no later than the
+cycle of the message's tail update. The line address is
+``base + (line pointer mod 2^size)``, with the base and size read at the
+message's grant. ``mesh_tail_*`` carries one tail update per granted message,
+in allocation order within a queue, with ``mesh_tail_ptr`` the byte pointer
+just past the message (start plus length, also for an aborted message). The
+mesh stop takes a line or tail update in every cycle and has no ready signal.
+
+A snoop is taken in a cycle where ``mesh_snp_valid`` and ``mesh_snp_ready``
+are both high. Its response is on ``mesh_snp_rsp_*`` exactly 16 cycles later,
+and responses come in the order the snoops were taken. After each snoop taken,
+``mesh_snp_ready`` is low for two or three cycles, so at most one snoop is
+taken in three cycles. A snoop hits when the asked line is the queue's staged
+line and its fill is above 0. The response then gives bytes 0 to fill - 1 of
+the line, with the rest zero. Otherwise it misses, with fill 0 and zero data.
+What a snoop sees is given under "Where requests meet".
+
+A release is taken in a cycle where ``mesh_rel_valid`` and ``mesh_rel_ready``
+are both high. It carries the queue's new head as a line pointer, and a later
+release to a queue replaces an earlier one. A release taken in cycle T is seen
+by every allocator answer that leaves the top in cycle T + 4 or later.
+``mesh_rel_ready`` is low while the four-entry release buffer is full, and
+during a core reset until the queue state has been cleared.
+
 South edge.
 
 .. list-table::
@@ -280,6 +324,10 @@ counts below are core_clk cycles.
      - in
      - 2
      - strap, the port number (ring node number is port_id + 1)
+   * - alloc_enable
+     - in
+     - 1
+     - the top's queue state is cleared after a core reset; until then the partition holds its buffer in reset and returns no credits
    * - alloc_req_valid
      - out
      - 1
@@ -345,25 +393,57 @@ Port to top protocol
 ~~~~~~~~~~~~~~~~~~~~
 
 The partition reads headers itself and asks the top for a slot with
-``alloc_req_*``. A dropped message is read out of the buffer by the partition
-in read cycles that no pop uses. A granted message is popped only when the top
-says so. The top keeps its own copy of each partition's granted messages
-(start pointer, length, queue), so it knows what every pop will need before it
-is made: the bank frame for a merge or a new tail, the east-edge register for
-a complete line, and the tail-update slot for a message's last pop. It asserts
+``alloc_req_*``. ``alloc_req_valid`` is a register, and the queue and length
+stay stable while it is high. At most one request is outstanding, and a
+request is made only while fewer than two granted messages of the port are not
+fully popped. A request in the top's input register in cycle t is answered on
+``alloc_rsp_*`` in cycle t + 4, or t + 5 when t falls in the allocator's odd
+phase. The partition lowers ``alloc_req_valid`` at the edge after its input
+register holds ``alloc_rsp_valid``, and raises a new request no earlier than
+five cycles after the answer. The top ignores a port's request for three cycles
+after answering it. The partition uses only bits 5:0 of ``alloc_rsp_tail`` and
+none of ``alloc_rsp_size``.
+
+A dropped message is read out of the buffer by the partition in read cycles
+that no pop uses. A granted message is popped only when the top says so. The
+top keeps its own copy of each partition's granted messages (start pointer,
+length, queue), so it knows what every pop will need before it is made: the
+bank frame for a merge or a new tail, the east-edge register for a complete
+line, and the tail-update slot for a message's last pop. It asserts
 ``sched_pop`` only when it has reserved all of them.
 
-``sched_pop`` asserted by the top in cycle ``c`` (its output register) is the
-elastic-buffer read of the pop in cycle ``c + 1`` at the partition (pop cycle
-0), and the pop's record appears on ``line_*`` at the partition's output
-register in pop cycle 6 and at the top's input register in pop cycle 7.
+The partition announces each pop it can make with one ``sched_avail`` pulse,
+never more than one a cycle, in pop order. A pulse comes only after the
+partition has seen the grant, and for a payload pop only once the flit is in
+the buffer. A zero-length message gets one pulse and one empty pop. The
+remaining pops of an aborted message are announced without waiting for flits.
+Several pulses may come ahead of the pops, up to every pop of the two granted
+messages, and the top pops a port only while its count of announced pops is
+above zero. ``sched_header`` is high while a header waits to be read and a pop
+took the read port in the previous cycle. Any cycle without ``sched_pop`` at
+the partition's input register lets the header be read, and the top leaves one
+within four cycles.
 
-Every pop of a granted message yields one record. Pop ``i`` of a message with
-start pointer ``t`` and length ``L`` carries message bytes ``16i`` to
-``min(16i + 16, L) - 1``, placed at line positions counted from
-``o = t mod 64``. The record's line is the one this pop completes, if any;
-otherwise, for the last pop, the partial line it ends in. ``line_spill`` is
-non-zero only for a last pop that both completes a line and ends in the next.
+``sched_pop`` high in the top's output register in cycle ``c`` is the
+elastic-buffer read of the pop in cycle ``c + 1`` at the partition (pop cycle
+0). The pop's record is on ``line_*`` at the partition's output register in pop
+cycle 6 and at the top's input register in pop cycle 7.
+
+Every pop of a granted message yields one record, with ``line_valid`` high.
+Pop ``i`` of a message with start pointer ``t`` and length ``L`` carries
+message bytes ``16i`` to ``min(16i + 16, L) - 1``, placed at line positions
+counted from ``o = t mod 64``. The record's line is the one this pop
+completes, if any, and otherwise, for the last pop, the partial line it ends
+in. ``line_mask`` marks this message's bytes in that line, and ``line_data`` is
+zero outside the mask. ``line_spill`` holds the bytes that a last pop carries
+past a completed line, at positions 0 to 14, and is zero on every other pop.
+A record of a pop that neither completes a line nor is the last has an empty
+mask. ``line_abort`` is high on every zero-filled pop of an aborted message,
+whose data is then zero with the mask as normal. An aborted message's records
+may start normal and turn aborted, never the other way.
+
+While ``alloc_enable`` is low the partition holds its core side in reset and
+its buffer flushed, so ``rx_ready`` stays low and no credits are returned.
 
 Ring
 ----
@@ -389,8 +469,18 @@ and sets the status:
    * - 3
      - no such register, or a read-only register written
 
-A write that crosses into core_clk returns status 1 once it has been accepted
-into the crossing, and is ordered with the node's later accesses.
+Each node passes a packet through an input and an output register, two
+``ring_clk`` cycles per node. A write that crosses into core_clk returns status
+1 once the crossing has taken it, and is ordered with the node's later
+accesses. At node 0, ``QSEL``, ``CTX_BASE_LO``, ``CTX_BASE_HI``, ``CTX_RD_*``,
+``STATUS`` and ``ID`` are on the ring side and always answer, also while the
+core side is in reset or clearing. ``CTX_CMD``, ``CTX_READ`` and counter reads
+need the crossing and answer status 2 while a crossing is in progress or the
+core side is in reset or clearing. A counter read holds its packet at the node
+until the value has crossed back, a few ring cycles, and then answers status 1
+with the value, or status 2 if the core side went into reset meanwhile. A
+partition node answers status 2 while its core side is in reset or
+``alloc_enable`` is low, and until its first counter copy after a ring reset.
 
 Registers
 ~~~~~~~~~
@@ -454,6 +544,19 @@ Top (node 0). Queue registers are addressed by ``addr[11:8] = 0`` and
      - r
      - grants, drops for a disabled queue, drops for length, tail updates, aborts, snoops, snoop hits, releases (32 bits, wrapping)
 
+``CTX_CMD`` acts on the queue in ``QSEL`` and its bits take effect in this
+order: write base and size, then set enable, then clear enable, so bits 1 and
+2 together leave the queue disabled. A size above 12 is stored as 12, and a
+size of 0 makes every message but a zero-length one a length drop. Bit 3 sets
+tail and head to 0, discards the queue's waiting releases and clears its staged
+fill, ordered after every merge already reserved. ``CTX_CMD`` and ``CTX_READ``
+answer status 1 when the crossing takes them. ``CTX_READ`` clears
+``CTX_RD_HI`` bit 31, sets it when the data has arrived, and ignores the data
+written to it. Status 3 answers a write to ``ID``, ``STATUS``, ``CTX_RD_*`` or a
+counter, a read of ``CTX_CMD`` or ``CTX_READ``, and any other address,
+including one with ``addr[1:0]`` not 0. The ring-side registers are cleared by
+a ring reset, and the top's counters by a core reset only.
+
 Partition (nodes 1 to 4).
 
 .. list-table::
@@ -476,10 +579,113 @@ Partition (nodes 1 to 4).
      - r
      - flits accepted, messages framed, messages dropped, messages aborted (32 bits, wrapping)
 
+"Messages framed" counts headers read. The flit counter resets with the rx
+side, the other three with the core side or while ``alloc_enable`` is low.
+
+Where requests meet
+-------------------
+
+Requests meet on one queue, line or resource in the places below. Each row
+gives the outcome, or says that the order is free.
+
+Two ports allocating one queue
+  The allocator takes one request every two cycles, round robin over the ports
+  with a request waiting, starting after the port it served last. The order in
+  which it answers is the queue's allocation order. Each grant's bytes follow
+  the previous grant's, and the lines and tail updates of the queue leave in
+  that order whichever port sent the message. The first pop of a message comes
+  at least two cycles after the last pop of the message granted before it on
+  the same queue.
+
+A request held by the space check while other ports ask for the same queue
+  A request that fails the space check stays unanswered and holds its queue
+  for its port. Other ports' requests for that queue are not answered until the
+  held request is granted or dropped, and a request that reached the allocator
+  before the hold was decided is passed over unanswered too. The held request
+  is tried again at least every four cycles. A queue has at most one hold, and
+  a port holds at most one queue. Requests for other queues go on. A port whose
+  request is passed over waits, and its later messages wait behind it.
+
+A release against an allocation
+  A grant sees every release taken four or more cycles before its answer
+  leaves the top (see "The mesh"). A grant answered earlier may see the
+  older head, which only delays it. A grant never uses bytes beyond the head of
+  the newest release it sees, so a release and a grant on one queue can come in
+  either order.
+
+A ring context write during traffic
+  Context commands use the allocator's slots, so each is ordered with the
+  grants. A grant decided before the command uses the old context and one
+  after it uses the new. Messages granted before complete at their granted
+  pointers with the base read at their grant. A queue's base and size may be
+  changed only while it is disabled and its last tail update has been seen.
+  Reset pointers on a queue with messages in flight leaves its staged line
+  undefined.
+
+A disabled queue
+  A request for a disabled queue is dropped and counted, and its payload is
+  read out and discarded. It gets no tail update. A held request whose queue is
+  disabled is dropped, and the hold ends with it.
+
+A message longer than its queue less 64 bytes
+  The message is dropped and counted as a length drop, and its payload is
+  discarded. A message of exactly the queue size less 64 bytes is accepted.
+
+A zero-length message
+  It is granted like any other message, makes one empty pop, writes no line,
+  and posts its tail update with the pointer unchanged.
+
+A snoop against a merge or a new tail on the same line
+  A snoop sees the bank as of its read edge. It sees every merge, new tail and
+  index update whose tail update left the east edge before the snoop was taken.
+  Whether it sees one whose tail update is still to come is free. Either way
+  the response is a state the line really had, bytes 0 to fill - 1 of a prefix
+  of the queue's merges.
+
+A snoop for a line just written east
+  A snoop taken in or after the cycle a line left on ``mesh_wr`` misses. One
+  taken before may hit with the line's staged bytes.
+
+Snoops flooding a bank while merges wait
+  Snoops are spaced so that they take at most every other read edge of a bank.
+  A waiting pop gets its read edge within six cycles, and merges go on under
+  any stream of snoops. ``mesh_snp_ready`` is low only for the spacing and
+  while the core side is in reset or clearing.
+
+A reset of one domain alone in mid-message
+  See "Resets" below.
+
 Resets
 ------
 
 Each clock domain has its own active-low reset, asserted asynchronously and
-released through a two-stage synchroniser in its domain. The minimum length of
-each reset, and what a reset of one domain alone does, are given in the
-specification, section "Resets".
+released through a two-stage synchroniser in its domain. No port accepts a
+transfer while the logic behind it is in reset. The minimum length of each
+reset is given in the specification, section "Resets".
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - link N
+     - other links
+     - east edge
+     - ring
+   * - ``rx_rst_nN``
+     - ``rxN_ready`` falls with the reset and rises when the buffer's handshake has finished, 10 to 15 rx cycles after the release. Then 64 credits come back. Headers not yet read are lost.
+     - go on
+     - Every granted message of port N, and a request of port N still waiting at the allocator once it is granted, completes with zero data after its last real byte and a tail update with ``mesh_tail_abort``. Other queues go on.
+     - answers as before, the rx counter restarts from 0
+   * - ``core_rst_n``
+     - ``rxN_ready`` falls with the reset on every link and rises when the queue state has been cleared and the handshake has finished. Then 64 credits come back.
+     - as link N
+     - Every message in flight is lost with no tail update and every east valid output is low. ``mesh_snp_ready`` and ``mesh_rel_ready`` are low from the reset until all 256 queues are cleared (enable 0, tail 0, head 0, staged fill 0), about 258 cycles after the release. Software must set every queue up again.
+     - answers status 2 to anything that needs the core side until the clearing is done
+   * - ``ring_rst_n``
+     - not affected
+     - not affected
+     - not affected
+     - A packet in flight is lost, and so is one that reaches a node in the two ring cycles after the release. A context command the core side has already taken completes. The controller sends again after its time-out.
+
+After any reset the first access that the ready signals allow is taken
+normally, including one in the first cycle after the ready signal rises.
