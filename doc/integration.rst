@@ -188,9 +188,8 @@ Reset sequence
 --------------
 
 Each domain's reset is asserted asynchronously and may be released in any
-order. The minimum lengths are 4 rx_clk cycles for ``rx_rst_nN``, 8 core_clk
-cycles for ``core_rst_n`` and 4 ring_clk cycles for ``ring_rst_n``, with the
-clock running. At power-up:
+order, after at least the minimum length that the specification gives in its
+section "Resets", with the clock running. At power-up:
 
 #. Assert every reset and start the clocks.
 #. Release ``ring_rst_n`` and ``core_rst_n``. The top clears all 256 queues,

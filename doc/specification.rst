@@ -539,8 +539,10 @@ Hold is the main risk, and each fix is planned at its cause.
   merge loop.
 * The two-clock register files are written on the short rx tree and read on
   the core_clk tree, which arrives up to 600 ps later at partition flops. Their
-  write and read sides are separate pins on separate clocks, so no hold path
-  joins them.
+  write pins are driven by rx flops on the same short tree and their read pins
+  by core_clk flops on the core tree, so each side's hold stays within one
+  tree. The crossing between the sides is asynchronous and is bounded for
+  setup only.
 * Scan crossings between trees get lockup latches.
 * Nothing is ever added inside the merge loop.
 
@@ -610,8 +612,8 @@ Hold-buffer budgets
 
 The partition's placed cell area is about 2,200 um2, so its 8% budget is about
 180 um2. Its hold paths are the east-edge registers, which the skew window
-keeps near zero, and its first run to GDS used 543 small hold buffers, about a
-quarter of that budget. The top's cell area is about 8,600 um2, so its 10%
+keeps near zero, and its first run to GDS used 543 hold buffers, under a third
+of that budget at about 0.1 um2 each. The top's cell area is about 8,600 um2, so its 10%
 budget is about 860 um2. Its main consumers are the 2,400 SRAM input pins. With
 the SRAM clock pins placed ahead of their writers, each pin needs at most a
 few small delay cells, which fits the budget with half to spare.
@@ -626,17 +628,16 @@ accepts a transfer while the logic behind it is in reset.
    :header-rows: 1
 
    * - reset alone
-     - what it does
-     - seen at the ports
+     - what it does inside
    * - ``rx_rst_nN``
-     - Aborts port N's message in flight. The elastic buffer flushes through its handshake. Every granted message of the port, and a request still waiting at the allocator once it is granted, completes with zero-filled pops and a tail update with the abort flag. Headers not yet read are lost, dropped messages are forgotten. Other ports and queues go on.
-     - ``rxN_ready`` falls with the reset. It rises when the handshake has finished, 10 to 15 rx cycles after the release, and 64 credits come back one per rx cycle. ``mesh_tail_abort`` is set on the aborted messages' tail updates.
+     - Aborts port N's message in flight. The elastic buffer flushes through its handshake. Every granted message of the port, and a request still waiting at the allocator once it is granted, completes with zero-filled pops and a tail update with the abort flag. Headers not yet read are lost, and dropped messages are forgotten. Other ports and queues go on.
    * - ``core_rst_n``
-     - Resets the top and the core side of every partition. Every partition's buffer flushes through its handshake. Every message in flight is lost with no tail update. The top clears all 256 queues (enable 0, tail 0, head 0, staged fill 0), which takes 256 cycles for the context and free-space macros and 128 for the index macros, in parallel. Software must set up every queue again.
-     - Every ``rxN_ready`` falls with the reset. ``mesh_snp_ready`` and ``mesh_rel_ready`` are low from the reset until the clearing is done, about 258 cycles after the release, and every east valid output is low in that time. Then the ready signals rise, and each port's credits come back. The ring answers busy (status 2) to anything that needs the core side until then.
+     - Resets the top and the core side of every partition, and every partition's buffer flushes through its handshake. Every message in flight is lost with no tail update. The top then clears all 256 queues (enable 0, tail 0, head 0, staged fill 0), which takes 256 cycles for the context and free-space macros and 128 for the index macros, in parallel. Until then the partitions' ``alloc_enable`` is low and the ring answers busy to anything that needs the core side. Software must set up every queue again.
    * - ``ring_rst_n``
      - Resets the ring nodes and the ring side of the crossings. A packet in flight is lost, and so is one that reaches a node in the two ring cycles after the release. A context command that the core side has already taken completes. Traffic is not affected.
-     - The controller sends again after its time-out.
+
+What each reset shows at the ports, and the link's view of ``rxN_ready`` and
+its credits, is given in the interface document, section "Resets".
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
