@@ -74,7 +74,7 @@ Its state is:
 
 A message of ``length`` bytes for queue ``q`` is:
 
-* dropped and counted if ``q`` is disabled, or if ``length > 2^size * 64 - 64``;
+* dropped and counted if ``q`` is disabled, or if ``length > 2^size * 64 - 64``,
 * otherwise granted once ``length <= 2^size * 64 - (tail - head) mod 2^19``.
   Its bytes occupy pointers ``tail`` to ``tail + length - 1`` and the tail
   advances by ``length`` at the grant.
@@ -118,7 +118,7 @@ Flit and credit timing is measured against the clock at the pin.
    * - rxN_ready
      - out
      - 1
-     - the port accepts flits; low while either side of the port is in reset, while the top's queue state is being cleared, and until the buffer's reset handshake has finished
+     - the port accepts flits (low while either side of the port is in reset, while the top's queue state is being cleared, and until the buffer's reset handshake has finished)
 
 The link
 ~~~~~~~~
@@ -297,7 +297,7 @@ South edge.
    * - scan_in, scan_out
      - in, out
      - 12, 12
-     - scan chains; chains 2N and 2N+1 pass through partition N, chains 8 to 11 are the top's own
+     - scan chains (2N and 2N+1 pass through partition N, 8 to 11 are the top's own)
 
 Ports of rbp_port
 -----------------
@@ -327,11 +327,11 @@ counts below are core_clk cycles.
    * - alloc_enable
      - in
      - 1
-     - the top's queue state is cleared after a core reset; until then the partition holds its buffer in reset and returns no credits
+     - the top's queue state is cleared after a core reset (until then the partition holds its buffer in reset and returns no credits)
    * - alloc_req_valid
      - out
      - 1
-     - a header wants a slot; held until alloc_rsp_valid
+     - a header wants a slot, held until alloc_rsp_valid
    * - alloc_req_queue, alloc_req_length
      - out
      - 8, 16
@@ -343,7 +343,7 @@ counts below are core_clk cycles.
    * - alloc_rsp_grant
      - in
      - 1
-     - 1: granted; 0: dropped (disabled queue or too long)
+     - 1 granted, 0 dropped (disabled queue or too long)
    * - alloc_rsp_tail, alloc_rsp_size
      - in
      - 19, 4
@@ -355,7 +355,7 @@ counts below are core_clk cycles.
    * - sched_header
      - out
      - 1
-     - a header waits to be read; the scheduler leaves the buffer's read port free for it
+     - a header waits to be read, and the scheduler is to leave the buffer's read port free for it
    * - sched_pop
      - in
      - 1
@@ -463,9 +463,9 @@ and sets the status:
    * - 0
      - not taken (no such node)
    * - 1
-     - done; a read returns its data in ring_*_data
+     - done, and a read returns its data in ring_*_data
    * - 2
-     - busy: the node has not finished the previous access, or its core_clk side is in reset; send again
+     - busy (the node has not finished the previous access, or its core_clk side is in reset), send again
    * - 3
      - no such register, or a read-only register written
 
@@ -514,7 +514,7 @@ Top (node 0). Queue registers are addressed by ``addr[11:8] = 0`` and
    * - 0x010
      - CTX_CMD
      - w
-     - bit 0 write base and size, bit 1 set enable, bit 2 clear enable, bit 3 reset pointers (tail, head and staged fill to 0); acts on queue QSEL
+     - bit 0 write base and size, bit 1 set enable, bit 2 clear enable, bit 3 reset pointers (tail, head and staged fill to 0), on queue QSEL
    * - 0x014
      - CTX_READ
      - w

@@ -184,9 +184,9 @@ so a pop is decided one cycle earlier than cycle 0. Each pop needs, at fixed
 offsets:
 
 * a bank frame (read edge at pop + 8 or pop + 9, whichever is even) for a
-  merge, for a new tail, or for the spill of a last pop;
+  merge, for a new tail, or for the spill of a last pop,
 * an east-edge slot (pop + 12, 13 or 14, free choice) for a complete line,
-  except that a completing merge takes read + 4;
+  except that a completing merge takes read + 4,
 * the tail-update slot at exactly pop + 14 for the last pop of a message, one
   per cycle for the whole block.
 
@@ -214,7 +214,7 @@ on odd edges, so a bank takes one merge every two cycles.
    * - e + 1
      - SRAM output register
    * - e + 2
-     - merge the new bytes into the merge register; for a completing merge with spill, also load the spill into the new-tail register
+     - merge the new bytes into the merge register, and for a completing merge with spill also load the spill into the new-tail register
    * - e + 3
      - write back from the merge register, or from the new-tail register after a completing merge with spill, together with the index
    * - e + 4
@@ -269,15 +269,16 @@ the scheduler leaves it one, so a waiting header is read within four cycles.
 The framer reads the next header ahead of the current payload, and the
 allocation round trip then overlaps the payload.
 
-Snoops go ahead of new reservations. A snoop taken in cycle T reads its bank
-on the even edge just beyond the latest edge a pop could have reserved by
-then, so that edge is always free. Its response leaves the east edge in cycle
-T + 16, always, and responses keep their order. After each snoop,
-``mesh_snp_ready`` stays low for two or three cycles, so snoops take at most
-every other read edge of a bank and merges are never starved. The merge
-pipeline model shows that with this spacing a pop waits at most six cycles for its read
-edge even under a continuous flood of snoops, and that without it merges wait
-for ever (see "Protocol model findings").
+Snoops go ahead of new reservations. A snoop reads its bank on the even edge
+just beyond the latest edge a pop could have reserved by the time the snoop
+was taken, so that edge is always free. Its response therefore leaves the east
+edge a fixed time after the snoop was taken (the latency is given in the
+interface document, section "The mesh"), and responses keep their order. After
+each snoop, ``mesh_snp_ready`` stays low for two or three cycles, so snoops
+take at most every other read edge of a bank and merges are never starved. The
+merge pipeline model shows that with this spacing a pop waits at most six
+cycles for its read edge even under a continuous flood of snoops, and that
+without it merges wait for ever (see "Protocol model findings").
 
 Throughput
 ----------
@@ -296,8 +297,8 @@ read). That leaves 0.125 (F + 1) spare core cycles per message to absorb the
 scheduler's losses, which are:
 
 * a pop that needs a frame loses two cycles when another port holds its read
-  edge, and up to six in the worst case with snoops;
-* a line whose east window (pop + 12 to 14) is full waits a cycle;
+  edge, and up to six in the worst case with snoops,
+* a line whose east window (pop + 12 to 14) is full waits a cycle,
 * the first pop of a message to the same queue as the port's previous message
   waits one cycle for the order rule.
 
@@ -584,7 +585,7 @@ top's less the wire and buffers between the top's pin and the partition's pin.
    * - ``alloc_*``, ``sched_*``, ``line_*``
      - registered at the top's side
      - 444.4 ps each side, earliest input -80 ps, output minimum 0
-     - registered on both sides, so each side gets half of 888.8 ps; the top's register may lead by up to the 100 ps cross-level skew less its 20 ps clock to output at the fast corner
+     - Registered on both sides, so each side gets half of 888.8 ps. The top's register may lead by up to the 100 ps cross-level skew less its 20 ps clock to output at the fast corner.
    * - ring in
      - 2.0 ns
      - 2.5 ns each side, earliest input -60 ps
@@ -596,7 +597,7 @@ top's less the wire and buffers between the top's pin and the partition's pin.
    * - scan pins
      - 40% of the period each side
      - 40% of the period each side
-     - shift-mode paths are short; the rest is margin for the chains' wire
+     - Shift-mode paths are short, and the rest is margin for the chains' wire.
 
 Cross-level skew window
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -707,7 +708,7 @@ was allocated there, and a staged line is never released), data (every byte
 lands where it was allocated, and snoops return allocated bytes that include
 everything whose tail update was seen), order (lines and tail updates of a
 queue in allocation order) and deadlock freedom (every state that has not
-finished has a step; the model has no other cycles, so every run can finish).
+finished has a step, and as the model has no other cycles, every run can finish).
 The merge pipeline model checks that every merge sees the latest bytes of its
 line, that the bank writes the merged line, that a completed line leaves east
 unchanged at read + 4, that a snoop never hits a line that left east before the
@@ -772,7 +773,7 @@ Writing the models needed these decisions, which the design follows:
   earliest free edge. The earliest free edge can be the one a waiting pop
   needs, and the plan's first form of the rule then let a snoop read up to 15
   cycles after it was taken, too late for a fixed response. With the horizon
-  edge and two or three cycles of spacing, the response is fixed at T + 16.
+  edge and two or three cycles of spacing, the response time is fixed.
 
 The models are cut down to run in about two minutes together. The protocol
 model leaves out ring reset (a command lost in flight is the same as one not
