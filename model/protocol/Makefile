@@ -1,7 +1,7 @@
 # Protocol models of the allocation and staging protocol
 
 HERE := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
-BUILD ?= $(HERE)/../../build/model
+MODEL_BUILD ?= $(abspath $(HERE)/../../build)/model
 RUMUR ?= rumur
 CC ?= cc
 CFLAGS_MODEL := -std=c11 -O2 -mcx16
@@ -12,15 +12,15 @@ THREADS := 2
 
 # $(1) run name, $(2) model, $(3) sed script that sets its constants
 define model_run
-$(BUILD)/$(1).m: $(HERE)/$(2).m | $(BUILD)
+$(MODEL_BUILD)/$(1).m: $(HERE)/$(2).m | $(MODEL_BUILD)
 	sed -e '$(3)' $$< > $$@
 
-$(BUILD)/$(1): $(BUILD)/$(1).m
+$(MODEL_BUILD)/$(1): $(MODEL_BUILD)/$(1).m
 	$(RUMUR) --threads $(THREADS) --deadlock-detection $(if $(filter allocation,$(2)),stuttering,off) --output $$@.c $$<
 	$(CC) $(CFLAGS_MODEL) -o $$@ $$@.c -lpthread
 endef
 
-$(BUILD):
+$(MODEL_BUILD):
 	mkdir -p $@
 
 # the planned design
@@ -41,24 +41,24 @@ $(eval $(call model_run,bad_snoop_spacing,merge_pipeline,s/^  FLOOD : 0;/  FLOOD
 
 PASS_RUNS := allocation merge_pipeline merge_pipeline_flood
 
-check: $(addprefix $(BUILD)/,$(PASS_RUNS))
+check: $(addprefix $(MODEL_BUILD)/,$(PASS_RUNS))
 	@set -e; for run in $(PASS_RUNS); do \
 	  start=$$(date +%s); \
-	  if ! $(BUILD)/$$run > $(BUILD)/$$run.log 2>&1; then \
-	    grep -A3 'error trace for' $(BUILD)/$$run.log || tail -20 $(BUILD)/$$run.log; \
+	  if ! $(MODEL_BUILD)/$$run > $(MODEL_BUILD)/$$run.log 2>&1; then \
+	    grep -A3 'error trace for' $(MODEL_BUILD)/$$run.log || tail -20 $(MODEL_BUILD)/$$run.log; \
 	    echo "$$run: FAIL"; exit 1; \
 	  fi; \
-	  grep -q 'No error found' $(BUILD)/$$run.log; \
-	  echo "$$run: pass, $$(grep -o '[0-9]* states' $(BUILD)/$$run.log | tail -1), $$(( $$(date +%s) - start )) s"; \
+	  grep -q 'No error found' $(MODEL_BUILD)/$$run.log; \
+	  echo "$$run: pass, $$(grep -o '[0-9]* states' $(MODEL_BUILD)/$$run.log | tail -1), $$(( $$(date +%s) - start )) s"; \
 	done
 
 # $(1) run, $(2) the failures it may report (the first one found depends on
 # the threads' timing)
 define expect_failure
-	@if $(BUILD)/$(1) > $(BUILD)/$(1).log 2>&1; then \
+	@if $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1; then \
 	  echo "$(1): passed, but must fail"; exit 1; fi
-	@if ! grep -q -E '$(2)' $(BUILD)/$(1).log; then \
-	  tail -20 $(BUILD)/$(1).log; echo "$(1): failed without '$(2)'"; exit 1; fi
+	@if ! grep -q -E '$(2)' $(MODEL_BUILD)/$(1).log; then \
+	  tail -20 $(MODEL_BUILD)/$(1).log; echo "$(1): failed without '$(2)'"; exit 1; fi
 	@echo "$(1): fails as it must"
 endef
 
@@ -67,7 +67,7 @@ ORDER_ERRORS := merge does not match the staged line|new line would overwrite st
 BAD_RUNS := bad_order bad_hold bad_ready bad_abort bad_length bad_empty \
             bad_merge_bypass bad_new_tail_bypass bad_snoop_spacing
 
-check-bad: $(addprefix $(BUILD)/,$(BAD_RUNS))
+check-bad: $(addprefix $(MODEL_BUILD)/,$(BAD_RUNS))
 	$(call expect_failure,bad_order,$(ORDER_ERRORS))
 	$(call expect_failure,bad_hold,a request held for space was overtaken on its queue)
 	$(call expect_failure,bad_ready,link holds more credits than the buffer has entries|payload flit where the framer expects a header|flit pushed into a full buffer)
