@@ -124,7 +124,7 @@ var
   owner : array [queue_t] of array [pointer_t] of id_t;
   failed : array [queue_t] of claim_t;
 
--- helpers
+-- pointer arithmetic and message counts
 
 function Distance(a : pointer_t; b : pointer_t) : pointer_t;
 begin
