@@ -36,3 +36,6 @@ versions:
 
 # equivalence of level $(1) after flow stage $(2)
 equivalence = BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) tools/eqcheck.sh $(1) $(2)
+
+# four-state run of file list $(1), top $(2), seed $(3) and plusargs $(4)
+four_state_run = $(SIMULATOR) sim --timescale 1ns/1ps -f $(1) --top $(2) --seed $(3) $(4)
