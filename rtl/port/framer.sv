@@ -200,11 +200,18 @@ module framer
   logic   announce_advance;
   logic   announce_available;
   logic   announce_granted;
+  logic   announce_waiting;
+  logic   announce_answered;
   logic   announce_free;
 
-  // The cursor's slot is granted, and its pops need no flit in the buffer (aborted or empty). Both
+  // The cursor's slot is granted, and its pops need no flit in the buffer (aborted or empty). The
   // flags are registered from the slots' next state at the cursor's next place.
-  assign announce_fire = announce_granted && (announce_free || (buffer_run && announce_available));
+  assign announce_fire = (announce_granted || announce_answered)
+                         && (announce_free || (buffer_run && announce_available));
+
+  // A grant for the slot under the cursor starts its announcements in the cycle it arrives, because
+  // the first pop of a message waits on this turnaround. Only the newest slot can wait for an answer.
+  assign announce_answered = announce_waiting && alloc_rsp_valid && alloc_rsp_grant;
 
   // A dropped slot is passed in the cycle after it leaves the head, and a granted one once all its pops
   // are announced.
@@ -217,7 +224,8 @@ module framer
   logic       granted_in;
   logic       granted_out;
 
-  assign request_start = parked && granted_count < 2'd2 && buffer_run;
+  // A request leaves with the header's parse, or later while two granted messages are unfinished.
+  assign request_start = (parked || create) && granted_count < 2'd2 && buffer_run;
   assign granted_in    = alloc_rsp_valid && alloc_rsp_grant;
   assign granted_out   = pop && head_last;
 
@@ -233,10 +241,12 @@ module framer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       announce_granted <= 1'b0;
+      announce_waiting <= 1'b0;
       announce_free    <= 1'b0;
     end else begin
       announce_granted <= announce_next != tail_next && slot_decided_next[announce_next_slot]
                           && slot_granted_next[announce_next_slot];
+      announce_waiting <= announce_next != tail_next && !slot_decided_next[announce_next_slot];
       announce_free    <= slot_aborted_next[announce_next_slot] || !slot_has_payload_next[announce_next_slot];
     end
   end
