@@ -2,6 +2,7 @@
 
 module mesh_model (
   input  logic         core_clk,
+  input  logic         core_rst_n,
   input  logic         mesh_wr_valid,
   input  logic [33:0]  mesh_wr_addr,
   input  logic [511:0] mesh_wr_data,
@@ -38,6 +39,14 @@ module mesh_model (
   longint snoop_ready_low = 0;
   longint release_ready_low = 0;
 
+  // reset and snoop spacing, in core cycles
+  int reset_edges = 0;
+  int clear_edges = -1;
+  int since_snoop = -1;
+  int clear_fewest = 1 << 30;
+  int clear_most = 0;
+  int spacing_seen [4] = '{default: 0};
+
   initial begin
     mesh_snp_valid = 0;
     mesh_snp_queue = '0;
@@ -47,13 +56,29 @@ module mesh_model (
     mesh_rel_head = '0;
   end
 
+  // The east valid outputs are registers, so those seen at the first edge in reset left before it.
   always @(posedge core_clk) begin
     core_cycle++;
     if (active) begin
-      if (core_resetting) begin
-        if (mesh_wr_valid || mesh_tail_valid || mesh_snp_rsp_valid || mesh_snp_ready || mesh_rel_ready)
-          fail($sformatf("east outputs active in core reset: wr %b tail %b response %b snoop ready %b release ready %b",
-                         mesh_wr_valid, mesh_tail_valid, mesh_snp_rsp_valid, mesh_snp_ready, mesh_rel_ready));
+      if (!core_rst_n) begin
+        reset_edges++;
+        clear_edges = 0;
+        queues_cleared = 0;
+        if (mesh_snp_ready || mesh_rel_ready)
+          fail($sformatf("ready high at edge %0d of a core reset: snoop %b release %b", reset_edges, mesh_snp_ready, mesh_rel_ready));
+        if (reset_edges == 1) begin
+          observe();
+        end else begin
+          if (reset_edges == 2) begin
+            core_resetting = 1;
+            board.core_reset();
+          end
+          idle_outputs("in core reset");
+        end
+      end else if (clear_edges >= 0) begin
+        reset_edges = 0;
+        clear_edges++;
+        after_reset();
       end else begin
         observe();
       end
@@ -61,9 +86,54 @@ module mesh_model (
     end
   end
 
+  task automatic idle_outputs(string when);
+    if (mesh_wr_valid || mesh_tail_valid || mesh_snp_rsp_valid)
+      fail($sformatf("east outputs active %s: wr %b tail %b response %b", when, mesh_wr_valid, mesh_tail_valid, mesh_snp_rsp_valid));
+  endtask
+
+  // Both ready signals rise together once the queues are cleared, at a ready edge counted from the release.
+  task automatic after_reset();
+    int rise = clear_edges - 1;
+    if (!mesh_snp_ready && !mesh_rel_ready) begin
+      idle_outputs("while the queues are cleared");
+      if (rise > CLEAR_CYCLES_MAX) begin
+        fail($sformatf("east ready still low %0d cycles after the core reset", rise));
+        clear_edges = -1;
+      end
+      return;
+    end
+    if (mesh_snp_ready != mesh_rel_ready) fail($sformatf("snoop ready %b and release ready %b rose apart after a core reset", mesh_snp_ready, mesh_rel_ready));
+    if (rise < CLEAR_CYCLES_MIN || rise > CLEAR_CYCLES_MAX)
+      fail($sformatf("east ready rose %0d cycles after the core reset, not %0d to %0d", rise, CLEAR_CYCLES_MIN, CLEAR_CYCLES_MAX));
+    if (rise < clear_fewest) clear_fewest = rise;
+    if (rise > clear_most) clear_most = rise;
+    clear_edges = -1;
+    since_snoop = -1;
+    queues_cleared = 1;
+    observe();
+  endtask
+
+  // Snoop ready is low for two or three cycles after each snoop taken, and otherwise high.
+  task automatic check_spacing();
+    if (since_snoop >= 0) since_snoop++;
+    if (since_snoop >= 1 && since_snoop <= SNOOP_SPACING_MIN) begin
+      if (mesh_snp_ready) fail($sformatf("snoop ready high %0d cycles after a snoop was taken", since_snoop));
+    end else if (since_snoop >= 1 && since_snoop <= SNOOP_SPACING_MAX) begin
+      if (!mesh_snp_ready) spacing_seen[SNOOP_SPACING_MAX]++;
+      else spacing_seen[since_snoop - 1]++;
+    end else if (!mesh_snp_ready) begin
+      fail(since_snoop < 0 ? "snoop ready low with no snoop taken since the queues were cleared"
+                           : $sformatf("snoop ready low %0d cycles after a snoop was taken", since_snoop));
+    end
+    if (mesh_snp_ready && since_snoop == SNOOP_SPACING_MIN + 1) since_snoop = -1;
+    if (since_snoop > SNOOP_SPACING_MAX) since_snoop = -1;
+    if (mesh_snp_valid && mesh_snp_ready) since_snoop = 0;
+  endtask
+
   task automatic observe();
     if ($isunknown({mesh_wr_valid, mesh_tail_valid, mesh_snp_rsp_valid, mesh_snp_ready, mesh_rel_ready}))
       fail("east control outputs unknown");
+    if (core_rst_n) check_spacing();
     if (mesh_wr_valid) begin
       if ($isunknown({mesh_wr_addr, mesh_wr_data})) fail("line write carries unknown bits");
       board.line_written(mesh_wr_addr, mesh_wr_data, core_cycle);

@@ -21,8 +21,18 @@ package rbp_tb_pkg;
   // core cycles after its header when a message that can only be dropped is taken as dropped
   localparam int DROP_AGE = 2000;
 
-  // core cycles after a core reset is asserted before outputs must be idle
-  localparam int RESET_SETTLE_CYCLES = 3;
+  // interface figures
+  localparam int SNOOP_LATENCY = 16;
+  localparam int SNOOP_SPACING_MIN = 2;
+  localparam int SNOOP_SPACING_MAX = 3;
+  localparam int RX_READY_RISE_MIN = 10;
+  localparam int RX_READY_RISE_MAX = 15;
+  localparam int RING_LOST_EDGES = 2;
+
+  // The interface gives about 258 cycles from a core reset's release to the east ready signals, which the bench
+  // takes as two cycles either way.
+  localparam int CLEAR_CYCLES_MIN = 256;
+  localparam int CLEAR_CYCLES_MAX = 260;
 
   // top node registers
   localparam int REG_ID = 'h000;
@@ -52,6 +62,7 @@ package rbp_tb_pkg;
   // set by the test while a reset may take a port's ready away
   bit ready_may_fall[PORTS] = '{default: 0};
   bit core_resetting = 0;
+  bit queues_cleared = 1;
   bit core_reset_asserted = 0;
   bit rx_reset_asserted[PORTS] = '{default: 0};
   bit junk_when_idle = 0;
@@ -251,7 +262,6 @@ package rbp_tb_pkg;
     QueueState queues[QUEUES];
     Snoop snoops[$];
     Snoop answered[$];
-    int snoop_latency = -1;
 
     // counts, compared with the counter registers
     int grants = 0;
@@ -266,6 +276,12 @@ package rbp_tb_pkg;
     int port_headers[PORTS];
     int port_drops[PORTS];
     int port_aborts[PORTS];
+
+    // drops that may instead have been lost unread, so a counter may read that many fewer
+    int uncertain_disabled = 0;
+    int uncertain_length = 0;
+    int uncertain_port[PORTS];
+    int first_after_core_reset = 0;
 
     // consumer of the queues
     bit prompt_release = 1;
@@ -290,6 +306,7 @@ package rbp_tb_pkg;
         port_headers[p] = 0;
         port_drops[p] = 0;
         port_aborts[p] = 0;
+        uncertain_port[p] = 0;
       end
       foreach (tail_count_by_bank[b]) tail_count_by_bank[b] = 0;
     endfunction
@@ -443,6 +460,7 @@ package rbp_tb_pkg;
         end
       end
       presenting[port] = null;
+      port_flits[port] = 0;
     endfunction
 
     function void core_reset();
@@ -458,6 +476,22 @@ package rbp_tb_pkg;
         queues[q].enabled = 0;
         queues[q].configured = 0;
       end
+      grants = 0;
+      drops_disabled = 0;
+      drops_length = 0;
+      tail_updates = 0;
+      aborts = 0;
+      snoops_taken = 0;
+      snoop_hits = 0;
+      releases = 0;
+      uncertain_disabled = 0;
+      uncertain_length = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        port_drops[p] = 0;
+        port_aborts[p] = 0;
+        uncertain_port[p] = 0;
+      end
+      first_after_core_reset = messages.size();
       release_wanted.delete();
       release_due.delete();
       snoops.delete();
@@ -596,11 +630,18 @@ package rbp_tb_pkg;
 
     function void settle(Message m);
       if (m.fate != PENDING) return;
-      if (m.can_drop) begin
+      if (m.lost_in_core_reset) begin
+        m.fate = LOST;
+      end else if (m.can_drop) begin
         m.fate = DROPPED;
         if (m.drop_for_length) drops_length++;
         else drops_disabled++;
         port_drops[m.port]++;
+        if (m.can_lose) begin
+          if (m.drop_for_length) uncertain_length++;
+          else uncertain_disabled++;
+          uncertain_port[m.port]++;
+        end
       end else if (m.can_lose) begin
         m.fate = LOST;
       end else begin
@@ -747,9 +788,8 @@ package rbp_tb_pkg;
       end
       s = snoops.pop_front();
       latency = int'(cycle - s.taken_cycle);
-      if (snoop_latency < 0) snoop_latency = latency;
-      if (latency != snoop_latency || latency > 64)
-        fail($sformatf("snoop of queue %0d answered after %0d cycles, others after %0d", s.queue, latency, snoop_latency));
+      if (latency != SNOOP_LATENCY)
+        fail($sformatf("snoop of queue %0d answered after %0d cycles, not %0d", s.queue, latency, SNOOP_LATENCY));
       if (q != s.queue) fail($sformatf("snoop response names queue %0d, the snoop taken first was for queue %0d", q, s.queue));
       s.responded = 1;
       s.response_cycle = cycle;
@@ -851,6 +891,14 @@ package rbp_tb_pkg;
       if (!in_core_reset && open_messages() > 0 && cycle - last_progress_cycle > progress_limit)
         fail($sformatf("no tail update for %0d cycles while %0d messages wait%s", cycle - last_progress_cycle, open_messages(), waiting_messages()));
       if (open_messages() == 0) last_progress_cycle = cycle;
+    endfunction
+
+    // headers the port's framer read since the last core reset: those granted or dropped
+    function int headers_read(int port);
+      int count = 0;
+      for (int i = first_after_core_reset; i < messages.size(); i++)
+        if (messages[i].port == port && (messages[i].fate == GRANTED || messages[i].fate == DROPPED)) count++;
+      return count;
     endfunction
 
     function int open_messages();

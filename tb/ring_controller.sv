@@ -100,6 +100,30 @@ module ring_controller (
     end
   endtask
 
+  // An ID read of node 0 that reaches the node at the given edge after a ring reset's release, called
+  // before the first of those edges. The packet is not sent again.
+  task automatic probe(input int edge_after_release, output bit returned, output int status, output int unsigned value);
+    repeat (edge_after_release - 1) @(posedge ring_clk);
+    ring_in_valid <= 1;
+    ring_in_write <= 0;
+    ring_in_status <= 2'd0;
+    ring_in_node <= 3'd0;
+    ring_in_addr <= 12'(REG_ID);
+    ring_in_data <= 0;
+    outstanding = 1;
+    if (trace) $display("ring %0t in: node 0 read of ID, to reach the node at edge %0d after a ring reset", $time, edge_after_release);
+    @(posedge ring_clk);
+    ring_in_valid <= 0;
+    returned = 0;
+    for (int i = 0; i < TIMEOUT_CYCLES && !returned; i++) begin
+      @(posedge ring_clk);
+      returned = ring_out_valid && ring_rst_n;
+    end
+    status = int'(ring_out_status);
+    value = ring_out_data;
+    outstanding = 0;
+  endtask
+
   task automatic write_register(input int node, input int addr, input int unsigned value);
     int status;
     int unsigned ignored;

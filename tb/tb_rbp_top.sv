@@ -143,15 +143,16 @@ module tb_rbp_top;
   real period_ns = 0.8888;
   bit [1:0] base_top;
   int epoch [QUEUES];
-  bit counters_kept = 1;
-  bit port_counters_kept = 1;
   bit checking = 0;
 
-  // ready falls only in a reset, and is low while the logic behind the port is
+  // ready falls only in a reset, at once, and is low while the logic behind the port is
 
   int rx_reset_edges [4] = '{default: 0};
   int core_reset_rx_edges [4] = '{default: 0};
   bit ready_before [4] = '{default: 0};
+  int rx_release_edges [4] = '{default: -1};
+  int rx_rise_fewest = 1 << 30;
+  int rx_rise_most = 0;
 
   for (genvar p = 0; p < 4; p++) begin : g_ready
     always @(posedge rx_clk[p]) begin
@@ -160,12 +161,32 @@ module tb_rbp_top;
       if (checking) begin
         if ($isunknown({rx_ready[p], rx_credit[p]})) fail($sformatf("port %0d ready or credit unknown", p));
         if (ready_before[p] && !rx_ready[p] && !ready_may_fall[p]) fail($sformatf("port %0d ready fell outside any reset", p));
-        if (rx_ready[p] && rx_reset_edges[p] >= 2) fail($sformatf("port %0d ready high in its link reset", p));
-        if (rx_ready[p] && core_reset_rx_edges[p] >= 6) fail($sformatf("port %0d ready high in core reset", p));
+        if (rx_ready[p] && rx_reset_edges[p] >= 1) fail($sformatf("port %0d ready high at edge %0d of its link reset", p, rx_reset_edges[p]));
+        if (rx_ready[p] && core_reset_rx_edges[p] >= 1) fail($sformatf("port %0d ready high at edge %0d of a core reset", p, core_reset_rx_edges[p]));
+        if (rx_ready[p] && !queues_cleared) fail($sformatf("port %0d ready high before the queue state was cleared", p));
+        if (rx_release_edges[p] >= 0) rx_ready_rise(p);
       end
       ready_before[p] = rx_ready[p];
     end
   end
+
+  // Ready is a register, so when it is first seen high at edge n after the release it rose at edge n - 1.
+  function automatic void rx_ready_rise(int p);
+    int rise;
+    rx_release_edges[p]++;
+    rise = rx_release_edges[p] - 1;
+    if (!rx_ready[p]) begin
+      if (rise >= RX_READY_RISE_MAX) begin
+        fail($sformatf("port %0d ready still low %0d rx cycles after its link reset", p, rise));
+        rx_release_edges[p] = -1;
+      end
+      return;
+    end
+    if (rise < RX_READY_RISE_MIN) fail($sformatf("port %0d ready rose %0d rx cycles after its link reset, before %0d", p, rise, RX_READY_RISE_MIN));
+    if (rise < rx_rise_fewest) rx_rise_fewest = rise;
+    if (rise > rx_rise_most) rx_rise_most = rise;
+    rx_release_edges[p] = -1;
+  endfunction
 
   // clocks
 
@@ -324,20 +345,32 @@ module tb_rbp_top;
   task automatic check_counters();
     int unsigned value;
     int expected [8];
+    int uncertain [8];
     string names [8] = '{"grants", "drops for a disabled queue", "drops for length", "tail updates", "aborts", "snoops",
                          "snoop hits", "releases"};
     string port_names [4] = '{"flits accepted", "messages framed", "messages dropped", "messages aborted"};
     expected = '{board.grants, board.drops_disabled, board.drops_length, board.tail_updates, board.aborts, board.snoops_taken,
                  board.snoop_hits, board.releases};
+    uncertain = '{0, board.uncertain_disabled, board.uncertain_length, 0, 0, 0, 0, 0};
     for (int i = 0; i < 8; i++) begin
       u_ring.read_register(0, REG_COUNTERS + 4 * i, value);
-      if (value != expected[i]) fail($sformatf("counter of %s reads %0d, expected %0d", names[i], value, expected[i]));
+      if (value > expected[i] || value < expected[i] - uncertain[i])
+        fail($sformatf("counter of %s reads %0d, expected %0d%s", names[i], value, expected[i],
+                       uncertain[i] > 0 ? $sformatf(" less at most %0d", uncertain[i]) : ""));
     end
-    for (int p = 0; p < 4 && port_counters_kept; p++) begin
-      int port_expected [4] = '{board.port_flits[p], board.port_headers[p], board.port_drops[p], board.port_aborts[p]};
+    for (int p = 0; p < 4; p++) begin
+      int port_expected [4];
+      int port_uncertain [4];
+      port_expected[0] = board.port_flits[p];
+      port_expected[1] = board.headers_read(p);
+      port_expected[2] = board.port_drops[p];
+      port_expected[3] = board.port_aborts[p];
+      port_uncertain = '{0, board.uncertain_port[p], board.uncertain_port[p], 0};
       for (int i = 0; i < 4; i++) begin
         u_ring.read_register(p + 1, REG_PORT_COUNTERS + 4 * i, value);
-        if (value != port_expected[i]) fail($sformatf("port %0d counter of %s reads %0d, expected %0d", p, port_names[i], value, port_expected[i]));
+        if (value > port_expected[i] || value < port_expected[i] - port_uncertain[i])
+          fail($sformatf("port %0d counter of %s reads %0d, expected %0d%s", p, port_names[i], value, port_expected[i],
+                         port_uncertain[i] > 0 ? $sformatf(" less at most %0d", port_uncertain[i]) : ""));
       end
     end
   endtask
@@ -374,14 +407,23 @@ module tb_rbp_top;
     end
   endtask
 
+  // figures seen, on lines that the verdict skips
+  function automatic void report_timing();
+    if (rx_rise_most > 0) $display("- link ready rose %0d to %0d rx cycles after a link reset", rx_rise_fewest, rx_rise_most);
+    if (u_mesh.clear_most > 0) $display("- east ready rose %0d to %0d cycles after a core reset", u_mesh.clear_fewest, u_mesh.clear_most);
+    if (board.snoops_taken > 0)
+      $display("- snoop ready low for 2 cycles %0d times, 3 cycles %0d times", u_mesh.spacing_seen[2], u_mesh.spacing_seen[3]);
+  endfunction
+
   task automatic finish_run();
     drain();
     check_queues(test == "workload" ? 16 : QUEUES);
     board.final_check();
     for (int p = 0; p < 4; p++) if (board.port_headers[p] == 0) fail($sformatf("port %0d carried no message in this run", p));
     if (board.tail_updates == 0) fail("no message reached a queue in this run");
-    if (counters_kept) check_counters();
+    check_counters();
     check_port_status();
+    report_timing();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d error(s)", errors);
     $finish;
@@ -396,10 +438,13 @@ module tb_rbp_top;
     rx_rst_n[p] = 0;
     rx_reset_asserted[p] = 1;
     board.rx_reset(p);
+    #0.001;
+    if (checking && rx_ready[p]) fail($sformatf("port %0d ready did not fall with its link reset", p));
     rx_cycles(p, cycles);
     within_cycle(1.0);
     rx_rst_n[p] = 1;
     rx_reset_asserted[p] = 0;
+    rx_release_edges[p] = core_rst_n && queues_cleared ? 0 : -1;
     fork
       begin
         wait_port_ready(p);
@@ -414,20 +459,14 @@ module tb_rbp_top;
     for (int p = 0; p < 4; p++) ready_may_fall[p] = 1;
     core_rst_n = 0;
     core_reset_asserted = 1;
-    fork
-      begin
-        core_cycles(RESET_SETTLE_CYCLES);
-        if (!core_rst_n) begin
-          core_resetting = 1;
-          board.core_reset();
-        end
-      end
-    join_none
+    queues_cleared = 0;
+    rx_release_edges = '{default: -1};
+    #0.001;
+    for (int p = 0; p < 4; p++)
+      if (checking && rx_ready[p]) fail($sformatf("port %0d ready did not fall with the core reset", p));
+    if (checking && mesh_snp_ready) fail("snoop ready did not fall with the core reset");
     core_cycles(cycles);
     within_cycle(period_ns);
-    if (!core_resetting) begin
-      board.core_reset();
-    end
     core_rst_n = 1;
     core_reset_asserted = 0;
     core_resetting = 0;
@@ -435,24 +474,11 @@ module tb_rbp_top;
     after_core_reset();
   endtask
 
-  // Ready stays low deadline the top has cleared all 256 queues, 128 cycles per bank.
   task automatic after_core_reset();
     fork
-      begin
-        int low = 0;
-        while (!mesh_snp_ready && !mesh_rel_ready && core_rst_n && low < 4000) begin
-          @(posedge core_clk);
-          low++;
-        end
-        if (core_rst_n && low < 128) fail($sformatf("east ready rose %0d cycles after core reset, before the queues were cleared", low));
-        if (core_rst_n && mesh_snp_ready != mesh_rel_ready && low < 4000) begin
-          @(posedge core_clk);
-          if (mesh_snp_ready != mesh_rel_ready) fail("snoop and release ready rose apart after core reset");
-        end
-        for (int p = 0; p < 4; p++) begin
-          wait_port_ready(p);
-          ready_may_fall[p] = 0;
-        end
+      for (int p = 0; p < 4; p++) begin
+        wait_port_ready(p);
+        ready_may_fall[p] = 0;
       end
     join_none
   endtask
@@ -724,6 +750,33 @@ module tb_rbp_top;
     for (int p = 0; p < 4; p++) board.traffic[p].queues.push_back(45);
     #1000;
 
+    // set and clear enable together leave the queue disabled
+    setup_queue(46, 4);
+    u_ring.command(46, CMD_SET_ENABLE | CMD_CLEAR_ENABLE);
+    board.queues[46].enabled = 0;
+    check_context(46, 0, 0, 0);
+    setup_queue(46, 3, 0);
+    u_ring.command(46, CMD_WRITE_CONTEXT | CMD_SET_ENABLE | CMD_CLEAR_ENABLE);
+    check_context(46, 0, 0, 0);
+
+    // a size above 12 is stored as 12
+    u_ring.select(47);
+    u_ring.write_register(0, REG_BASE_LO, 32'h0004_7000);
+    u_ring.write_register(0, REG_BASE_HI, 15 << 8);
+    u_ring.staged_base_high = -1;
+    board.set_context(47, 34'h0004_7000, 12, 0);
+    u_ring.command(47, CMD_WRITE_CONTEXT);
+    check_context(47, 0, 0, 0);
+
+    // size 0 drops every message for length but a zero-length one
+    setup_queue(48, 0);
+    core_cycles(200);
+    send(0, 48, 0);
+    send(0, 48, 1);
+    send(0, 48, 64);
+    send(0, 48, 0);
+    #1000;
+
     // queue 41 disabled under traffic, drained, reset and set up again at a new base
     u_ring.command(41, CMD_CLEAR_ENABLE);
     board.queues[41].enabled = 0;
@@ -801,6 +854,14 @@ module tb_rbp_top;
     #800;
 
     // a packet in flight is lost and sent again
+    begin
+      bit [33:0] base;
+      int size;
+      bit enabled;
+      int unsigned tail;
+      int unsigned head;
+      u_ring.read_context(70, base, size, enabled, tail, head);
+    end
     fork
       u_ring.read_register(3, REG_ID, value);
       begin
@@ -811,9 +872,26 @@ module tb_rbp_top;
     if (value != 32'h5242_5031) fail($sformatf("port 2 ID read across a ring reset gave %h", value));
     if (u_ring.timeouts == 0) fail("the ring reset lost no packet in flight");
 
-    // an access in the first ring cycle after the reset is answered, or lost and sent again
-    u_ring.read_register(0, REG_ID, value);
-    if (value != 32'h5242_5030) fail($sformatf("top ID after a ring reset reads %h", value));
+    // the ring-side registers are cleared, the counters kept
+    for (int address = REG_QSEL; address <= REG_RD_HEAD; address += 4) begin
+      if (address == REG_CMD || address == REG_CTX_READ) continue;
+      u_ring.read_register(0, address, value);
+      if (value != 0) fail($sformatf("ring-side register %h reads %h after a ring reset", address, value));
+    end
+
+    // a packet reaching a node in the two ring cycles after the release is lost, a later one is answered
+    for (int k = 1; k <= RING_LOST_EDGES + 1; k++) begin
+      bit returned;
+      int status;
+      #($urandom_range(300));
+      ring_reset(RING_RESET_CYCLES + $urandom_range(6));
+      u_ring.probe(k, returned, status, value);
+      if (k <= RING_LOST_EDGES && returned)
+        fail($sformatf("a ring packet reaching node 0 at edge %0d after the release returned with status %0d", k, status));
+      if (k > RING_LOST_EDGES && (!returned || status != 1 || value != 32'h5242_5030))
+        fail($sformatf("a ring packet reaching node 0 at edge %0d after the release: returned %b status %0d data %h", k, returned, status, value));
+      ring_cycles(10);
+    end
     u_ring.lost_allowed = 0;
     #500;
 
@@ -1004,22 +1082,10 @@ module tb_rbp_top;
       "snoops": run_snoops();
       "releases": run_releases();
       "ring": run_ring();
-      "rx_reset": begin
-        port_counters_kept = 0;
-        run_rx_reset();
-      end
-      "core_reset": begin
-        counters_kept = 0;
-        run_core_reset();
-      end
-      "ring_reset": begin
-        counters_kept = 0;
-        run_ring_reset();
-      end
-      "reset_min": begin
-        counters_kept = 0;
-        run_reset_min();
-      end
+      "rx_reset": run_rx_reset();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "reset_min": run_reset_min();
       default: fail($sformatf("no test named %s", test));
     endcase
     finish_run();
