@@ -283,6 +283,9 @@ package rbp_tb_pkg;
     int uncertain_port[PORTS];
     int first_after_core_reset = 0;
 
+    // A link reset may take a header that the framer has already read and counted.
+    int headers_taken[PORTS];
+
     // consumer of the queues
     bit prompt_release = 1;
     int release_delay_min = 0;
@@ -307,6 +310,7 @@ package rbp_tb_pkg;
         port_drops[p] = 0;
         port_aborts[p] = 0;
         uncertain_port[p] = 0;
+        headers_taken[p] = 0;
       end
       foreach (tail_count_by_bank[b]) tail_count_by_bank[b] = 0;
     endfunction
@@ -461,6 +465,7 @@ package rbp_tb_pkg;
       end
       presenting[port] = null;
       port_flits[port] = 0;
+      headers_taken[port]++;
     endfunction
 
     function void core_reset();
@@ -490,6 +495,7 @@ package rbp_tb_pkg;
         port_drops[p] = 0;
         port_aborts[p] = 0;
         uncertain_port[p] = 0;
+        headers_taken[p] = 0;
       end
       first_after_core_reset = messages.size();
       release_wanted.delete();

@@ -368,7 +368,7 @@ module tb_rbp_top;
       port_uncertain = '{0, board.uncertain_port[p], board.uncertain_port[p], 0};
       for (int i = 0; i < 4; i++) begin
         u_ring.read_register(p + 1, REG_PORT_COUNTERS + 4 * i, value);
-        if (value > port_expected[i] || value < port_expected[i] - port_uncertain[i])
+        if (value > port_expected[i] + (i == 1 ? board.headers_taken[p] : 0) || value < port_expected[i] - port_uncertain[i])
           fail($sformatf("port %0d counter of %s reads %0d, expected %0d%s", p, port_names[i], value, port_expected[i],
                          port_uncertain[i] > 0 ? $sformatf(" less at most %0d", port_uncertain[i]) : ""));
       end
