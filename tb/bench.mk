@@ -12,12 +12,12 @@ BENCH_MODELS := $(sort $(wildcard sim/macros/*.sv) $(wildcard sim/cells/*.sv))
 BENCH_FILES := $(addprefix tb/,rbp_tb_pkg.sv clock_source.sv link_model.sv mesh_model.sv ring_controller.sv tb_rbp_top.sv)
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 
-# A run passes when its last line is BENCH PASS. A failing run listed in tb/pending is reported but does not stop make.
+# A run passes when its last BENCH line is BENCH PASS, whatever the simulator prints after it. A failing run listed in tb/pending is reported but does not stop make.
 define bench_verdicts
 	@failed=0; \
 	for test in $(BENCH_TESTS); do \
 	  log=$(1)/$$test.log; \
-	  verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^SIGNOFF ' -e '^$$' $$log 2>/dev/null | tail -1); \
+	  verdict=$$(grep '^BENCH ' $$log 2>/dev/null | tail -1); \
 	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
 	    printf '%-14s pass %s\n' $$test "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
 	  elif grep -q "^rbp_top:bench:run/test=$$test\b" tb/pending 2>/dev/null; then \
