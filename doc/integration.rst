@@ -193,7 +193,7 @@ section "Resets", with the clock running. At power-up:
 
 #. Assert every reset and start the clocks.
 #. Release ``ring_rst_n`` and ``core_rst_n``. The top clears all 256 queues,
-   which takes about 258 core cycles. ``mesh_snp_ready`` and
+   which takes 260 core cycles. ``mesh_snp_ready`` and
    ``mesh_rel_ready`` rise, and ``STATUS`` bit 0 of ring node 0 reads 1.
 #. Set each queue up through the ring (``QSEL``, ``CTX_BASE_LO``,
    ``CTX_BASE_HI``, then ``CTX_CMD`` with bits 0 and 1).

@@ -672,14 +672,14 @@ reset is given in the specification, section "Resets".
      - east edge
      - ring
    * - ``rx_rst_nN``
-     - ``rxN_ready`` falls with the reset and rises when the buffer's handshake has finished, 10 to 15 rx cycles after the release. Then 64 credits come back. Headers not yet read are lost.
+     - ``rxN_ready`` falls with the reset and rises when the buffer's handshake has finished, 7 to 15 rx cycles after the release (the low end when the handshake has finished inside a long reset). Then 64 credits come back. Headers not yet read are lost.
      - go on
      - Every granted message of port N, and a request of port N still waiting at the allocator once it is granted, completes with zero data after its last real byte and a tail update with ``mesh_tail_abort``. Other queues go on.
      - answers as before, the rx counter restarts from 0
    * - ``core_rst_n``
      - ``rxN_ready`` falls with the reset on every link and rises when the queue state has been cleared and the handshake has finished. Then 64 credits come back.
      - as link N
-     - Every message in flight is lost with no tail update and every east valid output is low. ``mesh_snp_ready`` and ``mesh_rel_ready`` are low from the reset until all 256 queues are cleared (enable 0, tail 0, head 0, staged fill 0), about 258 cycles after the release. Software must set every queue up again.
+     - Every message in flight is lost with no tail update and every east valid output is low. ``mesh_snp_ready`` and ``mesh_rel_ready`` are low from the reset until all 256 queues are cleared (enable 0, tail 0, head 0, staged fill 0), 260 core cycles after the release. Software must set every queue up again.
      - answers status 2 to anything that needs the core side until the clearing is done
    * - ``ring_rst_n``
      - not affected
