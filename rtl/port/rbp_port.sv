@@ -89,6 +89,16 @@ module rbp_port
     .rst_n_out (core_reset_n)
   );
 
+  // The core reset also reaches the link side, where it lowers rx_ready at once.
+  logic core_reset_at_rx_n;
+
+  rbp_reset_sync u_core_reset_at_rx (
+    .clk       (rx_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_reset_at_rx_n)
+  );
+
   rbp_reset_sync u_ring_reset (
     .clk       (ring_clk),
     .rst_n_in  (ring_rst_n),
@@ -140,6 +150,7 @@ module rbp_port
   rx_ingress u_ingress (
     .clk           (rx_clk),
     .reset_n       (rx_reset_n),
+    .core_reset_n  (core_reset_at_rx_n),
     .flit_valid    (rx_flit_valid),
     .flit_data     (rx_flit_data),
     .ready         (ingress_ready),

@@ -5,6 +5,7 @@ module rx_ingress
 (
   input  logic                      clk,
   input  logic                      reset_n,
+  input  logic                      core_reset_n,
 
   // link
   input  logic                      flit_valid,
@@ -26,29 +27,33 @@ module rx_ingress
   logic                      ready_next;
   logic                      accept;
   logic                      credit_next;
+  logic                      credit_register;
   logic [BUFFER_ADDR_BITS:0] credit_pointer;
   logic [BUFFER_ADDR_BITS:0] credit_span;
 
   assign ready_next = buffer_run;
-  assign accept     = flit_valid && ready;
+  assign accept     = flit_valid && link_ready;
 
-  // The link sees ready fall with the reset itself, not at the next edge, so
-  // that no flit is taken at an edge where this side is already in reset.
-  assign link_ready = ready && reset_n;
+  // The link sees ready fall with either reset itself, not a few edges later,
+  // so that no flit is taken at an edge where this side or the core side is
+  // already in reset. core_reset_n is the core reset synchronised to rx_clk.
+  // A credit still in its register at that moment is withheld with it.
+  assign link_ready = ready && reset_n && core_reset_n;
+  assign credit     = credit_register && link_ready;
 
   // Credits handed out plus entries in use never pass the buffer depth.
   assign credit_span = credit_pointer - read_pointer;
-  assign credit_next = ready && ready_next && !credit_span[BUFFER_ADDR_BITS];
+  assign credit_next = link_ready && ready_next && !credit_span[BUFFER_ADDR_BITS];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ready       <= 1'b0;
-      credit      <= 1'b0;
-      write_valid <= 1'b0;
+      ready           <= 1'b0;
+      credit_register <= 1'b0;
+      write_valid     <= 1'b0;
     end else begin
-      ready       <= ready_next;
-      credit      <= credit_next;
-      write_valid <= accept;
+      ready           <= ready_next;
+      credit_register <= credit_next;
+      write_valid     <= accept;
     end
   end
 
@@ -65,7 +70,7 @@ module rx_ingress
 
   // The link drops its credits when ready falls, so the count restarts from the write pointer.
   always_ff @(posedge clk) begin
-    if (!ready) begin
+    if (!link_ready) begin
       credit_pointer <= write_pointer;
     end else if (credit_next) begin
       credit_pointer <= credit_pointer + 1'b1;

@@ -92,14 +92,22 @@ module port_tb;
     end
   end
 
-  // no flit can be taken at an rx edge where the rx side is already in reset
+  // no flit can be taken at an rx edge where either side is already in reset
   bit rx_started = 1'b0;
+  bit core_low_before = 1'b0;
+
+  always @(negedge rx_clk) begin
+    core_low_before = rx_started && !core_rst_n;
+  end
 
   always @(posedge rx_clk) begin
     if (rx_rst_n) begin
       rx_started = 1'b1;
     end else if (rx_started) begin
       check(rx_ready === 1'b0, "rx_ready is low at every rx edge in reset");
+    end
+    if (core_low_before) begin
+      check(rx_ready === 1'b0, "rx_ready is low at every rx edge in core reset");
     end
   end
 
