@@ -185,17 +185,23 @@ module free_space
 
   // A release taken in this cycle enters the buffer two edges later, so the
   // ready for the next cycle leaves room for it and for the one captured now.
+  logic release_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mesh_rel_ready <= 1'b0;
+      release_ready <= 1'b0;
     end else if (clearing || !queue_ready) begin
-      mesh_rel_ready <= 1'b0;
+      release_ready <= 1'b0;
     end else if (mesh_taken) begin
-      mesh_rel_ready <= occupancy_next <= ($clog2(ENTRIES) + 1)'(ENTRIES - 2);
+      release_ready <= occupancy_next <= ($clog2(ENTRIES) + 1)'(ENTRIES - 2);
     end else begin
-      mesh_rel_ready <= occupancy_next <= ($clog2(ENTRIES) + 1)'(ENTRIES - 1);
+      release_ready <= occupancy_next <= ($clog2(ENTRIES) + 1)'(ENTRIES - 1);
     end
   end
+
+  // The synchronised reset clears ready at once, as for snoops, so that no
+  // release is taken at the first edge of a core reset.
+  assign mesh_rel_ready = release_ready && rst_n;
 
   // Read-through
   always_ff @(posedge clk) begin

@@ -300,8 +300,12 @@ module top_ring_node
     end
   end
 
+  // The read result is cleared with the other ring-side registers, so a read
+  // after a ring reset returns zero rather than an old context.
   always_ff @(posedge ring_clk) begin
-    if (request && core_acknowledge_sync && request_kind == KIND_READ) begin
+    if (!ring_rst_n) begin
+      {read_result_head, read_result_tail, read_result_base, read_result_size, read_result_enabled} <= '0;
+    end else if (request && core_acknowledge_sync && request_kind == KIND_READ) begin
       {read_result_head, read_result_tail, read_result_base, read_result_size, read_result_enabled} <= return_data;
     end
   end

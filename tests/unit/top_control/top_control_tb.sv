@@ -583,6 +583,21 @@ module top_control_tb;
     end
   end
 
+  // no release can be taken at an edge where the core side is already in reset
+  bit core_started = 1'b0;
+  bit core_low_before = 1'b0;
+
+  always @(negedge core_clk) begin
+    core_started    = core_started || core_rst_n;
+    core_low_before = core_started && !core_rst_n;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_low_before) begin
+      check(mesh_rel_ready === 1'b0, "mesh_rel_ready low at every edge in core reset");
+    end
+  end
+
   int cycles_rel_ready_low = 0;
 
   always @(posedge core_clk) begin
@@ -1027,6 +1042,12 @@ module top_control_tb;
     logic [BASE_BITS-1:0] base;
     logic [POINTER_BITS-1:0] tail;
     logic [POINTER_BITS-1:0] head;
+    logic [RING_DATA_BITS-1:0] value;
+
+    // a context read result from before the reset
+    program_queue(9, 4, 34'h1_2345_6780, 1'b0);
+    read_context(9, enabled, size, base, tail, head);
+    check(base == 34'h1_2345_6780, "context read before a ring reset");
 
     // a command taken by the crossing completes across a ring reset
     ring_write(12'h004, 32'h9);
@@ -1037,6 +1058,15 @@ module top_control_tb;
     repeat (4) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (3) @(negedge ring_clk);
+
+    // the ring-side registers are cleared
+    for (int address = 'h004; address <= 'h024; address += 4) begin
+      if (address != 'h010 && address != 'h014) begin
+        ring_read(12'(address), value);
+        check(value == '0, $sformatf("ring-side register %03h cleared by a ring reset", address));
+      end
+    end
+
     read_context(9, enabled, size, base, tail, head);
     check(enabled && size == 4, "command completed across a ring reset");
   endtask
