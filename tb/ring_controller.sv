@@ -103,7 +103,9 @@ module ring_controller (
   // An ID read of node 0 that reaches the node at the given edge after a ring reset's release, called
   // before the first of those edges. The packet is not sent again.
   task automatic probe(input int edge_after_release, output bit returned, output int status, output int unsigned value);
+    // Driven on the falling edge, so the node's input register takes it at exactly the edge asked for.
     repeat (edge_after_release - 1) @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_in_valid <= 1;
     ring_in_write <= 0;
     ring_in_status <= 2'd0;
@@ -113,6 +115,7 @@ module ring_controller (
     outstanding = 1;
     if (trace) $display("ring %0t in: node 0 read of ID, to reach the node at edge %0d after a ring reset", $time, edge_after_release);
     @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_in_valid <= 0;
     returned = 0;
     for (int i = 0; i < TIMEOUT_CYCLES && !returned; i++) begin
