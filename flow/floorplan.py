@@ -23,7 +23,9 @@ PARTITION_MARGIN = 1.08
 
 # top targets
 TOP_MARGIN = 2.16
-TOP_LOGIC_DENSITY = 0.50
+# The top's logic is mostly wide buses between partitions, banks and the east edge: at 0.5 and at
+# 0.35 its global route overflowed in front of the partitions and along the data column's pin face.
+TOP_LOGIC_DENSITY = 0.30
 MACRO_HALO = 2.16
 PIN_ESCAPE = 10.8
 EAST_STRIP_MIN = 5.4
@@ -157,9 +159,9 @@ def top(figures, sizes, instances, partition_lef):
     logic_area = (figures["cell_area_um2"] + figures["scan_growth_um2"]) / TOP_LOGIC_DENSITY
     east_strip = max(EAST_STRIP_MIN, egress_area / TOP_LOGIC_DENSITY / core_height) + halo
     channels = max(3 * PIN_ESCAPE, (logic_area - east_strip * core_height) / core_height)
-    west_channel = snap_up(0.4 * channels, SITE_WIDTH)
-    middle_channel = snap_up(0.3 * channels, SITE_WIDTH)
-    merge_channel = snap_up(0.3 * channels, SITE_WIDTH)
+    west_channel = snap_up(0.45 * channels, SITE_WIDTH)
+    middle_channel = snap_up(max(PIN_ESCAPE, 0.15 * channels), SITE_WIDTH)
+    merge_channel = snap_up(0.4 * channels, SITE_WIDTH)
     allocator_width = 2 * context_width + head_width + 2 * halo
     core_width = snap_up(part_width + west_channel + allocator_width + middle_channel + index_width
                          + merge_channel + data_width + east_strip, SITE_WIDTH)
@@ -178,13 +180,6 @@ def top(figures, sizes, instances, partition_lef):
     slots["fakeram7_64x256"] = [(data_x, snap(data_bottom + i * (data_height + halo), ROW_HEIGHT), "R0")
                                 for i in range(data_count)]
 
-    # index and fill beside the middle of its bank, pins west toward the scheduler and snoop logic
-    index_count = figures["macros"].get("fakeram7_128x64", 0)
-    index_x = snap(data_x - merge_channel - index_width, SITE_WIDTH)
-    bank_height = column_height / max(1, index_count)
-    slots["fakeram7_128x64"] = [(index_x, snap(data_bottom + (i + 0.5) * bank_height - index_height / 2,
-                                              ROW_HEIGHT), "R0") for i in range(index_count)]
-
     # allocator macros side by side between the partitions and the staging column, pins west
     allocator_x = core[0] + part_width + west_channel
     middle = (core[1] + core[3]) / 2
@@ -195,6 +190,13 @@ def top(figures, sizes, instances, partition_lef):
     slots["fakeram7_256x32"] = [(snap(allocator_x + context_count * (context_width + halo), SITE_WIDTH),
                                  snap(middle - head_height / 2, ROW_HEIGHT), "R0")
                                 for _ in range(figures["macros"].get("fakeram7_256x32", 0))]
+
+    # index and fill beside the middle of its bank, pins west toward the scheduler and snoop logic
+    index_count = figures["macros"].get("fakeram7_128x64", 0)
+    index_x = snap(data_x - merge_channel - index_width, SITE_WIDTH)
+    bank_height = column_height / max(1, index_count)
+    slots["fakeram7_128x64"] = [(index_x, snap(data_bottom + (i + 0.5) * bank_height - index_height / 2,
+                                              ROW_HEIGHT), "R0") for i in range(index_count)]
 
     slots["east_strip"] = [(round(data_x + data_width + halo, 4), core[2], "")]
     spans = {"west": (core[1], core[3]), "east": (core[1], core[3]),

@@ -19,3 +19,8 @@ export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth.v
 export SCAN_CHAINS = 8:core_clk 9:core_clk 10:core_clk 11:ring_clk
 
 export MAX_ROUTING_LAYER = M7
+
+# ports buffered by the hook, links left out
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/rbp_top_pre_global_place.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/hooks/rbp_top_post_tapcell.tcl

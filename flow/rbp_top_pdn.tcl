@@ -21,7 +21,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name partition -voltage_domains Core -macro -cells rbp_port -halo {0 0 0 0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# SRAMs: their M4 supply bars join the M5 straps
+# SRAMs: their M4 supply bars join the M5 straps. Their pins keep the M4 tracks, so an SRAM can sit
+# a little off the rows; the halo is left off its top and bottom, where the rows are cut anyway.
 define_pdn_grid -name sram -voltage_domains Core -macro \
-  -cells {fakeram7_64x256 fakeram7_128x64 fakeram_256x64 fakeram7_256x32} -halo {1.08 1.08 1.08 1.08}
+  -cells {fakeram7_64x256 fakeram7_128x64 fakeram_256x64 fakeram7_256x32} -halo {1.08 0 1.08 0}
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,0 +1,4 @@
+# East-edge registers beside their pins, once the rows are cut
+
+source $::env(FLOORPLAN_TCL)
+source [file join [file dirname [file dirname [info script]]] edge_registers.tcl]
