@@ -24,3 +24,7 @@ export MAX_ROUTING_LAYER = M7
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/rbp_top_pre_global_place.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/hooks/rbp_top_post_tapcell.tcl
+
+# The timing-driven placer kept its own repairs, 38% more cell area chasing the reset input of
+# partition 3, which no buffer can meet; repair is left to the steps after it.
+export GPL_KEEP_OVERFLOW = 0
