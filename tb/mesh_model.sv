@@ -35,6 +35,8 @@ module mesh_model (
   bit snoop_hold = 0;
   bit release_flood = 0;
   int release_queues[$];
+  int advance_queues[$];
+  int advance_turn = 0;
   bit release_hold = 0;
   longint snoop_ready_low = 0;
   longint release_ready_low = 0;
@@ -181,6 +183,7 @@ module mesh_model (
     end
     if (!mesh_rel_valid || release_taken) begin
       q = release_hold ? -1 : board.next_release(core_cycle + 1, head);
+      if (q < 0 && !release_hold) q = next_advance(head);
       // a release that repeats the head already released changes nothing, and keeps the buffer busy
       if (q < 0 && release_flood && release_queues.size() > 0) begin
         q = release_queues[$urandom_range(release_queues.size() - 1)];
@@ -195,6 +198,20 @@ module mesh_model (
       end
     end
   endtask
+
+  // The next queue in turn whose head is behind its tail's line, released one line further.
+  function automatic int next_advance(output int unsigned head);
+    for (int k = 0; k < advance_queues.size(); k++) begin
+      int index = (advance_turn + k) % advance_queues.size();
+      int q = advance_queues[index];
+      if (board.queues[q].head_line != ((board.queues[q].tail >> 6) & LINE_MASK)) begin
+        head = (board.queues[q].head_line + 1) & LINE_MASK;
+        advance_turn = index + 1;
+        return q;
+      end
+    end
+    return -1;
+  endfunction
 
   // a request offered through a reset, taken when ready first rises
   task automatic offer_snoop(int q, int unsigned line);

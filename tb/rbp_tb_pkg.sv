@@ -293,6 +293,7 @@ package rbp_tb_pkg;
     bit release_by_line = 0;
     int release_wanted[int];
     longint release_due[int];
+    bit release_held[int];
 
     longint last_progress_cycle = 0;
     int progress_limit = 6000;
@@ -736,6 +737,7 @@ package rbp_tb_pkg;
 
     function void want_release(int q, longint cycle);
       int unsigned line = (queues[q].tail >> 6) & LINE_MASK;
+      if (release_held.exists(q)) return;
       if (line == queues[q].head_line && !release_wanted.exists(q)) return;
       release_wanted[q] = int'(line);
       if (!release_due.exists(q)) release_due[q] = cycle + (prompt_release ? 0 : $urandom_range(release_delay_max, release_delay_min));

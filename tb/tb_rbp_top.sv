@@ -636,14 +636,22 @@ module tb_rbp_top;
       fail($sformatf("%0d of %0d snoops hit, so hits and misses were not both seen", board.snoop_hits, board.snoops_taken));
   endtask
 
+  function automatic bit heads_at_tails(int queues[$]);
+    foreach (queues[i]) if (board.queues[queues[i]].head_line != ((board.queues[queues[i]].tail >> 6) & LINE_MASK)) return 0;
+    return 1;
+  endfunction
+
   task automatic run_releases();
     int queues [$] = '{30, 31, 32, 33};
+    int advancing [$] = '{36, 37, 38, 39};
     longint sent;
+    longint ready_low;
     setup_queue(30, 1);
     setup_queue(31, 2);
     setup_queue(32, 3);
     setup_queue(33, 5);
     setup_queue(34, 3);
+    foreach (advancing[i]) setup_queue(advancing[i], 6);
     core_cycles(100);
 
     // a slow consumer keeps the queues full
@@ -665,6 +673,25 @@ module tb_rbp_top;
     u_mesh.release_flood = 0;
     board.release_by_line = 0;
     if (u_mesh.release_ready_low == 0) fail("releases in every cycle never found mesh_rel_ready low");
+    stop_traffic();
+    wait_sent(4000);
+
+    // Lines written with their releases held back, then released one line at a time, round robin, in consecutive
+    // cycles while the allocator is kept busy. Most releases then meet their own queue's entry with the other
+    // queues' entries waiting beside it.
+    foreach (advancing[i]) board.release_held[advancing[i]] = 1;
+    for (int p = 0; p < 4; p++) for (int i = 0; i < 12; i++) send(p, advancing[p], $urandom_range(320, 100));
+    for (int p = 0; p < 4; p++) wait_listed(p, 8000);
+    for (int i = 0; i < 4000 && board.open_messages() > 0; i++) @(posedge core_clk);
+    for (int p = 0; p < 4; p++) traffic(p, '{33}, 1, 16, 0, 1);
+    #300;
+    ready_low = u_mesh.release_ready_low;
+    u_mesh.advance_queues = advancing;
+    for (int i = 0; i < 4000 && !heads_at_tails(advancing); i++) @(posedge core_clk);
+    if (!heads_at_tails(advancing)) fail("releases one line at a time never reached the tails");
+    if (u_mesh.release_ready_low == ready_low) fail("releases one line at a time never found mesh_rel_ready low");
+    u_mesh.advance_queues.delete();
+    board.release_held.delete();
     stop_traffic();
     wait_sent(4000);
 
