@@ -20,7 +20,22 @@ module rbp_reset_sync (
     end
   end
 
-  // The pin drives the reset directly in test mode so that scan can control it.
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // The pin drives the reset directly in test mode so that scan can control it. The select is built
+  // from kit cells because synthesis otherwise adds a consensus term that keeps the raw pin on the
+  // functional reset tree, where it is neither synchronised nor timed as a reset crossing.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_R u_mode (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_select (
+    .A1 (stage2),
+    .A2 (functional_mode),
+    .B1 (rst_n_in),
+    .B2 (test_mode),
+    .Y  (rst_n_out)
+  );
 
 endmodule

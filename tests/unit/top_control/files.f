@@ -4,6 +4,8 @@ sim/macros/fakeram_256x64.sv
 sim/macros/fakeram7_256x32.sv
 rtl/common/rbp_sync2.sv
 rtl/common/rbp_reset_sync.sv
+sim/cells/INVx1_ASAP7_75t_R.sv
+sim/cells/AO22x1_ASAP7_75t_R.sv
 rtl/common/rbp_sram_256x64.sv
 rtl/common/rbp_sram_256x32.sv
 rtl/top/queue_context.sv
