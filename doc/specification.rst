@@ -335,6 +335,20 @@ cannot ask for slots fast enough, and the two-cycle grant rate would bind at 98
 bytes even with more requests in flight. The workload's 544 bytes is four
 times above this limit.
 
+The measured workload sits closer to the bar than this budget suggests. The
+sign-off bench run gives 511.81 Gb/s, but over 48 seeds of the workload the
+mean is 511.71 Gb/s and 10 seeds fall under 511.5 (the four-state simulator
+gives 511.36 at seed 1). The loss the budget above leaves out is the order
+rule across ports. When two ports are granted messages for one queue close
+together, the second cannot pop until the first has finished arriving on its
+own link, which took 40 to 88 cycles in the measured cases. The waiting port's
+64-entry buffer fills at link rate and its link runs out of credits. In a trial
+with the same RTL and more credits per port, 80 credits left 2 of 24 seeds
+under the bar and 96 credits left 1. Closing the gap on every seed therefore
+needs about 32 more flits of buffering per port, or an order rule that lets a
+message's full lines go ahead of its predecessor's. Both change the
+architecture, and the item is open.
+
 Staging banks
 -------------
 
