@@ -28,3 +28,9 @@ export POST_TAPCELL_TCL = $(FLOW_DIR)/hooks/rbp_top_post_tapcell.tcl
 # The timing-driven placer kept its own repairs, 38% more cell area chasing the reset input of
 # partition 3, which no buffer can meet; repair is left to the steps after it.
 export GPL_KEEP_OVERFLOW = 0
+
+# The channels are sized at 30% logic density for routing, so the placer spreads the logic to fill them.
+export PLACE_DENSITY = 0.40
+
+# routing
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
