@@ -8,3 +8,5 @@ banks-4,rbp_top,44a512b,placement,60589,-0.008,-0.010,not timed,0.099,not routed
 port-2,rbp_port,424e655,placement,12651,+0.116,0.000,not timed,0.100,not routed,2197,rbp_top_east_edge.rst
 top-1,rbp_top,424e655,placement,,-0.319,-1.400,not timed,,not routed,,rbp_top_east_edge.rst
 top-2,rbp_top,424e655,placement,44215,-0.005,-0.005,not timed,0.100,not routed,8627,rbp_top_east_edge.rst
+port-4,rbp_port,0d00b60,placement,15631 placed instances,+0.094,0.000,not timed,,not routed,,reset_select.rst
+top-4,rbp_top,0d00b60,placement,92563 placed instances,-0.020,-0.026,not timed,,not routed,,reset_select.rst

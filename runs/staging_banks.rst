@@ -42,11 +42,15 @@ synthesis (RTL 44a512b).
      - 113,926
      - 4,926
 
-Four banks come nearest, so we take ``STAGING_BANKS = 4``. Each bank then owns
-two data macros (one line deep) and its own index macro, which makes 15 macros
-at the top and 23 in all, two more than the plan's 21. The partitions came out
-about 10,000 cells under their estimate each, and the extra staging logic at
-four banks (16,000 cells over two banks) takes most of that back.
+Four banks come nearest 109,000 by count, but they do not fit the other
+bars. The top then has 61,870 cells, over its size bar of 1.5 x 34,000 =
+51,000 cells, and each bank needs its own index macro, which makes 23 macros
+against the 21 that the requirements name. Two banks meet both, at 97,680 cells
+in all (11,320 under the estimate), and the workload reaches 511.81 Gb/s with
+them, because the east edge and not the merge rate sets the throughput. So we
+keep ``STAGING_BANKS = 2``. The partitions came out about 10,000 cells under
+their estimate each, and the top's own logic about 28,000 over its 17,000, so
+the split of the estimate between the levels was off while the total is near.
 
 Synthesis's own layout estimate misses the clock at every bank count::
 
@@ -73,5 +77,4 @@ That is 0.9% of the core period. ``scan_out[6]`` carries partition 3's core
 chain to the south edge, about 390 um, against a functional-mode budget that the
 shift mode does not need.
 
-Not yet done: the package still holds 2 until its owner changes it, so the
-placements on main are of two banks until then.
+The four-bank placement was a trial only; every later run is of two banks.
