@@ -225,5 +225,10 @@ model:
 -include tb/bench.mk
 .PHONY: bench
 
+# the test command that CI runs
+.PHONY: test
+test:
+	bash .ci/steps.sh
+
 .PHONY: all
 all: place images

@@ -1,0 +1,147 @@
+#!/usr/bin/env bash
+# The project's test steps: sign-off of the sources, the partition through placement, and own checks
+set -u -o pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+LOGS=build/ci
+passed=0
+failed=0
+failures=()
+
+note() {
+    printf '%s\n' "$*"
+}
+
+# A step passes only on exit 0. Its output goes to its own log, and a failure prints the log's end.
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    "$@" > "$LOGS/$name.log" 2>&1
+    judge "$name" $? $started
+}
+
+# A step started in the background is judged when it ends.
+begin() {
+    local name=$1
+    shift
+    "$@" > "$LOGS/$name.log" 2>&1 &
+    eval "pid_$name=$! started_$name=$SECONDS"
+}
+
+finish() {
+    local name=$1
+    local pid started
+    eval "pid=\$pid_$name started=\$started_$name"
+    wait "$pid"
+    judge "$name" $? "$started"
+}
+
+judge() {
+    local name=$1 code=$2 started=$3
+    if [ "$code" -eq 0 ]; then
+        passed=$((passed + 1))
+        note "PASS $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        note "FAIL $name (exit $code, $((SECONDS - started)) s, log $LOGS/$name.log)"
+        tail -n 25 "$LOGS/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# A step whose input is missing fails with the reason, and is never skipped.
+needs() {
+    local missing=()
+    for file in "$@"; do
+        [ -e "$file" ] || missing+=("$file")
+    done
+    if [ ${#missing[@]} -gt 0 ]; then
+        echo "missing: ${missing[*]}"
+        return 1
+    fi
+}
+
+installed() {
+    for command in "$@"; do
+        command -v "$command" > /dev/null || { echo "$command is not installed"; return 1; }
+    done
+}
+
+# tools and packages
+setup() {
+    installed python3 make signoff yosys openroad sta verilator || return 1
+    [ -n "${FLOW_HOME:-}" ] || { echo "FLOW_HOME is not set"; return 1; }
+    python3 -m pytest --version > /dev/null 2>&1 || python3 -m pip install --quiet --no-cache-dir pytest || return 1
+    python3 -m pytest --version
+}
+
+bench() {
+    local level=$1
+    needs "signoff/$level.toml" || return 1
+    signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j 3 --out "build/ci/signoff_$level"
+}
+
+early() {
+    local level=$1 layout=$2
+    needs "signoff/$level.toml" "$layout" || return 1
+    signoff run "signoff/$level.toml" --early "$layout" -j 4 --out "build/ci/early_$level"
+}
+
+flow_through_placement() {
+    needs Makefile || return 1
+    make ci-flow
+}
+
+equivalence() {
+    needs tools/eqcheck_port.sh build/rbp_port/placed.def || return 1
+    bash tools/eqcheck_port.sh
+}
+
+top_synthesis() {
+    needs Makefile || return 1
+    make synth-top
+}
+
+floorplan_scan() {
+    needs build/rbp_port/placed.def flow/rbp_port.mk signoff/pending || return 1
+    python3 checks/floorplan_scan.py --level rbp_port --def build/rbp_port/placed.def --settings flow/rbp_port.mk --pending signoff/pending
+}
+
+model_tests() {
+    needs tests || return 1
+    python3 -m pytest -q -p no:cacheprovider tests
+}
+
+own_check_cases() {
+    python3 checks/run_cases.py
+}
+
+step setup setup
+
+# sources: the lock, design, bench and mutants of both levels, beside the flow
+step lock signoff lock
+begin bench_rbp_port bench rbp_port
+begin bench_rbp_top bench rbp_top
+
+# the partition through global placement, its equivalence and both levels' constraints
+step flow_through_placement flow_through_placement
+step equivalence equivalence
+step early_rbp_port early rbp_port build/rbp_port/placed.def
+step top_synthesis top_synthesis
+step early_rbp_top early rbp_top build/rbp_top/synth.v
+step floorplan_scan floorplan_scan
+
+# own checks and the reference model
+step model_tests model_tests
+step own_check_cases own_check_cases
+
+finish bench_rbp_port
+finish bench_rbp_top
+
+if [ $failed -gt 0 ]; then
+    note "failed steps: ${failures[*]}"
+fi
+note "$passed passed, $failed failed"
+[ $failed -eq 0 ]
