@@ -225,6 +225,11 @@ model:
 -include tb/bench.mk
 .PHONY: bench
 
+# the partition's placed netlist against the RTL
+.PHONY: equivalence-port
+equivalence-port:
+	$(call equivalence,rbp_port,3_place)
+
 # the test command that CI runs
 .PHONY: test
 test:

@@ -95,8 +95,8 @@ flow_through_placement() {
 }
 
 equivalence() {
-    needs tools/eqcheck_port.sh build/rbp_port/placed.def || return 1
-    bash tools/eqcheck_port.sh
+    needs build/rbp_port/placed.def || return 1
+    make equivalence-port
 }
 
 top_synthesis() {
