@@ -17,3 +17,7 @@ export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth.v
 export SCAN_CHAINS = 0:core_clk 1:rx_clk,ring_clk
 
 export MAX_ROUTING_LAYER = M6
+
+# port buffers by the hook, strong ones on the outputs
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/rbp_port_pre_global_place.tcl
