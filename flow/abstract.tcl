@@ -8,7 +8,14 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
 set ::timing_views 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# The finished layout carries its extracted wires; earlier stages are estimated.
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 set views $::env(VIEWS_DIR)
 set corner $::env(CORNERS)
