@@ -85,7 +85,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth
 
 # floorplan: outline, macros, pins, supply grid and scan flops
 $(BUILD)/%/stamps/floorplan: FORCE $(BUILD)/%/synth.v
-	@$(call stamp,$(BUILD)/$*/synth.v $($*_SDC) $(FLOORPLAN_INPUTS) $(if $($*_FLOORPLAN_ARGS),$(BUILD)/rbp_port/views/rbp_port.lef),)
+	@$(call stamp,$(BUILD)/$*/synth.v $($*_SDC) $(FLOORPLAN_INPUTS) $(if $($*_FLOORPLAN_ARGS),$(PARTITION_VIEWS)),)
 
 $(BUILD)/%/floorplan.def: $(BUILD)/%/stamps/floorplan
 	$(PYTHON) flow/floorplan.py $* $(BUILD)/$*/synth.v $(BUILD)/$*/floorplan $($*_FLOORPLAN_ARGS)
@@ -95,6 +95,8 @@ $(BUILD)/%/floorplan.def: $(BUILD)/%/stamps/floorplan
 	$(call orfs,$*) do-1_synth do-floorplan
 	$(call write_def,$(call results,$*)/2_floorplan.odb,$@)
 
+# The top is redone from its floorplan whenever a partition view changes, its timing models included.
+PARTITION_VIEWS = $(addprefix $(BUILD)/rbp_port/views/,rbp_port.lef rbp_port_slow.lib rbp_port_typical.lib rbp_port_fast.lib)
 $(BUILD)/rbp_top/stamps/floorplan: $(BUILD)/rbp_port/views/rbp_port.lef
 
 # global placement with the scan chains stitched
