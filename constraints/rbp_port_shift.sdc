@@ -83,3 +83,9 @@ set_false_path -hold -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_r
 set_false_path -hold -from [get_clocks scan_clk_ring] -to [get_clocks scan_clk_core]
 set_false_path -hold -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_ring]
 set_false_path -hold -from [get_clocks scan_clk_ring] -to [get_clocks scan_clk_rx]
+
+# Link inputs in shift
+# The tester holds the link at its pin with no hold budget, and every flop that the link reaches is a scan flop
+# whose next state (SE*SI + !SE*D) ignores D while scan_en is 1. Their hold checks cannot fail a shift, and the
+# scan shift simulation toggles the link inputs on every shift edge to show it.
+set_false_path -hold -from [get_ports {rx_flit_valid rx_flit_data*}]
