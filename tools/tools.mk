@@ -39,3 +39,9 @@ equivalence = BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) tools/eqcheck.sh $(1) $(2)
 
 # four-state run of file list $(1), top $(2), seed $(3) and plusargs $(4)
 four_state_run = $(SIMULATOR) sim --timescale 1ns/1ps -f $(1) --top $(2) --seed $(3) $(4)
+
+# untimed four-state run of a gate-level file list $(1), top $(2), seed $(3), on two threads
+gate_level_run = $(SIMULATOR) sim --timescale 1ns/1ps -nospecify --threads 2 -f $(1) --top $(2) --seed $(3)
+
+# four-state run of file list $(1), top $(2), seed $(3) and plusargs $(4), on two threads
+four_state_check = $(SIMULATOR) sim --timescale 1ns/1ps --threads 2 -f $(1) --top $(2) --seed $(3) $(4)
