@@ -1,0 +1,104 @@
+# Scan shift simulation of both levels, and the four-state reset check
+
+SCAN_DIR := $(BUILD)/scan2
+STAGE ?= placed
+SCAN_SEED ?= 1
+SCAN_DEF_placed := placed.def
+SCAN_DEF_final := final.def
+
+SCAN_CELL_MODELS := $(addprefix $(KIT)/verilog/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+  OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
+SCAN_MACRO_MODELS := $(foreach macro,$(rbp_port_MACROS) $(rbp_top_MACROS),sim/macros/$(macro).sv)
+SCAN_BENCH := tb/scan/scan_shift_check.sv
+
+rbp_port_SCAN_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(rbp_port_MACRO_LEF)
+rbp_top_SCAN_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(rbp_top_MACRO_LEF) $(BUILD)/rbp_port/views/rbp_port.lef
+rbp_port_SCAN_TRACE = --chains 2 --ignored-in-shift 'rx_flit_valid' 'rx_flit_data*'
+rbp_top_SCAN_TRACE = --chains 12 --ignored-in-shift 'rx*_flit_valid' 'rx*_flit_data*' \
+  --partition $(SCAN_DIR)/$(STAGE)/rbp_port/chains.json
+
+scan_stage_check = case '$(STAGE)' in placed|final) ;; *) echo "STAGE must be placed or final, not $(STAGE)"; false;; esac
+
+# Verilog netlist of level $(1) from its layout at STAGE into folder $(2)
+define scan_netlist
+	@$(scan_stage_check)
+	@for input in $(BUILD)/$(1)/$(SCAN_DEF_$(STAGE)) $($(1)_SCAN_LEFS); do \
+	  test -f $$input || { echo "scan: missing input $$input"; exit 1; }; \
+	done
+	mkdir -p $(2)
+	NETLIST_DEF=$(BUILD)/$(1)/$(SCAN_DEF_$(STAGE)) NETLIST_LEFS="$($(1)_SCAN_LEFS)" NETLIST_FILE=$(2)/netlist.v \
+	  $(LAYOUT) -exit -no_init tb/scan/write_netlist.tcl > $(2)/netlist.log 2>&1 || { tail -5 $(2)/netlist.log; false; }
+	test -s $(2)/netlist.v
+endef
+
+# chain trace of the netlist in folder $(2), with extra options $(3)
+define scan_trace
+	$(PYTHON) tb/scan/scan_chains.py $(2)/netlist.v --lef $($(1)_SCAN_LEFS) $($(1)_SCAN_TRACE) \
+	  --json $(2)/chains.json --include $(2)/scan_chains.svh --wrappers $(2)/threshold_cells.v $(3) | tee $(2)/trace.log
+endef
+
+# file list of the simulation in folder $(1), netlists $(2)
+scan_files = printf '%s\n' +incdir+$(1) $(SCAN_CELL_MODELS) $(SCAN_MACRO_MODELS) $(1)/threshold_cells.v $(2) \
+  $(SCAN_BENCH) > $(1)/files.f
+
+# A run passes when the simulator exits 0 and its last SCAN line is SCAN PASS.
+define scan_run
+	$(call gate_level_run,$(1)/files.f,$(2),$(SCAN_SEED)) > $(1)/simulation.log 2>&1 \
+	  || { grep -m5 -e ERROR -e error $(1)/simulation.log; echo "scan: simulation of $(2) failed"; false; }
+	@grep -e '^chain' -e '^ERROR' $(1)/simulation.log
+	@test "$$(grep '^SCAN ' $(1)/simulation.log | tail -1)" = "SCAN PASS" \
+	  || { echo "scan: $(2) gave no SCAN PASS"; false; }
+endef
+
+SCAN_PORT_DIR = $(SCAN_DIR)/$(STAGE)/rbp_port
+SCAN_TOP_DIR = $(SCAN_DIR)/$(STAGE)/rbp_top
+
+.PHONY: scan-trace-port scan-sim-port scan-sim-top scan-sim-bad
+scan-trace-port:
+	$(call scan_netlist,rbp_port,$(SCAN_PORT_DIR))
+	$(call scan_trace,rbp_port,$(SCAN_PORT_DIR))
+
+scan-sim-port: scan-trace-port
+	$(call scan_files,$(SCAN_PORT_DIR),$(SCAN_PORT_DIR)/netlist.v tb/scan/tb_scan_port.sv)
+	$(call scan_run,$(SCAN_PORT_DIR),tb_scan_port)
+
+# The top runs with four copies of the partition's netlist from the same stage.
+scan-sim-top: scan-trace-port
+	$(call scan_netlist,rbp_top,$(SCAN_TOP_DIR))
+	$(call scan_trace,rbp_top,$(SCAN_TOP_DIR))
+	$(call scan_files,$(SCAN_TOP_DIR),$(SCAN_PORT_DIR)/netlist.v $(SCAN_TOP_DIR)/netlist.v tb/scan/tb_scan_top.sv)
+	$(call scan_run,$(SCAN_TOP_DIR),tb_scan_top)
+
+# A run of the partition's testbench in folder $(1) that must end in SCAN FAIL with a line matching $(2),
+# not in a crash or a pass
+define scan_expect_failure
+	$(call gate_level_run,$(1)/files.f,tb_scan_port,$(SCAN_SEED)) > $(1)/simulation.log 2>&1 \
+	  && { echo "scan: the bad case in $(1) passed"; false; } || true
+	@grep -m3 -e '^ERROR' -e '^SCAN' $(1)/simulation.log
+	@test "$$(grep '^SCAN ' $(1)/simulation.log | tail -1 | cut -d: -f1)" = "SCAN FAIL" \
+	  || { echo "scan: the bad case in $(1) did not reach its verdict"; false; }
+	@grep -q -e '$(2)' $(1)/simulation.log || { echo "scan: the bad case in $(1) failed for another reason"; false; }
+endef
+
+# Bad cases on the partition, each of which must fail for its own reason: one chain link moved past a flop,
+# which the trace must report and the simulation against the good trace must see, and the unload run
+# without its mask of macro-fed positions, which must find the unknown bits the macros give.
+SCAN_BAD_DIR = $(SCAN_DIR)/$(STAGE)/bad
+SCAN_BAD_CHAIN := 1
+SCAN_BAD_POSITION := 100
+
+scan-sim-bad: scan-trace-port
+	mkdir -p $(SCAN_BAD_DIR)/link $(SCAN_BAD_DIR)/mask
+	$(PYTHON) tb/scan/scan_chains.py $(SCAN_PORT_DIR)/netlist.v --lef $(rbp_port_SCAN_LEFS) $(rbp_port_SCAN_TRACE) \
+	  --json $(SCAN_BAD_DIR)/link/good.json --break-link $(SCAN_BAD_CHAIN) $(SCAN_BAD_POSITION) $(SCAN_BAD_DIR)/link/netlist.v
+	$(call scan_trace,rbp_port,$(SCAN_BAD_DIR)/link) > /dev/null && { echo "scan: the trace passed a broken chain"; false; } || true
+	grep 'FAIL: chain $(SCAN_BAD_CHAIN) forks' $(SCAN_BAD_DIR)/link/trace.log
+	cp $(SCAN_PORT_DIR)/scan_chains.svh $(SCAN_PORT_DIR)/threshold_cells.v $(SCAN_BAD_DIR)/link/
+	$(call scan_files,$(SCAN_BAD_DIR)/link,$(SCAN_BAD_DIR)/link/netlist.v tb/scan/tb_scan_port.sv)
+	$(call scan_expect_failure,$(SCAN_BAD_DIR)/link,^ERROR chain $(SCAN_BAD_CHAIN) load)
+	cp $(SCAN_PORT_DIR)/netlist.v $(SCAN_BAD_DIR)/mask/
+	$(call scan_trace,rbp_port,$(SCAN_BAD_DIR)/mask,--no-macro-mask) > /dev/null
+	$(call scan_files,$(SCAN_BAD_DIR)/mask,$(SCAN_BAD_DIR)/mask/netlist.v tb/scan/tb_scan_port.sv)
+	$(call scan_expect_failure,$(SCAN_BAD_DIR)/mask,^ERROR chain [0-9]* unload)
+	@echo "scan: both bad cases failed as they must"
+
