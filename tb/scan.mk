@@ -38,8 +38,9 @@ define scan_trace
 endef
 
 # file list of the simulation in folder $(1), netlists $(2)
-scan_files = printf '%s\n' +incdir+$(1) $(SCAN_CELL_MODELS) $(SCAN_MACRO_MODELS) $(1)/threshold_cells.v $(2) \
-  $(SCAN_BENCH) > $(1)/files.f
+# The testbench goes first, so that it keeps the default time unit rather than the one the cell models set.
+scan_files = printf '%s\n' +incdir+$(1) $(SCAN_BENCH) $(3) $(SCAN_CELL_MODELS) $(SCAN_MACRO_MODELS) \
+  $(1)/threshold_cells.v $(2) > $(1)/files.f
 
 # A run passes when the simulator exits 0 and its last SCAN line is SCAN PASS.
 define scan_run
@@ -59,14 +60,14 @@ scan-trace-port:
 	$(call scan_trace,rbp_port,$(SCAN_PORT_DIR))
 
 scan-sim-port: scan-trace-port
-	$(call scan_files,$(SCAN_PORT_DIR),$(SCAN_PORT_DIR)/netlist.v tb/scan/tb_scan_port.sv)
+	$(call scan_files,$(SCAN_PORT_DIR),$(SCAN_PORT_DIR)/netlist.v,tb/scan/tb_scan_port.sv)
 	$(call scan_run,$(SCAN_PORT_DIR),tb_scan_port)
 
 # The top runs with four copies of the partition's netlist from the same stage.
 scan-sim-top: scan-trace-port
 	$(call scan_netlist,rbp_top,$(SCAN_TOP_DIR))
 	$(call scan_trace,rbp_top,$(SCAN_TOP_DIR))
-	$(call scan_files,$(SCAN_TOP_DIR),$(SCAN_PORT_DIR)/netlist.v $(SCAN_TOP_DIR)/netlist.v tb/scan/tb_scan_top.sv)
+	$(call scan_files,$(SCAN_TOP_DIR),$(SCAN_PORT_DIR)/netlist.v $(SCAN_TOP_DIR)/netlist.v,tb/scan/tb_scan_top.sv)
 	$(call scan_run,$(SCAN_TOP_DIR),tb_scan_top)
 
 # A run of the partition's testbench in folder $(1) that must end in SCAN FAIL with a line matching $(2),
@@ -94,11 +95,69 @@ scan-sim-bad: scan-trace-port
 	$(call scan_trace,rbp_port,$(SCAN_BAD_DIR)/link) > /dev/null && { echo "scan: the trace passed a broken chain"; false; } || true
 	grep 'FAIL: chain $(SCAN_BAD_CHAIN) forks' $(SCAN_BAD_DIR)/link/trace.log
 	cp $(SCAN_PORT_DIR)/scan_chains.svh $(SCAN_PORT_DIR)/threshold_cells.v $(SCAN_BAD_DIR)/link/
-	$(call scan_files,$(SCAN_BAD_DIR)/link,$(SCAN_BAD_DIR)/link/netlist.v tb/scan/tb_scan_port.sv)
+	$(call scan_files,$(SCAN_BAD_DIR)/link,$(SCAN_BAD_DIR)/link/netlist.v,tb/scan/tb_scan_port.sv)
 	$(call scan_expect_failure,$(SCAN_BAD_DIR)/link,^ERROR chain $(SCAN_BAD_CHAIN) load)
 	cp $(SCAN_PORT_DIR)/netlist.v $(SCAN_BAD_DIR)/mask/
 	$(call scan_trace,rbp_port,$(SCAN_BAD_DIR)/mask,--no-macro-mask) > /dev/null
-	$(call scan_files,$(SCAN_BAD_DIR)/mask,$(SCAN_BAD_DIR)/mask/netlist.v tb/scan/tb_scan_port.sv)
+	$(call scan_files,$(SCAN_BAD_DIR)/mask,$(SCAN_BAD_DIR)/mask/netlist.v,tb/scan/tb_scan_port.sv)
 	$(call scan_expect_failure,$(SCAN_BAD_DIR)/mask,^ERROR chain [0-9]* unload)
 	@echo "scan: both bad cases failed as they must"
 
+
+# Four-state reset check of the top: every control output known at every edge after reset, from an
+# all-unknown start, with the data inputs beside a low valid at zero and then unknown.
+XCHECK_DIR := $(SCAN_DIR)/xcheck
+XCHECK_SEED ?= 1
+XCHECK_RTL := rtl/rbp_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv)) \
+  $(sort $(wildcard rtl/top/*.sv))
+XCHECK_MODELS := $(sort $(wildcard sim/macros/*.sv) $(wildcard sim/cells/*.sv))
+
+# A run passes when the simulator exits 0 and its last XCHECK line is XCHECK PASS.
+define xcheck_verdict
+	@grep -e '^ERROR [ 0-9]*:' -e '^ERROR: .* edges' -e 'checks from' -e '^XCHECK' $(1) | sed -n '1,2p;11,$$p'
+	@test "$$(grep '^XCHECK ' $(1) | tail -1)" = "XCHECK PASS" || { echo "xcheck: $(1) gave no XCHECK PASS"; false; }
+endef
+
+.PHONY: xcheck xcheck-bad xcheck-synth
+xcheck:
+	mkdir -p $(XCHECK_DIR)/rtl
+	printf '%s\n' tb/xcheck/tb_xcheck.sv $(XCHECK_RTL) $(XCHECK_MODELS) > $(XCHECK_DIR)/rtl/files.f
+	$(call four_state_check,$(XCHECK_DIR)/rtl/files.f,tb_xcheck,$(XCHECK_SEED),) > $(XCHECK_DIR)/rtl/idle.log 2>&1 || true
+	$(call xcheck_verdict,$(XCHECK_DIR)/rtl/idle.log)
+	$(call four_state_check,$(XCHECK_DIR)/rtl/files.f,tb_xcheck,$(XCHECK_SEED),+data_x) > $(XCHECK_DIR)/rtl/data_x.log 2>&1 || true
+	$(call xcheck_verdict,$(XCHECK_DIR)/rtl/data_x.log)
+
+# Bad case: the release buffer's valid register, which decides mesh_rel_ready, left unreset in a copy of the
+# RTL. The run must fail on mesh_rel_ready being unknown.
+XCHECK_BAD_FILE := rtl/top/free_space.sv
+
+xcheck-bad:
+	mkdir -p $(XCHECK_DIR)/bad
+	sed "s/^      entry_valid <= '0;$$/      entry_valid <= entry_valid;/" $(XCHECK_BAD_FILE) > $(XCHECK_DIR)/bad/free_space.sv
+	! cmp -s $(XCHECK_BAD_FILE) $(XCHECK_DIR)/bad/free_space.sv || { echo "xcheck: the bad case changed nothing"; false; }
+	printf '%s\n' tb/xcheck/tb_xcheck.sv $(filter-out $(XCHECK_BAD_FILE),$(XCHECK_RTL)) $(XCHECK_DIR)/bad/free_space.sv \
+	  $(XCHECK_MODELS) > $(XCHECK_DIR)/bad/files.f
+	$(call four_state_check,$(XCHECK_DIR)/bad/files.f,tb_xcheck,$(XCHECK_SEED),) > $(XCHECK_DIR)/bad/idle.log 2>&1 \
+	  && { echo "xcheck: the bad case passed"; false; } || true
+	@grep -e '^ERROR [ 0-9]*:' -e '^ERROR: .* edges' -e '^XCHECK' $(XCHECK_DIR)/bad/idle.log | sed -n '1,2p;11,$$p'
+	@grep -q '^XCHECK FAIL' $(XCHECK_DIR)/bad/idle.log || { echo "xcheck: the bad case did not reach its verdict"; false; }
+	@grep -q '^ERROR .*mesh_rel_ready is x' $(XCHECK_DIR)/bad/idle.log \
+	  || { echo "xcheck: the bad case failed for another reason"; false; }
+	@echo "xcheck: the unreset register was found"
+
+# The same check on the synthesized top with four copies of the synthesized partition, untimed, with the
+# kit's cell models.
+XCHECK_SYNTH_NETLISTS := $(BUILD)/rbp_port/synth.v $(BUILD)/rbp_top/synth.v
+XCHECK_SYNTH_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(rbp_port_MACRO_LEF) $(rbp_top_MACRO_LEF) $(BUILD)/rbp_port/views/rbp_port.lef
+
+xcheck-synth:
+	@for input in $(XCHECK_SYNTH_NETLISTS) $(XCHECK_SYNTH_LEFS); do \
+	  test -f $$input || { echo "xcheck: missing input $$input"; exit 1; }; \
+	done
+	mkdir -p $(XCHECK_DIR)/synth
+	$(PYTHON) tb/scan/scan_chains.py $(XCHECK_SYNTH_NETLISTS) --lef $(XCHECK_SYNTH_LEFS) --wrappers-only \
+	  --wrappers $(XCHECK_DIR)/synth/threshold_cells.v
+	printf '%s\n' tb/xcheck/tb_xcheck.sv $(SCAN_CELL_MODELS) $(SCAN_MACRO_MODELS) $(XCHECK_DIR)/synth/threshold_cells.v \
+	  $(XCHECK_SYNTH_NETLISTS) > $(XCHECK_DIR)/synth/files.f
+	$(call gate_level_run,$(XCHECK_DIR)/synth/files.f,tb_xcheck,$(XCHECK_SEED)) > $(XCHECK_DIR)/synth/idle.log 2>&1 || true
+	$(call xcheck_verdict,$(XCHECK_DIR)/synth/idle.log)

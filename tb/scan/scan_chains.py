@@ -474,11 +474,11 @@ def write_broken_link(path, copy, netlist, chain, position):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
+    parser.add_argument("netlist", nargs="+")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--chains", type=int)
     parser.add_argument("--partition", help="trace of the partition, for a level that holds it")
-    parser.add_argument("--json", required=True)
+    parser.add_argument("--json")
     parser.add_argument("--include")
     parser.add_argument("--wrappers")
     parser.add_argument("--ignored-in-shift", nargs="+", default=[], metavar="PATTERN",
@@ -487,9 +487,24 @@ def main():
                         help="write a copy of the netlist with one chain link moved past a flop")
     parser.add_argument("--no-macro-mask", action="store_true",
                         help="allow no unknown bit in the unload, even behind a macro")
+    parser.add_argument("--wrappers-only", action="store_true",
+                        help="write the threshold-voltage wrappers of every netlist given, with no trace")
     args = parser.parse_args()
 
     cells = read_lef(args.lef)
+    if args.wrappers_only:
+        masters = set()
+        for path in args.netlist:
+            masters |= {inst["master"] for inst in Netlist(path).instances.values()}
+        unknown = sorted(m for m in masters if m not in cells)
+        if unknown:
+            print(f"cells of no known kind: {' '.join(unknown)}")
+            return 1
+        write_wrappers(args.wrappers, sorted(masters), cells)
+        return 0
+    if len(args.netlist) != 1 or args.chains is None or args.json is None:
+        parser.error("a trace takes one netlist, --chains and --json")
+    args.netlist = args.netlist[0]
     netlist = Netlist(args.netlist)
     partition = json.load(open(args.partition)) if args.partition else None
     try:
