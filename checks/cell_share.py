@@ -45,7 +45,10 @@ def main():
     held = [c for c in cells if fnmatch.fnmatchcase(c.name, args.hold)]
     share = 100.0 * sum(masters[c.master].area for c in held) / area
     limit = HOLD_AREA_PCT[args.level]
-    outcome.item("hold_buffers", share <= limit, f"{len(held)} hold buffers, {share:.2f}% of {area:.0f} um2 of cells (at most {limit:g}%)")
+    # Port buffers sized down to delay cells carry the cell type of a hold buffer but not its name, and are not counted.
+    others = sum(c.master.startswith("HB") for c in cells) - sum(c.master.startswith("HB") for c in held)
+    outcome.item("hold_buffers", share < limit, f"{len(held)} hold buffers, {share:.2f}% of {area:.0f} um2 of cells "
+                 f"(under {limit:g}%), beside {others} other delay cells")
 
     slvt = sum(c.master.endswith("_SL") for c in cells)
     share = 100.0 * slvt / len(cells)

@@ -1,4 +1,4 @@
-# One mode at one corner of the whole hierarchy, flat; flat_timing.py sets the variables and reads what this prints
+# One mode at one corner of a level with its partitions flat, set up and read by flat_timing.py
 
 foreach lib $libs {
     read_liberty $lib
@@ -22,33 +22,70 @@ foreach file $constraints {
     read_sdc $file
 }
 set_propagated_clock [all_clocks]
+sta::worst_slack_cmd max
 
-# slack
+# Drivers without parasitics
+# An output that drives nothing (such as an adder's unused carry) has no parasitics, and is left out.
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set bare {}
+foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {![regexp {^\S+/\S+$} $name]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq "" || $net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] < 2} continue
+    lappend bare $name
+}
+puts "UNANNOTATED [llength $bare] [lrange $bare 0 4]"
+
+# Unconstrained endpoints
+with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+set count 0
+regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count
+puts "UNCONSTRAINED $count"
+set listed 0
+foreach line [split $text "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> name] && [incr listed] <= 5} {
+        puts "UNCONSTRAINED_PIN $name"
+    }
+}
+
+# Slack
 if {"slack" in $measures} {
     foreach {side name} {max setup min hold} {
-        set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-        puts "RESULT $name $slack"
+        puts "RESULT $name [expr {[sta::worst_slack_cmd $side] * 1e12}]"
         report_checks -path_delay $side -group_path_count 3 -digits 1
     }
 }
 
-# clock arrival at every register, midway between early and late
+# Clock latency at every flop, from the clock's edge at its port
+# The path's tag names the clock and its edge, such as "... core_clk ^ (clock prop) ...".
 if {"clocks" in $measures} {
-    foreach clock [all_clocks] {
-        foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-            if {[get_property [$pin instance] is_macro]} continue
-            set early [get_property $pin arrival_min_rise]
-            set late [get_property $pin arrival_max_rise]
-            if {$early eq "" || $late eq ""} continue
-            puts "ARRIVAL [get_name $clock] [get_full_name $pin] [expr {($early + $late) / 2.0}]"
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_name [[$pin instance] cell]]
+        if {[lsearch -exact $skip_cells $cell] >= 0 || [string match ICG* $cell]} continue
+        set vertex [lindex [$pin vertices] 0]
+        set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+        set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+        if {$late eq "NULL" || $early eq "NULL" || ![regexp {\s(\S+) ([v^]) \(clock prop\)} [$late tag] -> clock mark]} {
+            puts "UNCLOCKED [get_full_name $pin]"
+            continue
         }
+        set waveform [[sta::find_clock $clock] waveform]
+        set edge [lindex $waveform [expr {$mark eq "^" ? 0 : 1}]]
+        set late_ps [expr {([$late arrival] - $edge) * 1e12}]
+        set early_ps [expr {([$early arrival] - $edge) * 1e12}]
+        puts "ARRIVAL $clock [get_full_name $pin] $early_ps $late_ps"
     }
+
+    # Slew at every pin of the clock network, the worse of rise and fall
     foreach pin [get_pins -hierarchical *] {
-        if {![sta::is_clock $pin]} continue
+        set vertices [$pin vertices]
+        if {![llength $vertices] || ![sta::is_clock $pin]} continue
         set worst 0.0
-        foreach which {slew_max_rise slew_max_fall} {
-            set slew [get_property $pin $which]
-            if {$slew ne "" && $slew > $worst} { set worst $slew }
+        foreach vertex $vertices {
+            foreach transition {rise fall} {
+                set worst [expr {max($worst, [$vertex slew $transition max] * 1e12)}]
+            }
         }
         puts "SLEW [get_full_name $pin] $worst"
     }

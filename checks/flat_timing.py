@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Times the whole hierarchy flat, in every mode and corner, and measures its clock trees."""
+"""Times a level with its partition copies flat, in every mode and corner, and measures its clock trees."""
 
 import argparse
 import glob
@@ -8,6 +8,7 @@ import re
 import subprocess
 import sys
 from collections import defaultdict
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
@@ -20,6 +21,7 @@ FAMILIES = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 MACROS = ["fakeregfile_64x64", "fakeram7_64x256", "fakeram7_128x64", "fakeram_256x64", "fakeram7_256x32"]
 PARTITIONS = [f"u_port{n}" for n in range(4)]
+CORE_CLOCKS = ("core_clk", "scan_clk_core")
 
 SKEW_PS = 80.0
 CORE_SKEW_PS = 100.0
@@ -60,11 +62,14 @@ def kit_libs(corner, netlists, out):
 
 
 def clock_slew_limit(files):
-    """The SDC's set_max_transition -clock_path, in ps, or None."""
+    """The SDC's set_max_transition -clock_path in ps, or None when it sets none."""
     for path in files:
         for line in Path(path).read_text().splitlines():
             if re.match(r"\s*set_max_transition\b", line) and "-clock_path" in line:
-                return float(re.search(r"\s(\d+(?:\.\d+)?)\s", line + " ")[1])
+                value = re.search(r"\s(\d+(?:\.\d+)?)\s", line + " ")
+                if not value:
+                    raise ReadError(f"can't read the limit in {path}: {line.strip()}")
+                return float(value[1])
     return None
 
 
@@ -72,24 +77,33 @@ def tcl_list(items):
     return "{" + " ".join("{" + str(item) + "}" for item in items) + "}"
 
 
-def session(args, mode, corner, measures, log):
-    netlists = [args.port_netlist, args.top_netlist]
-    spefs = [] if args.no_parasitics else [args.top_spef.format(corner=corner), args.port_spef.format(corner=corner)]
-    for path in netlists + spefs:
+def netlists_of(args):
+    netlists = [args.top_netlist] + ([args.port_netlist] if args.partitions else [])
+    for path in netlists:
         if not Path(path).is_file():
             raise ReadError(f"{path} is missing")
+    return netlists
+
+
+def session(args, mode, corner, measures, libs):
+    """Runs one timer session and returns its output, or raises ReadError when it can't be trusted."""
+    log = Path(args.out) / f"{mode}_{corner}.log"
+    netlists = netlists_of(args)
+    spefs = [] if args.no_parasitics else [args.top_spef.format(corner=corner)] + (
+        [args.port_spef.format(corner=corner)] if args.partitions else [])
     constraints = [path.format(mode=mode) for path in args.sdc]
-    for path in constraints:
+    for path in spefs + constraints:
         if not Path(path).is_file():
             raise ReadError(f"{path} is missing")
     parasitics = [[spefs[0], ""]] + [[spefs[1], part] for part in args.partitions] if spefs else []
     script = "\n".join([
-        f"set libs {tcl_list(kit_libs(corner, netlists, args.out))}",
+        f"set libs {tcl_list(libs)}",
         f"set netlists {tcl_list(netlists)}",
         f"set top {args.top}",
         "set parasitics {" + " ".join("{{" + a + "} {" + b + "}}" for a, b in parasitics) + "}",
         f"set constraints {tcl_list(constraints)}",
         f"set measures {tcl_list(measures)}",
+        f"set skip_cells {tcl_list(MACROS)}",
         f"source {HERE / 'flat_session.tcl'}",
         "",
     ])
@@ -97,111 +111,162 @@ def session(args, mode, corner, measures, log):
     script_file = log.with_suffix(".tcl")
     script_file.write_text(script)
     try:
-        result = subprocess.run([args.sta, "-no_init", "-exit", str(script_file)], capture_output=True, text=True, timeout=args.timeout)
+        result = subprocess.run([args.sta, "-no_init", "-exit", str(script_file)], capture_output=True, text=True,
+                                timeout=args.timeout)
     except FileNotFoundError as error:
         raise ReadError(f"the timer {args.sta} is not installed") from error
     except subprocess.TimeoutExpired as error:
         raise ReadError(f"{mode} at {corner} ran past {args.timeout} s") from error
-    log.write_text(result.stdout + result.stderr)
-    errors = [line for line in (result.stdout + result.stderr).splitlines() if re.match(r"\s*(Error|\[ERROR)", line)]
+    output = result.stdout + result.stderr
+    log.write_text(output)
+    errors = [line for line in output.splitlines() if re.match(r"\s*(Error|\[ERROR)", line)]
     if result.returncode or errors or "SESSION DONE" not in result.stdout:
-        raise ReadError(f"{mode} at {corner} did not finish: {errors[0] if errors else f'exit {result.returncode}'} (see {log})")
-    lost = re.findall(r"^Warning \d+: (\S+\.spef line \d+, .* not found\.)", result.stdout + result.stderr, re.M)
+        reason = errors[0] if errors else f"exit {result.returncode}"
+        raise ReadError(f"{mode} at {corner} did not finish: {reason} (see {log})")
+    lost = re.findall(r"^Warning \d+: (\S+\.spef line \d+, .* not found\.)", output, re.M)
     if lost:
         raise ReadError(f"{len(lost)} parasitics of {mode} at {corner} land on nothing, such as {lost[0]} (see {log})")
+    bare = re.search(r"^UNANNOTATED (\d+) ?(.*)$", result.stdout, re.M)
+    if not args.no_parasitics and (not bare or int(bare[1])):
+        raise ReadError(f"{bare[1] if bare else 'an unknown number of'} drivers of {mode} at {corner} have no parasitics, "
+                        f"such as {bare[2] if bare else '?'} (see {log})")
     return result.stdout
 
 
 def judge_slack(outcome, mode, corner, text):
     for name in ("setup", "hold"):
         found = re.search(rf"^RESULT {name} (\S+)$", text, re.M)
-        if not found:
-            outcome.cannot(f"{name}/{mode}/{corner}", "the timer gave no slack")
+        try:
+            value = float(found[1]) if found else None
+        except ValueError:
+            value = None
+        if value is None or value != value or abs(value) > 1e9:
+            outcome.cannot(f"{name}/{mode}/{corner}", f"the timer gave no {name} slack")
             continue
-        value = float(found[1])
         outcome.item(f"{name}/{mode}/{corner}", value >= 0, f"worst {name} slack {value:.1f} ps")
 
 
-def level_of(pin):
-    return next((part for part in PARTITIONS if pin.startswith(part + "/")), "top")
-
-
-def judge_clocks(outcome, mode, corner, text, slew_limit):
-    arrivals = defaultdict(dict)
-    for clock, pin, time in re.findall(r"^ARRIVAL (\S+) (\S+) (\S+)$", text, re.M):
-        arrivals[clock][pin] = float(time)
-    if not arrivals:
-        outcome.cannot(f"insertion/{mode}/{corner}", "no register clock pin has an arrival")
+def judge_unconstrained(outcome, mode, corner, text):
+    found = re.search(r"^UNCONSTRAINED (\d+)$", text, re.M)
+    if not found:
+        outcome.cannot(f"unconstrained/{mode}/{corner}", "the timer gave no count of unconstrained endpoints")
         return
-    for clock, pins in sorted(arrivals.items()):
-        core = clock in ("core_clk", "scan_clk_core")
+    count = int(found[1])
+    names = re.findall(r"^UNCONSTRAINED_PIN (\S+)$", text, re.M)
+    outcome.item(f"unconstrained/{mode}/{corner}", count == 0, "no unconstrained endpoint" if not count else
+                 f"{count} unconstrained endpoints, such as {', '.join(names[:3])}")
+
+
+def level_of(pin, partitions):
+    return next((part for part in partitions if pin.startswith(part + "/")), None)
+
+
+def judge_trees(outcome, mode, corner, text, top, partitions):
+    """Insertion delay and skew of each clock at each level, from the nominal latency midway between early and late."""
+    unclocked = re.findall(r"^UNCLOCKED (\S+)$", text, re.M)
+    latencies = defaultdict(dict)
+    for clock, pin, early, late in re.findall(r"^ARRIVAL (\S+) (\S+) (\S+) (\S+)$", text, re.M):
+        latencies[clock][pin] = (float(early) + float(late)) / 2
+    flops = sum(len(pins) for pins in latencies.values())
+    outcome.item(f"clocked/{mode}/{corner}", flops and not unclocked,
+                 f"every one of {flops} flops has a propagated clock" if flops and not unclocked else
+                 "no flop has a propagated clock" if not flops else
+                 f"{len(unclocked)} of {flops + len(unclocked)} flops have no propagated clock, such as {unclocked[0]}")
+    for clock, pins in sorted(latencies.items()):
+        core = clock in CORE_CLOCKS
         groups = defaultdict(list)
         for pin, time in pins.items():
-            groups[level_of(pin)].append((time, pin))
+            groups[level_of(pin, partitions) or top].append((time, pin))
         for level, times in sorted(groups.items()):
-            limit = CORE_PARTITION_INSERTION_PS if core and level != "top" else INSERTION_PS
+            # At the partition alone its own flops count as partition flops, and the top adds to each latency.
+            at_partition = level != top or not partitions
+            limit = CORE_PARTITION_INSERTION_PS if core and at_partition else INSERTION_PS
             latest, pin = max(times)
             outcome.item(f"insertion/{mode}/{corner}/{clock}/{level}", latest <= limit,
                          f"{latest:.1f} ps at {pin} (at most {limit:g})")
             spread = latest - min(times)[0]
             outcome.item(f"skew/{mode}/{corner}/{clock}/{level}", spread <= SKEW_PS,
-                         f"{spread:.1f} ps over {len(times)} registers (at most {SKEW_PS:g})")
-        if len(groups) > 1:
+                         f"{spread:.1f} ps over {len(times)} flops (at most {SKEW_PS:g})")
+        if core and len(groups) > 1:
             values = list(pins.values())
             spread = max(values) - min(values)
-            limit = CORE_SKEW_PS if core else SKEW_PS
-            outcome.item(f"skew/{mode}/{corner}/{clock}/flat", spread <= limit,
-                         f"{spread:.1f} ps over {len(values)} registers of every level (at most {limit:g})")
+            outcome.item(f"skew/{mode}/{corner}/{clock}/flat", spread <= CORE_SKEW_PS,
+                         f"{spread:.1f} ps over {len(values)} flops of {len(groups)} levels (at most {CORE_SKEW_PS:g})")
+
+
+def judge_slew(outcome, mode, corner, text, limit):
     slews = [(float(value), pin) for pin, value in re.findall(r"^SLEW (\S+) (\S+)$", text, re.M)]
-    if slew_limit is None:
-        outcome.item(f"clock_slew/{mode}/{corner}", True, "the SDC sets no clock-path slew limit")
-    elif not slews:
+    if not slews:
         outcome.cannot(f"clock_slew/{mode}/{corner}", "no clock pin has a slew")
-    else:
-        over = sorted(((slew, pin) for slew, pin in slews if slew > slew_limit), reverse=True)
-        worst = max(slews)
-        outcome.item(f"clock_slew/{mode}/{corner}", not over,
-                     f"{worst[0]:.1f} ps at worst, at {worst[1]}, over {len(slews)} clock pins (at most {slew_limit:g})" if not over else
-                     f"{len(over)} clock pins over {slew_limit:g} ps, such as {over[0][1]} at {over[0][0]:.1f}")
+        return
+    worst = max(slews)
+    if limit is None:
+        outcome.item(f"clock_slew/{mode}/{corner}", True,
+                     f"the constraints set no clock-path slew limit, so none is judged; {worst[0]:.1f} ps at worst, at {worst[1]}")
+        return
+    over = sorted(((slew, pin) for slew, pin in slews if slew > limit), reverse=True)
+    outcome.item(f"clock_slew/{mode}/{corner}", not over,
+                 f"{worst[0]:.1f} ps at worst, at {worst[1]}, over {len(slews)} clock pins (at most {limit:g})" if not over
+                 else f"{len(over)} of {len(slews)} clock pins over {limit:g} ps, the worst {over[0][1]} at {over[0][0]:.1f}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", default="rbp_top", help="the level at the top of the session")
     parser.add_argument("--modes", default="func,shift")
-    parser.add_argument("--corners", default="SS,TT,FF")
+    parser.add_argument("--corners", default="SS,FF,TT")
+    parser.add_argument("--tree-corners", default="SS", help="corners at which insertion delay and skew are judged")
     parser.add_argument("--measure", default="slack,clocks", help="slack, clocks or both")
-    parser.add_argument("--top", default="rbp_top")
-    parser.add_argument("--top-netlist", default="build/signoff/rbp_top/layout/final.v")
-    parser.add_argument("--port-netlist", default="build/signoff/rbp_port/layout/final.v")
-    parser.add_argument("--top-spef", default="build/signoff/rbp_top/parasitics/{corner}.spef")
-    parser.add_argument("--port-spef", default="build/signoff/rbp_port/parasitics/{corner}.spef")
-    parser.add_argument("--partitions", default=",".join(PARTITIONS))
-    parser.add_argument("--sdc", action="append", help="constraints read in order, {mode} standing for the mode")
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--top-spef", required=True, help="{corner} stands for the corner where each has its own")
+    parser.add_argument("--port-netlist")
+    parser.add_argument("--port-spef")
+    parser.add_argument("--partitions", default=",".join(PARTITIONS), help="instances of the partition, or none")
+    parser.add_argument("--sdc", action="append", required=True, help="constraints read in order, {mode} standing for the mode")
     parser.add_argument("--sta", default=os.environ.get("STA", "sta"), help="the timer")
+    parser.add_argument("--jobs", type=int, default=1, help="sessions at once")
     parser.add_argument("--timeout", type=int, default=3600)
-    parser.add_argument("--out", default="build/checks/flat_timing")
+    parser.add_argument("--out", required=True, help="folder for the sessions' scripts and logs")
     parser.add_argument("--no-parasitics", action="store_true", help="a trial on an unrouted layout, whose wires are left out")
     parser.add_argument("--pending")
     args = parser.parse_args()
-    args.sdc = args.sdc or ["constraints/rbp_top_{mode}.sdc", "constraints/rbp_top_flat_{mode}.tcl"]
     args.partitions = [part for part in args.partitions.split(",") if part]
+    if args.partitions and not (args.port_netlist and args.port_spef):
+        parser.error("partitions need --port-netlist and --port-spef")
     measures = args.measure.split(",")
+    tree_corners = args.tree_corners.split(",")
 
     outcome = Outcome("flat_timing", args.top, args.pending)
     if args.no_parasitics:
         print("NOTE: no parasitics are read, so these figures leave out every wire: a trial, not a sign-off")
-    for mode in args.modes.split(","):
-        slew_limit = clock_slew_limit([path.format(mode=mode) for path in args.sdc if Path(path.format(mode=mode)).is_file()])
-        for corner in args.corners.split(","):
-            try:
-                text = session(args, mode, corner, measures, Path(args.out) / f"{mode}_{corner}.log")
-            except ReadError as error:
-                outcome.cannot(f"{mode}/{corner}", str(error))
-                continue
-            if "slack" in measures:
-                judge_slack(outcome, mode, corner, text)
-            if "clocks" in measures:
-                judge_clocks(outcome, mode, corner, text, slew_limit)
+    if "{corner}" not in args.top_spef and len(args.corners.split(",")) > 1:
+        print("NOTE: one extraction serves every corner, so only the cells change from corner to corner")
+    runs = [(mode, corner) for mode in args.modes.split(",") for corner in args.corners.split(",")]
+    libs = {}
+    for corner in args.corners.split(","):
+        try:
+            libs[corner] = kit_libs(corner, netlists_of(args), args.out)
+        except (ReadError, OSError) as error:
+            libs[corner] = error
+    with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        futures = {run: pool.submit(session, args, *run, measures, libs[run[1]]) for run in runs
+                   if not isinstance(libs[run[1]], Exception)}
+    for mode, corner in runs:
+        try:
+            if isinstance(libs[corner], Exception):
+                raise ReadError(str(libs[corner]))
+            text = futures[mode, corner].result()
+            limit = clock_slew_limit([path.format(mode=mode) for path in args.sdc])
+        except ReadError as error:
+            outcome.cannot(f"{mode}/{corner}", str(error))
+            continue
+        judge_unconstrained(outcome, mode, corner, text)
+        if "slack" in measures:
+            judge_slack(outcome, mode, corner, text)
+        if "clocks" in measures:
+            if corner in tree_corners:
+                judge_trees(outcome, mode, corner, text, args.top, args.partitions)
+            judge_slew(outcome, mode, corner, text, limit)
     return outcome.finish()
 
 

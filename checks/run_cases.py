@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs each of the project's own checks on the cases in tests/cases/checks, good and bad, and compares the verdicts."""
+"""Runs each of the project's own checks on small cases, good and bad, and compares the verdicts."""
 
 import subprocess
 import sys
@@ -7,17 +7,21 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = "tests/cases/checks"
-FLAT = f"{CASES}/flat"
+FLAT = "checks/cases/flat"
 
 
 def floorplan(level, layout, settings, *more):
     return ["checks/floorplan_scan.py", "--level", level, "--def", f"{CASES}/{layout}", "--settings", f"{CASES}/{settings}", *more]
 
 
-def flat(port, *more):
-    return ["checks/flat_timing.py", "--modes", "func", "--corners", "SS", "--top-netlist", f"{FLAT}/top.v",
-            "--port-netlist", f"{FLAT}/{port}", "--top-spef", f"{FLAT}/top.spef", "--port-spef", f"{FLAT}/port.spef",
-            "--partitions", "u_port0", "--sdc", f"{FLAT}/flat_{{mode}}.sdc", "--out", "build/checks/cases/flat", *more]
+def flat(name, port="port.v", port_spef="port.spef", sdc="flat", more=()):
+    return ["checks/flat_timing.py", "--corners", "SS", "--top-netlist", f"{FLAT}/top.v", "--top-spef", f"{FLAT}/top.spef",
+            "--port-netlist", f"{FLAT}/{port}", "--port-spef", f"{FLAT}/{port_spef}", "--partitions", "u_port0",
+            "--sdc", f"{FLAT}/{sdc}_{{mode}}.sdc", "--out", f"build/checks2/cases/{name}", *more]
+
+
+def cells(level, layout, *more):
+    return ["checks/cell_share.py", "--level", level, "--def", f"{CASES}/{layout}", *more]
 
 
 TOP_LEF = ["--lef", f"{CASES}/rbp_port_small.lef"]
@@ -37,12 +41,25 @@ RUNS = [
     ("pending row that covers nothing", floorplan("rbp_port", "port_good.def", "port.mk", "--pending", f"{CASES}/pending_open"), 1, "must be removed"),
     ("top as planned", floorplan("rbp_top", "top_good.def", "top.mk", *TOP_LEF), 0, "floorplan_scan rbp_top: PASS"),
     ("15 um channels between partitions", floorplan("rbp_top", "top_bad_channel.def", "top.mk", *TOP_LEF), 1, "FAIL floorplan_scan/rbp_top/channels"),
-    ("cells as planned", ["checks/cell_share.py", "--level", "rbp_port", "--def", f"{CASES}/port_good.def"], 0, "cell_share rbp_port: PASS"),
-    ("hold buffers and SLVT everywhere", ["checks/cell_share.py", "--level", "rbp_port", "--def", f"{CASES}/port_bad_cell_share.def"], 1,
-     "FAIL cell_share/rbp_port/hold_buffers"),
-    ("flat timing as planned", flat("port.v"), 0, "flat_timing rbp_top: PASS"),
-    ("partition clock behind a buffer chain", flat("port_skewed.v"), 1, "FAIL flat_timing/rbp_top/skew/func/SS/core_clk/flat"),
-    ("missing parasitics", flat("port.v", "--top-spef", f"{FLAT}/top_{{corner}}.spef"), 1, "missing"),
+    ("cells as planned", cells("rbp_port", "port_good.def"), 0, "cell_share rbp_port: PASS"),
+    ("hold buffers and SLVT everywhere", cells("rbp_port", "port_bad_cell_share.def"), 1, "FAIL cell_share/rbp_port/hold_buffers"),
+    ("top and partitions as planned", cells("rbp_top", "top_good.def", "--partition-def", f"{CASES}/port_good.def", *TOP_LEF), 0,
+     "cell_share rbp_top: PASS"),
+    ("SLVT everywhere in the partitions", cells("rbp_top", "top_good.def", "--partition-def", f"{CASES}/port_bad_cell_share.def", *TOP_LEF), 1,
+     "FAIL cell_share/rbp_top/slvt_all_levels"),
+    ("flat timing as planned, clock gate held open in shift", flat("good"), 0, "flat_timing rbp_top: PASS"),
+    ("partition clock behind a buffer chain", flat("skewed", "port_skewed.v", "port_skewed.spef"), 1,
+     "FAIL flat_timing/rbp_top/skew/func/SS/core_clk/flat"),
+    ("hold broken by the same buffer chain", flat("skewed", "port_skewed.v", "port_skewed.spef"), 1, "FAIL flat_timing/rbp_top/hold/func/SS"),
+    ("slow partition clock wire", flat("slow", "port.v", "port_slow_clock.spef"), 1, "FAIL flat_timing/rbp_top/clock_slew/func/SS"),
+    ("flop with its clock pin tied low", flat("unclocked", "port_unclocked.v", "port_unclocked.spef"), 1,
+     "FAIL flat_timing/rbp_top/clocked/func/SS"),
+    ("output without a delay", flat("unconstrained", sdc="unconstrained", more=("--modes", "func")), 1,
+     "FAIL flat_timing/rbp_top/unconstrained/func/SS: 1 unconstrained"),
+    ("net without parasitics", flat("bare", "port.v", "port_without_n2.spef"), 1, "have no parasitics, such as u_port0/u_second/QN"),
+    ("missing parasitics", flat("missing", "port.v", "port_{corner}.spef"), 1, "port_SS.spef is missing"),
+    ("skew held open as pending", flat("skewed", "port_skewed.v", "port_skewed.spef", more=("--modes", "func", "--pending", f"{FLAT}/pending_skew")),
+     1, "OPEN flat_timing/rbp_top/skew/func/SS/core_clk/flat"),
 ]
 
 

@@ -1,0 +1,57 @@
+# Own checks of the finished layouts, run by make signoff after both levels are routed
+
+CHECKS_BUILD = $(BUILD)/checks2
+CHECKS_JOBS = 3
+CHECKS_PENDING = --pending signoff/pending
+CHECKS_PORT_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(rbp_port_MACRO_LEF)
+CHECKS_TOP_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(rbp_top_MACRO_LEF) $(BUILD)/rbp_port/views/rbp_port.lef
+
+# The flow's own netlist of a finished level, or else one written from its final DEF
+checks_netlist = $(or $(wildcard $(call results,$(1))/6_final.v),$(CHECKS_BUILD)/$(1)/final.v)
+checks_write_netlist = [ -f $(call results,$(1))/6_final.v ] || \
+  NETLIST_LEFS="$(2)" NETLIST_DEF=$(BUILD)/$(1)/final.def NETLIST_FILE=$(CHECKS_BUILD)/$(1)/final.v \
+  $(LAYOUT) -no_init -no_splash -exit -threads 1 checks/write_netlist.tcl > $(CHECKS_BUILD)/$(1)/netlist.log 2>&1 || \
+  { echo "FAIL: no netlist of $(1) from $(BUILD)/$(1)/final.def (see $(CHECKS_BUILD)/$(1)/netlist.log)"; false; }
+
+# Every check runs, each result is kept beside its log, and the target fails if any check failed.
+checks_run = $(PYTHON) $(1) | tee $(CHECKS_BUILD)/$(2).txt
+
+.PHONY: signoff-checks signoff-checks-port signoff-checks-top
+signoff-checks:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-checks-port || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-top || status=1; \
+	exit $$status
+
+# partition: floorplan, cells, and its clock trees alone
+signoff-checks-port:
+	mkdir -p $(CHECKS_BUILD)/rbp_port
+	status=0; \
+	$(call checks_run,checks/floorplan_scan.py --level rbp_port --def $(BUILD)/rbp_port/final.def \
+	  --settings flow/rbp_port.mk $(CHECKS_PENDING),rbp_port/floorplan_scan) || status=1; \
+	$(call checks_run,checks/cell_share.py --level rbp_port --def $(BUILD)/rbp_port/final.def \
+	  $(CHECKS_PENDING),rbp_port/cell_share) || status=1; \
+	$(call checks_write_netlist,rbp_port,$(CHECKS_PORT_LEFS)) || status=1; \
+	$(call checks_run,checks/flat_timing.py --top rbp_port --partitions '' --measure clocks \
+	  --top-netlist $(call checks_netlist,rbp_port) --top-spef $(call results,rbp_port)/6_final.spef \
+	  --sdc 'constraints/rbp_port_{mode}.sdc' --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/rbp_port/timing \
+	  $(CHECKS_PENDING),rbp_port/flat_timing) || status=1; \
+	exit $$status
+
+# top: floorplan, cells of every level, and timing and clock trees with the four partition copies flat
+signoff-checks-top:
+	mkdir -p $(CHECKS_BUILD)/rbp_top
+	status=0; \
+	$(call checks_run,checks/floorplan_scan.py --level rbp_top --def $(BUILD)/rbp_top/final.def \
+	  --settings flow/rbp_top.mk --lef $(BUILD)/rbp_port/views/rbp_port.lef $(CHECKS_PENDING),rbp_top/floorplan_scan) || status=1; \
+	$(call checks_run,checks/cell_share.py --level rbp_top --def $(BUILD)/rbp_top/final.def \
+	  --partition-def $(BUILD)/rbp_port/final.def --lef $(BUILD)/rbp_port/views/rbp_port.lef \
+	  $(CHECKS_PENDING),rbp_top/cell_share) || status=1; \
+	$(call checks_write_netlist,rbp_port,$(CHECKS_PORT_LEFS)) || status=1; \
+	$(call checks_write_netlist,rbp_top,$(CHECKS_TOP_LEFS)) || status=1; \
+	$(call checks_run,checks/flat_timing.py --top rbp_top \
+	  --top-netlist $(call checks_netlist,rbp_top) --top-spef $(call results,rbp_top)/6_final.spef \
+	  --port-netlist $(call checks_netlist,rbp_port) --port-spef $(call results,rbp_port)/6_final.spef \
+	  --sdc 'constraints/rbp_top_{mode}.sdc' --sdc 'constraints/rbp_top_flat_{mode}.tcl' \
+	  --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/rbp_top/timing $(CHECKS_PENDING),rbp_top/flat_timing) || status=1; \
+	exit $$status
