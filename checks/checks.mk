@@ -55,3 +55,18 @@ signoff-checks-top:
 	  --sdc 'constraints/rbp_top_{mode}.sdc' --sdc 'constraints/rbp_top_flat_{mode}.tcl' \
 	  --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/rbp_top/timing $(CHECKS_PENDING),rbp_top/flat_timing) || status=1; \
 	exit $$status
+
+# A trial of the flat top on its latest unrouted layout, without wires, at the slow corner; no part of sign-off
+CHECKS_TRIAL_DEF = $(lastword $(wildcard $(BUILD)/rbp_top/placed.def $(BUILD)/rbp_top/cts.def))
+
+.PHONY: checks-top-trial
+checks-top-trial:
+	mkdir -p $(CHECKS_BUILD)/rbp_top/trial
+	$(call checks_write_netlist,rbp_port,$(CHECKS_PORT_LEFS))
+	NETLIST_LEFS="$(CHECKS_TOP_LEFS)" NETLIST_DEF=$(CHECKS_TRIAL_DEF) NETLIST_FILE=$(CHECKS_BUILD)/rbp_top/trial/top.v \
+	  $(LAYOUT) -no_init -no_splash -exit -threads 1 checks/write_netlist.tcl > $(CHECKS_BUILD)/rbp_top/trial/netlist.log 2>&1
+	$(call checks_run,checks/flat_timing.py --top rbp_top --corners SS --no-parasitics \
+	  --top-netlist $(CHECKS_BUILD)/rbp_top/trial/top.v --top-spef none \
+	  --port-netlist $(call checks_netlist,rbp_port) --port-spef none \
+	  --sdc 'constraints/rbp_top_{mode}.sdc' --sdc 'constraints/rbp_top_flat_{mode}.tcl' \
+	  --jobs 2 --out $(CHECKS_BUILD)/rbp_top/trial,rbp_top/trial/flat_timing)
