@@ -29,10 +29,15 @@ sta::worst_slack_cmd max
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set bare {}
 foreach line [split $text "\n"] {
-    set name [string trim $line]
-    if {![regexp {^\S+/\S+$} $name]} continue
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-    if {$net eq "" || $net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] < 2} continue
+    if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+    if {[string first / $name] < 0} {
+        set net [get_nets -quiet $name]
+        set ends 1
+    } else {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        set ends 2
+    }
+    if {$net eq "" || $net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] < $ends} continue
     lappend bare $name
 }
 puts "UNANNOTATED [llength $bare] [lrange $bare 0 4]"

@@ -14,8 +14,8 @@ def floorplan(level, layout, settings, *more):
     return ["checks/floorplan_scan.py", "--level", level, "--def", f"{CASES}/{layout}", "--settings", f"{CASES}/{settings}", *more]
 
 
-def flat(name, port="port.v", port_spef="port.spef", sdc="flat", more=()):
-    return ["checks/flat_timing.py", "--corners", "SS", "--top-netlist", f"{FLAT}/top.v", "--top-spef", f"{FLAT}/top.spef",
+def flat(name, port="port.v", port_spef="port.spef", sdc="flat", more=(), top_spef="top.spef"):
+    return ["checks/flat_timing.py", "--corners", "SS", "--top-netlist", f"{FLAT}/top.v", "--top-spef", f"{FLAT}/{top_spef}",
             "--port-netlist", f"{FLAT}/{port}", "--port-spef", f"{FLAT}/{port_spef}", "--partitions", "u_port0",
             "--sdc", f"{FLAT}/{sdc}_{{mode}}.sdc", "--out", f"build/checks2/cases/{name}", *more]
 
@@ -57,6 +57,7 @@ RUNS = [
     ("output without a delay", flat("unconstrained", sdc="unconstrained", more=("--modes", "func")), 1,
      "FAIL flat_timing/rbp_top/unconstrained/func/SS: 1 unconstrained"),
     ("net without parasitics", flat("bare", "port.v", "port_without_n2.spef"), 1, "have no parasitics, such as u_port0/u_second/QN"),
+    ("top input without parasitics", flat("bare_top", top_spef="top_without_d.spef"), 1, "have no parasitics, such as d "),
     ("missing parasitics", flat("missing", "port.v", "port_{corner}.spef"), 1, "port_SS.spef is missing"),
     ("skew held open as pending", flat("skewed", "port_skewed.v", "port_skewed.spef", more=("--modes", "func", "--pending", f"{FLAT}/pending_skew")),
      1, "OPEN flat_timing/rbp_top/skew/func/SS/core_clk/flat"),

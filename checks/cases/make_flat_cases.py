@@ -77,6 +77,7 @@ endmodule
 
 def main():
     (HERE / "top.spef").write_text(spef("rbp_top", TOP))
+    (HERE / "top_without_d.spef").write_text(spef("rbp_top", [net for net in TOP if net[0] != "d"]))
     (HERE / "port.spef").write_text(spef("rbp_port", PORT))
     (HERE / "port_without_n2.spef").write_text(spef("rbp_port", [net for net in PORT if net[0] != "n2"]))
     (HERE / "port_skewed.spef").write_text(spef("rbp_port", SKEWED))
