@@ -26,7 +26,7 @@ define synthesize
 endef
 
 # layout runs through the flow scripts with the router as its OpenROAD
-LAYOUT_VARIABLES := OPENROAD_EXE=$(LAYOUT)
+LAYOUT_VARIABLES := OPENROAD_EXE=$(LAYOUT) LAYOUT_SETTINGS_TCL=$(CURDIR)/tools/layout_settings.tcl
 
 versions:
 	@$(SYNTHESIS) --version
