@@ -6,6 +6,12 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
 
 # The views leave out the input driver, which the top supplies itself.
 set ::timing_views 1
+
+# Once the tree is built the views carry its latency: in the clock-to-output arcs and as the insertion delay
+# of each clock pin, which the top's tree balances against.
+if {$::env(ABSTRACT_STAGE) != "3_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 

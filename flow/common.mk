@@ -41,3 +41,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
+
+# Clock trees of low-Vt buffers with a strong root, held to 40 ps of skew: the stock tree
+# reached the top's flops at 425 to 520 ps against the 300 to 360 ps planned.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L"

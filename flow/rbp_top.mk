@@ -9,6 +9,7 @@ export MACRO_SLOW_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export MACRO_FAST_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PARTITION_VIEWS)/rbp_port_fast.lib
 export MACRO_TYPICAL_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(PARTITION_VIEWS)/rbp_port_typical.lib
 export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) $(PARTITION_VIEWS)/rbp_port.lef
+export ADDITIONAL_GDS = $(FLOW_BUILD)/../rbp_port/final.gds
 
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
@@ -34,3 +35,10 @@ export PLACE_DENSITY = 0.40
 
 # routing
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# clock tree: the top's core_clk crosses the whole die from its south pin, so its tree is built of SLVT buffers
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL"
+
+# SRAM clock pins up the register tree, 40 ps ahead of their writers (in ps, the library unit)
+export SRAM_CLOCK_LEAD = 40

@@ -8,6 +8,9 @@ read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
+if {[info exists ::env(SRAM_CLOCK_LEAD)]} {
+  source $::env(FLOW_DIR)/sram_clock_advance.tcl
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
