@@ -55,7 +55,7 @@ $(foreach level,$(LEVELS),\
 include tools/tools.mk
 
 # flow scripts of a level, by stage
-FLOORPLAN_INPUTS = flow/$*.mk flow/common.mk flow/floorplan.py flow/hooks/$*_footprint.tcl flow/place_macros.tcl flow/edge_registers.tcl \
+FLOORPLAN_INPUTS = tools/layout_settings.tcl flow/$*.mk flow/common.mk flow/floorplan.py flow/hooks/$*_footprint.tcl flow/place_macros.tcl flow/edge_registers.tcl \
   flow/pin_edges.tcl flow/$*_pins.tcl flow/$*_pdn.tcl flow/scan_swap.tcl flow/hooks/post_floorplan.tcl \
   $(wildcard flow/hooks/$*_post_tapcell.tcl)
 PLACE_INPUTS = flow/$*.mk flow/common.mk flow/fastroute.tcl flow/scan_stitch.tcl flow/hooks/post_global_place_skip_io.tcl \
@@ -118,7 +118,7 @@ $(BUILD)/%/placed.def: $(BUILD)/%/stamps/placed
 	  TIMING_STAGE=3_place TIMING_REPORT=$(abspath $(BUILD))/$*/reports/place_timing.rpt
 
 # clock tree, routing and the finished layout
-CTS_INPUTS = flow/$*.mk flow/common.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl $($*_SDC)
+CTS_INPUTS = flow/$*.mk flow/common.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/sram_clock_advance.tcl $($*_SDC)
 
 $(BUILD)/%/stamps/cts: FORCE $(BUILD)/%/placed.def
 	@$(call stamp,$(call results,$*)/3_place.odb $(CTS_INPUTS),)
@@ -154,6 +154,31 @@ $(BUILD)/rbp_port/views/rbp_port.lef: $(BUILD)/rbp_port/stamps/views
 	  $(call orfs,rbp_port) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    ABSTRACT_STAGE=$(VIEW_STAGE) VIEWS_DIR=$(abspath $(dir $@)) CORNERS=$$corner > /dev/null; \
 	done
+
+# Hand-off views of a finished level: layout, abstract, timing models, netlist, parasitics and both modes
+# constraints, written out resolved
+HANDOFF_DIR = $(BUILD)/handoff/$(1)
+define handoff
+	rm -rf $(call HANDOFF_DIR,$(1))
+	mkdir -p $(call HANDOFF_DIR,$(1))
+	cp $(BUILD)/$(1)/final.gds $(call HANDOFF_DIR,$(1))/$(1).gds
+	cp $(call results,$(1))/6_final.v $(call HANDOFF_DIR,$(1))/$(1).v
+	cp $(call results,$(1))/6_final.spef $(call HANDOFF_DIR,$(1))/$(1).spef
+	for mode in func shift; do \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode CORNERS=slow \
+	    HANDOFF_SDC=$(CURDIR)/constraints/$(1)_$$mode.sdc HANDOFF_OUT=$(abspath $(call HANDOFF_DIR,$(1)))/$(1)_$$mode.sdc > /dev/null; \
+	done
+endef
+
+.PHONY: handoff handoff-port handoff-top
+handoff-port: $(BUILD)/rbp_port/final.def $(BUILD)/rbp_port/views/rbp_port.lef
+	$(call handoff,rbp_port)
+	cp $(BUILD)/rbp_port/views/rbp_port.lef $(BUILD)/rbp_port/views/rbp_port_*.lib $(call HANDOFF_DIR,rbp_port)/
+
+handoff-top: $(BUILD)/rbp_top/final.def
+	$(call handoff,rbp_top)
+
+handoff: handoff-port handoff-top
 
 # Pictures: drawn fine enough that the cells show, then scaled down and reduced to a few colours
 PICTURE_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(rbp_port_MACROS) $(rbp_top_MACROS),$(KIT)/lef/$(m).lef)
@@ -211,20 +236,30 @@ staging-trials: $(BUILD)/rbp_port/synth.v
 	  echo "banks $$banks partition $$partition top $$top"; \
 	done | tee $(BUILD)/staging_trials/counts.txt
 
-# sign-off: every level to GDS, the partition's views from its finished layout, then the sign-off command
-.PHONY: signoff
-signoff:
+# sign-off: every level to GDS with its hand-off views, the sign-off command on each and the own target checks.
+# Each of the three parts runs even when one before it fails, and make fails at the end if any did.
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: signoff signoff-layouts
+signoff-layouts:
 	$(MAKE) $(BUILD)/rbp_port/final.def
 	$(MAKE) VIEW_STAGE=6_final $(BUILD)/rbp_port/views/rbp_port.lef
 	$(MAKE) VIEW_STAGE=6_final $(BUILD)/rbp_top/final.def
-	signoff run signoff/rbp_port.toml
-	signoff run signoff/rbp_top.toml
+	$(MAKE) VIEW_STAGE=6_final handoff
+
+signoff: signoff-layouts
+	failed=0; \
+	signoff run signoff/rbp_port.toml -j 4 --out $(SIGNOFF_OUT)/rbp_port || failed=1; \
+	signoff run signoff/rbp_top.toml -j 4 --out $(SIGNOFF_OUT)/rbp_top || failed=1; \
+	$(MAKE) signoff-checks || failed=1; \
+	exit $$failed
 
 .PHONY: model
 model:
 	$(MAKE) -C model/protocol check
 
 -include tb/bench.mk
+-include tb/scan.mk
+-include checks/checks.mk
 .PHONY: bench
 
 # the partition's placed netlist against the RTL

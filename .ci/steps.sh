@@ -80,7 +80,7 @@ setup() {
 bench() {
     local level=$1
     needs "signoff/$level.toml" || return 1
-    signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j 3 --out "build/ci/signoff_$level"
+    signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 3 --out "build/ci/signoff_$level"
 }
 
 early() {
@@ -120,7 +120,7 @@ own_check_cases() {
 
 step setup setup
 
-# sources: the lock, design, bench and mutants of both levels, beside the flow
+# sources: the lock, design, bench, coverage and mutants of both levels, beside the flow
 step lock signoff lock
 begin bench_rbp_port bench rbp_port
 begin bench_rbp_top bench rbp_top
