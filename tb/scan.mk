@@ -37,7 +37,7 @@ define scan_trace
 	  --json $(2)/chains.json --include $(2)/scan_chains.svh --wrappers $(2)/threshold_cells.v $(3) | tee $(2)/trace.log
 endef
 
-# file list of the simulation in folder $(1), netlists $(2)
+# file list of the simulation in folder $(1), with netlists $(2) and testbench $(3)
 # The testbench goes first, so that it keeps the default time unit rather than the one the cell models set.
 scan_files = printf '%s\n' +incdir+$(1) $(SCAN_BENCH) $(3) $(SCAN_CELL_MODELS) $(SCAN_MACRO_MODELS) \
   $(1)/threshold_cells.v $(2) > $(1)/files.f
@@ -69,6 +69,29 @@ scan-sim-top: scan-trace-port
 	$(call scan_trace,rbp_top,$(SCAN_TOP_DIR))
 	$(call scan_files,$(SCAN_TOP_DIR),$(SCAN_PORT_DIR)/netlist.v $(SCAN_TOP_DIR)/netlist.v,tb/scan/tb_scan_top.sv)
 	$(call scan_run,$(SCAN_TOP_DIR),tb_scan_top)
+
+# The same testbenches in Verilator, which the sign-off runs use. It has two states, so there only the load
+# compare counts and the unload cannot show an unknown bit.
+SCAN_VERILATOR_JOBS := 2
+
+define scan_verilator
+	rm -rf $(1)/verilator
+	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-SPECIFYIGN -Wno-MULTIDRIVEN --top-module $(2) --Mdir $(1)/verilator -o simulation \
+	  -j $(SCAN_VERILATOR_JOBS) -f $(1)/files.f > $(1)/verilator_build.log 2>&1 \
+	  || { grep -m5 '%Error' $(1)/verilator_build.log; false; }
+	$(1)/verilator/simulation +verilator+seed+$(SCAN_SEED) +verilator+rand+reset+2 > $(1)/verilator.log 2>&1 \
+	  || { grep -m5 -e ERROR -e '%Error' $(1)/verilator.log; echo "scan: $(2) failed in Verilator"; false; }
+	@grep -e '^chain' -e '^ERROR' $(1)/verilator.log
+	@test "$$(grep '^SCAN ' $(1)/verilator.log | tail -1)" = "SCAN PASS" || { echo "scan: $(2) gave no SCAN PASS"; false; }
+endef
+
+.PHONY: scan-sim-port-verilator scan-sim-top-verilator
+scan-sim-port-verilator: scan-sim-port
+	$(call scan_verilator,$(SCAN_PORT_DIR),tb_scan_port)
+
+scan-sim-top-verilator: scan-sim-top
+	$(call scan_verilator,$(SCAN_TOP_DIR),tb_scan_top)
 
 # A run of the partition's testbench in folder $(1) that must end in SCAN FAIL with a line matching $(2),
 # not in a crash or a pass
