@@ -266,7 +266,9 @@ class Design:
 
     def root(self, net):
         """Port behind a clock or enable net, through buffers, inverters and clock gates."""
-        for _ in range(64):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
             if net in self.netlist.ports:
                 return net
             if net not in self.driver:
