@@ -23,6 +23,10 @@ PARTITION_MARGIN = 1.08
 
 # top targets
 TOP_MARGIN = 2.16
+# Rows (0.27 um) and the M4 and M6 tracks (0.048 and 0.064 um) repeat together every 8.64 um. Partitions
+# stacked at that pitch meet the top's tracks as the first one does; at a pitch of 97.74 um the third
+# partition's edge fell 4 nm from an M6 track, which the router shorted to its obstruction.
+PARTITION_GRID = 8.64
 # The top's logic is mostly wide buses between partitions, banks and the east edge: at 0.5 and at
 # 0.35 its global route overflowed in front of the partitions and along the data column's pin face.
 TOP_LOGIC_DENSITY = 0.30
@@ -140,8 +144,9 @@ def top(figures, sizes, instances, partition_lef):
     parts = figures["macros"].get("rbp_port", 0)
     halo = MACRO_HALO
 
-    # partitions stacked flush with the west core edge, a halo apart
-    channel = 2 * halo
+    # partitions stacked flush with the west core edge, at most two halos apart, on the track grid
+    pitch = snap(part_height + 2 * halo, PARTITION_GRID)
+    channel = round(pitch - part_height, 4)
     core_height = snap_up(parts * part_height + (parts - 1) * channel, ROW_HEIGHT)
 
     data_width, data_height = sizes["fakeram7_64x256"]
@@ -171,8 +176,7 @@ def top(figures, sizes, instances, partition_lef):
     die = (0.0, 0.0, round(core[2] + margin, 4), round(core[3] + margin, 4))
 
     slots = {}
-    slots["rbp_port"] = [(core[0], snap(core[1] + i * (part_height + channel), ROW_HEIGHT), "R0")
-                         for i in range(parts)]
+    slots["rbp_port"] = [(core[0], round(core[1] + i * pitch, 4), "R0") for i in range(parts)]
 
     # staging data column near the east edge, bank 0 at the south, pins west
     data_x = snap(core[2] - east_strip - data_width, SITE_WIDTH)
