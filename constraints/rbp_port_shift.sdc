@@ -67,12 +67,16 @@ set_input_delay {*}$core_edge -min 0.0 $east_inputs
 set_output_delay {*}$core_edge -max 4000.0 $east_outputs
 set_output_delay {*}$core_edge -min 0.0 $east_outputs
 
-set ring_inputs [get_ports {ring_in_* port_id*}]
+set ring_inputs [get_ports ring_in_*]
 set ring_outputs [get_ports ring_out_*]
 set_input_delay {*}$ring_edge -max 4000.0 $ring_inputs
 set_input_delay {*}$ring_edge -min 0.0 $ring_inputs
 set_output_delay {*}$ring_edge -max 4000.0 $ring_outputs
 set_output_delay {*}$ring_edge -min 0.0 $ring_outputs
+
+# The top ties port_id, and the ring node takes it through a synchroniser, as in functional mode.
+set_max_delay -ignore_clock_latency 10000.0 -from [get_ports port_id*]
+set_false_path -hold -from [get_ports port_id*]
 
 # Trees without a chain between them
 # Chain 1 passes from the rx_clk tree to the ring_clk tree and nowhere else. The other pairs carry only functional
@@ -83,9 +87,3 @@ set_false_path -hold -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_r
 set_false_path -hold -from [get_clocks scan_clk_ring] -to [get_clocks scan_clk_core]
 set_false_path -hold -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_ring]
 set_false_path -hold -from [get_clocks scan_clk_ring] -to [get_clocks scan_clk_rx]
-
-# Link inputs in shift
-# The tester holds the link at its pin with no hold budget, and every flop that the link reaches is a scan flop
-# whose next state (SE*SI + !SE*D) ignores D while scan_en is 1. Their hold checks cannot fail a shift, and the
-# scan shift simulation toggles the link inputs on every shift edge to show it.
-set_false_path -hold -from [get_ports {rx_flit_valid rx_flit_data*}]

@@ -95,9 +95,3 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_out_*]
 # fail a shift.
 set_false_path -hold -from [get_clocks scan_clk_ring] -to [get_clocks scan_clk_core]
 set_false_path -hold -from [get_clocks scan_clk_core] -to [get_clocks scan_clk_ring]
-
-# Link inputs in shift
-# The tester holds each link at its pin with no hold budget, and every flop that a link reaches is a scan flop
-# whose next state (SE*SI + !SE*D) ignores D while scan_en is 1. Their hold checks cannot fail a shift, and the
-# scan shift simulation toggles the link inputs on every shift edge to show it.
-set_false_path -hold -from [get_ports {rx*_flit_valid rx*_flit_data*}]

@@ -21,3 +21,6 @@ export MAX_ROUTING_LAYER = M6
 # port buffers by the hook, strong ones on the outputs
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/rbp_port_pre_global_place.tcl
+
+# link inputs repaired for hold in shift mode, where they have no budget (flow/hooks/post_cts.tcl)
+export LINK_SHIFT_HOLD = 1
