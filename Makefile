@@ -118,7 +118,7 @@ $(BUILD)/%/placed.def: $(BUILD)/%/stamps/placed
 	  TIMING_STAGE=3_place TIMING_REPORT=$(abspath $(BUILD))/$*/reports/place_timing.rpt
 
 # clock tree, routing and the finished layout
-CTS_INPUTS = flow/$*.mk flow/common.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/sram_clock_advance.tcl $($*_SDC)
+CTS_INPUTS = flow/$*.mk flow/common.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/sram_clock_advance.tcl flow/merge_loop.tcl $($*_SDC)
 
 $(BUILD)/%/stamps/cts: FORCE $(BUILD)/%/placed.def
 	@$(call stamp,$(call results,$*)/3_place.odb $(CTS_INPUTS),)
@@ -245,6 +245,7 @@ signoff-layouts:
 	$(MAKE) VIEW_STAGE=6_final $(BUILD)/rbp_port/views/rbp_port.lef
 	$(MAKE) VIEW_STAGE=6_final $(BUILD)/rbp_top/final.def
 	$(MAKE) VIEW_STAGE=6_final handoff
+	$(PYTHON) flow/power_sources.py $(BUILD)/rbp_top/final.def -o signoff/rbp_top.power.toml
 
 signoff: signoff-layouts
 	failed=0; \

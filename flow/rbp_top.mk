@@ -37,8 +37,19 @@ export PLACE_DENSITY = 0.40
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
 # clock tree: the top's core_clk crosses the whole die from its south pin, so its tree is built of SLVT buffers
+# Buffers at most 60 um apart: with longer wires between them, 76 tree pins passed the 90 ps slew limit once routed.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -root_buf BUFx24_ASAP7_75t_SL \
-  -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL"
+  -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" \
+  -distance_between_buffers 60
+
+# Each rx clock runs 2 um from its pin to its partition's. The tree's root buffer, which cannot stand inside
+# the partition, took it 65 um east and back (141 ps), so it is taken out after the tree (flow/hooks/post_cts.tcl).
+export UNBUFFERED_CLOCKS = rx_clk0 rx_clk1 rx_clk2 rx_clk3
 
 # SRAM clock pins up the register tree, 40 ps ahead of their writers (in ps, the library unit)
 export SRAM_CLOCK_LEAD = 40
+export SRAM_CLOCK_REACH = 40
+
+# merge loop of each staging bank, kept free of repair cells (flow/merge_loop.tcl)
+export MERGE_LOOP_REGISTERS = *.u_bank.merge_register* *.u_bank.new_tail_register*
+export MERGE_LOOP_ENDS = *.u_bank.merge_register*

@@ -1,5 +1,21 @@
 # Constraints again with the tree built, then timing repair at both corners
 
+# Clocks that reach a single pin close to their port keep no tree.
+if {[info exists ::env(UNBUFFERED_CLOCKS)]} {
+  foreach clock_port $::env(UNBUFFERED_CLOCKS) {
+    set tree_buffers {}
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $clock_port]] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend tree_buffers $cell
+      }
+    }
+    if {[llength $tree_buffers] > 0} {
+      remove_buffers $tree_buffers
+    }
+  }
+}
+
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -7,10 +23,29 @@ read_sdc $::env(FLOW_SDC)
 # The chains are held for hold repair too, so scan_en is left free in the flow.
 unset_case_analysis [get_ports scan_en]
 
+# Hold repair may use the kit's delay cells, which the platform bars; each gives several times the delay
+# of a BUFx2 for its area.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
 estimate_parasitics -placement
 if {[info exists ::env(SRAM_CLOCK_LEAD)]} {
   source $::env(FLOW_DIR)/sram_clock_advance.tcl
 }
+if {[info exists ::env(MERGE_LOOP_REGISTERS)]} {
+  source $::env(FLOW_DIR)/merge_loop.tcl
+}
 repair_timing_helper
+
+# Link inputs held for shift mode
+# In shift the tester may change a link input at the rx_clk pin's own edge, with no hold budget, and the
+# tree reaches the first link registers about 125 ps later. Their hold is repaired for that case under the
+# functional clock, which has the same tree and hold uncertainty, and the constraints are then read again.
+if {[info exists ::env(LINK_SHIFT_HOLD)]} {
+  set_input_delay -clock rx_clk -min 0.0 [get_ports {rx_flit_valid rx_flit_data*}]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  read_sdc $::env(FLOW_SDC)
+  unset_case_analysis [get_ports scan_en]
+}
+
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,39 @@
+# Merge loop kept free of repair cells
+
+# The loop (merge or new-tail register, bypass mux, byte merge, merge register) must keep its setup after
+# hold repair, so its nets are kept from buffering. Hold delay for paths that join it then goes on their
+# own inputs, ahead of the loop, and SRAM write data branches off it only after the bypass tap.
+set loop_registers [get_cells -hierarchical $::env(MERGE_LOOP_REGISTERS)]
+set loop_ends [get_cells -hierarchical $::env(MERGE_LOOP_ENDS)]
+set launch_pins [get_pins -of_objects $loop_registers -filter "direction == output"]
+set capture_pins [get_pins -of_objects $loop_ends -filter "name == D"]
+
+set downstream [dict create]
+foreach cell [get_fanout -from $launch_pins -only_cells] {
+  dict set downstream [get_full_name $cell] 1
+}
+set inside [dict create]
+foreach cell [get_fanin -to $capture_pins -only_cells] {
+  if {[dict exists $downstream [get_full_name $cell]]} {
+    dict set inside [get_full_name $cell] 1
+  }
+}
+foreach cell $loop_ends {
+  dict set inside [get_full_name $cell] 1
+}
+
+set loop_nets {}
+foreach pin [concat $launch_pins [get_pins -of_objects [get_cells [dict keys $inside]] -filter "direction == output"]] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net == ""} {
+    continue
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[dict exists $inside [get_full_name [get_cells -of_objects $load]]]} {
+      lappend loop_nets $net
+      break
+    }
+  }
+}
+set_dont_touch $loop_nets
+puts "merge loop: [dict size $inside] cells and [llength $loop_nets] nets kept from repair"
