@@ -49,7 +49,7 @@ signoff-checks-top:
 	  $(CHECKS_PENDING),rbp_top/cell_share) || status=1; \
 	$(call checks_write_netlist,rbp_port,$(CHECKS_PORT_LEFS)) || status=1; \
 	$(call checks_write_netlist,rbp_top,$(CHECKS_TOP_LEFS)) || status=1; \
-	$(call checks_run,checks/flat_timing.py --top rbp_top \
+	$(call checks_run,checks/flat_timing.py --top rbp_top --measure slack,clocks,r10 \
 	  --top-netlist $(call checks_netlist,rbp_top) --top-spef $(call results,rbp_top)/6_final.spef \
 	  --port-netlist $(call checks_netlist,rbp_port) --port-spef $(call results,rbp_port)/6_final.spef \
 	  --sdc 'constraints/rbp_top_{mode}.sdc' --sdc 'constraints/rbp_top_flat_{mode}.tcl' \

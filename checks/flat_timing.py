@@ -22,6 +22,8 @@ FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 MACROS = ["fakeregfile_64x64", "fakeram7_64x256", "fakeram7_128x64", "fakeram_256x64", "fakeram7_256x32"]
 PARTITIONS = [f"u_port{n}" for n in range(4)]
 CORE_CLOCKS = ("core_clk", "scan_clk_core")
+FUNCTIONAL = "func"
+SLOW = "SS"
 
 SKEW_PS = 80.0
 CORE_SKEW_PS = 100.0
@@ -147,14 +149,75 @@ def judge_slack(outcome, mode, corner, text):
 
 
 def judge_unconstrained(outcome, mode, corner, text):
+    """Endpoints without a constraint, where one bounded by a path delay alone counts as constrained."""
     found = re.search(r"^UNCONSTRAINED (\d+)$", text, re.M)
-    if not found:
+    listed = re.search(r"^LISTED (\d+) (\d+)$", text, re.M)
+    bounded = re.search(r"^BOUNDED (\d+) ?(.*)$", text, re.M)
+    if not (found and listed and bounded):
         outcome.cannot(f"unconstrained/{mode}/{corner}", "the timer gave no count of unconstrained endpoints")
+        return
+    if listed[1] != listed[2]:
+        outcome.cannot(f"unconstrained/{mode}/{corner}",
+                       f"the timer counted {listed[1]} unconstrained endpoints but listed {listed[2]}")
         return
     count = int(found[1])
     names = re.findall(r"^UNCONSTRAINED_PIN (\S+)$", text, re.M)
-    outcome.item(f"unconstrained/{mode}/{corner}", count == 0, "no unconstrained endpoint" if not count else
-                 f"{count} unconstrained endpoints, such as {', '.join(names[:3])}")
+    text = "no unconstrained endpoint" if not count else f"{count} unconstrained endpoints, such as {', '.join(names[:3])}"
+    if int(bounded[1]):
+        text += f"; {bounded[1]} more bounded only by set_max_delay, such as {', '.join(bounded[2].split()[:3])}"
+    outcome.item(f"unconstrained/{mode}/{corner}", count == 0, text)
+
+
+def number(text):
+    try:
+        value = float(text)
+    except ValueError:
+        return None
+    return value if value == value and abs(value) < 1e9 else None
+
+
+def judge_sram_hold(outcome, corner, text):
+    key = f"r10_sram_hold/{corner}"
+    found = re.search(r"^SRAM_HOLD (\d+) (\d+) (\d+) (\S+) ?(\S*)$", text, re.M)
+    if not found:
+        outcome.cannot(key, "the timer gave no hold slack at the SRAM inputs")
+        return
+    srams, inputs, timed = (int(found[at]) for at in (1, 2, 3))
+    worst = number(found[4])
+    macros = f"{srams} SRAM{'' if srams == 1 else 's'}"
+    if not timed or worst is None:
+        outcome.item(key, False, f"no SRAM input pin is timed ({inputs} input pins on {macros})")
+        return
+    untimed = re.search(r"^SRAM_UNTIMED ?(.*)$", text, re.M)
+    note = f", the others reached by no path, such as {', '.join(untimed[1].split())}" if untimed and untimed[1] else ""
+    outcome.item(key, worst >= 0, f"worst hold slack {worst:.1f} ps at {found[5]}, {timed} of {inputs} input pins "
+                                  f"on {macros} timed{note}")
+
+
+def judge_merge_loop(outcome, text):
+    found = re.search(r"^MERGE_LOOP_SETUP (\d+) (\d+) (\d+) (\S+) ?(\S*)$", text, re.M)
+    if not found:
+        outcome.cannot("r10_merge_loop_setup", "the timer gave no setup slack for the merge loop")
+    else:
+        registers, inputs, reached = (int(found[at]) for at in (1, 2, 3))
+        worst = number(found[4])
+        if not reached or worst is None:
+            outcome.item("r10_merge_loop_setup", False, f"no path found from {registers} loop registers to "
+                                                         f"{inputs} merge_register D pins")
+        else:
+            outcome.item("r10_merge_loop_setup", worst >= 0, f"worst setup slack {worst:.1f} ps at {found[5]}, "
+                                                              f"{reached} of {inputs} merge_register D pins reached "
+                                                              f"from {registers} loop registers")
+    found = re.search(r"^MERGE_LOOP_HOLD_CELLS (\d+) (\d+) ?(.*)$", text, re.M)
+    if not found:
+        outcome.cannot("r10_merge_loop_hold_cells", "the timer gave no cells of the merge loop")
+        return
+    inside, held = int(found[1]), int(found[2])
+    if not inside:
+        outcome.item("r10_merge_loop_hold_cells", False, "no cell found inside the merge loop")
+        return
+    outcome.item("r10_merge_loop_hold_cells", held == 0, f"no hold buffer among {inside} cells of the loop" if not held
+                 else f"{held} hold buffers among {inside} cells of the loop, such as {', '.join(found[3].split()[:3])}")
 
 
 def level_of(pin, partitions):
@@ -210,13 +273,23 @@ def judge_slew(outcome, mode, corner, text, limit):
                  else f"{len(over)} of {len(slews)} clock pins over {limit:g} ps, the worst {over[0][1]} at {over[0][0]:.1f}")
 
 
+def session_measures(measures, mode, corner):
+    """The design review's R10 items: SRAM hold in functional mode at each corner, the merge loop at the slow one."""
+    extra = []
+    if "r10" in measures and mode == FUNCTIONAL:
+        extra.append("sram_hold")
+        if corner == SLOW:
+            extra.append("merge_loop")
+    return [name for name in measures if name != "r10"] + extra
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", default="rbp_top", help="the level at the top of the session")
     parser.add_argument("--modes", default="func,shift")
     parser.add_argument("--corners", default="SS,FF,TT")
     parser.add_argument("--tree-corners", default="SS", help="corners at which insertion delay and skew are judged")
-    parser.add_argument("--measure", default="slack,clocks", help="slack, clocks or both")
+    parser.add_argument("--measure", default="slack,clocks", help="any of slack, clocks and r10 (the top's R10 items)")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--top-spef", required=True, help="{corner} stands for the corner where each has its own")
     parser.add_argument("--port-netlist")
@@ -242,6 +315,13 @@ def main():
     if "{corner}" not in args.top_spef and len(args.corners.split(",")) > 1:
         print("NOTE: one extraction serves every corner, so only the cells change from corner to corner")
     runs = [(mode, corner) for mode in args.modes.split(",") for corner in args.corners.split(",")]
+    if "r10" in measures:
+        for corner in args.corners.split(","):
+            if (FUNCTIONAL, corner) not in runs:
+                outcome.cannot(f"r10_sram_hold/{corner}", f"the {FUNCTIONAL} mode is not run")
+        if (FUNCTIONAL, SLOW) not in runs:
+            outcome.cannot("r10_merge_loop_setup", f"the {FUNCTIONAL} mode is not run at {SLOW}")
+            outcome.cannot("r10_merge_loop_hold_cells", f"the {FUNCTIONAL} mode is not run at {SLOW}")
     libs = {}
     for corner in args.corners.split(","):
         try:
@@ -249,7 +329,7 @@ def main():
         except (ReadError, OSError) as error:
             libs[corner] = error
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = {run: pool.submit(session, args, *run, measures, libs[run[1]]) for run in runs
+        futures = {run: pool.submit(session, args, *run, session_measures(measures, *run), libs[run[1]]) for run in runs
                    if not isinstance(libs[run[1]], Exception)}
     for mode, corner in runs:
         try:
@@ -261,6 +341,10 @@ def main():
             outcome.cannot(f"{mode}/{corner}", str(error))
             continue
         judge_unconstrained(outcome, mode, corner, text)
+        if "sram_hold" in session_measures(measures, mode, corner):
+            judge_sram_hold(outcome, corner, text)
+        if "merge_loop" in session_measures(measures, mode, corner):
+            judge_merge_loop(outcome, text)
         if "slack" in measures:
             judge_slack(outcome, mode, corner, text)
         if "clocks" in measures:

@@ -14,10 +14,14 @@ def floorplan(level, layout, settings, *more):
     return ["checks/floorplan_scan.py", "--level", level, "--def", f"{CASES}/{layout}", "--settings", f"{CASES}/{settings}", *more]
 
 
-def flat(name, port="port.v", port_spef="port.spef", sdc="flat", more=(), top_spef="top.spef"):
-    return ["checks/flat_timing.py", "--corners", "SS", "--top-netlist", f"{FLAT}/top.v", "--top-spef", f"{FLAT}/{top_spef}",
+def flat(name, port="port.v", port_spef="port.spef", sdc="flat", more=(), top_spef="top.spef", top="top.v"):
+    return ["checks/flat_timing.py", "--corners", "SS", "--top-netlist", f"{FLAT}/{top}", "--top-spef", f"{FLAT}/{top_spef}",
             "--port-netlist", f"{FLAT}/{port}", "--port-spef", f"{FLAT}/{port_spef}", "--partitions", "u_port0",
             "--sdc", f"{FLAT}/{sdc}_{{mode}}.sdc", "--out", f"build/checks2/cases/{name}", *more]
+
+
+def bank(name, top="bank_top", sdc="bank"):
+    return flat(name, sdc=sdc, top=f"{top}.v", top_spef=f"{top}.spef", more=("--modes", "func", "--measure", "slack,r10"))
 
 
 def cells(level, layout, *more):
@@ -59,6 +63,20 @@ RUNS = [
     ("net without parasitics", flat("bare", "port.v", "port_without_n2.spef"), 1, "have no parasitics, such as u_port0/u_second/QN"),
     ("top input without parasitics", flat("bare_top", top_spef="top_without_d.spef"), 1, "have no parasitics, such as d "),
     ("missing parasitics", flat("missing", "port.v", "port_{corner}.spef"), 1, "port_SS.spef is missing"),
+    ("merge loop, SRAM and strap as planned", bank("bank"), 0, "flat_timing rbp_top: PASS"),
+    ("strap bounded only by its max delay", bank("bank"), 0,
+     "no unconstrained endpoint; 1 more bounded only by set_max_delay, such as u_ring.u_port_sync.stage1[0]$_DFF_P_/D"),
+    ("strap without its max delay", bank("bank_unbounded", sdc="bank_unbounded"), 1,
+     "FAIL flat_timing/rbp_top/unconstrained/func/SS: 1 unconstrained endpoints, such as u_ring.u_port_sync.stage1[0]$_DFF_P_/D"),
+    ("SRAM clock behind a buffer chain", bank("bank_late_sram", "bank_top_late_sram"), 1,
+     "FAIL flat_timing/rbp_top/r10_sram_hold/SS: worst hold slack -"),
+    ("merge loop at a 40 ps clock", bank("bank_fast", sdc="bank_fast"), 1, "FAIL flat_timing/rbp_top/r10_merge_loop_setup: worst setup slack -"),
+    ("hold buffer inside the merge loop", bank("bank_hold_cell", "bank_top_hold_cell"), 1,
+     "FAIL flat_timing/rbp_top/r10_merge_loop_hold_cells: 1 hold buffers among 4 cells of the loop, such as hold1"),
+    ("no SRAM to time", flat("bank_absent", more=("--modes", "func", "--measure", "slack,r10")), 1,
+     "FAIL flat_timing/rbp_top/r10_sram_hold/SS: no SRAM input pin is timed"),
+    ("no merge loop to time", flat("bank_absent", more=("--modes", "func", "--measure", "slack,r10")), 1,
+     "FAIL flat_timing/rbp_top/r10_merge_loop_setup: no path found"),
     ("skew held open as pending", flat("skewed", "port_skewed.v", "port_skewed.spef", more=("--modes", "func", "--pending", f"{FLAT}/pending_skew")),
      1, "OPEN flat_timing/rbp_top/skew/func/SS/core_clk/flat"),
 ]

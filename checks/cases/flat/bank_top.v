@@ -1,0 +1,37 @@
+module rbp_top (core_clk, rx_clk0, scan_en, enable, d, port_id, q);
+  input core_clk;
+  input rx_clk0;
+  input scan_en;
+  input enable;
+  input d;
+  input port_id;
+  output q;
+  wire gated_clk;
+  wire n1;
+  wire tail;
+  wire tail_held;
+  wire merge;
+  wire merge_next;
+  wire merge_held;
+  wire enable_held;
+  wire observed;
+  wire strap;
+  wire sram_data;
+  wire sram_late;
+  wire sram_in;
+  ICGx1_ASAP7_75t_R u_gate (.CLK(core_clk), .ENA(enable), .SE(scan_en), .GCLK(gated_clk));
+  DFFHQNx1_ASAP7_75t_R u_input (.CLK(gated_clk), .D(d), .QN(n1));
+  rbp_port u_port0 (.core_clk(core_clk), .rx_clk(rx_clk0), .d(n1), .q(q));
+  DFFHQNx1_ASAP7_75t_R \u_ring.u_port_sync.stage1[0]$_DFF_P_ (.CLK(core_clk), .D(port_id), .QN(strap));
+  DFFHQNx1_ASAP7_75t_R \u_staging.g_bank[0].u_bank.new_tail_register[0]$_DFF_P_ (.CLK(core_clk), .D(n1), .QN(tail));
+  DFFHQNx1_ASAP7_75t_R \u_staging.g_bank[0].u_bank.merge_register[0]$_DFFE_PP_ (.CLK(core_clk), .D(merge_next), .QN(merge));
+  NAND3xp33_ASAP7_75t_R u_merge_next (.A(tail), .B(merge), .C(enable_held), .Y(merge_next));
+  BUFx2_ASAP7_75t_R hold2 (.A(enable), .Y(enable_held));
+  BUFx2_ASAP7_75t_R hold3 (.A(merge), .Y(merge_held));
+  DFFHQNx1_ASAP7_75t_R u_observe (.CLK(core_clk), .D(merge_held), .QN(observed));
+  DFFHQNx1_ASAP7_75t_R u_sram_data (.CLK(core_clk), .D(n1), .QN(sram_data));
+  BUFx2_ASAP7_75t_R u_sram_delay0 (.A(sram_data), .Y(sram_late));
+  BUFx12f_ASAP7_75t_R u_sram_delay1 (.A(sram_late), .Y(sram_in));
+  fakeram7_256x32 \u_staging.g_bank[0].u_bank.g_row[0].u_left.u_macro (.clk(core_clk), .we_in(sram_in), .ce_in(sram_in), .addr_in({sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in}),
+    .wd_in({sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in, sram_in}));
+endmodule
