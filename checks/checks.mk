@@ -3,6 +3,7 @@
 CHECKS_BUILD = $(BUILD)/checks2
 CHECKS_JOBS = 3
 CHECKS_PENDING = --pending signoff/pending
+CHECKS_TOP_MEASURES = slack,clocks,r10
 CHECKS_PORT_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(rbp_port_MACRO_LEF)
 CHECKS_TOP_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(rbp_top_MACRO_LEF) $(BUILD)/rbp_port/views/rbp_port.lef
 
@@ -32,7 +33,7 @@ signoff-checks-port:
 	$(call checks_run,checks/cell_share.py --level rbp_port --def $(BUILD)/rbp_port/final.def \
 	  $(CHECKS_PENDING),rbp_port/cell_share) || status=1; \
 	$(call checks_write_netlist,rbp_port,$(CHECKS_PORT_LEFS)) || status=1; \
-	$(call checks_run,checks/flat_timing.py --top rbp_port --partitions '' --measure clocks \
+	$(call checks_run,checks/flat_timing.py --sta $(LAYOUT) --top rbp_port --partitions '' --measure clocks \
 	  --top-netlist $(call checks_netlist,rbp_port) --top-spef $(call results,rbp_port)/6_final.spef \
 	  --sdc 'constraints/rbp_port_{mode}.sdc' --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/rbp_port/timing \
 	  $(CHECKS_PENDING),rbp_port/flat_timing) || status=1; \
@@ -49,7 +50,7 @@ signoff-checks-top:
 	  $(CHECKS_PENDING),rbp_top/cell_share) || status=1; \
 	$(call checks_write_netlist,rbp_port,$(CHECKS_PORT_LEFS)) || status=1; \
 	$(call checks_write_netlist,rbp_top,$(CHECKS_TOP_LEFS)) || status=1; \
-	$(call checks_run,checks/flat_timing.py --top rbp_top --measure slack,clocks,r10 \
+	$(call checks_run,checks/flat_timing.py --sta $(LAYOUT) --top rbp_top --measure $(CHECKS_TOP_MEASURES) \
 	  --top-netlist $(call checks_netlist,rbp_top) --top-spef $(call results,rbp_top)/6_final.spef \
 	  --port-netlist $(call checks_netlist,rbp_port) --port-spef $(call results,rbp_port)/6_final.spef \
 	  --sdc 'constraints/rbp_top_{mode}.sdc' --sdc 'constraints/rbp_top_flat_{mode}.tcl' \
@@ -65,7 +66,7 @@ checks-top-trial:
 	$(call checks_write_netlist,rbp_port,$(CHECKS_PORT_LEFS))
 	NETLIST_LEFS="$(CHECKS_TOP_LEFS)" NETLIST_DEF=$(CHECKS_TRIAL_DEF) NETLIST_FILE=$(CHECKS_BUILD)/rbp_top/trial/top.v \
 	  $(LAYOUT) -no_init -no_splash -exit -threads 1 checks/write_netlist.tcl > $(CHECKS_BUILD)/rbp_top/trial/netlist.log 2>&1
-	$(call checks_run,checks/flat_timing.py --top rbp_top --corners SS --no-parasitics \
+	$(call checks_run,checks/flat_timing.py --sta $(LAYOUT) --top rbp_top --corners SS --no-parasitics \
 	  --top-netlist $(CHECKS_BUILD)/rbp_top/trial/top.v --top-spef none \
 	  --port-netlist $(call checks_netlist,rbp_port) --port-spef none \
 	  --sdc 'constraints/rbp_top_{mode}.sdc' --sdc 'constraints/rbp_top_flat_{mode}.tcl' \

@@ -44,24 +44,36 @@ puts "UNANNOTATED [llength $bare] [lrange $bare 0 4]"
 
 # Unconstrained endpoints
 # The timer lists an endpoint reached only under set_max_delay (such as a tied strap without an input delay) as
-# unconstrained. It is bounded, so it is counted apart.
+# unconstrained. It is bounded, so it is counted apart. An input port that drives nothing ends no path, although
+# some timers list it, so it is counted apart too.
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
 set count 0
 regexp {There (?:are|is) (\d+) unconstrained endpoint} $text -> count
 set free {}
 set bounded {}
+set unread {}
 foreach line [split $text "\n"] {
     if {![regexp {^\s+(\S+)$} $line -> name]} continue
     set pin [sta::find_pin $name]
-    set limited 0
-    if {$pin ne "NULL" && $pin ne ""} {
-        foreach end [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
-            if {[$end is_path_delay]} { set limited 1 }
+    if {$pin eq "NULL" || $pin eq ""} {
+        lappend free $name
+        continue
+    }
+    if {[string first / $name] < 0 && [get_property $pin direction] eq "input"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || ![llength [get_pins -quiet -of_objects $net]]} {
+            lappend unread $name
+            continue
         }
+    }
+    set limited 0
+    foreach end [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        if {[$end is_path_delay]} { set limited 1 }
     }
     if {$limited} { lappend bounded $name } else { lappend free $name }
 }
-puts "LISTED $count [expr {[llength $free] + [llength $bounded]}]"
+puts "LISTED $count [expr {[llength $free] + [llength $bounded] + [llength $unread]}]"
+puts "UNREAD [llength $unread] [join [lrange $unread 0 4]]"
 puts "UNCONSTRAINED [llength $free]"
 foreach name [lrange $free 0 4] {
     puts "UNCONSTRAINED_PIN $name"

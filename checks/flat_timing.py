@@ -113,7 +113,7 @@ def session(args, mode, corner, measures, libs):
     script_file = log.with_suffix(".tcl")
     script_file.write_text(script)
     try:
-        result = subprocess.run([args.sta, "-no_init", "-exit", str(script_file)], capture_output=True, text=True,
+        result = subprocess.run([args.sta, "-no_init", "-threads", "1", "-exit", str(script_file)], capture_output=True, text=True,
                                 timeout=args.timeout)
     except FileNotFoundError as error:
         raise ReadError(f"the timer {args.sta} is not installed") from error
@@ -125,9 +125,10 @@ def session(args, mode, corner, measures, libs):
     if result.returncode or errors or "SESSION DONE" not in result.stdout:
         reason = errors[0] if errors else f"exit {result.returncode}"
         raise ReadError(f"{mode} at {corner} did not finish: {reason} (see {log})")
-    lost = re.findall(r"^Warning \d+: (\S+\.spef line \d+, .* not found\.)", output, re.M)
+    # A warning that names a parasitics file most often means a net or pin that the netlist lacks.
+    lost = [line.strip() for line in output.splitlines() if "warning" in line.lower() and any(path in line for path in spefs)]
     if lost:
-        raise ReadError(f"{len(lost)} parasitics of {mode} at {corner} land on nothing, such as {lost[0]} (see {log})")
+        raise ReadError(f"{len(lost)} warnings on the parasitics of {mode} at {corner}, such as {lost[0]} (see {log})")
     bare = re.search(r"^UNANNOTATED (\d+) ?(.*)$", result.stdout, re.M)
     if not args.no_parasitics and (not bare or int(bare[1])):
         raise ReadError(f"{bare[1] if bare else 'an unknown number of'} drivers of {mode} at {corner} have no parasitics, "
@@ -153,7 +154,8 @@ def judge_unconstrained(outcome, mode, corner, text):
     found = re.search(r"^UNCONSTRAINED (\d+)$", text, re.M)
     listed = re.search(r"^LISTED (\d+) (\d+)$", text, re.M)
     bounded = re.search(r"^BOUNDED (\d+) ?(.*)$", text, re.M)
-    if not (found and listed and bounded):
+    unread = re.search(r"^UNREAD (\d+) ?(.*)$", text, re.M)
+    if not (found and listed and bounded and unread):
         outcome.cannot(f"unconstrained/{mode}/{corner}", "the timer gave no count of unconstrained endpoints")
         return
     if listed[1] != listed[2]:
@@ -165,6 +167,8 @@ def judge_unconstrained(outcome, mode, corner, text):
     text = "no unconstrained endpoint" if not count else f"{count} unconstrained endpoints, such as {', '.join(names[:3])}"
     if int(bounded[1]):
         text += f"; {bounded[1]} more bounded only by set_max_delay, such as {', '.join(bounded[2].split()[:3])}"
+    if int(unread[1]):
+        text += f"; {unread[1]} input ports drive nothing, such as {', '.join(unread[2].split()[:3])}"
     outcome.item(f"unconstrained/{mode}/{corner}", count == 0, text)
 
 

@@ -62,6 +62,8 @@ RUNS = [
      "FAIL flat_timing/rbp_top/unconstrained/func/SS: 1 unconstrained"),
     ("net without parasitics", flat("bare", "port.v", "port_without_n2.spef"), 1, "have no parasitics, such as u_port0/u_second/QN"),
     ("top input without parasitics", flat("bare_top", top_spef="top_without_d.spef"), 1, "have no parasitics, such as d "),
+    ("parasitics of a net the netlist lacks", flat("ghost", "port.v", "port_ghost.spef", more=("--modes", "func")), 1,
+     "warnings on the parasitics of func at SS"),
     ("missing parasitics", flat("missing", "port.v", "port_{corner}.spef"), 1, "port_SS.spef is missing"),
     ("merge loop, SRAM and strap as planned", bank("bank"), 0, "flat_timing rbp_top: PASS"),
     ("strap bounded only by its max delay", bank("bank"), 0,

@@ -29,7 +29,7 @@ def spef(design, nets):
         lines += [f"*D_NET {name} {cap:g}", "*CONN"]
         for end, way in [(driver, "I" if driver.startswith("@") else "O")] + [(load, "O" if load.startswith("@") else "I") for load in loads]:
             lines.append(f"*P {end[1:]} {way}" if end.startswith("@") else f"*I {node(end)} {way}")
-        lines += ["*CAP", f"1 {node(driver)} {cap / 2:g}"]
+        lines += ["*CAP", f"1 {node(driver)} {cap / 2 if loads else cap:g}"]
         lines += [f"{at + 2} {node(load)} {cap / 2 / len(loads):g}" for at, load in enumerate(loads)]
         lines += ["*RES"] + [f"{at + 1} {node(driver)} {node(load)} {resistance:g}" for at, load in enumerate(loads)]
         lines += ["*END", ""]
@@ -85,6 +85,7 @@ endmodule
 
 # The top with a staging bank's merge loop, one SRAM and a tied strap
 # hold2 and hold3 lie beside the loop, on its enable and on its observer, and must not be counted in it.
+# The spare input is read by nothing, and its pin's own wire is extracted.
 BANK = "u_staging.g_bank[0].u_bank"
 TAIL = f"{BANK}.new_tail_register[0]$_DFF_P_"
 MERGE = f"{BANK}.merge_register[0]$_DFFE_PP_"
@@ -106,6 +107,7 @@ BANK_TOP = [net for net in TOP if net[0] not in ("core_clk", "enable", "n1")] + 
     ("sram_data", "u_sram_data:QN", ["u_sram_delay0:A"], 0.4, 20),
     ("sram_late", "u_sram_delay0:Y", ["u_sram_delay1:A"], 0.4, 20),
     ("sram_in", "u_sram_delay1:Y", [f"{SRAM}:{pin}" for pin in SRAM_INPUTS], 4.0, 20),
+    ("spare[0]", "@spare[0]", [], 0.1, 20),
 ]
 
 # a hold buffer inside the merge loop
@@ -119,13 +121,14 @@ BANK_LATE_SRAM = [net for net in BANK_TOP if net[0] != "core_clk"] + [
     (f"sram_clock{at + 1}", f"u_sram_clock{at}:Y", [f"u_sram_clock{at + 1}:A" if at + 1 < CHAIN else f"{SRAM}:clk"], 0.4, 20)
     for at in range(CHAIN)]
 
-BANK_TOP_V = """module rbp_top (core_clk, rx_clk0, scan_en, enable, d, port_id, q);
+BANK_TOP_V = """module rbp_top (core_clk, rx_clk0, scan_en, enable, d, port_id, spare, q);
   input core_clk;
   input rx_clk0;
   input scan_en;
   input enable;
   input d;
   input port_id;
+  input [1:0] spare;
   output q;
   wire gated_clk;
   wire n1;
@@ -180,6 +183,7 @@ def main():
     (HERE / "top_without_d.spef").write_text(spef("rbp_top", [net for net in TOP if net[0] != "d"]))
     (HERE / "port.spef").write_text(spef("rbp_port", PORT))
     (HERE / "port_without_n2.spef").write_text(spef("rbp_port", [net for net in PORT if net[0] != "n2"]))
+    (HERE / "port_ghost.spef").write_text(spef("rbp_port", PORT + [("ghost", "u_nothing:Y", ["u_first:D"], 0.4, 20)]))
     (HERE / "port_skewed.spef").write_text(spef("rbp_port", SKEWED))
     (HERE / "port_slow_clock.spef").write_text(spef("rbp_port", SLOW))
     (HERE / "port_unclocked.spef").write_text(spef("rbp_port", UNCLOCKED))

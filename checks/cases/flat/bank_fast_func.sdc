@@ -5,6 +5,7 @@ set_propagated_clock [all_clocks]
 set_max_transition 90.0 -clock_path [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_input_delay -clock core_clk 100.0 [get_ports {d enable}]
+set_input_delay -clock core_clk -reference_pin [get_pins u_observe/CLK] 100.0 [get_ports spare*]
 set_output_delay -clock rx_clk0 100.0 [get_ports q]
 
 # The link register takes its data from core_clk through a synchroniser in the real partition.

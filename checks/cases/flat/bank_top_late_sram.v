@@ -1,10 +1,11 @@
-module rbp_top (core_clk, rx_clk0, scan_en, enable, d, port_id, q);
+module rbp_top (core_clk, rx_clk0, scan_en, enable, d, port_id, spare, q);
   input core_clk;
   input rx_clk0;
   input scan_en;
   input enable;
   input d;
   input port_id;
+  input [1:0] spare;
   output q;
   wire gated_clk;
   wire n1;
