@@ -164,12 +164,12 @@ def judge_unconstrained(outcome, mode, corner, text):
         return
     count = int(found[1])
     names = re.findall(r"^UNCONSTRAINED_PIN (\S+)$", text, re.M)
-    text = "no unconstrained endpoint" if not count else f"{count} unconstrained endpoints, such as {', '.join(names[:3])}"
+    note = "no unconstrained endpoint" if not count else f"{count} unconstrained endpoints, such as {', '.join(names[:3])}"
     if int(bounded[1]):
-        text += f"; {bounded[1]} more bounded only by set_max_delay, such as {', '.join(bounded[2].split()[:3])}"
+        note += f"; {bounded[1]} more bounded only by set_max_delay, such as {', '.join(bounded[2].split()[:3])}"
     if int(unread[1]):
-        text += f"; {unread[1]} input ports drive nothing, such as {', '.join(unread[2].split()[:3])}"
-    outcome.item(f"unconstrained/{mode}/{corner}", count == 0, text)
+        note += f"; {unread[1]} input ports drive nothing, such as {', '.join(unread[2].split()[:3])}"
+    outcome.item(f"unconstrained/{mode}/{corner}", count == 0, note)
 
 
 def number(text):
