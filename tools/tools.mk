@@ -26,7 +26,8 @@ define synthesize
 endef
 
 # layout runs through the flow scripts with the router as its OpenROAD
-LAYOUT_VARIABLES := OPENROAD_EXE=$(LAYOUT) LAYOUT_SETTINGS_TCL=$(CURDIR)/tools/layout_settings.tcl
+LAYOUT_VARIABLES := OPENROAD_EXE=$(LAYOUT) LAYOUT_SETTINGS_TCL=$(CURDIR)/tools/layout_settings.tcl \
+  ROUTED_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl
 
 versions:
 	@$(SYNTHESIS) --version
