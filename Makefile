@@ -118,7 +118,7 @@ $(BUILD)/%/placed.def: $(BUILD)/%/stamps/placed
 	  TIMING_STAGE=3_place TIMING_REPORT=$(abspath $(BUILD))/$*/reports/place_timing.rpt
 
 # clock tree, routing and the finished layout
-CTS_INPUTS = flow/$*.mk flow/common.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/sram_clock_advance.tcl flow/merge_loop.tcl $($*_SDC)
+CTS_INPUTS = flow/$*.mk flow/common.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/merge_loop.tcl $($*_SDC)
 
 $(BUILD)/%/stamps/cts: FORCE $(BUILD)/%/placed.def
 	@$(call stamp,$(call results,$*)/3_place.odb $(CTS_INPUTS),)
@@ -128,7 +128,7 @@ $(BUILD)/%/cts.def: $(BUILD)/%/stamps/cts
 	$(call write_def,$(call results,$*)/4_cts.odb,$@)
 
 $(BUILD)/%/stamps/route: FORCE $(BUILD)/%/cts.def
-	@$(call stamp,$(call results,$*)/4_cts.odb flow/$*.mk flow/common.mk,)
+	@$(call stamp,$(call results,$*)/4_cts.odb flow/$*.mk flow/common.mk flow/hooks/pre_fillcell.tcl tools/routed_repair.tcl,)
 
 $(BUILD)/%/routed.def: $(BUILD)/%/stamps/route
 	$(call orfs,$*) do-route
@@ -188,6 +188,19 @@ doc/images/rbp_top_placed.png: PICTURE_RESOLUTION := 0.2
 doc/images/rbp_port_placed.png: PICTURE_SCALE := 70%
 doc/images/rbp_top_placed.png: PICTURE_SCALE := 45%
 
+doc/images/rbp_top_routed.png: PICTURE_LEFS += $(BUILD)/rbp_port/views/rbp_port.lef
+doc/images/rbp_port_routed.png: PICTURE_RESOLUTION := 0.08
+doc/images/rbp_top_routed.png: PICTURE_RESOLUTION := 0.2
+doc/images/rbp_port_routed.png: PICTURE_SCALE := 70%
+doc/images/rbp_top_routed.png: PICTURE_SCALE := 45%
+
+doc/images/%_routed.png: $(BUILD)/%/final.def flow/picture.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $(BUILD))/$*/picture_routed.png \
+	  PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1
+	convert $(BUILD)/$*/picture_routed.png -resize $(PICTURE_SCALE) -colors 32 $@
+
 doc/images/%_placed.png: $(BUILD)/%/placed.def flow/picture.tcl
 	mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $(BUILD))/$*/picture.png \
@@ -215,8 +228,9 @@ ci-flow: $(BUILD)/rbp_port/placed.def
 	$(call check_placed,rbp_port,3_place,shift)
 	$(call check_placed,rbp_port,3_place,func,CHECK_OTHER_MODES=shift)
 
-.PHONY: images
+.PHONY: images routed-images
 images: doc/images/rbp_port_placed.png doc/images/rbp_top_placed.png
+routed-images: doc/images/rbp_port_routed.png doc/images/rbp_top_routed.png
 
 # Staging bank trials: the top synthesized with 1, 2 and 4 banks, counted with four partitions
 STAGING_TRIALS := 1 2 4
@@ -236,8 +250,9 @@ staging-trials: $(BUILD)/rbp_port/synth.v
 	  echo "banks $$banks partition $$partition top $$top"; \
 	done | tee $(BUILD)/staging_trials/counts.txt
 
-# sign-off: every level to GDS with its hand-off views, the sign-off command on each and the own target checks.
-# Each of the three parts runs even when one before it fails, and make fails at the end if any did.
+# sign-off: every level to GDS with its hand-off views, the sign-off command on each, the own target checks,
+# the scan shift simulation of both finished levels and the four-state reset check of the RTL and of the
+# synthesized netlists. Each part runs even when one before it fails, and make fails at the end if any did.
 SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: signoff signoff-layouts
 signoff-layouts:
@@ -252,6 +267,10 @@ signoff: signoff-layouts
 	signoff run signoff/rbp_port.toml -j 4 --out $(SIGNOFF_OUT)/rbp_port || failed=1; \
 	signoff run signoff/rbp_top.toml -j 4 --out $(SIGNOFF_OUT)/rbp_top || failed=1; \
 	$(MAKE) signoff-checks || failed=1; \
+	$(MAKE) scan-sim-port STAGE=final || failed=1; \
+	$(MAKE) scan-sim-top STAGE=final || failed=1; \
+	$(MAKE) xcheck || failed=1; \
+	$(MAKE) xcheck-synth || failed=1; \
 	exit $$failed
 
 .PHONY: model

@@ -46,3 +46,6 @@ export MIN_ROUTING_LAYER = M2
 # reached the top's flops at 425 to 520 ps against the 300 to 360 ps planned.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -root_buf BUFx24_ASAP7_75t_L \
   -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
+
+# repair on the routed design, before the fill
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/hooks/pre_fillcell.tcl

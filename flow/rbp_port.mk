@@ -22,5 +22,7 @@ export MAX_ROUTING_LAYER = M6
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/rbp_port_pre_global_place.tcl
 
-# link inputs repaired for hold in shift mode, where they have no budget (flow/hooks/post_cts.tcl)
-export LINK_SHIFT_HOLD = 1
+# link inputs repaired for hold in shift mode, where they have no budget at the pin (flow/hooks/post_cts.tcl)
+export SHIFT_HOLD_INPUTS = rx_flit_valid rx_flit_data*
+export SHIFT_HOLD_CLOCK = rx_clk
+export SHIFT_HOLD_REFERENCE = pin

@@ -46,10 +46,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -root_
 # the partition, took it 65 um east and back (141 ps), so it is taken out after the tree (flow/hooks/post_cts.tcl).
 export UNBUFFERED_CLOCKS = rx_clk0 rx_clk1 rx_clk2 rx_clk3
 
-# SRAM clock pins up the register tree, 40 ps ahead of their writers (in ps, the library unit)
-export SRAM_CLOCK_LEAD = 40
-export SRAM_CLOCK_REACH = 40
 
 # merge loop of each staging bank, kept free of repair cells (flow/merge_loop.tcl)
 export MERGE_LOOP_REGISTERS = *.u_bank.merge_register* *.u_bank.new_tail_register*
 export MERGE_LOOP_ENDS = *.u_bank.merge_register*
+
+# ring inputs repaired for hold in shift mode, where they have no budget at the mean arrival (flow/hooks/post_cts.tcl)
+export SHIFT_HOLD_INPUTS = ring_in_*
+export SHIFT_HOLD_CLOCK = ring_clk
+export SHIFT_HOLD_REFERENCE = mean

@@ -33,7 +33,12 @@ if {[llength $west] > 0} {
 set east [ports_matching mesh_*]
 set ring [lsort -dictionary [lmap name [ports_matching ring_in_*] {string range $name 8 end}]]
 set south [concat [lmap bit $ring {string cat ring_in_ $bit}] [lmap bit $ring {string cat ring_out_ $bit}] \
-  ring_clk ring_rst_n core_clk core_rst_n scan_en test_mode [ports_matching scan_in*] [ports_matching scan_out*]]
+  ring_clk ring_rst_n core_rst_n scan_en test_mode [ports_matching scan_in*] [ports_matching scan_out*]]
+
+# core_clk enters at the middle of the south edge, where its trunk is shortest to the whole die. Near the
+# data column it took five buffers to reach the middle of the die.
+set middle [expr {[llength $south] / 2}]
+set south [linsert $south $middle core_clk]
 
 set placed [expr {[llength [ports_matching rx*]] + [llength $east] + [llength $south]}]
 set ports [llength [ports_matching *]]

@@ -28,20 +28,23 @@ unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 estimate_parasitics -placement
-if {[info exists ::env(SRAM_CLOCK_LEAD)]} {
-  source $::env(FLOW_DIR)/sram_clock_advance.tcl
-}
 if {[info exists ::env(MERGE_LOOP_REGISTERS)]} {
   source $::env(FLOW_DIR)/merge_loop.tcl
 }
 repair_timing_helper
 
-# Link inputs held for shift mode
-# In shift the tester may change a link input at the rx_clk pin's own edge, with no hold budget, and the
-# tree reaches the first link registers about 125 ps later. Their hold is repaired for that case under the
-# functional clock, which has the same tree and hold uncertainty, and the constraints are then read again.
-if {[info exists ::env(LINK_SHIFT_HOLD)]} {
-  set_input_delay -clock rx_clk -min 0.0 [get_ports {rx_flit_valid rx_flit_data*}]
+# Inputs held for shift mode
+# In shift the tester may change an input at the clock's edge itself, with no hold budget (at the pin for the
+# links, at the mean arrival for the ring), where functional mode gives it one. Their hold is repaired for that
+# case under the functional clock, which has the same tree and hold uncertainty, and the constraints are read
+# again after.
+if {[info exists ::env(SHIFT_HOLD_INPUTS)]} {
+  set shift_inputs [get_ports $::env(SHIFT_HOLD_INPUTS)]
+  if {$::env(SHIFT_HOLD_REFERENCE) == "mean"} {
+    set_input_delay {*}[at_mean_arrival $::env(SHIFT_HOLD_CLOCK)] -min 0.0 $shift_inputs
+  } else {
+    set_input_delay -clock $::env(SHIFT_HOLD_CLOCK) -min 0.0 $shift_inputs
+  }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   read_sdc $::env(FLOW_SDC)
   unset_case_analysis [get_ports scan_en]
