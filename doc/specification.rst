@@ -544,10 +544,17 @@ Hold plan
 Hold is the main risk, and each fix is planned at its cause.
 
 * The SRAM inputs need 50 ps of hold at every corner, because their views are
-  typical-only, and the top has about 2,400 such pins. Each SRAM's clock pin is
-  placed a little ahead of the registers that write it, which the read side
-  (218 ps clock to output) pays for easily. Any delay left over goes on
-  ``wd_in`` after the branch to the bypass mux, outside the merge loop.
+  typical-only, and the top has about 2,400 such pins. The SRAM clock pins hang
+  on the register tree, balanced with the registers that write them. Moving
+  each SRAM's clock pin up the tree, ahead of its writers, was tried in layout:
+  it saved no hold buffers (3,309 against 3,283 after the tree) and the long
+  branches broke the 90 ps clock slew limit, so the pins stay balanced. Hold at
+  the SRAM inputs is met by delay cells on ``wd_in`` and the other inputs,
+  after the branch to the bypass mux, outside the merge loop.
+* In shift mode the link inputs (at the rx_clk pin) and the ring inputs (at the
+  ring_clk mean arrival) have no hold budget, where functional mode gives them
+  350 ps and 2 ns. Their hold is repaired for the shift case with delay cells at
+  those inputs, which the functional setup budgets pay for easily.
 * The registers behind the 512-bit SRAM outputs, and the partition-to-top
   buses, are flop-to-flop paths with little logic. Both are held inside the
   cross-level skew window, and any delay cells go at endpoints outside the
@@ -559,7 +566,8 @@ Hold is the main risk, and each fix is planned at its cause.
   tree. The crossing between the sides is asynchronous and is bounded for
   setup only.
 * Scan crossings between trees get lockup latches.
-* Nothing is ever added inside the merge loop.
+* Nothing is ever added inside the merge loop. The layout keeps the loop's nets
+  from every repair, and the flat timing check counts the delay cells inside it.
 
 Hold buffers must stay under 8% of cell area in each partition and 10% at the
 top (see "Sizes and margins").
