@@ -109,6 +109,16 @@ floorplan_scan() {
     python3 checks/floorplan_scan.py --level rbp_port --def build/rbp_port/placed.def --settings flow/rbp_port.mk --pending signoff/pending
 }
 
+scan_shift() {
+    needs build/rbp_port/placed.def || return 1
+    make scan-sim-port && make scan-sim-bad
+}
+
+reset_unknowns() {
+    needs tb/scan.mk || return 1
+    make xcheck && make xcheck-bad
+}
+
 model_tests() {
     needs tests || return 1
     python3 -m pytest -q -p no:cacheprovider tests
@@ -132,6 +142,8 @@ step early_rbp_port early rbp_port build/rbp_port/placed.def
 step top_synthesis top_synthesis
 step early_rbp_top early rbp_top build/rbp_top/synth.v
 step floorplan_scan floorplan_scan
+step scan_shift scan_shift
+step reset_unknowns reset_unknowns
 
 # own checks and the reference model
 step model_tests model_tests
