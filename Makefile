@@ -118,7 +118,8 @@ $(BUILD)/%/placed.def: $(BUILD)/%/stamps/placed
 	  TIMING_STAGE=3_place TIMING_REPORT=$(abspath $(BUILD))/$*/reports/place_timing.rpt
 
 # clock tree, routing and the finished layout
-CTS_INPUTS = flow/$*.mk flow/common.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/merge_loop.tcl $($*_SDC)
+CTS_INPUTS = flow/$*.mk flow/common.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl $($*_CTS_INPUTS) $($*_SDC)
+rbp_top_CTS_INPUTS := flow/merge_loop.tcl
 
 $(BUILD)/%/stamps/cts: FORCE $(BUILD)/%/placed.def
 	@$(call stamp,$(call results,$*)/3_place.odb $(CTS_INPUTS),)

@@ -12,9 +12,12 @@ set downstream [dict create]
 foreach cell [get_fanout -from $launch_pins -only_cells] {
   dict set downstream [get_full_name $cell] 1
 }
+# Registers that both cones reach (the bank's record registers) end paths and lie outside the loop: keeping
+# their nets from repair left twelve scan links with no room for hold delay.
 set inside [dict create]
 foreach cell [get_fanin -to $capture_pins -only_cells] {
-  if {[dict exists $downstream [get_full_name $cell]]} {
+  if {[dict exists $downstream [get_full_name $cell]]
+      && ![regexp {^(SDF|DFF|DHL|DLL|ICG|fake)} [get_property $cell ref_name]]} {
     dict set inside [get_full_name $cell] 1
   }
 }

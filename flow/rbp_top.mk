@@ -55,3 +55,4 @@ export MERGE_LOOP_ENDS = *.u_bank.merge_register*
 export SHIFT_HOLD_INPUTS = ring_in_*
 export SHIFT_HOLD_CLOCK = ring_clk
 export SHIFT_HOLD_REFERENCE = mean
+
