@@ -46,7 +46,7 @@ def kind_of(master):
     if master.kind.startswith("BLOCK"):
         return "block"
     for pattern, kind in (("SDF*", "scan"), ("DLL*", "latch"), ("DHL*", "latch"), ("ICG*", "gate"), ("BUF*", "buffer"),
-                          ("HB*", "buffer"), ("INV*", "buffer"), ("DFF*", "flop"), ("ASYNC_DFF*", "flop")):
+                          ("HB*", "buffer"), ("INV*", "buffer"), ("CKINV*", "buffer"), ("DFF*", "flop"), ("ASYNC_DFF*", "flop")):
         if fnmatch.fnmatchcase(master.name, pattern):
             return kind
     return "logic"
