@@ -9,9 +9,11 @@ foreach link {0 1 2 3} {
     set_false_path -hold -from [get_clocks scan_clk_ring] -to [get_clocks scan_clk_rx$link]
 }
 
-# Chain 1's own crossing from the rx_clk tree to the ring_clk tree passes a lockup latch. The other rx-to-ring
-# paths end at the first stage of a synchroniser, which is on no chain and which a shift never reads; at the top
-# the ring tree reaches a partition about 200 ps after its rx tree, so their hold is left out as in the partition.
+# Chain 1 crosses from the rx_clk tree to the ring_clk tree through a lockup latch, which passes its bit on the
+# falling rx edge, half a period after the ring flops sample; the partition's own sign-off times that crossing
+# with both trees. Every other rx-to-ring path ends at a synchroniser stage that no shift reads or at the D pin
+# of a scan flop that takes SI while scan_en is 1. At the top the ring tree reaches a partition about 200 ps
+# after its rx tree, so this pair's hold is left out too.
 foreach link {0 1 2 3} {
-    set_false_path -hold -from [get_clocks scan_clk_rx$link] -to [get_pins -hierarchical *_sync.stage1*/D]
+    set_false_path -hold -from [get_clocks scan_clk_rx$link] -to [get_clocks scan_clk_ring]
 }
