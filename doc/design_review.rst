@@ -68,13 +68,13 @@ covered only by the plan.
    * - R10
      - Hold repair was planned on the SRAM outputs, which have over 100 ps of slack, while the 2,400 SRAM inputs at the top need 50 ps each. Delay on the write data before its branch would have sat in the merge loop.
      - serious
-     - SRAM clock pins are placed a little ahead of their writers, and any delay left goes on the write data after the bypass branch.
-     - the routed layout's hold run (to come)
+     - SRAM clock pins were first moved ahead of their writers; that saved no hold buffers and broke the clock slew limit, so they stay balanced and the SRAM inputs take hold delay on their own branches after the bypass tap, with the merge loop's nets kept from repair.
+     - runs ``top-15`` to ``top-22`` (record "First full pass"), and the flat timing check's R10 items on the routed top
    * - R11
      - One scan clock on all six roots gave about 400 ps of insertion against 350 and 250 ps of skew between rx and core trees against 80.
      - serious
      - Each root carries its own scan clock in shift mode, all with one waveform and timed together.
-     - the shift-mode timing of the clock-tree and routed runs (to come)
+     - the sign-off runs of both routed levels in shift mode (record "First full pass"), and the flat timing check in shift mode
    * - S1
      - A core reset alone left the link holding credits from before the reset and in the middle of a message, so after the reset it sent payload where a header was expected, with more credits than the buffer has room for.
      - serious

@@ -10,8 +10,9 @@ are in "Masham-RBP specification".
 Views
 -----
 
-Each level is handed over from its final layout. None of these views exists
-yet, because the routed layouts and their sign-off run are still to come.
+Each level is handed over from its final layout. ``make handoff`` collects the
+views of both levels in ``build/handoff``. They exist for the layouts of this
+pass, which are not signed off at the top (see the README).
 
 .. list-table::
    :header-rows: 1
@@ -23,28 +24,30 @@ yet, because the routed layouts and their sign-off run are still to come.
      - yes, with the four partitions merged in
      - yes
    * - LEF
-     - yes
+     - not written yet
      - yes (used inside rbp_top)
    * - Liberty timing views
-     - slow, typical and fast corners
-     - slow, typical and fast corners
+     - not written yet
+     - slow, typical and fast corners, each written in a session of its own, from
+       constraints without the input driver, with the tree's latency
    * - netlist
      - yes, partitions as instances
      - yes
    * - SPEF
-     - slow, typical and fast corners
-     - slow, typical and fast corners
-   * - SDC
-     - functional and scan shift modes
-     - functional and scan shift modes
-   * - hold report
-     - hold-buffer area, worst hold slack per clock pair and per macro type at every corner
+     - one extraction, which the sign-off command uses at every corner
      - as for rbp_top
+   * - SDC
+     - functional and scan shift modes, written out resolved
+     - functional and scan shift modes, written out resolved
+   * - hold report
+     - the sign-off command's hold reports for each mode and corner, and the flat
+       timing check's R10 items
+     - the sign-off command's hold reports
 
 Placement
 ---------
 
-The block is 208.7 um wide and 393.9 um tall. The link pins are on the west
+The block is 240.6 um wide and 393.9 um tall. The link pins are on the west
 edge, in port order from port 0 at the south, each port's pins over its
 partition. The partitions' west edges are the block's west edge, so the link
 pins sit directly on the partitions' own pins and the links must be routed to

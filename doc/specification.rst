@@ -486,15 +486,18 @@ chain hops straight from one partition to the next. The two
 that their pin edge (all pins on one side, on M4) faces the logic. The rx write
 side then stays on a short local tree near the link pins.
 
-The top is 208.7 um wide and 393.9 um tall. The partitions are stacked flush
-with the west die edge, port 0 at the south, with channels of 4.3 um (at most
-12 um allowed). Each port's top-level link pins line up with its partition's
+The top is 240.6 um wide and 393.9 um tall. The partitions are stacked flush
+with the west die edge, port 0 at the south, at a pitch of 95.04 um (channels
+of 1.6 um, at most 12 um allowed). The pitch is a multiple of 8.64 um, over
+which the rows and the M4 and M6 tracks repeat, so that every partition meets
+the top's tracks as the first one does. Each port's top-level link pins line up with its partition's
 pins. The staging data macros form a column near the east edge, bank 0 to the
 south and bank 1 to the north, pins facing west toward the merge logic, with
 each bank's index macro beside it. The allocator and its context and
 free-space macros sit between the partitions and the staging column. The
 east-edge registers are fenced in the strip between the staging column and the
-east pins. The ring and the core and ring clocks enter on the south edge.
+east pins. The ring and the core and ring clocks enter on the south edge,
+core_clk at the middle of it.
 
 All floorplan scripts find objects by query and derive every place from the
 measured areas, so the outline follows the netlist.
