@@ -17,6 +17,21 @@ foreach line [split $messages \n] {
   }
 }
 
+# The timer lists an endpoint reached only under set_max_delay, such as the tied port_id strap's synchroniser,
+# as unconstrained, though the maximum delay bounds it.
+proc bounded_by_max_delay {name} {
+  set pin [sta::find_pin $name]
+  if {$pin == "NULL" || $pin == ""} {
+    return 0
+  }
+  foreach path [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    if {[$path is_path_delay]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Endpoints left open by this mode, as "kind name" lines of check_setup
 proc open_endpoints {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
@@ -32,7 +47,11 @@ proc open_endpoints {report} {
       continue
     }
     if {$kind != "" && [string trim $line] != ""} {
-      lappend found "$kind: [string trim $line]"
+      set name [string trim $line]
+      if {[string match "unconstrained endpoint*" $kind] && [bounded_by_max_delay $name]} {
+        continue
+      }
+      lappend found "$kind: $name"
     }
   }
   close $channel
