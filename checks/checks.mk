@@ -48,6 +48,8 @@ signoff-checks-top:
 	$(call checks_run,checks/cell_share.py --level rbp_top --def $(BUILD)/rbp_top/final.def \
 	  --partition-def $(BUILD)/rbp_port/final.def --lef $(BUILD)/rbp_port/views/rbp_port.lef \
 	  $(CHECKS_PENDING),rbp_top/cell_share) || status=1; \
+	$(call checks_run,checks/link_buffers.py --top-def $(BUILD)/rbp_top/final.def --partition-def $(BUILD)/rbp_port/final.def \
+	  --lef $(BUILD)/rbp_port/views/rbp_port.lef $(CHECKS_PENDING),rbp_top/link_buffers) || status=1; \
 	$(call checks_write_netlist,rbp_port,$(CHECKS_PORT_LEFS)) || status=1; \
 	$(call checks_write_netlist,rbp_top,$(CHECKS_TOP_LEFS)) || status=1; \
 	$(call checks_run,checks/flat_timing.py --sta $(LAYOUT) --top rbp_top --measure $(CHECKS_TOP_MEASURES) \

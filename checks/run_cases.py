@@ -30,8 +30,16 @@ def cells(level, layout, *more):
 
 TOP_LEF = ["--lef", f"{CASES}/rbp_port_small.lef"]
 
+def links(port):
+    return ["checks/link_buffers.py", "--top-def", f"{CASES}/links_top.def", "--partition-def", f"{CASES}/links_port_{port}.def",
+            *TOP_LEF]
+
+
 # name, command, exit code, words that the output must hold
 RUNS = [
+    ("link pins buffered inside the partition", links("good"), 0, "link_buffers rbp_top: PASS"),
+    ("link pin straight into a flop", links("bad"), 1, "which is no buffer"),
+    ("output buffer far from its pin", links("far"), 1, "stands 51.0 um from the pin"),
     ("partition as planned", floorplan("rbp_port", "port_good.def", "port.mk"), 0, "floorplan_scan rbp_port: PASS"),
     ("link pin on the east edge", floorplan("rbp_port", "port_bad_pin_side.def", "port.mk"), 1, "FAIL floorplan_scan/rbp_port/pin_sides"),
     ("chain without a lockup latch", floorplan("rbp_port", "port_bad_lockup.def", "port.mk"), 1, "with no lockup latch"),
