@@ -1,4 +1,4 @@
-# Picture of a placed level, for the documents
+# Picture of a placed or finished level, for the documents
 
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
