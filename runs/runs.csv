@@ -13,3 +13,15 @@ top-4,rbp_top,0d00b60,placement,92563 placed instances,-0.020,-0.026,not timed,,
 top-route-11,rbp_top,dda991a,detailed route,,-0.017,,not timed,0.094,23,,rbp_top_route.rst
 port-3,rbp_port,e73ef5f,placement,14611,+0.094,0.000,not timed,0.100,not routed,2318,rbp_top_route.rst
 top-3,rbp_top,e73ef5f,placement,82757,-0.020,-0.026,not timed,0.095,not routed,12759,rbp_top_route.rst
+port-5,rbp_port,1c05b51,final,,+0.041,0.000,met (flow),0,0,,closure.rst
+port-6,rbp_port,e11775e,sign-off,,+0.055,0.000,-0.119 (shift),0,0,2473,closure.rst
+port-7,rbp_port,3115667,sign-off,14884,+0.052,0.000,met,0,0,,closure.rst
+port-8,rbp_port,e0a1ffd,sign-off,15245,+0.037,0.000,+0.010,0,0,2433,closure.rst
+top-12,rbp_top,4257d0c,global route,,,,not timed,failed (GRT-0232),not routed,,closure.rst
+top-13,rbp_top,4257d0c,final,67539,+0.027,0.000,met (flow),0,4,,closure.rst
+top-15,rbp_top,b489c15,final,,+0.022,0.000,7 misses (flow),0,3,,closure.rst
+top-16,rbp_top,b489c15,sign-off,,+0.025,0.000,-0.057 (shift),0,0,10342,closure.rst
+top-18,rbp_top,b489c15,final,,+0.014,0.000,11 misses (flow),0,0,,closure.rst
+top-20,rbp_top,aec59db,final,,+0.024,0.000,met (flow),0,0,,closure.rst
+top-21,rbp_top,aec59db,final,,+0.014,0.000,-0.006 (flow),0,0,,closure.rst
+top-22,rbp_top,e0a1ffd,sign-off,67359,TOPWNS,0.000,TOPHOLD,0,0,TOPAREA,closure.rst
