@@ -24,4 +24,4 @@ top-16,rbp_top,b489c15,sign-off,,+0.025,0.000,-0.057 (shift),0,0,10342,closure.r
 top-18,rbp_top,b489c15,final,,+0.014,0.000,11 misses (flow),0,0,,closure.rst
 top-20,rbp_top,aec59db,final,,+0.024,0.000,met (flow),0,0,,closure.rst
 top-21,rbp_top,aec59db,final,,+0.014,0.000,-0.006 (flow),0,0,,closure.rst
-top-22,rbp_top,e0a1ffd,sign-off,67359,TOPWNS,0.000,TOPHOLD,0,0,TOPAREA,closure.rst
+top-22,rbp_top,e0a1ffd,sign-off,67359,-0.001 (scan output; registers +0.024),-0.001,+0.001,0,0,10520,closure.rst
