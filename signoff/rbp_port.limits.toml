@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 23,000 cells
-cells = 46000
+# twice the planned 13,000 cells, the estimate as corrected by the first synthesis
+cells = 26000
 
 # the partition's share of the 3% static drop per rail
 [limits]
@@ -41,3 +41,9 @@ name = "scan_clk*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.200]
+
+# outline at RTL freeze: 50% utilisation of about 2,900 um2 of cells and macros, within 5%
+[[goal]]
+figure = "die_area_um2"
+min = 5500
+max = 6100

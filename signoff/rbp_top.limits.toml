@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 17,000 cells of the top's own logic
-cells = 34000
+# twice the planned 46,000 cells of the top's own logic, the estimate as corrected by the first synthesis
+cells = 92000
 
 # the top's share of the 3% static drop per rail
 [limits]
@@ -75,3 +75,8 @@ input_ns = [2.0, 2.0]
 [[goal]]
 figure = "bench_rx_gbps"
 min = 511.5
+
+# outline at RTL freeze: the floorplan's 94,789 um2, within 5%
+[[goal]]
+figure = "die_area_um2"
+max = 99500
