@@ -55,10 +55,10 @@ $(foreach level,$(LEVELS),\
 include tools/tools.mk
 
 # flow scripts of a level, by stage
-FLOORPLAN_INPUTS = tools/layout_settings.tcl flow/$*.mk flow/common.mk flow/floorplan.py flow/hooks/$*_footprint.tcl flow/place_macros.tcl flow/edge_registers.tcl \
+FLOORPLAN_INPUTS = tools/layout_settings.tcl flow/$*.mk flow/common.mk flow/floorplan.py flow/hooks/$*_footprint.tcl flow/place_macros.tcl flow/edge_registers.tcl flow/link_buffers.tcl flow/pin_buffers.tcl \
   flow/pin_edges.tcl flow/$*_pins.tcl flow/$*_pdn.tcl flow/scan_swap.tcl flow/hooks/post_floorplan.tcl \
   $(wildcard flow/hooks/$*_post_tapcell.tcl)
-PLACE_INPUTS = flow/$*.mk flow/common.mk flow/fastroute.tcl flow/scan_stitch.tcl flow/hooks/post_global_place_skip_io.tcl \
+PLACE_INPUTS = flow/$*.mk flow/common.mk flow/fastroute.tcl flow/pin_buffers.tcl flow/partition_outputs.tcl tools/upper_layer_nets.tcl flow/scan_stitch.tcl flow/hooks/post_global_place_skip_io.tcl \
   $(wildcard flow/hooks/$*_pre_global_place.tcl)
 
 results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base

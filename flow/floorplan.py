@@ -31,6 +31,10 @@ PARTITION_GRID = 8.64
 # 0.35 its global route overflowed in front of the partitions and along the data column's pin face.
 TOP_LOGIC_DENSITY = 0.30
 MACRO_HALO = 2.16
+# Strip between the west edge and the partitions for the top's own link port buffers. Its width keeps the
+# partitions on the sites and on the M3, M5 and M7 tracks as before (1.728 um repeats all four), and leaves
+# rows of 2.4 um beside the partitions' row halo.
+WEST_STRIP = 3.456
 PIN_ESCAPE = 10.8
 EAST_STRIP_MIN = 5.4
 
@@ -144,7 +148,7 @@ def top(figures, sizes, instances, partition_lef):
     parts = figures["macros"].get("rbp_port", 0)
     halo = MACRO_HALO
 
-    # partitions stacked flush with the west core edge, at most two halos apart, on the track grid
+    # partitions stacked beside the port buffer strip, at most two halos apart, on the track grid
     pitch = snap(part_height + 2 * halo, PARTITION_GRID)
     channel = round(pitch - part_height, 4)
     core_height = snap_up(parts * part_height + (parts - 1) * channel, ROW_HEIGHT)
@@ -168,7 +172,7 @@ def top(figures, sizes, instances, partition_lef):
     middle_channel = snap_up(max(PIN_ESCAPE, 0.15 * channels), SITE_WIDTH)
     merge_channel = snap_up(0.4 * channels, SITE_WIDTH)
     allocator_width = 2 * context_width + head_width + 2 * halo
-    core_width = snap_up(part_width + west_channel + allocator_width + middle_channel + index_width
+    core_width = snap_up(WEST_STRIP + part_width + west_channel + allocator_width + middle_channel + index_width
                          + merge_channel + data_width + east_strip, SITE_WIDTH)
 
     margin = TOP_MARGIN
@@ -176,7 +180,9 @@ def top(figures, sizes, instances, partition_lef):
     die = (0.0, 0.0, round(core[2] + margin, 4), round(core[3] + margin, 4))
 
     slots = {}
-    slots["rbp_port"] = [(core[0], round(core[1] + i * pitch, 4), "R0") for i in range(parts)]
+    part_x = round(core[0] + WEST_STRIP, 4)
+    slots["rbp_port"] = [(part_x, round(core[1] + i * pitch, 4), "R0") for i in range(parts)]
+    slots["west_strip"] = [(core[0], part_x, "")]
 
     # staging data column near the east edge, bank 0 at the south, pins west
     data_x = snap(core[2] - east_strip - data_width, SITE_WIDTH)
@@ -185,7 +191,7 @@ def top(figures, sizes, instances, partition_lef):
                                 for i in range(data_count)]
 
     # allocator macros side by side between the partitions and the staging column, pins west
-    allocator_x = core[0] + part_width + west_channel
+    allocator_x = part_x + part_width + west_channel
     middle = (core[1] + core[3]) / 2
     context_count = figures["macros"].get("fakeram_256x64", 0)
     slots["fakeram_256x64"] = [(snap(allocator_x + i * (context_width + halo), SITE_WIDTH),
@@ -203,10 +209,13 @@ def top(figures, sizes, instances, partition_lef):
                                               ROW_HEIGHT), "R0") for i in range(index_count)]
 
     slots["east_strip"] = [(round(data_x + data_width + halo, 4), core[2], "")]
+    # South pins start east of the partition column, where their buffers can stand beside them.
+    south_start = round(part_x + part_width + halo, 4)
     spans = {"west": (core[1], core[3]), "east": (core[1], core[3]),
-             "south": (core[0], core[2]), "north": (core[0], core[2])}
+             "south": (south_start, core[2]), "north": (south_start, core[2])}
     derivation = {
         "channel_um": channel,
+        "west_strip_um": WEST_STRIP,
         "east_strip_um": round(east_strip, 2),
         "channels_um": [west_channel, middle_channel, merge_channel],
         "logic_area_um2": round(logic_area, 1),
@@ -251,9 +260,10 @@ def main():
     with open(os.path.join(args.out, "floorplan.tcl"), "w") as tcl:
         tcl.write("set floorplan_core {{{} {} {} {}}}\n".format(*core))
         tcl.write("set floorplan_slots [dict create]\n")
-        strip = slots.pop("east_strip", None)
-        if strip:
-            tcl.write("set floorplan_east_strip {{{} {}}}\n".format(*strip[0][:2]))
+        for side in ("east", "west"):
+            strip = slots.pop(f"{side}_strip", None)
+            if strip:
+                tcl.write("set floorplan_{}_strip {{{} {}}}\n".format(side, *strip[0][:2]))
         for master, places in sorted(slots.items()):
             entries = " ".join("{{{} {} {}}}".format(*p) for p in places)
             tcl.write(f"dict set floorplan_slots {master} {{{entries}}}\n")

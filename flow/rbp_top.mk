@@ -21,10 +21,16 @@ export SCAN_CHAINS = 8:core_clk 9:core_clk 10:core_clk 11:ring_clk
 
 export MAX_ROUTING_LAYER = M7
 
+# core_clk pin edge (flow/rbp_top_pins.tcl)
+export CORE_CLOCK_EDGE = south
+
 # ports buffered by the hook, links left out
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/rbp_top_pre_global_place.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/hooks/rbp_top_post_tapcell.tcl
+
+# repeaters on the outputs that partitions drive (flow/partition_outputs.tcl)
+export REPEATER_SPACING = 75
 
 # The timing-driven placer kept its own repairs, 38% more cell area chasing the reset input of
 # partition 3, which no buffer can meet; repair is left to the steps after it.
@@ -36,11 +42,12 @@ export PLACE_DENSITY = 0.40
 # routing
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
-# clock tree: the top's core_clk crosses the whole die from its south pin, so its tree is built of SLVT buffers
-# Buffers at most 60 um apart: with longer wires between them, 76 tree pins passed the 90 ps slew limit once routed.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -root_buf BUFx24_ASAP7_75t_SL \
-  -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" \
-  -distance_between_buffers 60
+# clock tree: the top's core_clk crosses the whole die from its south pin, so its tree is built of SLVT buffers.
+# The tree builder spaces its own buffers: a limit of 60 um between them made the tree 24 ps later at its last
+# register. Register clock pins are aimed at 56 ps at the slow corner (4/5 of -max_sink_slew), well under the
+# 60 ps they must meet at the typical corner; the constraints' 90 ps binds the rest of the tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_sink_slew 70 \
+  -root_buf BUFx24_ASAP7_75t_SL -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL"
 
 # Each rx clock runs 2 um from its pin to its partition's. The tree's root buffer, which cannot stand inside
 # the partition, took it 65 um east and back (141 ps), so it is taken out after the tree (flow/hooks/post_cts.tcl).

@@ -31,14 +31,36 @@ if {[llength $west] > 0} {
 }
 
 set east [ports_matching mesh_*]
-set ring [lsort -dictionary [lmap name [ports_matching ring_in_*] {string range $name 8 end}]]
-set south [concat [lmap bit $ring {string cat ring_in_ $bit}] [lmap bit $ring {string cat ring_out_ $bit}] \
-  ring_clk ring_rst_n core_rst_n scan_en test_mode [ports_matching scan_in*] [ports_matching scan_out*]]
 
-# core_clk enters at the middle of the south edge, where its trunk is shortest to the whole die. Near the
-# data column it took five buffers to reach the middle of the die.
-set middle [expr {[llength $south] / 2}]
-set south [linsert $south $middle core_clk]
+# South edge, from the west: the scan chains that pass through the partitions, then the ring's outputs,
+# which partition 3 drives, so that both reach their pins below the partition column. The top's own chains,
+# test controls, resets and the ring's inputs follow.
+set south {}
+set partitions [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] rbp_port]]
+for {set chain 0} {$chain < 2 * $partitions} {incr chain} {
+  lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set ring [lsort -dictionary [lmap name [ports_matching ring_in_*] {string range $name 8 end}]]
+set south [concat $south [lmap bit $ring {string cat ring_out_ $bit}] ring_clk ring_rst_n core_rst_n scan_en test_mode]
+foreach name [concat [ports_matching scan_in*] [ports_matching scan_out*]] {
+  if {[lsearch -exact $south $name] < 0} {
+    lappend south $name
+  }
+}
+set south [concat $south [lmap bit $ring {string cat ring_in_ $bit}]]
+
+# core_clk enters at the middle of the east edge, beside the mesh stop that shares it, or on the south edge
+# below the middle of the die (CORE_CLOCK_EDGE), so that its trunk runs straight to the middle.
+set die [$block getDieArea]
+if {$::env(CORE_CLOCK_EDGE) == "east"} {
+  set east [linsert $east [expr {[llength $east] / 2}] core_clk]
+} else {
+  lassign [dict get $floorplan_spans south] low high
+  set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / [ord::microns_to_dbu 1.0]}]
+  set pitch [expr {($high - $low) / ([llength $south] + 1)}]
+  set index [expr {max(0, min([llength $south], round(($middle - $low) / $pitch - 0.5)))}]
+  set south [linsert $south $index core_clk]
+}
 
 set placed [expr {[llength [ports_matching rx*]] + [llength $east] + [llength $south]}]
 set ports [llength [ports_matching *]]

@@ -14,3 +14,15 @@ set_dont_touch [concat $input_buffers $output_buffers]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $input_buffers -filter "direction == input"]]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $output_buffers -filter "direction == output"]]
 puts "port buffers kept: [llength $input_buffers] inputs, [llength $output_buffers] outputs"
+
+# The link ports' buffers stand beside their pins on the west edge, across from the top's strip buffers; the
+# placer had drawn rx_ready's 51 um toward its driver, and some inputs 20 um round the register files.
+source [file join [file dirname [file dirname [info script]]] pin_buffers.tcl]
+set block [ord::get_db_block]
+set pairs {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^rx_(flit_|credit$|ready$|rst_n$)} [$bterm getName]]} {
+    lappend pairs [list [port_buffer $bterm] $bterm]
+  }
+}
+puts "link buffers: [llength $pairs] at most [place_beside_pins $pairs] um from their pins"
