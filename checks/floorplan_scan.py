@@ -137,14 +137,16 @@ def measure_floorplan(outcome, design, masters, settings, level):
             boxes = [placed_box(c, masters[c.master]) for c in parts]
             gaps = [upper[1] - lower[3] for lower, upper in zip(boxes, boxes[1:])]
             order = [c.name for c in parts] == [f"u_port{n}" for n in range(4)]
-            flush = all(abs(box[0] - core[0]) < 0.5 for box in boxes)
+            strips = [box[0] - design.die[0] for box in boxes]
+            strip_held = max(strips) - min(strips) < 0.01 and max(strips) <= rules["channel_um"]
             worst = max(gaps)
             outcome.item("channels", worst <= rules["channel_um"] and min(gaps) >= 0,
                          f"gaps of {', '.join(f'{gap:.2f}' for gap in gaps)} um between the partitions (at most {rules['channel_um']:g})")
             outcome.item("partition_order", order, "u_port0 to u_port3 from south to north" if order else
                          f"from south to north: {', '.join(c.name for c in parts)}")
-            outcome.item("partition_flush", flush, "every partition on the west core edge" if flush else
-                         f"west edges at {', '.join(f'{box[0]:.2f}' for box in boxes)} um, core edge at {core[0]:.2f}")
+            outcome.item("west_strip", strip_held,
+                         f"west edges {', '.join(f'{strip:.2f}' for strip in strips)} um from the die's edge, "
+                         f"the port buffer strip (at most {rules['channel_um']:g}, all alike)")
 
     # keep-outs: rows are cut around every macro, and a legal placement keeps its cells out too
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0) or 0)

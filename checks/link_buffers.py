@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds every top port that meets a partition pin to a single buffer just inside the partition."""
+"""Holds every top port that meets a partition pin, straight or through one top buffer beside the port, to a
+single buffer just inside the partition."""
 
 import argparse
 import fnmatch
@@ -54,9 +55,30 @@ def main():
         outcome.cannot("ports", f"no instance of {args.partition} in {args.top_def}")
         return outcome.finish()
 
-    checked, faults, farthest = 0, [], 0.0
+    nets_of = {}
+    for net, pins in top.nets.items():
+        for owner, _ in pins:
+            nets_of.setdefault(owner, []).append(net)
+
+    checked, faults, farthest, strip, strip_far = 0, [], 0.0, 0, 0.0
     for port, pin in sorted(top.pins.items()):
         members = [(owner, name) for owner, name in top.nets.get(pin.net, []) if owner != "PIN"]
+        # a top buffer beside the port, with the partition behind it
+        if len(members) == 1 and members[0][0] not in copies:
+            owner = members[0][0]
+            cell = top.components[owner]
+            if not fnmatch.fnmatchcase(cell.master, "BUF*"):
+                continue
+            other = [net for net in nets_of.get(owner, []) if net != pin.net]
+            behind = [(o, n) for net in other for o, n in top.nets[net] if o != owner and o != "PIN"]
+            if not behind or any(o not in copies for o, _ in behind):
+                continue
+            distance = math.hypot(cell.x - pin.x, cell.y - pin.y)
+            strip += 1
+            if distance > REACH_UM:
+                faults.append(f"{port}: its top buffer {owner} stands {distance:.1f} um from the pin")
+            strip_far = max(strip_far, distance)
+            members = behind
         if not members or any(owner not in copies for owner, _ in members):
             continue
         for owner, name in members:
@@ -76,7 +98,8 @@ def main():
                      f"{REACH_UM:g} um: {'; '.join(faults[:3])}")
     else:
         outcome.item("ports", True, f"{checked} partition pins behind top ports, each met by one buffer at most "
-                   f"{farthest:.1f} um from the pin (at most {REACH_UM:g})")
+                   f"{farthest:.1f} um from the pin (at most {REACH_UM:g}); {strip} of the ports meet a top buffer first, "
+                   f"at most {strip_far:.1f} um from the port")
     return outcome.finish()
 
 

@@ -30,8 +30,8 @@ def cells(level, layout, *more):
 
 TOP_LEF = ["--lef", f"{CASES}/rbp_port_small.lef"]
 
-def links(port):
-    return ["checks/link_buffers.py", "--top-def", f"{CASES}/links_top.def", "--partition-def", f"{CASES}/links_port_{port}.def",
+def links(port, top="links_top"):
+    return ["checks/link_buffers.py", "--top-def", f"{CASES}/{top}.def", "--partition-def", f"{CASES}/links_port_{port}.def",
             *TOP_LEF]
 
 
@@ -40,6 +40,8 @@ RUNS = [
     ("link pins buffered inside the partition", links("good"), 0, "link_buffers rbp_top: PASS"),
     ("link pin straight into a flop", links("bad"), 1, "which is no buffer"),
     ("output buffer far from its pin", links("far"), 1, "stands 51.0 um from the pin"),
+    ("top strip buffers beside their ports", links("good", "links_top_strip"), 0, "2 of the ports meet a top buffer first"),
+    ("top buffer far from its port", links("good", "links_top_strip_far"), 1, "its top buffer output1 stands 30.0 um from the pin"),
     ("partition as planned", floorplan("rbp_port", "port_good.def", "port.mk"), 0, "floorplan_scan rbp_port: PASS"),
     ("link pin on the east edge", floorplan("rbp_port", "port_bad_pin_side.def", "port.mk"), 1, "FAIL floorplan_scan/rbp_port/pin_sides"),
     ("chain without a lockup latch", floorplan("rbp_port", "port_bad_lockup.def", "port.mk"), 1, "with no lockup latch"),
@@ -53,6 +55,8 @@ RUNS = [
     ("pending row that covers nothing", floorplan("rbp_port", "port_good.def", "port.mk", "--pending", f"{CASES}/pending_open"), 1, "must be removed"),
     ("top as planned", floorplan("rbp_top", "top_good.def", "top.mk", *TOP_LEF), 0, "floorplan_scan rbp_top: PASS"),
     ("15 um channels between partitions", floorplan("rbp_top", "top_bad_channel.def", "top.mk", *TOP_LEF), 1, "FAIL floorplan_scan/rbp_top/channels"),
+    ("one partition 14 um from the west edge", floorplan("rbp_top", "top_bad_strip.def", "top.mk", *TOP_LEF), 1,
+     "FAIL floorplan_scan/rbp_top/west_strip"),
     ("cells as planned", cells("rbp_port", "port_good.def"), 0, "cell_share rbp_port: PASS"),
     ("hold buffers and SLVT everywhere", cells("rbp_port", "port_bad_cell_share.def"), 1, "FAIL cell_share/rbp_port/hold_buffers"),
     ("top and partitions as planned", cells("rbp_top", "top_good.def", "--partition-def", f"{CASES}/port_good.def", *TOP_LEF), 0,

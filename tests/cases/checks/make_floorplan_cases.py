@@ -161,13 +161,13 @@ def partition(lockup=True, regfile_orient="FN", pin_east=None, crowd=False, loos
     return layout
 
 
-def top(gap=10.0):
+def top(gap=10.0, strips=(1.0, 1.0, 1.0, 1.0)):
     """A top in small: four partitions stacked on the west edge, and one chain of its own on each of 8 to 11."""
     layout = Layout("rbp_top", (120.0, 175.0))
     bottom = 2.0
     for n in range(4):
         y = bottom + n * (30.0 + gap)
-        layout.macro(f"u_port{n}", "rbp_port", 1.0, y, (40.0, 30.0))
+        layout.macro(f"u_port{n}", "rbp_port", strips[n], y, (40.0, 30.0))
         layout.pin(f"rx_clk{n}", "INPUT", 0.0, y + 5.0)
         layout.pin(f"rx{n}_flit_valid", "INPUT", 0.0, y + 6.0)
         for chain in (0, 1):
@@ -206,6 +206,7 @@ CASES = {
     "port_bad_cell_share.def": partition(repaired=True),
     "top_good.def": top(),
     "top_bad_channel.def": top(gap=15.0),
+    "top_bad_strip.def": top(strips=(1.0, 1.0, 14.0, 1.0)),
 }
 
 if __name__ == "__main__":
