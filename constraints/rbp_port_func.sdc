@@ -82,7 +82,10 @@ set_false_path -hold -from [get_ports port_id*]
 
 # Scan chains
 # Chain 0 holds the core_clk flops, and chain 1 starts on the rx_clk flops and ends on the ring_clk flops.
-# The chains only carry data in shift mode, but the pins keep 40% of the period on each side here too.
+# In functional mode scan_en holds every scan mux on its functional input, so no register reads scan_in, and
+# scan_out shows the last flop of its chain, which the tester samples only in shift. The pins still keep the
+# shift mode's 40% of the period on each side, so that no port is left untimed and each chain's last stage and
+# its wire to the pin stay as fast as a functional output of the same clock.
 set_input_delay {*}$core_edge -max 355.5 [get_ports scan_in[0]]
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in[0]]
 set_output_delay {*}$core_edge -max 355.5 [get_ports scan_out[0]]

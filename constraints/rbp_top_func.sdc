@@ -82,7 +82,10 @@ set_false_path -hold -from [get_ports {rx_rst_n* core_rst_n ring_rst_n}]
 # Scan chains
 # Chains 2N and 2N+1 pass through partition N: 2N holds its core_clk flops, and 2N+1 starts on its rx_clk
 # flops and ends on its ring_clk flops. Chains 8 to 10 hold the top's core_clk flops and chain 11 its ring_clk flops.
-# The chains only carry data in shift mode, but the pins keep 40% of the period on each side here too.
+# In functional mode scan_en holds every scan mux on its functional input, so no register reads scan_in, and
+# scan_out shows the last flop of its chain, which the tester samples only in shift. The pins still keep the
+# shift mode's 40% of the period on each side, so that no port is left untimed and each chain's last stage and
+# its wire to the pin stay as fast as a functional output of the same clock.
 set core_chains_in [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8] scan_in[9] scan_in[10]}]
 set core_chains_out [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay {*}$core_edge -max 355.5 $core_chains_in

@@ -106,7 +106,9 @@ modes = ["func"]
 input_ns = [-0.06, 2.5]
 output_ns = [0.0, 2.5]
 
-# Scan chains in functional mode, where they carry no data: 40% of the period on each side of a pin
+# Scan chains in functional mode, where scan_en keeps every scan mux on its functional input: no register
+# reads scan_in and the tester samples scan_out only in shift. The pins keep the shift budget's 40% of the
+# period on each side, so that no port stays untimed and the chain's last wire is held to functional speed.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
