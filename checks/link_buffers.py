@@ -41,6 +41,7 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--partition-def", required=True)
     parser.add_argument("--partition", default="rbp_port", help="master name of the partition")
+    parser.add_argument("--ports", default="rx*", help="top ports checked: the links")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a macro beyond the kit's")
     parser.add_argument("--pending")
     args = parser.parse_args()
@@ -62,6 +63,8 @@ def main():
 
     checked, faults, farthest, strip, strip_far = 0, [], 0.0, 0, 0.0
     for port, pin in sorted(top.pins.items()):
+        if not fnmatch.fnmatchcase(port, args.ports):
+            continue
         members = [(owner, name) for owner, name in top.nets.get(pin.net, []) if owner != "PIN"]
         # a top buffer beside the port, with the partition behind it
         if len(members) == 1 and members[0][0] not in copies:
