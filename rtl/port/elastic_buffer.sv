@@ -1,8 +1,10 @@
 // The elastic buffer carries flits from rx_clk to core_clk through two fakeregfile_64x64 side by side.
 // Each side keeps its own 7-bit pointer and passes it to the other as a Gray code through two-flop
 // synchronisers. A reset of either side, or the top's queue state still clearing, starts a flush: the
-// core side raises a request, the rx side stops writing and clears its pointer, the core side clears
-// its own and drops the request, and the rx side runs again once it sees both pointers at zero.
+// rx side stops writing and reports it, the core side stops reading and raises a request, the rx side
+// clears its pointer, the core side clears its own and drops the request, and the rx side runs again
+// once it sees both pointers at zero. Each side's reset puts its own state machine in a fixed state,
+// and the other side reaches a fixed state through the handshake.
 
 module elastic_buffer
   import rbp_pkg::*;
@@ -121,7 +123,6 @@ module elastic_buffer
 
   // rx side states
   typedef enum logic [1:0] {
-    RX_PENDING = 2'd0,
     RX_STOPPED = 2'd1,
     RX_CLEARED = 2'd2,
     RX_RUN     = 2'd3
@@ -131,47 +132,47 @@ module elastic_buffer
   rx_state_t rx_state_next;
   logic      rx_clear;
 
-  // A reset never clears the pointers or this state directly, because the core side may still be
-  // reading against the write pointer. It only moves a running side to RX_PENDING, which waits until
-  // the core side has seen the run before it reports the stop, so that no stop is missed.
+  // A reset never clears the write pointer directly, because the core side may still be reading
+  // against it. It holds this side in RX_STOPPED, which clears the pointer once the core side requests
+  // a flush. RX_STOPPED also moves on when the core side neither runs nor requests, which it does only
+  // once it has stopped reading, so that a stop the core side missed cannot leave both sides waiting.
   always_comb begin
     case (rx_state)
       RX_RUN: begin
-        if (!rx_reset_n) begin
-          rx_state_next = RX_PENDING;
-        end else if (request_at_rx) begin
+        if (request_at_rx) begin
           rx_state_next = RX_STOPPED;
         end else begin
           rx_state_next = RX_RUN;
-        end
-      end
-      RX_STOPPED: begin
-        if (request_at_rx) begin
-          rx_state_next = RX_CLEARED;
-        end else begin
-          rx_state_next = RX_STOPPED;
         end
       end
       RX_CLEARED: begin
-        if (!request_at_rx && rx_reset_n && rx_read_pointer == '0) begin
+        if (!request_at_rx && rx_read_pointer == '0) begin
           rx_state_next = RX_RUN;
         end else begin
           rx_state_next = RX_CLEARED;
         end
       end
-      default: begin
-        if (request_at_rx || running_at_rx) begin
-          rx_state_next = RX_STOPPED;
+      RX_STOPPED: begin
+        if (request_at_rx || !running_at_rx) begin
+          rx_state_next = RX_CLEARED;
         end else begin
-          rx_state_next = RX_PENDING;
+          rx_state_next = RX_STOPPED;
         end
+      end
+      default: begin
+        rx_state_next = RX_STOPPED;
       end
     endcase
   end
 
   always_ff @(posedge rx_clk) begin
-    rx_state   <= rx_state_next;
-    rx_stopped <= (rx_state_next == RX_STOPPED) || (rx_state_next == RX_CLEARED);
+    if (!rx_reset_n) begin
+      rx_state   <= RX_STOPPED;
+      rx_stopped <= 1'b1;
+    end else begin
+      rx_state   <= rx_state_next;
+      rx_stopped <= rx_state_next != RX_RUN;
+    end
   end
 
   assign rx_clear = (rx_state == RX_CLEARED) || (rx_state == RX_STOPPED && request_at_rx);
@@ -204,8 +205,9 @@ module elastic_buffer
   assign core_alive      = core_reset_n && alloc_enable;
   assign rx_side_cleared = stopped_at_core && write_gray_at_core == '0;
 
-  // As on the rx side, a reset only moves a running side back to CORE_WAIT. The read pointer is
-  // cleared once the rx side has stopped, even while the core side is still in reset.
+  // A reset holds this side in CORE_WAIT, which clears the read pointer once the rx side has stopped
+  // and cleared its own. The pointer is also held at zero in CORE_RELEASE, so that after a start in
+  // that state the rx side cannot wait for ever on a pointer that no flush has cleared.
   always_comb begin
     case (core_state)
       CORE_RUN: begin
@@ -242,12 +244,19 @@ module elastic_buffer
   end
 
   always_ff @(posedge core_clk) begin
-    core_state    <= core_state_next;
-    flush_request <= (core_state_next == CORE_WAIT) || (core_state_next == CORE_CLEARED);
-    core_running  <= (core_state_next == CORE_RUN);
+    if (!core_reset_n) begin
+      core_state    <= CORE_WAIT;
+      flush_request <= 1'b1;
+      core_running  <= 1'b0;
+    end else begin
+      core_state    <= core_state_next;
+      flush_request <= (core_state_next == CORE_WAIT) || (core_state_next == CORE_CLEARED);
+      core_running  <= (core_state_next == CORE_RUN);
+    end
   end
 
-  assign buffer_flush = (core_state == CORE_CLEARED) || (core_state == CORE_WAIT && rx_side_cleared);
+  assign buffer_flush = (core_state == CORE_CLEARED) || (core_state == CORE_RELEASE)
+                     || (core_state == CORE_WAIT && rx_side_cleared);
   assign buffer_abort = (core_state == CORE_RUN) && core_alive && stopped_at_core;
   assign buffer_run   = (core_state == CORE_RUN) && core_alive && !stopped_at_core;
 
