@@ -672,7 +672,7 @@ reset is given in the specification, section "Resets".
      - east edge
      - ring
    * - ``rx_rst_nN``
-     - ``rxN_ready`` falls with the reset and rises when the buffer's handshake has finished, 7 to 15 rx cycles after the release (the low end when the handshake has finished inside a long reset). Then 64 credits come back. Headers not yet read are lost.
+     - ``rxN_ready`` falls with the reset and rises when the buffer's handshake has finished, 8 to 15 rx cycles after the release (the low end when the handshake has finished inside a long reset). Then 64 credits come back. Headers not yet read are lost.
      - go on
      - Every granted message of port N, and a request of port N still waiting at the allocator once it is granted, completes with zero data after its last real byte and a tail update with ``mesh_tail_abort``. Other queues go on.
      - answers as before, the rx counter restarts from 0

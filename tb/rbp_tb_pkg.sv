@@ -25,7 +25,7 @@ package rbp_tb_pkg;
   localparam int SNOOP_LATENCY = 16;
   localparam int SNOOP_SPACING_MIN = 2;
   localparam int SNOOP_SPACING_MAX = 3;
-  localparam int RX_READY_RISE_MIN = 7;
+  localparam int RX_READY_RISE_MIN = 8;
   localparam int RX_READY_RISE_MAX = 15;
   localparam int RING_LOST_EDGES = 2;
 
