@@ -662,6 +662,13 @@ accepts a transfer while the logic behind it is in reset.
    * - ``ring_rst_n``
      - Resets the ring nodes and the ring side of the crossings. A packet in flight is lost, and so is one that reaches a node in the two ring cycles after the release. A context command that the core side has already taken completes. Traffic is not affected.
 
+In the elastic buffer, each side's reset holds that side's handshake state
+machine in a fixed state: the rx side stopped, and the core side waiting with
+its flush request raised. The pointers and the synchroniser stages are not
+reset, because only the handshake may clear a pointer that the other side
+could still be using, so the other side's state machine leaves its run through
+the handshake while the reset is still asserted.
+
 What each reset shows at the ports, and the link's view of ``rxN_ready`` and
 its credits, is given in the interface document, section "Resets".
 
@@ -679,7 +686,7 @@ length is what the synchronously reset logic and the crossings need.
      - derivation
    * - ``rx_rst_nN``
      - 4 rx_clk cycles
-     - two synchroniser stages, the rx_ready register, and one cycle for the buffer's flush request to leave the rx side, so that the core side's synchroniser sees it before the rx side can leave reset
+     - two synchroniser stages, the rx_ready register, and one cycle for the buffer's stop to leave the rx side, so that the core side has seen it and left its run before the rx side leaves reset
    * - ``core_rst_n``
      - 8 core_clk cycles
      - the top and each partition synchronise their own copy, two stages each, and four registers lie between them on the core side (the top's ``sched_pop`` and ``alloc_rsp`` registers, the partition's input and output registers, the top's input registers). Both synchronisers must hold their side in reset together for at least those four edges, so that no record crosses from a side still running into one already cleared
@@ -692,7 +699,11 @@ reset of either side freezes that side's pointer, and each pointer is cleared
 only after the other domain has acknowledged, through a synchronised request
 and acknowledge, that it has stopped using it. The handshake goes on after
 the reset pins are released, and ``rxN_ready`` rises only when it has
-finished, so an empty buffer can never look full of old flits.
+finished, so an empty buffer can never look full of old flits. The rx side
+also leaves its stopped state when the core side neither runs nor requests a
+flush, and the core side holds its read pointer at zero until it runs again,
+so a reset that meets the other side in the middle of a handshake, or in an
+arbitrary start state, cannot leave the two sides waiting on each other.
 
 Protocol model findings
 -----------------------
