@@ -272,6 +272,7 @@ signoff: signoff-layouts
 	$(MAKE) scan-sim-top STAGE=final || failed=1; \
 	$(MAKE) xcheck || failed=1; \
 	$(MAKE) xcheck-synth || failed=1; \
+	$(MAKE) xcheck-final || failed=1; \
 	exit $$failed
 
 .PHONY: model

@@ -184,3 +184,30 @@ xcheck-synth:
 	  $(XCHECK_SYNTH_NETLISTS) > $(XCHECK_DIR)/synth/files.f
 	$(call gate_level_run,$(XCHECK_DIR)/synth/files.f,tb_xcheck,$(XCHECK_SEED)) > $(XCHECK_DIR)/synth/idle.log 2>&1 || true
 	$(call xcheck_verdict,$(XCHECK_DIR)/synth/idle.log)
+
+# The same check on the finished netlists of both levels. The inputs can come from another build folder
+# (XCHECK_FINAL_BUILD), which is only read. Tap, filler and decap cells have no model, so any left in a
+# netlist are dropped from a copy of it.
+XCHECK_FINAL_BUILD ?= $(BUILD)
+XCHECK_FINAL_NETLISTS = $(XCHECK_FINAL_BUILD)/rbp_port/orfs/results/asap7/rbp_port/base/6_final.v \
+  $(XCHECK_FINAL_BUILD)/rbp_top/orfs/results/asap7/rbp_top/base/6_final.v
+XCHECK_FINAL_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(rbp_port_MACRO_LEF) $(rbp_top_MACRO_LEF) \
+  $(XCHECK_FINAL_BUILD)/rbp_port/views/rbp_port.lef
+XCHECK_FINAL_DIR = $(XCHECK_DIR)/final
+
+.PHONY: xcheck-final
+xcheck-final:
+	@for input in $(XCHECK_FINAL_NETLISTS) $(XCHECK_FINAL_LEFS); do \
+	  test -f $$input || { echo "xcheck: missing input $$input"; exit 1; }; \
+	done
+	mkdir -p $(XCHECK_FINAL_DIR)
+	for level in rbp_port rbp_top; do \
+	  perl -0pe 's/^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(.*?\);\n//gms' \
+	    $(XCHECK_FINAL_BUILD)/$$level/orfs/results/asap7/$$level/base/6_final.v > $(XCHECK_FINAL_DIR)/$$level.v; \
+	done
+	$(PYTHON) tb/scan/scan_chains.py $(XCHECK_FINAL_DIR)/rbp_port.v $(XCHECK_FINAL_DIR)/rbp_top.v \
+	  --lef $(XCHECK_FINAL_LEFS) --wrappers-only --wrappers $(XCHECK_FINAL_DIR)/threshold_cells.v
+	printf '%s\n' tb/xcheck/tb_xcheck.sv $(SCAN_CELL_MODELS) $(SCAN_MACRO_MODELS) $(XCHECK_FINAL_DIR)/threshold_cells.v \
+	  $(XCHECK_FINAL_DIR)/rbp_port.v $(XCHECK_FINAL_DIR)/rbp_top.v > $(XCHECK_FINAL_DIR)/files.f
+	$(call gate_level_run,$(XCHECK_FINAL_DIR)/files.f,tb_xcheck,$(XCHECK_SEED)) > $(XCHECK_FINAL_DIR)/idle.log 2>&1 || true
+	$(call xcheck_verdict,$(XCHECK_FINAL_DIR)/idle.log)
