@@ -119,6 +119,11 @@ reset_unknowns() {
     make xcheck && make xcheck-bad
 }
 
+buffer_resets() {
+    needs tests/unit/buffer/Makefile || return 1
+    make -f tests/unit/buffer/Makefile
+}
+
 model_tests() {
     needs tests || return 1
     python3 -m pytest -q -p no:cacheprovider tests
@@ -144,6 +149,7 @@ step early_rbp_top early rbp_top build/rbp_top/synth.v
 step floorplan_scan floorplan_scan
 step scan_shift scan_shift
 step reset_unknowns reset_unknowns
+step buffer_resets buffer_resets
 
 # own checks and the reference model
 step model_tests model_tests
