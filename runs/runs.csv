@@ -25,3 +25,4 @@ top-18,rbp_top,b489c15,final,,+0.014,0.000,11 misses (flow),0,0,,closure.rst
 top-20,rbp_top,aec59db,final,,+0.024,0.000,met (flow),0,0,,closure.rst
 top-21,rbp_top,aec59db,final,,+0.014,0.000,-0.006 (flow),0,0,,closure.rst
 top-22,rbp_top,e0a1ffd,sign-off,67359,-0.001 (scan output; registers +0.024),-0.001,+0.001,0,0,10520,closure.rst
+port-9,rbp_port,ec7442f,synthesis,12928,+0.006,,,,,2432,buffer_reset.rst
