@@ -664,10 +664,10 @@ accepts a transfer while the logic behind it is in reset.
 
 In the elastic buffer, each side's reset holds that side's handshake state
 machine in a fixed state: the rx side stopped, and the core side waiting with
-its flush request raised. The pointers and the synchroniser stages are not
-reset, because only the handshake may clear a pointer that the other side
-could still be using, so the other side's state machine leaves its run through
-the handshake while the reset is still asserted.
+its flush request raised. The other side's state machine leaves its run through
+the handshake while the reset is still asserted. The pointers and the
+synchroniser stages are not reset, because only the handshake may clear a
+pointer that the other side could still be using.
 
 What each reset shows at the ports, and the link's view of ``rxN_ready`` and
 its credits, is given in the interface document, section "Resets".
