@@ -79,8 +79,11 @@ data, ``make xcheck-bad`` (310 errors on ``mesh_rel_ready``, as it must), and
 they were not changed. They behave as before: 2,354,326 and 1,900,570 states
 with no error, 129 in the flood run, and all nine bad cases fail.
 ``make xcheck-synth`` read the partition's LEF view from the shared build,
-since no layout ran in this build folder.
+since no layout ran in this build folder. The sign-off command's source checks,
+as CI runs them, passed on both levels: lock, design, bench (15 and 18 items)
+and coverage, and the partition's mutant draw.
 
-Not run: layout, sign-off, equivalence and the scan shift simulation of the
-changed partition, and ``make xcheck-final`` on it, which needs both levels
-laid out again.
+Not run: the top's mutant draw (about 75 minutes), whose open item cites the
+old 7 to 15 cycle window for its survivor 16; layout, the rest of sign-off,
+equivalence and the scan shift simulation of the changed partition; and
+``make xcheck-final`` on it, which needs both levels laid out again.
