@@ -17,7 +17,7 @@ In RTL the case defaults picked a state, so ``make xcheck`` passed::
 Each side's reset now holds its own state machine in a fixed state, the rx
 side in ``RX_STOPPED`` and the core side in ``CORE_WAIT`` with its request
 raised. The pointers and synchronisers stay out of reset, and the handshake
-clears both pointers while the resets are still asserted. ``RX_PENDING`` is
+clears both pointers, inside the reset when it is long enough. ``RX_PENDING`` is
 gone. Its job was to keep the stop from reaching a core side that had not yet
 seen the rx side run, which could leave both sides waiting. Instead
 ``RX_STOPPED`` moves on to clearing when the core side neither runs nor
