@@ -252,7 +252,7 @@ staging-trials: $(BUILD)/rbp_port/synth.v
 	done | tee $(BUILD)/staging_trials/counts.txt
 
 # sign-off: every level to GDS with its hand-off views, the sign-off command on each, the own target checks,
-# the scan shift simulation of both finished levels and the four-state reset check of the RTL and of the
+# the hold report, the scan shift simulation of both finished levels and the four-state reset check of the RTL and of the
 # synthesized netlists. Each part runs even when one before it fails, and make fails at the end if any did.
 SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: signoff signoff-layouts
@@ -268,6 +268,7 @@ signoff: signoff-layouts
 	signoff run signoff/rbp_port.toml -j 4 --out $(SIGNOFF_OUT)/rbp_port || failed=1; \
 	signoff run signoff/rbp_top.toml -j 4 --out $(SIGNOFF_OUT)/rbp_top || failed=1; \
 	$(MAKE) signoff-checks || failed=1; \
+	$(MAKE) hold-report || failed=1; \
 	$(MAKE) scan-sim-port STAGE=final || failed=1; \
 	$(MAKE) scan-sim-top STAGE=final || failed=1; \
 	$(MAKE) xcheck || failed=1; \

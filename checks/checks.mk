@@ -73,3 +73,22 @@ checks-top-trial:
 	  --port-netlist $(call checks_netlist,rbp_port) --port-spef none \
 	  --sdc 'constraints/rbp_top_{mode}.sdc' --sdc 'constraints/rbp_top_flat_{mode}.tcl' \
 	  --jobs 2 --out $(CHECKS_BUILD)/rbp_top/trial,rbp_top/trial/flat_timing)
+
+# Hold report of both finished levels, one timer session per level, mode and corner, written into doc/
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+HOLD_REPORT_BUILD = $(BUILD)/hold_report
+HOLD_REPORT_JOBS = 3
+
+.PHONY: hold-report
+hold-report:
+	mkdir -p $(HOLD_REPORT_BUILD) $(CHECKS_BUILD)/rbp_port $(CHECKS_BUILD)/rbp_top doc/tables
+	$(call checks_write_netlist,rbp_port,$(CHECKS_PORT_LEFS))
+	$(call checks_write_netlist,rbp_top,$(CHECKS_TOP_LEFS))
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) checks/hold_report.py --sta $(LAYOUT) --commit $(LAYOUT_COMMIT) \
+	  --port-db $(call results,rbp_port)/6_final.odb --top-db $(call results,rbp_top)/6_final.odb \
+	  --port-netlist $(call checks_netlist,rbp_port) --port-spef $(call results,rbp_port)/6_final.spef \
+	  --top-netlist $(call checks_netlist,rbp_top) --top-spef $(call results,rbp_top)/6_final.spef \
+	  --port-sdc 'constraints/rbp_port_{mode}.sdc' \
+	  --top-sdc 'constraints/rbp_top_{mode}.sdc' --top-sdc 'constraints/rbp_top_flat_{mode}.tcl' \
+	  --jobs $(HOLD_REPORT_JOBS) --out $(HOLD_REPORT_BUILD) \
+	  --rst doc/hold_report.rst --clock-table doc/tables/clock_insertion.rst

@@ -199,4 +199,9 @@ if {"clocks" in $measures} {
         puts "SLEW [get_full_name $pin] $worst"
     }
 }
+
+# Hold figures for the hold report
+if {"hold" in $measures} {
+    source [file join [file dirname [info script]] hold_figures.tcl]
+}
 puts "SESSION DONE"
