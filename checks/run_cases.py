@@ -35,6 +35,11 @@ def links(port):
             *TOP_LEF]
 
 
+def hold(name):
+    return ["checks/hold_report.py", "--raw-only", "--commit", "case", "--out", f"checks/cases/hold/{name}",
+            "--rst", f"build/checks2/cases/hold_{name}.rst"]
+
+
 # name, command, exit code, words that the output must hold
 RUNS = [
     ("link pins buffered inside the partition", links("good"), 0, "link_buffers rbp_top: PASS"),
@@ -87,6 +92,13 @@ RUNS = [
      "FAIL flat_timing/rbp_top/r10_sram_hold/SS: no SRAM input pin is timed"),
     ("no merge loop to time", flat("bank_absent", more=("--modes", "func", "--measure", "slack,r10")), 1,
      "FAIL flat_timing/rbp_top/r10_merge_loop_setup: no path found"),
+    ("hold report from complete figures", hold("good"), 0, "hold report written"),
+    ("hold report without one corner", hold("missing_corner"), 1, "flat_shift_TT.txt is missing"),
+    ("hold report without the partition's shift mode", hold("missing_mode"), 1, "port_shift_SS.txt is missing"),
+    ("hold report without an rx_clk pair", hold("missing_pair"), 1, "no hold-checked path from rx_clk2 to itself"),
+    ("hold report without one SRAM type", hold("missing_macro"), 1, "flat_shift_SS: no line for fakeram7_128x64"),
+    ("hold report with an unparsed line", hold("unparsed"), 1, "port_func_TT.txt, line 4: can't read"),
+    ("hold pattern that names a flop", hold("flop_named_hold"), 1, "names cells that are no buffer or delay cell"),
     ("skew held open as pending", flat("skewed", "port_skewed.v", "port_skewed.spef", more=("--modes", "func", "--pending", f"{FLAT}/pending_skew")),
      1, "OPEN flat_timing/rbp_top/skew/func/SS/core_clk/flat"),
 ]
