@@ -13,6 +13,9 @@ LIBERTY := $(KIT)/lib/NLDM
 SIGNOFF_SDC_DIR := /opt/signoff
 PYTHON := python3
 
+# the commit of the layouts, named in the hand-off manifest and the generated reports
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+
 # threads: one level's layout at a time
 SYNTH_THREADS := 4
 LAYOUT_THREADS := 8
@@ -140,8 +143,14 @@ $(BUILD)/%/final.def: $(BUILD)/%/routed.def
 	cp $(call results,$*)/6_final.def $@
 	cp $(call results,$*)/6_final.gds $(BUILD)/$*/final.gds
 
-# Partition views for the top, each corner in a session of its own: from the
-# placed partition while the top is placed, from the finished one for sign-off.
+# Timing views and abstract LEF of level $(1) from stage $(2) into folder $(3), each corner in a session of its own
+VIEW_CORNERS := slow typical fast
+write_views = mkdir -p $(3) && for corner in $(VIEW_CORNERS); do \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_STAGE=$(2) VIEWS_DIR=$(abspath $(3)) CORNERS=$$corner > /dev/null; \
+	done
+
+# Partition views for the top: from the placed partition while the top is placed, from the finished one for sign-off.
 VIEW_STAGE := 3_place
 VIEW_DEF_3_place := placed.def
 VIEW_DEF_6_final := final.def
@@ -150,14 +159,10 @@ $(BUILD)/rbp_port/stamps/views: FORCE $(BUILD)/rbp_port/$(VIEW_DEF_$(VIEW_STAGE)
 	@$(call stamp,$(call results,rbp_port)/$(VIEW_STAGE).odb flow/abstract.tcl $(rbp_port_SDC),$(VIEW_STAGE))
 
 $(BUILD)/rbp_port/views/rbp_port.lef: $(BUILD)/rbp_port/stamps/views
-	mkdir -p $(dir $@)
-	for corner in slow typical fast; do \
-	  $(call orfs,rbp_port) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    ABSTRACT_STAGE=$(VIEW_STAGE) VIEWS_DIR=$(abspath $(dir $@)) CORNERS=$$corner > /dev/null; \
-	done
+	$(call write_views,rbp_port,$(VIEW_STAGE),$(dir $@))
 
-# Hand-off views of a finished level: layout, abstract, timing models, netlist, parasitics and both modes
-# constraints, written out resolved
+# Hand-off views of a finished level: layout, abstract, timing models, netlist, parasitics and both modes'
+# constraints written out resolved. The kit's extraction rules hold one corner, so one SPEF serves all three.
 HANDOFF_DIR = $(BUILD)/handoff/$(1)
 define handoff
 	rm -rf $(call HANDOFF_DIR,$(1))
@@ -165,21 +170,27 @@ define handoff
 	cp $(BUILD)/$(1)/final.gds $(call HANDOFF_DIR,$(1))/$(1).gds
 	cp $(call results,$(1))/6_final.v $(call HANDOFF_DIR,$(1))/$(1).v
 	cp $(call results,$(1))/6_final.spef $(call HANDOFF_DIR,$(1))/$(1).spef
+	cp $(BUILD)/$(1)/views/$(1).lef $(addprefix $(BUILD)/$(1)/views/$(1)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
+	  $(call HANDOFF_DIR,$(1))/
 	for mode in func shift; do \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode CORNERS=slow \
 	    HANDOFF_SDC=$(CURDIR)/constraints/$(1)_$$mode.sdc HANDOFF_OUT=$(abspath $(call HANDOFF_DIR,$(1)))/$(1)_$$mode.sdc > /dev/null; \
 	done
 endef
 
-.PHONY: handoff handoff-port handoff-top
-handoff-port: $(BUILD)/rbp_port/final.def $(BUILD)/rbp_port/views/rbp_port.lef
+# make handoff finishes both levels first; make handoff-views collects the finished layouts as they stand,
+# with the top's own views written anew. The partition's views must come from its finished layout.
+.PHONY: handoff handoff-views
+handoff: $(BUILD)/rbp_port/final.def $(BUILD)/rbp_port/views/rbp_port.lef $(BUILD)/rbp_top/final.def
+	$(MAKE) handoff-views
+
+handoff-views:
+	@head -1 $(BUILD)/rbp_port/stamps/views | grep -qx 6_final || \
+	  { echo "FAIL: the partition's views are not from its finished layout; run make VIEW_STAGE=6_final handoff"; false; }
+	$(call write_views,rbp_top,6_final,$(BUILD)/rbp_top/views)
 	$(call handoff,rbp_port)
-	cp $(BUILD)/rbp_port/views/rbp_port.lef $(BUILD)/rbp_port/views/rbp_port_*.lib $(call HANDOFF_DIR,rbp_port)/
-
-handoff-top: $(BUILD)/rbp_top/final.def
 	$(call handoff,rbp_top)
-
-handoff: handoff-port handoff-top
+	$(PYTHON) flow/handoff_manifest.py $(BUILD)/handoff --commit $(LAYOUT_COMMIT)
 
 # Pictures: drawn fine enough that the cells show, then scaled down and reduced to a few colours
 PICTURE_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(rbp_port_MACROS) $(rbp_top_MACROS),$(KIT)/lef/$(m).lef)

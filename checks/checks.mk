@@ -75,7 +75,6 @@ checks-top-trial:
 	  --jobs 2 --out $(CHECKS_BUILD)/rbp_top/trial,rbp_top/trial/flat_timing)
 
 # Hold report of both finished levels, one timer session per level, mode and corner, written into doc/
-LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 HOLD_REPORT_BUILD = $(BUILD)/hold_report
 HOLD_REPORT_JOBS = 3
 
