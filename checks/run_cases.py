@@ -40,6 +40,11 @@ def hold(name):
             "--rst", f"build/checks2/cases/hold_{name}.rst"]
 
 
+def handoff(name):
+    return ["flow/handoff_manifest.py", f"{CASES}/handoff/{name}", "--levels", "rbp_port", "--commit", "case",
+            "--manifest", f"build/checks2/cases/handoff_{name}/MANIFEST"]
+
+
 # name, command, exit code, words that the output must hold
 RUNS = [
     ("link pins buffered inside the partition", links("good"), 0, "link_buffers rbp_top: PASS"),
@@ -99,6 +104,11 @@ RUNS = [
     ("hold report without one SRAM type", hold("missing_macro"), 1, "flat_shift_SS: no line for fakeram7_128x64"),
     ("hold report with an unparsed line", hold("unparsed"), 1, "port_func_TT.txt, line 4: can't read"),
     ("hold pattern that names a flop", hold("flop_named_hold"), 1, "names cells that are no buffer or delay cell"),
+    ("hand-off views complete", handoff("good"), 0, "hand-off views of rbp_port complete"),
+    ("hand-off without the typical Liberty", handoff("missing_lib"), 1, "rbp_port_typical.lib is missing or empty"),
+    ("hand-off Liberty of one corner written twice", handoff("same_corners"), 1, "the Liberty views of slow and fast hold the same timing"),
+    ("hand-off SDC that sources a script", handoff("source_in_sdc"), 1, "rbp_port_func.sdc needs commands beyond SDC"),
+    ("hand-off SDC that calls a helper", handoff("helper_in_sdc"), 1, "at_mean_arrival"),
     ("skew held open as pending", flat("skewed", "port_skewed.v", "port_skewed.spef", more=("--modes", "func", "--pending", f"{FLAT}/pending_skew")),
      1, "OPEN flat_timing/rbp_top/skew/func/SS/core_clk/flat"),
 ]
