@@ -192,6 +192,13 @@ handoff-views:
 	$(call handoff,rbp_top)
 	$(PYTHON) flow/handoff_manifest.py $(BUILD)/handoff --commit $(LAYOUT_COMMIT)
 
+# Tables of the integration notes from the finished top: outline, pins by edge and scan chains
+.PHONY: integration-tables
+integration-tables:
+	$(MAKE) STAGE=final scan-trace-top
+	$(PYTHON) flow/integration_tables.py --def $(BUILD)/rbp_top/final.def --chains $(SCAN_DIR)/final/rbp_top/chains.json \
+	  --commit $(LAYOUT_COMMIT) --out doc/tables
+
 # Pictures: drawn fine enough that the cells show, then scaled down and reduced to a few colours
 PICTURE_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(rbp_port_MACROS) $(rbp_top_MACROS),$(KIT)/lef/$(m).lef)
 doc/images/rbp_top_placed.png: PICTURE_LEFS += $(BUILD)/rbp_port/views/rbp_port.lef
@@ -263,8 +270,8 @@ staging-trials: $(BUILD)/rbp_port/synth.v
 	done | tee $(BUILD)/staging_trials/counts.txt
 
 # sign-off: every level to GDS with its hand-off views, the sign-off command on each, the own target checks,
-# the hold report, the scan shift simulation of both finished levels and the four-state reset check of the RTL and of the
-# synthesized netlists. Each part runs even when one before it fails, and make fails at the end if any did.
+# the hold report and the integration notes' tables, the scan shift simulation of both finished levels and the
+# four-state reset check of the RTL and of the synthesized netlists. Each part runs even when one before it fails, and make fails at the end if any did.
 SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: signoff signoff-layouts
 signoff-layouts:
@@ -280,6 +287,7 @@ signoff: signoff-layouts
 	signoff run signoff/rbp_top.toml -j 4 --out $(SIGNOFF_OUT)/rbp_top || failed=1; \
 	$(MAKE) signoff-checks || failed=1; \
 	$(MAKE) hold-report || failed=1; \
+	$(MAKE) integration-tables || failed=1; \
 	$(MAKE) scan-sim-port STAGE=final || failed=1; \
 	$(MAKE) scan-sim-top STAGE=final || failed=1; \
 	$(MAKE) xcheck || failed=1; \

@@ -45,6 +45,11 @@ def handoff(name):
             "--manifest", f"build/checks2/cases/handoff_{name}/MANIFEST"]
 
 
+def tables(chains):
+    return ["flow/integration_tables.py", "--def", f"{CASES}/top_good.def", "--chains", f"{CASES}/{chains}",
+            "--commit", "case", "--out", "build/checks2/cases/tables"]
+
+
 # name, command, exit code, words that the output must hold
 RUNS = [
     ("link pins buffered inside the partition", links("good"), 0, "link_buffers rbp_top: PASS"),
@@ -109,6 +114,8 @@ RUNS = [
     ("hand-off Liberty of one corner written twice", handoff("same_corners"), 1, "the Liberty views of slow and fast hold the same timing"),
     ("hand-off SDC that sources a script", handoff("source_in_sdc"), 1, "rbp_port_func.sdc needs commands beyond SDC"),
     ("hand-off SDC that calls a helper", handoff("helper_in_sdc"), 1, "at_mean_arrival"),
+    ("integration tables of a small top", tables("chains_small.json"), 0, "tables written"),
+    ("integration tables without a chain trace", tables("no_such.json"), 1, "can't read the chains"),
     ("skew held open as pending", flat("skewed", "port_skewed.v", "port_skewed.spef", more=("--modes", "func", "--pending", f"{FLAT}/pending_skew")),
      1, "OPEN flat_timing/rbp_top/skew/func/SS/core_clk/flat"),
 ]

@@ -63,6 +63,12 @@ scan-sim-port: scan-trace-port
 	$(call scan_files,$(SCAN_PORT_DIR),$(SCAN_PORT_DIR)/netlist.v,tb/scan/tb_scan_port.sv)
 	$(call scan_run,$(SCAN_PORT_DIR),tb_scan_port)
 
+# chains of the top with those of the partition inside, without a simulation
+.PHONY: scan-trace-top
+scan-trace-top: scan-trace-port
+	$(call scan_netlist,rbp_top,$(SCAN_TOP_DIR))
+	$(call scan_trace,rbp_top,$(SCAN_TOP_DIR))
+
 # The top runs with four copies of the partition's netlist from the same stage.
 scan-sim-top: scan-trace-port
 	$(call scan_netlist,rbp_top,$(SCAN_TOP_DIR))
