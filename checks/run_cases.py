@@ -45,8 +45,8 @@ def handoff(name):
             "--manifest", f"build/checks2/cases/handoff_{name}/MANIFEST"]
 
 
-def tables(chains):
-    return ["flow/integration_tables.py", "--def", f"{CASES}/top_good.def", "--chains", f"{CASES}/{chains}",
+def tables(chains, layout="tables_top.def"):
+    return ["flow/integration_tables.py", "--def", f"{CASES}/{layout}", "--chains", f"{CASES}/{chains}",
             "--commit", "case", "--out", "build/checks2/cases/tables"]
 
 
@@ -116,6 +116,8 @@ RUNS = [
     ("hand-off SDC that calls a helper", handoff("helper_in_sdc"), 1, "at_mean_arrival"),
     ("integration tables of a small top", tables("chains_small.json"), 0, "tables written"),
     ("integration tables without a chain trace", tables("no_such.json"), 1, "can't read the chains"),
+    ("integration tables of a top without VSS straps", tables("chains_small.json", "tables_top_no_vss.def"), 1,
+     "has 0 M7 straps of VSS"),
     ("skew held open as pending", flat("skewed", "port_skewed.v", "port_skewed.spef", more=("--modes", "func", "--pending", f"{FLAT}/pending_skew")),
      1, "OPEN flat_timing/rbp_top/skew/func/SS/core_clk/flat"),
 ]
