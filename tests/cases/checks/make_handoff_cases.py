@@ -63,7 +63,7 @@ def main():
     files = views()
     files[f"{LEVEL}_shift.sdc"] = files[f"{LEVEL}_shift.sdc"].replace(
         "-reference_pin [get_pins {u_out_reg/CLK}]", "{*}[at_mean_arrival core_clk]")
-    write("helper_in_sdc", files)
+    write("procedure_in_sdc", files)
 
 
 if __name__ == "__main__":
