@@ -3,61 +3,38 @@ Masham-RBP integration notes
 
 Masham-RBP is handed to chip integration as one hard block, ``rbp_top``, with
 its four ``rbp_port`` partitions inside. These notes give what the chip needs
-to place, clock, power, test and reset it. The ports and their behaviour are in
-the document "Masham-RBP interface", and the reasons behind the figures below
-are in "Masham-RBP specification".
+to place, clock, constrain, power, test and reset it. The ports and their
+behaviour are in the document "Masham-RBP interface", the reasons behind the
+figures are in "Masham-RBP specification", and the hold figures of both levels
+are in "Masham-RBP hold report".
 
-Views
------
+Every figure here names the run that made it. The tables included from
+``doc/tables`` are generated from the final layouts and name their commit.
+``make hold-report`` and ``make integration-tables`` write them again, and
+``make signoff`` runs both, so a new layout refreshes them. The layouts behind
+this version are those of commit e0a1ffd, which are not signed off at the top
+(see "Open items").
 
-Each level is handed over from its final layout. ``make handoff`` collects the
-views of both levels in ``build/handoff``. They exist for the layouts of this
-pass, which are not signed off at the top (see the README).
+Outline and pins
+----------------
 
-.. list-table::
-   :header-rows: 1
+The link pins are on the west edge, in port order from port 0 at the south,
+each port's pins (with its ``rx_clkN`` and ``rx_rst_nN``) over its partition.
+The partitions' west edges are the block's west edge, so the link pins sit
+directly on the partitions' own pins and the links must be routed to the block
+from the west. The mesh stop's pins (``mesh_*``) are on the east edge. The
+ring, core_clk, ring_clk, ``core_rst_n``, ``ring_rst_n`` and the test pins
+enter on the south edge. The north edge has no pins. Signals and supply inside
+the block stay at or below M7, so the chip may route over it from M8 up.
 
-   * - view
-     - rbp_top
-     - rbp_port
-   * - GDS
-     - yes, with the four partitions merged in
-     - yes
-   * - LEF
-     - not written yet
-     - yes (used inside rbp_top)
-   * - Liberty timing views
-     - not written yet
-     - slow, typical and fast corners, each written in a session of its own, from
-       constraints without the input driver, with the tree's latency
-   * - netlist
-     - yes, partitions as instances
-     - yes
-   * - SPEF
-     - one extraction, which the sign-off command uses at every corner
-     - as for rbp_top
-   * - SDC
-     - functional and scan shift modes, written out resolved
-     - functional and scan shift modes, written out resolved
-   * - hold report
-     - the sign-off command's hold reports for each mode and corner, and the flat
-       timing check's R10 items
-     - the sign-off command's hold reports
-
-Placement
----------
-
-The block is 240.6 um wide and 393.9 um tall. The link pins are on the west
-edge, in port order from port 0 at the south, each port's pins over its
-partition. The partitions' west edges are the block's west edge, so the link
-pins sit directly on the partitions' own pins and the links must be routed to
-the block from the west. The mesh stop's pins (``mesh_*``) are on the east
-edge. The ring, the clocks, the resets and the test pins enter on the south
-edge. Signals and supply inside the block stay at or below M7, so the chip may
-route over it from M8 up.
+.. include:: tables/rbp_top_pins.rst
 
 Clocks
 ------
+
+Every clock enters at its own root pin. The rx clocks and ring_clk are
+asynchronous to core_clk and to each other. In shift mode the six scan clocks
+share one 10 ns waveform from one tester and are timed against each other.
 
 .. list-table::
    :header-rows: 1
@@ -65,68 +42,224 @@ Clocks
    * - root pin
      - functional clock
      - shift clock
-     - inside the block
-   * - core_clk
-     - 1.125 GHz from the NIC clock generator, shared with the mesh stop
-     - scan_clk_core, 100 MHz
-     - every core_clk flop at 300 to 360 ps from the pin at the slow corner, 350 ps at most at the top's flops
-   * - rx_clk0 to rx_clk3
-     - 1.0 GHz, forwarded by each link with its data
-     - scan_clk_rx0 to scan_clk_rx3, 100 MHz
-     - a local tree of under 150 ps in its partition
-   * - ring_clk
-     - 200 MHz, asynchronous
-     - scan_clk_ring, 100 MHz
-     - a spine up the partition column, 80 ps of skew at most
+     - uncertainty, setup and hold
+   * - ``core_clk``
+     - core_clk, 888.8 ps (1.125 GHz), from the NIC clock generator, shared with the mesh stop
+     - scan_clk_core, 10 ns
+     - 25 ps and 8 ps (shift 200 ps and 8 ps)
+   * - ``rx_clk0`` to ``rx_clk3``
+     - rx_clk0 to rx_clk3, 1.0 ns, forwarded by each link with its data
+     - scan_clk_rx0 to scan_clk_rx3, 10 ns
+     - 30 ps and 8 ps (shift 200 ps and 8 ps)
+   * - ``ring_clk``
+     - ring_clk, 5.0 ns
+     - scan_clk_ring, 10 ns
+     - 100 ps and 8 ps (shift 200 ps and 8 ps)
 
-The rx clocks and ring_clk are asynchronous to core_clk and to each other. In
-shift mode all six scan clocks have one waveform and are timed against each
-other. The link times its flits and credits against the rx clock at the
-block's pin, and the mesh stop times ``mesh_*`` against the mean arrival of
-core_clk at the block's registers.
+The specification allows 350 ps of insertion from the pin to a top flop and
+600 ps to a core_clk flop in a partition, 80 ps of skew within one clock at one
+level, and 100 ps for core_clk over the flops of both levels. The clock path's
+slew is held to 90 ps in the constraints. The table below gives the insertion
+that the chip's clock tree must balance against, measured with the partitions
+flat in the top. The hand-off Liberty views carry the same insertion as each
+clock pin's ``max_clock_tree_path`` and ``min_clock_tree_path``.
+
+.. include:: tables/clock_insertion.rst
 
 Port budgets
 ------------
 
-.. list-table::
+Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output sees 4 fF
+(about 20 um of wire and one register input), in both modes. The link pins are
+timed against their rx clock at the block's pin. The mesh, ring and chain pins
+are timed against the clock's mean arrival at the block's registers, and the
+hand-off SDC names the register pin that stands for it. An input figure is the
+time after that edge at which the chip delivers the data, and an output figure
+is what the chip needs outside the block before its next edge.
+
+.. list-table:: Functional mode
    :header-rows: 1
 
    * - ports
-     - clock
-     - budget
+     - reference
+     - input, latest and earliest
+     - output, setup and hold outside
    * - ``rxN_flit_valid``, ``rxN_flit_data``
      - rx_clkN at the pin
-     - input 400 ps
+     - 400 ps, 400 ps
+     -
    * - ``rxN_credit``, ``rxN_ready``
      - rx_clkN at the pin
-     - output 400 ps
-   * - ``mesh_snp_*``, ``mesh_rel_*`` requests
+     -
+     - 400 ps, 0
+   * - ``mesh_snp_valid``, ``mesh_snp_queue``, ``mesh_snp_line``, ``mesh_rel_valid``, ``mesh_rel_queue``, ``mesh_rel_head``
      - core_clk, mean arrival
-     - input 440 ps
+     - 440 ps, 440 ps
+     -
    * - ``mesh_wr_*``, ``mesh_tail_*``, ``mesh_snp_rsp_*``, ``mesh_snp_ready``, ``mesh_rel_ready``
      - core_clk, mean arrival
-     - output 480 ps
+     -
+     - 480 ps, 0
    * - ``ring_in_*``
      - ring_clk, mean arrival
-     - input 2.0 ns
+     - 2.0 ns, 2.0 ns
+     -
    * - ``ring_out_*``
      - ring_clk, mean arrival
-     - output 2.0 ns
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - the scan clock of the chain's root
-     - 40% of the period each side
+     -
+     - 2.0 ns, 0
+   * - ``scan_in[0,2,4,6,8,9,10]``, ``scan_out[0,2,4,6,8,9,10]``
+     - core_clk, mean arrival
+     - 355.5 ps, 0
+     - 355.5 ps, 0
+   * - ``scan_in[1,3,5,7]``
+     - rx_clkN, mean arrival
+     - 400 ps, 0
+     -
+   * - ``scan_in[11]``, ``scan_out[1,3,5,7,11]``
+     - ring_clk, mean arrival
+     - 2.0 ns, 0
+     - 2.0 ns, 0
+   * - ``rx_rst_nN``, ``core_rst_n``, ``ring_rst_n``
+     - none (asynchronous)
+     - at most one period of the reset's own clock to its synchroniser, with no hold or removal check
+     -
+   * - ``scan_en``, ``test_mode``
+     - held low
+     - constant
+     -
 
-The constraints assume a ``BUFx2_ASAP7_75t_R`` driving each input and a load
-of 4 fF (about 20 um of wire and one register input) on each output.
+.. list-table:: Scan shift mode
+   :header-rows: 1
+
+   * - ports
+     - reference
+     - input and output
+   * - link pins of port N
+     - scan_clk_rxN at the pin
+     - 4.0 ns latest, 0 earliest; 4.0 ns setup and 0 hold outside
+   * - mesh pins, core chains
+     - scan_clk_core, mean arrival
+     - as above
+   * - ring pins, ring chains
+     - scan_clk_ring, mean arrival
+     - as above
+   * - ``scan_in[1,3,5,7]``
+     - scan_clk_rxN, mean arrival
+     - as above
+   * - ``scan_en``, ``test_mode``, every reset
+     - held high
+     - constant
+
+The shift budgets are 40% of the 10 ns period on each side of a pin. The
+sign-off command holds the same budgets (``signoff/rbp_top.toml`` and its
+limits file).
+
+Resets
+------
+
+Each domain has its own active-low reset. Each is asserted asynchronously and
+released through a two-stage synchroniser in its own domain, and may be
+released in any order. A reset must stay asserted, with its clock running, for
+at least the minimum length below, which the specification derives in its
+section "Resets".
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - pin
+     - minimum length
+   * - ``rx_rst_n0`` to ``rx_rst_n3``
+     - rx_clkN, link N
+     - west edge, with its link
+     - 4 rx_clk cycles
+   * - ``core_rst_n``
+     - core_clk, the top and the core side of every partition
+     - south edge
+     - 8 core_clk cycles
+   * - ``ring_rst_n``
+     - ring_clk, the ring nodes
+     - south edge
+     - 4 ring_clk cycles
+
+At power-up:
+
+#. Assert every reset and start the clocks.
+#. Release ``ring_rst_n`` and ``core_rst_n``. The top clears all 256 queues,
+   which takes 260 core cycles. ``mesh_snp_ready`` and
+   ``mesh_rel_ready`` rise, and ``STATUS`` bit 0 of ring node 0 reads 1.
+#. Set each queue up through the ring (``QSEL``, ``CTX_BASE_LO``,
+   ``CTX_BASE_HI``, then ``CTX_CMD`` with bits 0 and 1).
+#. Release the ``rx_rst_nN``. Each ``rxN_ready`` rises when its port is ready,
+   and the link then receives 64 credits.
+
+A core reset at any later time loses every message in flight and every queue's
+setup, and software must set the queues up again. An rx reset aborts only its
+own port's messages, and a ring reset only the ring packet in flight. In shift
+mode ``test_mode`` makes each domain's reset follow its pin directly, and the
+tester holds every reset high for the whole shift.
+
+Scan
+----
+
+The block has twelve chains, each from ``scan_in[n]`` to ``scan_out[n]``.
+Scan flops replace every flop but the synchroniser stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - scan clock
+   * - 2N
+     - partition N's core_clk flops
+     - scan_clk_core
+   * - 2N + 1
+     - partition N's rx_clk flops, then its ring_clk flops behind a lockup latch
+     - scan_clk_rxN, then scan_clk_ring
+   * - 8, 9, 10
+     - the top's core_clk flops
+     - scan_clk_core
+   * - 11
+     - the top's ring_clk flops
+     - scan_clk_ring
+
+There are four lockup latches, one in each partition
+(``u_portN/scan_lockup_1_ring_clk``, a ``DLLx1_ASAP7_75t_R``), each passing
+chain 2N + 1 from the rx tree to the ring tree. The latch passes its bit on the
+falling edge of the rx scan clock, half a period after the ring flops sample.
+Its hold figures at every corner are in the document "Masham-RBP hold
+report", section "Lockup latches". No other chain crosses from one tree to
+another.
+
+For shift, ``test_mode`` and ``scan_en`` are high and every root pin carries
+its scan clock. ``scan_en`` drives a buffer tree in each level. ``test_mode``
+opens every clock gate (the test enable of each ICG cell) and makes each
+domain's reset follow its pin. In functional mode ``test_mode`` and
+``scan_en`` must be held low.
+
+The scan flops give only an inverted output (``SDFHx1``), so a chain may invert
+its data. The chip's pattern generator must take each chain's length and
+polarity from the final netlist, as in this table:
+
+.. include:: tables/scan_chains.rst
 
 Power
 -----
 
-The block's supply ends on M7 straps, which run north to south at a pitch of
-10.8 um for each net (0.544 um wide). The chip feeds it where its own M8
-straps cross them. We take a chip M8 pitch of 40 um for each net, with VDD
-straps at y = 20 + 40k um and VSS straps at y = 40 + 40k um from the block's
-origin. Each M8 strap joins every M7 strap of its net that it crosses.
+The block has one supply, ``VDD`` and ``VSS`` at 0.7 V. Its grid has rails on
+M1 and M2 and straps on M5, M6 and M7, and ends on M7 straps that run north to
+south at a pitch of 10.8 um for each net. The M7 straps are the block's supply
+pins. The chip feeds them where its own M8 straps cross them. We assume a chip
+M8 pitch of 40 um for each net, with VDD straps at y = 20 + 40k um and VSS
+straps at y = 40 + 40k um from the block's origin, each M8 strap joining every
+M7 strap of its net that it crosses. The IR analysis takes its feed points at
+those crossings (``flow/power_sources.py`` writes them from the final DEF into
+``signoff/rbp_top.power.toml``).
+
+.. include:: tables/supply.rst
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add: 1% inside a partition (from its M6 supply pins) and 2% at the
@@ -152,68 +285,120 @@ top (from the feed points to the partition pins and the top's own cells). At
 
 The drop grows with the square of the pitch. At 80 um the M7 segment would
 allow only 0.8 uW per um2, below the block's mean, and at 20 um it would use
-only a quarter of its share. The cell power is an estimate. The static IR-drop
-run of the routed block, still to come, measures the drop from these feed
-points.
+only a quarter of its share. The partition's drop was measured at 0.52% by the
+sign-off command's IR check on the layouts of e0a1ffd. The top's drop from
+these feed points has not been measured, because its power is not (see "Open
+items"), so the cell power above is still an estimate.
 
-Scan
-----
+Hand-off views
+--------------
 
-The block has twelve chains. The chip's pattern generator takes each chain's
-length and polarity from the final netlist, because the scan flops give only
-an inverted output and a chain may invert its data.
+``make handoff`` finishes both levels to GDS where their inputs changed and
+collects the views of both in ``build/handoff``. ``make handoff-views``
+collects them from finished layouts as they stand, without redoing a layout
+stage, and writes the top's own LEF and Liberty anew. The partition's views
+must come from its finished layout, so ``make VIEW_STAGE=6_final handoff`` (as
+``make signoff`` runs it) writes them from there, and the target fails if they
+come from the placed partition. ``LAYOUT_COMMIT`` names the layouts' commit
+and defaults to the current one.
 
 .. list-table::
    :header-rows: 1
 
-   * - chain
-     - flops
-     - scan clock
-   * - 2N
-     - partition N's core_clk flops (3,522 each at the first placement)
-     - scan_clk_core
-   * - 2N + 1
-     - partition N's rx_clk flops, then its ring_clk flops behind a lockup latch (464 each at the first placement)
-     - scan_clk_rxN, then scan_clk_ring
-   * - 8, 9, 10
-     - the top's core_clk flops
-     - scan_clk_core
-   * - 11
-     - the top's ring_clk flops
-     - scan_clk_ring
+   * - file, for each of ``rbp_top`` and ``rbp_port``
+     - contents
+   * - ``LEVEL.gds``
+     - the layout; the top's has the four partitions merged in
+   * - ``LEVEL.lef``
+     - the abstract, with every layer it uses blocked over its area (the top's up to M7)
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing models at SS, TT and FF, each written in a session with only its corner loaded, from the extracted
+       layout with the clock tree's latency, and from constraints without the input driver; the top's model takes
+       the partitions from their own views
+   * - ``LEVEL.v``
+     - the final netlist; the top's has the partitions as instances
+   * - ``LEVEL.spef``
+     - the extracted parasitics, one set for every corner, because the kit's extraction rules hold a single corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode, written out resolved, with the input driver and the output load, in ps and fF
+   * - ``MANIFEST``
+     - every file above with its size, its SHA-256 sum and the commit of the layouts
 
-For shift, ``test_mode`` and ``scan_en`` are high and every root pin carries
-its scan clock. ``test_mode`` also opens every clock gate and makes each
-domain's reset follow its pin directly. Synchroniser stages are not scanned.
-In functional mode ``test_mode`` and ``scan_en`` must be held low.
+``flow/handoff_manifest.py`` writes the manifest only when every view is
+there, the three Liberty views differ, and both SDC files hold nothing but SDC
+commands. On the layouts of e0a1ffd all views were written, and both of the
+top's SDC files were read in the open timer, with the kit's Liberty, the
+partition's view and the top's netlist, without this repository's scripts and
+without a warning. The timing models leave out path exceptions that name
+``-through`` or ``-to`` points, so they may be tighter than the block itself
+(warning LPN-0006 of the layout tool).
 
-Reset sequence
---------------
+Hold
+----
 
-Each domain's reset is asserted asynchronously and may be released in any
-order, after at least the minimum length that the specification gives in its
-section "Resets", with the clock running. At power-up:
+The hold figures of both levels, per clock pair, lockup latch and macro type at
+every corner and mode, and the hold buffers' share of each level's cell area,
+are in the document "Masham-RBP hold report", which ``make hold-report``
+writes from the final layouts.
 
-#. Assert every reset and start the clocks.
-#. Release ``ring_rst_n`` and ``core_rst_n``. The top clears all 256 queues,
-   which takes 260 core cycles. ``mesh_snp_ready`` and
-   ``mesh_rel_ready`` rise, and ``STATUS`` bit 0 of ring node 0 reads 1.
-#. Set each queue up through the ring (``QSEL``, ``CTX_BASE_LO``,
-   ``CTX_BASE_HI``, then ``CTX_CMD`` with bits 0 and 1).
-#. Release the ``rx_rst_nN``. Each ``rxN_ready`` rises when its port is ready,
-   and the link then receives 64 credits.
+Open items
+----------
 
-A core reset at any later time loses every message in flight and every queue's
-setup, and software must set the queues up again. An rx reset aborts only its
-own port's messages, and a ring reset only the ring packet in flight.
+These items were open on the layouts of e0a1ffd, each with the run that
+measured it. ``signoff/pending`` holds those that the sign-off command or the
+own checks report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - target
+     - run
+   * - sustained workload
+     - 511.81 Gb/s at the sign-off bench's seed, but 10 of 48 seeds and the four-state run fall under the target,
+       and the run on the top's final netlist from the all-ones start reaches 511.42 Gb/s
+     - at least 511.5 Gb/s
+     - sign-off bench and gate-level checks, e0a1ffd
+   * - the top's power and static IR drop
+     - not measured, because the sign-off command takes the power's activity from the workload run above
+     - IR drop at most 2% at the top
+     - sign-off power and ir checks, e0a1ffd
+   * - setup at ``scan_out[6]`` in functional mode
+     - -1.3 ps at SS, on partition 3's unbuffered scan output wire of about 300 um
+     - at least 0
+     - sign-off slack check, e0a1ffd
+   * - clock slew at the typical corner
+     - 3 of 16,049 register clock pins at 60.4 ps, in both modes
+     - at most 60 ps
+     - sign-off clocks check, e0a1ffd
+   * - core_clk insertion at the top's flops
+     - see the clock table above (362.0 ps on e0a1ffd)
+     - at most 350 ps
+     - flat timing check and hold report, e0a1ffd
+   * - link port buffers
+     - 528 of 532 partition pins behind link ports meet one buffer within 20 um; each partition's ``rx_ready``
+       buffer stands 51 um from its pin
+     - one buffer within 20 um
+     - own check ``link_buffers``, e0a1ffd
+   * - the top's mutant draw
+     - 25 of 30 caught
+     - 26 of 30
+     - sign-off mutant check
+   * - four-state reset check of the synthesized netlists
+     - the elastic buffer's handshake states are left out of reset, so ``rxN_ready``, ``rxN_credit`` and the mesh
+       valid outputs stay unknown from an unknown start in a gate-level simulation
+     - no unknown at the ports after reset
+     - ``make xcheck-synth``
 
 Estimates
 ---------
 
 The SRAM and register-file views of the kit have typical-corner timing only
 (218 ps clock to output, 50 ps setup and hold on every input). Every figure that
-rests on them is an estimate, and sign-off derates them by 10%. The partition's
-timing views at the top come from its own layout, so the top's timing through
-a partition is as good as that layout's extraction. The cell power above is an
-estimate from the flop count. Cell counts, outlines and placed timing are
-measured, and the routed figures are still to come.
+rests on them is an estimate, and the constraints derate them by 10% at every
+corner. The hold report marks its macro figures so. The partition's timing
+views at the top come from its own layout, so the top's own Liberty view is as
+good as that layout's extraction, and the one extraction serves all three
+corners. The cell power above is an estimate from the flop count. Cell counts,
+outlines, insertion, hold and the routed timing are measured.
