@@ -40,14 +40,28 @@ foreach {macro side pattern} $macro_groups {
         set name [get_property $pin lib_pin_name]
         if {![string match *clk $name] && [string match $pattern $name]} { lappend inputs $pin }
     }
-    set timed 0
+    set timed [dict create]
     set worst none
     if {[llength $inputs]} {
         set ends [find_timing_paths -to $inputs -path_delay min -group_path_count [llength $inputs] -endpoint_path_count 1]
-        set timed [llength [lsort -unique [lmap end $ends {get_full_name [$end endpoint]}]]]
+        foreach end $ends {
+            if {![$end is_unconstrained]} { dict set timed [get_full_name [$end endpoint]] 1 }
+        }
         set worst [hold_worst $ends]
     }
-    puts "HOLD_MACRO $macro $side [llength $cells] [llength $inputs] $timed [join [lrange $worst 0 2]]"
+
+    # Inputs that no path reaches must be tied, or they have no figure.
+    set loose {}
+    foreach pin $inputs {
+        if {[dict exists $timed [get_full_name $pin]]} continue
+        set tied 0
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+            if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} { set tied 1 }
+        }
+        if {!$tied} { lappend loose [get_full_name $pin] }
+    }
+    puts "HOLD_MACRO $macro $side [llength $cells] [llength $inputs] [dict size $timed] [llength $loose] [join [lrange $worst 0 2]]"
+    if {[llength $loose]} { puts "HOLD_LOOSE $macro $side [lindex $loose 0]" }
 }
 
 # Lockup latches

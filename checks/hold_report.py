@@ -45,7 +45,8 @@ FIGURE = r"(-?\d+\.\d+) (\S+) (\S+)"
 PATTERNS = {
     "HOLD_CLOCKS": r"HOLD_CLOCKS (.+)",
     "HOLD_PAIR": rf"HOLD_PAIR (\S+) (\S+) (?:none|{FIGURE})",
-    "HOLD_MACRO": rf"HOLD_MACRO (\S+) (\S+) (\d+) (\d+) (\d+) (?:none|{FIGURE})",
+    "HOLD_MACRO": rf"HOLD_MACRO (\S+) (\S+) (\d+) (\d+) (\d+) (\d+) (?:none|{FIGURE})",
+    "HOLD_LOOSE": r"HOLD_LOOSE (\S+) (\S+) (\S+)",
     "HOLD_LOCKUP": rf"HOLD_LOCKUP (\S+) (in|out) (?:none|(\S+) (\S+) {FIGURE})",
     "HOLD_DONE": r"HOLD_DONE",
     "ARRIVAL": r"ARRIVAL (\S+) (\S+) (-?[\d.e+-]+) (-?[\d.e+-]+)",
@@ -164,8 +165,11 @@ def read_timing(raw, level, mode, corner):
             raise Incomplete(f"{name}: no hold-checked path from {launch} to itself")
 
     macros = {}
-    for macro, side, cells, inputs, timed, *groups in found["HOLD_MACRO"]:
+    for macro, side, cells, inputs, timed, loose, *groups in found["HOLD_MACRO"]:
         macros[macro, side] = (int(cells), int(inputs), int(timed), figure(groups))
+        if int(loose):
+            example = next((pin for kind, way, pin in found["HOLD_LOOSE"] if (kind, way) == (macro, side)), "?")
+            raise Incomplete(f"{name}: {loose} input pins of {macro} ({side}) are neither timed nor tied, such as {example}")
     for group in MACRO_GROUPS[level]:
         if group not in macros:
             raise Incomplete(f"{name}: no line for {group[0]} ({group[1]})")
@@ -382,8 +386,8 @@ def write_report(path, commit, cells, figures):
         "Each figure is the worst hold slack over the macro type's input pins, but its clocks, in every instance.",
         "The register file is split into its write side, clocked by rx_clk, and its read side, clocked by",
         "core_clk. The SRAM and register-file views are typical-only and derated by 10% at every corner, so",
-        "every figure in these tables is an estimate. The timed column counts the pins that a path reaches,",
-        "and the other pins are tied.", ""]
+        "every figure in these tables is an estimate. The timed column counts the pins that a path reaches.",
+        "Every other pin is tied to a constant, and the report fails where one is not.", ""]
     for level in LEVELS:
         lines += heading(LEVELS[level], "~")
         lines += list_table(["macro", "inputs", "mode", "corner", "slack", "pins timed", "start point", "end point"],

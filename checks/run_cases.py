@@ -107,6 +107,8 @@ RUNS = [
     ("hold report without the partition's shift mode", hold("missing_mode"), 1, "port_shift_SS.txt is missing"),
     ("hold report without an rx_clk pair", hold("missing_pair"), 1, "no hold-checked path from rx_clk2 to itself"),
     ("hold report without one SRAM type", hold("missing_macro"), 1, "flat_shift_SS: no line for fakeram7_128x64"),
+    ("hold report with an SRAM pin neither timed nor tied", hold("loose_macro_pin"), 1,
+     "2 input pins of fakeram_256x64 (all) are neither timed nor tied, such as u_fakeram_256x64/addr_in[3]"),
     ("hold report with an unparsed line", hold("unparsed"), 1, "port_func_TT.txt, line 4: can't read"),
     ("hold pattern that names a flop", hold("flop_named_hold"), 1, "names cells that are no buffer or delay cell"),
     ("hand-off views complete", handoff("good"), 0, "hand-off views of rbp_port complete"),

@@ -22,7 +22,7 @@ def timing(level, mode, corner):
             else:
                 lines.append(f"HOLD_PAIR {launch} {capture} none")
     for macro, side in MACRO_GROUPS[level]:
-        lines.append(f"HOLD_MACRO {macro} {side} 2 20 18 {SLACK[corner] + 40:.1f} writer/QN u_{macro}/wd_in[0]")
+        lines.append(f"HOLD_MACRO {macro} {side} 2 20 18 0 {SLACK[corner] + 40:.1f} writer/QN u_{macro}/wd_in[0]")
     if mode == "shift":
         launch, capture = clocks[1], clocks[-1]
         for latch in range(LOCKUP_LATCHES[level]):
@@ -76,6 +76,12 @@ def main():
     files = complete()
     files["flat_shift_SS"] = [line for line in files["flat_shift_SS"] if not line.startswith("HOLD_MACRO fakeram7_128x64")]
     write("missing_macro", files)
+
+    files = complete()
+    files["flat_func_SS"] = [line.replace("HOLD_MACRO fakeram_256x64 all 2 20 18 0", "HOLD_MACRO fakeram_256x64 all 2 20 18 2")
+                             for line in files["flat_func_SS"]]
+    files["flat_func_SS"].insert(-1, "HOLD_LOOSE fakeram_256x64 all u_fakeram_256x64/addr_in[3]")
+    write("loose_macro_pin", files)
 
     files = complete()
     files["port_func_TT"].insert(3, "HOLD_PAIR core_clk rx_clk -")
