@@ -192,7 +192,7 @@ handoff-views:
 	$(call handoff,rbp_top)
 	$(PYTHON) flow/handoff_manifest.py $(BUILD)/handoff --commit $(LAYOUT_COMMIT)
 
-# Tables of the integration notes from the finished top: outline, pins by edge and scan chains
+# Tables of the integration notes from the finished top: outline, pins by edge, supply straps and scan chains
 .PHONY: integration-tables
 integration-tables:
 	$(MAKE) STAGE=final scan-trace-top

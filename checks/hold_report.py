@@ -366,7 +366,10 @@ def write_report(path, commit, cells, figures):
             rows, quiet = pair_rows(figures, level, mode)
             lines += list_table(["launch to capture", "corner", "slack", "start point", "end point"], rows,
                                 widths=[20, 8, 8, 32, 32])
-            if quiet:
+            clocks = CLOCKS[level, mode]
+            if len(quiet) == len(clocks) * (len(clocks) - 1):
+                lines += ["No hold-checked path joins two different clocks in this mode.", ""]
+            elif quiet:
                 lines += [f"No hold-checked path joins {', '.join(quiet)}.", ""]
 
     lines += heading("Lockup latches", "-")
