@@ -35,6 +35,21 @@ def links(port, top="links_top"):
             *TOP_LEF]
 
 
+def hold(name):
+    return ["checks/hold_report.py", "--raw-only", "--commit", "case", "--out", f"checks/cases/hold/{name}",
+            "--rst", f"build/checks2/cases/hold_{name}.rst"]
+
+
+def handoff(name):
+    return ["flow/handoff_manifest.py", f"{CASES}/handoff/{name}", "--levels", "rbp_port", "--commit", "case",
+            "--manifest", f"build/checks2/cases/handoff_{name}/MANIFEST"]
+
+
+def tables(chains, layout="tables_top.def"):
+    return ["flow/integration_tables.py", "--def", f"{CASES}/{layout}", "--chains", f"{CASES}/{chains}",
+            "--commit", "case", "--out", "build/checks2/cases/tables"]
+
+
 # name, command, exit code, words that the output must hold
 RUNS = [
     ("link pins buffered inside the partition", links("good"), 0, "link_buffers rbp_top: PASS"),
@@ -91,6 +106,24 @@ RUNS = [
      "FAIL flat_timing/rbp_top/r10_sram_hold/SS: no SRAM input pin is timed"),
     ("no merge loop to time", flat("bank_absent", more=("--modes", "func", "--measure", "slack,r10")), 1,
      "FAIL flat_timing/rbp_top/r10_merge_loop_setup: no path found"),
+    ("hold report from complete figures", hold("good"), 0, "hold report written"),
+    ("hold report without one corner", hold("missing_corner"), 1, "flat_shift_TT.txt is missing"),
+    ("hold report without the partition's shift mode", hold("missing_mode"), 1, "port_shift_SS.txt is missing"),
+    ("hold report without an rx_clk pair", hold("missing_pair"), 1, "no hold-checked path from rx_clk2 to itself"),
+    ("hold report without one SRAM type", hold("missing_macro"), 1, "flat_shift_SS: no line for fakeram7_128x64"),
+    ("hold report with an SRAM pin neither timed nor tied", hold("loose_macro_pin"), 1,
+     "2 input pins of fakeram_256x64 (all) are neither timed nor tied, such as u_fakeram_256x64/addr_in[3]"),
+    ("hold report with an unparsed line", hold("unparsed"), 1, "port_func_TT.txt, line 4: can't read"),
+    ("hold pattern that names a flop", hold("flop_named_hold"), 1, "names cells that are no buffer or delay cell"),
+    ("hand-off views complete", handoff("good"), 0, "hand-off views of rbp_port complete"),
+    ("hand-off without the typical Liberty", handoff("missing_lib"), 1, "rbp_port_typical.lib is missing or empty"),
+    ("hand-off Liberty of one corner written twice", handoff("same_corners"), 1, "the Liberty views of slow and fast hold the same timing"),
+    ("hand-off SDC that sources a script", handoff("source_in_sdc"), 1, "rbp_port_func.sdc needs commands beyond SDC"),
+    ("hand-off SDC that calls a procedure of the constraints", handoff("procedure_in_sdc"), 1, "at_mean_arrival"),
+    ("integration tables of a small top", tables("chains_small.json"), 0, "tables written"),
+    ("integration tables without a chain trace", tables("no_such.json"), 1, "can't read the chains"),
+    ("integration tables of a top without VSS straps", tables("chains_small.json", "tables_top_no_vss.def"), 1,
+     "has 0 M7 straps of VSS"),
     ("skew held open as pending", flat("skewed", "port_skewed.v", "port_skewed.spef", more=("--modes", "func", "--pending", f"{FLAT}/pending_skew")),
      1, "OPEN flat_timing/rbp_top/skew/func/SS/core_clk/flat"),
 ]
