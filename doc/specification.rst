@@ -493,18 +493,35 @@ chain hops straight from one partition to the next. The two
 that their pin edge (all pins on one side, on M4) faces the logic. The rx write
 side then stays on a short local tree near the link pins.
 
-The top is 240.6 um wide and 393.9 um tall. The partitions are stacked flush
-with the west die edge, port 0 at the south, at a pitch of 95.04 um (channels
-of 1.6 um, at most 12 um allowed). The pitch is a multiple of 8.64 um, over
-which the rows and the M4 and M6 tracks repeat, so that every partition meets
-the top's tracks as the first one does. Each port's top-level link pins line up with its partition's
-pins. The staging data macros form a column near the east edge, bank 0 to the
+The top is 244.1 um wide and 393.9 um tall. The partitions are stacked along
+the west edge, port 0 at the south, at a pitch of 95.04 um (channels of 1.6 um,
+at most 12 um allowed). The pitch is a multiple of 8.64 um, over which the rows
+and the M4 and M6 tracks repeat, so that every partition meets the top's tracks
+as the first one does. Between the west edge and the partitions runs a strip
+of 3.456 um (5.6 um from the die edge to the partitions in all). It holds the
+top's own buffer for each link port, fixed beside its pin, so that every top
+port meets a buffer of the top before any partition's logic. Its width is a
+multiple of 1.728 um, over which the sites and the M3, M5 and M7 tracks repeat,
+so the partitions keep their place on the tracks. Each port's top-level link
+pins line up with its partition's pins, and the partition's own link buffers
+stand just inside its edge across from them. The staging data macros form a column near the east edge, bank 0 to the
 south and bank 1 to the north, pins facing west toward the merge logic, with
 each bank's index macro beside it. The allocator and its context and
 free-space macros sit between the partitions and the staging column. The
 east-edge registers are fenced in the strip between the staging column and the
-east pins. The ring and the core and ring clocks enter on the south edge,
-core_clk at the middle of it.
+east pins. The south pins start east of the partition column, where their buffers can
+stand beside them: first the scan chains that pass through the partitions and
+the ring's outputs, which partition 3 drives, then the ring clock and resets,
+the test controls, the top's own chains and the ring's inputs. core_clk enters
+on the south edge below the middle of the die.
+
+The outputs that a partition drives straight to a top pin (the ring's outputs
+and the partitions' scan outputs) run up to 450 um from partition 3's north
+edge to the south edge. Each gets a chain of buffers every 75 um, placed by
+script along a route into the lane east of the partition column, down that
+lane and along the lowest rows to the port's own buffer, and routed on M5 to
+M7. No repair buffers such a net by itself, because a hardened block drives
+it.
 
 All floorplan scripts find objects by query and derive every place from the
 measured areas, so the outline follows the netlist.
@@ -512,9 +529,17 @@ measured areas, so the outline follows the netlist.
 Clocking
 --------
 
-core_clk has a designed trunk from its south pin. It reaches each partition's
-core_clk pin within about 180 ps, and every core_clk flop, at the top and in
-the partitions, arrives at 300 to 360 ps at the slow corner. That keeps the
+core_clk enters below the middle of the die, so its trunk runs straight north
+to the die's centre, and the tree branches from there. The pin was judged on
+both allowed edges with the same placement: from the middle of the east edge
+the trunk must cross the staging data column, and the strip beside the pin is
+full of the east-edge registers, so the tree reached its last register at
+371 ps, against 325 ps from the south edge (latency of the tree as built). The
+tree builder spaces its own buffers, and aims the register clock pins at 56 ps
+at the slow corner, well under the 60 ps that they must meet at the typical
+corner. It reaches each partition's core_clk pin within about 180 ps, and every
+core_clk flop, at the top and in the partitions, arrives at 300 to 350 ps at
+the slow corner. That keeps the
 cross-level spread near 60 ps of the 100 ps allowed, the top's flops under
 their 350 ps insertion limit, and the partitions' far under their 600 ps. SRAM
 clock pins hang on the register tree, not on a separate macro tree.
