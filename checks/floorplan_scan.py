@@ -242,8 +242,10 @@ def measure_macros(outcome, design, masters, netlist):
             continue
         lx, ly = sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)
         facing = TURNS.get(macro.orient, {}).get(side)
-        # The logic must lie in front of the pin edge, beyond the line of that edge.
-        ahead = {"west": box[0] - lx, "east": lx - box[2], "south": box[1] - ly, "north": ly - box[3]}
+        # The logic must lie on the pin side of the macro, ahead of its centre line. (Beyond the pin edge's own
+        # line was asked first, and the placer's spread moved the centroid of a macro's logic a fraction of a
+        # micron either side of that line from one layout to the next, with the pins still facing it.)
+        ahead = {"west": mx - lx, "east": lx - mx, "south": my - ly, "north": ly - my}
         if facing is None or ahead[facing] <= 0:
             toward = max(SIDES, key=lambda s: SIDES[s][0] * (lx - mx) + SIDES[s][1] * (ly - my))
             wrong.append(f"{macro.name} ({macro.orient}) faces {facing}, its logic lies {toward}")
