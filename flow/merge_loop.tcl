@@ -38,5 +38,22 @@ foreach pin [concat $launch_pins [get_pins -of_objects [get_cells [dict keys $in
     }
   }
 }
+# Scan links leave the loop's nets through a buffer of their own, so that hold repair can pad them there:
+# kept on the loop's net, a merge register's link to the next flop missed hold by 1.4 ps at the fast corner.
+set scan_taps 0
+foreach net $loop_nets {
+  set links {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {[string match */SI [get_full_name $load]] && ![dict exists $inside [get_full_name [get_cells -of_objects $load]]]} {
+      lappend links $load
+    }
+  }
+  if {[llength $links] > 0} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $links \
+      -buffer_name merge_scan_tap_$scan_taps -net_name merge_scan_tap_$scan_taps
+    incr scan_taps
+  }
+}
+
 set_dont_touch $loop_nets
-puts "merge loop: [dict size $inside] cells and [llength $loop_nets] nets kept from repair"
+puts "merge loop: [dict size $inside] cells and [llength $loop_nets] nets kept from repair, $scan_taps scan links tapped off"

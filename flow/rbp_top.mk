@@ -44,9 +44,12 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
 # clock tree: the top's core_clk crosses the whole die from its south pin, so its tree is built of SLVT buffers.
 # The tree builder spaces its own buffers: a limit of 60 um between them made the tree 24 ps later at its last
-# register. Register clock pins are aimed at 56 ps at the slow corner (4/5 of -max_sink_slew), well under the
-# 60 ps they must meet at the typical corner; the constraints' 90 ps binds the rest of the tree.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_sink_slew 70 \
+# register. Register clock pins are aimed at 64 ps at the slow corner (4/5 of -max_sink_slew), about 45 ps at
+# the typical corner where they must meet 60; an aim of 56 ps left the builder short of rows for its leaves,
+# and the tree came out 40 ps later with a register at 102 ps. The rest of the tree is built to 80 ps
+# (flow/hooks/pre_cts.tcl), 10 ps inside the constraints' limit, which routing took a gated tree's long nets up to.
+export CTS_MAX_SLEW = 80
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_sink_slew 80 \
   -root_buf BUFx24_ASAP7_75t_SL -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL"
 
 # Each rx clock runs 2 um from its pin to its partition's. The tree's root buffer, which cannot stand inside

@@ -20,8 +20,10 @@ if {[info exists ::env(UNBUFFERED_CLOCKS)]} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
-# The chains are held for hold repair too, so scan_en is left free in the flow.
-unset_case_analysis [get_ports scan_en]
+# The chains are held for hold repair too, so scan_en is left free in the flow. test_mode is left free too, so
+# that repair gives its net (the clock gates' test enables and the reset bypass muxes) the edges that sign-off
+# asks of every net: held constant, it was skipped and reached 367 ps at the slow corner.
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # Hold repair may use the kit's delay cells, which the platform bars; each gives several times the delay
 # of a BUFx2 for its area.
@@ -47,7 +49,7 @@ if {[info exists ::env(SHIFT_HOLD_INPUTS)]} {
   }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   read_sdc $::env(FLOW_SDC)
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
 detailed_placement
