@@ -281,10 +281,12 @@ signoff-layouts:
 	$(MAKE) VIEW_STAGE=6_final handoff
 	$(PYTHON) flow/power_sources.py $(BUILD)/rbp_top/final.def -o signoff/rbp_top.power.toml
 
+# The top's sign-off run, the longest, goes on beside the own checks; the partition's follows it, so that only
+# one sign-off run is under way at a time.
 signoff: signoff-layouts
+	mkdir -p $(SIGNOFF_OUT)
 	failed=0; \
-	signoff run signoff/rbp_port.toml -j 4 --out $(SIGNOFF_OUT)/rbp_port || failed=1; \
-	signoff run signoff/rbp_top.toml -j 4 --out $(SIGNOFF_OUT)/rbp_top || failed=1; \
+	signoff run signoff/rbp_top.toml -j 4 --out $(SIGNOFF_OUT)/rbp_top > $(SIGNOFF_OUT)/rbp_top.log 2>&1 & top=$$!; \
 	$(MAKE) signoff-checks || failed=1; \
 	$(MAKE) hold-report || failed=1; \
 	$(MAKE) integration-tables || failed=1; \
@@ -293,6 +295,9 @@ signoff: signoff-layouts
 	$(MAKE) xcheck || failed=1; \
 	$(MAKE) xcheck-synth || failed=1; \
 	$(MAKE) xcheck-final || failed=1; \
+	wait $$top || failed=1; \
+	cat $(SIGNOFF_OUT)/rbp_top.log; \
+	signoff run signoff/rbp_port.toml -j 4 --out $(SIGNOFF_OUT)/rbp_port || failed=1; \
 	exit $$failed
 
 .PHONY: model
