@@ -281,6 +281,18 @@ signoff-layouts:
 	$(MAKE) VIEW_STAGE=6_final handoff
 	$(PYTHON) flow/power_sources.py $(BUILD)/rbp_top/final.def -o signoff/rbp_top.power.toml
 
+# Cells of each finished level by origin: synthesis or the layout step that added them
+.PHONY: cell-growth
+cell-growth:
+	mkdir -p $(SIGNOFF_OUT)
+	{ echo "Cells by origin, from the final DEF against the synthesized netlist (flow/cell_growth.py)"; \
+	  echo "== rbp_port"; \
+	  $(PYTHON) flow/cell_growth.py --synth $(BUILD)/rbp_port/synth.v --def $(BUILD)/rbp_port/final.def --macros $(rbp_port_MACROS); \
+	  echo "== rbp_top"; \
+	  $(PYTHON) flow/cell_growth.py --synth $(BUILD)/rbp_top/synth.v --def $(BUILD)/rbp_top/final.def \
+	    --macros rbp_port $(rbp_top_MACROS); } > $(SIGNOFF_OUT)/cell_growth.txt
+	cat $(SIGNOFF_OUT)/cell_growth.txt
+
 # The top's sign-off run, the longest, goes on beside the own checks; the partition's follows it, so that only
 # one sign-off run is under way at a time.
 signoff: signoff-layouts
@@ -288,6 +300,7 @@ signoff: signoff-layouts
 	failed=0; \
 	signoff run signoff/rbp_top.toml -j 4 --out $(SIGNOFF_OUT)/rbp_top > $(SIGNOFF_OUT)/rbp_top.log 2>&1 & top=$$!; \
 	$(MAKE) signoff-checks || failed=1; \
+	$(MAKE) cell-growth || failed=1; \
 	$(MAKE) hold-report || failed=1; \
 	$(MAKE) integration-tables || failed=1; \
 	$(MAKE) scan-sim-port STAGE=final || failed=1; \
