@@ -27,6 +27,6 @@ top-21,rbp_top,aec59db,final,,+0.014,0.000,-0.006 (flow),0,0,,closure.rst
 top-22,rbp_top,e0a1ffd,sign-off,67359,-0.001 (scan output; registers +0.024),-0.001,+0.001,0,0,10520,closure.rst
 port-9,rbp_port,ec7442f,synthesis,12928,+0.006,,,,,2432,buffer_reset.rst
 top-23,rbp_top,e0a1ffd,cts (east pin),,,,,,,,closure_2.rst
-top-24,rbp_top,e0a1ffd,final (exp6),67291,+0.035,0.000,+0.001,0,0,10550,closure_2.rst
-top-25,rbp_top,ec7442f,final (exp7),,+0.033,0.000,-0.001,0,0,,closure_2.rst
-top-26,rbp_top,ec7442f,final (exp3-9),69293,+0.036,0.000,+0.010,0,0,10687,closure_2.rst
+top-24,rbp_top,e0a1ffd,final (exp6),67291,+0.035,0.000,+0.001,not read,not read,10550,closure_2.rst
+top-25,rbp_top,ec7442f,final (exp7),,+0.033,0.000,-0.001,not read,not read,,closure_2.rst
+top-26,rbp_top,ec7442f,final (exp3-9),69293,+0.036,0.000,+0.010,7 (global; 0 after detailed route),0,10687,closure_2.rst
