@@ -108,7 +108,7 @@ the staging cache and writes complete lines east.
    * - slot_allocator
      - one grant, drop, held-request poll or ring command every two cycles, round robin over the ports
    * - pop_scheduler
-     - reserves every resource a pop will need before the pop is made, and keeps a queue's pops in allocation order
+     - reserves every resource a pop will need before the pop is made, and keeps a queue's shared-line merges and tail updates in allocation order
    * - staging_cache
      - ``STAGING_BANKS`` banks (two) over eight ``fakeram7_64x256`` for 256 tail lines and two ``fakeram7_128x64`` for line pointer and fill
    * - snoop_unit
@@ -158,10 +158,10 @@ stall. Waiting for a slot happens before the pop and costs only throughput.
      - partition output register (``line_*``)
      - partition
    * - 7
-     - top input register
+     - top input register, and at its end the held-line register for a pop that is held
      - top
    * - 8 or 9
-     - bank read on the even edge of the two, or the delay stage of a full line
+     - bank read on the even edge of the two, or the delay stage of a full line, with the record register loaded at the read edge (held bytes joined here)
      - top
    * - read + 1
      - bank SRAM output register
@@ -189,6 +189,10 @@ offsets:
   except that a completing merge takes read + 4,
 * the tail-update slot at exactly pop + 14 for the last pop of a message, one
   per cycle for the whole block.
+
+A pop that is held (see "Pop scheduler") needs none of these. A last pop that
+joins its successor's held bytes needs a frame and the east-edge slot at
+read + 4, as a completing merge does, and the tail-update slot.
 
 One pop can finish a line and also start the next. The last flit of a message
 that straddles a line boundary completes one line and leaves up to 15 bytes
@@ -226,6 +230,36 @@ fill. A completed merge writes fill 0, whether its message goes on or ends on
 the line boundary. A full line whose last pop spills writes the spill as a new
 tail through the merge register, like any other new tail.
 
+A completing write is the frame of a last pop whose successor's bytes of the
+line are held (see "Pop scheduler"). Its record register is loaded at the read
+edge byte by byte, from the top input register of its own port where that
+record's mask is set and from the successor port's held-line register
+elsewhere. The record then covers the whole line, so the frame reads nothing,
+the byte merge passes the record through, and the line goes east from the
+merge register at read + 4 like a completing merge. The frame writes index
+fill 0 and no data. The join sits in front of the record register, where both
+inputs are registers, so the merge loop is unchanged.
+
+.. list-table:: Held-line register, one per port, in the staging cache
+   :header-rows: 1
+
+   * - field
+     - bits
+     - loaded
+     - read
+   * - data
+     - 512
+     - from the port's top input register at the end of pop cycle 7 of the held pop
+     - by the bank's record register at the read edge of the predecessor's completing write
+   * - start offset
+     - 6
+     - with the data, the first byte of the successor in the line
+     - by the checks only
+   * - valid
+     - 1
+     - set with the data, cleared when the completing write takes the line, and by a core reset
+     - by the checks only
+
 A frame two cycles behind a frame of the same queue reads its old line before
 that frame has written it back, so it takes its old line from a bypass
 instead of the SRAM. The bypass selects the merge register, or the new-tail
@@ -257,11 +291,116 @@ pulse. The scheduler pops a port only when it has an announced pop and every
 need of that pop is reserved. Several ports may pop in one cycle. Where ports
 want the same read edge or east slot, a rotating priority decides.
 
-The order rule keeps each queue in allocation order. The first pop of a
-message comes at least two cycles after the last pop of the message granted
-before it on the same queue, from any port. Merges, line writes and tail
-updates of a queue then follow allocation order, and back-to-back messages of
-one port to one queue meet in the merge loop exactly two cycles apart.
+Two messages of one queue meet only where they share a line and in their tail
+updates, so only those wait for the order of allocation. Let A be a message
+and B the next message granted on the same queue, on another port. If A ends
+at byte a1 off a line boundary, A and B share line L = a1 / 64. A pop of B
+may then go ahead of A as follows.
+
+.. list-table:: Pops of B while A has not made its last pop
+   :header-rows: 1
+
+   * - pop of B
+     - rule
+   * - inside B's first line, not completing it
+     - at once (it needs nothing at the top)
+   * - a full line
+     - at once, east through the port's line holder
+   * - completing B's first line, not B's last pop
+     - held, if A's last pop will be a plain new tail and is not A's next pop; otherwise it waits
+   * - B's last pop, or any other pop that needs a frame
+     - waits until two cycles after the last pop of every message granted before B on the queue
+
+A plain new tail is a last pop that neither starts in A's first line nor
+completes L and carries at least one byte, so A started at L's start or in an
+earlier line, and A's record of L covers bytes 0 to a1 - 1 exactly. A held pop
+needs no frame and no east slot. Its record is loaded into the port's
+held-line register at the end of pop cycle 7, and A's last pop becomes a
+completing write that joins it (see "Staging bank"). Because A's next pop must
+not be its last, B's held pop and A's last pop are never decided in one cycle,
+and A's last pop always knows whether to join.
+
+When a held pop is not allowed, B's completing pop merges in the bank as
+before, at least two cycles after A's last pop, through the merge-register
+bypass if the frames are two cycles apart. This covers a zero-length A, an A
+whose last pop spills, completes L or merges into A's own first line, and a B
+whose completing pop is also its last.
+
+Tail updates keep allocation order because every last pop waits until two
+cycles after the last pops of all its queue's earlier messages, and each tail
+update leaves exactly 14 cycles after its last pop. A tail update never covers
+bytes that have not been written: every line of the message has gone east by
+then, and L has gone with A's completing write or B's merge. Lines of one
+queue can leave out of byte order, because B's full lines may go ahead of L.
+The mesh sees none of B's lines as valid until B's tail update. The interface
+document (section "The mesh") still asks for lines of a queue in byte order,
+and must follow this rule. Back-to-back
+messages of one port to one queue still meet in the merge loop two cycles
+apart, because the port pops its own messages in order.
+
+A chain of three or four ports on one queue works link by link. A message
+holds at most its own first line, and a port pops its messages in order, so
+a port has at most one held line. The line is consumed at A's record capture,
+pop cycle 8 or 9 of A's last pop, before B's last pop (two or more cycles
+later) and before any pop of B's port's next message. A held line survives an
+rx reset of either port, because an aborted message still makes every
+granted pop, zero-filled, and a core reset clears it. A snoop never sees a held
+line: no tail update covers L until A's completing write has sent it east.
+
+Two examples on one queue, with A of 200 bytes from the start of line 64
+(port 0, 13 pops) and B granted next on port 1. A ends at byte 8 of line 67,
+so L is line 67. Cycles are decision cycles (the pop is two cycles later).
+
+.. list-table:: B shorter than A: 100 bytes, ending at byte 44 of line 68
+   :header-rows: 1
+
+   * - cycle
+     - port 0 (A)
+     - port 1 (B)
+   * - 10 to 23
+     - pops 1 to 12, line 64 to 66 through the line holder
+     -
+   * - 12 to 14
+     -
+     - pops 1 to 3, bytes 8 to 55 of L, at once
+   * - 15
+     -
+     - pop 4 completes L: held (A's next pop is not its last)
+   * - 16, 17
+     -
+     - pops 5 and 6, inside line 68
+   * - 24
+     - pop 13 (last): completing write, read edge 34, L east at 38, tail update at 40
+     -
+   * - 26
+     -
+     - pop 7 (last), the first cycle it may: new tail in line 68, tail update at 42
+
+.. list-table:: B longer than A: 400 bytes, ending at byte 24 of line 73
+   :header-rows: 1
+
+   * - cycle
+     - port 0 (A)
+     - port 1 (B)
+   * - 12 to 15
+     -
+     - as above, pop 4 held
+   * - 16 to 29
+     -
+     - pops 5 to 18, lines 68 to 70 east through the line holder (68 at 33, before L)
+   * - 24
+     - pop 13 (last): completing write, L east at 38, tail update at 40
+     -
+   * - 30 to 35
+     -
+     - pops 19 to 24, lines 71 and 72
+   * - 36
+     -
+     - pop 25 (last): new tail in line 73, tail update at 52
+
+Under the earlier rule B's first pop waited for cycle 26 in both cases, with
+up to 13 of B's flits held in its elastic buffer. When a link delivers A
+slowly, that wait grows with A's arrival, and B's buffer fills.
 
 Header reads share the elastic buffer's read port with pops. When a port
 raises ``sched_header`` and has had no pop-free cycle in the previous three,
