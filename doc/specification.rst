@@ -251,10 +251,10 @@ inputs are registers, so the merge loop is unchanged.
      - 512
      - from the port's top input register at the end of pop cycle 7 of the held pop
      - by the bank's record register at the read edge of the predecessor's completing write
-   * - start offset
-     - 6
-     - with the data, the first byte of the successor in the line
-     - by the checks only
+   * - mask
+     - 64
+     - with the data, the successor's bytes of the line
+     - by the checks only, which synthesis removes
    * - valid
      - 1
      - set with the data, cleared when the completing write takes the line, and by a core reset
@@ -838,6 +838,7 @@ Protocol model findings
 
 The allocation and staging protocol was model-checked before its RTL was
 written, with two small models at the smallest size where requests collide.
+Both were brought to the order rule of "Pop scheduler" before its RTL.
 The protocol model covers the messages between ports, allocator, staging and
 mesh, where a message that a state does not expect is an error. The merge
 pipeline model covers one staging bank cycle by cycle, with its tables, its
@@ -852,14 +853,14 @@ bypasses and the scheduler's reservation table. ``make model`` runs both.
      - time
      - result
    * - protocol model
-     - 2 ports, 2 queues of two 4-byte lines, 2-byte flits, two messages per port of 0, 1, 4 or 5 bytes, one reset or queue disable per run
-     - 2,354,326
-     - 63 s
+     - 2 ports, 2 queues of two 4-byte lines, 2-byte flits, two messages per port of 0, 1, 3, 4 or 5 bytes, one reset or queue disable per run
+     - 6,712,271
+     - 211 s
      - no error, no deadlock, every cover reached
    * - merge pipeline model
-     - one bank, 2 queues, two frames each, one snoop
-     - 1,900,570
-     - 64 s
+     - one bank, 2 queues, two frames each (completing writes among them), one snoop
+     - 3,670,042
+     - 172 s
      - no error, every cover reached
    * - merge pipeline model, flood
      - both ports and the mesh offer work in every cycle they can, for ever
@@ -870,9 +871,11 @@ bypasses and the scheduler's reservation table. ``make model`` runs both.
 The protocol model checks ownership (a staged byte belongs to the message that
 was allocated there, and a staged line is never released), data (every byte
 lands where it was allocated, and snoops return allocated bytes that include
-everything whose tail update was seen), order (lines and tail updates of a
-queue in allocation order) and deadlock freedom (every state that has not
-finished has a step, and as the model has no other cycles, every run can finish).
+everything whose tail update was seen), order (tail updates of a queue in
+allocation order, every line written once, and no tail update covering a line
+not yet written), held lines (a port holds at most one, and its predecessor's
+last pop joins it) and deadlock freedom (every state that has not finished has
+a step, and as the model has no other cycles, every run can finish).
 The merge pipeline model checks that every merge sees the latest bytes of its
 line, that the bank writes the merged line, that a completed line leaves east
 unchanged at read + 4, that a snoop never hits a line that left east before the
@@ -889,8 +892,11 @@ failing case. Each of these is a testbench case.
      - what the model found
      - testbench run
    * - order rule
-     - Port 0 is granted one byte at tail 0 and port 1 the next message at tail 1. Port 1 pops first, and its merge at offset 1 finds nothing staged.
-     - +test=shared_queue
+     - Port 0 is granted four bytes at tail 0 and port 1 a zero-length message next. Port 1 pops first, and its tail update covers line 0 before port 0 has written it.
+     - +test=shared_queue, and the top datapath unit test (+test=order)
+   * - last pop after every earlier message of its queue
+     - The same case with only the last pop let ahead: the zero-length message's empty last pop posts a tail update over line 0, not yet written.
+     - the top datapath unit test (+test=order, a zero-length message behind a long one)
    * - hold rule
      - Two grants fill five of the queue's eight bytes. A 4-byte request then fails for space, and another port's zero-length request to the same queue is granted ahead of it.
      - +test=releases
@@ -933,19 +939,36 @@ Writing the models needed these decisions, which the design follows:
   stays pending. When it is granted it completes with zero-filled pops and the
   abort flag.
 * A held request whose queue is disabled is dropped, and the hold ends with it.
+* A held pop is allowed only while the predecessor's next pop is not its last
+  pop, so the two are never decided in one cycle and the predecessor's last
+  pop always knows whether it joins held bytes.
+* A full line leaves the bank alone. A successor's full line that goes ahead
+  of its predecessor therefore cannot touch the staged line that the
+  predecessor still merges into.
+* A completing write reads nothing and writes fill 0 but no data, like a
+  completing merge without spill. The only frames of its queue that may follow
+  it two cycles later are a new tail or another completing write, which read
+  nothing, so no bypass is needed behind it.
+* Lines are checked as written once each, and a tail update checks that every
+  whole line it covers has been written. Byte order of lines is not checked.
 * A snoop reads on the even edge just beyond the pops' horizon instead of the
   earliest free edge. The earliest free edge can be the one a waiting pop
   needs, and the plan's first form of the rule then let a snoop read up to 15
   cycles after it was taken, too late for a fixed response. With the horizon
   edge and two or three cycles of spacing, the response time is fixed.
 
-The models are cut down to run in about two minutes together. The protocol
-model leaves out ring reset (a command lost in flight is the same as one not
-sent), applies releases and ring commands at once (a grant that misses a
-release is the same as a grant made just before it), applies each pop's record
-to its bank at the pop (the pipeline's timing is the merge pipeline model's),
-and allows only one reset or queue disable per run. The merge pipeline model
-leaves out the east-edge table of full lines, the tail-update slot and the
-clearing of a queue's fill, follows line pointers modulo 2, and starts from one
-state, with one queue holding one staged byte and the other none. The flood
-run offers new tails only and does not follow the data.
+The models are cut down to run in about six and a half minutes together. The
+protocol model leaves out ring reset (a command lost in flight is the same as
+one not sent), applies releases and ring commands at once (a grant that misses
+a release is the same as a grant made just before it), applies each pop's
+record to its bank at the pop (the pipeline's timing is the merge pipeline
+model's), and allows only one reset or queue disable per run. At this size no
+message has a full line before its last pop (an 8-byte queue takes 4 bytes at
+most), and only two ports meet on a queue, so a successor's full line ahead of
+its predecessor and chains of three or four ports are covered by the top
+datapath unit test only. The merge pipeline model leaves out the east-edge
+table of full lines, the tail-update slot and the clearing of a queue's fill,
+follows line pointers modulo 2, and starts from one state, with one queue
+holding one staged byte and the other none. It takes the join of a completing
+write as given, because both its inputs are registers ahead of the frame. The
+flood run offers new tails only and does not follow the data.

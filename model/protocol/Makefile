@@ -30,6 +30,7 @@ $(eval $(call model_run,merge_pipeline_flood,merge_pipeline,s/^  FLOOD : 0;/  FL
 
 # one rule of the plan taken away at a time; each must fail
 $(eval $(call model_run,bad_order,allocation,s/^  ORDER_RULE : 1;/  ORDER_RULE : 0;/))
+$(eval $(call model_run,bad_last_pop,allocation,s/^  LAST_POP_WAITS : 1;/  LAST_POP_WAITS : 0;/))
 $(eval $(call model_run,bad_hold,allocation,s/^  HOLD_RULE : 1;/  HOLD_RULE : 0;/))
 $(eval $(call model_run,bad_ready,allocation,s/^  READY_ON_CORE_RESET : 1;/  READY_ON_CORE_RESET : 0;/))
 $(eval $(call model_run,bad_abort,allocation,s/^  ABORT_COMPLETION : 1;/  ABORT_COMPLETION : 0;/))
@@ -62,13 +63,14 @@ define expect_failure
 	@echo "$(1): fails as it must"
 endef
 
-ORDER_ERRORS := merge does not match the staged line|new line would overwrite staged bytes|line written out of order|tail update out of allocation order|a line of the message is not written by its tail update
+ORDER_ERRORS := merge does not match the staged line|new line would overwrite staged bytes|tail update out of allocation order|tail update covers bytes not yet written
 
-BAD_RUNS := bad_order bad_hold bad_ready bad_abort bad_length bad_empty \
+BAD_RUNS := bad_order bad_last_pop bad_hold bad_ready bad_abort bad_length bad_empty \
             bad_merge_bypass bad_new_tail_bypass bad_snoop_spacing
 
 check-bad: $(addprefix $(MODEL_BUILD)/,$(BAD_RUNS))
 	$(call expect_failure,bad_order,$(ORDER_ERRORS))
+	$(call expect_failure,bad_last_pop,tail update covers bytes not yet written)
 	$(call expect_failure,bad_hold,a request held for space was overtaken on its queue)
 	$(call expect_failure,bad_ready,link holds more credits than the buffer has entries|payload flit where the framer expects a header|flit pushed into a full buffer)
 	$(call expect_failure,bad_abort,deadlock)

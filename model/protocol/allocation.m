@@ -17,6 +17,7 @@ const
 
   -- design rules, each 1 as planned (check-bad turns one off at a time)
   ORDER_RULE : 1;
+  LAST_POP_WAITS : 1;
   HOLD_RULE : 1;
   READY_ON_CORE_RESET : 1;
   ABORT_COMPLETION : 1;
@@ -33,7 +34,7 @@ type
   offset_t : 0..LINE_BYTES - 1;
   fill_t : 0..LINE_BYTES - 1;
   length_t : 0..MAX_LENGTH;
-  flit_count_t : 0..4;
+  flit_count_t : 0..MAX_LENGTH;
   credit_t : 0..BUFFER_DEPTH;
 
   id_t : record
@@ -93,6 +94,15 @@ type
     tag : array [offset_t] of id_t;
   end;
 
+  -- a successor's bytes of the line it shares with its predecessor
+  held_t : record
+    valid : boolean;
+    queue : queue_t;
+    line : line_t;
+    low : offset_t;
+    id : id_t;
+  end;
+
   id_list_t : record
     count : 0..ORDER_DEPTH;
     entry : array [0..ORDER_DEPTH - 1] of id_t;
@@ -101,7 +111,7 @@ type
   consumer_t : record
     released : pointer_t;
     seen : pointer_t;
-    next_line : line_t;
+    written : array [line_t] of boolean;
   end;
 
 var
@@ -116,7 +126,7 @@ var
   hold : array [queue_t] of claim_t;
   order : array [queue_t] of id_list_t;
   staged : array [queue_t] of staged_t;
-  east_next : array [queue_t] of line_t;
+  held : array [port_t] of held_t;
 
   -- what the mesh and the checker know
   consumer : array [queue_t] of consumer_t;
@@ -176,7 +186,7 @@ end;
 
 function Offered(length : length_t) : boolean;
 begin
-  return length = 0 | length = 1 | length = 4 | length = MAX_LENGTH;
+  return length = 0 | length = 1 | length = 3 | length = 4 | length = MAX_LENGTH;
 end;
 
 function TooLong(length : length_t) : boolean;
@@ -301,11 +311,16 @@ begin
     undefine staged[q];
     staged[q].line := 0;
     staged[q].fill := 0;
-    east_next[q] := 0;
     consumer[q].released := 0;
     consumer[q].seen := 0;
-    consumer[q].next_line := 0;
+    for l : line_t do
+      consumer[q].written[l] := false;
+    end;
     undefine owner[q];
+  end;
+  for p : port_t do
+    undefine held[p];
+    held[p].valid := false;
   end;
 end;
 
@@ -502,8 +517,8 @@ endruleset;
 procedure LineWrite(q : queue_t; line : line_t; tag : array [offset_t] of id_t);
 var pointer : pointer_t;
 begin
-  if line != consumer[q].next_line then
-    error "line written out of order";
+  if consumer[q].written[line] then
+    error "line written twice";
   end;
   for b : offset_t do
     pointer := (line * LINE_BYTES + b) % POINTER_RANGE;
@@ -514,17 +529,28 @@ begin
       error "byte landed outside its allocation";
     end;
   end;
-  consumer[q].next_line := (consumer[q].next_line + 1) % LINE_RANGE;
+  consumer[q].written[line] := true;
 end;
 
 procedure TailUpdate(q : queue_t; end_pointer : pointer_t; abort : boolean);
 var id : id_t;
 var p : port_t;
 var k : message_t;
+var base : pointer_t;
 begin
   if expect[q].count = 0 then
     error "tail update with no message granted";
   end;
+
+  -- every whole line from the last tail seen to this one has gone east
+  base := consumer[q].seen - consumer[q].seen % LINE_BYTES;
+  for i := 0 to LINE_RANGE - 1 do
+    if i < Distance(base, end_pointer) / LINE_BYTES
+       & !consumer[q].written[(LineOf(base) + i) % LINE_RANGE] then
+      error "tail update covers bytes not yet written";
+    end;
+  end;
+
   id := expect[q].entry[0];
   p := id.port;
   k := id.message;
@@ -537,9 +563,6 @@ begin
   cover abort "aborted message completes with its tail update";
   cover port[p].length[k] = 0 "zero-length message posts its tail update";
   cover end_pointer < port[p].start[k] "tail update after the pointer wraps";
-  if consumer[q].next_line != LineOf(end_pointer) then
-    error "a line of the message is not written by its tail update";
-  end;
   ListRemove(expect[q], id);
   consumer[q].seen := end_pointer;
 end;
@@ -547,40 +570,80 @@ end;
 -- staging bank: the pop pipeline has a fixed latency, so a queue's records
 -- reach its bank in pop order; the model applies each record at its pop
 
-procedure Stage(q : queue_t; r : line_record_t);
+procedure NewTail(q : queue_t; line : line_t; fill : fill_t; id : id_t);
 begin
+  if staged[q].fill != 0 then
+    error "new line would overwrite staged bytes";
+  end;
+  undefine staged[q].tag;
+  staged[q].line := line;
+  staged[q].fill := fill;
+  for b : offset_t do
+    if b < fill then
+      staged[q].tag[b] := id;
+    end;
+  end;
+end;
+
+-- A full line goes east through its port's line holder and leaves the bank
+-- alone; only a spill of a last pop becomes a new tail.
+procedure Stage(q : queue_t; r : line_record_t; join : boolean; h : held_t);
+var tag : array [offset_t] of id_t;
+begin
+  if join & !(r.has_line & r.low = 0 & r.high < LINE_BYTES) then
+    error "held bytes left without a join";
+  end;
   if r.has_line then
-    if r.low > 0 then
-      if staged[q].fill != r.low | staged[q].line != r.line then
-        error "merge does not match the staged line";
-      end;
-    else
-      if staged[q].fill != 0 then
-        error "new line would overwrite staged bytes";
-      end;
-    end;
-    for b : offset_t do
-      if b >= r.low & b < r.high then
-        staged[q].tag[b] := r.id;
-      end;
-    end;
     cover r.low > 0 & r.high < LINE_BYTES "merge into a partial line";
-    cover r.low = 0 & r.high < LINE_BYTES "new tail";
+    cover r.low = 0 & r.high < LINE_BYTES & !join "new tail";
     cover r.low > 0 & r.high = LINE_BYTES & r.spill = 0 "completing merge";
     cover r.low > 0 & r.high = LINE_BYTES & r.spill > 0 "completing merge with spill";
     cover r.low = 0 & r.high = LINE_BYTES "full line";
-    if r.high = LINE_BYTES then
-      LineWrite(q, r.line, staged[q].tag);
-      east_next[q] := (r.line + 1) % LINE_RANGE;
-      undefine staged[q].tag;
-      staged[q].line := (r.line + 1) % LINE_RANGE;
-      staged[q].fill := r.spill;
-      if r.spill > 0 then
-        staged[q].tag[0] := r.id;
+    if r.low = 0 & r.high = LINE_BYTES then
+      for b : offset_t do
+        tag[b] := r.id;
       end;
+      LineWrite(q, r.line, tag);
+      if r.spill > 0 then
+        NewTail(q, (r.line + 1) % LINE_RANGE, r.spill, r.id);
+      end;
+    elsif r.low > 0 then
+      if staged[q].fill != r.low | staged[q].line != r.line then
+        error "merge does not match the staged line";
+      end;
+      for b : offset_t do
+        if b >= r.low & b < r.high then
+          staged[q].tag[b] := r.id;
+        end;
+      end;
+      if r.high = LINE_BYTES then
+        LineWrite(q, r.line, staged[q].tag);
+        undefine staged[q].tag;
+        staged[q].fill := 0;
+        if r.spill > 0 then
+          NewTail(q, (r.line + 1) % LINE_RANGE, r.spill, r.id);
+        end;
+      else
+        staged[q].fill := r.high;
+      end;
+    elsif join then
+      -- completing write: the new tail and the successor's held bytes
+      if staged[q].fill != 0 then
+        error "new line would overwrite staged bytes";
+      end;
+      if h.line != r.line | h.low != r.high then
+        error "held bytes do not meet their predecessor's last bytes";
+      end;
+      for b : offset_t do
+        if b < r.high then
+          tag[b] := r.id;
+        else
+          tag[b] := h.id;
+        end;
+      end;
+      LineWrite(q, r.line, tag);
     else
-      staged[q].line := r.line;
-      staged[q].fill := r.high;
+      NewTail(q, r.line, r.high, r.id);
     end;
   end;
   if r.last then
@@ -590,88 +653,197 @@ end;
 
 -- scheduler: one pop of the oldest granted message of a port
 
+-- the line record of message k's next pop
+function PopRecord(p : port_t; k : message_t) : line_record_t;
+var length : length_t;
+var t : 0..31;
+var first : 0..31;
+var last_byte : 0..31;
+var boundary : 0..35;
+var line_start : 0..31;
+var i : flit_count_t;
+var last : boolean;
+var r : line_record_t;
+begin
+  length := port[p].length[k];
+  t := port[p].start[k];
+  i := port[p].popped[k];
+  last := i + 1 = Pops(length);
+
+  undefine r;
+  r.id := Id(p, k);
+  r.last := last;
+  r.abort := port[p].aborted[k];
+  r.end_pointer := (t + length) % POINTER_RANGE;
+  r.has_line := false;
+
+  if length > 0 then
+    first := t + i * FLIT_BYTES;
+    last_byte := t + length;
+    if i * FLIT_BYTES + FLIT_BYTES < length then
+      last_byte := first + FLIT_BYTES;
+    end;
+    boundary := (first / LINE_BYTES + 1) * LINE_BYTES;
+    if boundary <= last_byte then
+      -- this pop completes a line
+      r.has_line := true;
+      r.line := (boundary / LINE_BYTES - 1) % LINE_RANGE;
+      line_start := boundary - LINE_BYTES;
+      if t > line_start then
+        r.low := t - line_start;
+      else
+        r.low := 0;
+      end;
+      r.high := LINE_BYTES;
+      r.spill := 0;
+      if last then
+        r.spill := last_byte - boundary;
+      end;
+    elsif last then
+      -- the partial line the message ends in
+      r.has_line := true;
+      line_start := ((last_byte - 1) / LINE_BYTES) * LINE_BYTES;
+      r.line := (line_start / LINE_BYTES) % LINE_RANGE;
+      if t > line_start then
+        r.low := t - line_start;
+      else
+        r.low := 0;
+      end;
+      r.high := last_byte - line_start;
+      r.spill := 0;
+    end;
+  end;
+  return r;
+end;
+
+-- The last pop of message k is a plain new tail: at least one byte, in a
+-- line the message did not start inside, not completing it.
+function PlainEnd(p : port_t; k : message_t) : boolean;
+var start : offset_t;
+var finish : offset_t;
+var length : length_t;
+begin
+  length := port[p].length[k];
+  start := port[p].start[k] % LINE_BYTES;
+  finish := (port[p].start[k] + length) % LINE_BYTES;
+  return length > 0 & finish != 0
+         & finish >= (length - 1) % FLIT_BYTES + 1
+         & (start = 0 | start + length >= LINE_BYTES);
+end;
+
+function Place(q : queue_t; id : id_t) : 0..ORDER_DEPTH;
+var place : 0..ORDER_DEPTH;
+begin
+  place := ORDER_DEPTH;
+  for i := 0 to ORDER_DEPTH - 1 do
+    if place = ORDER_DEPTH & i < order[q].count then
+      if order[q].entry[i] = id then
+        place := i;
+      end;
+    end;
+  end;
+  if place = ORDER_DEPTH then
+    error "message missing from its queue's grant order";
+  end;
+  return place;
+end;
+
+-- A completing pop of the message's first line may be held when the
+-- predecessor's last pop is a plain new tail and not its next pop.
+function Holdable(id : id_t) : boolean;
+begin
+  return PlainEnd(id.port, id.message)
+         & port[id.port].popped[id.message] + 1 < Pops(port[id.port].length[id.message]);
+end;
+
+-- Held: a pop of a message with a predecessor on its queue that completes
+-- its first line and is not its last.
+function Held(p : port_t; k : message_t; r : line_record_t) : boolean;
+begin
+  return ORDER_RULE = 1 & Place(port[p].queue[k], Id(p, k)) > 0
+         & r.has_line & r.low > 0 & !r.last;
+end;
+
+function MayPop(p : port_t; k : message_t) : boolean;
+var q : queue_t;
+var place : 0..ORDER_DEPTH;
+var r : line_record_t;
+begin
+  if ORDER_RULE = 0 then
+    return true;
+  end;
+  q := port[p].queue[k];
+  place := Place(q, Id(p, k));
+  if place = 0 then
+    return true;
+  end;
+  r := PopRecord(p, k);
+  if r.last then
+    return LAST_POP_WAITS = 0;
+  end;
+  if !r.has_line | r.low = 0 then
+    return true;
+  end;
+  return Holdable(order[q].entry[place - 1]);
+end;
+
 ruleset p : port_t; k : message_t do
   rule "scheduler pops a flit"
     core_ready & port[p].state[k] = GRANTED
     & !(exists j : message_t do j < k & port[p].state[j] = GRANTED end)
-    & (ORDER_RULE = 0 | order[port[p].queue[k]].entry[0] = Id(p, k))
     & port[p].popped[k] < Pops(port[p].length[k])
     & (port[p].aborted[k] | port[p].length[k] = 0
        | port[p].count > 0 & port[p].entry[0].kind = PAYLOAD & port[p].entry[0].message = k)
+    & MayPop(p, k)
   ==>
   var q : queue_t;
-  var length : length_t;
-  var t : 0..31;
-  var first : 0..31;
-  var last_byte : 0..31;
-  var boundary : 0..35;
-  var line_start : 0..31;
-  var i : flit_count_t;
-  var last : boolean;
   var r : line_record_t;
+  var place : 0..ORDER_DEPTH;
+  var join : boolean;
+  var h : held_t;
   begin
     q := port[p].queue[k];
-    length := port[p].length[k];
-    t := port[p].start[k];
-    i := port[p].popped[k];
-    last := i + 1 = Pops(length);
+    r := PopRecord(p, k);
+    place := Place(q, Id(p, k));
 
-    undefine r;
-    r.id := Id(p, k);
-    r.last := last;
-    r.abort := port[p].aborted[k];
-    r.end_pointer := (t + length) % POINTER_RANGE;
-    r.has_line := false;
-
-    if length > 0 then
-      first := t + i * FLIT_BYTES;
-      last_byte := t + length;
-      if i * FLIT_BYTES + FLIT_BYTES < length then
-        last_byte := first + FLIT_BYTES;
-      end;
-      boundary := (first / LINE_BYTES + 1) * LINE_BYTES;
-      if boundary <= last_byte then
-        -- this pop completes a line
-        r.has_line := true;
-        r.line := (boundary / LINE_BYTES - 1) % LINE_RANGE;
-        line_start := boundary - LINE_BYTES;
-        if t > line_start then
-          r.low := t - line_start;
-        else
-          r.low := 0;
-        end;
-        r.high := LINE_BYTES;
-        r.spill := 0;
-        if last then
-          r.spill := last_byte - boundary;
-        end;
-      elsif last then
-        -- the partial line the message ends in
-        r.has_line := true;
-        line_start := ((last_byte - 1) / LINE_BYTES) * LINE_BYTES;
-        r.line := (line_start / LINE_BYTES) % LINE_RANGE;
-        if t > line_start then
-          r.low := t - line_start;
-        else
-          r.low := 0;
-        end;
-        r.high := last_byte - line_start;
-        r.spill := 0;
-      end;
-    end;
-
-    if !port[p].aborted[k] & length > 0 then
+    if !port[p].aborted[k] & port[p].length[k] > 0 then
       DropFront(p);
       Compact(p);
     end;
+    port[p].popped[k] := port[p].popped[k] + 1;
 
-    port[p].popped[k] := i + 1;
-    if last then
-      ListRemove(order[q], Id(p, k));
+    if Held(p, k, r) then
+      cover port[p].aborted[k] "aborted message's zero-filled line held";
+      if held[p].valid then
+        error "a port holds two lines";
+      end;
+      held[p].valid := true;
+      held[p].queue := q;
+      held[p].line := r.line;
+      held[p].low := r.low;
+      held[p].id := r.id;
+    else
+      -- a last pop joins its successor's held bytes
+      join := false;
+      undefine h;
+      if r.last & place + 1 < order[q].count then
+        for s : port_t do
+          if held[s].valid & held[s].id = order[q].entry[place + 1] then
+            join := true;
+            h := held[s];
+            undefine held[s];
+            held[s].valid := false;
+          end;
+        end;
+      end;
+      cover join "last pop joins its successor's held bytes";
+      cover join & port[p].aborted[k] "aborted message joins held bytes";
+      if r.last then
+        ListRemove(order[q], Id(p, k));
+      end;
+      Stage(q, r, join, h);
     end;
-
-    Stage(q, r);
-    if last then
+    if r.last then
       Retire(p, k, DONE);
     end;
   end;
@@ -692,8 +864,7 @@ ruleset q : queue_t; back : 0..1 do
   begin
     seen := consumer[q].seen;
     line := (LineOf(seen) + LINE_RANGE - back) % LINE_RANGE;
-    left := line != east_next[q]
-            & (east_next[q] + LINE_RANGE - line) % LINE_RANGE <= QUEUE_BYTES / LINE_BYTES;
+    left := consumer[q].written[line];
     hit := staged[q].fill > 0 & staged[q].line = line;
     cover hit "snoop hits a staged line";
     cover !hit & left "snoop misses a line written east";
@@ -716,7 +887,7 @@ ruleset q : queue_t; back : 0..1 do
         error "snoop missed bytes whose tail update was seen";
       end;
     else
-      if line = LineOf(seen) & seen % LINE_BYTES > 0 & consumer[q].next_line = line then
+      if line = LineOf(seen) & seen % LINE_BYTES > 0 & !consumer[q].written[line] then
         error "snoop missed a staged line whose tail update was seen";
       end;
     end;
@@ -736,9 +907,13 @@ ruleset q : queue_t; lines : 1..2 do
   var h : pointer_t;
   begin
     h := (consumer[q].released + lines * LINE_BYTES) % POINTER_RANGE;
-    if Distance(consumer[q].released, h)
-       > Distance(consumer[q].released, consumer[q].next_line * LINE_BYTES) then
-      error "release of a line not yet written";
+    for i := 0 to 1 do
+      if i < lines then
+        if !consumer[q].written[(LineOf(consumer[q].released) + i) % LINE_RANGE] then
+          error "release of a line not yet written";
+        end;
+        consumer[q].written[(LineOf(consumer[q].released) + i) % LINE_RANGE] := false;
+      end;
     end;
     if Distance(head[q], h) > Distance(head[q], tail[q]) then
       error "release beyond the tail";
@@ -875,6 +1050,11 @@ begin
       return false;
     end;
   end;
+  for p : port_t do
+    if held[p].valid then
+      return false;
+    end;
+  end;
   return true;
 end;
 
@@ -896,6 +1076,14 @@ invariant "a staged line is never released"
   forall q : queue_t do
     staged[q].fill > 0
     -> Distance(consumer[q].released, staged[q].line * LINE_BYTES) < QUEUE_BYTES
+  end;
+
+invariant "a held line waits for its predecessor's last pop"
+  forall p : port_t do
+    held[p].valid
+    -> exists i : 1..ORDER_DEPTH - 1 do
+         i < order[held[p].queue].count & order[held[p].queue].entry[i] = held[p].id
+       end
   end;
 
 invariant "a held queue belongs to a pending request for it"

@@ -32,8 +32,9 @@ type
   slot_index_t : 0..SLOTS - 1;
 
   -- a frame's work as the scheduler reserves it at the pop; its line,
-  -- offsets and data follow from the frames of the queue before it
-  kind_t : enum { MERGE, COMPLETE, COMPLETE_SPILL, NEW_TAIL };
+  -- offsets and data follow from the frames of the queue before it; a
+  -- completing write is a new tail joined with a successor's held bytes
+  kind_t : enum { MERGE, COMPLETE, COMPLETE_SPILL, NEW_TAIL, COMPLETE_WRITE };
   work_t : record
     kind : kind_t;
     queue : queue_t;
@@ -75,7 +76,7 @@ type
     wait : 0..MERGE_WAIT_LIMIT;
   end;
 
-  choice_t : enum { NONE, MERGE_ONE, COMPLETE_PLAIN, COMPLETE_WITH_SPILL, NEW_TAIL_ONE };
+  choice_t : enum { NONE, MERGE_ONE, COMPLETE_PLAIN, COMPLETE_WITH_SPILL, NEW_TAIL_ONE, JOIN_HELD };
 
 var
   even : boolean;
@@ -159,7 +160,7 @@ begin
       end;
     end;
     state.fill := f.high;
-  case COMPLETE:
+  case COMPLETE, COMPLETE_WRITE:
     Empty(state, (f.line + 1) % LINE_RANGE);
   case COMPLETE_SPILL:
     Empty(state, (f.line + 1) % LINE_RANGE);
@@ -199,6 +200,9 @@ begin
   case NEW_TAIL:
     f.low := 0;
     f.high := w.count;
+  case COMPLETE_WRITE:
+    f.low := 0;
+    f.high := LINE_BYTES;
   case MERGE:
     f.low := state.fill;
     f.high := state.fill + w.count;
@@ -222,7 +226,7 @@ begin
   end;
   slot[at].use := FRAME;
   slot[at].frame := w;
-  if w.kind = COMPLETE | w.kind = COMPLETE_SPILL then
+  if w.kind = COMPLETE | w.kind = COMPLETE_SPILL | w.kind = COMPLETE_WRITE then
     lag[q] := lag[q] + 1;
   end;
   Apply(issued[q], Frame(w, issued[q]));
@@ -249,6 +253,8 @@ begin
   case NEW_TAIL_ONE:
     pending[q].kind := NEW_TAIL;
     pending[q].count := 1;
+  case JOIN_HELD:
+    pending[q].kind := COMPLETE_WRITE;
   end;
 end;
 
@@ -413,9 +419,11 @@ ruleset first : choice_t; second : choice_t; asked : 0..2; back : 0..1 do
             base := old_merge;
           end;
         end;
-        if f.kind != NEW_TAIL & !Same(base, merged[q]) then
+        if f.kind != NEW_TAIL & f.kind != COMPLETE_WRITE & !Same(base, merged[q]) then
           error "merge did not see the latest bytes of its line";
         end;
+        cover FLOOD = 1 | f.kind = COMPLETE_WRITE & old_merge_fresh & old_merge_queue = q
+          "completing write right behind a frame of its queue";
         cover FLOOD = 1 | f.kind != NEW_TAIL & old_merge_fresh & old_merge_queue = q
                           & old_merge_kind = COMPLETE_SPILL
           "merge right behind a completing merge with spill";
@@ -450,6 +458,14 @@ ruleset first : choice_t; second : choice_t; asked : 0..2; back : 0..1 do
           Empty(result, f.line);
           Apply(result, f);
           merge := result;
+        case COMPLETE_WRITE:
+          -- the record register already holds the whole line
+          Empty(result, f.line);
+          Complete(result, f);
+          merge := result;
+          egress_valid := true;
+          egress_queue := q;
+          egress_expect := result;
         end;
         Apply(merged[q], f);
         merge_queue := q;
@@ -492,7 +508,7 @@ ruleset first : choice_t; second : choice_t; asked : 0..2; back : 0..1 do
         switch write_kind
         case COMPLETE_SPILL:
           table[q] := old_new_tail;
-        case COMPLETE:
+        case COMPLETE, COMPLETE_WRITE:
           Empty(table[q], (old_merge.line + 1) % LINE_RANGE);
         else
           table[q] := old_merge;
