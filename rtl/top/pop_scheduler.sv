@@ -3,7 +3,10 @@
 // tail, an east-edge slot for a completed line and the tail-update slot for a
 // last pop. A port pops only when all of them are free at their fixed offsets
 // after the pop, so the datapath behind the pop never stalls; the staging cache
-// and the egress keep the reservations in tables indexed by time.
+// and the egress keep the reservations in tables indexed by time. A message
+// pops ahead of its predecessor on the queue except where it needs the queue:
+// its completing pop of a shared line is then held at the top and joined by
+// the predecessor's last pop, and its last pop waits.
 
 module pop_scheduler
   import rbp_pkg::*;
@@ -48,6 +51,8 @@ module pop_scheduler
   output logic [BANKS-1:0]                     frame_reserve_write,
   output logic [BANKS-1:0]                     frame_reserve_spill,
   output logic [BANKS-1:0][18:0]               frame_reserve_index,
+  output logic [BANKS-1:0]                     frame_reserve_join,
+  output logic [BANKS-1:0][1:0]                frame_reserve_join_port,
   output logic                                 snoop_reserve_valid,
   output logic [QUEUE_BITS-1:0]                snoop_reserve_queue,
   output logic [LINE_POINTER_BITS-1:0]         snoop_reserve_line,
@@ -62,7 +67,8 @@ module pop_scheduler
   output logic [1:0]                           tail_reserve_port,
   output logic [QUEUE_BITS-1:0]                tail_reserve_queue,
   output logic [POINTER_BITS-1:0]              tail_reserve_pointer,
-  output logic [3:0]                           holder_load
+  output logic [3:0]                           holder_load,
+  output logic [3:0]                           held_load
 );
 
   localparam int PORTS = 4;
@@ -128,6 +134,11 @@ module pop_scheduler
 
   // message slots, two per port
   logic [SLOTS-1:0]                          slot_valid;
+  logic [SLOTS-1:0]                          slot_before_valid;
+  logic [SLOTS-1:0][2:0]                     slot_before;
+  logic [SLOTS-1:0]                          slot_plain_end;
+  logic [SLOTS-1:0]                          slot_joins;
+  logic [SLOTS-1:0][1:0]                     slot_join_port;
   logic [SLOTS-1:0]                          slot_finishing;
   logic [SLOTS-1:0]                          slot_fresh;
   logic [SLOTS-1:0][SLOTS-1:0]               slot_wait;
@@ -160,6 +171,8 @@ module pop_scheduler
   logic [QUEUE_BITS-1:0]                     clear_held_queue;
 
   // head of each port
+  logic [SLOTS-1:0]                          slot_free;
+  logic [SLOTS-1:0]                          slot_hold;
   logic [SLOTS-1:0]                          slot_ready;
   logic [PORTS-1:0][2:0]                     head_slot;
   needs_t [PORTS-1:0]                        head_needs;
@@ -169,6 +182,9 @@ module pop_scheduler
   logic [PORTS-1:0][LINE_POINTER_BITS-1:0]   head_line;
   logic [PORTS-1:0][18:0]                    head_index;
   logic [PORTS-1:0][POINTER_BITS-1:0]        head_end;
+  logic [PORTS-1:0]                          head_hold;
+  logic [PORTS-1:0]                          head_join;
+  logic [PORTS-1:0][1:0]                     head_join_port;
 
   // decision
   logic [PORTS-1:0]                          want;
@@ -193,6 +209,9 @@ module pop_scheduler
   // grant target slot
   logic [2:0]                                grant_slot;
   logic [SLOTS-1:0]                          grant_wait;
+  logic                                      grant_before_valid;
+  logic [2:0]                                grant_before;
+  logic                                      grant_plain_end;
   needs_t                                    grant_needs;
 
   // reservations, one cycle after the decision
@@ -203,6 +222,8 @@ module pop_scheduler
   logic [BANKS-1:0]                        frame_next_write;
   logic [BANKS-1:0]                        frame_next_spill;
   logic [BANKS-1:0][18:0]                  frame_next_index;
+  logic [BANKS-1:0]                        frame_next_join;
+  logic [BANKS-1:0][1:0]                   frame_next_join_port;
   logic [2:0]                              line_next_valid;
   logic [2:0][2:0]                         line_next_source;
   logic [2:0][BASE_BITS-1:0]               line_next_address;
@@ -216,18 +237,54 @@ module pop_scheduler
   // registered decisions
   logic [PORTS-1:0][DECISION_TO_RECORD-1:0]  pop_pipe;
   logic [PORTS-1:0][DECISION_TO_RECORD-1:0]  holder_pipe;
+  logic [PORTS-1:0][DECISION_TO_RECORD-1:0]  held_pipe;
 
-  // head of each port
+  // Readiness is found for every slot and then selected by the head, to
+  // keep the head select off the front of the decision. A pop that needs
+  // nothing of the queue goes at once. A completing pop of the first line
+  // is held when the message before it on the queue will end in a plain new
+  // tail and its next pop is not that one, so the two are never decided in
+  // one cycle. Every other pop waits for all earlier messages of the queue.
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      logic [2:0] earlier;
+      logic       before_open;
+
+      earlier     = slot_before[j];
+      before_open = slot_before_valid[j] && slot_valid[earlier] && !slot_finishing[earlier]
+                 && slot_plain_end[earlier] && !slot_needs[earlier].last && !slot_joins[earlier];
+
+      slot_free[j]  = !slot_needs[j].frame && !slot_needs[j].last;
+      slot_hold[j]  = (slot_wait[j] != '0) && slot_needs[j].read && slot_needs[j].complete && !slot_needs[j].last
+                   && before_open;
+      slot_ready[j] = slot_valid[j] && !slot_finishing[j] && !slot_fresh[j]
+                   && ((slot_wait[j] == '0) || slot_free[j] || slot_hold[j])
+                   && !(clear_pending && (slot_queue[j] == clear_held_queue));
+    end
+  end
+
+  // Head of each port. A held pop takes no frame and no east slot. A last
+  // pop that joins its successor's held bytes completes the line without a
+  // read or a data write, goes east from the bank and leaves fill 0.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      head_slot[p]    = 3'(2 * p) + {2'b00, head[p]};
-      head_needs[p]   = slot_needs[head_slot[p]];
-      head_queue[p]   = slot_queue[head_slot[p]];
-      head_bank[p]    = head_queue[p][1:0] & BANK_MASK;
-      head_line[p]    = slot_line[head_slot[p]];
-      head_end[p]     = slot_end[head_slot[p]];
-      head_address[p] = slot_address[head_slot[p]];
-      head_index[p]   = head_needs[p].last ? {head_end[p][5:0], head_end[p][POINTER_BITS-1:6]} : 19'd0;
+      head_slot[p]      = 3'(2 * p) + {2'b00, head[p]};
+      head_hold[p]      = slot_hold[head_slot[p]];
+      head_join[p]      = slot_joins[head_slot[p]] && slot_needs[head_slot[p]].last;
+      head_join_port[p] = slot_join_port[head_slot[p]];
+      head_queue[p]     = slot_queue[head_slot[p]];
+      head_bank[p]      = head_queue[p][1:0] & BANK_MASK;
+      head_line[p]      = slot_line[head_slot[p]];
+      head_end[p]       = slot_end[head_slot[p]];
+      head_address[p]   = slot_address[head_slot[p]];
+
+      head_needs[p]           = slot_needs[head_slot[p]];
+      head_needs[p].frame     = head_needs[p].frame && !head_hold[p];
+      head_needs[p].east_bank = (head_needs[p].east_bank && !head_hold[p]) || head_join[p];
+      head_needs[p].read      = head_needs[p].read && !head_hold[p];
+      head_needs[p].write     = head_needs[p].write && !head_join[p];
+
+      head_index[p] = (head_needs[p].last && !head_join[p]) ? {head_end[p][5:0], head_end[p][POINTER_BITS-1:6]} : 19'd0;
     end
   end
 
@@ -241,13 +298,6 @@ module pop_scheduler
     end
 
     fixed_offset = frame_phase ? 3'b010 : 3'b001;
-
-    // Readiness is found for every slot and then selected by the head, to
-    // keep the head select off the front of the decision.
-    for (int j = 0; j < SLOTS; j++) begin
-      slot_ready[j] = slot_valid[j] && !slot_finishing[j] && !slot_fresh[j] && (slot_wait[j] == '0)
-                   && !(clear_pending && (slot_queue[j] == clear_held_queue));
-    end
 
     for (int p = 0; p < PORTS; p++) begin
       logic header_gap;
@@ -354,17 +404,54 @@ module pop_scheduler
       grant_wait[j] = slot_valid[j] && !slot_finishing[j] && (slot_queue[j] == grant_queue);
     end
     grant_needs = pop_needs(grant_length, grant_tail[5:0], grant_tail[5:0] != 6'd0);
+
+    // the message just before on the queue: the one no other waits behind
+    grant_before_valid = 1'b0;
+    grant_before       = 3'd0;
+    for (int k = 0; k < SLOTS; k++) begin
+      logic youngest;
+
+      youngest = grant_wait[k];
+      for (int m = 0; m < SLOTS; m++) begin
+        if (grant_wait[m] && slot_wait[m][k]) begin
+          youngest = 1'b0;
+        end
+      end
+      if (youngest) begin
+        grant_before_valid = 1'b1;
+        grant_before       = 3'(k);
+      end
+    end
+  end
+
+  // A message ends in a plain new tail when its last flit carries at least one
+  // byte, stays inside a line it did not start inside and does not complete it.
+  always_comb begin
+    logic [5:0] finish;
+    logic [4:0] last_count;
+    logic       leaves_first;
+
+    finish          = grant_tail[5:0] + grant_length[5:0];
+    last_count      = (grant_length[3:0] == 4'd0) ? 5'd16 : {1'b0, grant_length[3:0]};
+    leaves_first    = (grant_tail[5:0] == 6'd0) || (grant_length[LENGTH_BITS-1:6] != '0)
+                   || (({1'b0, grant_tail[5:0]} + {1'b0, grant_length[5:0]}) >= 7'd64);
+    grant_plain_end = (grant_length != '0) && (finish != 6'd0) && (finish >= {1'b0, last_count}) && leaves_first;
   end
 
   // Slot control. A slot whose last pop was decided in D is kept, finishing,
   // through D+1, so that a later message of its queue waits on it until D+2.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid     <= '0;
-      slot_finishing <= '0;
-      slot_fresh     <= '0;
-      slot_wait      <= '0;
-      head           <= '0;
+      slot_valid        <= '0;
+      slot_finishing    <= '0;
+      slot_fresh        <= '0;
+      slot_wait         <= '0;
+      slot_before_valid <= '0;
+      slot_before       <= '0;
+      slot_plain_end    <= '0;
+      slot_joins        <= '0;
+      slot_join_port    <= '0;
+      head              <= '0;
     end else begin
       slot_fresh <= '0;
 
@@ -372,11 +459,15 @@ module pop_scheduler
         if (slot_finishing[j]) begin
           slot_valid[j]     <= 1'b0;
           slot_finishing[j] <= 1'b0;
+          slot_joins[j]     <= 1'b0;
         end
         for (int k = 0; k < SLOTS; k++) begin
           if (slot_finishing[k]) begin
             slot_wait[j][k] <= 1'b0;
           end
+        end
+        if (slot_finishing[slot_before[j]]) begin
+          slot_before_valid[j] <= 1'b0;
         end
       end
 
@@ -385,12 +476,20 @@ module pop_scheduler
           slot_finishing[head_slot[p]] <= 1'b1;
           head[p]                      <= !head[p];
         end
+        if (grant[p] && head_hold[p]) begin
+          slot_joins[slot_before[head_slot[p]]]     <= 1'b1;
+          slot_join_port[slot_before[head_slot[p]]] <= 2'(p);
+        end
       end
 
       if (grant_valid) begin
-        slot_valid[grant_slot] <= 1'b1;
-        slot_fresh[grant_slot] <= 1'b1;
-        slot_wait[grant_slot]  <= grant_wait;
+        slot_valid[grant_slot]        <= 1'b1;
+        slot_fresh[grant_slot]        <= 1'b1;
+        slot_wait[grant_slot]         <= grant_wait;
+        slot_before_valid[grant_slot] <= grant_before_valid;
+        slot_before[grant_slot]       <= grant_before;
+        slot_plain_end[grant_slot]    <= grant_plain_end;
+        slot_joins[grant_slot]        <= 1'b0;
       end
     end
   end
@@ -518,8 +617,12 @@ module pop_scheduler
       frame_next_write[b] = 1'b0;
       frame_next_spill[b] = 1'b0;
       frame_next_index[b] = 19'd0;
+      frame_next_join[b]      = 1'b0;
+      frame_next_join_port[b] = 2'd0;
       for (int p = 0; p < PORTS; p++) begin
         if (grant[p] && head_needs[p].frame && (head_bank[p] == 2'(b))) begin
+          frame_next_join[b]      = head_join[p];
+          frame_next_join_port[b] = head_join_port[p];
           frame_next_valid[b] = 1'b1;
           frame_next_port[b]  = 2'(p);
           frame_next_queue[b] = head_queue[p];
@@ -577,6 +680,7 @@ module pop_scheduler
       tail_reserve_valid  <= 1'b0;
       pop_pipe            <= '0;
       holder_pipe         <= '0;
+      held_pipe           <= '0;
     end else begin
       sched_pop           <= grant;
       frame_reserve_valid <= frame_next_valid;
@@ -587,31 +691,35 @@ module pop_scheduler
       for (int p = 0; p < PORTS; p++) begin
         pop_pipe[p]    <= {pop_pipe[p][DECISION_TO_RECORD-2:0], grant[p]};
         holder_pipe[p] <= {holder_pipe[p][DECISION_TO_RECORD-2:0], grant[p] && head_needs[p].east_holder};
+        held_pipe[p]   <= {held_pipe[p][DECISION_TO_RECORD-2:0], grant[p] && head_hold[p]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    frame_reserve_port   <= frame_next_port;
-    frame_reserve_queue  <= frame_next_queue;
-    frame_reserve_read   <= frame_next_read;
-    frame_reserve_write  <= frame_next_write;
-    frame_reserve_spill  <= frame_next_spill;
-    frame_reserve_index  <= frame_next_index;
-    snoop_reserve_queue  <= snoop_request_queue;
-    snoop_reserve_line   <= snoop_request_line;
-    line_reserve_source  <= line_next_source;
-    line_reserve_address <= line_next_address;
-    line_reserve_queue   <= line_next_queue;
-    line_reserve_line    <= line_next_line;
-    tail_reserve_port    <= tail_next_port;
-    tail_reserve_queue   <= tail_next_queue;
-    tail_reserve_pointer <= tail_next_pointer;
+    frame_reserve_port      <= frame_next_port;
+    frame_reserve_queue     <= frame_next_queue;
+    frame_reserve_read      <= frame_next_read;
+    frame_reserve_write     <= frame_next_write;
+    frame_reserve_spill     <= frame_next_spill;
+    frame_reserve_index     <= frame_next_index;
+    frame_reserve_join      <= frame_next_join;
+    frame_reserve_join_port <= frame_next_join_port;
+    snoop_reserve_queue     <= snoop_request_queue;
+    snoop_reserve_line      <= snoop_request_line;
+    line_reserve_source     <= line_next_source;
+    line_reserve_address    <= line_next_address;
+    line_reserve_queue      <= line_next_queue;
+    line_reserve_line       <= line_next_line;
+    tail_reserve_port       <= tail_next_port;
+    tail_reserve_queue      <= tail_next_queue;
+    tail_reserve_pointer    <= tail_next_pointer;
   end
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       holder_load[p] = holder_pipe[p][DECISION_TO_RECORD-1];
+      held_load[p]   = held_pipe[p][DECISION_TO_RECORD-1];
     end
   end
 
@@ -628,6 +736,23 @@ module pop_scheduler
 
     assert property (@(posedge clk) disable iff (!rst_n)
       !(sched_avail[p] && !grant[p] && (available[p] == '1)));
+  end
+
+  // A tail update never leaves ahead of an earlier message's on its queue:
+  // a last pop is made only once every earlier message has made its own.
+  for (genvar p = 0; p < PORTS; p++) begin : g_order_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      grant[p] && head_needs[p].last |-> (slot_wait[head_slot[p]] == '0));
+
+    // A held pop has a predecessor that will join it with its last pop.
+    assert property (@(posedge clk) disable iff (!rst_n)
+      grant[p] && head_hold[p] |-> slot_before_valid[head_slot[p]] && !slot_joins[slot_before[head_slot[p]]]
+                                   && !slot_needs[slot_before[head_slot[p]]].last);
+
+    // A message with its successor's bytes held ends in a plain new tail.
+    assert property (@(posedge clk) disable iff (!rst_n)
+      grant[p] && head_join[p] |-> !slot_needs[head_slot[p]].complete && !slot_needs[head_slot[p]].read
+                                   && slot_plain_end[head_slot[p]]);
   end
 
   // Snoops are spaced by the snoop unit so that their edge is always free.

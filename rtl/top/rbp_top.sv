@@ -207,6 +207,8 @@ module rbp_top
   logic [STAGING_BANKS-1:0]                   frame_reserve_write;
   logic [STAGING_BANKS-1:0]                   frame_reserve_spill;
   logic [STAGING_BANKS-1:0][POINTER_BITS-1:0] frame_reserve_index;
+  logic [STAGING_BANKS-1:0]                   frame_reserve_join;
+  logic [STAGING_BANKS-1:0][1:0]              frame_reserve_join_port;
   logic                                       snoop_reserve_valid;
   logic [QUEUE_BITS-1:0]                      snoop_reserve_queue;
   logic [LINE_POINTER_BITS-1:0]               snoop_reserve_line;
@@ -220,6 +222,7 @@ module rbp_top
   logic [QUEUE_BITS-1:0]                      tail_reserve_queue;
   logic [POINTER_BITS-1:0]                    tail_reserve_pointer;
   logic [PORTS-1:0]                           holder_load;
+  logic [PORTS-1:0]                           held_load;
   logic [STAGING_BANKS-1:0][LINE_BITS-1:0]    merge_line;
 
   // snoops
@@ -630,6 +633,8 @@ module rbp_top
     .frame_reserve_write  (frame_reserve_write),
     .frame_reserve_spill  (frame_reserve_spill),
     .frame_reserve_index  (frame_reserve_index),
+    .frame_reserve_join   (frame_reserve_join),
+    .frame_reserve_join_port (frame_reserve_join_port),
     .snoop_reserve_valid  (snoop_reserve_valid),
     .snoop_reserve_queue  (snoop_reserve_queue),
     .snoop_reserve_line   (snoop_reserve_line),
@@ -642,7 +647,8 @@ module rbp_top
     .tail_reserve_port    (tail_reserve_port),
     .tail_reserve_queue   (tail_reserve_queue),
     .tail_reserve_pointer (tail_reserve_pointer),
-    .holder_load          (holder_load)
+    .holder_load          (holder_load),
+    .held_load            (held_load)
   );
 
   staging_cache u_staging (
@@ -658,12 +664,15 @@ module rbp_top
     .frame_reserve_write      (frame_reserve_write),
     .frame_reserve_spill      (frame_reserve_spill),
     .frame_reserve_index      (frame_reserve_index),
+    .frame_reserve_join       (frame_reserve_join),
+    .frame_reserve_join_port  (frame_reserve_join_port),
     .snoop_reserve_valid      (snoop_reserve_valid),
     .snoop_reserve_queue      (snoop_reserve_queue),
     .snoop_reserve_line       (snoop_reserve_line),
     .line_mask                (line_mask),
     .line_data                (line_data),
     .line_spill               (line_spill),
+    .held_load                (held_load),
     .merge_line               (merge_line),
     .staging_ready            (staging_ready),
     .snoop_result_valid       (snoop_result_valid),

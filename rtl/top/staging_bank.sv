@@ -4,7 +4,8 @@
 // on even edges and writes on odd ones. A merge two cycles after a write to the
 // same queue takes its old line from the merge register, or from the new-tail
 // register when that write was a spill, because the macro write lands after
-// the read.
+// the read. A completing write joins the pop's new tail with a successor's
+// held bytes in front of the record register, so its record covers the line.
 
 module staging_bank
   import rbp_pkg::*;
@@ -25,6 +26,8 @@ module staging_bank
   input  logic                                frame_reserve_write,
   input  logic                                frame_reserve_spill,
   input  logic [18:0]                         frame_reserve_index,
+  input  logic                                frame_reserve_join,
+  input  logic [1:0]                          frame_reserve_join_port,
   input  logic                                snoop_reserve_valid,
   input  logic [QUEUE_BITS-1:0]               snoop_reserve_queue,
   input  logic [LINE_POINTER_BITS-1:0]        snoop_reserve_line,
@@ -33,8 +36,12 @@ module staging_bank
   input  logic [3:0][LINE_BYTES-1:0]          line_mask,
   input  logic [3:0][LINE_BITS-1:0]           line_data,
   input  logic [3:0][8*SPILL_BYTES-1:0]       line_spill,
+  input  logic [3:0][LINE_BITS-1:0]           held_data,
 
   output logic [LINE_BITS-1:0]                merge_line,
+  output logic                                held_take,
+  output logic [1:0]                          held_take_port,
+  output logic [1:0]                          held_take_owner,
   output logic                                clearing_done,
 
   // snoop result, in its response cycle less one
@@ -72,6 +79,8 @@ module staging_bank
     logic                          read;
     logic                          write;
     logic                          spill;
+    logic                          joins;
+    logic [1:0]                    join_port;
     logic [INDEX_BITS-1:0]         info;
   } frame_t;
 
@@ -175,6 +184,8 @@ module staging_bank
           read:          frame_reserve_read,
           write:         frame_reserve_write,
           spill:         frame_reserve_spill,
+          joins:         frame_reserve_join,
+          join_port:     frame_reserve_join_port,
           info:          frame_reserve_index
         };
       end
@@ -193,6 +204,8 @@ module staging_bank
           read:          1'b0,
           write:         1'b0,
           spill:         1'b0,
+          joins:         1'b0,
+          join_port:     2'd0,
           info:          INDEX_BITS'(snoop_reserve_line)
         };
       end
@@ -209,6 +222,25 @@ module staging_bank
                      && (next_frame.capture_phase == frame_phase);
   assign capture_slot = next_index[0];
 
+  // record join: the own record where its mask is set, the held bytes elsewhere
+  logic [LINE_BYTES-1:0]  capture_mask;
+  logic [LINE_BITS-1:0]   capture_data;
+
+  always_comb begin
+    for (int i = 0; i < LINE_BYTES; i++) begin
+      logic own;
+
+      own                    = line_mask[next_frame.port][i];
+      capture_mask[i]        = own || next_frame.joins;
+      capture_data[8*i +: 8] = (own || !next_frame.joins) ? line_data[next_frame.port][8*i +: 8]
+                                                         : held_data[next_frame.join_port][8*i +: 8];
+    end
+  end
+
+  assign held_take       = capture && next_frame.joins;
+  assign held_take_port  = next_frame.join_port;
+  assign held_take_owner = next_frame.port;
+
   for (genvar k = 0; k < 2; k++) begin : g_record
     logic                   gated_clk;
     logic [LINE_BYTES-1:0]  mask_register;
@@ -223,8 +255,8 @@ module staging_bank
     );
 
     always_ff @(posedge gated_clk) begin
-      mask_register  <= line_mask[next_frame.port];
-      data_register  <= line_data[next_frame.port];
+      mask_register  <= capture_mask;
+      data_register  <= capture_data;
       spill_register <= line_spill[next_frame.port];
     end
 
