@@ -18,6 +18,7 @@ $(addprefix banks,$(BANK_COUNTS)): banks%: $(BUILD)/banks%/top_datapath_tb
 	$< +test=directed
 	$< +test=throughput
 	$< +test=flood
+	$< +test=order
 	for seed in $(SEEDS); do $< +test=random +seed=$$seed || exit 1; done
 
 # The order assertion must pass the good booking and fire on the bad one.

@@ -66,6 +66,8 @@ module top_datapath_tb
   logic [BANKS-1:0]                       frame_reserve_write;
   logic [BANKS-1:0]                       frame_reserve_spill;
   logic [BANKS-1:0][18:0]                 frame_reserve_index;
+  logic [BANKS-1:0]                       frame_reserve_join;
+  logic [BANKS-1:0][1:0]                  frame_reserve_join_port;
   logic                                   snoop_reserve_valid;
   logic [QUEUE_BITS-1:0]                  snoop_reserve_queue;
   logic [LINE_POINTER_BITS-1:0]           snoop_reserve_line;
@@ -79,6 +81,7 @@ module top_datapath_tb
   logic [QUEUE_BITS-1:0]                  tail_reserve_queue;
   logic [POINTER_BITS-1:0]                tail_reserve_pointer;
   logic [3:0]                             holder_load;
+  logic [3:0]                             held_load;
   logic [BANKS-1:0][LINE_BITS-1:0]        merge_line;
   logic                                   snoop_request_valid;
   logic [QUEUE_BITS-1:0]                  snoop_request_queue;
@@ -124,6 +127,8 @@ module top_datapath_tb
     .frame_reserve_write  (frame_reserve_write),
     .frame_reserve_spill  (frame_reserve_spill),
     .frame_reserve_index  (frame_reserve_index),
+    .frame_reserve_join   (frame_reserve_join),
+    .frame_reserve_join_port (frame_reserve_join_port),
     .snoop_reserve_valid  (snoop_reserve_valid),
     .snoop_reserve_queue  (snoop_reserve_queue),
     .snoop_reserve_line   (snoop_reserve_line),
@@ -136,7 +141,8 @@ module top_datapath_tb
     .tail_reserve_port    (tail_reserve_port),
     .tail_reserve_queue   (tail_reserve_queue),
     .tail_reserve_pointer (tail_reserve_pointer),
-    .holder_load          (holder_load)
+    .holder_load          (holder_load),
+    .held_load            (held_load)
   );
 
   staging_cache #(.BANKS(BANKS)) u_staging (
@@ -152,12 +158,15 @@ module top_datapath_tb
     .frame_reserve_write      (frame_reserve_write),
     .frame_reserve_spill      (frame_reserve_spill),
     .frame_reserve_index      (frame_reserve_index),
+    .frame_reserve_join       (frame_reserve_join),
+    .frame_reserve_join_port  (frame_reserve_join_port),
     .snoop_reserve_valid      (snoop_reserve_valid),
     .snoop_reserve_queue      (snoop_reserve_queue),
     .snoop_reserve_line       (snoop_reserve_line),
     .line_mask                (line_mask),
     .line_data                (line_data),
     .line_spill               (line_spill),
+    .held_load                (held_load),
     .merge_line               (merge_line),
     .staging_ready            (staging_ready),
     .snoop_result_valid       (snoop_result_valid),
@@ -246,6 +255,7 @@ module top_datapath_tb
     int  popped;
     int  granted_cycle;
     int  tail_cycle;
+    int  predecessor;
   } message_t;
 
   typedef struct packed {
@@ -297,6 +307,12 @@ module top_datapath_tb
   int                queue_tail[256];
   int                queue_outstanding[256];
   int                queue_last_grant[256];
+  int                queue_last_message[256];
+  expected_line_t    held_lines[int];
+  int                held_count;
+  int                joined_count;
+  int                early_line_count;
+  int                port_avail_percent[PORTS];
   int                queue_staged_end[256];
   bit                queue_staged_valid[256];
   logic [7:0]        memory[int];
@@ -471,6 +487,7 @@ module top_datapath_tb
     m.popped        = 0;
     m.granted_cycle = cycle;
     m.tail_cycle    = -1;
+    m.predecessor        = queue_last_message[m.queue];
     grant_requests_port.delete(index);
     grant_requests_queue.delete(index);
     grant_requests_length.delete(index);
@@ -486,6 +503,7 @@ module top_datapath_tb
     queue_outstanding[m.queue]++;
     queue_last_grant[m.queue] = cycle;
     last_grant_cycle = cycle;
+    queue_last_message[m.queue] = id;
 
     grant_valid  <= 1'b1;
     grant_port   <= 2'(m.port);
@@ -562,7 +580,19 @@ module top_datapath_tb
         record = make_record(id, m.popped, completed_line);
         records[p][cycle + 8 - 1] = record;
 
-        if (completed_line >= 0) begin
+        // A held line leaves with its predecessor's last pop.
+        if (u_scheduler.held_pipe[p][0]) begin
+          expected_line_t e;
+
+          check(completed_line >= 0 && m.predecessor >= 0 && messages[m.predecessor].popped < messages[m.predecessor].pops,
+                $sformatf("port %0d held a pop that completes no shared line", p));
+          check(!held_lines.exists(m.predecessor), $sformatf("message %0d joins two held lines", m.predecessor));
+          e.message = id;
+          e.line    = completed_line;
+          e.data    = memory_line(m.queue, completed_line);
+          held_lines[m.predecessor] = e;
+          held_count++;
+        end else if (completed_line >= 0) begin
           expected_line_t e;
 
           e.message  = id;
@@ -571,6 +601,19 @@ module top_datapath_tb
           e.latest   = cycle - 1 + 15;
           e.data     = memory_line(m.queue, completed_line);
           expected_lines[m.queue].push_back(e);
+          if (m.predecessor >= 0 && messages[m.predecessor].popped < messages[m.predecessor].pops) begin
+            early_line_count++;
+          end
+        end
+        if (messages[id].popped == m.pops - 1 && held_lines.exists(id)) begin
+          expected_line_t e;
+
+          e          = held_lines[id];
+          e.earliest = cycle - 1 + 13;
+          e.latest   = cycle - 1 + 15;
+          held_lines.delete(id);
+          expected_lines[m.queue].push_back(e);
+          joined_count++;
         end
 
         messages[id].popped++;
@@ -600,7 +643,19 @@ module top_datapath_tb
       queue = queue_of_address(longint'(mesh_wr_addr));
       check(queue < 256 && expected_lines[queue].size() > 0, $sformatf("unexpected line write at %h", mesh_wr_addr));
       if (queue < 256 && expected_lines[queue].size() > 0) begin
-        e = expected_lines[queue].pop_front();
+        int found;
+
+        // lines of one queue may leave out of byte order
+        found = 0;
+        foreach (expected_lines[queue][i]) begin
+          if (line_address(queue, expected_lines[queue][i].line) == longint'(mesh_wr_addr)
+              && cycle - 1 >= expected_lines[queue][i].earliest && cycle - 1 <= expected_lines[queue][i].latest) begin
+            found = i;
+            break;
+          end
+        end
+        e = expected_lines[queue][found];
+        expected_lines[queue].delete(found);
         check(longint'(mesh_wr_addr) == line_address(queue, e.line),
               $sformatf("queue %0d line %0d written at %h, expected %h", queue, e.line, mesh_wr_addr, line_address(queue, e.line)));
         check(mesh_wr_data == e.data, $sformatf("queue %0d line %0d data\n  got  %h\n  want %h", queue, e.line, mesh_wr_data, e.data));
@@ -765,7 +820,8 @@ module top_datapath_tb
     for (int p = 0; p < PORTS; p++) begin
       bit give;
 
-      give = port_avail_given[p] < port_pops_ready(p) && ($urandom_range(99) < avail_percent);
+      give = port_avail_given[p] < port_pops_ready(p)
+          && ($urandom_range(99) < ((port_avail_percent[p] >= 0) ? port_avail_percent[p] : avail_percent));
       sched_avail[p] <= give;
       if (give) begin
         port_avail_given[p]++;
@@ -956,6 +1012,90 @@ module top_datapath_tb
     check(bypass_merge_count > 0, "no merge took the merge register");
   endtask
 
+  // Messages of several ports to one queue, the earlier one on a slow port,
+  // so that the later ones pop ahead and hold their first line.
+  task automatic order_case(input int queue, input int lengths[$], input bit aborts[$], input int slow_port);
+    align_queue(lengths.size() % PORTS, queue, 0);
+    port_avail_percent[slow_port] = 25;
+    foreach (lengths[i]) begin
+      request_grant((slow_port + i) % PORTS, queue, lengths[i], aborts[i]);
+    end
+    wait_quiet();
+    port_avail_percent[slow_port] = -1;
+    snoop_staged(queue);
+    wait_quiet();
+  endtask
+
+  task automatic test_order();
+    int base;
+    int before_held;
+    int before_early;
+
+    avail_percent  = 100;
+    header_percent = 0;
+
+    // two ports, the later message shorter and then longer than the earlier
+    before_held = held_count;
+    order_case(90, '{200, 100}, '{0, 0}, 0);
+    check(held_count > before_held, "shorter successor: no first line held");
+    before_held  = held_count;
+    before_early = early_line_count;
+    order_case(90, '{200, 400}, '{0, 0}, 1);
+    check(held_count > before_held, "longer successor: no first line held");
+    check(early_line_count > before_early, "longer successor: no full line ahead of its predecessor");
+
+    // three and four ports on one queue, held link by link
+    before_held = held_count;
+    order_case(92, '{200, 150, 330}, '{0, 0, 0}, 2);
+    check(held_count >= before_held + 2, "three ports: fewer than two lines held");
+    order_case(92, '{200, 150, 330, 90}, '{0, 0, 0, 0}, 3);
+    order_case(94, '{72, 136, 200, 264}, '{0, 0, 0, 0}, 0);
+
+    // A zero-length message behind a long one: the next message merges
+    // only after it.
+    order_case(96, '{300, 0, 100}, '{0, 0, 0}, 1);
+
+    // The earlier message is aborted while the later one has run ahead; its
+    // zero-filled last pop still joins the held bytes.
+    before_held = held_count;
+    order_case(98, '{200, 300}, '{1, 0}, 2);
+    check(held_count > before_held, "aborted predecessor: no first line held");
+
+    // The later message ends inside the shared line, so both merge there and
+    // a snoop sees the bytes of both. Snoops of the shared line are also
+    // taken while the successor's bytes are held.
+    align_queue(0, 100, 0);
+    port_avail_percent[1] = 25;
+    request_grant(1, 100, 200, 1'b0);
+    request_grant(2, 100, 20, 1'b0);
+    request_grant(3, 100, 300, 1'b0);
+    base = (queue_tail[100] / LINE_BYTES) % LINE_SPAN;
+    for (int i = 0; i < 12; i++) begin
+      wait_cycles(9);
+      snoop_requests_queue.push_back(100);
+      snoop_requests_line.push_back((base + 3) % LINE_SPAN);
+    end
+    wait_quiet();
+    port_avail_percent[1] = -1;
+    snoop_requests_queue.push_back(100);
+    snoop_requests_line.push_back((base + 3) % LINE_SPAN);
+    wait_quiet();
+
+    // A clear of another queue of the same bank lands between the held pop
+    // and the completing write.
+    align_queue(0, 102, 0);
+    port_avail_percent[0] = 25;
+    request_grant(0, 102, 200, 1'b0);
+    request_grant(1, 102, 200, 1'b0);
+    wait_cycles(30);
+    clear_requests.push_back(102 + 2 * BANKS);
+    wait_quiet();
+    port_avail_percent[0] = -1;
+
+    check(joined_count == held_count, $sformatf("%0d lines held, %0d joined", held_count, joined_count));
+    $display("held lines %0d, joined %0d, lines ahead of their predecessor %0d", held_count, joined_count, early_line_count);
+  endtask
+
   task automatic test_random(input int messages_to_send);
     random_traffic = 1'b1;
     for (int i = 0; i < 6; i++) begin
@@ -1069,13 +1209,18 @@ module top_datapath_tb
       port_done[p]        = -10;
       header_raised[p]    = -1;
       header_drop[p]      = -1;
+      port_avail_percent[p] = -1;
     end
+    held_count       = 0;
+    joined_count     = 0;
+    early_line_count = 0;
     for (int q = 0; q < 256; q++) begin
       queue_size[q]         = (q == 30) ? 1 : 4 + (q % 6);
       queue_base[q]         = longint'(q) << 12;
       queue_tail[q]         = (q * 977 * LINE_BYTES) % POINTER_SPAN;
       queue_outstanding[q]  = 0;
       queue_last_grant[q]   = -100;
+      queue_last_message[q] = -1;
       queue_staged_end[q]   = 0;
       queue_staged_valid[q] = 1'b0;
     end
@@ -1104,6 +1249,9 @@ module top_datapath_tb
       end
       "flood": begin
         test_snoop_flood(300);
+      end
+      "order": begin
+        test_order();
       end
       default: begin
         test_directed();
