@@ -36,9 +36,10 @@ module staging_bank
   input  logic [3:0][LINE_BYTES-1:0]          line_mask,
   input  logic [3:0][LINE_BITS-1:0]           line_data,
   input  logic [3:0][8*SPILL_BYTES-1:0]       line_spill,
-  input  logic [3:0][LINE_BITS-1:0]           held_data,
+  input  logic [LINE_BITS-1:0]                held_line,
 
   output logic [LINE_BITS-1:0]                merge_line,
+  output logic                                held_wanted,
   output logic                                held_take,
   output logic [1:0]                          held_take_port,
   output logic [1:0]                          held_take_owner,
@@ -232,11 +233,11 @@ module staging_bank
 
       own                    = line_mask[next_frame.port][i];
       capture_mask[i]        = own || next_frame.joins;
-      capture_data[8*i +: 8] = (own || !next_frame.joins) ? line_data[next_frame.port][8*i +: 8]
-                                                         : held_data[next_frame.join_port][8*i +: 8];
+      capture_data[8*i +: 8] = (own || !next_frame.joins) ? line_data[next_frame.port][8*i +: 8] : held_line[8*i +: 8];
     end
   end
 
+  assign held_wanted     = next_frame.valid && next_frame.joins;
   assign held_take       = capture && next_frame.joins;
   assign held_take_port  = next_frame.join_port;
   assign held_take_owner = next_frame.port;

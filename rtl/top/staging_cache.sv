@@ -52,7 +52,9 @@ module staging_cache
   logic [BANKS-1:0][LINE_POINTER_BITS-1:0]  snoop_staged_line;
   logic [BANKS-1:0][5:0]                    snoop_staged_fill;
   logic [BANKS-1:0][LINE_BITS-1:0]          snoop_data;
+  logic [BANKS-1:0]                         held_wanted;
   logic [BANKS-1:0]                         held_take;
+  logic [LINE_BITS-1:0]                     held_line;
   logic [BANKS-1:0][1:0]                    held_take_port;
   logic [BANKS-1:0][1:0]                    held_take_owner;
   logic [3:0][LINE_BITS-1:0]                held_data;
@@ -76,6 +78,17 @@ module staging_cache
     end
 
     assign held_data[p] = data_register;
+  end
+
+  // A completing write needs the fixed east slot at read + 4, so at most one
+  // bank joins a held line at each read edge and the banks share one select.
+  always_comb begin
+    held_line = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (held_wanted[b]) begin
+        held_line = held_data[held_take_port[b]];
+      end
+    end
   end
 
   assign snoop_bank = snoop_reserve_queue[1:0] & 2'(BANKS - 1);
@@ -104,8 +117,9 @@ module staging_cache
       .line_mask           (line_mask),
       .line_data           (line_data),
       .line_spill          (line_spill),
-      .held_data           (held_data),
+      .held_line           (held_line),
       .merge_line          (merge_line[b]),
+      .held_wanted         (held_wanted[b]),
       .held_take           (held_take[b]),
       .held_take_port      (held_take_port[b]),
       .held_take_owner     (held_take_owner[b]),
@@ -175,6 +189,9 @@ module staging_cache
     assert property (@(posedge clk) disable iff (!rst_n)
       held_load[p] |-> !held_valid[p]);
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(held_wanted));
 
   for (genvar b = 0; b < BANKS; b++) begin : g_take_check
     assert property (@(posedge clk) disable iff (!rst_n)
