@@ -238,7 +238,10 @@ elsewhere. The record then covers the whole line, so the frame reads nothing,
 the byte merge passes the record through, and the line goes east from the
 merge register at read + 4 like a completing merge. The frame writes index
 fill 0 and no data. The join sits in front of the record register, where both
-inputs are registers, so the merge loop is unchanged.
+inputs are registers, so the merge loop is unchanged. A completing write needs
+the east-edge slot at read + 4, which only one frame of the block can have at
+a read edge, so at most one bank joins a held line at a time and the banks
+share one select of the four held-line registers.
 
 .. list-table:: Held-line register, one per port, in the staging cache
    :header-rows: 1
@@ -329,23 +332,27 @@ whose completing pop is also its last.
 Tail updates keep allocation order because every last pop waits until two
 cycles after the last pops of all its queue's earlier messages, and each tail
 update leaves exactly 14 cycles after its last pop. A tail update never covers
-bytes that have not been written: every line of the message has gone east by
-then, and L has gone with A's completing write or B's merge. Lines of one
-queue can leave out of byte order, because B's full lines may go ahead of L.
-The mesh sees none of B's lines as valid until B's tail update. The interface
-document (section "The mesh") still asks for lines of a queue in byte order,
-and must follow this rule. Back-to-back
-messages of one port to one queue still meet in the merge loop two cycles
-apart, because the port pops its own messages in order.
+bytes that have not been written, because every line of the message has gone
+east by then, and L has gone with A's completing write or B's merge. Lines of
+one queue can leave out of byte order, because B's full lines may go ahead of
+L. The mesh takes none of B's lines as valid until B's tail update. The
+interface document still asks for lines of a queue in byte order (section "The
+mesh") and gives the earlier order rule (section "Where requests meet"), and
+must follow this rule. Back-to-back messages of one port to one queue still
+meet in the merge loop two cycles apart, because the port pops its own
+messages in order.
 
 A chain of three or four ports on one queue works link by link. A message
-holds at most its own first line, and a port pops its messages in order, so
-a port has at most one held line. The line is consumed at A's record capture,
-pop cycle 8 or 9 of A's last pop, before B's last pop (two or more cycles
-later) and before any pop of B's port's next message. A held line survives an
-rx reset of either port, because an aborted message still makes every
-granted pop, zero-filled, and a core reset clears it. A snoop never sees a held
-line: no tail update covers L until A's completing write has sent it east.
+holds at most its own first line, and a port pops its messages in order, so a
+port has at most one held line. The line is taken at A's record capture, pop
+cycle 8 or 9 of A's last pop. The next line that B's port can hold belongs to
+its next message, whose pops come after B's last pop and so at least three
+cycles after A's last pop, and its record reaches the top after that capture.
+A held line survives an rx reset of either port, because an aborted message
+still makes every granted pop, zero-filled, and a core reset clears it. A
+snoop never sees a held line, and the mesh cannot ask for L with reason before
+A's completing write has sent it east, since no tail update covers L until
+then.
 
 Two examples on one queue, with A of 200 bytes from the start of line 64
 (port 0, 13 pops) and B granted next on port 1. A ends at byte 8 of line 67,
@@ -438,8 +445,12 @@ scheduler's losses, which are:
 * a pop that needs a frame loses two cycles when another port holds its read
   edge, and up to six in the worst case with snoops,
 * a line whose east window (pop + 12 to 14) is full waits a cycle,
-* the first pop of a message to the same queue as the port's previous message
-  waits one cycle for the order rule.
+* a pop that needs a frame or the tail slot, in a message right behind the
+  port's own previous message on the same queue, waits one cycle for the order
+  rule,
+* the last pop of a message behind another port's message on the same queue
+  waits until two cycles after that message's last pop, and so does its
+  completing pop of the shared line when that pop cannot be held.
 
 For the workload the mean message is 544 bytes, 34.5 payload flits, so each
 port has 0.125 x 35.5 = 4.4 spare cycles per message. A message needs about two
@@ -447,6 +458,14 @@ frames (its first and last partial lines), and with 0.1 messages per cycle on
 the whole block each bank's read edges are about 20% reserved. The expected
 loss is about 0.8 cycles per message for frames and well under one for east
 slots, far inside the 4.4 cycles.
+
+The wait behind another port's message can be long, because that message's last flit
+comes at its own link's rate, up to 64 payload flits later. Everything but the
+last pop has gone ahead by then, so the port's buffer holds only the flits its
+link sends after the message, and a wait costs link rate only when it outlasts
+the buffer's free entries. With four ports of at most two messages each and
+queues uniform over 256, a message finds another port's message to its queue
+still in flight only a few times in a hundred.
 
 Short messages are limited elsewhere. The shortest mean length that still runs
 at full rate follows from three limits, each per port at full rate, where a
@@ -474,19 +493,41 @@ cannot ask for slots fast enough, and the two-cycle grant rate would bind at 98
 bytes even with more requests in flight. The workload's 544 bytes is four
 times above this limit.
 
-The measured workload sits closer to the bar than this budget suggests. The
-sign-off bench run gives 511.81 Gb/s, but over 48 seeds of the workload the
-mean is 511.71 Gb/s and 10 seeds fall under 511.5 (the four-state simulator
-gives 511.36 at seed 1). The loss the budget above leaves out is the order
-rule across ports. When two ports are granted messages for one queue close
-together, the second cannot pop until the first has finished arriving on its
-own link, which took 40 to 88 cycles in the measured cases. The waiting port's
-64-entry buffer fills at link rate and its link runs out of credits. In a trial
-with the same RTL and more credits per port, 80 credits left 2 of 24 seeds
-under the bar and 96 credits left 1. Closing the gap on every seed therefore
-needs about 32 more flits of buffering per port, or an order rule that lets a
-message's full lines go ahead of its predecessor's. Both change the
-architecture, and the item is open.
+Under the earlier rule a message's first pop waited for the last pop of the
+message before it on its queue. The sign-off bench run then gave 511.81 Gb/s,
+but over 48 seeds the mean was 511.71 Gb/s and 10 seeds fell under 511.5
+(511.36 at seed 1 in the four-state simulator, 511.42 on the top's final
+netlist from the all-ones start). The waits were 40 to 88 cycles, during which
+the waiting port's 64-entry buffer filled at link rate and its link ran out of
+credits. The present rule gives:
+
+.. list-table:: Workload figure, rx_gbps
+   :header-rows: 1
+
+   * - run
+     - figure
+   * - Verilator, seeds 1 to 48
+     - minimum 511.71, mean 511.98, maximum 512.06, none under 511.5
+   * - Verilator, seed 1
+     - 512.00 (511.81 before)
+   * - Verilator, seed 1, all-ones start (``BENCH_START=1``)
+     - 512.00
+   * - four-state simulator, seed 1
+     - 511.94 (511.36 before)
+   * - four-state simulator, seed 1, all-ones start
+     - 511.94
+
+The runs were made with ``make bench BENCH_TESTS=workload BENCH_SEED=N`` for N
+from 1 to 48, ``BENCH_START=1`` for the all-ones start, and ``make
+bench-four-state BENCH_TESTS=workload``, but with one change to the bench's
+scoreboard that the bench has not yet taken. The scoreboard still requires the
+lines of a queue in byte order, which this rule gives up, so the committed
+bench stops at the first line that goes ahead of its predecessor's (at core
+cycle 48,450 of the workload at seed 1, and early in every other run but
+``lengths``). For these figures it matched each line write to its line
+pointer instead and kept every other check, including that a tail update
+finds every line it covers written. The four-state all-ones start was set
+through the simulator's own start option, since the make target has none. The top's final netlist has not been run again.
 
 Staging banks
 -------------
@@ -611,6 +652,17 @@ The partition came out about 10,000 cells under its estimate and the top about
 28,000 over it. The top's estimate missed the line holders and record
 registers that a fixed-latency egress with a free east slot needs. The whole
 block is 97,680 cells, 11% under 109,000, with every register kept.
+
+The order rule of "Pop scheduler" added four 512-bit held-line registers, one
+shared select of them in front of the banks' record registers, and the
+scheduler's predecessor links. The RTL just before the change synthesizes to
+45,822 cells with the present synthesis script (16,049 registers), and the
+change brings the top to 50,824 cells (18,251 registers), 176 under its limit
+of 51,000. A select in each bank instead of the shared one gave 53,368. The
+layout estimate at synthesis misses the clock on the same path as before, from
+the core reset synchroniser to ``mesh_rel_ready`` (57 ps against 53 ps), and
+the scheduler's decision path moves from -48 ps to -51 ps in that estimate,
+which the earlier layout closed with margin. The merge loop is unchanged.
 
 Floorplan
 ---------
