@@ -947,8 +947,8 @@ failing case. Each of these is a testbench case.
      - Port 0 is granted four bytes at tail 0 and port 1 a zero-length message next. Port 1 pops first, and its tail update covers line 0 before port 0 has written it.
      - +test=shared_queue, and the top datapath unit test (+test=order)
    * - last pop after every earlier message of its queue
-     - The same case with only the last pop let ahead: the zero-length message's empty last pop posts a tail update over line 0, not yet written.
-     - the top datapath unit test (+test=order, a zero-length message behind a long one)
+     - With only last pops let ahead, either the zero-length message above posts its tail update over line 0, not yet written, or, with one byte granted to each port at tails 0 and 1, port 1's only pop merges at offset 1 and finds nothing staged. Which comes first depends on the threads' timing.
+     - the top datapath unit test (+test=order: a zero-length message behind a long one, and a later message ending inside the shared line)
    * - hold rule
      - Two grants fill five of the queue's eight bytes. A 4-byte request then fails for space, and another port's zero-length request to the same queue is granted ahead of it.
      - +test=releases

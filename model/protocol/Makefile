@@ -70,7 +70,7 @@ BAD_RUNS := bad_order bad_last_pop bad_hold bad_ready bad_abort bad_length bad_e
 
 check-bad: $(addprefix $(MODEL_BUILD)/,$(BAD_RUNS))
 	$(call expect_failure,bad_order,$(ORDER_ERRORS))
-	$(call expect_failure,bad_last_pop,tail update covers bytes not yet written)
+	$(call expect_failure,bad_last_pop,$(ORDER_ERRORS))
 	$(call expect_failure,bad_hold,a request held for space was overtaken on its queue)
 	$(call expect_failure,bad_ready,link holds more credits than the buffer has entries|payload flit where the framer expects a header|flit pushed into a full buffer)
 	$(call expect_failure,bad_abort,deadlock)
