@@ -653,6 +653,13 @@ The partition came out about 10,000 cells under its estimate and the top about
 registers that a fixed-latency egress with a free east slot needs. The whole
 block is 97,680 cells, 11% under 109,000, with every register kept.
 
+The planned sizes are therefore corrected from the first synthesis to 13,000
+cells per partition and 46,000 for the top's own logic. The cell ceilings in
+the limits are twice these, 26,000 and 92,000. At RTL freeze the outlines join
+the limits as goals on die area: 5,500 to 6,100 um2 for the partition (50%
+utilisation of about 2,900 um2 of cells and macros, within 5%) and at most
+99,500 um2 for the top (the floorplan's 94,789 um2, within 5%).
+
 The order rule of "Pop scheduler" added four 512-bit held-line registers, one
 shared select of them in front of the banks' record registers, and the
 scheduler's predecessor links. The RTL just before the change synthesizes to
