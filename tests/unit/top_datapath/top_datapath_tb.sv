@@ -313,6 +313,10 @@ module top_datapath_tb
   int                joined_count;
   int                early_line_count;
   int                port_avail_percent[PORTS];
+  int                join_cycle[PORTS];
+  bit                join_late[PORTS];
+  int                joins_followed[2];
+  int                port_avail_limit[PORTS];
   int                queue_staged_end[256];
   bit                queue_staged_valid[256];
   logic [7:0]        memory[int];
@@ -577,6 +581,11 @@ module top_datapath_tb
         id = port_messages[p][port_first_open[p]];
         m  = messages[id];
 
+        // the port's next record arrives right behind a join's own record
+        if (join_cycle[p] == cycle - 1) begin
+          joins_followed[join_late[p]]++;
+        end
+
         record = make_record(id, m.popped, completed_line);
         records[p][cycle + 8 - 1] = record;
 
@@ -614,6 +623,11 @@ module top_datapath_tb
           held_lines.delete(id);
           expected_lines[m.queue].push_back(e);
           joined_count++;
+
+          // The bank reads at pop + 9 when frame_phase is low in the cycle
+          // after the decision, which is the cycle that has just ended.
+          join_cycle[p] = cycle;
+          join_late[p]  = !frame_phase;
         end
 
         messages[id].popped++;
@@ -821,6 +835,7 @@ module top_datapath_tb
       bit give;
 
       give = port_avail_given[p] < port_pops_ready(p)
+          && (port_avail_limit[p] < 0 || port_avail_given[p] < port_avail_limit[p])
           && ($urandom_range(99) < ((port_avail_percent[p] >= 0) ? port_avail_percent[p] : avail_percent));
       sched_avail[p] <= give;
       if (give) begin
@@ -1092,8 +1107,79 @@ module top_datapath_tb
     wait_quiet();
     port_avail_percent[0] = -1;
 
+    test_join_alignment();
+    test_hold_refused();
+
     check(joined_count == held_count, $sformatf("%0d lines held, %0d joined", held_count, joined_count));
     $display("held lines %0d, joined %0d, lines ahead of their predecessor %0d", held_count, joined_count, early_line_count);
+  endtask
+
+  // A joining last pop followed at once by a pop of its port's next message
+  // on another queue, whose empty record reaches the top's input register
+  // before a read at pop + 9. The join must still take the predecessor's own
+  // bytes from its own record. The start of the predecessor's pops is moved
+  // a cycle at a time so that both read-edge alignments occur.
+  task automatic test_join_alignment();
+    avail_percent  = 100;
+    header_percent = 0;
+    for (int delay = 0; delay < 4; delay++) begin
+      int before_held;
+
+      align_queue(0, 104, 0);
+      align_queue(2, 105, 8);
+      port_avail_percent[0] = 0;
+      request_grant(0, 104, 200, 1'b0);
+      request_grant(1, 104, 100, 1'b0);
+      request_grant(0, 105, 100, 1'b0);
+      before_held = held_count;
+      while (held_count == before_held) begin
+        @(posedge clk);
+      end
+      wait_cycles(delay);
+      port_avail_percent[0] = 100;
+      wait_quiet();
+      port_avail_percent[0] = -1;
+    end
+    check(joins_followed[0] > 0, "no join with a read at pop + 8 had its port's next record right behind it");
+    check(joins_followed[1] > 0, "no join with a read at pop + 9 had its port's next record right behind it");
+    $display("joins followed at once by their port's next pop: %0d read at pop + 8, %0d at pop + 9",
+             joins_followed[0], joins_followed[1]);
+  endtask
+
+  // The predecessor has one pop left when the successor's completing pop of
+  // the shared line is ready, so that pop is not held. It waits for the
+  // predecessor's last pop and merges after it; with the two made ready in
+  // one cycle, a hold could otherwise be decided beside a plain new tail
+  // that never joins it.
+  task automatic test_hold_refused();
+    avail_percent  = 100;
+    header_percent = 0;
+    for (int delay = 0; delay < 2; delay++) begin
+      int before_held;
+      int predecessor;
+      int successor;
+
+      align_queue(0, 106, 0);
+      before_held = held_count;
+      port_avail_limit[0] = port_avail_given[0] + 12;
+      port_avail_limit[1] = port_avail_given[1] + 3;
+      predecessor = messages.size();
+      successor   = predecessor + 1;
+      request_grant(0, 106, 200, 1'b0);
+      request_grant(1, 106, 100, 1'b0);
+      while (messages.size() <= successor || messages[predecessor].popped < 12 || messages[successor].popped < 3) begin
+        @(posedge clk);
+      end
+      port_avail_limit[1] = -1;
+      wait_cycles(delay);
+      port_avail_limit[0] = -1;
+      while (messages[predecessor].popped < 13) begin
+        @(posedge clk);
+      end
+      check(messages[successor].popped == 3, "successor's completing pop went before its predecessor's last pop");
+      wait_quiet();
+      check(held_count == before_held, "a pop was held while its predecessor's next pop was its last");
+    end
   endtask
 
   task automatic test_random(input int messages_to_send);
@@ -1210,7 +1296,10 @@ module top_datapath_tb
       header_raised[p]    = -1;
       header_drop[p]      = -1;
       port_avail_percent[p] = -1;
+      join_cycle[p]         = -10;
+      port_avail_limit[p]   = -1;
     end
+    joins_followed   = '{0, 0};
     held_count       = 0;
     joined_count     = 0;
     early_line_count = 0;
@@ -1252,6 +1341,12 @@ module top_datapath_tb
       end
       "order": begin
         test_order();
+      end
+      "join": begin
+        test_join_alignment();
+      end
+      "refused": begin
+        test_hold_refused();
       end
       default: begin
         test_directed();
