@@ -79,8 +79,9 @@ A message of ``length`` bytes for queue ``q`` is:
   Its bytes occupy pointers ``tail`` to ``tail + length - 1`` and the tail
   advances by ``length`` at the grant.
 
-Grants of one queue follow allocation order, whatever the port, and the
-bytes, line writes and tail updates of a queue follow that order too.
+Grants of one queue follow allocation order, whatever the port, and so do the
+queue's bytes and tail updates. Line writes may leave out of byte order (see
+"The mesh").
 
 Ports of rbp_top
 ----------------
@@ -228,9 +229,12 @@ East edge, clocked by ``core_clk``.
 The mesh
 ~~~~~~~~
 
-``mesh_wr_*`` carries at most one complete line a cycle. Lines of one queue
-leave in byte order, and every line of a message leaves no later than the
-cycle of the message's tail update. The line address is
+``mesh_wr_*`` carries at most one complete line a cycle. Each line leaves
+once, and every line leaves no later than the cycle of the first tail update
+that covers it. Lines of one queue may leave out of byte order. A later
+message's full lines can leave before the line it shares with the message
+granted before it, so the mesh takes a line as valid only once a tail update
+covers it. The line address is
 ``base + (line pointer mod 2^size)``, with the base and size read at the
 message's grant. ``mesh_tail_*`` carries one tail update per granted message,
 in allocation order within a queue, with ``mesh_tail_ptr`` the byte pointer
@@ -591,11 +595,27 @@ gives the outcome, or says that the order is free.
 Two ports allocating one queue
   The allocator takes one request every two cycles, round robin over the ports
   with a request waiting, starting after the port it served last. The order in
-  which it answers is the queue's allocation order. Each grant's bytes follow
-  the previous grant's, and the lines and tail updates of the queue leave in
-  that order whichever port sent the message. The first pop of a message comes
-  at least two cycles after the last pop of the message granted before it on
-  the same queue.
+  which it answers is the queue's allocation order, and each grant's bytes
+  follow the previous grant's. Tail updates of the queue leave in allocation
+  order whichever port sent the message. The bytes of a line that two messages
+  share are merged in allocation order too, the earlier message's first. The
+  queue's other lines may leave in any order, each once and no later than the
+  tail update that covers it. For messages A and B granted one after the other
+  on one queue by different ports, with A ending inside line L:
+
+  * B's lines after L can leave before L and before A's tail update.
+  * L leaves with A's last bytes. When B's bytes of L came first, they are
+    kept at the top and leave together with A's last bytes.
+  * B's tail update leaves at least two cycles after A's, and never before
+    L has left.
+  * When B ends inside L, B's bytes join A's in the staged line, and a later
+    message completes L.
+  * A zero-length B gets its tail update at least two cycles after A's, and
+    the next message's bytes of L join after A's.
+  * Messages of one port to one queue leave their lines and tail updates in
+    the order the port sent them.
+
+  Three or four ports on one queue follow the same rules pair by pair.
 
 A request held by the space check while other ports ask for the same queue
   A request that fails the space check stays unanswered and holds its queue
@@ -648,8 +668,9 @@ A snoop for a line just written east
 
 Snoops flooding a bank while merges wait
   Snoops are spaced so that they take at most every other read edge of a bank.
-  A waiting pop gets its read edge within six cycles, and merges go on under
-  any stream of snoops. ``mesh_snp_ready`` is low only for the spacing and
+  A waiting pop gets its read edge within 4 (n - 1) + 2 cycles, where n is the
+  number of ports waiting for the same bank (6, 10 or 14 cycles for two, three
+  or four), and merges go on under any stream of snoops. ``mesh_snp_ready`` is low only for the spacing and
   while the core side is in reset or clearing.
 
 A reset of one domain alone in mid-message
