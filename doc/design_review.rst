@@ -145,3 +145,51 @@ One reviewer also read the shipped Liberty files as the missing models. The
 plan meant the simulation models, which are empty for ``fakeram7_64x256`` and
 ``fakeram7_128x64`` and single-port for ``fakeregfile_64x64``. The project
 writes its own simulation models of all five macros.
+
+Order rule
+----------
+
+The rule that lets a message's pops run ahead of the message granted before
+it on its queue (see the specification, "Pop scheduler") was reviewed against
+the requirements, the specification and the interface document. O1 to O4 are
+serious, O5 and O6 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A is 1,024 bytes on port 0, arriving over about 88 cycles, and B is 64 bytes on port 1, granted next from byte 8 of the shared line. B's pop 4 completes the line and is its last, so it waits for A's last pop, and port 1's link goes without credit for about 15 rx cycles. The rule does not remove the stall for a B of less than about 224 bytes behind a much longer A.
+     - serious
+     - None in the design. The throughput budget now counts max(0, T_A - T_B - 72) core cycles per such message, and the stall stays open. The workload meets its figure with it: over 48 seeds the minimum is 511.71 Gb/s and the mean 511.98, none under 511.5.
+     - +test=workload at seeds 1 to 48, with the scoreboard matching lines by line pointer
+   * - O2
+     - Four 512-bit held-line registers and their select push the top past a size limit of 51,000 cells.
+     - serious
+     - None needed. The limit read was stale. The top's locked limit is 92,000 cells, twice the corrected planned 46,000, and the top synthesizes to 50,824 cells.
+     - top synthesis (50,824 cells)
+   * - O3
+     - The interface document still said that lines of a queue leave in byte order and that a message's first pop comes two cycles after the last pop of the message before it, which the rule breaks.
+     - serious
+     - The interface document now lets lines of a queue leave out of byte order, each once and no later than the tail update that covers it, and keeps only shared-line merges and tail updates in allocation order, with the outcome for each case of two messages on one queue.
+     - top datapath unit test (+test=order). The top-level bench's scoreboard still checks byte order and is open.
+   * - O4
+     - With the read at pop + 9, a join that took its own bytes from the top input register at the read edge would find the record of the port's next pop there, and no model held the held-line registers.
+     - serious
+     - None in the RTL, which loads every record register at the end of pop cycle 7, one edge before a read at pop + 9. The specification said "at the read edge" and now gives the edge. The merge pipeline model now carries the top input registers and the held-line registers. Loading at the read edge fails in it, and so does a hold allowed when the predecessor's next pop is its last.
+     - top datapath unit test (+test=order: joins in both alignments followed at once by the port's next pop, and a hold refused beside a last pop), the merge pipeline model's held-line run and its two bad variants
+   * - O5
+     - The six-cycle wait for a read edge under a snoop flood holds for two ports on one bank, not for three or four (10 and 14 cycles).
+     - minor
+     - The bound is stated as 4 (n - 1) + 2 cycles for n ports on one bank, in the throughput losses and in the interface document. It is derived, not run.
+     - the merge pipeline model's flood run, for two ports only
+   * - O6
+     - A held line leaves 14 cycles after the predecessor's last pop, which can be many cycles after the successor's pop that completed it, against a rule counted from the completing pop.
+     - minor
+     - The rule is counted from the pop that delivers the last of the line's bytes to arrive.
+     - top datapath unit test (a held line expected 13 to 15 cycles after the predecessor's last pop)
