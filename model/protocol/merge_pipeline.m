@@ -19,10 +19,21 @@ const
   -- longest wait of a pop for its read edge
   MERGE_WAIT_LIMIT : 6;
 
+  -- With HELD set, one queue is shared by two ports: message A on port 0
+  -- ends in a plain new tail of one byte, and the next message B on port 1
+  -- completes the line. Both ports' records run through the top's input
+  -- registers, B's completing pop may be held, and A's last pop joins it.
+  HELD : 0;
+
   -- design rules, each 1 as planned (check-bad turns one off at a time)
   MERGE_BYPASS : 1;
   NEW_TAIL_BYPASS : 1;
   SNOOP_SPACING : 1;
+  -- a pop is held only while the predecessor's next pop is not its last
+  HOLD_BEFORE_NEXT_TO_LAST : 1;
+  -- the record register takes a pop's own record at the end of pop cycle 7,
+  -- before a read at pop + 9
+  CAPTURE_AT_POP_7 : 1;
 
 type
   queue_t : scalarset(QUEUES);
@@ -39,7 +50,14 @@ type
     kind : kind_t;
     queue : queue_t;
     count : 1..LINE_BYTES - 1;
+    late : boolean;
   end;
+
+  -- what a port's line record holds, as far as the join needs to know
+  record_kind_t : enum { NO_RECORD, A_LAST, B_HELD, OTHER };
+  port_index_t : 0..1;
+  a_left_t : 0..2;
+  b_state_t : enum { B_BEFORE, B_HELD_POP, B_MERGING };
 
   frame_t : record
     kind : kind_t;
@@ -74,6 +92,7 @@ type
     kind : kind_t;
     count : 1..LINE_BYTES - 1;
     wait : 0..MERGE_WAIT_LIMIT;
+    a_last : boolean;
   end;
 
   choice_t : enum { NONE, MERGE_ONE, COMPLETE_PLAIN, COMPLETE_WITH_SPILL, NEW_TAIL_ONE, JOIN_HELD };
@@ -114,6 +133,25 @@ var
   issued : array [queue_t] of line_state_t;
   merged : array [queue_t] of line_state_t;
   lag : array [queue_t] of 0..3;
+
+  -- held-line scenario: A's pops left (2 for more than one), B's progress,
+  -- each port's records on their way to the top's input register, the
+  -- input registers and port 1's held-line register
+  shared : queue_t;
+  a_left : a_left_t;
+  a_age : 0..2;
+  a_joined : boolean;
+  next_pop_done : boolean;
+  b_state : b_state_t;
+  b_more : boolean;
+  join_known : boolean;
+  join_next : boolean;
+  records : array [port_index_t] of array [0..READ_EARLY - 1] of record_kind_t;
+  input_register : array [port_index_t] of record_kind_t;
+  held_register : record_kind_t;
+  held_valid : boolean;
+  held_due : 0..READ_EARLY + 1;
+  followed : boolean;
 
 function Same(a : line_state_t; b : line_state_t) : boolean;
 begin
@@ -213,6 +251,13 @@ begin
   return f;
 end;
 
+-- a pop's record reaches its port's top input register at the edge
+-- before the one that ends pop cycle 7
+procedure Send(p : port_index_t; r : record_kind_t);
+begin
+  records[p][READ_EARLY - 1] := r;
+end;
+
 procedure Issue(q : queue_t);
 var w : work_t;
 var at : slot_index_t;
@@ -221,6 +266,19 @@ begin
   undefine w;
   w.kind := pending[q].kind;
   w.queue := q;
+  -- A's last pop joins only a hold decided at an earlier edge
+  if pending[q].a_last then
+    w.late := at = READ_LATE;
+    if join_known then
+      w.kind := COMPLETE_WRITE;
+      a_joined := true;
+    else
+      w.kind := NEW_TAIL;
+    end;
+    a_left := 0;
+    a_age := 0;
+    Send(0, A_LAST);
+  end;
   if w.kind = MERGE | w.kind = NEW_TAIL then
     w.count := pending[q].count;
   end;
@@ -242,6 +300,7 @@ begin
   end;
   pending[q].valid := true;
   pending[q].wait := 0;
+  pending[q].a_last := false;
   switch c
   case MERGE_ONE:
     pending[q].kind := MERGE;
@@ -328,6 +387,33 @@ begin
   snoop_waiting := false;
   snoop_spacing := 0;
   undefine snoop;
+
+  undefine shared;
+  if HELD = 1 then
+    for q : queue_t do
+      if table[q].fill = 0 then
+        shared := q;
+      end;
+    end;
+  end;
+  a_left := 2;
+  a_age := 0;
+  a_joined := false;
+  next_pop_done := false;
+  b_state := B_BEFORE;
+  b_more := false;
+  join_known := false;
+  join_next := false;
+  for p : port_index_t do
+    for j := 0 to READ_EARLY - 1 do
+      records[p][j] := NO_RECORD;
+    end;
+    input_register[p] := NO_RECORD;
+  end;
+  held_register := NO_RECORD;
+  held_valid := false;
+  held_due := 0;
+  followed := false;
 end;
 
 function Other(q : queue_t) : queue_t;
@@ -343,7 +429,41 @@ end;
 
 function Allowed(q : queue_t; c : choice_t) : boolean;
 begin
-  return c = NONE | !pending[q].valid & frames_left[q] > 0 & Legal(q, c);
+  return c = NONE | !(HELD = 1 & q = shared) & !pending[q].valid & frames_left[q] > 0 & Legal(q, c);
+end;
+
+-- B's completing pop may be held while A's last pop is still to come and,
+-- as planned, not A's next pop
+function Holdable() : boolean;
+begin
+  if HOLD_BEFORE_NEXT_TO_LAST = 1 then
+    return a_left = 2;
+  end;
+  return a_left > 0;
+end;
+
+-- One pop of the shared queue's two ports per edge: 1 the pop of A whose
+-- next is its last, 2 A's last pop, 3 the first pop of port 0's next
+-- message, on another queue, 4 B's completing pop, held or merged, and 5 a
+-- later pop of port 1. A's earlier pops need nothing and change nothing
+-- here.
+function PortMove(m : 0..5 * HELD) : boolean;
+begin
+  switch m
+  case 0:
+    return true;
+  case 1:
+    return HELD = 1 & a_left = 2;
+  case 2:
+    return HELD = 1 & a_left = 1 & !pending[shared].valid;
+  case 3:
+    return HELD = 1 & a_left = 0 & !next_pop_done;
+  case 4:
+    return HELD = 1 & b_state = B_BEFORE
+           & (Holdable() | a_left = 0 & !pending[shared].valid);
+  else
+    return HELD = 1 & b_state != B_BEFORE & !b_more;
+  end;
 end;
 
 procedure Refuse(q : queue_t);
@@ -357,9 +477,11 @@ end;
 -- One rule is one clock edge. The choices are the work that the ports and
 -- the mesh offer in the cycle after it: a pop for the queue that has the
 -- rotating priority, a pop for the other queue, and a snoop.
-ruleset first : choice_t; second : choice_t; asked : 0..2; back : 0..1 do
+ruleset first : choice_t; second : choice_t; asked : 0..2 * (1 - HELD); back : 0..1 - HELD;
+        move : 0..5 * HELD do
   rule "clock edge"
     Allowed(priority, first) & Allowed(Other(priority), second)
+    & PortMove(move)
     & (asked > 0 | back = 0) & (asked = 0 | snoops_left > 0 & snoop_spacing = 0)
     & (FLOOD = 0
        | (first = NEW_TAIL_ONE) = !pending[priority].valid
@@ -381,7 +503,14 @@ ruleset first : choice_t; second : choice_t; asked : 0..2; back : 0..1 do
   var first_queue : queue_t;
   var second_queue : queue_t;
   var hit : boolean;
+  var hold : boolean;
+  var joined_late : boolean;
+  var joined_early : boolean;
   begin
+    -- B's hold is decided on the state before this edge
+    hold := HELD = 1 & Holdable();
+    joined_late := false;
+    joined_early := false;
     old_output := output;
     old_output_data := output_data;
     old_merge := merge;
@@ -393,6 +522,66 @@ ruleset first : choice_t; second : choice_t; asked : 0..2; back : 0..1 do
     old_new_tail := new_tail;
     first_queue := priority;
     second_queue := Other(priority);
+
+    if HELD = 1 then
+      -- A completing write's record register joins A's own record from port
+      -- 0's input register with port 1's held line. It is loaded at the end
+      -- of pop cycle 7, which is the read edge or, for a read at pop + 9,
+      -- the edge before it.
+      for j := 0 to 1 do
+        if slot[j].use = FRAME & slot[j].frame.kind = COMPLETE_WRITE & slot[j].frame.queue = shared
+           & (CAPTURE_AT_POP_7 = 1 & (j = 1 & !even & slot[j].frame.late
+                                      | j = 0 & even & !slot[j].frame.late)
+              | CAPTURE_AT_POP_7 = 0 & j = 0 & even) then
+          if followed then
+            if slot[j].frame.late then
+              joined_late := true;
+            else
+              joined_early := true;
+            end;
+          end;
+          if input_register[0] != A_LAST then
+            error "completing write took another record for its own bytes";
+          end;
+          if !held_valid | held_register != B_HELD then
+            error "completing write found no held line";
+          end;
+          held_valid := false;
+          held_register := NO_RECORD;
+        end;
+      end;
+
+      -- held-line register at the end of pop cycle 7 of the held pop
+      if held_due = 1 then
+        if held_valid then
+          error "a port's held-line register loaded twice";
+        end;
+        held_register := input_register[1];
+        held_valid := true;
+      end;
+      if held_due > 0 then
+        held_due := held_due - 1;
+      end;
+
+      -- input registers, loaded only with a record
+      for p : port_index_t do
+        if records[p][0] != NO_RECORD then
+          input_register[p] := records[p][0];
+        end;
+        for j := 0 to READ_EARLY - 2 do
+          records[p][j] := records[p][j + 1];
+        end;
+        records[p][READ_EARLY - 1] := NO_RECORD;
+      end;
+
+      join_known := join_known | join_next;
+      join_next := false;
+      if a_left = 0 & a_age < 2 then
+        a_age := a_age + 1;
+      end;
+    end;
+    cover HELD = 0 | joined_late "join read at pop + 9 with its port's next record already in";
+    cover HELD = 0 | joined_early "join read at pop + 8 with its port's next record right behind";
 
     if even then
       -- egress register takes a completed line at read + 4
@@ -422,15 +611,15 @@ ruleset first : choice_t; second : choice_t; asked : 0..2; back : 0..1 do
         if f.kind != NEW_TAIL & f.kind != COMPLETE_WRITE & !Same(base, merged[q]) then
           error "merge did not see the latest bytes of its line";
         end;
-        cover FLOOD = 1 | f.kind = COMPLETE_WRITE & old_merge_fresh & old_merge_queue = q
+        cover FLOOD = 1 | HELD = 1 | f.kind = COMPLETE_WRITE & old_merge_fresh & old_merge_queue = q
           "completing write right behind a frame of its queue";
-        cover FLOOD = 1 | f.kind != NEW_TAIL & old_merge_fresh & old_merge_queue = q
+        cover FLOOD = 1 | HELD = 1 | f.kind != NEW_TAIL & old_merge_fresh & old_merge_queue = q
                           & old_merge_kind = COMPLETE_SPILL
           "merge right behind a completing merge with spill";
         cover FLOOD = 1 | f.kind != NEW_TAIL & old_merge_fresh & old_merge_queue = q
                           & old_merge_kind = NEW_TAIL
           "merge right behind a new tail";
-        cover FLOOD = 1 | f.kind != NEW_TAIL & old_merge_fresh & old_merge_queue = q
+        cover FLOOD = 1 | HELD = 1 | f.kind != NEW_TAIL & old_merge_fresh & old_merge_queue = q
                           & old_merge_kind = MERGE
           "merge right behind a merge";
         cover FLOOD = 1 | old_merge_fresh & old_merge_queue != q
@@ -479,15 +668,18 @@ ruleset first : choice_t; second : choice_t; asked : 0..2; back : 0..1 do
         -- snoop response from the output register
         q := old_output.snoop.queue;
         hit := old_output_data.fill > 0 & old_output_data.line = old_output.snoop.line;
-        cover hit "snoop hits a staged line";
-        cover FLOOD = 1 | !hit & old_output.snoop.left "snoop misses a line that left east";
         if hit & old_output.snoop.left then
           error "snoop hit a line that left east before the snoop was taken";
         end;
       end;
 
+      -- The held-line run takes no snoops.
+      cover HELD = 1 | old_output.use = SNOOP & hit "snoop hits a staged line";
+      cover FLOOD = 1 | HELD = 1 | old_output.use = SNOOP & !hit & old_output.snoop.left
+        "snoop misses a line that left east";
+
       -- read edge
-      cover slot[0].use = SNOOP & old_output.use = FRAME
+      cover HELD = 1 | slot[0].use = SNOOP & old_output.use = FRAME
             & old_output.frame.queue = slot[0].snoop.queue
         "snoop reads between a frame's read and its write";
       undefine output;
@@ -533,12 +725,12 @@ ruleset first : choice_t; second : choice_t; asked : 0..2; back : 0..1 do
     -- A snoop taken at the last edge reads at the even edge just beyond
     -- the latest one a pop can reserve now, so it goes ahead of every new
     -- reservation and its response comes a fixed time after it was taken.
+    cover HELD = 1 | snoop_waiting & slot[ReadSlot()].use = FRAME "snoop edge right behind a frame";
     if snoop_waiting then
       at := ReadSlot() + 2;
       if slot[at].use != FREE then
         error "snoop's read edge is already reserved";
       end;
-      cover slot[at - 2].use = FRAME "snoop edge right behind a frame";
       if SNOOP_SPACING = 1 & slot[at - 2].use = SNOOP then
         error "snoops on neighbouring read edges";
       end;
@@ -577,6 +769,45 @@ ruleset first : choice_t; second : choice_t; asked : 0..2; back : 0..1 do
     if second != NONE then
       Offer(second_queue, second);
     end;
+    -- the two ports of the shared queue
+    switch move
+    case 1:
+      Send(0, OTHER);
+      a_left := 1;
+    case 2:
+      pending[shared].valid := true;
+      pending[shared].wait := 0;
+      pending[shared].kind := NEW_TAIL;
+      pending[shared].count := 1;
+      pending[shared].a_last := true;
+    case 3:
+      -- an empty record, right behind A's joining last one when a_age is 1
+      Send(0, OTHER);
+      next_pop_done := true;
+      followed := a_age = 1 & a_joined;
+    case 4:
+      if hold then
+        b_state := B_HELD_POP;
+        Send(1, B_HELD);
+        held_due := READ_EARLY + 1;
+        join_next := true;
+      else
+        b_state := B_MERGING;
+        pending[shared].valid := true;
+        pending[shared].wait := 0;
+        pending[shared].kind := COMPLETE;
+        pending[shared].a_last := false;
+      end;
+    case 5:
+      Send(1, OTHER);
+      b_more := true;
+    end;
+
+    -- A's last pop made a new tail while B's bytes are held
+    if HELD = 1 & b_state = B_HELD_POP & a_left = 0 & !a_joined then
+      error "held line will never be joined";
+    end;
+
     if asked > 0 then
       if FLOOD = 0 then
         snoops_left := snoops_left - 1;
