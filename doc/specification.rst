@@ -128,7 +128,11 @@ The pop pipeline
 
 The mesh expects each queue's tail update a fixed count after the flit leaves
 its elastic buffer, so every line must reach the east-edge register within 14
-core cycles of that pop, and nothing may delay it on the way. We meet this by
+core cycles of the pop that delivers the last of its bytes to arrive, and
+nothing may delay it on the way. For most lines that is the pop that completes
+the line. For a held line (see "Pop scheduler") it is the predecessor's last
+pop, so the line leaves within 14 cycles of that pop, however long before it
+the successor's held pop was made. We meet this by
 construction. A flit is popped only when the pop scheduler has reserved every
 later resource it needs. After the pop, the path is a pipeline without a
 stall. Waiting for a slot happens before the pop and costs only throughput.
@@ -158,10 +162,10 @@ stall. Waiting for a slot happens before the pop and costs only throughput.
      - partition output register (``line_*``)
      - partition
    * - 7
-     - top input register, and at its end the held-line register for a pop that is held
+     - top input register, and at its end the bank's record register (held bytes joined here) or, for a pop that is held, the held-line register
      - top
    * - 8 or 9
-     - bank read on the even edge of the two, or the delay stage of a full line, with the record register loaded at the read edge (held bytes joined here)
+     - bank read on the even edge of the two, or the delay stage of a full line
      - top
    * - read + 1
      - bank SRAM output register
@@ -230,9 +234,15 @@ fill. A completed merge writes fill 0, whether its message goes on or ends on
 the line boundary. A full line whose last pop spills writes the spill as a new
 tail through the merge register, like any other new tail.
 
+A pop's record is in the top input register during pop cycle 7 only, because
+the port's next pop may load the register at the end of that cycle. Every
+frame's record register is therefore loaded at the end of pop cycle 7. That
+edge is the read edge when the read falls at pop + 8, and the edge before it
+when the read falls at pop + 9, so the next record of the port is never seen.
+
 A completing write is the frame of a last pop whose successor's bytes of the
-line are held (see "Pop scheduler"). Its record register is loaded at the read
-edge byte by byte, from the top input register of its own port where that
+line are held (see "Pop scheduler"). Its record register is loaded byte by
+byte at the same edge, from the top input register of its own port where that
 record's mask is set and from the successor port's held-line register
 elsewhere. The record then covers the whole line, so the frame reads nothing,
 the byte merge passes the record through, and the line goes east from the
@@ -240,7 +250,7 @@ merge register at read + 4 like a completing merge. The frame writes index
 fill 0 and no data. The join sits in front of the record register, where both
 inputs are registers, so the merge loop is unchanged. A completing write needs
 the east-edge slot at read + 4, which only one frame of the block can have at
-a read edge, so at most one bank joins a held line at a time and the banks
+a read edge, so at most one bank joins a held line in a cycle and the banks
 share one select of the four held-line registers.
 
 .. list-table:: Held-line register, one per port, in the staging cache
@@ -253,7 +263,7 @@ share one select of the four held-line registers.
    * - data
      - 512
      - from the port's top input register at the end of pop cycle 7 of the held pop
-     - by the bank's record register at the read edge of the predecessor's completing write
+     - by the bank's record register at the end of pop cycle 7 of the predecessor's last pop
    * - mask
      - 64
      - with the data, the successor's bytes of the line
@@ -335,17 +345,15 @@ update leaves exactly 14 cycles after its last pop. A tail update never covers
 bytes that have not been written, because every line of the message has gone
 east by then, and L has gone with A's completing write or B's merge. Lines of
 one queue can leave out of byte order, because B's full lines may go ahead of
-L. The mesh takes none of B's lines as valid until B's tail update. The
-interface document still asks for lines of a queue in byte order (section "The
-mesh") and gives the earlier order rule (section "Where requests meet"), and
-must follow this rule. Back-to-back messages of one port to one queue still
-meet in the merge loop two cycles apart, because the port pops its own
+L. The mesh takes none of B's lines as valid until B's tail update, as the
+interface document states. Back-to-back messages of one port to one queue
+still meet in the merge loop two cycles apart, because the port pops its own
 messages in order.
 
 A chain of three or four ports on one queue works link by link. A message
 holds at most its own first line, and a port pops its messages in order, so a
-port has at most one held line. The line is taken at A's record capture, pop
-cycle 8 or 9 of A's last pop. The next line that B's port can hold belongs to
+port has at most one held line. The line is taken at the end of pop cycle 7 of A's
+last pop. The next line that B's port can hold belongs to
 its next message, whose pops come after B's last pop and so at least three
 cycles after A's last pop, and its record reaches the top after that capture.
 A held line survives an rx reset of either port, because an aborted message
@@ -422,9 +430,14 @@ edge a fixed time after the snoop was taken (the latency is given in the
 interface document, section "The mesh"), and responses keep their order. After
 each snoop, ``mesh_snp_ready`` stays low for two or three cycles, so snoops
 take at most every other read edge of a bank and merges are never starved. The
-merge pipeline model shows that with this spacing a pop waits at most six
-cycles for its read edge even under a continuous flood of snoops, and that
-without it merges wait for ever (see "Protocol model findings").
+merge pipeline model shows that with this spacing a pop of either of two
+ports that want one bank waits at most six cycles for its read edge under a
+continuous flood of snoops, and that without it merges wait for ever (see
+"Protocol model findings"). Under the flood a bank has a free read edge every
+four cycles, and the rotating priority serves each port that wants it in
+turn, so with n ports on one bank the last one waits at most 4 (n - 1) + 2
+cycles: 6, 10 and 14 cycles for two, three and four ports. This bound is
+derived and has not been run in the model, whose flood run has two ports.
 
 Throughput
 ----------
@@ -443,14 +456,18 @@ read). That leaves 0.125 (F + 1) spare core cycles per message to absorb the
 scheduler's losses, which are:
 
 * a pop that needs a frame loses two cycles when another port holds its read
-  edge, and up to six in the worst case with snoops,
+  edge, and under a snoop flood up to 4 (n - 1) + 2 cycles with n ports on
+  one bank (6, 10 or 14),
 * a line whose east window (pop + 12 to 14) is full waits a cycle,
 * a pop that needs a frame or the tail slot, in a message right behind the
   port's own previous message on the same queue, waits one cycle for the order
   rule,
 * the last pop of a message behind another port's message on the same queue
   waits until two cycles after that message's last pop, and so does its
-  completing pop of the shared line when that pop cannot be held.
+  completing pop of the shared line when that pop cannot be held,
+* the link of that port loses max(0, T_A - T_B - 72) core cycles of credit
+  for such a message, where T_A and T_B are the core cycles until the last
+  flits of the earlier message and of the waiting one arrive.
 
 For the workload the mean message is 544 bytes, 34.5 payload flits, so each
 port has 0.125 x 35.5 = 4.4 spare cycles per message. A message needs about two
@@ -459,13 +476,26 @@ the whole block each bank's read edges are about 20% reserved. The expected
 loss is about 0.8 cycles per message for frames and well under one for east
 slots, far inside the 4.4 cycles.
 
-The wait behind another port's message can be long, because that message's last flit
-comes at its own link's rate, up to 64 payload flits later. Everything but the
-last pop has gone ahead by then, so the port's buffer holds only the flits its
-link sends after the message, and a wait costs link rate only when it outlasts
-the buffer's free entries. With four ports of at most two messages each and
-queues uniform over 256, a message finds another port's message to its queue
-still in flight only a few times in a hundred.
+The wait behind another port's message can be long, because that message's
+last flit comes at its own link's rate, up to 64 payload flits later.
+Everything but the last pop has gone ahead by then, and the port pops its
+messages in order, so its later messages wait too and its buffer fills with
+what its link sends meanwhile. The buffer's 64 entries take 64 x 1.125 = 72
+core cycles of flits, so the link loses credit only when the wait outlasts
+that, which gives the loss term above. For example, A is 1,024 bytes on port
+0, arriving over about 88 cycles, and B is 64 bytes on port 1, granted next
+and starting at byte 8 of L. B's pops 1 to 3 go at once, but pop 4 completes
+L and is B's last, so it waits for A's last pop. Over those 88 cycles port 1's
+link sends about 78 flits into 63 free entries, and it goes without credit
+for about 15 rx cycles. The order rule therefore does not remove this stall
+for short later messages. It remains for any B of less than about 14 flits
+(224 bytes) behind an A whose arrival is still more than 72 cycles longer,
+about 17% of the workload's messages, whenever they meet. With four ports of
+at most two messages each and queues uniform over 256, a message finds
+another port's message to its queue still in flight only a few times in a
+hundred, so the expected loss per message stays far inside the 4.4 spare
+cycles, and the 48 seeds below confirm it. The stall itself stays open. It is
+counted in the budget, not removed.
 
 Short messages are limited elsewhere. The shortest mean length that still runs
 at full rate follows from three limits, each per port at full rate, where a
@@ -563,11 +593,12 @@ The trial synthesis gave:
      - 113,926
      - 23
 
-Four banks come nearest 109,000 by count, but the top then has 61,870 cells,
-over its size limit of 1.5 x 34,000 = 51,000 cells, and the block needs 23
-macros against the 21 that the requirements name. Two banks meet both and are
-11,320 cells under 109,000. Throughput is set by the east edge, not by merges,
-and the workload reaches 511.87 Gb/s at two banks. So ``STAGING_BANKS`` is 2.
+Four banks come nearest 109,000 by count, but the block then needs 23 macros
+against the 21 that the requirements name, and the top grows by about 16,000
+cells for no gain. Two banks meet the macro count and are 11,320 cells under
+109,000. Throughput is set by the east edge, not by merges, so two banks carry
+the workload at full rate (see "Throughput" for its figures). So
+``STAGING_BANKS`` is 2.
 
 Size
 ----
@@ -664,8 +695,8 @@ The order rule of "Pop scheduler" added four 512-bit held-line registers, one
 shared select of them in front of the banks' record registers, and the
 scheduler's predecessor links. The RTL just before the change synthesizes to
 45,822 cells with the present synthesis script (16,049 registers), and the
-change brings the top to 50,824 cells (18,251 registers), 176 under its limit
-of 51,000. A select in each bank instead of the shared one gave 53,368. The
+change brings the top to 50,824 cells (18,251 registers), 41,176 under its
+limit of 92,000. A select in each bank instead of the shared one gave 53,368. The
 layout estimate at synthesis misses the clock on the same path as before, from
 the core reset synchroniser to ``mesh_rel_ready`` (57 ps against 53 ps), and
 the scheduler's decision path moves from -48 ps to -51 ps in that estimate,
@@ -901,7 +932,10 @@ Both were brought to the order rule of "Pop scheduler" before its RTL.
 The protocol model covers the messages between ports, allocator, staging and
 mesh, where a message that a state does not expect is an error. The merge
 pipeline model covers one staging bank cycle by cycle, with its tables, its
-bypasses and the scheduler's reservation table. ``make model`` runs both.
+bypasses and the scheduler's reservation table. Its held-line run adds two
+ports of one queue, each with its records on their way to the top input
+register, that register, and the held-line register of the later port.
+``make model`` runs all of them.
 
 .. list-table:: Results (two threads)
    :header-rows: 1
@@ -914,7 +948,7 @@ bypasses and the scheduler's reservation table. ``make model`` runs both.
    * - protocol model
      - 2 ports, 2 queues of two 4-byte lines, 2-byte flits, two messages per port of 0, 1, 3, 4 or 5 bytes, one reset or queue disable per run
      - 6,712,271
-     - 211 s
+     - 195 s
      - no error, no deadlock, every cover reached
    * - merge pipeline model
      - one bank, 2 queues, two frames each (completing writes among them), one snoop
@@ -926,6 +960,11 @@ bypasses and the scheduler's reservation table. ``make model`` runs both.
      - 129
      - under 1 s
      - no error
+   * - merge pipeline model, held line
+     - one bank, a shared queue with A ending in a one-byte new tail on port 0 and B completing the line on port 1, port 0's next message popping after A, one frame on the other queue, no snoops
+     - 255,353
+     - 11 s
+     - no error, every cover reached
 
 The protocol model checks ownership (a staged byte belongs to the message that
 was allocated there, and a staged line is never released), data (every byte
@@ -939,7 +978,11 @@ The merge pipeline model checks that every merge sees the latest bytes of its
 line, that the bank writes the merged line, that a completed line leaves east
 unchanged at read + 4, that a snoop never hits a line that left east before the
 snoop was taken, that a snoop's read edge is always free, and that a pop waits
-at most six cycles for its read edge.
+at most six cycles for its read edge. Its held-line run checks that a
+completing write joins A's own record with B's held line, that the held-line
+register is never loaded twice, and that a held line is always joined. It
+covers joins read at pop + 8 and at pop + 9 with port 0's next record right
+behind A's last one.
 
 Each rule of the plan was then taken away once, and the models found the
 failing case. Each of these is a testbench case.
@@ -980,6 +1023,12 @@ failing case. Each of these is a testbench case.
    * - snoop spacing
      - Under a flood of snoops, snoops take every read edge of a bank and a merge waits past any bound.
      - +test=snoops
+   * - a pop held only while the predecessor's next pop is not its last
+     - A makes its next-to-last pop and offers its last. B's completing pop is held at the very edge where A's last pop is decided, so A's last pop is a plain new tail, and B's held line is never joined.
+     - the top datapath unit test (+test=order, or +test=refused alone)
+   * - the record register loaded at the end of pop cycle 7
+     - Loaded at the read edge instead, a completing write read at pop + 9 takes its own bytes from the record of port 0's next pop, made one cycle after A's last pop.
+     - the top datapath unit test (+test=order, or +test=join alone)
 
 Writing the models needed these decisions, which the design follows:
 
@@ -1028,6 +1077,11 @@ its predecessor and chains of three or four ports are covered by the top
 datapath unit test only. The merge pipeline model leaves out the east-edge
 table of full lines, the tail-update slot and the clearing of a queue's fill,
 follows line pointers modulo 2, and starts from one state, with one queue
-holding one staged byte and the other none. It takes the join of a completing
-write as given, because both its inputs are registers ahead of the frame. The
-flood run offers new tails only and does not follow the data.
+holding one staged byte and the other none. Its ordinary run takes the join
+of a completing write as given. The held-line run follows records only as far
+as the join needs (A's last record, B's held record, any other), leaves out
+A's earlier pops, which need nothing of the bank, and takes no snoops, since a
+snoop never sees a held line. The held pop's other two conditions (B's
+completing pop is not its last, A's last pop is a plain new tail) are not
+taken away in any run. The flood run offers new tails only and does not
+follow the data.
