@@ -108,7 +108,7 @@ the staging cache and writes complete lines east.
    * - slot_allocator
      - one grant, drop, held-request poll or ring command every two cycles, round robin over the ports
    * - pop_scheduler
-     - reserves every resource a pop will need before the pop is made, and keeps a queue's pops in allocation order
+     - reserves every resource a pop will need before the pop is made, and keeps a queue's shared-line merges and tail updates in allocation order
    * - staging_cache
      - ``STAGING_BANKS`` banks (two) over eight ``fakeram7_64x256`` for 256 tail lines and two ``fakeram7_128x64`` for line pointer and fill
    * - snoop_unit
@@ -128,7 +128,11 @@ The pop pipeline
 
 The mesh expects each queue's tail update a fixed count after the flit leaves
 its elastic buffer, so every line must reach the east-edge register within 14
-core cycles of that pop, and nothing may delay it on the way. We meet this by
+core cycles of the pop that delivers the last of its bytes to arrive, and
+nothing may delay it on the way. For most lines that is the pop that completes
+the line. For a held line (see "Pop scheduler") it is the predecessor's last
+pop, so the line leaves within 14 cycles of that pop, however long before it
+the successor's held pop was made. We meet this by
 construction. A flit is popped only when the pop scheduler has reserved every
 later resource it needs. After the pop, the path is a pipeline without a
 stall. Waiting for a slot happens before the pop and costs only throughput.
@@ -158,7 +162,7 @@ stall. Waiting for a slot happens before the pop and costs only throughput.
      - partition output register (``line_*``)
      - partition
    * - 7
-     - top input register
+     - top input register, and at its end the bank's record register (held bytes joined here) or, for a pop that is held, the held-line register
      - top
    * - 8 or 9
      - bank read on the even edge of the two, or the delay stage of a full line
@@ -189,6 +193,10 @@ offsets:
   except that a completing merge takes read + 4,
 * the tail-update slot at exactly pop + 14 for the last pop of a message, one
   per cycle for the whole block.
+
+A pop that is held (see "Pop scheduler") needs none of these. A last pop that
+joins its successor's held bytes needs a frame and the east-edge slot at
+read + 4, as a completing merge does, and the tail-update slot.
 
 One pop can finish a line and also start the next. The last flit of a message
 that straddles a line boundary completes one line and leaves up to 15 bytes
@@ -226,6 +234,45 @@ fill. A completed merge writes fill 0, whether its message goes on or ends on
 the line boundary. A full line whose last pop spills writes the spill as a new
 tail through the merge register, like any other new tail.
 
+A pop's record is in the top input register during pop cycle 7 only, because
+the port's next pop may load the register at the end of that cycle. Every
+frame's record register is therefore loaded at the end of pop cycle 7. That
+edge is the read edge when the read falls at pop + 8, and the edge before it
+when the read falls at pop + 9, so the next record of the port is never seen.
+
+A completing write is the frame of a last pop whose successor's bytes of the
+line are held (see "Pop scheduler"). Its record register is loaded byte by
+byte at the same edge, from the top input register of its own port where that
+record's mask is set and from the successor port's held-line register
+elsewhere. The record then covers the whole line, so the frame reads nothing,
+the byte merge passes the record through, and the line goes east from the
+merge register at read + 4 like a completing merge. The frame writes index
+fill 0 and no data. The join sits in front of the record register, where both
+inputs are registers, so the merge loop is unchanged. A completing write needs
+the east-edge slot at read + 4, which only one frame of the block can have at
+a read edge, so at most one bank joins a held line in a cycle and the banks
+share one select of the four held-line registers.
+
+.. list-table:: Held-line register, one per port, in the staging cache
+   :header-rows: 1
+
+   * - field
+     - bits
+     - loaded
+     - read
+   * - data
+     - 512
+     - from the port's top input register at the end of pop cycle 7 of the held pop
+     - by the bank's record register at the end of pop cycle 7 of the predecessor's last pop
+   * - mask
+     - 64
+     - with the data, the successor's bytes of the line
+     - by the checks only, which synthesis removes
+   * - valid
+     - 1
+     - set with the data, cleared when the completing write takes the line, and by a core reset
+     - by the checks only
+
 A frame two cycles behind a frame of the same queue reads its old line before
 that frame has written it back, so it takes its old line from a bypass
 instead of the SRAM. The bypass selects the merge register, or the new-tail
@@ -257,11 +304,118 @@ pulse. The scheduler pops a port only when it has an announced pop and every
 need of that pop is reserved. Several ports may pop in one cycle. Where ports
 want the same read edge or east slot, a rotating priority decides.
 
-The order rule keeps each queue in allocation order. The first pop of a
-message comes at least two cycles after the last pop of the message granted
-before it on the same queue, from any port. Merges, line writes and tail
-updates of a queue then follow allocation order, and back-to-back messages of
-one port to one queue meet in the merge loop exactly two cycles apart.
+Two messages of one queue meet only where they share a line and in their tail
+updates, so only those wait for the order of allocation. Let A be a message
+and B the next message granted on the same queue, on another port. If A ends
+at byte a1 off a line boundary, A and B share line L = a1 / 64. A pop of B
+may then go ahead of A as follows.
+
+.. list-table:: Pops of B while A has not made its last pop
+   :header-rows: 1
+
+   * - pop of B
+     - rule
+   * - inside B's first line, not completing it
+     - at once (it needs nothing at the top)
+   * - a full line
+     - at once, east through the port's line holder
+   * - completing B's first line, not B's last pop
+     - held, if A's last pop will be a plain new tail and is not A's next pop; otherwise it waits
+   * - B's last pop, or any other pop that needs a frame
+     - waits until two cycles after the last pop of every message granted before B on the queue
+
+A plain new tail is a last pop that neither starts in A's first line nor
+completes L and carries at least one byte, so A started at L's start or in an
+earlier line, and A's record of L covers bytes 0 to a1 - 1 exactly. A held pop
+needs no frame and no east slot. Its record is loaded into the port's
+held-line register at the end of pop cycle 7, and A's last pop becomes a
+completing write that joins it (see "Staging bank"). Because A's next pop must
+not be its last, B's held pop and A's last pop are never decided in one cycle,
+and A's last pop always knows whether to join.
+
+When a held pop is not allowed, B's completing pop merges in the bank as
+before, at least two cycles after A's last pop, through the merge-register
+bypass if the frames are two cycles apart. This covers a zero-length A, an A
+whose last pop spills, completes L or merges into A's own first line, and a B
+whose completing pop is also its last.
+
+Tail updates keep allocation order because every last pop waits until two
+cycles after the last pops of all its queue's earlier messages, and each tail
+update leaves exactly 14 cycles after its last pop. A tail update never covers
+bytes that have not been written, because every line of the message has gone
+east by then, and L has gone with A's completing write or B's merge. Lines of
+one queue can leave out of byte order, because B's full lines may go ahead of
+L. The mesh takes none of B's lines as valid until B's tail update, as the
+interface document states. Back-to-back messages of one port to one queue
+still meet in the merge loop two cycles apart, because the port pops its own
+messages in order.
+
+A chain of three or four ports on one queue works link by link. A message
+holds at most its own first line, and a port pops its messages in order, so a
+port has at most one held line. The line is taken at the end of pop cycle 7 of A's
+last pop. The next line that B's port can hold belongs to
+its next message, whose pops come after B's last pop and so at least three
+cycles after A's last pop, and its record reaches the top after that capture.
+A held line survives an rx reset of either port, because an aborted message
+still makes every granted pop, zero-filled, and a core reset clears it. A
+snoop never sees a held line, and the mesh cannot ask for L with reason before
+A's completing write has sent it east, since no tail update covers L until
+then.
+
+Two examples on one queue, with A of 200 bytes from the start of line 64
+(port 0, 13 pops) and B granted next on port 1. A ends at byte 8 of line 67,
+so L is line 67. Cycles are decision cycles (the pop is two cycles later).
+
+.. list-table:: B shorter than A: 100 bytes, ending at byte 44 of line 68
+   :header-rows: 1
+
+   * - cycle
+     - port 0 (A)
+     - port 1 (B)
+   * - 10 to 23
+     - pops 1 to 12, line 64 to 66 through the line holder
+     -
+   * - 12 to 14
+     -
+     - pops 1 to 3, bytes 8 to 55 of L, at once
+   * - 15
+     -
+     - pop 4 completes L: held (A's next pop is not its last)
+   * - 16, 17
+     -
+     - pops 5 and 6, inside line 68
+   * - 24
+     - pop 13 (last): completing write, read edge 34, L east at 38, tail update at 40
+     -
+   * - 26
+     -
+     - pop 7 (last), the first cycle it may: new tail in line 68, tail update at 42
+
+.. list-table:: B longer than A: 400 bytes, ending at byte 24 of line 73
+   :header-rows: 1
+
+   * - cycle
+     - port 0 (A)
+     - port 1 (B)
+   * - 12 to 15
+     -
+     - as above, pop 4 held
+   * - 16 to 29
+     -
+     - pops 5 to 18, lines 68 to 70 east through the line holder (68 at 33, before L)
+   * - 24
+     - pop 13 (last): completing write, L east at 38, tail update at 40
+     -
+   * - 30 to 35
+     -
+     - pops 19 to 24, lines 71 and 72
+   * - 36
+     -
+     - pop 25 (last): new tail in line 73, tail update at 52
+
+Under the earlier rule B's first pop waited for cycle 26 in both cases, with
+up to 13 of B's flits held in its elastic buffer. When a link delivers A
+slowly, that wait grows with A's arrival, and B's buffer fills.
 
 Header reads share the elastic buffer's read port with pops. When a port
 raises ``sched_header`` and has had no pop-free cycle in the previous three,
@@ -276,9 +430,14 @@ edge a fixed time after the snoop was taken (the latency is given in the
 interface document, section "The mesh"), and responses keep their order. After
 each snoop, ``mesh_snp_ready`` stays low for two or three cycles, so snoops
 take at most every other read edge of a bank and merges are never starved. The
-merge pipeline model shows that with this spacing a pop waits at most six
-cycles for its read edge even under a continuous flood of snoops, and that
-without it merges wait for ever (see "Protocol model findings").
+merge pipeline model shows that with this spacing a pop of either of two
+ports that want one bank waits at most six cycles for its read edge under a
+continuous flood of snoops, and that without it merges wait for ever (see
+"Protocol model findings"). Under the flood a bank has a free read edge every
+four cycles, and the rotating priority serves each port that wants it in
+turn, so with n ports on one bank the last one waits at most 4 (n - 1) + 2
+cycles: 6, 10 and 14 cycles for two, three and four ports. This bound is
+derived and has not been run in the model, whose flood run has two ports.
 
 Throughput
 ----------
@@ -297,10 +456,18 @@ read). That leaves 0.125 (F + 1) spare core cycles per message to absorb the
 scheduler's losses, which are:
 
 * a pop that needs a frame loses two cycles when another port holds its read
-  edge, and up to six in the worst case with snoops,
+  edge, and under a snoop flood up to 4 (n - 1) + 2 cycles with n ports on
+  one bank (6, 10 or 14),
 * a line whose east window (pop + 12 to 14) is full waits a cycle,
-* the first pop of a message to the same queue as the port's previous message
-  waits one cycle for the order rule.
+* a pop that needs a frame or the tail slot, in a message right behind the
+  port's own previous message on the same queue, waits one cycle for the order
+  rule,
+* the last pop of a message behind another port's message on the same queue
+  waits until two cycles after that message's last pop, and so does its
+  completing pop of the shared line when that pop cannot be held,
+* the link of that port loses max(0, T_A - T_B - 72) core cycles of credit
+  for such a message, where T_A and T_B are the core cycles until the last
+  flits of the earlier message and of the waiting one arrive.
 
 For the workload the mean message is 544 bytes, 34.5 payload flits, so each
 port has 0.125 x 35.5 = 4.4 spare cycles per message. A message needs about two
@@ -308,6 +475,27 @@ frames (its first and last partial lines), and with 0.1 messages per cycle on
 the whole block each bank's read edges are about 20% reserved. The expected
 loss is about 0.8 cycles per message for frames and well under one for east
 slots, far inside the 4.4 cycles.
+
+The wait behind another port's message can be long, because that message's
+last flit comes at its own link's rate, up to 64 payload flits later.
+Everything but the last pop has gone ahead by then, and the port pops its
+messages in order, so its later messages wait too and its buffer fills with
+what its link sends meanwhile. The buffer's 64 entries take 64 x 1.125 = 72
+core cycles of flits, so the link loses credit only when the wait outlasts
+that, which gives the loss term above. For example, A is 1,024 bytes on port
+0, arriving over about 88 cycles, and B is 64 bytes on port 1, granted next
+and starting at byte 8 of L. B's pops 1 to 3 go at once, but pop 4 completes
+L and is B's last, so it waits for A's last pop. Over those 88 cycles port 1's
+link sends about 78 flits into 63 free entries, and it goes without credit
+for about 15 rx cycles. The order rule therefore does not remove this stall
+for short later messages. It remains for any B of less than about 14 flits
+(224 bytes) behind an A whose arrival is still more than 72 cycles longer,
+about 17% of the workload's messages, whenever they meet. With four ports of
+at most two messages each and queues uniform over 256, a message finds
+another port's message to its queue still in flight only a few times in a
+hundred, so the expected loss per message stays far inside the 4.4 spare
+cycles, and the 48 seeds below confirm it. The stall itself stays open. It is
+counted in the budget, not removed.
 
 Short messages are limited elsewhere. The shortest mean length that still runs
 at full rate follows from three limits, each per port at full rate, where a
@@ -335,19 +523,41 @@ cannot ask for slots fast enough, and the two-cycle grant rate would bind at 98
 bytes even with more requests in flight. The workload's 544 bytes is four
 times above this limit.
 
-The measured workload sits closer to the bar than this budget suggests. The
-sign-off bench run gives 511.81 Gb/s, but over 48 seeds of the workload the
-mean is 511.71 Gb/s and 10 seeds fall under 511.5 (the four-state simulator
-gives 511.36 at seed 1). The loss the budget above leaves out is the order
-rule across ports. When two ports are granted messages for one queue close
-together, the second cannot pop until the first has finished arriving on its
-own link, which took 40 to 88 cycles in the measured cases. The waiting port's
-64-entry buffer fills at link rate and its link runs out of credits. In a trial
-with the same RTL and more credits per port, 80 credits left 2 of 24 seeds
-under the bar and 96 credits left 1. Closing the gap on every seed therefore
-needs about 32 more flits of buffering per port, or an order rule that lets a
-message's full lines go ahead of its predecessor's. Both change the
-architecture, and the item is open.
+Under the earlier rule a message's first pop waited for the last pop of the
+message before it on its queue. The sign-off bench run then gave 511.81 Gb/s,
+but over 48 seeds the mean was 511.71 Gb/s and 10 seeds fell under 511.5
+(511.36 at seed 1 in the four-state simulator, 511.42 on the top's final
+netlist from the all-ones start). The waits were 40 to 88 cycles, during which
+the waiting port's 64-entry buffer filled at link rate and its link ran out of
+credits. The present rule gives:
+
+.. list-table:: Workload figure, rx_gbps
+   :header-rows: 1
+
+   * - run
+     - figure
+   * - Verilator, seeds 1 to 48
+     - minimum 511.71, mean 511.98, maximum 512.06, none under 511.5
+   * - Verilator, seed 1
+     - 512.00 (511.81 before)
+   * - Verilator, seed 1, all-ones start (``BENCH_START=1``)
+     - 512.00
+   * - four-state simulator, seed 1
+     - 511.94 (511.36 before)
+   * - four-state simulator, seed 1, all-ones start
+     - 511.94
+
+The runs were made with ``make bench BENCH_TESTS=workload BENCH_SEED=N`` for N
+from 1 to 48, ``BENCH_START=1`` for the all-ones start, and ``make
+bench-four-state BENCH_TESTS=workload``, but with one change to the bench's
+scoreboard that the bench has not yet taken. The scoreboard still requires the
+lines of a queue in byte order, which this rule gives up, so the committed
+bench stops at the first line that goes ahead of its predecessor's (at core
+cycle 48,450 of the workload at seed 1, and early in every other run but
+``lengths``). For these figures it matched each line write to its line
+pointer instead and kept every other check, including that a tail update
+finds every line it covers written. The four-state all-ones start was set
+through the simulator's own start option, since the make target has none. The top's final netlist has not been run again.
 
 Staging banks
 -------------
@@ -383,11 +593,12 @@ The trial synthesis gave:
      - 113,926
      - 23
 
-Four banks come nearest 109,000 by count, but the top then has 61,870 cells,
-over its size limit of 1.5 x 34,000 = 51,000 cells, and the block needs 23
-macros against the 21 that the requirements name. Two banks meet both and are
-11,320 cells under 109,000. Throughput is set by the east edge, not by merges,
-and the workload reaches 511.87 Gb/s at two banks. So ``STAGING_BANKS`` is 2.
+Four banks come nearest 109,000 by count, but the block then needs 23 macros
+against the 21 that the requirements name, and the top grows by about 16,000
+cells for no gain. Two banks meet the macro count and are 11,320 cells under
+109,000. Throughput is set by the east edge, not by merges, so two banks carry
+the workload at full rate (see "Throughput" for its figures). So
+``STAGING_BANKS`` is 2.
 
 Size
 ----
@@ -479,6 +690,17 @@ the limits are twice these, 26,000 and 92,000. At RTL freeze the outlines join
 the limits as goals on die area: 5,500 to 6,100 um2 for the partition (50%
 utilisation of about 2,900 um2 of cells and macros, within 5%) and at most
 99,500 um2 for the top (the floorplan's 94,789 um2, within 5%).
+
+The order rule of "Pop scheduler" added four 512-bit held-line registers, one
+shared select of them in front of the banks' record registers, and the
+scheduler's predecessor links. The RTL just before the change synthesizes to
+45,822 cells with the present synthesis script (16,049 registers), and the
+change brings the top to 50,824 cells (18,251 registers), 41,176 under its
+limit of 92,000. A select in each bank instead of the shared one gave 53,368. The
+layout estimate at synthesis misses the clock on the same path as before, from
+the core reset synchroniser to ``mesh_rel_ready`` (57 ps against 53 ps), and
+the scheduler's decision path moves from -48 ps to -51 ps in that estimate,
+which the earlier layout closed with margin. The merge loop is unchanged.
 
 Floorplan
 ---------
@@ -742,10 +964,14 @@ Protocol model findings
 
 The allocation and staging protocol was model-checked before its RTL was
 written, with two small models at the smallest size where requests collide.
+Both were brought to the order rule of "Pop scheduler" before its RTL.
 The protocol model covers the messages between ports, allocator, staging and
 mesh, where a message that a state does not expect is an error. The merge
 pipeline model covers one staging bank cycle by cycle, with its tables, its
-bypasses and the scheduler's reservation table. ``make model`` runs both.
+bypasses and the scheduler's reservation table. Its held-line run adds two
+ports of one queue, each with its records on their way to the top input
+register, that register, and the held-line register of the later port.
+``make model`` runs all of them.
 
 .. list-table:: Results (two threads)
    :header-rows: 1
@@ -756,32 +982,43 @@ bypasses and the scheduler's reservation table. ``make model`` runs both.
      - time
      - result
    * - protocol model
-     - 2 ports, 2 queues of two 4-byte lines, 2-byte flits, two messages per port of 0, 1, 4 or 5 bytes, one reset or queue disable per run
-     - 2,354,326
-     - 63 s
+     - 2 ports, 2 queues of two 4-byte lines, 2-byte flits, two messages per port of 0, 1, 3, 4 or 5 bytes, one reset or queue disable per run
+     - 6,712,271
+     - 195 s
      - no error, no deadlock, every cover reached
    * - merge pipeline model
-     - one bank, 2 queues, two frames each, one snoop
-     - 1,900,570
-     - 64 s
+     - one bank, 2 queues, two frames each (completing writes among them), one snoop
+     - 3,670,042
+     - 172 s
      - no error, every cover reached
    * - merge pipeline model, flood
      - both ports and the mesh offer work in every cycle they can, for ever
      - 129
      - under 1 s
      - no error
+   * - merge pipeline model, held line
+     - one bank, a shared queue with A ending in a one-byte new tail on port 0 and B completing the line on port 1, port 0's next message popping after A, one frame on the other queue, no snoops
+     - 255,353
+     - 11 s
+     - no error, every cover reached
 
 The protocol model checks ownership (a staged byte belongs to the message that
 was allocated there, and a staged line is never released), data (every byte
 lands where it was allocated, and snoops return allocated bytes that include
-everything whose tail update was seen), order (lines and tail updates of a
-queue in allocation order) and deadlock freedom (every state that has not
-finished has a step, and as the model has no other cycles, every run can finish).
+everything whose tail update was seen), order (tail updates of a queue in
+allocation order, every line written once, and no tail update covering a line
+not yet written), held lines (a port holds at most one, and its predecessor's
+last pop joins it) and deadlock freedom (every state that has not finished has
+a step, and as the model has no other cycles, every run can finish).
 The merge pipeline model checks that every merge sees the latest bytes of its
 line, that the bank writes the merged line, that a completed line leaves east
 unchanged at read + 4, that a snoop never hits a line that left east before the
 snoop was taken, that a snoop's read edge is always free, and that a pop waits
-at most six cycles for its read edge.
+at most six cycles for its read edge. Its held-line run checks that a
+completing write joins A's own record with B's held line, that the held-line
+register is never loaded twice, and that a held line is always joined. It
+covers joins read at pop + 8 and at pop + 9 with port 0's next record right
+behind A's last one.
 
 Each rule of the plan was then taken away once, and the models found the
 failing case. Each of these is a testbench case.
@@ -793,8 +1030,11 @@ failing case. Each of these is a testbench case.
      - what the model found
      - testbench run
    * - order rule
-     - Port 0 is granted one byte at tail 0 and port 1 the next message at tail 1. Port 1 pops first, and its merge at offset 1 finds nothing staged.
-     - +test=shared_queue
+     - Port 0 is granted four bytes at tail 0 and port 1 a zero-length message next. Port 1 pops first, and its tail update covers line 0 before port 0 has written it.
+     - +test=shared_queue, and the top datapath unit test (+test=order)
+   * - last pop after every earlier message of its queue
+     - With only last pops let ahead, either the zero-length message above posts its tail update over line 0, not yet written, or, with one byte granted to each port at tails 0 and 1, port 1's only pop merges at offset 1 and finds nothing staged. Which comes first depends on the threads' timing.
+     - the top datapath unit test (+test=order: a zero-length message behind a long one, and a later message ending inside the shared line)
    * - hold rule
      - Two grants fill five of the queue's eight bytes. A 4-byte request then fails for space, and another port's zero-length request to the same queue is granted ahead of it.
      - +test=releases
@@ -819,6 +1059,12 @@ failing case. Each of these is a testbench case.
    * - snoop spacing
      - Under a flood of snoops, snoops take every read edge of a bank and a merge waits past any bound.
      - +test=snoops
+   * - a pop held only while the predecessor's next pop is not its last
+     - A makes its next-to-last pop and offers its last. B's completing pop is held at the very edge where A's last pop is decided, so A's last pop is a plain new tail, and B's held line is never joined.
+     - the top datapath unit test (+test=order, or +test=refused alone)
+   * - the record register loaded at the end of pop cycle 7
+     - Loaded at the read edge instead, a completing write read at pop + 9 takes its own bytes from the record of port 0's next pop, made one cycle after A's last pop.
+     - the top datapath unit test (+test=order, or +test=join alone)
 
 Writing the models needed these decisions, which the design follows:
 
@@ -837,19 +1083,41 @@ Writing the models needed these decisions, which the design follows:
   stays pending. When it is granted it completes with zero-filled pops and the
   abort flag.
 * A held request whose queue is disabled is dropped, and the hold ends with it.
+* A held pop is allowed only while the predecessor's next pop is not its last
+  pop, so the two are never decided in one cycle and the predecessor's last
+  pop always knows whether it joins held bytes.
+* A full line leaves the bank alone. A successor's full line that goes ahead
+  of its predecessor therefore cannot touch the staged line that the
+  predecessor still merges into.
+* A completing write reads nothing and writes fill 0 but no data, like a
+  completing merge without spill. The only frames of its queue that may follow
+  it two cycles later are a new tail or another completing write, which read
+  nothing, so no bypass is needed behind it.
+* Lines are checked as written once each, and a tail update checks that every
+  whole line it covers has been written. Byte order of lines is not checked.
 * A snoop reads on the even edge just beyond the pops' horizon instead of the
   earliest free edge. The earliest free edge can be the one a waiting pop
   needs, and the plan's first form of the rule then let a snoop read up to 15
   cycles after it was taken, too late for a fixed response. With the horizon
   edge and two or three cycles of spacing, the response time is fixed.
 
-The models are cut down to run in about two minutes together. The protocol
-model leaves out ring reset (a command lost in flight is the same as one not
-sent), applies releases and ring commands at once (a grant that misses a
-release is the same as a grant made just before it), applies each pop's record
-to its bank at the pop (the pipeline's timing is the merge pipeline model's),
-and allows only one reset or queue disable per run. The merge pipeline model
-leaves out the east-edge table of full lines, the tail-update slot and the
-clearing of a queue's fill, follows line pointers modulo 2, and starts from one
-state, with one queue holding one staged byte and the other none. The flood
-run offers new tails only and does not follow the data.
+The models are cut down to run in about six and a half minutes together. The
+protocol model leaves out ring reset (a command lost in flight is the same as
+one not sent), applies releases and ring commands at once (a grant that misses
+a release is the same as a grant made just before it), applies each pop's
+record to its bank at the pop (the pipeline's timing is the merge pipeline
+model's), and allows only one reset or queue disable per run. At this size no
+message has a full line before its last pop (an 8-byte queue takes 4 bytes at
+most), and only two ports meet on a queue, so a successor's full line ahead of
+its predecessor and chains of three or four ports are covered by the top
+datapath unit test only. The merge pipeline model leaves out the east-edge
+table of full lines, the tail-update slot and the clearing of a queue's fill,
+follows line pointers modulo 2, and starts from one state, with one queue
+holding one staged byte and the other none. Its ordinary run takes the join
+of a completing write as given. The held-line run follows records only as far
+as the join needs (A's last record, B's held record, any other), leaves out
+A's earlier pops, which need nothing of the bank, and takes no snoops, since a
+snoop never sees a held line. The held pop's other two conditions (B's
+completing pop is not its last, A's last pop is a plain new tail) are not
+taken away in any run. The flood run offers new tails only and does not
+follow the data.

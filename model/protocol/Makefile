@@ -27,9 +27,12 @@ $(MODEL_BUILD):
 $(eval $(call model_run,allocation,allocation,))
 $(eval $(call model_run,merge_pipeline,merge_pipeline,))
 $(eval $(call model_run,merge_pipeline_flood,merge_pipeline,s/^  FLOOD : 0;/  FLOOD : 1;/))
+HELD_RUN := s/^  HELD : 0;/  HELD : 1;/; s/^  FRAMES : 2;/  FRAMES : 1;/
+$(eval $(call model_run,merge_pipeline_held,merge_pipeline,$(HELD_RUN)))
 
 # one rule of the plan taken away at a time; each must fail
 $(eval $(call model_run,bad_order,allocation,s/^  ORDER_RULE : 1;/  ORDER_RULE : 0;/))
+$(eval $(call model_run,bad_last_pop,allocation,s/^  LAST_POP_WAITS : 1;/  LAST_POP_WAITS : 0;/))
 $(eval $(call model_run,bad_hold,allocation,s/^  HOLD_RULE : 1;/  HOLD_RULE : 0;/))
 $(eval $(call model_run,bad_ready,allocation,s/^  READY_ON_CORE_RESET : 1;/  READY_ON_CORE_RESET : 0;/))
 $(eval $(call model_run,bad_abort,allocation,s/^  ABORT_COMPLETION : 1;/  ABORT_COMPLETION : 0;/))
@@ -38,8 +41,10 @@ $(eval $(call model_run,bad_empty,allocation,s/^  EMPTY_POP : 1;/  EMPTY_POP : 0
 $(eval $(call model_run,bad_merge_bypass,merge_pipeline,s/^  MERGE_BYPASS : 1;/  MERGE_BYPASS : 0;/))
 $(eval $(call model_run,bad_new_tail_bypass,merge_pipeline,s/^  NEW_TAIL_BYPASS : 1;/  NEW_TAIL_BYPASS : 0;/))
 $(eval $(call model_run,bad_snoop_spacing,merge_pipeline,s/^  FLOOD : 0;/  FLOOD : 1;/; s/^  SNOOP_SPACING : 1;/  SNOOP_SPACING : 0;/))
+$(eval $(call model_run,bad_held_next_pop,merge_pipeline,$(HELD_RUN); s/^  HOLD_BEFORE_NEXT_TO_LAST : 1;/  HOLD_BEFORE_NEXT_TO_LAST : 0;/))
+$(eval $(call model_run,bad_held_capture,merge_pipeline,$(HELD_RUN); s/^  CAPTURE_AT_POP_7 : 1;/  CAPTURE_AT_POP_7 : 0;/))
 
-PASS_RUNS := allocation merge_pipeline merge_pipeline_flood
+PASS_RUNS := allocation merge_pipeline merge_pipeline_flood merge_pipeline_held
 
 check: $(addprefix $(MODEL_BUILD)/,$(PASS_RUNS))
 	@set -e; for run in $(PASS_RUNS); do \
@@ -62,13 +67,14 @@ define expect_failure
 	@echo "$(1): fails as it must"
 endef
 
-ORDER_ERRORS := merge does not match the staged line|new line would overwrite staged bytes|line written out of order|tail update out of allocation order|a line of the message is not written by its tail update
+ORDER_ERRORS := merge does not match the staged line|new line would overwrite staged bytes|tail update out of allocation order|tail update covers bytes not yet written
 
-BAD_RUNS := bad_order bad_hold bad_ready bad_abort bad_length bad_empty \
-            bad_merge_bypass bad_new_tail_bypass bad_snoop_spacing
+BAD_RUNS := bad_order bad_last_pop bad_hold bad_ready bad_abort bad_length bad_empty \
+            bad_merge_bypass bad_new_tail_bypass bad_snoop_spacing bad_held_next_pop bad_held_capture
 
 check-bad: $(addprefix $(MODEL_BUILD)/,$(BAD_RUNS))
 	$(call expect_failure,bad_order,$(ORDER_ERRORS))
+	$(call expect_failure,bad_last_pop,$(ORDER_ERRORS))
 	$(call expect_failure,bad_hold,a request held for space was overtaken on its queue)
 	$(call expect_failure,bad_ready,link holds more credits than the buffer has entries|payload flit where the framer expects a header|flit pushed into a full buffer)
 	$(call expect_failure,bad_abort,deadlock)
@@ -77,3 +83,5 @@ check-bad: $(addprefix $(MODEL_BUILD)/,$(BAD_RUNS))
 	$(call expect_failure,bad_merge_bypass,merge did not see the latest bytes of its line)
 	$(call expect_failure,bad_new_tail_bypass,merge did not see the latest bytes of its line)
 	$(call expect_failure,bad_snoop_spacing,merge waited past its bound)
+	$(call expect_failure,bad_held_next_pop,held line will never be joined)
+	$(call expect_failure,bad_held_capture,completing write took another record for its own bytes)
