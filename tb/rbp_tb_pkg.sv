@@ -19,7 +19,7 @@ package rbp_tb_pkg;
   localparam int SNOOP_WINDOW = 16;
 
   // core cycles after its header when a message that can only be dropped is taken as dropped
-  localparam int DROP_AGE = 2000;
+  int drop_age = 2000;
 
   // interface figures
   localparam int SNOOP_LATENCY = 16;
@@ -74,7 +74,7 @@ package rbp_tb_pkg;
 
   function automatic void fail(string text);
     errors++;
-    $display("ERROR %0t core cycle %0d: %s", $time, core_cycle, text);
+    $display("ERROR %0t core cycle %0d, %s: %s", $time, core_cycle, phase, text);
     if (errors >= max_errors) begin
       $display("BENCH FAIL after %0d error(s)", errors);
       $finish;
@@ -167,6 +167,7 @@ package rbp_tb_pkg;
 
   class LineWrite;
     bit [33:0] address;
+    int unsigned line;
     bit [511:0] data;
     longint cycle;
   endclass
@@ -188,8 +189,7 @@ package rbp_tb_pkg;
     int unsigned tail = 0;
     int unsigned head_line = 0;
     int unsigned check_line = 0;
-    int unsigned write_line = 0;
-    LineWrite writes[$];
+    LineWrite written[int];
     Extent extents[$];
     TailRecord tails[$];
     int tails_pruned = 0;
@@ -204,8 +204,7 @@ package rbp_tb_pkg;
       tail = 0;
       head_line = 0;
       check_line = 0;
-      write_line = 0;
-      writes.delete();
+      written.delete();
       extents.delete();
       tails.delete();
       tails_pruned = 0;
@@ -222,6 +221,19 @@ package rbp_tb_pkg;
 
     function bit [33:0] line_address(int unsigned line);
       return base + 34'(line & ((1 << size) - 1));
+    endfunction
+
+    // The line pointer that a write to this host line stands for, among the lines not yet checked.
+    function int unsigned line_of_address(bit [33:0] address);
+      int unsigned offset = int'(address - base) & ((1 << size) - 1);
+      return (check_line + ((offset - check_line) & ((1 << size) - 1))) & LINE_MASK;
+    endfunction
+
+    function bit line_seen(int unsigned line);
+      int unsigned offset = line & ((1 << size) - 1);
+      int behind = int'((check_line - line) & LINE_MASK);
+      if (written.exists(offset) && written[offset].line == line) return 1;
+      return behind >= 1 && behind <= 4096;
     endfunction
   endclass
 
@@ -432,7 +444,7 @@ package rbp_tb_pkg;
       for (int p = 0; p < PORTS; p++) begin
         for (int i = first_open[p]; i < by_port[p].size(); i++) begin
           Message m = by_port[p][i];
-          if (cycle - m.header_cycle < DROP_AGE) break;
+          if (cycle - m.header_cycle < drop_age) break;
           if (m.fate == PENDING && m.can_drop && !m.can_grant && !m.can_lose) settle(m);
         end
         advance(p);
@@ -523,20 +535,23 @@ package rbp_tb_pkg;
         fail($sformatf("line written at %h, which is no queue's", address));
         return;
       end
+      // Lines of different messages may leave in any order, so each write is held by its place in the queue
+      // until a tail update covers it.
       qs = queues[q];
-      if (address != qs.line_address(qs.write_line)) begin
-        fail($sformatf("queue %0d: line written at %h, expected line %0d at %h (lines out of order)",
-                       q, address, qs.write_line, qs.line_address(qs.write_line)));
-        return;
-      end
-      if (((qs.write_line - qs.head_line) & LINE_MASK) >= (1 << qs.size))
-        fail($sformatf("queue %0d: line %0d written while the head is at line %0d (over the consumer)", q, qs.write_line, qs.head_line));
       w = new;
       w.address = address;
+      w.line = qs.line_of_address(address);
       w.data = data;
       w.cycle = cycle;
-      qs.writes.push_back(w);
-      qs.write_line = (qs.write_line + 1) & LINE_MASK;
+      if (((w.line - qs.head_line) & LINE_MASK) >= (1 << qs.size))
+        fail($sformatf("queue %0d: line %0d written while the head is at line %0d (over the consumer)", q, w.line, qs.head_line));
+      if (qs.written.exists(w.line & ((1 << qs.size) - 1))) begin
+        LineWrite first = qs.written[w.line & ((1 << qs.size) - 1)];
+        fail($sformatf("queue %0d: line %0d written at %h in cycle %0d and again in cycle %0d before a tail update covered it",
+                       q, first.line, address, first.cycle, cycle));
+        return;
+      end
+      qs.written[w.line & ((1 << qs.size) - 1)] = w;
     endfunction
 
     function bit skippable(Message m);
@@ -613,11 +628,13 @@ package rbp_tb_pkg;
 
       // every line that the message completed has left already
       while (pointer_distance(qs.check_line << 6, qs.tail) >= 64 && pointer_distance(qs.check_line << 6, qs.tail) < (1 << 18)) begin
-        if (qs.writes.size() == 0) begin
+        int unsigned offset = qs.check_line & ((1 << qs.size) - 1);
+        if (!qs.written.exists(offset) || qs.written[offset].line != qs.check_line) begin
           fail($sformatf("queue %0d: line %0d not written by the tail update of %s", q, qs.check_line, m.name()));
           return;
         end
-        check_line(qs, qs.writes.pop_front());
+        check_line(qs, qs.written[offset]);
+        qs.written.delete(offset);
         qs.check_line = (qs.check_line + 1) & LINE_MASK;
       end
       want_release(q, cycle);
@@ -782,7 +799,7 @@ package rbp_tb_pkg;
       s.taken_cycle = cycle;
       s.tails_before = qs.tails_pruned;
       foreach (qs.tails[i]) if (qs.tails[i].cycle < cycle) s.tails_before = qs.tails_pruned + i + 1;
-      s.line_written = ((qs.write_line - line) & LINE_MASK) >= 1 && ((qs.write_line - line) & LINE_MASK) <= 4096;
+      s.line_written = qs.line_seen(line);
       snoops.push_back(s);
       snoops_taken++;
     endfunction
@@ -931,8 +948,8 @@ package rbp_tb_pkg;
         advance(p);
       end
       for (int q = 0; q < QUEUES; q++) begin
-        if (queues[q].writes.size() > 0)
-          fail($sformatf("queue %0d: %0d lines written that no tail update covers", q, queues[q].writes.size()));
+        if (queues[q].written.size() > 0)
+          fail($sformatf("queue %0d: %0d lines written that no tail update covers", q, queues[q].written.size()));
         foreach (queues[q].extents[i]) begin
           Message m = queues[q].extents[i].message;
           if (m.aborted && m.first_zero_flit <= m.last_true_flit) fail($sformatf("%s: zero flits before data flits", m.name()));
