@@ -120,7 +120,9 @@
       "+test=rx_reset",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=order",
+      "+test=drop_counts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,7 @@
 # Top-level testbench: every run in Verilator, and the same runs in the four-state simulator
 
 BENCH_DIR := $(BUILD)/bench
-BENCH_TESTS := workload lengths shared_queue snoops releases ring rx_reset core_reset ring_reset reset_min
+BENCH_TESTS := workload lengths shared_queue snoops releases ring rx_reset core_reset ring_reset reset_min order drop_counts
 BENCH_PERIOD_NS := 0.8888
 BENCH_SEED ?= 1
 BENCH_START ?= 0

@@ -7,6 +7,7 @@ module clock_source (
   longint period_fs = 1_000_000;
   longint phase_fs = 0;
   bit running = 0;
+  longint rise_fs = -1;
 
   // Edge times are kept from the start in integer picoseconds, because $realtime in an expression
   // reads as whole nanoseconds in Verilator.
@@ -22,6 +23,7 @@ module clock_source (
         now_ps = edge_fs / 1000;
       end
       clock = ~clock;
+      if (clock) rise_fs = edge_fs;
       edge_fs += period_fs / 2 + (clock ? 0 : period_fs % 2);
     end
   end

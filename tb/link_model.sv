@@ -17,6 +17,10 @@ module link_model #(
   bit active = 0;
   bit paused = 0;
 
+  // A test may stop the link before flit n of its messages (0 is the header) and let it go on later.
+  int stop_at_flit = -1;
+  bit stopped = 0;
+
   Message current;
   int next_flit = 0;
   Message shown;
@@ -70,7 +74,8 @@ module link_model #(
         current = board.next_message(PORT);
         next_flit = 0;
       end
-      if (current != null) begin
+      stopped = current != null && next_flit == stop_at_flit;
+      if (current != null && !stopped) begin
         shown = current;
         shown_header = next_flit == 0;
         flit_valid <= 1;

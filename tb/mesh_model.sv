@@ -28,6 +28,7 @@ module mesh_model (
   import rbp_tb_pkg::*;
 
   bit active = 0;
+  bit trace = 0;
 
   // snoop traffic: percent of cycles with a new snoop, over the listed queues
   int snoop_percent = 0;
@@ -38,6 +39,13 @@ module mesh_model (
   int advance_queues[$];
   int advance_turn = 0;
   bit release_hold = 0;
+
+  // releases offered in turn, each the given number of cycles after the one before was taken
+  int script_queue[$];
+  int unsigned script_head[$];
+  int script_gap[$];
+  int script_wait = 0;
+
   longint snoop_ready_low = 0;
   longint release_ready_low = 0;
 
@@ -50,6 +58,7 @@ module mesh_model (
   int spacing_seen [4] = '{default: 0};
 
   initial begin
+    trace = $test$plusargs("snoop_trace");
     mesh_snp_valid = 0;
     mesh_snp_queue = '0;
     mesh_snp_line = '0;
@@ -117,6 +126,9 @@ module mesh_model (
 
   // Snoop ready is low for two or three cycles after each snoop taken, and otherwise high.
   task automatic check_spacing();
+    if (trace && (mesh_snp_valid || !mesh_snp_ready || since_snoop >= 0))
+      $display("snoop %0t cycle %0d: valid %b ready %b queue %0d line %0d, %0d cycles after the last taken",
+               $time, core_cycle, mesh_snp_valid, mesh_snp_ready, mesh_snp_queue, mesh_snp_line, since_snoop);
     if (since_snoop >= 0) since_snoop++;
     if (since_snoop >= 1 && since_snoop <= SNOOP_SPACING_MIN) begin
       if (mesh_snp_ready) fail($sformatf("snoop ready high %0d cycles after a snoop was taken", since_snoop));
@@ -181,7 +193,18 @@ module mesh_model (
         mesh_snp_valid <= 0;
       end
     end
-    if (!mesh_rel_valid || release_taken) begin
+    if ((!mesh_rel_valid || release_taken) && script_queue.size() > 0 && !release_hold) begin
+      if (script_wait < script_gap[0]) begin
+        script_wait++;
+        mesh_rel_valid <= 0;
+      end else begin
+        void'(script_gap.pop_front());
+        mesh_rel_valid <= 1;
+        mesh_rel_queue <= 8'(script_queue.pop_front());
+        mesh_rel_head <= 13'(script_head.pop_front());
+        script_wait = 0;
+      end
+    end else if (!mesh_rel_valid || release_taken) begin
       q = release_hold ? -1 : board.next_release(core_cycle + 1, head);
       if (q < 0 && !release_hold) q = next_advance(head);
       // a release that repeats the head already released changes nothing, and keeps the buffer busy

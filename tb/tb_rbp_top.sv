@@ -153,6 +153,7 @@ module tb_rbp_top;
   int rx_release_edges [4] = '{default: -1};
   int rx_rise_fewest = 1 << 30;
   int rx_rise_most = 0;
+  int rx_rise_last [4] = '{default: -1};
 
   for (genvar p = 0; p < 4; p++) begin : g_ready
     always @(posedge rx_clk[p]) begin
@@ -183,6 +184,7 @@ module tb_rbp_top;
       return;
     end
     if (rise < RX_READY_RISE_MIN) fail($sformatf("port %0d ready rose %0d rx cycles after its link reset, before %0d", p, rise, RX_READY_RISE_MIN));
+    rx_rise_last[p] = rise;
     if (rise < rx_rise_fewest) rx_rise_fewest = rise;
     if (rise > rx_rise_most) rx_rise_most = rise;
     rx_release_edges[p] = -1;
@@ -431,7 +433,40 @@ module tb_rbp_top;
 
   // resets
 
-  task automatic rx_reset(int p, int cycles);
+  // An rx edge after which, three rx edges on, a core_clk edge follows within 20 to 150 ps
+  task automatic wait_quick_phase(int p);
+    for (int i = 0; i < 100; i++) begin
+      longint third;
+      longint core_next;
+      rx_edge(p);
+      third = rx_rise_fs(p) + 3 * rx_period_fs(p);
+      core_next = u_core_clock.rise_fs + ((third - u_core_clock.rise_fs) / u_core_clock.period_fs + 1) * u_core_clock.period_fs;
+      if (core_next - third >= 20_000 && core_next - third <= 150_000) return;
+    end
+    fail($sformatf("bench: no rx edge of port %0d found with the core edge close behind", p));
+  endtask
+
+  function automatic longint rx_rise_fs(int p);
+    case (p)
+      0: return u_rx_clock0.rise_fs;
+      1: return u_rx_clock1.rise_fs;
+      2: return u_rx_clock2.rise_fs;
+      default: return u_rx_clock3.rise_fs;
+    endcase
+  endfunction
+
+  function automatic longint rx_period_fs(int p);
+    case (p)
+      0: return u_rx_clock0.period_fs;
+      1: return u_rx_clock1.period_fs;
+      2: return u_rx_clock2.period_fs;
+      default: return u_rx_clock3.period_fs;
+    endcase
+  endfunction
+
+  // Ready rises after a last exchange with the core side that follows the release. With quick_phase the release is
+  // placed where core_clk leads that exchange by the least, which gives the low end of the window.
+  task automatic rx_reset(int p, int cycles, bit quick_phase = 0);
     rx_edge(p);
     within_cycle(1.0);
     ready_may_fall[p] = 1;
@@ -441,6 +476,7 @@ module tb_rbp_top;
     #0.001;
     if (checking && rx_ready[p]) fail($sformatf("port %0d ready did not fall with its link reset", p));
     rx_cycles(p, cycles);
+    if (quick_phase) wait_quick_phase(p);
     within_cycle(1.0);
     rx_rst_n[p] = 1;
     rx_reset_asserted[p] = 0;
@@ -709,6 +745,43 @@ module tb_rbp_top;
       if (m.port == 0 && m.length == 448 && m.fate != GRANTED)
         fail($sformatf("%s still waits after 3 us among small messages", m.name()));
     end
+    stop_traffic();
+    wait_sent(4000);
+    for (int i = 0; i < 4000 && board.open_messages() > 0; i++) @(posedge core_clk);
+    release_pairs();
+  endtask
+
+  // Two queues' releases close together while short messages keep the allocator reading heads. A queue's second
+  // release can then meet its first still in the release buffer after the other queue's has been written, and
+  // each head must read back as the queue's newest release.
+  task automatic release_pairs();
+    int pair [2] = '{38, 39};
+    board.prompt_release = 1;
+    foreach (pair[i]) board.release_held[pair[i]] = 1;
+    for (int i = 0; i < 8; i++) begin
+      send(0, 38, 200 + i);
+      send(1, 39, 210 + i);
+    end
+    wait_listed(0, 8000);
+    wait_listed(1, 8000);
+    for (int i = 0; i < 4000 && board.open_messages() > 0; i++) @(posedge core_clk);
+    for (int p = 0; p < 4; p++) traffic(p, '{33}, 1, 16, 0, 1);
+    #300;
+    for (int burst = 0; burst < 16; burst++) begin
+      int first = pair[burst % 2];
+      int second = pair[1 - burst % 2];
+      int unsigned first_head = board.queues[first].head_line;
+      int unsigned second_head = board.queues[second].head_line;
+      phase = $sformatf("release pair %0d", burst);
+      u_mesh.script_queue = '{first, second, second};
+      u_mesh.script_head = '{(first_head + 1) & LINE_MASK, (second_head + 1) & LINE_MASK, (second_head + 2) & LINE_MASK};
+      u_mesh.script_gap = '{0, burst % 3, $urandom_range(burst / 4)};
+      for (int i = 0; i < 200 && u_mesh.script_queue.size() > 0; i++) @(posedge core_clk);
+      core_cycles(10);
+      foreach (pair[i]) check_context(pair[i], 1, board.queues[pair[i]].tail, board.queues[pair[i]].head_line << 6);
+    end
+    board.release_held.delete();
+    stop_traffic();
   endtask
 
   task automatic run_ring();
@@ -824,6 +897,36 @@ module tb_rbp_top;
     core_cycles(100);
     check_context(40, 1, board.queues[40].tail, board.queues[40].head_line << 6);
     check_context(44, 0, 0, 0);
+    interleaved_commands();
+  endtask
+
+  // Context commands, context reads and counter reads back to back, with the staged base written in between. A
+  // command takes the staged base as it stands when the command is written, and later writes change only the
+  // staged registers.
+  task automatic interleaved_commands();
+    int unsigned value;
+    int queues [2] = '{56, 57};
+    for (int i = 0; i < 8; i++) begin
+      int q = queues[i % 2];
+      int size = 2 + i;
+      bit [33:0] base;
+      epoch[q] = (epoch[q] + 1) & 12'hfff;
+      base = queue_base(q);
+      u_ring.select(q);
+      u_ring.write_register(0, REG_BASE_LO, base[31:0]);
+      u_ring.write_register(0, REG_BASE_HI, size << 8 | int'(base[33:32]));
+      board.set_context(q, base, size, 0);
+      u_ring.command(q, CMD_WRITE_CONTEXT | (i % 4 == 3 ? CMD_RESET_POINTERS : 0));
+      u_ring.write_register(0, REG_BASE_LO, ~base[31:0]);
+      u_ring.read_register(0, REG_COUNTERS + 4 * (i % 8), value);
+      u_ring.write_register(0, REG_BASE_HI, (size + 1) << 8 | int'(~base[33:32]));
+      u_ring.write_register(0, REG_CTX_READ, 1);
+      u_ring.write_register(0, REG_BASE_LO, base[31:0] ^ 32'h5a5a_0000);
+      u_ring.command(queues[1 - i % 2], 0);
+      u_ring.staged_base_high = -1;
+      check_context(q, 0, 0, 0);
+      check_context(queues[1 - i % 2], 0, 0, 0, i > 0);
+    end
   endtask
 
   task automatic run_rx_reset();
@@ -846,6 +949,24 @@ module tb_rbp_top;
       #(600 + $urandom_range(400));
     end
     if (board.aborts == 0) fail("no link reset cut a granted message");
+
+    // A long reset of an idle port lets the buffer's handshake finish inside it, so ready rises at the low end of
+    // the window.
+    for (int p = 0; p < 4; p++) begin
+      phase = $sformatf("long link reset %0d", p);
+      link_stop(p, 0);
+      wait_stopped(p);
+      for (int i = 0; i < 8000 && port_busy(p); i++) @(posedge core_clk);
+      core_cycles(300);
+      rx_rise_last[p] = -1;
+      rx_reset(p, 64, 1);
+      wait_port_ready(p);
+      rx_cycles(p, 2);
+      if (rx_rise_last[p] != RX_READY_RISE_MIN)
+        fail($sformatf("port %0d ready rose %0d rx cycles after a long link reset, not %0d", p, rx_rise_last[p], RX_READY_RISE_MIN));
+      link_stop(p, -1);
+      #(200 + $urandom_range(200));
+    end
     junk_when_idle = 0;
   endtask
 
@@ -1000,6 +1121,327 @@ module tb_rbp_top;
     junk_when_idle = 0;
   endtask
 
+  // order of one queue's messages across ports
+
+  task automatic link_stop(int p, int flit);
+    case (p)
+      0: u_link0.stop_at_flit = flit;
+      1: u_link1.stop_at_flit = flit;
+      2: u_link2.stop_at_flit = flit;
+      default: u_link3.stop_at_flit = flit;
+    endcase
+  endtask
+
+  function automatic bit link_stopped(int p);
+    case (p)
+      0: return u_link0.stopped;
+      1: return u_link1.stopped;
+      2: return u_link2.stopped;
+      default: return u_link3.stopped;
+    endcase
+  endfunction
+
+  task automatic wait_stopped(int p);
+    for (int i = 0; i < 20000 && !link_stopped(p); i++) @(posedge core_clk);
+    if (!link_stopped(p)) fail($sformatf("bench: port %0d never reached the flit it was to stop at", p));
+  endtask
+
+  // Sends one message and waits until the port has taken its header.
+  task automatic send_taken(int p, int q, int length, output Message m);
+    int count = board.by_port[p].size();
+    send(p, q, length);
+    for (int i = 0; i < 20000 && board.by_port[p].size() <= count; i++) @(posedge core_clk);
+    if (board.by_port[p].size() <= count) begin
+      fail($sformatf("bench: port %0d never sent its header for queue %0d", p, q));
+      m = null;
+    end else begin
+      m = board.by_port[p][count];
+    end
+  endtask
+
+  // The allocator answers within a few cycles of the header, so this leaves the first message granted first.
+  localparam int GRANT_CYCLES = 40;
+
+  task automatic send_after(int p, int q, int length, output Message m);
+    core_cycles(GRANT_CYCLES);
+    send_taken(p, q, length, m);
+  endtask
+
+  // until the port has sent everything listed, or has stopped for credits behind a held message
+  task automatic wait_sent_or_full(int p);
+    int starved = 0;
+    for (int i = 0; i < 20000 && starved < 100; i++) begin
+      if (board.traffic[p].directed_queue.size() == 0 && link_idle(p)) return;
+      starved = link_credits(p) == 0 ? starved + 1 : 0;
+      @(posedge core_clk);
+    end
+    if (starved < 100) fail($sformatf("bench: port %0d neither finished nor ran out of credits", p));
+  endtask
+
+  function automatic bit port_busy(int p);
+    for (int i = board.first_open[p]; i < board.by_port[p].size(); i++)
+      if (board.by_port[p][i].fate == PENDING && board.by_port[p][i].can_grant && !board.by_port[p][i].can_drop && !board.by_port[p][i].can_lose) return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_settled(Message messages[$]);
+    for (int i = 0; i < 20000; i++) begin
+      bit open = 0;
+      foreach (messages[k]) if (messages[k].fate == PENDING) open = 1;
+      if (!open) break;
+      @(posedge core_clk);
+    end
+    core_cycles(40);
+  endtask
+
+  // Both granted, the later one placed right behind the earlier one and posted after it.
+  task automatic expect_behind(Message earlier, Message later);
+    if (earlier == null || later == null) return;
+    if (earlier.fate != GRANTED || later.fate != GRANTED) begin
+      fail($sformatf("%s or %s did not reach its queue", earlier.name(), later.name()));
+      return;
+    end
+    if (later.start != ((earlier.start + earlier.length) & POINTER_MASK))
+      fail($sformatf("bench: %s starts at %h, not right behind %s at %h, so the case did not set up the order it meant",
+                     later.name(), later.start, earlier.name(), earlier.start));
+    if (later.tail_cycle <= earlier.tail_cycle)
+      fail($sformatf("%s posted its tail update in cycle %0d, not after %s in cycle %0d", later.name(), later.tail_cycle,
+                     earlier.name(), earlier.tail_cycle));
+  endtask
+
+  // a length from a range that leaves the queue's tail at the given offset in its line
+  function automatic int length_to(int q, int low, int offset);
+    int unsigned start = board.queues[q].tail;
+    return low + ((offset - int'((start + low) & 63)) & 63);
+  endfunction
+
+  // Offered on the falling edge, so that the mesh model and the design see it at the same rising edge.
+  task automatic snoop_line(int q, int unsigned line);
+    @(negedge core_clk);
+    u_mesh.offer_snoop(q, line);
+    for (int i = 0; i < 200 && u_mesh.snoop_hold; i++) @(posedge core_clk);
+  endtask
+
+  task automatic run_order();
+    int ports [$];
+    Message first;
+    Message second;
+    Message third;
+    Message group [$];
+    for (int q = 90; q < 97; q++) setup_queue(q, 6);
+    setup_queue(97, 3);
+    core_cycles(100);
+    u_mesh.snoop_queues = '{90, 91, 92, 93, 94, 95};
+    u_mesh.snoop_percent = 5;
+
+    // two ports, the later message shorter or longer, half of the time behind a held last flit
+    phase = "two ports";
+    for (int i = 0; i < 12; i++) begin
+      int a = i % 4;
+      int b = (i + 1 + i / 4) % 4;
+      int length = $urandom_range(700, 90);
+      bit hold = i % 2;
+      if (a == b) b = (b + 1) % 4;
+      if (hold) link_stop(a, (length + 15) / 16);
+      send_taken(a, 90, length, first);
+      send_after(b, 90, i % 4 < 2 ? $urandom_range(length - 1, 1) : $urandom_range(1500, length + 1), second);
+      if (hold) begin
+        wait_sent_or_full(b);
+        core_cycles(150);
+        link_stop(a, -1);
+      end
+      wait_settled('{first, second});
+      expect_behind(first, second);
+    end
+
+    // three and then four ports at once, two messages each
+    phase = "all ports";
+    for (int round = 0; round < 8; round++) begin
+      int lengths [$];
+      int count = round % 2 ? 4 : 3;
+      while (lengths.size() < 2 * count) begin
+        int length = $urandom_range(3) == 0 ? $urandom_range(40, 1) : $urandom_range(900, 41);
+        bit taken = 0;
+        foreach (lengths[k]) if (lengths[k] == length) taken = 1;
+        if (!taken) lengths.push_back(length);
+      end
+      group.delete();
+      for (int k = 0; k < count; k++) begin
+        int p = (round + k) % 4;
+        send(p, 91, lengths[2 * k]);
+        send(p, 91, lengths[2 * k + 1]);
+      end
+      for (int k = 0; k < count; k++) wait_listed((round + k) % 4, 20000);
+      for (int i = 0; i < 20000 && board.open_messages() > 0; i++) @(posedge core_clk);
+      core_cycles(40);
+    end
+
+    // The later message's first line completes before the earlier message's last flit has arrived.
+    phase = "later bytes first";
+    for (int i = 0; i < 8; i++) begin
+      int a = i % 4;
+      int b = (a + 1 + i / 4) % 4;
+      int end_offset = 1 + $urandom_range(62);
+      int length = length_to(92, 100 + 80 * i, end_offset);
+      link_stop(a, (length + 15) / 16);
+      send_taken(a, 92, length, first);
+      send_after(b, 92, 64 - end_offset + $urandom_range(i % 2 ? 200 : 15), second);
+      wait_listed(b, 20000);
+      core_cycles(200);
+      link_stop(a, -1);
+      wait_settled('{first, second});
+      expect_behind(first, second);
+    end
+
+    // zero-length messages behind a long one
+    phase = "zero length";
+    for (int i = 0; i < 4; i++) begin
+      int a = i;
+      int b = (i + 1) % 4;
+      int c = (i + 2) % 4;
+      int length = $urandom_range(2000, 700);
+      link_stop(a, (length + 15) / 16);
+      send_taken(a, 93, length, first);
+      send_after(b, 93, 0, second);
+      send_after(c, 93, $urandom_range(40, 1), third);
+      wait_listed(c, 20000);
+      core_cycles(100);
+      link_stop(a, -1);
+      wait_settled('{first, second, third});
+      expect_behind(first, second);
+      expect_behind(second, third);
+    end
+
+    // a link reset aborts the earlier message while the later one, all arrived, waits behind it
+    phase = "abort ahead";
+    for (int i = 0; i < 4; i++) begin
+      int a = i;
+      int b = (i + 2) % 4;
+      int length = $urandom_range(1200, 500);
+      link_stop(a, 1 + $urandom_range(length / 16 - 2, 4));
+      send_taken(a, 94, length, first);
+      send_after(b, 94, $urandom_range(400, 1), second);
+      wait_listed(b, 20000);
+      wait_stopped(a);
+      core_cycles(100);
+      rx_reset(a, RX_RESET_CYCLES + $urandom_range(8));
+      link_stop(a, -1);
+      wait_port_ready(a);
+      wait_settled('{first, second});
+      expect_behind(first, second);
+      if (first.fate == GRANTED && !first.aborted) fail($sformatf("%s was cut by its link reset but posted no abort", first.name()));
+      if (second.fate == GRANTED && second.aborted) fail($sformatf("%s posted an abort, but only its predecessor's link was reset", second.name()));
+    end
+
+    // snoops of a line that holds bytes of both messages, before, during and after the held last flit
+    phase = "shared line snoops";
+    u_mesh.snoop_percent = 0;
+    core_cycles(40);
+    for (int i = 0; i < 6; i++) begin
+      int a = (i + 3) % 4;
+      int b = i % 4;
+      int unsigned line;
+      int length;
+      int later_length;
+      if (a == b) b = (b + 1) % 4;
+      length = length_to(97, 20 + 16 * (i % 3), $urandom_range(40, 17));
+      later_length = $urandom_range(60 - int'((board.queues[97].tail + length) & 63), 1);
+      line = ((board.queues[97].tail + length) >> 6) & LINE_MASK;
+      link_stop(a, (length + 15) / 16);
+      send_taken(a, 97, length, first);
+      send_after(b, 97, later_length, second);
+      wait_listed(b, 20000);
+      for (int k = 0; k < 6; k++) begin
+        snoop_line(97, line);
+        core_cycles($urandom_range(30, 3));
+      end
+      link_stop(a, -1);
+      for (int k = 0; k < 8; k++) begin
+        snoop_line(97, line);
+        core_cycles($urandom_range(6));
+      end
+      wait_settled('{first, second});
+      expect_behind(first, second);
+
+      // After both tail updates the snoop must hit with the bytes of both.
+      snoop_line(97, line);
+      core_cycles(60);
+    end
+    u_mesh.snoop_percent = 5;
+
+    // the queue disabled between two messages, and enabled again
+    phase = "disabled between";
+    for (int i = 0; i < 4; i++) begin
+      int a = i;
+      int b = (i + 1) % 4;
+      int c = (i + 3) % 4;
+      int length = $urandom_range(900, 300);
+      Message dropped;
+      Message last;
+      link_stop(a, (length + 15) / 16);
+      send_taken(a, 95, length, first);
+      last = first;
+      if (i % 2) begin
+        send_after(c, 95, $urandom_range(250, 1), third);
+        last = third;
+      end
+      core_cycles(GRANT_CYCLES);
+      u_ring.command(95, CMD_CLEAR_ENABLE);
+      board.queues[95].enabled = 0;
+      core_cycles(300);
+      send_taken(b, 95, $urandom_range(600, 1) + 1000, dropped);
+      wait_listed(b, 20000);
+      core_cycles(100);
+      link_stop(a, -1);
+      wait_settled('{first, last, dropped});
+      if (last != first) expect_behind(first, last);
+      if (dropped.fate != DROPPED) fail($sformatf("%s reached its queue, which was disabled", dropped.name()));
+      u_ring.command(95, CMD_SET_ENABLE);
+      board.queues[95].enabled = 1;
+      core_cycles(300);
+      send_taken(b, 95, $urandom_range(300, 1), second);
+      wait_settled('{second});
+      expect_behind(last, second);
+    end
+    u_mesh.snoop_percent = 0;
+  endtask
+
+  // drop counters past their lower half
+
+  localparam int DROP_RUN = 65535;
+
+  task automatic check_drop_counters(int expected);
+    int unsigned value;
+    for (int p = 0; p < 4; p++) begin
+      u_ring.read_register(p + 1, REG_PORT_COUNTERS + 8, value);
+      if (value != expected) fail($sformatf("port %0d counter of messages dropped reads %0d after %0d drops", p, value, expected));
+    end
+    u_ring.read_register(0, REG_COUNTERS + 8, value);
+    if (value != 4 * expected) fail($sformatf("counter of drops for length reads %0d after %0d drops", value, 4 * expected));
+  endtask
+
+  // A queue of size 0 takes only zero-length messages, so every message here is a length drop. The counters are
+  // read at 65,535 drops a port, where the lower half is full, and again after the carry.
+  task automatic run_drop_counts();
+    // Messages near a context command are held open by the scoreboard, so traffic starts once that has passed.
+    drop_age = 200;
+    setup_queue(100, 0);
+    core_cycles(400);
+    phase = "drops";
+    for (int p = 0; p < 4; p++) for (int i = 0; i < DROP_RUN; i++) send(p, 100, p + 1);
+    for (int p = 0; p < 4; p++) wait_listed(p, 900000);
+    core_cycles(drop_age + 600);
+    check_drop_counters(DROP_RUN);
+    phase = "carry";
+    for (int p = 0; p < 4; p++) send(p, 100, p + 1);
+    for (int p = 0; p < 4; p++) wait_listed(p, 2000);
+    core_cycles(drop_age + 600);
+    check_drop_counters(DROP_RUN + 1);
+
+    // the one length the queue takes
+    send(0, 100, 0);
+  endtask
+
   // reach into the bench's own link models
 
   function automatic int u_link_next_flit(int p);
@@ -1064,8 +1506,11 @@ module tb_rbp_top;
   // watchdog
 
   initial begin
-    #200000;
-    $display("BENCH FAIL: watchdog, test %s still running at %0t", test, $time);
+    string name = "workload";
+    void'($value$plusargs("test=%s", name));
+    if (name == "drop_counts") #1000000;
+    else #200000;
+    $display("BENCH FAIL: watchdog, test %s still running at %0t", name, $time);
     $finish;
   end
 
@@ -1113,6 +1558,8 @@ module tb_rbp_top;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "reset_min": run_reset_min();
+      "order": run_order();
+      "drop_counts": run_drop_counts();
       default: fail($sformatf("no test named %s", test));
     endcase
     finish_run();
