@@ -464,8 +464,9 @@ module tb_rbp_top;
     endcase
   endfunction
 
-  // Ready rises after a last exchange with the core side that follows the release. With quick_phase the release is
-  // placed where core_clk leads that exchange by the least, which gives the low end of the window.
+  // Ready rises after one more exchange with the core side that follows the release, so its rise moves with the
+  // phase of core_clk. With quick_phase the release is placed so that a core edge comes just after the third rx edge,
+  // where that exchange is quickest.
   task automatic rx_reset(int p, int cycles, bit quick_phase = 0);
     rx_edge(p);
     within_cycle(1.0);
@@ -748,37 +749,43 @@ module tb_rbp_top;
     stop_traffic();
     wait_sent(4000);
     for (int i = 0; i < 4000 && board.open_messages() > 0; i++) @(posedge core_clk);
-    release_pairs();
+    core_cycles(1000);
+    check_queues(QUEUES);
+    release_groups();
   endtask
 
-  // Two queues' releases close together while short messages keep the allocator reading heads. A queue's second
-  // release can then meet its first still in the release buffer after the other queue's has been written, and
-  // each head must read back as the queue's newest release.
-  task automatic release_pairs();
-    int pair [2] = '{38, 39};
+  // Releases of four queues in consecutive cycles fill the release buffer while short messages keep the allocator
+  // reading heads, and a second release of one of them follows once the buffer has begun to drain. It can then meet
+  // its queue's first release still buffered while the entries ahead of it have been written, and every head must
+  // read back as its queue's newest release.
+  task automatic release_groups();
+    int group [4] = '{36, 37, 38, 39};
     board.prompt_release = 1;
-    foreach (pair[i]) board.release_held[pair[i]] = 1;
-    for (int i = 0; i < 8; i++) begin
-      send(0, 38, 200 + i);
-      send(1, 39, 210 + i);
-    end
-    wait_listed(0, 8000);
-    wait_listed(1, 8000);
+    foreach (group[i]) board.release_held[group[i]] = 1;
+    for (int i = 0; i < 8; i++) for (int p = 0; p < 4; p++) send(p, group[p], 200 + 10 * p + i);
+    for (int p = 0; p < 4; p++) wait_listed(p, 8000);
     for (int i = 0; i < 4000 && board.open_messages() > 0; i++) @(posedge core_clk);
     for (int p = 0; p < 4; p++) traffic(p, '{33}, 1, 16, 0, 1);
     #300;
     for (int burst = 0; burst < 16; burst++) begin
-      int first = pair[burst % 2];
-      int second = pair[1 - burst % 2];
-      int unsigned first_head = board.queues[first].head_line;
-      int unsigned second_head = board.queues[second].head_line;
-      phase = $sformatf("release pair %0d", burst);
-      u_mesh.script_queue = '{first, second, second};
-      u_mesh.script_head = '{(first_head + 1) & LINE_MASK, (second_head + 1) & LINE_MASK, (second_head + 2) & LINE_MASK};
-      u_mesh.script_gap = '{0, burst % 3, $urandom_range(burst / 4)};
+      int again = group[1 + burst % 3];
+      int unsigned heads [4];
+      phase = $sformatf("release group %0d", burst);
+      foreach (group[i]) heads[i] = board.queues[group[i]].head_line;
+      u_mesh.script_queue.delete();
+      u_mesh.script_head.delete();
+      u_mesh.script_gap.delete();
+      for (int i = 0; i < 4; i++) begin
+        u_mesh.script_queue.push_back(group[(burst + i) % 4]);
+        u_mesh.script_head.push_back((heads[(burst + i) % 4] + 1) & LINE_MASK);
+        u_mesh.script_gap.push_back(0);
+      end
+      u_mesh.script_queue.push_back(again);
+      u_mesh.script_head.push_back((board.queues[again].head_line + 2) & LINE_MASK);
+      u_mesh.script_gap.push_back(burst / 3);
       for (int i = 0; i < 200 && u_mesh.script_queue.size() > 0; i++) @(posedge core_clk);
       core_cycles(10);
-      foreach (pair[i]) check_context(pair[i], 1, board.queues[pair[i]].tail, board.queues[pair[i]].head_line << 6);
+      foreach (group[i]) check_context(group[i], 1, board.queues[group[i]].tail, board.queues[group[i]].head_line << 6);
     end
     board.release_held.delete();
     stop_traffic();
@@ -950,8 +957,8 @@ module tb_rbp_top;
     end
     if (board.aborts == 0) fail("no link reset cut a granted message");
 
-    // A long reset of an idle port lets the buffer's handshake finish inside it, so ready rises at the low end of
-    // the window.
+    // A long reset of an idle port lets the buffer's handshake finish inside it. Released at the quick phase, ready
+    // must then rise at the low end of the window.
     for (int p = 0; p < 4; p++) begin
       phase = $sformatf("long link reset %0d", p);
       link_stop(p, 0);
@@ -1227,7 +1234,7 @@ module tb_rbp_top;
     Message first;
     Message second;
     Message third;
-    Message group [$];
+    int hits;
     for (int q = 90; q < 97; q++) setup_queue(q, 6);
     setup_queue(97, 3);
     core_cycles(100);
@@ -1265,7 +1272,6 @@ module tb_rbp_top;
         foreach (lengths[k]) if (lengths[k] == length) taken = 1;
         if (!taken) lengths.push_back(length);
       end
-      group.delete();
       for (int k = 0; k < count; k++) begin
         int p = (round + k) % 4;
         send(p, 91, lengths[2 * k]);
@@ -1337,6 +1343,7 @@ module tb_rbp_top;
     phase = "shared line snoops";
     u_mesh.snoop_percent = 0;
     core_cycles(40);
+    hits = board.snoop_hits;
     for (int i = 0; i < 6; i++) begin
       int a = (i + 3) % 4;
       int b = i % 4;
@@ -1367,6 +1374,7 @@ module tb_rbp_top;
       snoop_line(97, line);
       core_cycles(60);
     end
+    if (board.snoop_hits - hits < 6) fail($sformatf("only %0d snoops of shared lines hit", board.snoop_hits - hits));
     u_mesh.snoop_percent = 5;
 
     // the queue disabled between two messages, and enabled again
@@ -1506,7 +1514,8 @@ module tb_rbp_top;
   // watchdog
 
   initial begin
-    string name = "workload";
+    string name;
+    name = "workload";
     void'($value$plusargs("test=%s", name));
     if (name == "drop_counts") #1000000;
     else #200000;
