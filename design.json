@@ -121,8 +121,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=reset_min",
-      "+test=order",
-      "+test=drop_counts"
+      "+test=order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -119,6 +119,12 @@ reset_unknowns() {
     make xcheck && make xcheck-bad
 }
 
+# The drop counters' carry after 65,535 drops, which the sign-off's list leaves out (tb/bench.mk)
+drop_counts() {
+    needs tb/bench.mk || return 1
+    make bench BENCH_TESTS=drop_counts
+}
+
 buffer_resets() {
     needs tests/unit/buffer/Makefile || return 1
     make -f tests/unit/buffer/Makefile
@@ -139,6 +145,7 @@ step setup setup
 step lock signoff lock
 begin bench_rbp_port bench rbp_port
 begin bench_rbp_top bench rbp_top
+begin drop_counts drop_counts
 
 # the partition through global placement, its equivalence and both levels' constraints
 step flow_through_placement flow_through_placement
@@ -157,6 +164,7 @@ step own_check_cases own_check_cases
 
 finish bench_rbp_port
 finish bench_rbp_top
+finish drop_counts
 
 if [ $failed -gt 0 ]; then
     note "failed steps: ${failures[*]}"

@@ -1,6 +1,9 @@
 # Top-level testbench: every run in Verilator, and the same runs in the four-state simulator
 
 BENCH_DIR := $(BUILD)/bench
+# drop_counts is left out of the sign-off command's list (design.json): its 65,536 drops a port take about
+# 590 us of simulation, which at the pace of the workload's run on the final netlist (52 us in 435 s) is about
+# 80 minutes a run, and the command repeats every run eight times on the netlists.
 BENCH_TESTS := workload lengths shared_queue snoops releases ring rx_reset core_reset ring_reset reset_min order drop_counts
 BENCH_PERIOD_NS := 0.8888
 BENCH_SEED ?= 1

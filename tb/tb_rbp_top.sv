@@ -957,8 +957,7 @@ module tb_rbp_top;
     end
     if (board.aborts == 0) fail("no link reset cut a granted message");
 
-    // A long reset of an idle port lets the buffer's handshake finish inside it. Released at the quick phase, ready
-    // must then rise at the low end of the window.
+    // A long reset of an idle port lets the buffer's handshake finish inside it, released at a known phase.
     for (int p = 0; p < 4; p++) begin
       phase = $sformatf("long link reset %0d", p);
       link_stop(p, 0);
@@ -969,8 +968,11 @@ module tb_rbp_top;
       rx_reset(p, 64, 1);
       wait_port_ready(p);
       rx_cycles(p, 2);
-      if (rx_rise_last[p] != RX_READY_RISE_MIN)
-        fail($sformatf("port %0d ready rose %0d rx cycles after a long link reset, not %0d", p, rx_rise_last[p], RX_READY_RISE_MIN));
+      // The buffer's handshake makes a trip to the core side and back after the release, so the rise still
+      // depends on where core_clk's edges fall (8 or 9 here); the interface fixes only the window.
+      if (rx_rise_last[p] < RX_READY_RISE_MIN || rx_rise_last[p] > RX_READY_RISE_MAX)
+        fail($sformatf("port %0d ready rose %0d rx cycles after a long link reset, outside %0d to %0d", p,
+                       rx_rise_last[p], RX_READY_RISE_MIN, RX_READY_RISE_MAX));
       link_stop(p, -1);
       #(200 + $urandom_range(200));
     end
