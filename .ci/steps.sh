@@ -77,10 +77,11 @@ setup() {
     python3 -m pytest --version
 }
 
+# The top's draw of mutants is the longest step, so it gets most of the threads.
 bench() {
-    local level=$1
+    local level=$1 jobs=$2
     needs "signoff/$level.toml" || return 1
-    signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j 3 --out "build/ci/signoff_$level"
+    signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j "$jobs" --out "build/ci/signoff_$level"
 }
 
 early() {
@@ -143,8 +144,8 @@ step setup setup
 
 # sources: the lock, design, bench, coverage and mutants of both levels, beside the flow
 step lock signoff lock
-begin bench_rbp_port bench rbp_port
-begin bench_rbp_top bench rbp_top
+begin bench_rbp_port bench rbp_port 2
+begin bench_rbp_top bench rbp_top 5
 begin drop_counts drop_counts
 
 # the partition through global placement, its equivalence and both levels' constraints
