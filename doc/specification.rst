@@ -549,15 +549,12 @@ credits. The present rule gives:
 
 The runs were made with ``make bench BENCH_TESTS=workload BENCH_SEED=N`` for N
 from 1 to 48, ``BENCH_START=1`` for the all-ones start, and ``make
-bench-four-state BENCH_TESTS=workload``, but with one change to the bench's
-scoreboard that the bench has not yet taken. The scoreboard still requires the
-lines of a queue in byte order, which this rule gives up, so the committed
-bench stops at the first line that goes ahead of its predecessor's (at core
-cycle 48,450 of the workload at seed 1, and early in every other run but
-``lengths``). For these figures it matched each line write to its line
-pointer instead and kept every other check, including that a tail update
-finds every line it covers written. The four-state all-ones start was set
-through the simulator's own start option, since the make target has none. The top's final netlist has not been run again.
+bench-four-state BENCH_TESTS=workload``. The 48 seeds and the four-state run at
+seed 1 were made again with the committed bench at commit 0a015ab, whose
+scoreboard holds each line write until a tail update covers it, and gave the
+same figures. The four-state all-ones start was set through the simulator's
+own start option, since the make target has none. The runs of the final
+netlists are those of the sign-off command.
 
 Staging banks
 -------------
