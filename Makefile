@@ -294,11 +294,13 @@ cell-growth:
 	cat $(SIGNOFF_OUT)/cell_growth.txt
 
 # The top's sign-off run, the longest, goes on beside the own checks; the partition's follows it, so that only
-# one sign-off run is under way at a time.
+# one sign-off run is under way at a time. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv,
+# after a change that moves them.
+SIGNOFF_FLAGS :=
 signoff: signoff-layouts
 	mkdir -p $(SIGNOFF_OUT)
 	failed=0; \
-	signoff run signoff/rbp_top.toml -j 4 --out $(SIGNOFF_OUT)/rbp_top > $(SIGNOFF_OUT)/rbp_top.log 2>&1 & top=$$!; \
+	signoff run signoff/rbp_top.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rbp_top > $(SIGNOFF_OUT)/rbp_top.log 2>&1 & top=$$!; \
 	$(MAKE) signoff-checks || failed=1; \
 	$(MAKE) cell-growth || failed=1; \
 	$(MAKE) hold-report || failed=1; \
@@ -310,7 +312,7 @@ signoff: signoff-layouts
 	$(MAKE) xcheck-final || failed=1; \
 	wait $$top || failed=1; \
 	cat $(SIGNOFF_OUT)/rbp_top.log; \
-	signoff run signoff/rbp_port.toml -j 4 --out $(SIGNOFF_OUT)/rbp_port || failed=1; \
+	signoff run signoff/rbp_port.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rbp_port || failed=1; \
 	exit $$failed
 
 .PHONY: model
