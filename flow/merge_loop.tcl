@@ -50,7 +50,7 @@ foreach net $loop_nets {
   }
   if {[llength $links] > 0} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $links \
-      -buffer_name merge_scan_tap_$scan_taps -net_name merge_scan_tap_$scan_taps
+      -buffer_name merge_scan_tap_$scan_taps -net_name merge_scan_link_$scan_taps
     incr scan_taps
   }
 }

@@ -77,7 +77,7 @@ foreach bterm [$block getBTerms] {
   set index 0
   foreach point $points {
     set repeater [odb::dbInst_create $block $master repeater_${name}_$index]
-    set out [odb::dbNet_create $block repeater_${name}_$index]
+    set out [odb::dbNet_create $block repeater_net_${name}_$index]
     [$repeater findITerm A] connect $current
     [$repeater findITerm Y] connect $out
     lappend targets [list $repeater {*}$point]
