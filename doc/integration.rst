@@ -19,12 +19,15 @@ Outline and pins
 ----------------
 
 The link pins are on the west edge, in port order from port 0 at the south,
-each port's pins (with its ``rx_clkN`` and ``rx_rst_nN``) over its partition.
-The partitions' west edges are the block's west edge, so the link pins sit
-directly on the partitions' own pins and the links must be routed to the block
-from the west. The mesh stop's pins (``mesh_*``) are on the east edge. The
-ring, core_clk, ring_clk, ``core_rst_n``, ``ring_rst_n`` and the test pins
-enter on the south edge. The north edge has no pins. Signals and supply inside
+each port's pins (with its ``rx_clkN`` and ``rx_rst_nN``) over its partition
+and level with the partition's own pins. A strip of 3.456 um between the west
+edge and the partitions holds one buffer of the block beside every link pin
+but the clocks, so each link input meets a buffer within about 2 um of its
+pin and each link output leaves from one. The links must be routed to the
+block from the west. The mesh stop's pins (``mesh_*``) are on the east edge.
+The ring, core_clk, ring_clk, ``core_rst_n``, ``ring_rst_n`` and the test pins
+enter on the south edge, east of the partition column; core_clk enters below
+the middle of the die. The north edge has no pins. Signals and supply inside
 the block stay at or below M7, so the chip may route over it from M8 up.
 
 .. include:: tables/rbp_top_pins.rst
