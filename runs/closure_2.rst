@@ -185,11 +185,14 @@ Cells added after synthesis
 ---------------------------
 
 ``make cell-growth`` counts each finished level's cells by where they came
-from. In trial ``exp3-9`` the top has 69,293 cells against 45,822 synthesized
-(24,137 added): 8,117 by hold repair, 682 in the clock tree, 1,806 port
-buffers, 332 repeaters, 609 scan buffers and lockup latches, 12,391 by setup
-and slew repair (5,817 buffers for slew and capacitance, 6,414 inverters and
-buffers for setup) and 200 ties. Each kind serves a limit: hold, the clock
-trees, port buffers, the partition outputs' edges, the scan chains, the
-libraries' slew and capacitance limits and setup. No recovery of cells was
-tried in this pass.
+from (``runs/signoff/cell_growth.txt``). In the release layouts of 71b39b8 the
+top has 74,739 cells against 50,824 synthesized (24,342 added): 8,611 by hold
+repair, 694 in the clock tree, 1,806 port buffers, 332 repeaters on the
+partition-driven outputs, 632 scan buffers and lockup latches (608 of them the
+merge loop's scan taps), 12,069 by setup and slew repair and 198 ties. The
+partition has 15,556 against 12,928 (2,826 added, 977 of them port buffers and
+948 by hold repair). Each kind serves a limit: hold, the clock trees, port
+buffers, the partition outputs' edges, the scan chains, the libraries' slew
+and capacitance limits, and setup. In the first pass's layout (e0a1ffd) 21,969
+cells were added to the top, 8,925 of them by hold repair, against 45,822
+synthesized. No recovery of cells was tried in this pass.
