@@ -29,7 +29,8 @@ TOP_MARGIN = 2.16
 PARTITION_GRID = 8.64
 # The top's logic is mostly wide buses between partitions, banks and the east edge: at 0.5 and at
 # 0.35 its global route overflowed in front of the partitions and along the data column's pin face.
-TOP_LOGIC_DENSITY = 0.30
+# At 0.30 the top with the order rule's held lines came out at 99,618 um2, over the outline's goal of 99,500.
+TOP_LOGIC_DENSITY = 0.31
 MACRO_HALO = 2.16
 # Strip between the west edge and the partitions for the top's own link port buffers. Its width keeps the
 # partitions on the sites and on the M3, M5 and M7 tracks as before (1.728 um repeats all four), and leaves
