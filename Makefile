@@ -293,14 +293,18 @@ cell-growth:
 	    --macros rbp_port $(rbp_top_MACROS); } > $(SIGNOFF_OUT)/cell_growth.txt
 	cat $(SIGNOFF_OUT)/cell_growth.txt
 
-# The top's sign-off run, the longest, goes on beside the own checks; the partition's follows it, so that only
-# one sign-off run is under way at a time. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv,
-# after a change that moves them.
+# The sign-off runs go on beside the own checks, one at a time: the partition's first, since the top's checks
+# that every level's GDS was judged by a run of its own. SIGNOFF_FLAGS=--record writes the runs' figures to
+# runs/signoff.csv, after a change that moves them.
 SIGNOFF_FLAGS :=
 signoff: signoff-layouts
 	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_OUT)/rbp_port.status $(SIGNOFF_OUT)/rbp_top.status
 	failed=0; \
-	signoff run signoff/rbp_top.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rbp_top > $(SIGNOFF_OUT)/rbp_top.log 2>&1 & top=$$!; \
+	{ if signoff run signoff/rbp_port.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rbp_port \
+	    > $(SIGNOFF_OUT)/rbp_port.log 2>&1; then echo 0; else echo 1; fi > $(SIGNOFF_OUT)/rbp_port.status; \
+	  if signoff run signoff/rbp_top.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rbp_top \
+	    > $(SIGNOFF_OUT)/rbp_top.log 2>&1; then echo 0; else echo 1; fi > $(SIGNOFF_OUT)/rbp_top.status; } & runs=$$!; \
 	$(MAKE) signoff-checks || failed=1; \
 	$(MAKE) cell-growth || failed=1; \
 	$(MAKE) hold-report || failed=1; \
@@ -310,9 +314,10 @@ signoff: signoff-layouts
 	$(MAKE) xcheck || failed=1; \
 	$(MAKE) xcheck-synth || failed=1; \
 	$(MAKE) xcheck-final || failed=1; \
-	wait $$top || failed=1; \
-	cat $(SIGNOFF_OUT)/rbp_top.log; \
-	signoff run signoff/rbp_port.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rbp_port || failed=1; \
+	wait $$runs; \
+	cat $(SIGNOFF_OUT)/rbp_port.log $(SIGNOFF_OUT)/rbp_top.log; \
+	[ "$$(cat $(SIGNOFF_OUT)/rbp_port.status)" = 0 ] || failed=1; \
+	[ "$$(cat $(SIGNOFF_OUT)/rbp_top.status)" = 0 ] || failed=1; \
 	exit $$failed
 
 .PHONY: model
