@@ -1,0 +1,84 @@
+Mutants of the top
+==================
+
+The first pass's draw on ``rbp_top`` caught 25 of 30 mutants against 26, with
+survivors 2, 5, 12, 16 and 18, and 94, 95 and 105 in the control-logic draw:
+
+::
+
+  OPEN  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+        note: survivor 12 (all): rtl/port/event_counter.sv:20: bit 9 of a constant inverted in
+              'count[15:0] == 16'hfffe', in the logic of u_port3.u_framer.u_dropped.lower_full
+        note: survivor 16 (all): rtl/common/rbp_reset_sync.sv:13: u_port0.u_rx_reset.stage1 is never reset
+
+Each survivor got a test aimed at it, written from the specification:
+
+* 12 and 95 (a drop counter's carry): ``+test=drop_counts`` sends 65,535
+  messages to a queue of size 0 on every port, reads every drop counter over the
+  ring at 65,535 and again after one more drop. It caught both (the counter read
+  131,071 at 65,535).
+* 16 (a reset synchroniser's first stage never reset): ``rx_reset`` released a
+  long link reset at a known phase and required the ready to rise at exactly the
+  low end of the window. It caught the mutant on the RTL of that time (ready at 6
+  against 7).
+* 105 (the release buffer's match): ``releases`` sends four releases in
+  consecutive cycles with a second release of one queue, checking every head
+  after each burst. Copies of the fault on entry 1 and on every entry are
+  caught; the draw's fault on entry 0 only leaves a duplicate entry whose only
+  effect is on ``mesh_rel_ready``'s timing, which the interface does not fix.
+* 94 (the ring's request base): ring commands, reads and base writes
+  interleaved in ``ring``. The core side takes the base within a few cycles of
+  a request and the next packet for the node comes a full ring trip later, so
+  the fault shows at no pin.
+* 2, 5 and 18 change a record the top never reads, a response that a partition
+  reads only in its own valid cycle, and a counter copy that differs only under
+  metastability.
+
+A draw with every one of these tests caught 27 of 30, and 18 of 20 in control
+logic (the bench's sign-off run of the testbench branch). Two things then took
+survivors back out of the release:
+
+* ``drop_counts`` takes about 590 us of simulation. On the final netlist the
+  workload's 52 us took 435 s a run, so ``drop_counts`` would take about 80
+  minutes a run, and the command repeats every run eight times on the netlists.
+  It stays in ``make bench`` and in CI, and is left out of the command's list.
+* The elastic buffer's reset change makes the handshake take a trip to the core
+  side and back after the release, so a long link reset's ready rises 8 or 9
+  rx cycles after it by core_clk's phase, and the exact check became the
+  interface's 8 to 15 cycle window, which survivor 16 stays inside.
+
+The release run's draw caught 25 of 30 against 26 (control logic 18 of 20,
+met):
+
+::
+
+  OPEN  mutants      1 of 2 items passed, 5713 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+        note: survivor 2 (all): rtl/port/line_assembler.sv:44: u_port0.u_assembler.emit stuck at 1
+        note: survivor 4 (all): rtl/top/free_space.sv:132: bit 1 of a constant inverted in
+              'if (entry_match[i]) begin', in the logic of u_free_space.merge_index
+        note: survivor 5 (all): rtl/top/slot_allocator.sv:431: ... u_allocator.alloc_rsp_tail
+        note: survivor 12 (all): rtl/port/event_counter.sv:20: ... u_port3.u_framer.u_dropped.lower_full
+        note: survivor 18 (all): rtl/port/snapshot_crossing.sv:36: ... u_port2.u_ring.u_core_counters.held
+
+Survivor 16 was caught in the release draw all the same, and survivor 4, which
+the testbench branch's draw caught, survived the merged bench; it is not yet
+analysed. The item stays open in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught, all
+     - caught, control logic
+   * - first pass (e0a1ffd)
+     - 25 of 30
+     - met
+   * - testbench branch, every new test in the list
+     - 27 of 30
+     - 18 of 20
+   * - release (71b39b8)
+     - 25 of 30
+     - 18 of 20
+
