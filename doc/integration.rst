@@ -12,8 +12,8 @@ Every figure here names the run that made it. The tables included from
 ``doc/tables`` are generated from the final layouts and name their commit.
 ``make hold-report`` and ``make integration-tables`` write them again, and
 ``make signoff`` runs both, so a new layout refreshes them. The layouts behind
-this version are those of commit e0a1ffd, which are not signed off at the top
-(see "Open items").
+this version are those of release 1.0, commit 71b39b8, whose top is not signed
+off (see "Open items").
 
 Outline and pins
 ----------------
@@ -288,10 +288,11 @@ top (from the feed points to the partition pins and the top's own cells). At
 
 The drop grows with the square of the pitch. At 80 um the M7 segment would
 allow only 0.8 uW per um2, below the block's mean, and at 20 um it would use
-only a quarter of its share. The partition's drop was measured at 0.52% by the
-sign-off command's IR check on the layouts of e0a1ffd. The top's drop from
-these feed points has not been measured, because its power is not (see "Open
-items"), so the cell power above is still an estimate.
+only a quarter of its share. The sign-off command's IR check of release 1.0 measured the top's drop from
+these feed points at 1.31% on VDD and 1.52% on VSS, of the 2% that the top may
+use, with 77.4 mW for the top from the workload's activity on its final
+netlist. The partition's own drop is in the release record
+(``runs/release_1_0.rst``).
 
 Hand-off views
 --------------
@@ -329,7 +330,7 @@ and defaults to the current one.
 
 ``flow/handoff_manifest.py`` writes the manifest only when every view is
 there, the three Liberty views differ, and both SDC files hold nothing but SDC
-commands. On the layouts of e0a1ffd all views were written, and both of the
+commands. On the layouts of release 1.0 all views were written, and both of the
 top's SDC files were read in the open timer, with the kit's Liberty, the
 partition's view and the top's netlist, without this repository's scripts and
 without a warning. The timing models leave out path exceptions that name
@@ -347,7 +348,7 @@ writes from the final layouts.
 Open items
 ----------
 
-These items were open on the layouts of e0a1ffd, each with the run that
+These items were open in release 1.0 (commit 71b39b8), each with the run that
 measured it. ``signoff/pending`` holds those that the sign-off command or the
 own checks report.
 
@@ -358,41 +359,21 @@ own checks report.
      - figure
      - target
      - run
-   * - sustained workload
-     - 511.81 Gb/s at the sign-off bench's seed, but 10 of 48 seeds and the four-state run fall under the target,
-       and the run on the top's final netlist from the all-ones start reaches 511.42 Gb/s
-     - at least 511.5 Gb/s
-     - sign-off bench and gate-level checks, e0a1ffd
-   * - the top's power and static IR drop
-     - not measured, because the sign-off command takes the power's activity from the workload run above
-     - IR drop at most 2% at the top
-     - sign-off power and ir checks, e0a1ffd
-   * - setup at ``scan_out[6]`` in functional mode
-     - -1.3 ps at SS, on partition 3's unbuffered scan output wire of about 300 um
-     - at least 0
-     - sign-off slack check, e0a1ffd
-   * - clock slew at the typical corner
-     - 3 of 16,049 register clock pins at 60.4 ps, in both modes
-     - at most 60 ps
-     - sign-off clocks check, e0a1ffd
-   * - core_clk insertion at the top's flops
-     - see the clock table above (362.0 ps on e0a1ffd)
-     - at most 350 ps
-     - flat timing check and hold report, e0a1ffd
-   * - link port buffers
-     - 528 of 532 partition pins behind link ports meet one buffer within 20 um; each partition's ``rx_ready``
-       buffer stands 51 um from its pin
-     - one buffer within 20 um
-     - own check ``link_buffers``, e0a1ffd
+   * - the top's outline
+     - 252.88 x 393.93 um, 99,618 um2; the floorplan of commit f5f84f1 gives 250.07 x 393.93 um (98,511 um2) and
+       passed the own checks, but has had no sign-off run
+     - at most 99,500 um2
+     - release sign-off (goals); trial ``exp5``
    * - the top's mutant draw
-     - 25 of 30 caught
+     - 25 of 30 caught (survivors 2, 4, 5, 12, 18); 12 is caught by the bench's drop counter run, which the
+       command's list leaves out
      - 26 of 30
-     - sign-off mutant check
-   * - four-state reset check of the synthesized netlists
-     - the elastic buffer's handshake states are left out of reset, so ``rxN_ready``, ``rxN_credit`` and the mesh
-       valid outputs stay unknown from an unknown start in a gate-level simulation
-     - no unknown at the ports after reset
-     - ``make xcheck-synth``
+     - release sign-off (mutants)
+   * - the top's levels check
+     - failed because the top's run came before the partition's in ``make signoff``, which now runs the
+       partition first (commit 6ab7576)
+     - a run of each level's own has judged its GDS
+     - release sign-off (levels)
 
 Estimates
 ---------
