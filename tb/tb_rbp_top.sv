@@ -762,7 +762,7 @@ module tb_rbp_top;
     int group [4] = '{36, 37, 38, 39};
     board.prompt_release = 1;
     foreach (group[i]) board.release_held[group[i]] = 1;
-    for (int i = 0; i < 8; i++) for (int p = 0; p < 4; p++) send(p, group[p], 200 + 10 * p + i);
+    for (int i = 0; i < 16; i++) for (int p = 0; p < 4; p++) send(p, group[p], 200 + 10 * p + i);
     for (int p = 0; p < 4; p++) wait_listed(p, 8000);
     for (int i = 0; i < 4000 && board.open_messages() > 0; i++) @(posedge core_clk);
     for (int p = 0; p < 4; p++) traffic(p, '{33}, 1, 16, 0, 1);
@@ -783,6 +783,28 @@ module tb_rbp_top;
       u_mesh.script_queue.push_back(again);
       u_mesh.script_head.push_back((board.queues[again].head_line + 2) & LINE_MASK);
       u_mesh.script_gap.push_back(burst / 3);
+      for (int i = 0; i < 200 && u_mesh.script_queue.size() > 0; i++) @(posedge core_clk);
+      core_cycles(10);
+      foreach (group[i]) check_context(group[i], 1, board.queues[group[i]].tail, board.queues[group[i]].head_line << 6);
+    end
+
+    // Five rounds of the four queues in consecutive cycles, each release one line past its queue's last, fill
+    // all four entries: the lowest drains first, so the entry filled last waits while the next round's release
+    // of its queue replaces its head. Every queue's last release in the burst must be the head it reads.
+    for (int burst = 0; burst < 4; burst++) begin
+      int unsigned heads [4];
+      phase = $sformatf("release rounds %0d", burst);
+      foreach (group[i]) heads[i] = board.queues[group[i]].head_line;
+      u_mesh.script_queue.delete();
+      u_mesh.script_head.delete();
+      u_mesh.script_gap.delete();
+      for (int round = 1; round <= 5; round++) begin
+        for (int i = 0; i < 4; i++) begin
+          u_mesh.script_queue.push_back(group[(burst + i) % 4]);
+          u_mesh.script_head.push_back((heads[(burst + i) % 4] + round) & LINE_MASK);
+          u_mesh.script_gap.push_back(0);
+        end
+      end
       for (int i = 0; i < 200 && u_mesh.script_queue.size() > 0; i++) @(posedge core_clk);
       core_cycles(10);
       foreach (group[i]) check_context(group[i], 1, board.queues[group[i]].tail, board.queues[group[i]].head_line << 6);
