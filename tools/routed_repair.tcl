@@ -2,4 +2,7 @@
 # routing, which undoes a round that makes things worse. Hold is aimed 5 ps above zero, since sign-off's
 # extraction reads a few ps apart from the router's.
 define_process_corner -ext_model_index 0 X
-repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+if {![info exists ::routed_hold_args]} {
+  set ::routed_hold_args {}
+}
+repair_routed_timing -hold_margin 5 -hold_args $::routed_hold_args -extract_args [list -ext_model_file $::env(RCX_RULES)]

@@ -27,7 +27,7 @@ endef
 
 # layout runs through the flow scripts with the router as its OpenROAD
 LAYOUT_VARIABLES := OPENROAD_EXE=$(LAYOUT) LAYOUT_SETTINGS_TCL=$(CURDIR)/tools/layout_settings.tcl \
-  ROUTED_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl UPPER_LAYER_NETS_TCL=$(CURDIR)/tools/upper_layer_nets.tcl
+  ROUTED_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl HOLD_REPAIR_TCL=$(CURDIR)/tools/hold_repair.tcl UPPER_LAYER_NETS_TCL=$(CURDIR)/tools/upper_layer_nets.tcl
 
 versions:
 	@$(SYNTHESIS) --version
