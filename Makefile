@@ -121,7 +121,7 @@ $(BUILD)/%/placed.def: $(BUILD)/%/stamps/placed
 	  TIMING_STAGE=3_place TIMING_REPORT=$(abspath $(BUILD))/$*/reports/place_timing.rpt
 
 # clock tree, routing and the finished layout
-CTS_INPUTS = flow/$*.mk flow/common.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl $($*_CTS_INPUTS) $($*_SDC)
+CTS_INPUTS = flow/$*.mk flow/common.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl tools/hold_repair.tcl $($*_CTS_INPUTS) $($*_SDC)
 rbp_top_CTS_INPUTS := flow/merge_loop.tcl
 
 $(BUILD)/%/stamps/cts: FORCE $(BUILD)/%/placed.def
@@ -132,7 +132,7 @@ $(BUILD)/%/cts.def: $(BUILD)/%/stamps/cts
 	$(call write_def,$(call results,$*)/4_cts.odb,$@)
 
 $(BUILD)/%/stamps/route: FORCE $(BUILD)/%/cts.def
-	@$(call stamp,$(call results,$*)/4_cts.odb flow/$*.mk flow/common.mk flow/hooks/pre_fillcell.tcl tools/routed_repair.tcl,)
+	@$(call stamp,$(call results,$*)/4_cts.odb flow/$*.mk flow/common.mk flow/hooks/pre_global_route.tcl flow/hooks/pre_fillcell.tcl tools/hold_repair.tcl tools/routed_repair.tcl,)
 
 $(BUILD)/%/routed.def: $(BUILD)/%/stamps/route
 	$(call orfs,$*) do-route

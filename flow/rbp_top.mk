@@ -39,6 +39,11 @@ export GPL_KEEP_OVERFLOW = 0
 # The channels are sized at 30% logic density for routing, so the placer spreads the logic to fill them.
 export PLACE_DENSITY = 0.40
 
+# Hold repair mends only the ends under the margin. Its default also pads ends that meet it narrowly, which
+# on global routes took 4,709 delay cells against 694 ends under the 10 ps margin, most of them on scan links.
+export HOLD_PADDING = 0
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
+
 # routing
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 

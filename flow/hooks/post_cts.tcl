@@ -29,6 +29,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # of a BUFx2 for its area.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
+if {[info exists ::env(HOLD_PADDING)] && !$::env(HOLD_PADDING)} {
+  source $::env(HOLD_REPAIR_TCL)
+}
+
 estimate_parasitics -placement
 if {[info exists ::env(MERGE_LOOP_REGISTERS)]} {
   source $::env(FLOW_DIR)/merge_loop.tcl

@@ -17,6 +17,9 @@ if {[info exists ::env(SHIFT_HOLD_INPUTS)]} {
 }
 
 # Slew, capacitance, hold and setup on extracted wires, with the changes routed, by the tools' own script
+if {[info exists ::env(HOLD_PADDING)] && !$::env(HOLD_PADDING)} {
+  source $::env(HOLD_REPAIR_TCL)
+}
 if {[info exists ::env(ROUTED_REPAIR_TCL)]} {
   source $::env(ROUTED_REPAIR_TCL)
 }
