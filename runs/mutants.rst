@@ -63,8 +63,40 @@ met):
         note: survivor 18 (all): rtl/port/snapshot_crossing.sv:36: ... u_port2.u_ring.u_core_counters.held
 
 Survivor 16 was caught in the release draw all the same, and survivor 4, which
-the testbench branch's draw caught, survived the merged bench; it is not yet
-analysed. The item stays open in ``signoff/pending``.
+the testbench branch's draw caught, survived the merged bench.
+
+Survivor 4: the release buffer's fourth entry
+---------------------------------------------
+
+Survivor 4 inverts bit 1 of the constant 3 in the free-space tracker's merge
+index, so a release that meets its queue's head in entry 3 of the release
+buffer is written into entry 1. Entry 3 then keeps the older head, and entry 1,
+if it holds another queue, takes this queue's head. The fault shows at the
+pins as a wrong head in the queue's context, which the ``releases`` run reads
+back over the ring after each burst.
+
+We put the fault into a copy of the RTL by hand and traced the buffer in that
+run. Entry 3 is filled only when entries 0 to 2 are all waiting, and the
+lowest entry drains first, so it fills last and drains last. The run's
+redirected merges (88 of them) all came in the release flood, where every
+release repeats the head already released and changes nothing, or in the
+rounds that advance the heads one line at a time, where a later release of
+the same queue wrote the right head again before the run read it. The burst
+of four releases and a repeat never reached entry 3: the allocator leaves the
+head macro free in every other cycle, so the buffer drained one entry in two
+cycles while it filled one a cycle.
+
+The test now ends with four bursts of five rounds over the four queues, in
+consecutive cycles, each release one line past its queue's last, and reads
+every head after each burst (commit c275dc5). The queue whose release lands in
+entry 3 gets its next release while the entry waits, and that release is the
+queue's last in the burst only in the final round. On the RTL with the fault
+the run failed at six of six bench seeds (random starts 0 to 2): three at the
+new rounds, one at the earlier bursts and two in the run's first part, whose
+timing the 16 messages a queue (8 before) shift. Without the fault the run
+passed at the same seeds, in 49 us of simulation against 43. A variant of three
+rounds missed the fault at one of five seeds, where entry 3 was filled only by
+the last round's releases.
 
 .. list-table::
    :header-rows: 1

@@ -33,3 +33,5 @@ top-26,rbp_top,ec7442f,final (exp3-9),69293,+0.036,0.000,+0.010,7 (global; 0 aft
 top-28,rbp_top,71b39b8+density,final (exp5),,+0.046,0.000,+0.004,1 (global; 0 after detailed route),0,11888,closure_2.rst
 port-10,rbp_port,71b39b8,sign-off (release 1.0),15556,+0.035,0.000,+0.011,not read,0 (sign-off drc),2511,release_1_0.rst
 top-29,rbp_top,71b39b8,sign-off (release 1.0),74739,+0.028,0.000,+0.010,not read,0 (sign-off drc),11911,release_1_0.rst
+top-30,rbp_top,c275dc5+hold margin 5,final (rec_r1),,,,,,,,closure_3.rst
+top-31,rbp_top,5a215cb,final (rec_r2),69428,+0.027,0.000,+0.005,not read,not read,11504,closure_3.rst
