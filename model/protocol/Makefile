@@ -27,8 +27,11 @@ $(MODEL_BUILD):
 $(eval $(call model_run,allocation,allocation,))
 $(eval $(call model_run,merge_pipeline,merge_pipeline,))
 $(eval $(call model_run,merge_pipeline_flood,merge_pipeline,s/^  FLOOD : 0;/  FLOOD : 1;/))
-HELD_RUN := s/^  HELD : 0;/  HELD : 1;/; s/^  FRAMES : 2;/  FRAMES : 1;/
+$(eval $(call model_run,merge_pipeline_flood3,merge_pipeline,s/^  FLOOD : 0;/  FLOOD : 1;/; s/^  QUEUES : 2;/  QUEUES : 3;/))
+$(eval $(call model_run,merge_pipeline_flood4,merge_pipeline,s/^  FLOOD : 0;/  FLOOD : 1;/; s/^  QUEUES : 2;/  QUEUES : 4;/))
+HELD_RUN := s/^  HELD : 0;/  HELD : 1;/; s/^  FRAMES : 2;/  FRAMES : 1;/; s/^  SNOOPS : 1;/  SNOOPS : 0;/
 $(eval $(call model_run,merge_pipeline_held,merge_pipeline,$(HELD_RUN)))
+$(eval $(call model_run,merge_pipeline_held_snoop,merge_pipeline,s/^  HELD : 0;/  HELD : 1;/; s/^  FRAMES : 2;/  FRAMES : 0;/))
 
 # one rule of the plan taken away at a time; each must fail
 $(eval $(call model_run,bad_order,allocation,s/^  ORDER_RULE : 1;/  ORDER_RULE : 0;/))
@@ -43,8 +46,12 @@ $(eval $(call model_run,bad_new_tail_bypass,merge_pipeline,s/^  NEW_TAIL_BYPASS 
 $(eval $(call model_run,bad_snoop_spacing,merge_pipeline,s/^  FLOOD : 0;/  FLOOD : 1;/; s/^  SNOOP_SPACING : 1;/  SNOOP_SPACING : 0;/))
 $(eval $(call model_run,bad_held_next_pop,merge_pipeline,$(HELD_RUN); s/^  HOLD_BEFORE_NEXT_TO_LAST : 1;/  HOLD_BEFORE_NEXT_TO_LAST : 0;/))
 $(eval $(call model_run,bad_held_capture,merge_pipeline,$(HELD_RUN); s/^  CAPTURE_AT_POP_7 : 1;/  CAPTURE_AT_POP_7 : 0;/))
+$(eval $(call model_run,bad_held_last_pop,merge_pipeline,$(HELD_RUN); s/^  HOLD_NOT_LAST_POP : 1;/  HOLD_NOT_LAST_POP : 0;/))
+$(eval $(call model_run,bad_held_plain_tail,merge_pipeline,$(HELD_RUN); s/^  HOLD_AFTER_PLAIN_NEW_TAIL : 1;/  HOLD_AFTER_PLAIN_NEW_TAIL : 0;/))
+$(eval $(call model_run,bad_priority_each_cycle,merge_pipeline,s/^  FLOOD : 0;/  FLOOD : 1;/; s/^  QUEUES : 2;/  QUEUES : 4;/; s/^  PRIORITY_ON_SERVICE : 1;/  PRIORITY_ON_SERVICE : 0;/))
 
-PASS_RUNS := allocation merge_pipeline merge_pipeline_flood merge_pipeline_held
+PASS_RUNS := allocation merge_pipeline merge_pipeline_flood merge_pipeline_flood3 merge_pipeline_flood4 \
+             merge_pipeline_held merge_pipeline_held_snoop
 
 check: $(addprefix $(MODEL_BUILD)/,$(PASS_RUNS))
 	@set -e; for run in $(PASS_RUNS); do \
@@ -70,7 +77,8 @@ endef
 ORDER_ERRORS := merge does not match the staged line|new line would overwrite staged bytes|tail update out of allocation order|tail update covers bytes not yet written
 
 BAD_RUNS := bad_order bad_last_pop bad_hold bad_ready bad_abort bad_length bad_empty \
-            bad_merge_bypass bad_new_tail_bypass bad_snoop_spacing bad_held_next_pop bad_held_capture
+            bad_merge_bypass bad_new_tail_bypass bad_snoop_spacing bad_held_next_pop bad_held_capture \
+            bad_held_last_pop bad_held_plain_tail bad_priority_each_cycle
 
 check-bad: $(addprefix $(MODEL_BUILD)/,$(BAD_RUNS))
 	$(call expect_failure,bad_order,$(ORDER_ERRORS))
@@ -85,3 +93,6 @@ check-bad: $(addprefix $(MODEL_BUILD)/,$(BAD_RUNS))
 	$(call expect_failure,bad_snoop_spacing,merge waited past its bound)
 	$(call expect_failure,bad_held_next_pop,held line will never be joined)
 	$(call expect_failure,bad_held_capture,completing write took another record for its own bytes)
+	$(call expect_failure,bad_held_last_pop,tail update covers bytes not yet written|tail update out of allocation order)
+	$(call expect_failure,bad_held_plain_tail,merge did not see the latest bytes of its line)
+	$(call expect_failure,bad_priority_each_cycle,merge waited past its bound)

@@ -1,13 +1,15 @@
 -- One staging bank's frame, cycle by cycle
 
 const
+  -- one queue a port; only the flood run takes more than two
   QUEUES : 2;
   LINE_BYTES : 4;
   LINE_RANGE : 2;
   SLOTS : 12;
 
-  -- work offered in one run; with FLOOD set, both ports offer a new tail and
-  -- the mesh a snoop whenever they can, for ever
+  -- work offered in one run (the other queue's frames in the held-line
+  -- runs); with FLOOD set, every port offers a new tail and the mesh a
+  -- snoop whenever they can, for ever
   FRAMES : 2;
   SNOOPS : 1;
   FLOOD : 0;
@@ -16,12 +18,17 @@ const
   READ_EARLY : 8;
   READ_LATE : 9;
 
-  -- longest wait of a pop for its read edge
-  MERGE_WAIT_LIMIT : 6;
+  -- longest wait of a pop for its read edge, with every port on one bank
+  MERGE_WAIT_LIMIT : 4 * (QUEUES - 1) + 2;
+
+  -- last pop to its tail update
+  TAIL_DELAY : 14;
 
   -- With HELD set, one queue is shared by two ports: message A on port 0
-  -- ends in a plain new tail of one byte, and the next message B on port 1
-  -- completes the line. Both ports' records run through the top's input
+  -- ends in line L, and the next message B on port 1 completes L. A's last
+  -- pop is either a plain new tail of one byte or a one-byte merge into its
+  -- own first line behind a byte staged before it, and B's completing pop
+  -- may be its last. Both ports' records run through the top's input
   -- registers, B's completing pop may be held, and A's last pop joins it.
   HELD : 0;
 
@@ -31,9 +38,15 @@ const
   SNOOP_SPACING : 1;
   -- a pop is held only while the predecessor's next pop is not its last
   HOLD_BEFORE_NEXT_TO_LAST : 1;
+  -- a pop is held only if it is not its message's last pop
+  HOLD_NOT_LAST_POP : 1;
+  -- a pop is held only if the predecessor ends in a plain new tail
+  HOLD_AFTER_PLAIN_NEW_TAIL : 1;
   -- the record register takes a pop's own record at the end of pop cycle 7,
   -- before a read at pop + 9
   CAPTURE_AT_POP_7 : 1;
+  -- the rotating priority moves on when it serves a port, not every cycle
+  PRIORITY_ON_SERVICE : 1;
 
 type
   queue_t : scalarset(QUEUES);
@@ -121,7 +134,8 @@ var
 
   -- scheduler
   pending : array [queue_t] of pending_t;
-  priority : queue_t;
+  -- rotating priority, the queue served last at the back
+  order : array [0..QUEUES - 1] of queue_t;
   snoop_waiting : boolean;
   snoop_spacing : 0..3;
   snoop : snoop_t;
@@ -134,10 +148,12 @@ var
   merged : array [queue_t] of line_state_t;
   lag : array [queue_t] of 0..3;
 
-  -- held-line scenario: A's pops left (2 for more than one), B's progress,
-  -- each port's records on their way to the top's input register, the
-  -- input registers and port 1's held-line register
+  -- held-line scenario: A's kind of last pop, its pops left (2 for more
+  -- than one) and edges since its last pop, B's progress, each port's
+  -- records on their way to the top's input register, the input registers
+  -- and port 1's held-line register
   shared : queue_t;
+  a_plain : boolean;
   a_left : a_left_t;
   a_age : 0..2;
   a_joined : boolean;
@@ -152,6 +168,12 @@ var
   held_valid : boolean;
   held_due : 0..READ_EARLY + 1;
   followed : boolean;
+
+  -- B's tail update when its completing pop is its last: edges until it
+  -- leaves (0 once sent), and whether A's last pop was decided before
+  b_last : boolean;
+  b_update : 0..TAIL_DELAY + 1;
+  b_after_a : boolean;
 
 function Same(a : line_state_t; b : line_state_t) : boolean;
 begin
@@ -258,6 +280,14 @@ begin
   records[p][READ_EARLY - 1] := r;
 end;
 
+-- B's last pop is decided; its tail update leaves at pop + 14, one edge
+-- more than that from the deciding edge
+procedure TailUpdate();
+begin
+  b_update := TAIL_DELAY + 1;
+  b_after_a := a_left = 0;
+end;
+
 procedure Issue(q : queue_t);
 var w : work_t;
 var at : slot_index_t;
@@ -266,18 +296,19 @@ begin
   undefine w;
   w.kind := pending[q].kind;
   w.queue := q;
+  cover FLOOD = 0 | pending[q].wait = MERGE_WAIT_LIMIT "pop after the longest wait for its read edge";
   -- A's last pop joins only a hold decided at an earlier edge
   if pending[q].a_last then
     w.late := at = READ_LATE;
     if join_known then
       w.kind := COMPLETE_WRITE;
       a_joined := true;
-    else
-      w.kind := NEW_TAIL;
     end;
     a_left := 0;
     a_age := 0;
     Send(0, A_LAST);
+  elsif HELD = 1 & q = shared & b_last then
+    TailUpdate();
   end;
   if w.kind = MERGE | w.kind = NEW_TAIL then
     w.count := pending[q].count;
@@ -320,9 +351,6 @@ end;
 -- a choice is legal for the bytes the scheduler has issued so far
 function Legal(q : queue_t; c : choice_t) : boolean;
 begin
-  if FLOOD = 1 then
-    return c = NONE | c = NEW_TAIL_ONE;
-  end;
   switch c
   case NONE:
     return true;
@@ -337,7 +365,10 @@ end;
 
 -- One queue starts with a byte staged and the other with none, as earlier
 -- traffic would have left them, so that two frames a queue reach every
--- pair of frame kinds.
+-- pair of frame kinds. The held-line run shares the empty queue when A
+-- ends in a plain new tail and the other one when A merges behind the
+-- staged byte.
+ruleset plain : boolean do
 startstate "traffic under way"
 var n : 0..QUEUES;
 begin
@@ -381,17 +412,20 @@ begin
     frames_left[q] := FRAMES;
   end;
   snoops_left := SNOOPS;
+  n := 0;
   for q : queue_t do
-    priority := q;
+    order[QUEUES - 1 - n] := q;
+    n := n + 1;
   end;
   snoop_waiting := false;
   snoop_spacing := 0;
   undefine snoop;
 
   undefine shared;
+  a_plain := plain | HELD = 0;
   if HELD = 1 then
     for q : queue_t do
-      if table[q].fill = 0 then
+      if (table[q].fill = 0) = a_plain then
         shared := q;
       end;
     end;
@@ -414,28 +448,27 @@ begin
   held_valid := false;
   held_due := 0;
   followed := false;
+  b_last := false;
+  b_update := 0;
+  b_after_a := false;
 end;
-
-function Other(q : queue_t) : queue_t;
-var other : queue_t;
-begin
-  for r : queue_t do
-    if r != q then
-      other := r;
-    end;
-  end;
-  return other;
-end;
+endruleset;
 
 function Allowed(q : queue_t; c : choice_t) : boolean;
 begin
   return c = NONE | !(HELD = 1 & q = shared) & !pending[q].valid & frames_left[q] > 0 & Legal(q, c);
 end;
 
--- B's completing pop may be held while A's last pop is still to come and,
--- as planned, not A's next pop
-function Holdable() : boolean;
+-- B's completing pop may be held if it is not B's last pop, A's last pop
+-- will be a plain new tail, and that pop is still to come and not A's next
+function Holdable(last : boolean) : boolean;
 begin
+  if HOLD_NOT_LAST_POP = 1 & last then
+    return false;
+  end;
+  if HOLD_AFTER_PLAIN_NEW_TAIL = 1 & !a_plain then
+    return false;
+  end;
   if HOLD_BEFORE_NEXT_TO_LAST = 1 then
     return a_left = 2;
   end;
@@ -444,10 +477,10 @@ end;
 
 -- One pop of the shared queue's two ports per edge: 1 the pop of A whose
 -- next is its last, 2 A's last pop, 3 the first pop of port 0's next
--- message, on another queue, 4 B's completing pop, held or merged, and 5 a
--- later pop of port 1. A's earlier pops need nothing and change nothing
--- here.
-function PortMove(m : 0..5 * HELD) : boolean;
+-- message, on another queue, 4 B's completing pop, held or merged, when it
+-- is not B's last, 5 the same when it is, and 6 a later pop of port 1. A's
+-- earlier pops need nothing and change nothing here.
+function PortMove(m : 0..6 * HELD) : boolean;
 begin
   switch m
   case 0:
@@ -458,9 +491,9 @@ begin
     return HELD = 1 & a_left = 1 & !pending[shared].valid;
   case 3:
     return HELD = 1 & a_left = 0 & !next_pop_done;
-  case 4:
+  case 4, 5:
     return HELD = 1 & b_state = B_BEFORE
-           & (Holdable() | a_left = 0 & !pending[shared].valid);
+           & (Holdable(m = 5) | a_left = 0 & !pending[shared].valid);
   else
     return HELD = 1 & b_state != B_BEFORE & !b_more;
   end;
@@ -476,17 +509,19 @@ end;
 
 -- One rule is one clock edge. The choices are the work that the ports and
 -- the mesh offer in the cycle after it: a pop for the queue that has the
--- rotating priority, a pop for the other queue, and a snoop.
-ruleset first : choice_t; second : choice_t; asked : 0..2 * (1 - HELD); back : 0..1 - HELD;
-        move : 0..5 * HELD do
+-- rotating priority, a pop for the other queue, and a snoop for the queue
+-- at place asked - 1 of the priority. Under the flood the pops are no
+-- choice, and the snoops in the held-line run are for the shared queue.
+ruleset first : choice_t; second : choice_t; asked : 0..(SNOOPS > 0 ? QUEUES : 0);
+        back : 0..(SNOOPS > 0 ? 1 : 0); move : 0..6 * HELD do
   rule "clock edge"
-    Allowed(priority, first) & Allowed(Other(priority), second)
+    (asked > 0 | back = 0) & (asked = 0 | snoops_left > 0 & snoop_spacing = 0)
+    & (HELD = 0 | asked = 0 | order[asked - 1] = shared)
     & PortMove(move)
-    & (asked > 0 | back = 0) & (asked = 0 | snoops_left > 0 & snoop_spacing = 0)
     & (FLOOD = 0
-       | (first = NEW_TAIL_ONE) = !pending[priority].valid
-         & (second = NEW_TAIL_ONE) = !pending[Other(priority)].valid
-         & (asked > 0) = (snoop_spacing = 0) & back = 0)
+       & Allowed(order[0], first) & Allowed(order[1], second)
+       | FLOOD = 1
+       & first = NONE & second = NONE & (asked > 0) = (snoop_spacing = 0) & back = 0)
   ==>
   var old_output : slot_t;
   var old_output_data : line_state_t;
@@ -502,15 +537,20 @@ ruleset first : choice_t; second : choice_t; asked : 0..2 * (1 - HELD); back : 0
   var at : 0..SLOTS;
   var first_queue : queue_t;
   var second_queue : queue_t;
+  var idle : array [queue_t] of boolean;
+  var served : 0..QUEUES;
+  var snooped : queue_t;
   var hit : boolean;
   var hold : boolean;
   var joined_late : boolean;
   var joined_early : boolean;
+  var b_sent : boolean;
   begin
     -- B's hold is decided on the state before this edge
-    hold := HELD = 1 & Holdable();
+    hold := HELD = 1 & Holdable(move = 5);
     joined_late := false;
     joined_early := false;
+    b_sent := false;
     old_output := output;
     old_output_data := output_data;
     old_merge := merge;
@@ -520,8 +560,14 @@ ruleset first : choice_t; second : choice_t; asked : 0..2 * (1 - HELD); back : 0
       old_merge_kind := merge_kind;
     end;
     old_new_tail := new_tail;
-    first_queue := priority;
-    second_queue := Other(priority);
+    first_queue := order[0];
+    second_queue := order[1];
+    for r : queue_t do
+      idle[r] := !pending[r].valid;
+    end;
+    if asked > 0 then
+      snooped := order[asked - 1];
+    end;
 
     if HELD = 1 then
       -- A completing write's record register joins A's own record from port
@@ -576,10 +622,27 @@ ruleset first : choice_t; second : choice_t; asked : 0..2 * (1 - HELD); back : 0
 
       join_known := join_known | join_next;
       join_next := false;
+
       if a_left = 0 & a_age < 2 then
         a_age := a_age + 1;
       end;
+
+      -- B's tail update. L is line 0 of the shared queue, and A's tail
+      -- update leaves as long after A's last pop as B's does after B's.
+      b_sent := b_update = 1;
+      if b_sent then
+        if issued[shared].line = 0 | lag[shared] > 0 then
+          error "tail update covers bytes not yet written";
+        end;
+        if !b_after_a then
+          error "tail update out of allocation order";
+        end;
+      end;
+      if b_update > 0 then
+        b_update := b_update - 1;
+      end;
     end;
+    cover HELD = 0 | b_sent "tail update of a B whose completing pop was its last";
     cover HELD = 0 | joined_late "join read at pop + 9 with its port's next record already in";
     cover HELD = 0 | joined_early "join read at pop + 8 with its port's next record right behind";
 
@@ -608,7 +671,12 @@ ruleset first : choice_t; second : choice_t; asked : 0..2 * (1 - HELD); back : 0
             base := old_merge;
           end;
         end;
-        if f.kind != NEW_TAIL & f.kind != COMPLETE_WRITE & !Same(base, merged[q]) then
+        -- A completing write reads nothing, and its records carry the line
+        -- from A's first byte in it on.
+        if f.kind = COMPLETE_WRITE then
+          Empty(base, f.line);
+        end;
+        if f.kind != NEW_TAIL & !Same(base, merged[q]) then
           error "merge did not see the latest bytes of its line";
         end;
         cover FLOOD = 1 | HELD = 1 | f.kind = COMPLETE_WRITE & old_merge_fresh & old_merge_queue = q
@@ -619,10 +687,10 @@ ruleset first : choice_t; second : choice_t; asked : 0..2 * (1 - HELD); back : 0
         cover FLOOD = 1 | f.kind != NEW_TAIL & old_merge_fresh & old_merge_queue = q
                           & old_merge_kind = NEW_TAIL
           "merge right behind a new tail";
-        cover FLOOD = 1 | HELD = 1 | f.kind != NEW_TAIL & old_merge_fresh & old_merge_queue = q
+        cover FLOOD = 1 | f.kind != NEW_TAIL & old_merge_fresh & old_merge_queue = q
                           & old_merge_kind = MERGE
           "merge right behind a merge";
-        cover FLOOD = 1 | old_merge_fresh & old_merge_queue != q
+        cover FLOOD = 1 | FRAMES = 0 | old_merge_fresh & old_merge_queue != q
           "frame right behind another queue's frame";
 
         switch f.kind
@@ -673,13 +741,15 @@ ruleset first : choice_t; second : choice_t; asked : 0..2 * (1 - HELD); back : 0
         end;
       end;
 
-      -- The held-line run takes no snoops.
-      cover HELD = 1 | old_output.use = SNOOP & hit "snoop hits a staged line";
-      cover FLOOD = 1 | HELD = 1 | old_output.use = SNOOP & !hit & old_output.snoop.left
+      cover SNOOPS = 0 | old_output.use = SNOOP & hit "snoop hits a staged line";
+      cover FLOOD = 1 | SNOOPS = 0 | old_output.use = SNOOP & !hit & old_output.snoop.left
         "snoop misses a line that left east";
+      cover HELD = 0 | SNOOPS = 0 | old_output.use = SNOOP & old_output.snoop.queue = shared
+                       & b_state = B_HELD_POP & !a_joined
+        "snoop of the shared queue while B's bytes are held";
 
       -- read edge
-      cover HELD = 1 | slot[0].use = SNOOP & old_output.use = FRAME
+      cover SNOOPS = 0 | slot[0].use = SNOOP & old_output.use = FRAME
             & old_output.frame.queue = slot[0].snoop.queue
         "snoop reads between a frame's read and its write";
       undefine output;
@@ -725,7 +795,7 @@ ruleset first : choice_t; second : choice_t; asked : 0..2 * (1 - HELD); back : 0
     -- A snoop taken at the last edge reads at the even edge just beyond
     -- the latest one a pop can reserve now, so it goes ahead of every new
     -- reservation and its response comes a fixed time after it was taken.
-    cover HELD = 1 | snoop_waiting & slot[ReadSlot()].use = FRAME "snoop edge right behind a frame";
+    cover SNOOPS = 0 | snoop_waiting & slot[ReadSlot()].use = FRAME "snoop edge right behind a frame";
     if snoop_waiting then
       at := ReadSlot() + 2;
       if slot[at].use != FREE then
@@ -745,21 +815,28 @@ ruleset first : choice_t; second : choice_t; asked : 0..2 * (1 - HELD); back : 0
 
     -- pops, rotating priority on the shared read edge
     at := ReadSlot();
-    if pending[first_queue].valid then
-      if slot[at].use = FREE then
-        Issue(first_queue);
-        priority := second_queue;
-      else
-        Refuse(first_queue);
+    served := QUEUES;
+    for i := 0 to QUEUES - 1 do
+      if pending[order[i]].valid then
+        if slot[at].use = FREE then
+          Issue(order[i]);
+          served := i;
+        else
+          Refuse(order[i]);
+        end;
       end;
     end;
-    if pending[second_queue].valid then
-      if slot[at].use = FREE then
-        Issue(second_queue);
-        priority := first_queue;
-      else
-        Refuse(second_queue);
+    if PRIORITY_ON_SERVICE = 0 then
+      served := 0;
+    end;
+    if served < QUEUES then
+      q := order[served];
+      for i := 0 to QUEUES - 2 do
+        if i >= served then
+          order[i] := order[i + 1];
+        end;
       end;
+      order[QUEUES - 1] := q;
     end;
 
     -- new work, taken at this edge
@@ -769,6 +846,13 @@ ruleset first : choice_t; second : choice_t; asked : 0..2 * (1 - HELD); back : 0
     if second != NONE then
       Offer(second_queue, second);
     end;
+    if FLOOD = 1 then
+      for r : queue_t do
+        if idle[r] then
+          Offer(r, NEW_TAIL_ONE);
+        end;
+      end;
+    end;
     -- the two ports of the shared queue
     switch move
     case 1:
@@ -777,7 +861,11 @@ ruleset first : choice_t; second : choice_t; asked : 0..2 * (1 - HELD); back : 0
     case 2:
       pending[shared].valid := true;
       pending[shared].wait := 0;
-      pending[shared].kind := NEW_TAIL;
+      if a_plain then
+        pending[shared].kind := NEW_TAIL;
+      else
+        pending[shared].kind := MERGE;
+      end;
       pending[shared].count := 1;
       pending[shared].a_last := true;
     case 3:
@@ -785,12 +873,16 @@ ruleset first : choice_t; second : choice_t; asked : 0..2 * (1 - HELD); back : 0
       Send(0, OTHER);
       next_pop_done := true;
       followed := a_age = 1 & a_joined;
-    case 4:
+    case 4, 5:
+      b_last := move = 5;
       if hold then
         b_state := B_HELD_POP;
         Send(1, B_HELD);
         held_due := READ_EARLY + 1;
         join_next := true;
+        if b_last then
+          TailUpdate();
+        end;
       else
         b_state := B_MERGING;
         pending[shared].valid := true;
@@ -798,7 +890,7 @@ ruleset first : choice_t; second : choice_t; asked : 0..2 * (1 - HELD); back : 0
         pending[shared].kind := COMPLETE;
         pending[shared].a_last := false;
       end;
-    case 5:
+    case 6:
       Send(1, OTHER);
       b_more := true;
     end;
@@ -812,11 +904,7 @@ ruleset first : choice_t; second : choice_t; asked : 0..2 * (1 - HELD); back : 0
       if FLOOD = 0 then
         snoops_left := snoops_left - 1;
       end;
-      if asked = 1 then
-        q := first_queue;
-      else
-        q := second_queue;
-      end;
+      q := snooped;
       snoop_waiting := true;
       -- mesh_snp_ready stays low until the next snoop's edge is two
       -- read edges later, so snoops take at most every other read edge
