@@ -84,7 +84,7 @@ covered only by the plan.
      - Snoops to one bank could take every read edge and keep a waiting merge out for ever.
      - serious
      - While a merge waits, snoops take at most every other read edge, and ``mesh_snp_ready`` holds further snoops back.
-     - +test=snoops, the merge pipeline model (flood run)
+     - +test=snoops, the merge pipeline model (flood runs of two, three and four ports)
    * - S3
      - After a completing merge with spill, the bypass gave the next merge to the same queue the completed line instead of the new tail.
      - serious
@@ -182,12 +182,12 @@ serious, O5 and O6 minor.
      - With the read at pop + 9, a join that took its own bytes from the top input register at the read edge would find the record of the port's next pop there, and no model held the held-line registers.
      - serious
      - None in the RTL, which loads every record register at the end of pop cycle 7, one edge before a read at pop + 9. The specification said "at the read edge" and now gives the edge. The merge pipeline model now carries the top input registers and the held-line registers. Loading at the read edge fails in it, and so does a hold allowed when the predecessor's next pop is its last.
-     - top datapath unit test (+test=order: joins in both alignments followed at once by the port's next pop, and a hold refused beside a last pop), the merge pipeline model's held-line run and its two bad variants
+     - top datapath unit test (+test=order: joins in both alignments followed at once by the port's next pop, and a hold refused beside a last pop), the merge pipeline model's held-line runs (without and with a snoop) and its bad variants for the capture and the next pop
    * - O5
      - The six-cycle wait for a read edge under a snoop flood holds for two ports on one bank, not for three or four (10 and 14 cycles).
      - minor
      - The bound is stated as 4 (n - 1) + 2 cycles for n ports on one bank, in the throughput losses and in the interface document. It is derived, not run.
-     - the merge pipeline model's flood run, for two ports only
+     - the merge pipeline model's flood runs of two, three and four ports, with a priority that moves on when it serves a port. The pop scheduler's priority moves on every cycle, which fails the bound in the model and in the pop flood unit test, so the bound is open for the RTL.
    * - O6
      - A held line leaves 14 cycles after the predecessor's last pop, which can be many cycles after the successor's pop that completed it, against a rule counted from the completing pop.
      - minor

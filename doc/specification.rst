@@ -457,7 +457,9 @@ scheduler's losses, which are:
 
 * a pop that needs a frame loses two cycles when another port holds its read
   edge, and under a snoop flood up to 4 (n - 1) + 2 cycles with n ports on
-  one bank (6, 10 or 14),
+  one bank (6, 10 or 14) and one more where a port's pops that need a frame
+  come in consecutive cycles, as the merge pipeline model's flood runs show
+  for a priority that moves on only when it serves a port,
 * a line whose east window (pop + 12 to 14) is full waits a cycle,
 * a pop that needs a frame or the tail slot, in a message right behind the
   port's own previous message on the same queue, waits one cycle for the order
@@ -965,9 +967,13 @@ Both were brought to the order rule of "Pop scheduler" before its RTL.
 The protocol model covers the messages between ports, allocator, staging and
 mesh, where a message that a state does not expect is an error. The merge
 pipeline model covers one staging bank cycle by cycle, with its tables, its
-bypasses and the scheduler's reservation table. Its held-line run adds two
+bypasses and the scheduler's reservation table. Its held-line runs add two
 ports of one queue, each with its records on their way to the top input
-register, that register, and the held-line register of the later port.
+register, that register, the held-line register of the later port and the
+later message's tail update. The earlier message A ends in line L either in
+a plain new tail or in a merge into its own first line behind a byte staged
+before it, and B's pop that completes L may or may not be its last. Its
+flood runs put two, three or four ports on one bank.
 ``make model`` runs all of them.
 
 .. list-table:: Results (two threads)
@@ -986,17 +992,32 @@ register, that register, and the held-line register of the later port.
    * - merge pipeline model
      - one bank, 2 queues, two frames each (completing writes among them), one snoop
      - 3,670,042
-     - 172 s
+     - 105 s
      - no error, every cover reached
    * - merge pipeline model, flood
-     - both ports and the mesh offer work in every cycle they can, for ever
+     - two ports on one bank and the mesh offer work in every cycle they can, for ever
      - 129
      - under 1 s
-     - no error
+     - no error, a pop waits 6 cycles at most and that wait is reached
+   * - merge pipeline model, flood of three ports
+     - as above with three ports
+     - 697
+     - under 1 s
+     - no error, 10 cycles at most, reached
+   * - merge pipeline model, flood of four ports
+     - as above with four ports
+     - 2,577
+     - under 1 s
+     - no error, 14 cycles at most, reached
    * - merge pipeline model, held line
-     - one bank, a shared queue with A ending in a one-byte new tail on port 0 and B completing the line on port 1, port 0's next message popping after A, one frame on the other queue, no snoops
-     - 255,353
-     - 11 s
+     - one bank, a shared queue with A on port 0 ending in a one-byte new tail or a one-byte merge behind a staged byte, B on port 1 completing the line with its last pop or an earlier one, port 0's next message popping after A, one frame on the other queue, no snoops
+     - 653,109
+     - 28 s
+     - no error, every cover reached
+   * - merge pipeline model, held line with a snoop
+     - as above, with one snoop of the shared queue and no frame on the other queue
+     - 559,068
+     - 73 s
      - no error, every cover reached
 
 The protocol model checks ownership (a staged byte belongs to the message that
@@ -1011,14 +1032,20 @@ The merge pipeline model checks that every merge sees the latest bytes of its
 line, that the bank writes the merged line, that a completed line leaves east
 unchanged at read + 4, that a snoop never hits a line that left east before the
 snoop was taken, that a snoop's read edge is always free, and that a pop waits
-at most six cycles for its read edge. Its held-line run checks that a
-completing write joins A's own record with B's held line, that the held-line
-register is never loaded twice, and that a held line is always joined. It
-covers joins read at pop + 8 and at pop + 9 with port 0's next record right
-behind A's last one.
+at most 4 (n - 1) + 2 cycles for its read edge with n ports on the bank. A
+completing write reads nothing, so the bank must hold no byte of its line
+before it, and this is checked like any other merge. The held-line runs check
+that a completing write joins A's own record with B's held line, that the
+held-line register is never loaded twice, that a held line is always joined,
+and that B's tail update, when its completing pop is its last, leaves after
+A's and after L has gone east. They cover joins read at pop + 8 and at
+pop + 9 with port 0's next record right behind A's last one, B's tail update,
+B's merge right behind both kinds of A's last pop, and a snoop of the shared
+queue while B's bytes are held.
 
 Each rule of the plan was then taken away once, and the models found the
-failing case. Each of these is a testbench case.
+failing case. The last column gives the testbench run that takes the same
+case, where there is one.
 
 .. list-table::
    :header-rows: 1
@@ -1062,6 +1089,15 @@ failing case. Each of these is a testbench case.
    * - the record register loaded at the end of pop cycle 7
      - Loaded at the read edge instead, a completing write read at pop + 9 takes its own bytes from the record of port 0's next pop, made one cycle after A's last pop.
      - the top datapath unit test (+test=order, or +test=join alone)
+   * - a pop held only if it is not its message's last pop
+     - B's pop that completes L is also its last and is held. A's last pop comes later and joins it, so B's tail update, 14 cycles after the held pop, leaves while the completing write has not yet sent L east.
+     - none. The pop scheduler asserts that a last pop is made only after the last pops of every earlier message of its queue.
+   * - a pop held only if the predecessor ends in a plain new tail
+     - A's last pop merges into its own first line behind a byte staged before A, and B's completing pop is held. A's last pop then becomes a completing write, which reads nothing, and the line goes east without the staged byte.
+     - none. The pop scheduler asserts that a message whose successor's bytes are held ends in a plain new tail.
+   * - the rotating priority moves on when it serves a port
+     - With four ports on one bank under the flood, a priority that moves on every cycle instead is at the same port at every free read edge, which comes every four cycles. That port takes every free edge, and the others wait past the bound.
+     - the pop flood unit test, which fails on the RTL. The pop scheduler's priority (``first_port``) moves on every cycle, as in this run, and with two, three or four ports one of them takes every free read edge for the 2,000 cycles of the flood while the others get none.
 
 Writing the models needed these decisions, which the design follows:
 
@@ -1111,10 +1147,19 @@ datapath unit test only. The merge pipeline model leaves out the east-edge
 table of full lines, the tail-update slot and the clearing of a queue's fill,
 follows line pointers modulo 2, and starts from one state, with one queue
 holding one staged byte and the other none. Its ordinary run takes the join
-of a completing write as given. The held-line run follows records only as far
-as the join needs (A's last record, B's held record, any other), leaves out
-A's earlier pops, which need nothing of the bank, and takes no snoops, since a
-snoop never sees a held line. The held pop's other two conditions (B's
-completing pop is not its last, A's last pop is a plain new tail) are not
-taken away in any run. The flood run offers new tails only and does not
-follow the data.
+of a completing write as given. The held-line runs follow records only as far
+as the join needs (A's last record, B's held record, any other), and leave out
+A's earlier pops, which need nothing of the bank. Of the last pops that are
+not plain new tails they take only a merge into A's own first line. A last
+pop that sends a full line east through the port's line holder and spills
+into L would need the east-edge table, which the model leaves out, and a
+zero-length A has only one pop, which is its next, so its successor's pop is
+never held in any case. A held-line run with both the other queue's frame and a snoop did
+not finish in five minutes (over 4.8 million states, and 3.3 million with A
+a plain new tail only), so each of the two runs takes one of them. The flood
+runs offer new tails only and do not follow the data. A port in them offers
+its next pop in the cycle after its last one is decided, as a port of
+one-flit messages does with their headers. Where a port's pops that need a
+frame come in consecutive cycles, the longest wait is one cycle more than
+the bound of "Pop scheduler" (7, 11 and 15 cycles), as a trial of the flood
+runs with ports that offer at once showed.
