@@ -1,7 +1,7 @@
 -- One staging bank's frame, cycle by cycle
 
 const
-  -- one queue a port; only the flood run takes more than two
+  -- only the flood runs, with one queue a port, take more than two
   QUEUES : 2;
   LINE_BYTES : 4;
   LINE_RANGE : 2;
