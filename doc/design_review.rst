@@ -186,7 +186,7 @@ serious, O5 and O6 minor.
    * - O5
      - The six-cycle wait for a read edge under a snoop flood holds for two ports on one bank, not for three or four (10 and 14 cycles).
      - minor
-     - The bound is stated as 4 (n - 1) + 2 cycles for n ports on one bank, in the throughput losses and in the interface document. It is derived, not run.
+     - The bound is stated as 4 (n - 1) + 2 cycles for n ports on one bank, for a priority that moves on past each port it serves. The RTL's priority turns every cycle and misses it under a flood. A priority by service met it in the unit test but took the workload under 511.5 Gb/s at one of 48 seeds, so the item is open, as the specification and the interface document say.
      - the merge pipeline model's flood runs of two, three and four ports, with a priority that moves on when it serves a port. The pop scheduler's priority moves on every cycle, which fails the bound in the model and in the pop flood unit test, so the bound is open for the RTL.
    * - O6
      - A held line leaves 14 cycles after the predecessor's last pop, which can be many cycles after the successor's pop that completed it, against a rule counted from the completing pop.

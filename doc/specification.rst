@@ -302,7 +302,8 @@ queue), at most two per port not yet fully popped, and works out each pop's
 needs from it. A port announces each pop it can make with a ``sched_avail``
 pulse. The scheduler pops a port only when it has an announced pop and every
 need of that pop is reserved. Several ports may pop in one cycle. Where ports
-want the same read edge or east slot, a rotating priority decides.
+want the same read edge or east slot, a rotating priority decides. It turns
+every cycle.
 
 Two messages of one queue meet only where they share a line and in their tail
 updates, so only those wait for the order of allocation. Let A be a message
@@ -429,15 +430,24 @@ was taken, so that edge is always free. Its response therefore leaves the east
 edge a fixed time after the snoop was taken (the latency is given in the
 interface document, section "The mesh"), and responses keep their order. After
 each snoop, ``mesh_snp_ready`` stays low for two or three cycles, so snoops
-take at most every other read edge of a bank and merges are never starved. The
+take at most every other read edge of a bank and the bank's merges go on. The
 merge pipeline model shows that with this spacing a pop of either of two
 ports that want one bank waits at most six cycles for its read edge under a
 continuous flood of snoops, and that without it merges wait for ever (see
 "Protocol model findings"). Under the flood a bank has a free read edge every
-four cycles, and the rotating priority serves each port that wants it in
-turn, so with n ports on one bank the last one waits at most 4 (n - 1) + 2
-cycles: 6, 10 and 14 cycles for two, three and four ports. This bound is
-derived and has not been run in the model, whose flood run has two ports.
+four cycles. A priority that moves on past each port it serves gives that edge
+to each port that wants it in turn, so with n ports on one bank the last one
+waits at most 4 (n - 1) + 2 cycles (6, 10 and 14 cycles for two, three and
+four ports, one more where a port's pops that need a frame come in consecutive
+cycles), as the merge pipeline model's flood runs show. The RTL's priority
+turns every cycle, in step with the free edges, so it stands at the same port
+at every free edge, and that port takes them all while the others wait as
+long as the flood lasts. The pop flood unit test fails on it for two, three
+and four ports. This is open. A priority by service was tried in the RTL. It
+met 6, 10 and 14 cycles in the unit test, but the workload fell to
+511.33 Gb/s at one of 48 seeds (seed 47, 511.97 with the present priority),
+and to 511.46 and 511.33 with the priority moved only on pops that need a
+frame or only in cycles where a port that could pop lost, so it was not kept.
 
 Throughput
 ----------
@@ -459,7 +469,8 @@ scheduler's losses, which are:
   edge, and under a snoop flood up to 4 (n - 1) + 2 cycles with n ports on
   one bank (6, 10 or 14) and one more where a port's pops that need a frame
   come in consecutive cycles, as the merge pipeline model's flood runs show
-  for a priority that moves on only when it serves a port,
+  for a priority that moves on only when it serves a port (the RTL's turns
+  every cycle and has no such bound, see "Pop scheduler"),
 * a line whose east window (pop + 12 to 14) is full waits a cycle,
 * a pop that needs a frame or the tail slot, in a message right behind the
   port's own previous message on the same queue, waits one cycle for the order
@@ -822,6 +833,13 @@ Hold is the main risk, and each fix is planned at its cause.
   tree. The crossing between the sides is asynchronous and is bounded for
   setup only.
 * Scan crossings between trees get lockup latches.
+* A scan link from a flop to its chain neighbour is the shortest path in the
+  design. The chains are stitched by place before the tree is built, so the
+  neighbour may sit on a later leaf (28 to 37 ps later at the fast corner on
+  the links we read), and the link needs delay cells. The top's hold repair
+  mends only the ends under its 10 ps margin (5 ps on the routed layout) and
+  pads none that meet it, which took the top's hold cells from 9,001 to 3,698
+  (run record "Cells added after synthesis: hold padding at the top").
 * Nothing is ever added inside the merge loop. The layout keeps the loop's nets
   from every repair, and the flat timing check counts the delay cells inside it.
 
@@ -1097,7 +1115,7 @@ case, where there is one.
      - none. The pop scheduler asserts that a message whose successor's bytes are held ends in a plain new tail.
    * - the rotating priority moves on when it serves a port
      - With four ports on one bank under the flood, a priority that moves on every cycle instead is at the same port at every free read edge, which comes every four cycles. That port takes every free edge, and the others wait past the bound.
-     - the pop flood unit test, which fails on the RTL. The pop scheduler's priority (``first_port``) moves on every cycle, as in this run, and with two, three or four ports one of them takes every free read edge for the 2,000 cycles of the flood while the others get none.
+     - the pop flood unit test, which fails on the RTL. The pop scheduler's priority (``first_port``) moves on every cycle, as in this run, and with two, three or four ports one of them takes every free read edge for the 2,000 cycles of the flood while the others get none (open, see "Pop scheduler").
 
 Writing the models needed these decisions, which the design follows:
 
