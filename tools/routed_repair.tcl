@@ -5,4 +5,8 @@ define_process_corner -ext_model_index 0 X
 if {![info exists ::routed_hold_args]} {
   set ::routed_hold_args {}
 }
-repair_routed_timing -hold_margin 5 -hold_args $::routed_hold_args -extract_args [list -ext_model_file $::env(RCX_RULES)]
+set hold_margin 5
+if {[info exists ::env(ROUTED_HOLD_MARGIN)]} {
+  set hold_margin $::env(ROUTED_HOLD_MARGIN)
+}
+repair_routed_timing -hold_margin $hold_margin -hold_args $::routed_hold_args -extract_args [list -ext_model_file $::env(RCX_RULES)]
