@@ -42,6 +42,11 @@ export PLACE_DENSITY = 0.40
 # Hold repair mends only the ends under the margin. Its default also pads ends that meet it narrowly, which
 # on global routes took 4,709 delay cells against 694 ends under the 10 ps margin, most of them on scan links.
 export HOLD_PADDING = 0
+
+# The routed repair aims hold at 15 ps in place of 5. Without padding, the sign-off run's own extraction read
+# the fast corner's hold up to 11 ps below the layout's on ends under 15 ps, most of them scan links into the
+# line registers behind their clock gates, and one such end missed by 2.7 ps.
+export ROUTED_HOLD_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/pre_global_route.tcl
 
 # routing
