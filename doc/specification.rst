@@ -837,9 +837,12 @@ Hold is the main risk, and each fix is planned at its cause.
   design. The chains are stitched by place before the tree is built, so the
   neighbour may sit on a later leaf (28 to 37 ps later at the fast corner on
   the links we read), and the link needs delay cells. The top's hold repair
-  mends only the ends under its 10 ps margin (5 ps on the routed layout) and
-  pads none that meet it, which took the top's hold cells from 9,001 to 3,698
-  (run record "Cells added after synthesis: hold padding at the top").
+  mends only the ends under its margin and pads none that meet it, which took
+  the top's hold cells from 9,001 to 5,273. The margin is 10 ps after the tree
+  and on global routes, and 15 ps on the routed layout, because the sign-off
+  extraction reads hold on the gated line registers' scan links up to 11 ps
+  lower than the layout's own (run record "Cells added after synthesis: hold
+  padding at the top").
 * Nothing is ever added inside the merge loop. The layout keeps the loop's nets
   from every repair, and the flat timing check counts the delay cells inside it.
 

@@ -79,11 +79,44 @@ Attempts
        and in the routed repair
      - 3,305
      - 69,428
-     - kept
+     - every own check passed; the sign-off run of a68c5d2 (the same layout) failed hold by 2.7 ps
+   * - top-33 (trial ``rec_r3``, then af13f80)
+     - as top-31, with the routed repair aiming hold at 15 ps in place of 5 (``ROUTED_HOLD_MARGIN``)
+     - 4,880
+     - 71,003
+     - kept; the sign-off command's slack group passed alone (hold +2.8 ps)
 
 The hold repairs of 5a215cb put in 2,490 delay cells after the tree, 804 on
 global routes and 11 in the routed repair. The clean checkout of 5a215cb that
-the sign-off run rebuilt came out cell for cell the same.
+a sign-off run rebuilt came out cell for cell the same.
+
+Hold at sign-off
+----------------
+
+The sign-off run of a68c5d2, whose layouts are those of 5a215cb, failed the
+slack group at the fast corner in both modes:
+
+::
+
+  FAIL  slack        37 of 39 items passed, 1401 s
+  g_line[0].data[179]$_DFF_P_/SI   -0.0027 slack (VIOLATED)
+
+The end is a scan link from ``req_valid[0]`` into a line register behind its
+clock gate. The layout's own extraction, timed flat in the open timer with the
+same netlists and constraints, gives that end +5.4 ps. The capture clock
+arrives 227.0 ps after the pin there and 235.8 ps in the sign-off run, whose
+own extraction reads the gated branch's long nets slower. Over the 36,340 ends
+that both timers list, the sign-off run read hold 1.2 ps lower on average, and
+up to 11.1 ps lower on ends under 15 ps at sign-off (mostly scan links into
+the gated line registers). The hold padding had covered this difference at
+the release of 71b39b8 (sign-off +10.3 ps against +10.8 ps flat).
+
+The fix keeps the repair unpadded and aims the top's routed repair at 15 ps
+(af13f80), which covers the largest difference seen with 4 ps to spare. It
+added 1,586 delay cells in the routed repair. Alone, the command's slack group
+then passed on that layout, with hold +2.8 ps at a scan input port (timed
+against its input delay, so untouched by the difference), +7.8 ps at the worst
+register end, and setup +31.0 ps.
 
 .. list-table:: Top, before and after (own checks on the finished layouts)
    :header-rows: 1
@@ -91,44 +124,55 @@ the sign-off run rebuilt came out cell for cell the same.
    * - figure
      - c275dc5
      - 5a215cb
+     - af13f80
    * - cells routed
      - 74,763
      - 69,428
+     - 71,003
    * - added after synthesis
      - 24,561
      - 19,276
+     - 20,851
    * - cells of the hold repair (``make cell-growth``)
      - 9,001
      - 3,698
+     - 5,273
    * - hold buffers, share of cell area (own cell share check)
      - 8,610, 4.93%
      - 3,305, 1.80%
+     - 4,880, 2.58%
    * - hold buffers that drive only scan inputs
      - 6,636
      - 3,007
+     - not counted
    * - flat setup slack, slow corner
      - +45.6 ps
      - +27.2 ps
+     - +27.3 ps
    * - flat hold slack, fast corner, func and shift
      - +10.9 ps, +4.0 ps
      - +5.0 ps, +5.0 ps
+     - +5.0 ps, +5.0 ps (both at scan input ports)
    * - core_clk insertion at the top's last flop
      - 335.5 ps
+     - 334.7 ps
      - 334.7 ps
    * - core_clk skew over 32,357 flops
      - 46.1 ps
      - 45.3 ps
+     - 45.2 ps
 
 The worst setup path moved from the pop scheduler (+45.6 ps) to the tail
-macro's read into the allocator (+27.2 ps). Flat hold is now +5.0 ps at the
-fast corner in both modes, the routed repair's aim, where the padding had left
-+10.9 ps in functional mode.
+macro's read into the allocator (+27.2 ps). Flat hold reads +5.0 ps at the
+fast corner in both modes, at the scan input ports, which meet their own
+5 ps aim.
 
 Not done
 --------
 
 * The partition keeps the padding. Its layout was signed off before this
-  change, and its hold cells are 2.8% of its cell area.
+  change, its hold cells are 2.8% of its cell area, and a block's hold reads a
+  few ps lower inside the top than alone, which the padding covers.
 * The scan links' hold cells would go at their cause if the chains were
   stitched again after the tree, in the order of their clock arrival within
   each stretch of the chain. That was not tried.
