@@ -114,3 +114,17 @@ the last round's releases.
      - 25 of 30
      - 18 of 20
 
+
+With the release rounds in the bench, the draw at the top caught 26 of 30
+(survivors 2, 5, 12 and 18) and 17 of 20 in control logic (survivors 94, 95
+and 106), in CI's run of the sign-off command's function groups at af13f80:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 939 s
+
+The pending row of the top's mutant draw was taken out (a68c5d2), because the
+command fails a row under which nothing fails. Survivors 12 and 95 (the drop
+counters' carry) are still caught only by ``drop_counts``, which stays out of
+the command's list, and 2, 5, 18 and 94 change nothing at the top's pins, as
+above. 106 (a release buffer entry's queue match stuck at 0) was not analysed.
