@@ -12,8 +12,8 @@ Every figure here names the run that made it. The tables included from
 ``doc/tables`` are generated from the final layouts and name their commit.
 ``make hold-report`` and ``make integration-tables`` write them again, and
 ``make signoff`` runs both, so a new layout refreshes them. The layouts behind
-this version are those of release 1.0, commit 71b39b8, whose top is not signed
-off (see "Open items").
+this version are those of release 1.1, commit af13f80, on which both levels
+passed the sign-off command.
 
 Outline and pins
 ----------------
@@ -288,11 +288,11 @@ top (from the feed points to the partition pins and the top's own cells). At
 
 The drop grows with the square of the pitch. At 80 um the M7 segment would
 allow only 0.8 uW per um2, below the block's mean, and at 20 um it would use
-only a quarter of its share. The sign-off command's IR check of release 1.0 measured the top's drop from
-these feed points at 1.31% on VDD and 1.52% on VSS, of the 2% that the top may
-use, with 77.4 mW for the top from the workload's activity on its final
-netlist. The partition's own drop is in the release record
-(``runs/release_1_0.rst``).
+only a quarter of its share. The sign-off command's IR check of release 1.1 measured the top's drop from
+these feed points at 1.06% on VDD and 1.46% on VSS, of the 2% that the top may
+use, with 160.7 mW for the block from the workload's activity on its final
+netlist (each partition counted at its own run's 20.74 mW). The partition's own
+drop, 0.52%, is in the release record (``runs/release_1_1.rst``).
 
 Hand-off views
 --------------
@@ -330,12 +330,13 @@ and defaults to the current one.
 
 ``flow/handoff_manifest.py`` writes the manifest only when every view is
 there, the three Liberty views differ, and both SDC files hold nothing but SDC
-commands. On the layouts of release 1.0 all views were written, and both of the
-top's SDC files were read in the open timer, with the kit's Liberty, the
-partition's view and the top's netlist, without this repository's scripts and
-without a warning. The timing models leave out path exceptions that name
-``-through`` or ``-to`` points, so they may be tighter than the block itself
-(warning LPN-0006 of the layout tool).
+commands. On the layouts of release 1.1 all views were written and the
+manifest was made. On those of release 1.0 both of the top's SDC files were
+also read in the open timer, with the kit's Liberty, the partition's view and
+the top's netlist, without this repository's scripts and without a warning;
+that reading was not repeated for release 1.1. The timing models leave out path exceptions that name
+``-through`` or ``-to`` points, so they may be tighter than the block itself,
+as the layout tool warns when it writes them.
 
 Hold
 ----
@@ -348,9 +349,8 @@ writes from the final layouts.
 Open items
 ----------
 
-These items were open in release 1.0 (commit 71b39b8), each with the run that
-measured it. ``signoff/pending`` holds those that the sign-off command or the
-own checks report.
+Both levels of release 1.1 (commit af13f80) passed the sign-off command, and
+``signoff/pending`` holds no row. These items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -359,21 +359,15 @@ own checks report.
      - figure
      - target
      - run
-   * - the top's outline
-     - 252.88 x 393.93 um, 99,618 um2; the floorplan of commit f5f84f1 gives 250.07 x 393.93 um (98,511 um2) and
-       passed the own checks, but has had no sign-off run
-     - at most 99,500 um2
-     - release sign-off (goals); trial ``exp5``
-   * - the top's mutant draw
-     - 25 of 30 caught (survivors 2, 4, 5, 12, 18); 12 is caught by the bench's drop counter run, which the
-       command's list leaves out
-     - 26 of 30
-     - release sign-off (mutants)
-   * - the top's levels check
-     - failed because the top's run came before the partition's in ``make signoff``, which now runs the
-       partition first (commit 6ab7576)
-     - a run of each level's own has judged its GDS
-     - release sign-off (levels)
+   * - read edges of a staging bank under a continuous snoop flood
+     - one of several ports waiting for the bank takes every free read edge while the flood lasts; the pop
+       flood unit test fails for two, three and four ports
+     - each port within 4 (n - 1) + 2 cycles
+     - pop flood unit test; ``runs/pop_priority.rst``
+   * - cell count
+     - 133,227 routed (top 71,003, partition 15,556), 102,536 at synthesis
+     - about 109,000 in the requirements; the locked ceilings are met
+     - release sign-off, ``make cell-growth``
 
 Estimates
 ---------

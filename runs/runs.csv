@@ -37,3 +37,5 @@ top-30,rbp_top,c275dc5+hold margin 5,final (rec_r1),,,,,,,,closure_3.rst
 top-31,rbp_top,5a215cb,final (rec_r2),69428,+0.027,0.000,+0.005,not read,not read,11504,closure_3.rst
 top-32,rbp_top,a68c5d2+prio-1,final (rep),71175,+0.036,0.000,+0.003,not read,not read,11619,pop_priority.rst
 top-33,rbp_top,af13f80,final (rec_r3),71003,+0.027,0.000,+0.005,not read,not read,11596,closure_3.rst
+port-11,rbp_port,af13f80,sign-off (release 1.1),15556,+0.035,0.000,+0.011,not read,0 (sign-off drc),2511,release_1_1.rst
+top-34,rbp_top,af13f80,sign-off (release 1.1),71003,+0.031,0.000,+0.003,not read,0 (sign-off drc),11596,release_1_1.rst

@@ -14,16 +14,16 @@ rbp_port,synth_cells,12926
 rbp_port,timed_endpoints,18200
 rbp_port,wire_length_um,90183.9
 rbp_top,bench_rx_gbps,512
-rbp_top,cell_area_um2,11910.7
-rbp_top,core_area_um2,96842.2
-rbp_top,die_area_um2,99617.8
+rbp_top,cell_area_um2,11596.2
+rbp_top,core_area_um2,95748.2
+rbp_top,die_area_um2,98511.7
 rbp_top,excepted_endpoints,543
 rbp_top,exceptions,15
-rbp_top,hold_slack_ns,0.01029
+rbp_top,hold_slack_ns,0.002838
 rbp_top,max_delays_ns,6.8888
 rbp_top,period_ns,0.8888
-rbp_top,power_mw,77.4201
-rbp_top,setup_slack_ns,0.028007
+rbp_top,power_mw,160.692
+rbp_top,setup_slack_ns,0.030966
 rbp_top,synth_cells,50807
 rbp_top,timed_endpoints,81182
-rbp_top,wire_length_um,1.78297e+06
+rbp_top,wire_length_um,1.73067e+06
