@@ -1,0 +1,94 @@
+# Functional ECO on the released top: the patched RTL synthesized as the top is, and its changed logic
+# patched into the routed top database
+
+ECO := eco1
+ECO_PATCH := eco/rtl.patch
+ECO_RTL := $(BUILD)/$(ECO)/rtl
+ECO_LEVEL := rbp_top_$(ECO)
+ECO_DIR := $(BUILD)/$(ECO_LEVEL)
+
+# patched copy of the RTL
+$(BUILD)/$(ECO)/stamps/rtl: FORCE
+	@$(call stamp,$(sort $(shell find rtl -type f)) $(ECO_PATCH),)
+
+$(ECO_RTL)/.patched: $(BUILD)/$(ECO)/stamps/rtl
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp -a rtl/. $(ECO_RTL)/
+	patch -p1 -d $(BUILD)/$(ECO) --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+
+# synthesis with the top's own script and settings, the patched sources in place of its own
+$(ECO_LEVEL)_SOURCES := $(patsubst rtl/%,$(ECO_RTL)/%,$(rbp_top_SOURCES))
+
+$(ECO_DIR)/stamps/synth: FORCE $(ECO_RTL)/.patched
+	@$(call stamp,$($(ECO_LEVEL)_SOURCES) $(rbp_top_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE) $(rbp_top_PARAMETERS))
+
+$(ECO_DIR)/synth.v: rbp_top_SOURCES = $($(ECO_LEVEL)_SOURCES)
+$(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth
+	$(call synthesize,rbp_top,$(ECO_DIR)/synth)
+	cp $(ECO_DIR)/synth/netlist.v $@
+
+# ECO stage on the routed top: each step saves a database in the ECO's own flow folder and is redone
+# when its inputs change
+RELEASE_RESULTS := $(call results,rbp_top)
+ECO_RESULTS := $(ECO_DIR)/orfs/results/asap7/rbp_top/base
+ECO_PREFIX := $(ECO)_
+orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/rbp_top.mk \
+  WORK_HOME=$(abspath $(ECO_DIR))/orfs FLOW_BUILD=$(abspath $(BUILD))/rbp_top NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT_VARIABLES)
+eco_step = $(orfs_eco) run RUN_SCRIPT=$(CURDIR)/flow/eco_$(1).tcl RUN_LOG_NAME_STEM=eco_$(1) \
+  ECO_INPUT=$(2) ECO_STAGE=$(3) ECO_START=6_eco_0_start ECO_LISTS=$(abspath $(ECO_DIR))/lists.tcl \
+  ECO_PATCH_TCL=$(abspath $(ECO_DIR))/patch.tcl ECO_PREFIX=$(ECO_PREFIX) > $(ECO_DIR)/eco_$(1).log 2>&1 || \
+  { tail -30 $(ECO_DIR)/eco_$(1).log; false; }
+
+ECO_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(rbp_top_MACRO_LEF) $(BUILD)/rbp_port/views/rbp_port.lef
+ECO_LIBERTY := $(filter-out %SEQ_RVT_SS_nldm_220123.lib %SEQ_LVT_SS_nldm_220123.lib %SEQ_SLVT_SS_nldm_220123.lib,$(SLOW_STDCELL_LIBERTY))
+
+# netlist patch from the two synthesized netlists and the routed netlist
+$(ECO_DIR)/stamps/patch: FORCE $(ECO_DIR)/synth.v
+	@$(call stamp,$(BUILD)/rbp_top/synth.v $(ECO_DIR)/synth.v $(RELEASE_RESULTS)/6_final.v flow/eco_netlist.py,$(ECO_PREFIX))
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/stamps/patch
+	$(PYTHON) flow/eco_netlist.py --old $(BUILD)/rbp_top/synth.v --new $(ECO_DIR)/synth.v \
+	  --layout $(RELEASE_RESULTS)/6_final.v --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --ignore-ports 'scan_out*' \
+	  --prefix $(ECO_PREFIX) --tcl $@ --summary $(ECO_DIR)/patch.json | tee $(ECO_DIR)/patch.log
+
+# the released database as the start
+$(ECO_RESULTS)/6_eco_0_start.odb: $(RELEASE_RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(RELEASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_0_start.sdc
+	cp $(RELEASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $< $@
+
+# edits, placement of the new cells, routing of the touched nets, repair and fill
+$(ECO_DIR)/stamps/edit: FORCE $(ECO_DIR)/patch.tcl $(ECO_RESULTS)/6_eco_0_start.odb
+	@$(call stamp,$(ECO_DIR)/patch.tcl $(ECO_RESULTS)/6_eco_0_start.odb flow/eco_edit.tcl,)
+
+$(ECO_RESULTS)/6_eco_1_edit.odb: $(ECO_DIR)/stamps/edit
+	$(call eco_step,edit,6_eco_0_start,6_eco_1_edit)
+
+$(ECO_DIR)/stamps/place: FORCE $(ECO_RESULTS)/6_eco_1_edit.odb
+	@$(call stamp,$(ECO_RESULTS)/6_eco_1_edit.odb flow/eco_place.tcl,)
+
+$(ECO_RESULTS)/6_eco_2_place.odb: $(ECO_DIR)/stamps/place
+	$(call eco_step,place,6_eco_1_edit,6_eco_2_place)
+
+$(ECO_DIR)/stamps/route: FORCE $(ECO_RESULTS)/6_eco_2_place.odb
+	@$(call stamp,$(ECO_RESULTS)/6_eco_2_place.odb flow/eco_route.tcl,)
+
+$(ECO_RESULTS)/6_eco_3_route.odb: $(ECO_DIR)/stamps/route
+	$(call eco_step,route,6_eco_2_place,6_eco_3_route)
+
+$(ECO_DIR)/stamps/repair: FORCE $(ECO_RESULTS)/6_eco_3_route.odb
+	@$(call stamp,$(ECO_RESULTS)/6_eco_3_route.odb flow/eco_repair.tcl flow/hooks/pre_fillcell.tcl tools/routed_repair.tcl tools/hold_repair.tcl flow/rbp_top.mk,)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/stamps/repair
+	$(call eco_step,repair,6_eco_3_route,6_1_fill)
+	cp $(ECO_RESULTS)/6_eco_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+.PHONY: eco-synth eco-patch eco-edit eco-place eco-route
+eco-synth: $(ECO_DIR)/synth.v
+eco-patch: $(ECO_DIR)/patch.tcl
+eco-edit: $(ECO_RESULTS)/6_eco_1_edit.odb
+eco-place: $(ECO_RESULTS)/6_eco_2_place.odb
+eco-route: $(ECO_RESULTS)/6_eco_3_route.odb
