@@ -237,6 +237,32 @@ class Netlist:
                 stack.pop()
         return values
 
+    def levels(self):
+        """Gates between each net and the leaves of its cone, buffers not counted."""
+        depth = {}
+        for start in list(self.driver) + list(self.loads):
+            stack = [start]
+            while stack:
+                net = stack[-1]
+                if net in depth:
+                    stack.pop()
+                    continue
+                source = self.driver.get(net)
+                if source is None or source[0] == "port" or self.kind(source[0]) != "gate":
+                    depth[net] = 0
+                    stack.pop()
+                    continue
+                master, pins = self.instances[source[0]]
+                inputs = [n for p, n in pins.items() if self.cell(master)["pins"].get(p) != "OUTPUT"]
+                pending = [n for n in inputs if n not in depth]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                step = 0 if TRANSPARENT.match(self.function(master)) else 1
+                depth[net] = step + max((depth[n] for n in inputs), default=0)
+                stack.pop()
+        return depth
+
     def signatures(self):
         """A hash of each net's cone of logic, down to register and macro outputs, ports and undriven nets."""
         memo = {}
@@ -300,6 +326,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--level-slack", type=int, default=1, help="gates by which a reused net may be deeper")
     parser.add_argument("--ignore-ports", nargs="*", default=[], help="output ports that the layout drives on its own")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--tcl", required=True, help="patch as Tcl lists for the layout session")
@@ -326,7 +353,8 @@ def main():
     functions = read_functions(args.liberty)
     new_value = new.simulate(functions, args.patterns)
     layout_value = layout.simulate(functions, args.patterns)
-    full = (1 << args.patterns) - 1
+    new_level = new.levels()
+    layout_level = layout.levels()
 
     def layout_net_at(inst, pin):
         if inst == "port":
@@ -354,7 +382,7 @@ def main():
         return args.patterns // 64 <= ones <= args.patterns - args.patterns // 64
 
     reusable = {}
-    for net, value in layout_value.items():
+    for net, value in sorted(layout_value.items(), key=lambda item: layout_level[item[0]]):
         source = layout.driver.get(net)
         if source is None or value in reusable or not informative(value):
             continue
@@ -412,8 +440,11 @@ def main():
                 reused["cone"] += 1
                 stack.pop()
                 continue
-            if new_value[current] in reusable:
-                nets[current] = ("net", reusable[new_value[current]])
+            # A net of equal value is taken only where it is no deeper than the new logic, or a fast new
+            # cone would start at the end of a long released path.
+            candidate = reusable.get(new_value[current])
+            if candidate is not None and layout_level[candidate] <= new_level[current] + args.level_slack:
+                nets[current] = ("net", candidate)
                 reused["value"] += 1
                 stack.pop()
                 continue

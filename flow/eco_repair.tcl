@@ -1,0 +1,69 @@
+# Functional ECO, repair: setup on the extracted wires, then slew, capacitance and hold by the flow's routed
+# repair, with every cell held but those on the touched nets; then antenna check, fill and supply connections
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT).odb $::env(ECO_START).sdc
+source $::env(ECO_LISTS)
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+set free [dict create]
+foreach name $eco_added {
+  dict set free $name 1
+}
+foreach name $eco_touched_nets {
+  set net [$block findNet $name]
+  if {$net == "NULL" || [$net getSigType] == "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    dict set free [[$iterm getInst] getName] 1
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "PLACED" && ![dict exists $free [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# The routed repair mends slew and hold but leaves setup, so the new logic's setup is repaired first.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+repair_timing -setup -verbose
+detailed_placement
+source $::env(FLOW_DIR)/hooks/pre_fillcell.tcl
+
+foreach inst $held {
+  if {[$inst getPlacementStatus] == "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# cells that the repair added or resized
+set repair_added {}
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend repair_added $name
+  } elseif {[dict get $before $name] != [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "eco repair: [llength $repair_added] cells added, $resized resized"
+
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antenna.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_STAGE).odb
