@@ -92,3 +92,68 @@ eco-patch: $(ECO_DIR)/patch.tcl
 eco-edit: $(ECO_RESULTS)/6_eco_1_edit.odb
 eco-place: $(ECO_RESULTS)/6_eco_2_place.odb
 eco-route: $(ECO_RESULTS)/6_eco_3_route.odb
+
+# final database, DEF, netlist, parasitics and GDS by the flow's own finishing steps
+$(ECO_DIR)/final.def: $(ECO_RESULTS)/6_1_fill.odb
+	$(orfs_eco) do-6_final.sdc do-6_report do-gds > $(ECO_DIR)/finish.log 2>&1 || { tail -30 $(ECO_DIR)/finish.log; false; }
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/final.odb
+	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/final.v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_DIR)/final.spef
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
+	cp $(ECO_RESULTS)/6_final.def $@
+
+# hand-off views: abstract and timing models, each corner in a session of its own, and both modes' constraints
+ECO_HANDOFF := $(call HANDOFF_DIR,$(ECO_LEVEL))
+$(ECO_DIR)/views/rbp_top.lef: $(ECO_DIR)/final.def flow/abstract.tcl flow/handoff_sdc.tcl
+	mkdir -p $(dir $@)
+	for corner in $(VIEW_CORNERS); do \
+	  $(orfs_eco) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_STAGE=6_final VIEWS_DIR=$(abspath $(dir $@)) CORNERS=$$corner > /dev/null; \
+	done
+	rm -rf $(ECO_HANDOFF)
+	mkdir -p $(ECO_HANDOFF)
+	cp $(ECO_DIR)/final.gds $(ECO_HANDOFF)/rbp_top.gds
+	cp $(ECO_DIR)/final.v $(ECO_HANDOFF)/rbp_top.v
+	cp $(ECO_DIR)/final.spef $(ECO_HANDOFF)/rbp_top.spef
+	cp $(ECO_DIR)/views/rbp_top.lef $(addprefix $(ECO_DIR)/views/rbp_top_,$(addsuffix .lib,$(VIEW_CORNERS))) $(ECO_HANDOFF)/
+	for mode in func shift; do \
+	  $(orfs_eco) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode CORNERS=slow \
+	    HANDOFF_SDC=$(CURDIR)/constraints/rbp_top_$$mode.sdc HANDOFF_OUT=$(abspath $(ECO_HANDOFF))/rbp_top_$$mode.sdc > /dev/null; \
+	done
+
+# Slack before and after in both modes at the slow and fast corners, from each layout's own extraction
+$(ECO_DIR)/timing.txt: $(ECO_DIR)/final.def flow/eco_timing.tcl constraints/rbp_top_func.sdc constraints/rbp_top_shift.sdc
+	rm -f $@.new
+	for run in before:$(abspath $(RELEASE_RESULTS)) after:$(abspath $(ECO_RESULTS)); do \
+	  for mode in func shift; do \
+	    $(orfs_eco) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=timing_$${run%%:*}_$$mode \
+	      TIMING_ODB=$${run#*:}/6_final.odb TIMING_SPEF=$${run#*:}/6_final.spef TIMING_SDC=$(CURDIR)/constraints/rbp_top_$$mode.sdc \
+	      TIMING_LABEL=$${run%%:*} TIMING_MODE=$$mode TIMING_OUT=$(abspath $@).part > /dev/null; \
+	    cat $@.part >> $@.new; \
+	  done; \
+	done
+	rm -f $@.part
+	mv $@.new $@
+
+$(ECO_DIR)/eco_report.txt: $(ECO_DIR)/timing.txt $(ECO_DIR)/views/rbp_top.lef $(ECO_DIR)/equivalence.txt flow/eco_report.py
+	$(PYTHON) flow/eco_report.py --before $(RELEASE_RESULTS)/6_final.def --after $(ECO_DIR)/final.def \
+	  --patch $(ECO_DIR)/patch.json --lists $(ECO_DIR)/lists.tcl --timing $(ECO_DIR)/timing.txt \
+	  --equivalence $(ECO_DIR)/equivalence.txt \
+	  --repair-log $(ECO_DIR)/eco_repair.log --route-log $(ECO_DIR)/eco_route.log -o $@
+	cat $@
+
+.PHONY: eco-layout
+eco-layout: $(ECO_DIR)/eco_report.txt
+
+# The finished ECO layout against the patched RTL, by the release's equivalence script on a staged copy
+ECO_EQUIVALENCE := $(ECO_DIR)/equivalence
+$(ECO_DIR)/equivalence.txt: $(ECO_DIR)/final.def
+	rm -rf $(ECO_EQUIVALENCE)
+	mkdir -p $(ECO_EQUIVALENCE)/rbp_top/orfs/results/asap7/rbp_top/base
+	cp -a $(ECO_DIR)/synth $(ECO_EQUIVALENCE)/rbp_top/synth
+	cp $(ECO_DIR)/final.odb $(ECO_EQUIVALENCE)/rbp_top/orfs/results/asap7/rbp_top/base/6_final.odb
+	BUILD=$(ECO_EQUIVALENCE) FLOW_HOME=$(FLOW_HOME) tools/eqcheck.sh rbp_top 6_final > $@.new
+	mv $@.new $@
+
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_DIR)/equivalence.txt

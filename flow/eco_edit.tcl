@@ -90,10 +90,11 @@ foreach rewire $eco_reconnect {
   }
 }
 
-# Start locations: each new cell at the centre of the placed pins on its nets, in a few passes so that
-# cells fed only by other new cells follow them.
+# Start locations: each new cell at the centre of the placed pins on its nets, pass after pass so that
+# cells fed only by other new cells follow them. A cell reached by none goes to the centre of the others.
 set located [dict create]
-for {set pass 0} {$pass < 6} {incr pass} {
+for {set pass 0} {$pass < 50} {incr pass} {
+  set progress 0
   foreach inst $added {
     set xs {}
     set ys {}
@@ -120,15 +121,34 @@ for {set pass 0} {$pass < 6} {incr pass} {
     if {[llength $xs] > 0} {
       set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
       set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      if {![dict exists $located [$inst getName]]} {
+        incr progress
+      }
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       dict set located [$inst getName] 1
     }
   }
+  if {$pass >= 5 && $progress == 0} {
+    break
+  }
+}
+set xs {}
+set ys {}
+foreach inst $added {
+  if {[dict exists $located [$inst getName]]} {
+    lassign [center $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
 }
 foreach inst $added {
   if {![dict exists $located [$inst getName]]} {
-    utl::error FLW 911 "eco: no start location for [$inst getName]"
+    if {[llength $xs] == 0} {
+      utl::error FLW 911 "eco: no start location for [$inst getName]"
+    }
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setPlacementStatus PLACED
   }
 }
 

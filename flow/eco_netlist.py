@@ -237,6 +237,45 @@ class Netlist:
                 stack.pop()
         return values
 
+    def supports(self, index):
+        """Leaves of each net's cone as a bit set, with bit positions shared between netlists through index."""
+        support = {}
+
+        def bit(*parts):
+            return 1 << index.setdefault(parts, len(index))
+
+        for start in list(self.driver) + list(self.loads):
+            stack = [start]
+            while stack:
+                net = stack[-1]
+                if net in support:
+                    stack.pop()
+                    continue
+                source = self.driver.get(net)
+                if source is None:
+                    support[net] = 0
+                elif source[0] == "port":
+                    support[net] = bit("port", source[1])
+                elif self.kind(source[0]) == "register":
+                    support[net] = bit("register", register_key(source[0]), source[1])
+                elif self.kind(source[0]) == "macro":
+                    support[net] = bit("macro", source[0], source[1])
+                if net in support:
+                    stack.pop()
+                    continue
+                master, pins = self.instances[source[0]]
+                inputs = [n for p, n in pins.items() if self.cell(master)["pins"].get(p) != "OUTPUT"]
+                pending = [n for n in inputs if n not in support]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                value = 0
+                for n in inputs:
+                    value |= support[n]
+                support[net] = value
+                stack.pop()
+        return support
+
     def levels(self):
         """Gates between each net and the leaves of its cone, buffers not counted."""
         depth = {}
@@ -355,6 +394,9 @@ def main():
     layout_value = layout.simulate(functions, args.patterns)
     new_level = new.levels()
     layout_level = layout.levels()
+    leaves = {}
+    new_support = new.supports(leaves)
+    layout_support = layout.supports(leaves)
 
     def layout_net_at(inst, pin):
         if inst == "port":
@@ -376,7 +418,7 @@ def main():
         return inst, pin, net
 
     # Nets of the layout by value, for logic that the new netlist has unchanged. Nets that are nearly
-    # constant over the patterns are left out, since a rare difference would not show.
+    # constant over the patterns are left out, and a net is taken only over the same leaves.
     def informative(value):
         ones = bin(value).count("1")
         return args.patterns // 64 <= ones <= args.patterns - args.patterns // 64
@@ -443,7 +485,8 @@ def main():
             # A net of equal value is taken only where it is no deeper than the new logic, or a fast new
             # cone would start at the end of a long released path.
             candidate = reusable.get(new_value[current])
-            if candidate is not None and layout_level[candidate] <= new_level[current] + args.level_slack:
+            if (candidate is not None and layout_level[candidate] <= new_level[current] + args.level_slack
+                    and layout_support[candidate] == new_support[current]):
                 nets[current] = ("net", candidate)
                 reused["value"] += 1
                 stack.pop()
@@ -470,7 +513,7 @@ def main():
             stack.pop()
         return nets[net]
 
-    # Endpoints whose logic changed: the same cone is unchanged, and so, on the random patterns, is the same value.
+    # Endpoints whose logic changed: the same cone is unchanged, and so is the same value over the same leaves.
     rewires = []
     changed = []
     same_value = 0
@@ -489,7 +532,10 @@ def main():
         top_inst, top_pin, layout_net = chain_top(inst, pin)
         if layout_net is not None and new_hash[net] == layout_hash[layout_net]:
             continue
-        if layout_net is not None and new_value[net] == layout_value[layout_net]:
+        # Equal values count only over the same leaves: a priority that decides only on rare patterns
+        # would otherwise pass for unchanged.
+        if (layout_net is not None and new_value[net] == layout_value[layout_net]
+                and new_support[net] == layout_support[layout_net]):
             same_value += 1
             continue
         changed.append(end)

@@ -1,5 +1,7 @@
-# Functional ECO, repair: setup on the extracted wires, then slew, capacitance and hold by the flow's routed
-# repair, with every cell held but those on the touched nets; then antenna check, fill and supply connections
+# Functional ECO, repair: setup on the extracted wires with only the cells on touched nets free, then slew,
+# capacitance, hold and setup again by the flow's routed repair with only new and resized cells free; then
+# antenna check, fill and supply connections. With every cell free, the setup repair resized 11,439 cells
+# and ended 23 ps short, against 9 ps this way; a setup margin of 20 ps ended 41 ps short.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_START).sdc
@@ -29,16 +31,47 @@ foreach inst [$block getInsts] {
 }
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# The routed repair mends slew and hold but leaves setup, so the new logic's setup is repaired first.
+# setup of the new logic on the extracted wires
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 repair_timing -setup -verbose
+
+# Released cells that kept their size go back to their places and are held from now on, so that only
+# new and resized cells move.
+set new [dict create]
+foreach name $eco_added {
+  dict set new $name 1
+}
+set returned 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict exists $new $name]} {
+    continue
+  }
+  lassign [dict get $before $name] master x y orient
+  if {$master != [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] == "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    continue
+  }
+  if {[$inst getPlacementStatus] == "PLACED"} {
+    if {[$inst getLocation] != [list $x $y] || [$inst getOrient] != $orient} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr returned
+    }
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+puts "eco repair: $returned cells returned to their places"
 detailed_placement
 source $::env(FLOW_DIR)/hooks/pre_fillcell.tcl
 
@@ -55,7 +88,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     lappend repair_added $name
-  } elseif {[dict get $before $name] != [[$inst getMaster] getName]} {
+  } elseif {[lindex [dict get $before $name] 0] != [[$inst getMaster] getName]} {
     incr resized
   }
 }
