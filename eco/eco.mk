@@ -3,6 +3,10 @@
 
 ECO := eco1
 ECO_PATCH := eco/rtl.patch
+
+# The patch keeps the scheduler's lead port as a named net, which the released decision logic takes where it
+# took first_port's output.
+ECO_CUTS := u_scheduler.lead_port[0]=u_scheduler.first_port[0] u_scheduler.lead_port[1]=u_scheduler.first_port[1]
 ECO_RTL := $(BUILD)/$(ECO)/rtl
 ECO_LEVEL := rbp_top_$(ECO)
 ECO_DIR := $(BUILD)/$(ECO_LEVEL)
@@ -46,12 +50,12 @@ ECO_LIBERTY := $(filter-out %SEQ_RVT_SS_nldm_220123.lib %SEQ_LVT_SS_nldm_220123.
 
 # netlist patch from the two synthesized netlists and the routed netlist
 $(ECO_DIR)/stamps/patch: FORCE $(ECO_DIR)/synth.v
-	@$(call stamp,$(BUILD)/rbp_top/synth.v $(ECO_DIR)/synth.v $(RELEASE_RESULTS)/6_final.v flow/eco_netlist.py,$(ECO_PREFIX))
+	@$(call stamp,$(BUILD)/rbp_top/synth.v $(ECO_DIR)/synth.v $(RELEASE_RESULTS)/6_final.v flow/eco_netlist.py,$(ECO_PREFIX) $(ECO_CUTS))
 
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/stamps/patch
 	$(PYTHON) flow/eco_netlist.py --old $(BUILD)/rbp_top/synth.v --new $(ECO_DIR)/synth.v \
 	  --layout $(RELEASE_RESULTS)/6_final.v --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --ignore-ports 'scan_out*' \
-	  --prefix $(ECO_PREFIX) --tcl $@ --summary $(ECO_DIR)/patch.json | tee $(ECO_DIR)/patch.log
+	  --prefix $(ECO_PREFIX) --cut $(ECO_CUTS) --tcl $@ --summary $(ECO_DIR)/patch.json | tee $(ECO_DIR)/patch.log
 
 # the released database as the start
 $(ECO_RESULTS)/6_eco_0_start.odb: $(RELEASE_RESULTS)/6_final.odb

@@ -85,7 +85,9 @@ def clean(name):
 class Netlist:
     """A flat netlist: instances with their pin connections, ports, and each net's driver and loads."""
 
-    def __init__(self, path, cells):
+    def __init__(self, path, cells, cuts=None):
+        # cuts: net -> (identity, inverted), nets that stand as leaves of their own
+        self.cuts = cuts or {}
         text = open(path).read()
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
         text = re.sub(r"//[^\n]*", "", text)
@@ -212,7 +214,10 @@ class Netlist:
                     stack.pop()
                     continue
                 source = self.driver.get(net)
-                if source is None:
+                if net in self.cuts:
+                    identity, inverted = self.cuts[net]
+                    values[net] = (~leaf(*identity) if inverted else leaf(*identity)) & mask
+                elif source is None:
                     values[net] = 0
                 elif source[0] == "port":
                     values[net] = 0 if source[1] == "scan_en" else leaf("port", source[1])
@@ -252,7 +257,9 @@ class Netlist:
                     stack.pop()
                     continue
                 source = self.driver.get(net)
-                if source is None:
+                if net in self.cuts:
+                    support[net] = bit(*self.cuts[net][0])
+                elif source is None:
                     support[net] = 0
                 elif source[0] == "port":
                     support[net] = bit("port", source[1])
@@ -287,7 +294,7 @@ class Netlist:
                     stack.pop()
                     continue
                 source = self.driver.get(net)
-                if source is None or source[0] == "port" or self.kind(source[0]) != "gate":
+                if net in self.cuts or source is None or source[0] == "port" or self.kind(source[0]) != "gate":
                     depth[net] = 0
                     stack.pop()
                     continue
@@ -315,7 +322,10 @@ class Netlist:
                     continue
                 source = self.driver.get(net)
                 leaf = None
-                if source is None:
+                if net in self.cuts:
+                    identity, inverted = self.cuts[net]
+                    leaf = (*identity, "inverted" if inverted else "plain")
+                elif source is None:
                     leaf = ("undriven", net)
                 elif source[0] == "port":
                     leaf = ("port", source[1])
@@ -370,6 +380,9 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--tcl", required=True, help="patch as Tcl lists for the layout session")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--cut", nargs="*", default=[], metavar="NET=REGISTER",
+                        help="a net of the new netlist that the released logic takes in place of a register's output")
+    parser.add_argument("--cut-inverter", default="INVx3_ASAP7_75t_SL")
     args = parser.parse_args()
 
     cells = read_lefs(args.lef)
@@ -386,6 +399,28 @@ def main():
     missing = [k for k in old_registers if k not in layout_registers]
     if missing:
         sys.exit(f"eco_netlist: {len(missing)} registers of the old netlist are not in the layout, such as {missing[0]}")
+
+    # Cuts. The released logic that read the register's output reads the new net after the patch, so both
+    # stand as one leaf: the register's output net in the layout, the named net in the new netlist. The
+    # register itself, in both netlists, is a leaf of its own.
+    cuts = []
+    for spec in args.cut:
+        name, _, key = spec.partition("=")
+        net = name if name in new.driver else clean("\\" + name + " ")
+        if net not in new.driver or new.driver[net][0] == "port":
+            sys.exit(f"eco_netlist: cut net {net} is not driven by logic in the new netlist")
+        if key not in layout_registers or key not in new_registers:
+            sys.exit(f"eco_netlist: cut register {key} is not in both the layout and the new netlist")
+        inst = layout_registers[key]
+        master, pins = layout.instances[inst]
+        outputs = [(p, n) for p, n in pins.items() if layout.cell(master)["pins"].get(p) == "OUTPUT"]
+        if len(outputs) != 1:
+            sys.exit(f"eco_netlist: cut register {inst} has {len(outputs)} connected outputs")
+        pin, layout_net = outputs[0]
+        identity = ("cut", key)
+        layout.cuts[layout_net] = (identity, False)
+        new.cuts[net] = (identity, pin == "QN")
+        cuts.append((net, key, inst, pin, layout_net))
 
     new_hash = new.signatures()
     layout_hash = layout.signatures()
@@ -472,19 +507,19 @@ def main():
             if current in nets:
                 stack.pop()
                 continue
-            leaf = leaf_net(current)
+            leaf = None if current in new.cuts else leaf_net(current)
             if leaf is not None:
                 nets[current] = leaf
                 stack.pop()
                 continue
-            if new_hash[current] in by_cone:
+            if current not in new.cuts and new_hash[current] in by_cone:
                 nets[current] = ("net", by_cone[new_hash[current]])
                 reused["cone"] += 1
                 stack.pop()
                 continue
             # A net of equal value is taken only where it is no deeper than the new logic, or a fast new
             # cone would start at the end of a long released path.
-            candidate = reusable.get(new_value[current])
+            candidate = None if current in new.cuts else reusable.get(new_value[current])
             if (candidate is not None and layout_level[candidate] <= new_level[current] + args.level_slack
                     and layout_support[candidate] == new_support[current]):
                 nets[current] = ("net", candidate)
@@ -513,6 +548,11 @@ def main():
             stack.pop()
         return nets[net]
 
+    patched_leaves = 0
+    for parts, position in leaves.items():
+        if parts[0] == "cut" or (parts[0] == "register" and (parts[1] in removed or parts[1] in added)):
+            patched_leaves |= 1 << position
+
     # Endpoints whose logic changed: the same cone is unchanged, and so is the same value over the same leaves.
     rewires = []
     changed = []
@@ -534,14 +574,42 @@ def main():
             continue
         # Equal values count only over the same leaves: a priority that decides only on rare patterns
         # would otherwise pass for unchanged.
-        if (layout_net is not None and new_value[net] == layout_value[layout_net]
-                and new_support[net] == layout_support[layout_net]):
-            same_value += 1
-            continue
+        if layout_net is not None and new_value[net] == layout_value[layout_net]:
+            new_leaves = new_support[net]
+            layout_leaves = layout_support[layout_net]
+            # Synthesis may keep or drop a leaf that the function never needed, so the leaves may differ,
+            # but never by a register that the patch adds or removes, or by a cut.
+            if (new_leaves ^ layout_leaves) & patched_leaves == 0:
+                same_value += 1
+                continue
         changed.append(end)
         rewires.append((top_inst, top_pin, net))
 
     reconnect = [(inst, pin, realize(net)) for inst, pin, net in rewires]
+
+    # Every load of a cut register's output, through the buffers that carry it, takes the new net, but the
+    # scan chain, which stays on the register.
+    cut_loads = {}
+    for net, key, inst, pin, layout_net in cuts:
+        cut_loads[net] = 0
+        source = realize(net)
+        taken = source
+        if pin == "QN":
+            name = f"{args.prefix}{key_net(key).strip('_')}_cut"
+            taken = ("new", f"{name}_n")
+            copied[name] = (name, args.cut_inverter, [("A", source), ("Y", taken)])
+            order.append(name)
+        stack = [layout_net]
+        while stack:
+            current = stack.pop()
+            for load_inst, load_pin in layout.loads.get(current, []):
+                if load_inst == "port" or load_pin == "SI":
+                    continue
+                if layout.kind(load_inst) == "gate" and TRANSPARENT.match(layout.function(layout.instances[load_inst][0])):
+                    stack.append(layout.instances[load_inst][1]["Y"])
+                    continue
+                reconnect.append((load_inst, load_pin, taken))
+                cut_loads[net] += 1
 
     new_flops = []
     for key in added:
@@ -595,6 +663,7 @@ def main():
         "pins_rewired": len(reconnect),
         "gates_copied": len(order),
         "nets_reused": reused,
+        "cuts": [{"net": net, "register": inst, "loads": cut_loads[net]} for net, _, inst, _, _ in cuts],
     }
     with open(args.summary, "w") as out:
         json.dump(summary, out, indent=1)
