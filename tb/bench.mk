@@ -12,6 +12,7 @@ BENCH_JOBS := 2
 
 BENCH_RTL := rtl/rbp_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 BENCH_MODELS := $(sort $(wildcard sim/macros/*.sv) $(wildcard sim/cells/*.sv))
+BENCH_TOP := tb_rbp_top
 BENCH_FILES := $(addprefix tb/,rbp_tb_pkg.sv clock_source.sv link_model.sv mesh_model.sv ring_controller.sv tb_rbp_top.sv)
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 
@@ -36,7 +37,7 @@ endef
 $(BENCH_DIR)/obj/bench: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	  --top-module tb_rbp_top --Mdir $(BENCH_DIR)/obj -o bench -j $(BENCH_JOBS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o bench -j $(BENCH_JOBS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -m5 '%Error' $(BENCH_DIR)/build.log; false; }
 
 bench: $(BENCH_DIR)/obj/bench

@@ -6,6 +6,10 @@ SCAN_SEED ?= 1
 SCAN_DEF_placed := placed.def
 SCAN_DEF_final := final.def
 
+# layout of each level at STAGE; a functional ECO of the top names its own final DEF
+rbp_port_SCAN_DEF = $(BUILD)/rbp_port/$(SCAN_DEF_$(STAGE))
+rbp_top_SCAN_DEF = $(BUILD)/rbp_top/$(SCAN_DEF_$(STAGE))
+
 SCAN_CELL_MODELS := $(addprefix $(KIT)/verilog/stdcell/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
   OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 SCAN_MACRO_MODELS := $(foreach macro,$(rbp_port_MACROS) $(rbp_top_MACROS),sim/macros/$(macro).sv)
@@ -22,11 +26,11 @@ scan_stage_check = case '$(STAGE)' in placed|final) ;; *) echo "STAGE must be pl
 # Verilog netlist of level $(1) from its layout at STAGE into folder $(2)
 define scan_netlist
 	@$(scan_stage_check)
-	@for input in $(BUILD)/$(1)/$(SCAN_DEF_$(STAGE)) $($(1)_SCAN_LEFS); do \
+	@for input in $($(1)_SCAN_DEF) $($(1)_SCAN_LEFS); do \
 	  test -f $$input || { echo "scan: missing input $$input"; exit 1; }; \
 	done
 	mkdir -p $(2)
-	NETLIST_DEF=$(BUILD)/$(1)/$(SCAN_DEF_$(STAGE)) NETLIST_LEFS="$($(1)_SCAN_LEFS)" NETLIST_FILE=$(2)/netlist.v \
+	NETLIST_DEF=$($(1)_SCAN_DEF) NETLIST_LEFS="$($(1)_SCAN_LEFS)" NETLIST_FILE=$(2)/netlist.v \
 	  $(LAYOUT) -exit -no_init tb/scan/write_netlist.tcl > $(2)/netlist.log 2>&1 || { tail -5 $(2)/netlist.log; false; }
 	test -s $(2)/netlist.v
 endef
@@ -195,8 +199,9 @@ xcheck-synth:
 # (XCHECK_FINAL_BUILD), which is only read. Tap, filler and decap cells have no model, so any left in a
 # netlist are dropped from a copy of it.
 XCHECK_FINAL_BUILD ?= $(BUILD)
-XCHECK_FINAL_NETLISTS = $(XCHECK_FINAL_BUILD)/rbp_port/orfs/results/asap7/rbp_port/base/6_final.v \
-  $(XCHECK_FINAL_BUILD)/rbp_top/orfs/results/asap7/rbp_top/base/6_final.v
+XCHECK_FINAL_PORT_NETLIST = $(XCHECK_FINAL_BUILD)/rbp_port/orfs/results/asap7/rbp_port/base/6_final.v
+XCHECK_FINAL_TOP_NETLIST = $(XCHECK_FINAL_BUILD)/rbp_top/orfs/results/asap7/rbp_top/base/6_final.v
+XCHECK_FINAL_NETLISTS = $(XCHECK_FINAL_PORT_NETLIST) $(XCHECK_FINAL_TOP_NETLIST)
 XCHECK_FINAL_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(rbp_port_MACRO_LEF) $(rbp_top_MACRO_LEF) \
   $(XCHECK_FINAL_BUILD)/rbp_port/views/rbp_port.lef
 XCHECK_FINAL_DIR = $(XCHECK_DIR)/final
@@ -207,10 +212,10 @@ xcheck-final:
 	  test -f $$input || { echo "xcheck: missing input $$input"; exit 1; }; \
 	done
 	mkdir -p $(XCHECK_FINAL_DIR)
-	for level in rbp_port rbp_top; do \
-	  perl -0pe 's/^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(.*?\);\n//gms' \
-	    $(XCHECK_FINAL_BUILD)/$$level/orfs/results/asap7/$$level/base/6_final.v > $(XCHECK_FINAL_DIR)/$$level.v; \
-	done
+	perl -0pe 's/^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(.*?\);\n//gms' \
+	  $(XCHECK_FINAL_PORT_NETLIST) > $(XCHECK_FINAL_DIR)/rbp_port.v
+	perl -0pe 's/^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(.*?\);\n//gms' \
+	  $(XCHECK_FINAL_TOP_NETLIST) > $(XCHECK_FINAL_DIR)/rbp_top.v
 	$(PYTHON) tb/scan/scan_chains.py $(XCHECK_FINAL_DIR)/rbp_port.v $(XCHECK_FINAL_DIR)/rbp_top.v \
 	  --lef $(XCHECK_FINAL_LEFS) --wrappers-only --wrappers $(XCHECK_FINAL_DIR)/threshold_cells.v
 	printf '%s\n' tb/xcheck/tb_xcheck.sv $(SCAN_CELL_MODELS) $(SCAN_MACRO_MODELS) $(XCHECK_FINAL_DIR)/threshold_cells.v \
