@@ -327,6 +327,7 @@ model:
 -include tb/bench.mk
 -include tb/scan.mk
 -include checks/checks.mk
+include eco/verify.mk
 .PHONY: bench
 
 # the partition's placed netlist against the RTL
