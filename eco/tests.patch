@@ -1,0 +1,192 @@
+--- a/tb/tb_rbp_top.sv
++++ b/tb/tb_rbp_top.sv
+@@ -1438,6 +1438,96 @@
+     u_mesh.snoop_percent = 0;
+   endtask
+ 
++  // snoop flood on one bank
++
++  localparam int FLOOD_QUEUES = 4;
++  localparam int FLOOD_SETTLE = 200;
++  localparam int FLOOD_CYCLES = 2000;
++
++  int flood_ports = 0;
++  bit flood_measuring = 0;
++  longint flood_last_tail [4];
++  int flood_tails [4];
++  int flood_longest_gap [4];
++
++  // Queues of bank 0, FLOOD_QUEUES for each port, taken in turn so that no message waits on the one before it
++  function automatic int flood_queue(int p, int k);
++    return 64 + 8 * (k % FLOOD_QUEUES) + 2 * p;
++  endfunction
++
++  function automatic int flood_port(int q);
++    return (q >= 64 && q < 64 + 8 * FLOOD_QUEUES && q % 2 == 0) ? (q % 8) / 2 : -1;
++  endfunction
++
++  // Every flood message is a single pop, its last, and its tail update leaves the east edge exactly 16 cycles
++  // after that pop is decided, so a port's tail updates are spaced as its pop decisions are. The unit test's
++  // port offers its next pop two cycles after a decision, and a gap of g cycles here holds a read-edge wait of
++  // at most g - 2 cycles as that test counts it. It is exactly g - 2 when the port has its next pop in hand by
++  // then. With three or four ports on the bank this holds for every port that the priority serves fairly,
++  // because the allocation round trip that paces a port (one message in about ten cycles here) is shorter
++  // than its share of the free read edges (12 and 16 cycles). With two ports the round trip is the longer, so
++  // the gap is no measure of the wait, and only the count at the partitions' pins in make's runs judges them.
++  always @(negedge core_clk) begin
++    if (flood_ports > 0 && mesh_tail_valid) begin
++      int p;
++      p = flood_port(int'(mesh_tail_queue));
++      if (p >= 0) begin
++        if (flood_measuring && core_cycle - flood_last_tail[p] > flood_longest_gap[p])
++          flood_longest_gap[p] = core_cycle - flood_last_tail[p];
++        if (flood_measuring) flood_tails[p]++;
++        flood_last_tail[p] = core_cycle;
++      end
++    end
++  end
++
++  // Two, three and then four ports send one-flit messages to bank 0 while the mesh snoops the bank at every
++  // chance. A message that short is one pop, a merge or a new tail, so every pop needs a frame.
++  task automatic run_snoop_flood();
++    int worst = 0;
++    int turn [4] = '{default: 0};
++    for (int p = 0; p < 4; p++) for (int k = 0; k < FLOOD_QUEUES; k++) setup_queue(flood_queue(p, k), 6);
++    core_cycles(100);
++    for (int ports = 2; ports <= 4; ports++) begin
++      int limit = 4 * (ports - 1) + 2;
++      int queues [$];
++      phase = $sformatf("snoop flood of %0d ports", ports);
++      for (int p = 0; p < ports; p++) for (int k = 0; k < FLOOD_QUEUES; k++) queues.push_back(flood_queue(p, k));
++      flood_last_tail = '{default: core_cycle};
++      flood_tails = '{default: 0};
++      flood_longest_gap = '{default: 0};
++      flood_ports = ports;
++      u_mesh.snoop_queues = queues;
++      u_mesh.snoop_percent = 100;
++      for (int cycle = 0; cycle < FLOOD_SETTLE + FLOOD_CYCLES; cycle++) begin
++        for (int p = 0; p < ports; p++) begin
++          while (board.traffic[p].directed_queue.size() < 4) begin
++            send(p, flood_queue(p, turn[p]), $urandom_range(16, 1));
++            turn[p]++;
++          end
++        end
++        flood_measuring = cycle >= FLOOD_SETTLE;
++        @(posedge core_clk);
++      end
++      flood_measuring = 0;
++      u_mesh.snoop_percent = 0;
++      for (int p = 0; p < ports; p++) begin
++        int wait_bound;
++        if (core_cycle - flood_last_tail[p] > flood_longest_gap[p]) flood_longest_gap[p] = core_cycle - flood_last_tail[p];
++        wait_bound = flood_longest_gap[p] - 2;
++        $display("- %0d ports: port %0d posted %0d tail updates in %0d cycles, at most %0d cycles apart", ports, p,
++                 flood_tails[p], FLOOD_CYCLES, flood_longest_gap[p]);
++        if (ports > 2 && wait_bound > limit)
++          fail($sformatf("port %0d waited up to %0d cycles for a read edge in the flood of %0d ports, more than %0d", p,
++                         wait_bound, ports, limit));
++        if (ports > 2 && wait_bound > worst) worst = wait_bound;
++      end
++      wait_sent(20000);
++      for (int i = 0; i < 20000 && board.open_messages() > 0; i++) @(posedge core_clk);
++    end
++    flood_ports = 0;
++    $display("FIGURE pop_wait %0d", worst);
++  endtask
++
+   // drop counters past their lower half
+ 
+   localparam int DROP_RUN = 65535;
+@@ -1592,6 +1682,7 @@
+       "ring_reset": run_ring_reset();
+       "reset_min": run_reset_min();
+       "order": run_order();
++      "snoop_flood": run_snoop_flood();
+       "drop_counts": run_drop_counts();
+       default: fail($sformatf("no test named %s", test));
+     endcase
+--- /dev/null
++++ b/tb/tb_pop_pins.sv
+@@ -0,0 +1,82 @@
++// The top-level testbench with each port's pop waits in the snoop flood run counted at the partition's pins
++
++module tb_pop_pins;
++
++  import rbp_tb_pkg::*;
++
++  tb_rbp_top u_bench ();
++
++  int pending [4] = '{default: 0};
++  bit [2:0] announced [4] = '{default: '0};
++  int since_pop [4] = '{default: 0};
++  int waiting [4] = '{default: 0};
++  int longest [4] = '{default: 0};
++  int pops [4] = '{default: 0};
++  bit measuring_before = 0;
++  int worst = 0;
++
++  function automatic bit [1:0] pins(int p);
++    case (p)
++      0: return {u_bench.dut.u_port0.sched_avail, u_bench.dut.u_port0.sched_pop};
++      1: return {u_bench.dut.u_port1.sched_avail, u_bench.dut.u_port1.sched_pop};
++      2: return {u_bench.dut.u_port2.sched_avail, u_bench.dut.u_port2.sched_pop};
++      default: return {u_bench.dut.u_port3.sched_avail, u_bench.dut.u_port3.sched_pop};
++    endcase
++  endfunction
++
++  // The pins lag the scheduler. A sched_avail pulse in cycle c passes the top's input register and joins the
++  // scheduler's count of announced pops in c + 2, and a pop decided in cycle d is on sched_pop in d + 1. In
++  // cycle u the pins therefore give the decision of u - 1 and the count it was made on, the pulses up to u - 3
++  // less the pops up to u - 1. A pop can't be decided with that count at zero, so one seen then fails the run.
++  // The unit test's port offers its next pop two cycles after a decision, while a partition with pops in hand
++  // has it counted in the very next cycle. A cycle is a read-edge wait, as the unit test counts it, when the
++  // count is above zero, no pop is decided and the last decision is at least two cycles back; counting the
++  // cycle right after a decision too gives one cycle more for every port that is never short of pops.
++  always @(negedge u_bench.core_clk) begin
++    if (!u_bench.core_rst_n) begin
++      pending = '{default: 0};
++      announced = '{default: '0};
++      waiting = '{default: 0};
++    end else begin
++      for (int p = 0; p < 4; p++) begin
++        bit [1:0] seen;
++        seen = pins(p);
++        pending[p] += announced[p][2];
++        since_pop[p]++;
++        if (seen[0]) begin
++          if (pending[p] == 0) fail($sformatf("port %0d popped with no pop announced", p));
++          else pending[p]--;
++          if (u_bench.flood_measuring) pops[p]++;
++          waiting[p] = 0;
++          since_pop[p] = 0;
++        end else if (pending[p] > 0 && since_pop[p] >= 2) begin
++          waiting[p]++;
++          if (u_bench.flood_measuring && waiting[p] > longest[p]) longest[p] = waiting[p];
++        end
++        announced[p] = {announced[p][1:0], seen[1]};
++      end
++    end
++
++    if (u_bench.flood_measuring && !measuring_before) begin
++      longest = '{default: 0};
++      pops = '{default: 0};
++    end
++    if (!u_bench.flood_measuring && measuring_before) begin
++      int ports;
++      int limit;
++      ports = u_bench.flood_ports;
++      limit = 4 * (ports - 1) + 2;
++      for (int p = 0; p < ports; p++) begin
++        $display("- %0d ports at the pins: port %0d popped %0d times, longest read-edge wait %0d cycles", ports, p,
++                 pops[p], longest[p]);
++        if (longest[p] > limit)
++          fail($sformatf("port %0d waited %0d cycles for a read edge in the flood of %0d ports, more than %0d", p,
++                         longest[p], ports, limit));
++        if (longest[p] > worst) worst = longest[p];
++      end
++      if (ports == 4) $display("FIGURE pop_wait_pins %0d", worst);
++    end
++    measuring_before = u_bench.flood_measuring;
++  end
++
++endmodule
