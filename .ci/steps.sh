@@ -131,6 +131,24 @@ buffer_resets() {
     make -f tests/unit/buffer/Makefile
 }
 
+# Functional ECO 1: the pop flood unit test and the snoop flood run on the patched RTL, and the design and
+# bench of its sign-off. The ECO's coverage and mutants are left to its sign-off run, since the top's draw
+# alone takes most of CI's time.
+eco_unit() {
+    needs eco/rtl.patch eco/tests.patch || return 1
+    make eco-unit
+}
+
+eco_flood() {
+    needs eco/rtl.patch eco/tests.patch || return 1
+    make eco-flood
+}
+
+eco_bench() {
+    needs signoff/rbp_top_eco1.toml build/eco1/sources.done || return 1
+    signoff run signoff/rbp_top_eco1.toml --only lock,design,bench -j 2 --out build/ci/signoff_rbp_top_eco1
+}
+
 model_tests() {
     needs tests || return 1
     python3 -m pytest -q -p no:cacheprovider tests
@@ -147,6 +165,9 @@ step lock signoff lock
 begin bench_rbp_port bench rbp_port 2
 begin bench_rbp_top bench rbp_top 5
 begin drop_counts drop_counts
+step eco_sources make eco-sources
+begin eco_flood eco_flood
+begin eco_bench_rbp_top eco_bench
 
 # the partition through global placement, its equivalence and both levels' constraints
 step flow_through_placement flow_through_placement
@@ -158,6 +179,7 @@ step floorplan_scan floorplan_scan
 step scan_shift scan_shift
 step reset_unknowns reset_unknowns
 step buffer_resets buffer_resets
+step eco_unit eco_unit
 
 # own checks and the reference model
 step model_tests model_tests
@@ -166,6 +188,8 @@ step own_check_cases own_check_cases
 finish bench_rbp_port
 finish bench_rbp_top
 finish drop_counts
+finish eco_flood
+finish eco_bench_rbp_top
 
 if [ $failed -gt 0 ]; then
     note "failed steps: ${failures[*]}"
