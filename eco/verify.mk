@@ -70,13 +70,14 @@ ECO_TOP_FILES = rbp_top_FINAL_DEF=$(ECO_TOP_DIR)/final.def rbp_top_FINAL_NETLIST
   rbp_top_FINAL_SPEF=$(ECO_TOP_DIR)/final.spef rbp_top_FINAL_DB=$(ECO_TOP_DIR)/final.odb
 eco_checks = $(MAKE) --no-print-directory $(ECO_TOP_FILES) CHECKS_BUILD=$(ECO_DIR)/checks
 
-.PHONY: eco-checks eco-checks-top eco-hold-report eco-scan eco-xcheck eco-xcheck-final
+.PHONY: eco-checks eco-checks-top eco-hold-report eco-scan eco-xcheck eco-xcheck-synth eco-xcheck-final
 eco-checks:
 	status=0; \
 	$(MAKE) --no-print-directory eco-checks-top || status=1; \
 	$(MAKE) --no-print-directory eco-hold-report || status=1; \
 	$(MAKE) --no-print-directory eco-scan || status=1; \
 	$(MAKE) --no-print-directory eco-xcheck || status=1; \
+	$(MAKE) --no-print-directory eco-xcheck-synth || status=1; \
 	$(MAKE) --no-print-directory eco-xcheck-final || status=1; \
 	exit $$status
 
@@ -96,9 +97,13 @@ eco-hold-report:
 eco-scan:
 	$(MAKE) --no-print-directory STAGE=final SCAN_DIR=$(ECO_DIR)/scan rbp_top_SCAN_DEF=$(ECO_TOP_DIR)/final.def scan-sim-top
 
-# the patched RTL and the ECO's final netlist, each from an all-unknown start
+# the patched RTL, and the ECO's synthesized and final netlists, each from an all-unknown start
 eco-xcheck: eco-sources
 	$(MAKE) --no-print-directory XCHECK_DIR=$(ECO_DIR)/xcheck XCHECK_RTL='$(ECO_RTL)' xcheck
+
+eco-xcheck-synth:
+	$(MAKE) --no-print-directory XCHECK_DIR=$(ECO_DIR)/xcheck \
+	  XCHECK_SYNTH_NETLISTS='$(BUILD)/rbp_port/synth.v $(ECO_TOP_DIR)/synth.v' xcheck-synth
 
 eco-xcheck-final:
 	$(MAKE) --no-print-directory XCHECK_DIR=$(ECO_DIR)/xcheck XCHECK_FINAL_TOP_NETLIST=$(ECO_TOP_DIR)/final.v xcheck-final
