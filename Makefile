@@ -328,6 +328,7 @@ model:
 -include tb/scan.mk
 -include checks/checks.mk
 include eco/eco.mk
+include eco/verify.mk
 .PHONY: bench
 
 # the partition's placed netlist against the RTL

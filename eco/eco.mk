@@ -11,21 +11,10 @@ ECO_RTL := $(BUILD)/$(ECO)/rtl
 ECO_LEVEL := rbp_top_$(ECO)
 ECO_DIR := $(BUILD)/$(ECO_LEVEL)
 
-# patched copy of the RTL
-$(BUILD)/$(ECO)/stamps/rtl: FORCE
-	@$(call stamp,$(sort $(shell find rtl -type f)) $(ECO_PATCH),)
-
-$(ECO_RTL)/.patched: $(BUILD)/$(ECO)/stamps/rtl
-	rm -rf $(ECO_RTL)
-	mkdir -p $(ECO_RTL)
-	cp -a rtl/. $(ECO_RTL)/
-	patch -p1 -d $(BUILD)/$(ECO) --no-backup-if-mismatch < $(ECO_PATCH)
-	touch $@
-
 # synthesis with the top's own script and settings, the patched sources in place of its own
 $(ECO_LEVEL)_SOURCES := $(patsubst rtl/%,$(ECO_RTL)/%,$(rbp_top_SOURCES))
 
-$(ECO_DIR)/stamps/synth: FORCE $(ECO_RTL)/.patched
+$(ECO_DIR)/stamps/synth: FORCE $(BUILD)/$(ECO)/sources.done
 	@$(call stamp,$($(ECO_LEVEL)_SOURCES) $(rbp_top_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE) $(rbp_top_PARAMETERS))
 
 $(ECO_DIR)/synth.v: rbp_top_SOURCES = $($(ECO_LEVEL)_SOURCES)
