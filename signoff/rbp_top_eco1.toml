@@ -23,14 +23,21 @@ gds = "build/rbp_top_eco1/final.gds"
 start = "build/rbp_top/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    # the rotating priority's two registers, which nothing reads after the ECO
-    "u_scheduler.first_port*",
-    # the order registers of the priority by service, new sinks of core_clk's tree
-    "u_scheduler.service_ahead*",
-    # the gates that the ECO stage places for the new priority, under its instance prefix
-    "eco1_*",
+    # the new priority's registers, new sinks of core_clk's tree
+    "u_scheduler.edge_waiting*", "u_scheduler.edge_snooped*", "u_scheduler.edge_wait_age*",
+    "u_scheduler.urgent*", "u_scheduler.waited_longer*",
+    # first_port's next-state gates, which also fed the decision logic: the loads now take the lead port,
+    # and first_port's own next state is a copy
+    "_057081_", "_087172_", "_087173_",
+    # scheduler cells that the ECO's setup repair resized, and that legalization then shifted by a site or a row
+    "_057031_", "_057037_", "_057055_", "_057094_", "_057181_", "_057257_", "_057602_", "_057618_", "_057680_",
+    "_057776_", "load_slew76889", "load_slew76894", "rebuffer79233", "rebuffer79235", "rebuffer79238",
+    "rebuffer79303", "rebuffer79353", "rebuffer85700", "remap88806",
+    "u_scheduler.slot_before[2]$_SDFFE_PP0P_", "u_scheduler.slot_before[5]$_SDFFE_PP0P_",
+    "u_scheduler.slot_before[21]$_SDFFE_PP0P_", "u_scheduler.slot_before[23]$_SDFFE_PP0P_",
+    "u_scheduler.slot_needs[39]$_DFFE_PP_",
 ]
-reason = "functional ECO 1 replaces the pop scheduler's rotating priority by a priority by service"
+reason = "functional ECO 1 puts the longest-waiting urgent port at the head of the pop scheduler's turning order"
 
 # the worst wait for a pop in the snoop flood run, against 4 (n - 1) + 2 cycles for four ports
 [[goal]]
