@@ -280,6 +280,7 @@ signoff-layouts:
 	$(MAKE) VIEW_STAGE=6_final $(BUILD)/rbp_top/final.def
 	$(MAKE) VIEW_STAGE=6_final handoff
 	$(PYTHON) flow/power_sources.py $(BUILD)/rbp_top/final.def -o signoff/rbp_top.power.toml
+	$(MAKE) VIEW_STAGE=6_final eco-layout
 
 # Cells of each finished level by origin: synthesis or the layout step that added them
 .PHONY: cell-growth
@@ -293,31 +294,39 @@ cell-growth:
 	    --macros rbp_port $(rbp_top_MACROS); } > $(SIGNOFF_OUT)/cell_growth.txt
 	cat $(SIGNOFF_OUT)/cell_growth.txt
 
-# The sign-off runs go on beside the own checks, one at a time: the partition's first, since the top's checks
-# that every level's GDS was judged by a run of its own. SIGNOFF_FLAGS=--record writes the runs' figures to
-# runs/signoff.csv, after a change that moves them.
+# The sign-off runs go on beside the own checks: the partition's first, since the top's checks that every
+# level's GDS was judged by a run of its own, then release 1.1's top and ECO 1's side by side. The own checks
+# judge the partition and ECO 1's top, and the hold report, the integration tables and the hand-off views come
+# from ECO 1's layout. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, after a change that
+# moves them.
 SIGNOFF_FLAGS :=
+SIGNOFF_LEVELS := rbp_port rbp_top rbp_top_eco1
+signoff_run = if signoff run signoff/$(1).toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
+  > $(SIGNOFF_OUT)/$(1).log 2>&1; then echo 0; else echo 1; fi > $(SIGNOFF_OUT)/$(1).status
+
 signoff: signoff-layouts
 	mkdir -p $(SIGNOFF_OUT)
-	rm -f $(SIGNOFF_OUT)/rbp_port.status $(SIGNOFF_OUT)/rbp_top.status
+	rm -f $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level).status)
 	failed=0; \
-	{ if signoff run signoff/rbp_port.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rbp_port \
-	    > $(SIGNOFF_OUT)/rbp_port.log 2>&1; then echo 0; else echo 1; fi > $(SIGNOFF_OUT)/rbp_port.status; \
-	  if signoff run signoff/rbp_top.toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rbp_top \
-	    > $(SIGNOFF_OUT)/rbp_top.log 2>&1; then echo 0; else echo 1; fi > $(SIGNOFF_OUT)/rbp_top.status; } & runs=$$!; \
-	$(MAKE) signoff-checks || failed=1; \
+	{ $(call signoff_run,rbp_port); \
+	  { $(call signoff_run,rbp_top); } & top=$$!; \
+	  $(call signoff_run,rbp_top_eco1); \
+	  wait $$top; } & runs=$$!; \
+	$(MAKE) signoff-checks-port || failed=1; \
+	$(MAKE) eco-checks-top || failed=1; \
 	$(MAKE) cell-growth || failed=1; \
-	$(MAKE) hold-report || failed=1; \
-	$(MAKE) integration-tables || failed=1; \
+	$(MAKE) eco-hold-report ECO_HOLD_REPORT_RST=doc/hold_report.rst ECO_HOLD_REPORT_TABLES=doc/tables || failed=1; \
+	$(MAKE) eco-integration-tables || failed=1; \
 	$(MAKE) scan-sim-port STAGE=final || failed=1; \
-	$(MAKE) scan-sim-top STAGE=final || failed=1; \
-	$(MAKE) xcheck || failed=1; \
-	$(MAKE) xcheck-synth || failed=1; \
-	$(MAKE) xcheck-final || failed=1; \
+	$(MAKE) eco-scan || failed=1; \
+	$(MAKE) eco-xcheck || failed=1; \
+	$(MAKE) eco-xcheck-synth || failed=1; \
+	$(MAKE) eco-xcheck-final || failed=1; \
+	$(MAKE) eco-unit || failed=1; \
+	$(MAKE) eco-seeds || failed=1; \
 	wait $$runs; \
-	cat $(SIGNOFF_OUT)/rbp_port.log $(SIGNOFF_OUT)/rbp_top.log; \
-	[ "$$(cat $(SIGNOFF_OUT)/rbp_port.status)" = 0 ] || failed=1; \
-	[ "$$(cat $(SIGNOFF_OUT)/rbp_top.status)" = 0 ] || failed=1; \
+	cat $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level).log); \
+	for level in $(SIGNOFF_LEVELS); do [ "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 ] || failed=1; done; \
 	exit $$failed
 
 .PHONY: model

@@ -190,3 +190,60 @@
 +  end
 +
 +endmodule
+diff --git a/tests/unit/pop_flood/Makefile b/tests/unit/pop_flood/Makefile
+--- a/tests/unit/pop_flood/Makefile
++++ b/tests/unit/pop_flood/Makefile
+@@ -1,8 +1,10 @@
+ # Pop scheduler under a snoop flood, run from the repository root: make -f tests/unit/pop_flood/Makefile
+-# With n ports wanting one bank, each must get a read edge within 4 (n - 1) + 2 cycles.
++# With n ports wanting one bank, each must get a read edge within 4 (n - 1) + 2 cycles, and within 18
++# cycles when three or four ports want it with no snoop at all.
+ 
+ BUILD    ?= build/pop_flood/unit
+ PORTS    ?= 2 3 4
++QUIET_PORTS ?= 3 4
+ HERE     := tests/unit/pop_flood
+ VERILATE := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 1 -O1
+ 
+@@ -13,6 +15,12 @@
+ 	  $< +ports=$$ports > $$log 2>&1; \
+ 	  grep -E '^port |^FAIL' $$log; \
+ 	  if grep -qx 'BENCH PASS' $$log; then echo "$$ports ports: pass"; else echo "$$ports ports: FAIL"; failed=1; fi; \
++	done; \
++	for ports in $(QUIET_PORTS); do \
++	  log=$(BUILD)/quiet$$ports.log; \
++	  $< +ports=$$ports +quiet > $$log 2>&1; \
++	  grep -E '^port |^FAIL' $$log; \
++	  if grep -qx 'BENCH PASS' $$log; then echo "$$ports ports, no snoop: pass"; else echo "$$ports ports, no snoop: FAIL"; failed=1; fi; \
+ 	done; exit $$failed
+ 
+ $(BUILD)/pop_flood_tb: $(HERE)/files.f $(shell cat $(HERE)/files.f)
+diff --git a/tests/unit/pop_flood/pop_flood_tb.sv b/tests/unit/pop_flood/pop_flood_tb.sv
+--- a/tests/unit/pop_flood/pop_flood_tb.sv
++++ b/tests/unit/pop_flood/pop_flood_tb.sv
+@@ -110,6 +110,7 @@
+   end
+ 
+   int ports;
++  bit quiet;
+   int next_message[PORTS];
+   int turn;
+   int pops[PORTS];
+@@ -173,12 +174,15 @@
+       $error("no port count");
+       $finish;
+     end
+-    limit = 4 * (ports - 1) + 2;
++    // Without snoops a bank's read edges come every second cycle. A port
++    // that lost one is urgent 16 cycles later and leads at the next edge.
++    quiet = $test$plusargs("quiet");
++    limit = quiet ? 18 : 4 * (ports - 1) + 2;
+ 
+     repeat (5) @(posedge clk);
+     rst_n = 1'b1;
+     repeat (100) @(posedge clk);
+-    snoop_flood = 1'b1;
++    snoop_flood = !quiet;
+     for (int q = 0; q < PORTS; q++) begin
+       pops[q]    = 0;
+       waited[q]  = 0;

@@ -87,11 +87,21 @@ eco-checks-top:
 	done
 	$(eco_checks) signoff-checks-top
 
+ECO_HOLD_REPORT_RST = $(ECO_SOURCES)/hold_report/hold_report.rst
+ECO_HOLD_REPORT_TABLES = $(ECO_SOURCES)/hold_report/tables
+
 eco-hold-report:
 	@test -f $(ECO_DIR)/final.odb || { echo "FAIL: missing $(ECO_DIR)/final.odb"; exit 1; }
-	mkdir -p $(ECO_SOURCES)/hold_report/tables
-	$(eco_checks) HOLD_REPORT_BUILD=$(ECO_SOURCES)/hold_report HOLD_REPORT_RST=$(ECO_SOURCES)/hold_report/hold_report.rst \
-	  HOLD_REPORT_CLOCK_TABLE=$(ECO_SOURCES)/hold_report/tables/clock_insertion.rst hold-report
+	mkdir -p $(ECO_HOLD_REPORT_TABLES)
+	$(eco_checks) HOLD_REPORT_BUILD=$(ECO_SOURCES)/hold_report HOLD_REPORT_RST=$(ECO_HOLD_REPORT_RST) \
+	  HOLD_REPORT_CLOCK_TABLE=$(ECO_HOLD_REPORT_TABLES)/clock_insertion.rst hold-report
+
+# the integration notes' tables from ECO 1's layout
+.PHONY: eco-integration-tables
+eco-integration-tables:
+	$(MAKE) --no-print-directory STAGE=final SCAN_DIR=$(ECO_SOURCES)/scan rbp_top_SCAN_DEF=$(ECO_DIR)/final.def scan-trace-top
+	$(PYTHON) flow/integration_tables.py --def $(ECO_DIR)/final.def --chains $(ECO_SOURCES)/scan/final/rbp_top/chains.json \
+	  --commit $(LAYOUT_COMMIT) --out doc/tables
 
 eco-scan:
 	$(MAKE) --no-print-directory STAGE=final SCAN_DIR=$(ECO_SOURCES)/scan rbp_top_SCAN_DEF=$(ECO_DIR)/final.def scan-sim-top
