@@ -186,10 +186,84 @@ serious, O5 and O6 minor.
    * - O5
      - The six-cycle wait for a read edge under a snoop flood holds for two ports on one bank, not for three or four (10 and 14 cycles).
      - minor
-     - The bound is stated as 4 (n - 1) + 2 cycles for n ports on one bank, for a priority that moves on past each port it serves. The RTL's priority turns every cycle and misses it under a flood. A priority by service met it in the unit test but took the workload under 511.5 Gb/s at one of 48 seeds, so the item is open, as the specification and the interface document say.
-     - the merge pipeline model's flood runs of two, three and four ports, with a priority that moves on when it serves a port. The pop scheduler's priority moves on every cycle, which fails the bound in the model and in the pop flood unit test, so the bound is open for the RTL.
+     - The bound is stated as 4 (n - 1) + 2 cycles for n ports on one bank. Release 1.1's priority turned every cycle and missed it under a flood. ECO 1 (release 1.2) makes a port that lost a read edge urgent, and the longest-waiting urgent port leads the priority (the specification, "Pop scheduler"). Closed.
+     - the pop flood unit test (6, 10 and 14 cycles under the flood, 16 with no snoop against 18), the snoop_flood run of ECO 1's bench (figure pop_wait, goal 14 in its sign-off), and the merge pipeline model's flood runs of two, three and four ports with the turning priority as a bad variant that fails
    * - O6
      - A held line leaves 14 cycles after the predecessor's last pop, which can be many cycles after the successor's pop that completed it, against a rule counted from the completing pop.
      - minor
      - The rule is counted from the pop that delivers the last of the line's bytes to arrive.
      - top datapath unit test (a held line expected 13 to 15 cycles after the predecessor's last pop)
+
+Read-edge priority of ECO 1
+---------------------------
+
+The priority of ECO 1 was reviewed against the requirements, the
+specification and the patch, by a reviewer new to the design, who ran the
+scheduler alone in testbenches of its own and the top-level bench on both
+versions. The rows below are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - row
+     - case
+     - verdict
+     - outcome
+     - covered by
+   * - P1
+     - Two, three and four ports on one bank under a continuous snoop flood, every port subset and two flood alignments.
+     - no problem
+     - Longest waits exactly 6, 10 and 14 cycles, pops shared evenly. Release 1.1 starved all but one port.
+     - the pop flood unit test
+   * - P2
+     - A port whose next pop that needs a frame is announced already, so it wants the edge again in the cycle after its pop, and a core reset in mid-flood.
+     - problem against the bound as stated
+     - Waits of 7, 11 and 15 cycles (4 n - 1). n ports share one free edge in four cycles, so no order can do better. The specification states both figures, and the item stays open in the README.
+     - reviewer's testbench only
+   * - P3
+     - Three or four ports on one bank with no snoop, including at the allocator's rate of one grant in two cycles.
+     - problem, now bounded
+     - Release 1.1 let one port starve. ECO 1 bounds the wait at 16 cycles (17 with three pops announced) through its 16-cycle limit, and shares stay uneven (444, 445 and 111 pops).
+     - the pop flood unit test's runs without snoops (bound 18)
+   * - P4
+     - Snoops at random (5 to 90%), in bursts, or flooding the other bank.
+     - open question
+     - Longest waits up to 20 cycles. Release 1.1 starved most of these.
+     - reviewer's testbench only
+   * - P5
+     - An urgent port of a flooded bank while two ports contend for the other bank.
+     - problem
+     - The urgent port leads for every need, so the other bank's ports are served in the order that follows it: 8,333 and 1,666 pops against 5,000 each, and a longest wait of 16 cycles against 3. The specification states it.
+     - reviewer's testbench only
+   * - P6
+     - The workload at seeds 1 to 64 on both versions.
+     - no problem
+     - Identical figures at every seed (lowest 511.52 Gb/s at seed 49, 0.02 above the bar on both versions).
+     - +test=workload at seeds 1 to 48 (``make eco-seeds``)
+   * - P7
+     - One frame per bank and edge, one tail slot, one line per east slot, every cycle, with held pops and joins, with and without snoops.
+     - no problem
+     - No violation and no assertion failure. The order stays strict, so every need has exactly one winner, and the merge loop and the 14-cycle rule are untouched.
+     - the design's assertions, every bench run
+   * - P8
+     - Urgency state after a reset, a clear, a held pop, a header gap and a port that stops wanting.
+     - no problem
+     - The state is clear after every reset. A clear of another queue takes free edges ahead of pops (waits of 18 and 38 cycles with clears every 20 and 7 cycles), which the bound does not cover.
+     - reviewer's testbench only
+   * - P9
+     - Single-edit mutants of the new logic against the pop flood unit test.
+     - problem, partly fixed
+     - Without the 16-cycle limit, an earlier urgency (SNOOPED_WAIT_AGE of 2) and without the booked-edge term the unit test passed. The unit test now has runs without snoops, which catch the first. The other two still pass every test; the booked-edge term made no difference in any case run.
+     - the pop flood unit test's runs without snoops
+   * - P10
+     - The documents.
+     - fixed
+     - The specification and the interface document described the old priority. Both now give the new one and its bounds.
+     - reading
+   * - P11
+     - Lint and timing of the new path.
+     - open question at review
+     - One width warning at the booked-edge index, correct for two banks. The timing of the lead port through the priority to the grant was not checked at review. The ECO's layout meets setup (``runs/eco_1.rst``).
+     - the ECO's sign-off run
+

@@ -669,12 +669,11 @@ A snoop for a line just written east
 Snoops flooding a bank while merges wait
   Snoops are spaced so that they take at most every other read edge of a bank.
   The bank's merges go on under any stream of snoops. While the flood lasts,
-  one of several ports waiting for the same bank can take every free read
-  edge and hold the others back, because the scheduler's priority turns in
-  step with the free edges (an open item of the specification, section "Pop
-  scheduler"). A priority by service would give a waiting pop its read edge
-  within 4 (n - 1) + 2 cycles for n ports on the bank. ``mesh_snp_ready`` is low only for the spacing and
-  while the core side is in reset or clearing.
+  each of n ports waiting for the same bank gets a read edge within
+  4 (n - 1) + 2 cycles, or 4 n - 1 where the port wants it again in the cycle
+  right after its pop (the specification, section "Pop scheduler"). Release
+  1.1 let one port take every free edge. ``mesh_snp_ready`` is low only for
+  the spacing and while the core side is in reset or clearing.
 
 A reset of one domain alone in mid-message
   See "Resets" below.

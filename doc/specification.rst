@@ -303,7 +303,8 @@ needs from it. A port announces each pop it can make with a ``sched_avail``
 pulse. The scheduler pops a port only when it has an announced pop and every
 need of that pop is reserved. Several ports may pop in one cycle. Where ports
 want the same read edge or east slot, a rotating priority decides. It turns
-every cycle.
+every cycle, except that a port kept waiting for a read edge is put at its
+head (see below).
 
 Two messages of one queue meet only where they share a line and in their tail
 updates, so only those wait for the order of allocation. Let A be a message
@@ -435,19 +436,38 @@ merge pipeline model shows that with this spacing a pop of either of two
 ports that want one bank waits at most six cycles for its read edge under a
 continuous flood of snoops, and that without it merges wait for ever (see
 "Protocol model findings"). Under the flood a bank has a free read edge every
-four cycles. A priority that moves on past each port it serves gives that edge
-to each port that wants it in turn, so with n ports on one bank the last one
-waits at most 4 (n - 1) + 2 cycles (6, 10 and 14 cycles for two, three and
-four ports, one more where a port's pops that need a frame come in consecutive
-cycles), as the merge pipeline model's flood runs show. The RTL's priority
-turns every cycle, in step with the free edges, so it stands at the same port
-at every free edge, and that port takes them all while the others wait as
-long as the flood lasts. The pop flood unit test fails on it for two, three
-and four ports. This is open. A priority by service was tried in the RTL. It
-met 6, 10 and 14 cycles in the unit test, but the workload fell to
-511.33 Gb/s at one of 48 seeds (seed 47, 511.97 with the present priority),
-and to 511.46 and 511.33 with the priority moved only on pops that need a
-frame or only in cycles where a port that could pop lost, so it was not kept.
+four cycles, and a priority that turns every cycle stands at the same port at
+each of them. That port would take every free edge while the others wait as
+long as the flood lasts, which is what release 1.1 did. Since ECO 1 (release
+1.2) a port that claimed a read edge and did not pop starts a wait, which ends
+when the port pops or no longer wants to. The port becomes urgent at the fourth
+cycle of the wait if a snoop has held its bank's edge in between, and at the
+sixteenth in any case. The urgent port that started waiting first (of ports
+that started together, the lowest numbered) then leads the priority in place
+of ``first_port``, for every shared need.
+
+With n ports on one bank under the flood, each gets its read edge within
+4 (n - 1) + 2 cycles (6, 10 and 14 for two, three and four ports), as the pop
+flood unit test and the merge pipeline model's flood runs show. A port that
+wants its next read edge in the cycle right after its pop waits 4 n - 1
+cycles (7, 11 and 15). No order can do better, because n ports share one free
+edge in four cycles. Outside a continuous flood the 16-cycle limit bounds the
+wait: 16 cycles with three or four ports on one bank and no snoop at all,
+where release 1.1 also let one port starve, and up to about 20 with snoops at
+random. Because the urgent port leads for every need, ports of the other bank
+are then served in the order that follows it, and one of them can wait up to
+16 cycles there too.
+
+Urgency is rare in normal traffic. In the workload it is raised for a few
+cycles at about half of the seeds, and the figures of all 48 seeds are exactly
+those of release 1.1 (511.71 to 512.06 Gb/s). Under the turning priority a
+priority by service had met the flood bound, but moved the workload to 511.33
+Gb/s at seed 47. The loss came from the order rule, not from the scheduler's
+share. A 496-byte message on port 0 was granted two cycles after a 1,005-byte
+message of the same queue on port 2, where release 1.1 had granted it first.
+Its first pop completes their shared line, so it waited 63 cycles for the
+arriving long message, and port 0's link went 21 cycles without credit
+(``runs/pop_priority.rst``).
 
 Throughput
 ----------
@@ -468,9 +488,7 @@ scheduler's losses, which are:
 * a pop that needs a frame loses two cycles when another port holds its read
   edge, and under a snoop flood up to 4 (n - 1) + 2 cycles with n ports on
   one bank (6, 10 or 14) and one more where a port's pops that need a frame
-  come in consecutive cycles, as the merge pipeline model's flood runs show
-  for a priority that moves on only when it serves a port (the RTL's turns
-  every cycle and has no such bound, see "Pop scheduler"),
+  come in consecutive cycles (see "Pop scheduler"),
 * a line whose east window (pop + 12 to 14) is full waits a cycle,
 * a pop that needs a frame or the tail slot, in a message right behind the
   port's own previous message on the same queue, waits one cycle for the order

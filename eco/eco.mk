@@ -128,7 +128,7 @@ $(ECO_DIR)/timing.txt: $(ECO_DIR)/final.def flow/eco_timing.tcl constraints/rbp_
 	rm -f $@.part
 	mv $@.new $@
 
-$(ECO_DIR)/eco_report.txt: $(ECO_DIR)/timing.txt $(ECO_DIR)/views/rbp_top.lef $(ECO_DIR)/equivalence.txt flow/eco_report.py
+$(ECO_DIR)/eco_report.txt: $(ECO_DIR)/timing.txt $(ECO_DIR)/views/rbp_top.lef flow/eco_report.py
 	$(PYTHON) flow/eco_report.py --before $(RELEASE_RESULTS)/6_final.def --after $(ECO_DIR)/final.def \
 	  --patch $(ECO_DIR)/patch.json --lists $(ECO_DIR)/lists.tcl --timing $(ECO_DIR)/timing.txt \
 	  --equivalence $(ECO_DIR)/equivalence.txt \

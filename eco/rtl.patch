@@ -13,7 +13,7 @@ as a named net, so that the released decision logic takes it where it took
 first_port.
 
 diff --git a/rtl/top/pop_scheduler.sv b/rtl/top/pop_scheduler.sv
-index b18e09c..fad4bcc 100644
+index b18e09c..b2283c4 100644
 --- a/rtl/top/pop_scheduler.sv
 +++ b/rtl/top/pop_scheduler.sv
 @@ -83,6 +83,11 @@ module pop_scheduler
@@ -28,7 +28,7 @@ index b18e09c..fad4bcc 100644
    typedef struct packed {
      logic last;
      logic complete;
-@@ -160,6 +165,16 @@ module pop_scheduler
+@@ -160,6 +165,18 @@ module pop_scheduler
    logic [PORTS-1:0][2:0]                     idle_history;
    logic [PORTS-1:0][2:0]                     holder_wait;
    logic [1:0]                                first_port;
@@ -41,11 +41,13 @@ index b18e09c..fad4bcc 100644
 +  logic [PORTS-1:0]                          wait_starts;
 +  logic [PORTS-1:0]                          wait_snoop;
 +  logic [PORTS-1:0][3:0]                     wait_age_next;
++  // The lead port stays a named net, so that the released decision logic
++  // takes it in place of first_port's output.
 +  (* keep *) logic [1:0]                     lead_port;
  
    // occupancy of the next frame edges and east slots
    logic [BANKS-1:0]                          horizon_busy;
-@@ -312,11 +327,84 @@ module pop_scheduler
+@@ -312,11 +329,84 @@ module pop_scheduler
      end
    end
  

@@ -2,6 +2,7 @@
 """Record of a functional ECO: cells and nets against the released layout, and slack before and after."""
 
 import argparse
+import os
 import hashlib
 import json
 import re
@@ -141,7 +142,10 @@ def main():
                 out.append(f"  {mode:6} {corner:6} {check:6} {first:8.1f} {second:8.1f}")
     out.append("")
     out.append("Equivalence of the finished layout with the patched RTL (scan_en held at 0)")
-    out.extend(f"  {line.strip()}" for line in open(args.equivalence) if line.strip())
+    if os.path.exists(args.equivalence):
+        out.extend(f"  {line.strip()}" for line in open(args.equivalence) if line.strip())
+    else:
+        out.append("  not run (make eco-equivalence)")
     out.append("")
     out.append("Routing of the touched nets")
     out.extend(f"  {line}" for line in route_lines[-2:])

@@ -71,10 +71,73 @@ count rose by 252 at synthesis. The workload's bar of 511.5 Gb/s at every one
 of 48 seeds is a requirement, so none of the three was kept, and the RTL keeps
 the turning priority.
 
-Open
-----
+Cause of the loss at seed 47
+----------------------------
 
-The bound and the pop flood unit test are open (the specification, "Pop
-scheduler", and the interface document). The loss at seed 47 was not traced
-to its cause. A priority that follows service must not cost throughput at the
-workload's seeds, which the next attempt has to show first.
+The trial prio-1 was run again with a monitor bound into the scheduler, which
+counted each port's announced, wanted, feasible and granted pops in the
+measured window and printed every decision cycle, beside the same monitor on
+the turning priority. Both runs make the same decisions up to cycle 51,086 and
+part there, at a cycle where two ports want the tail slot.
+
+::
+
+  turning priority   LINK accepted 3999 4000 4000 4000
+  prio-1             LINK accepted 3979 4000 4000 4000
+  prio-1  SCHED port 0 avail 3875 want 4098 infeasible 211 feasible 3887 grant 3875 lost 12
+  turning SCHED port 0 avail 3884 want 4125 infeasible 229 feasible 3896 grant 3886 lost 10
+
+Port 0 accepted 21 flits fewer, and every other port all 4,000. Its lost
+contests are as few as under the turning priority (12 against 10), so the
+scheduler's share is not the cause. Port 0's backlog of announced pops rose
+from 0 to 62 between cycles 53,448 and 53,510, while ``want`` stayed low: its
+head message, 496 bytes on queue 75, waited for an earlier message of the same
+queue on port 2, granted two cycles before it (``slot_wait`` = slot 4) and
+then 992 bytes short of its end. Port 0's first pop completes the line that
+both messages share, and port 2's message does not end in a plain new tail, so
+the pop cannot be held and waits for port 2's last pop, 63 cycles, while port
+2's message arrives at the link's rate. Port 0's elastic buffer filled and its
+link went 21 cycles without credit. Under the turning priority the same two
+messages met on queue 75, but port 0's was granted first, seven cycles ahead
+of port 2's, so only port 2's last pop waited, after port 0 had finished.
+
+The loss is the order rule's stall of a short message behind a long one on
+its queue (review row O1), and which message is granted first depends on the
+few cycles by which the ports' pops drift once any decision differs. Any
+change of the priority that changes decisions in the workload moves that
+drift, so it can move a seed across the bar in either direction.
+
+Attempts for ECO 1
+------------------
+
+Each attempt changed only the priority, in a copy of the released RTL, and ran
+the pop flood unit test, the workload at seeds 1 to 48 and, for the last, every
+bench run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - priority
+     - pop flood unit test
+     - workload, 48 seeds
+   * - 1
+     - the turning priority, with a port urgent from the fourth cycle after it lost a read edge, the longest waiting first
+     - 6, 10 and 14 cycles
+     - 511.30 at seed 47 (the same stall as above), all others as release 1.1
+   * - 2
+     - as 1, but urgent only where a snoop held the bank's edge in between, and after 16 cycles in any case
+     - 6, 10 and 14 cycles, and 16 with three or four ports and no snoop
+     - every seed exactly as release 1.1 (511.71 to 512.06)
+   * - 3 (ECO 1)
+     - as 2, with the urgent port that started waiting first put at the head of the turning order in place of ``first_port``, so that the released decision logic stays and takes the lead port
+     - 6, 10 and 14 cycles, 16 with no snoop
+     - every seed exactly as release 1.1; every bench run passes
+
+The urgency of attempt 2 is raised in 21 of the 48 workload runs, for one to
+six cycles, and changes no figure. In the workload a port waits up to nine
+cycles after a lost read edge, so an urgency without the snoop condition
+(attempt 1) changes decisions there, which is how it moved seed 47. Attempt 3
+keeps attempt 2's rule but makes it a change of the rotation's start only, which
+the ECO can patch in as a few gates in front of the released logic
+(``runs/eco_1.rst``).
