@@ -200,7 +200,8 @@ Read-edge priority of ECO 1
 The priority of ECO 1 was reviewed against the requirements, the
 specification and the patch, by a reviewer new to the design, who ran the
 scheduler alone in testbenches of its own and the top-level bench on both
-versions. The rows below are its findings.
+versions. Rows P1 to P11 are its findings. P12 came afterwards from the merge
+pipeline model.
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +255,7 @@ versions. The rows below are its findings.
    * - P9
      - Single-edit mutants of the new logic against the pop flood unit test.
      - problem, partly fixed
-     - Without the 16-cycle limit, an earlier urgency (SNOOPED_WAIT_AGE of 2) and without the booked-edge term the unit test passed. The unit test now has runs without snoops, which catch the first. The other two still pass every test; the booked-edge term made no difference in any case run.
+     - Without the 16-cycle limit, with urgency a cycle earlier (SNOOPED_WAIT_AGE of 2) and without the booked-edge term the unit test passed. The unit test now has runs without snoops, which catch the first. The merge pipeline model then showed the earlier urgency to be needed (P12), and the design now has it. Without the booked-edge term every test still passes; it made no difference in any case run.
      - the pop flood unit test's runs without snoops
    * - P10
      - The documents.
@@ -266,4 +267,8 @@ versions. The rows below are its findings.
      - open question at review
      - One width warning at the booked-edge index, correct for two banks. The timing of the lead port through the priority to the grant was not checked at review. The ECO's layout meets setup (``runs/eco_1.rst``).
      - the ECO's sign-off run
-
+   * - P12
+     - The merge pipeline model with the reviewed rule, every numbering of the ports and every start of the turning order.
+     - problem, fixed
+     - A port that lost its claim in the second of the two cycles in which an edge can be claimed saw the next free edge one cycle before it turned urgent, and waited 7 and 11 cycles with two and three ports. Urgency now starts a cycle earlier, at the third cycle after the lost claim, and the model's flood runs reach exactly 6, 10 and 14.
+     - the merge pipeline model's flood runs

@@ -440,9 +440,10 @@ four cycles, and a priority that turns every cycle stands at the same port at
 each of them. That port would take every free edge while the others wait as
 long as the flood lasts, which is what release 1.1 did. Since ECO 1 (release
 1.2) a port that claimed a read edge and did not pop starts a wait, which ends
-when the port pops or no longer wants to. The port becomes urgent at the fourth
-cycle of the wait if a snoop has held its bank's edge in between, and at the
-sixteenth in any case. The urgent port that started waiting first (of ports
+when the port pops or no longer wants to. The port becomes urgent at the third
+cycle after the lost claim if a snoop has held its bank's edge in between, so
+that it leads by the next free edge even when it lost in the second of the two
+cycles in which an edge can be claimed, and at the sixteenth in any case. The urgent port that started waiting first (of ports
 that started together, the lowest numbered) then leads the priority in place
 of ``first_port``, for every shared need.
 

@@ -6,23 +6,23 @@ bank's free read edges come every fourth cycle, in step with the turning
 priority, so one port takes every free edge and the others never pop.
 
 Change: a port that claimed a read edge and did not pop starts waiting. It is
-urgent from the fourth cycle after, when a snoop has held the bank's edge
+urgent from the third cycle after, when a snoop has held the bank's edge
 between, and after 16 cycles in any case. The urgent port that has waited
 longest leads the turning order in place of first_port. The lead port is kept
 as a named net, so that the released decision logic takes it where it took
 first_port.
 
 diff --git a/rtl/top/pop_scheduler.sv b/rtl/top/pop_scheduler.sv
-index b18e09c..b2283c4 100644
+index b18e09c..c4f47e6 100644
 --- a/rtl/top/pop_scheduler.sv
 +++ b/rtl/top/pop_scheduler.sv
 @@ -83,6 +83,11 @@ module pop_scheduler
    // register in D+9, which is when the port's line holder is loaded.
    localparam int DECISION_TO_RECORD = 9;
  
-+  // A port that lost a read edge becomes urgent at the fourth cycle after it,
++  // A port that lost a read edge becomes urgent at the third cycle after it,
 +  // when a snoop has held the bank's edge between, and after 16 in any case.
-+  localparam logic [3:0] SNOOPED_WAIT_AGE = 4'd3;
++  localparam logic [3:0] SNOOPED_WAIT_AGE = 4'd2;
 +  localparam logic [3:0] LONG_WAIT_AGE = 4'd15;
 +
    typedef struct packed {

@@ -1,7 +1,7 @@
-# Functional ECO, repair: setup on the extracted wires with only the cells on touched nets free, then slew,
-# capacitance, hold and setup again by the flow's routed repair with only new and resized cells free; then
-# antenna check, fill and supply connections. With every cell free, the setup repair resized 11,439 cells
-# and ended 23 ps short, against 9 ps this way; a setup margin of 20 ps ended 41 ps short.
+# Functional ECO, repair: setup on the extracted wires by Vt swaps and buffers, with only the cells on touched
+# nets free, then slew, capacitance, hold and setup again by the flow's routed repair with only new cells and
+# cells that changed width free; then antenna check, fill and supply connections. Released cells keep their
+# width and place: with sizing allowed as well, the repair moved 122 of them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_START).sdc
@@ -40,7 +40,7 @@ read_sdc $::env(FLOW_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-repair_timing -setup -verbose
+repair_timing -setup -sequence vt_swap,buffer -verbose
 
 # Released cells that kept their size go back to their places and are held from now on, so that only
 # new and resized cells move.
@@ -55,7 +55,8 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $before $name] master x y orient
-  if {$master != [[$inst getMaster] getName]} {
+  set width [[$inst getMaster] getWidth]
+  if {$master != [[$inst getMaster] getName] && $width != [[[ord::get_db] findMaster $master] getWidth]} {
     if {[$inst getPlacementStatus] == "LOCKED"} {
       $inst setPlacementStatus PLACED
     }

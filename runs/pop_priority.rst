@@ -130,7 +130,7 @@ bench run.
      - 6, 10 and 14 cycles, and 16 with three or four ports and no snoop
      - every seed exactly as release 1.1 (511.71 to 512.06)
    * - 3 (ECO 1)
-     - as 2, with the urgent port that started waiting first put at the head of the turning order in place of ``first_port``, so that the released decision logic stays and takes the lead port
+     - as 2, with the urgent port that started waiting first put at the head of the turning order in place of ``first_port``, so that the released decision logic stays and takes the lead port, and urgent from the third cycle after the lost claim
      - 6, 10 and 14 cycles, 16 with no snoop
      - every seed exactly as release 1.1; every bench run passes
 
@@ -141,3 +141,14 @@ cycles after a lost read edge, so an urgency without the snoop condition
 keeps attempt 2's rule but makes it a change of the rotation's start only, which
 the ECO can patch in as a few gates in front of the released logic
 (``runs/eco_1.rst``).
+
+The merge pipeline model's flood runs then found that with urgency from the
+fourth cycle, as in attempts 1 and 2 and the first form of attempt 3, two and
+three ports can wait 7 and 11 cycles. An edge can be claimed in either of two
+decision cycles. A port that loses in the second of them sees the next free
+edge in the third cycle after, one cycle before it turned urgent, so the port
+at ``first_port`` could take that edge too. The unit test and the review's
+testbench never lost in that cycle. With urgency from the third cycle the
+model's flood runs of two, three and four ports pass and reach 6, 10 and 14
+cycles, and the unit test and the 48 seeds read as before.
+

@@ -26,16 +26,9 @@ except = [
     # the new priority's registers, new sinks of core_clk's tree
     "u_scheduler.edge_waiting*", "u_scheduler.edge_snooped*", "u_scheduler.edge_wait_age*",
     "u_scheduler.urgent*", "u_scheduler.waited_longer*",
-    # first_port's next-state gates, which also fed the decision logic: the loads now take the lead port,
+    # first_port's next-state gates, which also fed the decision logic: those loads take the lead port now,
     # and first_port's own next state is a copy
-    "_057081_", "_087172_", "_087173_",
-    # scheduler cells that the ECO's setup repair resized, and that legalization then shifted by a site or a row
-    "_057031_", "_057037_", "_057055_", "_057094_", "_057181_", "_057257_", "_057602_", "_057618_", "_057680_",
-    "_057776_", "load_slew76889", "load_slew76894", "rebuffer79233", "rebuffer79235", "rebuffer79238",
-    "rebuffer79303", "rebuffer79353", "rebuffer85700", "remap88806",
-    "u_scheduler.slot_before[2]$_SDFFE_PP0P_", "u_scheduler.slot_before[5]$_SDFFE_PP0P_",
-    "u_scheduler.slot_before[21]$_SDFFE_PP0P_", "u_scheduler.slot_before[23]$_SDFFE_PP0P_",
-    "u_scheduler.slot_needs[39]$_DFFE_PP_",
+    "_087172_", "_087173_",
 ]
 reason = "functional ECO 1 puts the longest-waiting urgent port at the head of the pop scheduler's turning order"
 
