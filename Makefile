@@ -212,6 +212,9 @@ doc/images/rbp_port_routed.png: PICTURE_RESOLUTION := 0.08
 doc/images/rbp_top_routed.png: PICTURE_RESOLUTION := 0.2
 doc/images/rbp_port_routed.png: PICTURE_SCALE := 70%
 doc/images/rbp_top_routed.png: PICTURE_SCALE := 45%
+doc/images/rbp_top_eco1_routed.png: PICTURE_LEFS += $(BUILD)/rbp_port/views/rbp_port.lef
+doc/images/rbp_top_eco1_routed.png: PICTURE_RESOLUTION := 0.2
+doc/images/rbp_top_eco1_routed.png: PICTURE_SCALE := 45%
 
 doc/images/%_routed.png: $(BUILD)/%/final.def flow/picture.tcl
 	mkdir -p $(dir $@)
@@ -249,7 +252,7 @@ ci-flow: $(BUILD)/rbp_port/placed.def
 
 .PHONY: images routed-images
 images: doc/images/rbp_port_placed.png doc/images/rbp_top_placed.png
-routed-images: doc/images/rbp_port_routed.png doc/images/rbp_top_routed.png
+routed-images: doc/images/rbp_port_routed.png doc/images/rbp_top_routed.png doc/images/rbp_top_eco1_routed.png
 
 # Staging bank trials: the top synthesized with 1, 2 and 4 banks, counted with four partitions
 STAGING_TRIALS := 1 2 4

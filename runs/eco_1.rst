@@ -1,40 +1,53 @@
-Functional ECO of the pop scheduler, first form
-===============================================
+Functional ECO 1: the pop scheduler's read-edge priority
+========================================================
 
-The service-order priority of the pop scheduler goes into the release 1.1 top
-as a functional ECO on its routed database, so that the released RTL, scripts
-and layout stay as they are. ``eco/rtl.patch`` holds the change to
-``rtl/top/pop_scheduler.sv`` (``first_port`` out, the 16 ``service_ahead``
-registers in), and ``make eco-layout`` runs the whole stage on it.
+ECO 1 puts the pop scheduler's new priority (the specification, "Pop
+scheduler") into release 1.1's routed top, so that the released RTL, scripts
+and layout stay as they are and ``make`` still rebuilds release 1.1. The change
+is ``eco/rtl.patch``, whose reason is the pop flood unit test's miss on release
+1.1, and ``make eco-layout`` runs the whole stage from it. The partitions are
+not touched.
 
 How the stage works
 -------------------
 
-The patched RTL is synthesized with the top's own script and settings. The
-two synthesized netlists and the routed netlist are then compared by
-``flow/eco_netlist.py``. Registers are matched by name. An endpoint (register
-D pin, macro input or output port) is unchanged when its cone is the same, or
-when it gives the same value on 4,096 random patterns over the same leaves.
-Each changed endpoint gets the new netlist's cone, built from released nets
-that have the same cone or the same value over the same leaves (and are no
-deeper), and from copies of the new gates (``eco1_`` names). The edit script
-adds the new registers as scan flops, puts them in the removed registers'
-places in the chains, removes the old registers and sweeps every gate that
-then drives nothing. The new cells are legalized into the space of the fill
-with all other cells held, the touched nets are routed again, and setup is
-repaired with only the cells on touched nets free before the flow's routed
-repair.
+The patched RTL is synthesized with the top's own script and settings.
+``flow/eco_netlist.py`` then compares the release's and the new synthesized
+netlists with the routed netlist. Registers are matched by name, gates and
+nets are not. An endpoint (register D pin, macro input or output port) is
+unchanged when its cone is the same, or when it gives the same value on 4,096
+random patterns over the same leaves. A changed endpoint gets the new
+netlist's cone, built from released nets of the same cone or value and from
+copies of the new gates (``eco1_`` names). ``flow/eco_edit.tcl`` adds the new
+registers as scan flops on the clock net of a nearby scheduler register,
+stitches them into the scheduler's chains, and sweeps every gate left driving
+nothing. The new cells are legalized into the space of the fill with every
+other cell held, only the touched nets are routed again, and setup, slew and
+hold are repaired before fill.
 
-We first accepted equal values alone. The equivalence run then stopped on the
-removed ``first_port`` outputs, which still reached 527 endpoints: those
-depend on the priority only when several ports contend for one bank, which
-random patterns almost never set up. Equal values now count only over the same
-leaves, and the equivalence run passes.
+The new priority changes only where the turning order starts, from
+``first_port`` to the lead port, so the patch keeps the lead port as a named
+net and the stage is told to take it as a cut: the released decision logic,
+which read ``first_port``'s output, reads the lead port instead, and only the
+lead port's logic, the new registers' cones and ``first_port``'s own next state
+are copied. The first form of the stage copied every changed cone from the new
+synthesis. For a service-order priority that was 635 endpoints, 3,463 cells in
+and 1,830 out, and setup missed by 8.8 ps, since the copied logic had none of
+the release's repair. For the first form of this priority it missed by 70.7
+ps.
+
+Two settings of the repair were tried on the final patch. With sizing allowed,
+setup came to +19.6 ps, but legalization moved 122 released cells that the
+repair had made wider. Held to Vt swaps and buffers, which keep every released
+cell's width and place, setup came to +7.6 ps with no released cell moved, and
+that is the stage's setting (``flow/eco_repair.tcl``).
 
 Results
 -------
 
-Against the released ``6_final`` (logic cells, fill and taps apart):
+From ``build/rbp_top_eco1/eco_report.txt``, against release 1.1's routed top
+(logic cells, fill and taps apart). The stage gives the same layout when it is
+run again.
 
 .. list-table::
    :header-rows: 1
@@ -42,19 +55,21 @@ Against the released ``6_final`` (logic cells, fill and taps apart):
    * - figure
      - value
    * - endpoints changed
-     - 635 (all in ``u_scheduler``)
+     - 2 (``first_port``'s next state); 12,177 of equal value kept
    * - registers added, removed
-     - 16, 2
-   * - cells added, removed
-     - 3,463, 1,830
-   * - released cells resized
-     - 1,156 (these are the 281 cells that moved)
-   * - nets rerouted
-     - 4,584
-   * - detailed route violations
+     - 40, 0
+   * - gates copied, loads moved to the lead port
+     - 451, 12
+   * - cells added
+     - 953: 451 copied gates, 40 scan flops, 2 inverters for the lead port, 36 tie cells among the copies, and 462 from the repair (388 setup buffers, 74 hold buffers)
+   * - cells removed
+     - 2 (``first_port``'s next-state gates, which also fed the decision logic)
+   * - cells resized
+     - 431, every one a Vt swap in place
+   * - released cells moved
      - 0
-   * - equivalence with the patched RTL (``scan_en`` at 0)
-     - equivalent
+   * - nets rerouted
+     - 1,740, with no routing violation
 
 Worst slack from each layout's own extraction, read per corner (ps):
 
@@ -63,30 +78,51 @@ Worst slack from each layout's own extraction, read per corner (ps):
 
    * - mode, corner, check
      - release 1.1
-     - ECO
+     - ECO 1
    * - func, slow, setup
      - 27.3
-     - -8.8
+     - 7.6
    * - func, slow, hold
      - 33.2
-     - 32.1
+     - 33.2
    * - func, fast, setup
      - 216.3
-     - 215.3
+     - 216.0
    * - func, fast, hold
      - 13.8
-     - 13.9
-   * - shift, fast, hold
      - 13.8
-     - 13.9
+   * - shift, slow, setup and hold
+     - 5,198.9 and 33.2
+     - 5,198.9 and 33.2
+   * - shift, fast, setup and hold
+     - 5,450.2 and 13.8
+     - 5,450.2 and 13.8
 
-Open items
-----------
+The worst setup ends are the ``available`` counters and the east-edge line
+address, behind the grant as before, now a few gates later through the lead
+port.
 
-Setup misses by 8.8 ps at the slow corner, on the ``u_scheduler.available``
-registers behind the copied grant logic. The copied cones come straight from
-synthesis. Freeing every cell for the setup repair ended 23 ps short, and a
-setup margin of 20 ps 41 ps short. Fourteen of the new registers are chained
-after ``u_scheduler.snoop_reserve_line[0]``, so chain lengths change. The
-sign-off command, the scan shift simulation and the frozen check have not
-been run on the ECO layout.
+Function
+--------
+
+The pop flood unit test passes on the patched RTL for two, three and four ports
+(6, 10 and 14 cycles) and for three and four ports with no snoop (16 cycles,
+bound 18), and fails on release 1.1. The workload reads at all 48 seeds exactly
+as on release 1.1 (511.71 to 512.06 Gb/s). Every bench run passes, and the
+bench's new ``snoop_flood`` run gives a worst wait of 14 cycles.
+
+Open and unchecked
+------------------
+
+* The equivalence run of the tools' own checker (``make eco-equivalence``) ended
+  inconclusive on the first form of this patch, twice: it found no relation
+  between the registers within its budget of 1,200 s, with and without the
+  resets named, because the layout's decision logic is the release's and not
+  the new synthesis's. It was not run on the final layout. A comparison of
+  every register's next state in the final layout's netlist with the patched
+  synthesized netlist, on 1,024 random patterns with the lead port in place,
+  found no difference in 18,291 registers. That is a simulation, not a proof.
+  The sign-off command's equivalence check is the proof of record.
+* The new registers are stitched into the scheduler's chains behind several of
+  its registers, so chain lengths change. The scan shift simulation of the
+  finished top checks every chain.
