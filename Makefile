@@ -283,7 +283,7 @@ signoff-layouts:
 	$(MAKE) VIEW_STAGE=6_final $(BUILD)/rbp_top/final.def
 	$(MAKE) VIEW_STAGE=6_final handoff
 	$(PYTHON) flow/power_sources.py $(BUILD)/rbp_top/final.def -o signoff/rbp_top.power.toml
-	$(MAKE) VIEW_STAGE=6_final eco-layout
+	$(MAKE) VIEW_STAGE=6_final eco-layout eco-handoff
 
 # Cells of each finished level by origin: synthesis or the layout step that added them
 .PHONY: cell-growth

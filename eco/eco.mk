@@ -96,22 +96,14 @@ $(ECO_DIR)/final.def: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_final.def $@
 
 # hand-off views: abstract and timing models, each corner in a session of its own, and both modes' constraints
-ECO_HANDOFF := $(call HANDOFF_DIR,$(ECO_LEVEL))
-$(ECO_DIR)/views/rbp_top.lef: $(ECO_DIR)/final.def flow/abstract.tcl flow/handoff_sdc.tcl
+# The ECO's hand-off folder holds both levels, the release's partition beside the ECO's top, with a manifest.
+ECO_HANDOFF_ROOT := $(BUILD)/handoff_$(ECO)
+ECO_HANDOFF := $(ECO_HANDOFF_ROOT)/rbp_top
+$(ECO_DIR)/views/rbp_top.lef: $(ECO_DIR)/final.def flow/abstract.tcl
 	mkdir -p $(dir $@)
 	for corner in $(VIEW_CORNERS); do \
 	  $(orfs_eco) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    ABSTRACT_STAGE=6_final VIEWS_DIR=$(abspath $(dir $@)) CORNERS=$$corner > /dev/null; \
-	done
-	rm -rf $(ECO_HANDOFF)
-	mkdir -p $(ECO_HANDOFF)
-	cp $(ECO_DIR)/final.gds $(ECO_HANDOFF)/rbp_top.gds
-	cp $(ECO_DIR)/final.v $(ECO_HANDOFF)/rbp_top.v
-	cp $(ECO_DIR)/final.spef $(ECO_HANDOFF)/rbp_top.spef
-	cp $(ECO_DIR)/views/rbp_top.lef $(addprefix $(ECO_DIR)/views/rbp_top_,$(addsuffix .lib,$(VIEW_CORNERS))) $(ECO_HANDOFF)/
-	for mode in func shift; do \
-	  $(orfs_eco) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode CORNERS=slow \
-	    HANDOFF_SDC=$(CURDIR)/constraints/rbp_top_$$mode.sdc HANDOFF_OUT=$(abspath $(ECO_HANDOFF))/rbp_top_$$mode.sdc > /dev/null; \
 	done
 
 # Slack before and after in both modes at the slow and fast corners, from each layout's own extraction
@@ -135,8 +127,22 @@ $(ECO_DIR)/eco_report.txt: $(ECO_DIR)/timing.txt $(ECO_DIR)/views/rbp_top.lef fl
 	  --repair-log $(ECO_DIR)/eco_repair.log --route-log $(ECO_DIR)/eco_route.log -o $@
 	cat $@
 
-.PHONY: eco-layout
+.PHONY: eco-layout eco-handoff
 eco-layout: $(ECO_DIR)/eco_report.txt
+
+eco-handoff: $(ECO_DIR)/views/rbp_top.lef flow/handoff_sdc.tcl
+	rm -rf $(ECO_HANDOFF_ROOT)
+	mkdir -p $(ECO_HANDOFF)
+	cp $(ECO_DIR)/final.gds $(ECO_HANDOFF)/rbp_top.gds
+	cp $(ECO_DIR)/final.v $(ECO_HANDOFF)/rbp_top.v
+	cp $(ECO_DIR)/final.spef $(ECO_HANDOFF)/rbp_top.spef
+	cp $(ECO_DIR)/views/rbp_top.lef $(addprefix $(ECO_DIR)/views/rbp_top_,$(addsuffix .lib,$(VIEW_CORNERS))) $(ECO_HANDOFF)/
+	for mode in func shift; do \
+	  $(orfs_eco) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode CORNERS=slow \
+	    HANDOFF_SDC=$(CURDIR)/constraints/rbp_top_$$mode.sdc HANDOFF_OUT=$(abspath $(ECO_HANDOFF))/rbp_top_$$mode.sdc > /dev/null; \
+	done
+	cp -r $(call HANDOFF_DIR,rbp_port) $(ECO_HANDOFF_ROOT)/rbp_port
+	$(PYTHON) flow/handoff_manifest.py $(ECO_HANDOFF_ROOT) --commit $(LAYOUT_COMMIT)
 
 # The finished ECO layout against the patched RTL, by the release's equivalence script on a staged copy
 ECO_EQUIVALENCE := $(ECO_DIR)/equivalence
