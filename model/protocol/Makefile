@@ -48,7 +48,7 @@ $(eval $(call model_run,bad_held_next_pop,merge_pipeline,$(HELD_RUN); s/^  HOLD_
 $(eval $(call model_run,bad_held_capture,merge_pipeline,$(HELD_RUN); s/^  CAPTURE_AT_POP_7 : 1;/  CAPTURE_AT_POP_7 : 0;/))
 $(eval $(call model_run,bad_held_last_pop,merge_pipeline,$(HELD_RUN); s/^  HOLD_NOT_LAST_POP : 1;/  HOLD_NOT_LAST_POP : 0;/))
 $(eval $(call model_run,bad_held_plain_tail,merge_pipeline,$(HELD_RUN); s/^  HOLD_AFTER_PLAIN_NEW_TAIL : 1;/  HOLD_AFTER_PLAIN_NEW_TAIL : 0;/))
-$(eval $(call model_run,bad_priority_each_cycle,merge_pipeline,s/^  FLOOD : 0;/  FLOOD : 1;/; s/^  QUEUES : 2;/  QUEUES : 4;/; s/^  PRIORITY_ON_SERVICE : 1;/  PRIORITY_ON_SERVICE : 0;/))
+$(eval $(call model_run,bad_priority_each_cycle,merge_pipeline,s/^  FLOOD : 0;/  FLOOD : 1;/; s/^  QUEUES : 2;/  QUEUES : 4;/; s/^  URGENT_LEAD : 1;/  URGENT_LEAD : 0;/))
 
 PASS_RUNS := allocation merge_pipeline merge_pipeline_flood merge_pipeline_flood3 merge_pipeline_flood4 \
              merge_pipeline_held merge_pipeline_held_snoop

@@ -45,8 +45,18 @@ const
   -- the record register takes a pop's own record at the end of pop cycle 7,
   -- before a read at pop + 9
   CAPTURE_AT_POP_7 : 1;
-  -- the rotating priority moves on when it serves a port, not every cycle
-  PRIORITY_ON_SERVICE : 1;
+  -- an urgent port leads the turning order, not first_port alone
+  URGENT_LEAD : 1;
+
+  -- The pop scheduler numbers four ports, and the model's ports take
+  -- QUEUES of those numbers. The flood runs try every choice of them.
+  PORT_NUMBERS : 4;
+  NUMBERINGS : (FLOOD = 0 | QUEUES = 4 ? 1 : (QUEUES = 3 ? 4 : 6));
+
+  -- a port that lost its read edge is urgent from this age on once a snoop
+  -- was seen, and at the last age in any case
+  SNOOPED_WAIT_AGE : 3;
+  LONG_WAIT_AGE : 15;
 
 type
   queue_t : scalarset(QUEUES);
@@ -110,6 +120,15 @@ type
 
   choice_t : enum { NONE, MERGE_ONE, COMPLETE_PLAIN, COMPLETE_WITH_SPILL, NEW_TAIL_ONE, JOIN_HELD };
 
+  port_number_t : 0..PORT_NUMBERS - 1;
+  place_t : 0..QUEUES - 1;
+  edge_wait_t : record
+    waiting : boolean;
+    snooped : boolean;
+    age : 0..LONG_WAIT_AGE;
+    urgent : boolean;
+  end;
+
 var
   even : boolean;
   slot : array [slot_index_t] of slot_t;
@@ -134,8 +153,10 @@ var
 
   -- scheduler
   pending : array [queue_t] of pending_t;
-  -- rotating priority, the queue served last at the back
-  order : array [0..QUEUES - 1] of queue_t;
+  number : array [queue_t] of port_number_t;
+  first_port : port_number_t;
+  edge_wait : array [queue_t] of edge_wait_t;
+  waited_longer : array [queue_t] of array [queue_t] of boolean;
   snoop_waiting : boolean;
   snoop_spacing : 0..3;
   snoop : snoop_t;
@@ -367,10 +388,14 @@ end;
 -- traffic would have left them, so that two frames a queue reach every
 -- pair of frame kinds. The held-line run shares the empty queue when A
 -- ends in a plain new tail and the other one when A merges behind the
--- staged byte.
-ruleset plain : boolean do
+-- staged byte. The turning order may start anywhere.
+ruleset plain : boolean; numbering : 0..NUMBERINGS - 1; start_port : port_number_t do
 startstate "traffic under way"
 var n : 0..QUEUES;
+var found : 0..NUMBERINGS;
+var size : 0..PORT_NUMBERS;
+var rest : 0..15;
+var chosen : array [port_number_t] of boolean;
 begin
   even := true;
   for i : slot_index_t do
@@ -412,10 +437,47 @@ begin
     frames_left[q] := FRAMES;
   end;
   snoops_left := SNOOPS;
-  n := 0;
+
+  -- port numbers, the numbering'th set of QUEUES of them
+  found := 0;
+  for mask := 0 to 15 do
+    rest := mask;
+    size := 0;
+    for b : port_number_t do
+      chosen[b] := rest % 2 = 1;
+      if chosen[b] then
+        size := size + 1;
+      end;
+      rest := rest / 2;
+    end;
+    if size = QUEUES & found < NUMBERINGS then
+      if found = numbering then
+        n := 0;
+        for q : queue_t do
+          size := 0;
+          for b : port_number_t do
+            if chosen[b] then
+              if size = n then
+                number[q] := b;
+              end;
+              size := size + 1;
+            end;
+          end;
+          n := n + 1;
+        end;
+      end;
+      found := found + 1;
+    end;
+  end;
+  first_port := start_port;
   for q : queue_t do
-    order[QUEUES - 1 - n] := q;
-    n := n + 1;
+    edge_wait[q].waiting := false;
+    edge_wait[q].snooped := false;
+    edge_wait[q].age := 0;
+    edge_wait[q].urgent := false;
+    for r : queue_t do
+      waited_longer[q][r] := false;
+    end;
   end;
   snoop_waiting := false;
   snoop_spacing := 0;
@@ -499,6 +561,50 @@ begin
   end;
 end;
 
+-- The urgent port that started waiting first leads the turning order in
+-- place of first_port. Its waits started in different cycles or in port
+-- order, so at most one urgent port has waited longer than all others.
+function Lead() : port_number_t;
+var longest : boolean;
+begin
+  if URGENT_LEAD = 1 then
+    for p : queue_t do
+      if edge_wait[p].urgent then
+        longest := true;
+        for q : queue_t do
+          if q != p & edge_wait[q].urgent & !waited_longer[p][q] then
+            longest := false;
+          end;
+        end;
+        if longest then
+          return number[p];
+        end;
+      end;
+    end;
+  end;
+  return first_port;
+end;
+
+-- the port at a place of the turning order
+function Place(i : place_t) : queue_t;
+var lead : port_number_t;
+var n : 0..QUEUES;
+begin
+  lead := Lead();
+  n := 0;
+  for k : port_number_t do
+    for q : queue_t do
+      if number[q] = (lead + k) % PORT_NUMBERS then
+        if n = i then
+          return q;
+        end;
+        n := n + 1;
+      end;
+    end;
+  end;
+  error "turning order has fewer places than ports";
+end;
+
 procedure Refuse(q : queue_t);
 begin
   if pending[q].wait = MERGE_WAIT_LIMIT then
@@ -508,18 +614,18 @@ begin
 end;
 
 -- One rule is one clock edge. The choices are the work that the ports and
--- the mesh offer in the cycle after it: a pop for the queue that has the
--- rotating priority, a pop for the other queue, and a snoop for the queue
--- at place asked - 1 of the priority. Under the flood the pops are no
--- choice, and the snoops in the held-line run are for the shared queue.
+-- the mesh offer in the cycle after it: a pop for the queue at the front
+-- of the turning order, a pop for the next one, and a snoop for the queue
+-- at place asked - 1 of the order. Under the flood the pops are no choice,
+-- and the snoops in the held-line run are for the shared queue.
 ruleset first : choice_t; second : choice_t; asked : 0..(SNOOPS > 0 ? QUEUES : 0);
         back : 0..(SNOOPS > 0 ? 1 : 0); move : 0..6 * HELD do
   rule "clock edge"
     (asked > 0 | back = 0) & (asked = 0 | snoops_left > 0 & snoop_spacing = 0)
-    & (HELD = 0 | asked = 0 | order[asked - 1] = shared)
+    & (HELD = 0 | asked = 0 | Place(asked - 1) = shared)
     & PortMove(move)
     & (FLOOD = 0
-       & Allowed(order[0], first) & Allowed(order[1], second)
+       & Allowed(Place(0), first) & Allowed(Place(1), second)
        | FLOOD = 1
        & first = NONE & second = NONE & (asked > 0) = (snoop_spacing = 0) & back = 0)
   ==>
@@ -538,7 +644,12 @@ ruleset first : choice_t; second : choice_t; asked : 0..(SNOOPS > 0 ? QUEUES : 0
   var first_queue : queue_t;
   var second_queue : queue_t;
   var idle : array [queue_t] of boolean;
-  var served : 0..QUEUES;
+  var granted : array [queue_t] of boolean;
+  var stays : array [queue_t] of boolean;
+  var starts : array [queue_t] of boolean;
+  var open : boolean;
+  var snoop_taken : boolean;
+  var beyond : boolean;
   var snooped : queue_t;
   var hit : boolean;
   var hold : boolean;
@@ -560,13 +671,13 @@ ruleset first : choice_t; second : choice_t; asked : 0..(SNOOPS > 0 ? QUEUES : 0
       old_merge_kind := merge_kind;
     end;
     old_new_tail := new_tail;
-    first_queue := order[0];
-    second_queue := order[1];
+    first_queue := Place(0);
+    second_queue := Place(1);
     for r : queue_t do
       idle[r] := !pending[r].valid;
     end;
     if asked > 0 then
-      snooped := order[asked - 1];
+      snooped := Place(asked - 1);
     end;
 
     if HELD = 1 then
@@ -796,6 +907,7 @@ ruleset first : choice_t; second : choice_t; asked : 0..(SNOOPS > 0 ? QUEUES : 0
     -- the latest one a pop can reserve now, so it goes ahead of every new
     -- reservation and its response comes a fixed time after it was taken.
     cover SNOOPS = 0 | snoop_waiting & slot[ReadSlot()].use = FRAME "snoop edge right behind a frame";
+    snoop_taken := snoop_waiting;
     if snoop_waiting then
       at := ReadSlot() + 2;
       if slot[at].use != FREE then
@@ -813,31 +925,73 @@ ruleset first : choice_t; second : choice_t; asked : 0..(SNOOPS > 0 ? QUEUES : 0
       snoop_spacing := snoop_spacing - 1;
     end;
 
-    -- pops, rotating priority on the shared read edge
+    -- pops, in the turning order on the shared read edge
     at := ReadSlot();
-    served := QUEUES;
-    for i := 0 to QUEUES - 1 do
-      if pending[order[i]].valid then
+    open := slot[at].use = FREE;
+    beyond := slot[at + 2].use = SNOOP;
+    cover FLOOD = 0 | URGENT_LEAD = 0 | Lead() != first_port "urgent port leads the order";
+    for r : queue_t do
+      granted[r] := false;
+    end;
+    for i : place_t do
+      q := Place(i);
+      if pending[q].valid then
         if slot[at].use = FREE then
-          Issue(order[i]);
-          served := i;
+          Issue(q);
+          granted[q] := true;
         else
-          Refuse(order[i]);
+          Refuse(q);
         end;
       end;
     end;
-    if PRIORITY_ON_SERVICE = 0 then
-      served := 0;
+
+    -- Read-edge waits, as the pop scheduler keeps them. A port claims the
+    -- edge when it is free, since every pop here needs a frame. The bank is
+    -- the model's only one, so every snoop is for it, and the snoop taken
+    -- at this edge has just booked the edge beyond the horizon (at + 2),
+    -- which is where the scheduler finds it.
+    for r : queue_t do
+      stays[r] := !idle[r] & !granted[r];
+      starts[r] := stays[r] & !edge_wait[r].waiting & open;
     end;
-    if served < QUEUES then
-      q := order[served];
-      for i := 0 to QUEUES - 2 do
-        if i >= served then
-          order[i] := order[i + 1];
+    for r : queue_t do
+      if !stays[r] then
+        edge_wait[r].waiting := false;
+        edge_wait[r].snooped := false;
+        edge_wait[r].age := 0;
+        edge_wait[r].urgent := false;
+      elsif edge_wait[r].waiting then
+        edge_wait[r].snooped := edge_wait[r].snooped | snoop_taken;
+        if edge_wait[r].age < LONG_WAIT_AGE then
+          edge_wait[r].age := edge_wait[r].age + 1;
+        end;
+        edge_wait[r].urgent := edge_wait[r].snooped & edge_wait[r].age >= SNOOPED_WAIT_AGE
+                               | edge_wait[r].age = LONG_WAIT_AGE;
+      elsif starts[r] then
+        edge_wait[r].waiting := true;
+        edge_wait[r].snooped := beyond;
+      end;
+      for t : queue_t do
+        if starts[r] & starts[t] then
+          waited_longer[r][t] := number[r] < number[t];
+        elsif starts[r] then
+          waited_longer[r][t] := false;
+        elsif starts[t] then
+          waited_longer[r][t] := true;
         end;
       end;
-      order[QUEUES - 1] := q;
     end;
+
+    -- Order entries of a port that is not waiting are never read, so the
+    -- model clears them to keep one state for each order of the waits.
+    for r : queue_t do
+      for t : queue_t do
+        if r = t | !edge_wait[r].waiting | !edge_wait[t].waiting then
+          waited_longer[r][t] := false;
+        end;
+      end;
+    end;
+    first_port := (first_port + 1) % PORT_NUMBERS;
 
     -- new work, taken at this edge
     if first != NONE then
