@@ -49,6 +49,7 @@ $(eval $(call model_run,bad_held_capture,merge_pipeline,$(HELD_RUN); s/^  CAPTUR
 $(eval $(call model_run,bad_held_last_pop,merge_pipeline,$(HELD_RUN); s/^  HOLD_NOT_LAST_POP : 1;/  HOLD_NOT_LAST_POP : 0;/))
 $(eval $(call model_run,bad_held_plain_tail,merge_pipeline,$(HELD_RUN); s/^  HOLD_AFTER_PLAIN_NEW_TAIL : 1;/  HOLD_AFTER_PLAIN_NEW_TAIL : 0;/))
 $(eval $(call model_run,bad_priority_each_cycle,merge_pipeline,s/^  FLOOD : 0;/  FLOOD : 1;/; s/^  QUEUES : 2;/  QUEUES : 4;/; s/^  URGENT_LEAD : 1;/  URGENT_LEAD : 0;/))
+$(eval $(call model_run,bad_urgent_late,merge_pipeline,s/^  FLOOD : 0;/  FLOOD : 1;/; s/^  SNOOPED_WAIT_AGE : 2;/  SNOOPED_WAIT_AGE : 3;/))
 
 PASS_RUNS := allocation merge_pipeline merge_pipeline_flood merge_pipeline_flood3 merge_pipeline_flood4 \
              merge_pipeline_held merge_pipeline_held_snoop
@@ -78,7 +79,7 @@ ORDER_ERRORS := merge does not match the staged line|new line would overwrite st
 
 BAD_RUNS := bad_order bad_last_pop bad_hold bad_ready bad_abort bad_length bad_empty \
             bad_merge_bypass bad_new_tail_bypass bad_snoop_spacing bad_held_next_pop bad_held_capture \
-            bad_held_last_pop bad_held_plain_tail bad_priority_each_cycle
+            bad_held_last_pop bad_held_plain_tail bad_priority_each_cycle bad_urgent_late
 
 check-bad: $(addprefix $(MODEL_BUILD)/,$(BAD_RUNS))
 	$(call expect_failure,bad_order,$(ORDER_ERRORS))
@@ -96,3 +97,4 @@ check-bad: $(addprefix $(MODEL_BUILD)/,$(BAD_RUNS))
 	$(call expect_failure,bad_held_last_pop,tail update covers bytes not yet written|tail update out of allocation order)
 	$(call expect_failure,bad_held_plain_tail,merge did not see the latest bytes of its line)
 	$(call expect_failure,bad_priority_each_cycle,merge waited past its bound)
+	$(call expect_failure,bad_urgent_late,merge waited past its bound)

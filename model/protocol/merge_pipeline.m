@@ -55,7 +55,7 @@ const
 
   -- a port that lost its read edge is urgent from this age on once a snoop
   -- was seen, and at the last age in any case
-  SNOOPED_WAIT_AGE : 3;
+  SNOOPED_WAIT_AGE : 2;
   LONG_WAIT_AGE : 15;
 
 type
