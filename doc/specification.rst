@@ -1013,7 +1013,9 @@ register, that register, the held-line register of the later port and the
 later message's tail update. The earlier message A ends in line L either in
 a plain new tail or in a merge into its own first line behind a byte staged
 before it, and B's pop that completes L may or may not be its last. Its
-flood runs put two, three or four ports on one bank.
+flood runs put two, three or four ports on one bank, with every choice of the
+four port numbers and every start of the turning order, and follow the pop
+scheduler's priority of ECO 1.
 ``make model`` runs all of them.
 
 .. list-table:: Results (two threads)
@@ -1027,32 +1029,32 @@ flood runs put two, three or four ports on one bank.
    * - protocol model
      - 2 ports, 2 queues of two 4-byte lines, 2-byte flits, two messages per port of 0, 1, 3, 4 or 5 bytes, one reset or queue disable per run
      - 6,712,271
-     - 195 s
+     - 185 s
      - no error, no deadlock, every cover reached
    * - merge pipeline model
      - one bank, 2 queues, two frames each (completing writes among them), one snoop
-     - 3,670,042
-     - 105 s
+     - 15,120,322
+     - 811 s
      - no error, every cover reached
    * - merge pipeline model, flood
      - two ports on one bank and the mesh offer work in every cycle they can, for ever
-     - 129
+     - 4,920
      - under 1 s
      - no error, a pop waits 6 cycles at most and that wait is reached
    * - merge pipeline model, flood of three ports
      - as above with three ports
-     - 697
-     - under 1 s
+     - 21,520
+     - 1 s
      - no error, 10 cycles at most, reached
    * - merge pipeline model, flood of four ports
      - as above with four ports
-     - 2,577
-     - under 1 s
+     - 20,548
+     - 1 s
      - no error, 14 cycles at most, reached
    * - merge pipeline model, held line
      - one bank, a shared queue with A on port 0 ending in a one-byte new tail or a one-byte merge behind a staged byte, B on port 1 completing the line with its last pop or an earlier one, port 0's next message popping after A, one frame on the other queue, no snoops
-     - 653,109
-     - 28 s
+     - 2,613,367
+     - 188 s
      - no error, every cover reached
    * - merge pipeline model, held line with a snoop
      - as above, with one snoop of the shared queue and no frame on the other queue
@@ -1135,9 +1137,12 @@ case, where there is one.
    * - a pop held only if the predecessor ends in a plain new tail
      - A's last pop merges into its own first line behind a byte staged before A, and B's completing pop is held. A's last pop then becomes a completing write, which reads nothing, and the line goes east without the staged byte.
      - none. The pop scheduler asserts that a message whose successor's bytes are held ends in a plain new tail.
-   * - the rotating priority moves on when it serves a port
-     - With four ports on one bank under the flood, a priority that moves on every cycle instead is at the same port at every free read edge, which comes every four cycles. That port takes every free edge, and the others wait past the bound.
-     - the pop flood unit test, which fails on the RTL. The pop scheduler's priority (``first_port``) moves on every cycle, as in this run, and with two, three or four ports one of them takes every free read edge for the 2,000 cycles of the flood while the others get none (open, see "Pop scheduler").
+   * - an urgent port leads the turning order
+     - With four ports on one bank under the flood, the order of release 1.1, which turns every cycle from ``first_port`` alone, is at the same port at every free read edge, which comes every four cycles. That port takes every free edge, and the others wait past the bound.
+     - the pop flood unit test, which fails on release 1.1's RTL (one port takes every free read edge for the 2,000 cycles of the flood while the others get none) and passes with ECO 1, and the bench's snoop_flood run of ECO 1
+   * - urgency from the third cycle after a lost claim
+     - From the fourth cycle, a port that lost its claim in the second of the two decision cycles of an edge sees the next free edge one cycle before it is urgent, and the port at ``first_port`` takes that edge too: two and three ports wait 7 and 11 cycles.
+     - none. The unit test and the bench's flood run lose their claims in an edge's first decision cycle only.
 
 Writing the models needed these decisions, which the design follows:
 
