@@ -170,7 +170,7 @@ foreach entry $new_registers {
 }
 
 # Loads on a register's output that carry its scan chain on: scan inputs, lockup latches and the scan
-# output port, straight or through buffers and delay cells that serve only the chain.
+# output port, straight or through buffers, inverters and delay cells.
 proc chain_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -182,10 +182,16 @@ proc chain_loads {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin == "SI" || ([string match DLL* $master] && $pin == "D")} {
       lappend loads $iterm
-    } elseif {[regexp {^(BUF|HB)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      # A buffer or inverter that also drives logic stays, and the chain's loads behind it move.
       set output [[$inst findITerm Y] getNet]
-      if {$output != "NULL" && [chain_only $output]} {
+      if {$output == "NULL"} {
+        continue
+      }
+      if {[chain_only $output]} {
         lappend loads $iterm
+      } else {
+        lappend loads {*}[chain_loads $output]
       }
     }
   }
