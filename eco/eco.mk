@@ -120,7 +120,14 @@ $(ECO_DIR)/timing.txt: $(ECO_DIR)/final.def flow/eco_timing.tcl constraints/rbp_
 	rm -f $@.part
 	mv $@.new $@
 
-$(ECO_DIR)/eco_report.txt: $(ECO_DIR)/timing.txt $(ECO_DIR)/views/rbp_top.lef flow/eco_report.py
+# Next state of every register of the finished layout against the patched synthesized netlist, on random
+# patterns: it caught a scan stitch that had moved a functional inverter, which the layout's checks passed.
+$(ECO_DIR)/compare.txt: $(ECO_DIR)/final.def flow/eco_compare.py flow/eco_netlist.py
+	$(PYTHON) flow/eco_compare.py --synth $(ECO_DIR)/synth.v --layout $(ECO_DIR)/final.v --lef $(ECO_LEFS) \
+	  --liberty $(ECO_LIBERTY) --prefix $(ECO_PREFIX) > $@.new || { cat $@.new; false; }
+	mv $@.new $@
+
+$(ECO_DIR)/eco_report.txt: $(ECO_DIR)/timing.txt $(ECO_DIR)/views/rbp_top.lef $(ECO_DIR)/compare.txt flow/eco_report.py
 	$(PYTHON) flow/eco_report.py --before $(RELEASE_RESULTS)/6_final.def --after $(ECO_DIR)/final.def \
 	  --patch $(ECO_DIR)/patch.json --lists $(ECO_DIR)/lists.tcl --timing $(ECO_DIR)/timing.txt \
 	  --equivalence $(ECO_DIR)/equivalence.txt \

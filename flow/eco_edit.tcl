@@ -170,42 +170,67 @@ foreach entry $new_registers {
 }
 
 # Loads on a register's output that carry its scan chain on: scan inputs, lockup latches and the scan
-# output port, straight or through buffers, inverters and delay cells.
+# output port, straight or through buffers, inverters and delay cells that serve only the chain. Behind a
+# buffer or inverter that also drives logic, which stays, the chain's own loads are taken instead.
+proc chain_cell {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[[$iterm getMTerm] getName] == "SI" || ([string match DLL* $master] && [[$iterm getMTerm] getName] == "D")} {
+    return end
+  }
+  if {[regexp {^(BUF|HB|INV)} $master]} {
+    return repeater
+  }
+  return logic
+}
+
+proc chain_only {net} {
+  set inputs 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr inputs
+    switch [chain_cell $iterm] {
+      end {}
+      repeater {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output == "NULL" || ![chain_only $output]} {
+          return 0
+        }
+      }
+      default {
+        return 0
+      }
+    }
+  }
+  return [expr {$inputs + [llength [$net getBTerms]] > 0}]
+}
+
 proc chain_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin == "SI" || ([string match DLL* $master] && $pin == "D")} {
-      lappend loads $iterm
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-      # A buffer or inverter that also drives logic stays, and the chain's loads behind it move.
-      set output [[$inst findITerm Y] getNet]
-      if {$output == "NULL"} {
-        continue
-      }
-      if {[chain_only $output]} {
+    switch [chain_cell $iterm] {
+      end {
         lappend loads $iterm
-      } else {
-        lappend loads {*}[chain_loads $output]
+      }
+      repeater {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output == "NULL"} {
+          continue
+        }
+        if {[chain_only $output]} {
+          lappend loads $iterm
+        } else {
+          lappend loads {*}[chain_loads $output]
+        }
       }
     }
   }
   return $loads
-}
-
-proc chain_only {net} {
-  set inputs 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr inputs
-    }
-  }
-  return [expr {$inputs + [llength [$net getBTerms]] > 0 && [llength [chain_loads $net]] == $inputs}]
 }
 
 # Scan: each new register takes a removed register's place in its chain, nearest first; removed registers
