@@ -39,15 +39,26 @@ ps.
 Two settings of the repair were tried on the final patch. With sizing allowed,
 setup came to +19.6 ps, but legalization moved 122 released cells that the
 repair had made wider. Held to Vt swaps and buffers, which keep every released
-cell's width and place, setup came to +7.6 ps with no released cell moved, and
+cell's width and place, setup came to +7.6 ps with no released cell moved (+6.3 ps in the final layout, below), and
 that is the stage's setting (``flow/eco_repair.tcl``).
+
+The new scan flops first left a fork in chain 9. The register behind which a
+new flop went passed its chain on through a buffer that also drove logic, and
+that buffer stayed on the old output, so 573 flops fell off the chains (the own
+floorplan and scan check). The first fix followed the chain through such
+buffers and inverters but counted a net as the chain's own wrongly, and moved
+inverters that drive logic: 383 registers' next state changed while every
+layout check passed. A comparison of every register's next state with the
+patched synthesized netlist on random patterns found it, and is now a step of
+the stage (``flow/eco_compare.py``). With the count fixed, every chain runs
+from its scan input to its scan output and no register differs.
 
 Results
 -------
 
-From ``build/rbp_top_eco1/eco_report.txt``, against release 1.1's routed top
-(logic cells, fill and taps apart). The stage gives the same layout when it is
-run again.
+From ``build/rbp_top_eco1/eco_report.txt`` of commit da24d30, against release
+1.1's routed top (logic cells, fill and taps apart). The stage gives the same
+layout when it is run again.
 
 .. list-table::
    :header-rows: 1
@@ -61,15 +72,17 @@ run again.
    * - gates copied, loads moved to the lead port
      - 451, 12
    * - cells added
-     - 953: 451 copied gates, 40 scan flops, 2 inverters for the lead port, 36 tie cells among the copies, and 462 from the repair (388 setup buffers, 74 hold buffers)
+     - 948: 451 copied gates (36 tie cells among them), 40 scan flops, 2 inverters for the lead port, and 457 from the repair (387 of them buffers of the setup repair)
    * - cells removed
      - 2 (``first_port``'s next-state gates, which also fed the decision logic)
    * - cells resized
-     - 431, every one a Vt swap in place
+     - 448, every one a Vt swap in place
    * - released cells moved
      - 0
    * - nets rerouted
-     - 1,740, with no routing violation
+     - 1,700, with no routing violation
+   * - next state of every register against the patched synthesized netlist
+     - 0 of 18,291 differ on 1,024 random patterns
 
 Worst slack from each layout's own extraction, read per corner (ps):
 
@@ -81,10 +94,10 @@ Worst slack from each layout's own extraction, read per corner (ps):
      - ECO 1
    * - func, slow, setup
      - 27.3
-     - 7.6
+     - 6.3
    * - func, slow, hold
      - 33.2
-     - 33.2
+     - 33.3
    * - func, fast, setup
      - 216.3
      - 216.0
@@ -93,14 +106,15 @@ Worst slack from each layout's own extraction, read per corner (ps):
      - 13.8
    * - shift, slow, setup and hold
      - 5,198.9 and 33.2
-     - 5,198.9 and 33.2
+     - 5,198.9 and 33.3
    * - shift, fast, setup and hold
      - 5,450.2 and 13.8
      - 5,450.2 and 13.8
 
-The worst setup ends are the ``available`` counters and the east-edge line
-address, behind the grant as before, now a few gates later through the lead
-port.
+The worst setup ends are the held pops' join ports and the ``available``
+counters, behind the grant as before, now a few gates later through the lead
+port, and the new registers' own next state (``edge_snooped``,
+``waited_longer``), which reads the grant too.
 
 Function
 --------
@@ -118,11 +132,9 @@ Open and unchecked
   inconclusive on the first form of this patch, twice: it found no relation
   between the registers within its budget of 1,200 s, with and without the
   resets named, because the layout's decision logic is the release's and not
-  the new synthesis's. It was not run on the final layout. A comparison of
-  every register's next state in the final layout's netlist with the patched
-  synthesized netlist, on 1,024 random patterns with the lead port in place,
-  found no difference in 18,291 registers. That is a simulation, not a proof.
-  The sign-off command's equivalence check is the proof of record.
+  the new synthesis's. It was not run on the final layout. The stage's own
+  comparison of every register's next state (above) is a simulation, not a
+  proof. The sign-off command's equivalence check is the proof of record.
 * The new registers are stitched into the scheduler's chains behind several of
   its registers, so chain lengths change. The scan shift simulation of the
   finished top checks every chain.
