@@ -37,14 +37,16 @@ eco_step = $(orfs_eco) run RUN_SCRIPT=$(CURDIR)/flow/eco_$(1).tcl RUN_LOG_NAME_S
 ECO_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(rbp_top_MACRO_LEF) $(BUILD)/rbp_port/views/rbp_port.lef
 ECO_LIBERTY := $(filter-out %SEQ_RVT_SS_nldm_220123.lib %SEQ_LVT_SS_nldm_220123.lib %SEQ_SLVT_SS_nldm_220123.lib,$(SLOW_STDCELL_LIBERTY))
 
-# netlist patch from the two synthesized netlists and the routed netlist
+# Netlist patch from the two synthesized netlists and the routed netlist. Changed cones are copied whole:
+# with released nets reused in them by cone or by value, 24 of the new registers differed from the patched
+# netlist on patterns that random ones never set, which the sign-off command's equivalence check found.
 $(ECO_DIR)/stamps/patch: FORCE $(ECO_DIR)/synth.v
 	@$(call stamp,$(BUILD)/rbp_top/synth.v $(ECO_DIR)/synth.v $(RELEASE_RESULTS)/6_final.v flow/eco_netlist.py,$(ECO_PREFIX) $(ECO_CUTS))
 
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/stamps/patch
 	$(PYTHON) flow/eco_netlist.py --old $(BUILD)/rbp_top/synth.v --new $(ECO_DIR)/synth.v \
 	  --layout $(RELEASE_RESULTS)/6_final.v --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --ignore-ports 'scan_out*' \
-	  --prefix $(ECO_PREFIX) --cut $(ECO_CUTS) --tcl $@ --summary $(ECO_DIR)/patch.json | tee $(ECO_DIR)/patch.log
+	  --prefix $(ECO_PREFIX) --cut $(ECO_CUTS) --no-reuse --tcl $@ --summary $(ECO_DIR)/patch.json | tee $(ECO_DIR)/patch.log
 
 # the released database as the start
 $(ECO_RESULTS)/6_eco_0_start.odb: $(RELEASE_RESULTS)/6_final.odb

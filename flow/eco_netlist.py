@@ -376,6 +376,10 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--level-slack", type=int, default=1, help="gates by which a reused net may be deeper")
+    parser.add_argument("--no-reuse", dest="reuse", action="store_false",
+                        help="copy every gate of a changed cone from the new netlist, reusing no released net")
+    parser.add_argument("--value-leaves", type=int, default=8,
+                        help="most leaves of a net that is reused for its value on random patterns")
     parser.add_argument("--ignore-ports", nargs="*", default=[], help="output ports that the layout drives on its own")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--tcl", required=True, help="patch as Tcl lists for the layout session")
@@ -512,16 +516,18 @@ def main():
                 nets[current] = leaf
                 stack.pop()
                 continue
-            if current not in new.cuts and new_hash[current] in by_cone:
+            if args.reuse and current not in new.cuts and new_hash[current] in by_cone:
                 nets[current] = ("net", by_cone[new_hash[current]])
                 reused["cone"] += 1
                 stack.pop()
                 continue
             # A net of equal value is taken only where it is no deeper than the new logic, or a fast new
             # cone would start at the end of a long released path.
-            candidate = None if current in new.cuts else reusable.get(new_value[current])
+            # Random patterns stand for a proof only over few leaves.
+            candidate = None if current in new.cuts or not args.reuse else reusable.get(new_value[current])
             if (candidate is not None and layout_level[candidate] <= new_level[current] + args.level_slack
-                    and layout_support[candidate] == new_support[current]):
+                    and layout_support[candidate] == new_support[current]
+                    and bin(new_support[current]).count("1") <= args.value_leaves):
                 nets[current] = ("net", candidate)
                 reused["value"] += 1
                 stack.pop()
