@@ -12,8 +12,9 @@ Every figure here names the run that made it. The tables included from
 ``doc/tables`` are generated from the final layouts and name their commit.
 ``make hold-report`` and ``make integration-tables`` write them again, and
 ``make signoff`` runs both, so a new layout refreshes them. The layouts behind
-this version are those of release 1.1, commit af13f80, on which both levels
-passed the sign-off command.
+this version are those of release 1.2, commit @@COMMIT@@: release 1.1's
+partition and the top after ECO 1, which changed the pop scheduler's read-edge
+priority (``runs/eco_1.rst``). Both levels passed the sign-off command there.
 
 Outline and pins
 ----------------
@@ -288,14 +289,18 @@ top (from the feed points to the partition pins and the top's own cells). At
 
 The drop grows with the square of the pitch. At 80 um the M7 segment would
 allow only 0.8 uW per um2, below the block's mean, and at 20 um it would use
-only a quarter of its share. The sign-off command's IR check of release 1.1 measured the top's drop from
-these feed points at 1.06% on VDD and 1.46% on VSS, of the 2% that the top may
-use, with 160.7 mW for the block from the workload's activity on its final
-netlist (each partition counted at its own run's 20.74 mW). The partition's own
-drop, 0.52%, is in the release record (``runs/release_1_1.rst``).
+only a quarter of its share. The sign-off command's IR check of release 1.2 measured the top's drop from
+these feed points at @@IR@@ of the 2% that the top may
+use, with @@POWER@@ for the block from the workload's activity on its final
+netlist. The partition's own drop, @@PORT_IR@@, is in the release record
+(``runs/release_1_2.rst``).
 
 Hand-off views
 --------------
+
+Release 1.2's views are in ``build/handoff_eco1``, written by ``make
+eco-handoff`` (part of ``make signoff``): ECO 1's top beside release 1.1's
+partition, with the same files and manifest as below.
 
 ``make handoff`` finishes both levels to GDS where their inputs changed and
 collects the views of both in ``build/handoff``. ``make handoff-views``
@@ -330,8 +335,8 @@ and defaults to the current one.
 
 ``flow/handoff_manifest.py`` writes the manifest only when every view is
 there, the three Liberty views differ, and both SDC files hold nothing but SDC
-commands. On the layouts of release 1.1 all views were written and the
-manifest was made. On those of release 1.0 both of the top's SDC files were
+commands. On the layouts of release 1.1, and on release 1.2's partition and
+ECO 1's top, all views were written and the manifest was made. On those of release 1.0 both of the top's SDC files were
 also read in the open timer, with the kit's Liberty, the partition's view and
 the top's netlist, without this repository's scripts and without a warning;
 that reading was not repeated for release 1.1. The timing models leave out path exceptions that name
@@ -349,8 +354,8 @@ writes from the final layouts.
 Open items
 ----------
 
-Both levels of release 1.1 (commit af13f80) passed the sign-off command, and
-``signoff/pending`` holds no row. These items stay open:
+Both levels of release 1.2 (commit @@COMMIT@@) passed the sign-off command.
+These items stay open:
 
 .. list-table::
    :header-rows: 1
@@ -359,15 +364,19 @@ Both levels of release 1.1 (commit af13f80) passed the sign-off command, and
      - figure
      - target
      - run
-   * - read edges of a staging bank under a continuous snoop flood
-     - one of several ports waiting for the bank takes every free read edge while the flood lasts; the pop
-       flood unit test fails for two, three and four ports
-     - each port within 4 (n - 1) + 2 cycles
-     - pop flood unit test; ``runs/pop_priority.rst``
+   * - read edges of a staging bank under a continuous snoop flood, for a port that wants its next edge in the
+       cycle right after its pop
+     - 4 n - 1 cycles with n ports on the bank (7, 11 and 15); every other port within 4 (n - 1) + 2
+     - each port within 4 (n - 1) + 2 cycles, which no order meets in that case
+     - ``doc/design_review.rst``, row P2
+   * - read edges without a continuous flood
+     - up to 16 cycles with three or four ports on a bank and no snoop, about 20 with snoops at random
+     - none stated
+     - ``doc/design_review.rst``, rows P3 to P5
    * - cell count
-     - 133,227 routed (top 71,003, partition 15,556), 102,536 at synthesis
+     - 134,173 routed (top 71,949, partition 15,556)
      - about 109,000 in the requirements; the locked ceilings are met
-     - release sign-off, ``make cell-growth``
+     - release 1.2 sign-off, ``make cell-growth``
 
 Estimates
 ---------

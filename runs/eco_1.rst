@@ -30,7 +30,12 @@ The new priority changes only where the turning order starts, from
 net and the stage is told to take it as a cut: the released decision logic,
 which read ``first_port``'s output, reads the lead port instead, and only the
 lead port's logic, the new registers' cones and ``first_port``'s own next state
-are copied. The first form of the stage copied every changed cone from the new
+are copied. These cones are copied whole. The stage first built them from
+released nets of the same cone or the same value on random patterns where it
+could. The sign-off command's equivalence check then found 24 of the new
+registers (those of ports 2 and 3) differing from the patched netlist on
+patterns that random ones never set, while the stage's own comparison on 1,024
+random patterns found none. Copied whole (``--no-reuse``), they pass. The first form of the stage copied every changed cone from the new
 synthesis. For a service-order priority that was 635 endpoints, 3,463 cells in
 and 1,830 out, and setup missed by 8.8 ps, since the copied logic had none of
 the release's repair. For the first form of this priority it missed by 70.7
@@ -39,8 +44,9 @@ ps.
 Two settings of the repair were tried on the final patch. With sizing allowed,
 setup came to +19.6 ps, but legalization moved 122 released cells that the
 repair had made wider. Held to Vt swaps and buffers, which keep every released
-cell's width and place, setup came to +7.6 ps with no released cell moved (+6.3 ps in the final layout, below), and
-that is the stage's setting (``flow/eco_repair.tcl``).
+cell's width and place, setup came to +7.6 ps with no released cell moved, and
+that is the stage's setting (``flow/eco_repair.tcl``). With the cones copied
+whole (above) it is +2.7 ps.
 
 The new scan flops first left a fork in chain 9. The register behind which a
 new flop went passed its chain on through a buffer that also drove logic, and
@@ -56,9 +62,9 @@ from its scan input to its scan output and no register differs.
 Results
 -------
 
-From ``build/rbp_top_eco1/eco_report.txt`` of commit da24d30, against release
+From ``build/rbp_top_eco1/eco_report.txt`` of commit 26237ef, against release
 1.1's routed top (logic cells, fill and taps apart). The stage gives the same
-layout when it is run again.
+layout when it is run again, and in a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -70,17 +76,17 @@ layout when it is run again.
    * - registers added, removed
      - 40, 0
    * - gates copied, loads moved to the lead port
-     - 451, 12
+     - 1,140, 12
    * - cells added
-     - 948: 451 copied gates (36 tie cells among them), 40 scan flops, 2 inverters for the lead port, and 457 from the repair (387 of them buffers of the setup repair)
+     - 1,591: 1,140 copied gates (36 tie cells among them), 40 scan flops, 2 inverters for the lead port, and 409 from the repair (335 of them buffers of the setup repair, the rest hold buffers)
    * - cells removed
      - 2 (``first_port``'s next-state gates, which also fed the decision logic)
    * - cells resized
-     - 448, every one a Vt swap in place
+     - 505 released cells, all in place
    * - released cells moved
      - 0
    * - nets rerouted
-     - 1,700, with no routing violation
+     - 2,212, with no routing violation
    * - next state of every register against the patched synthesized netlist
      - 0 of 18,291 differ on 1,024 random patterns
 
@@ -94,10 +100,10 @@ Worst slack from each layout's own extraction, read per corner (ps):
      - ECO 1
    * - func, slow, setup
      - 27.3
-     - 6.3
+     - 2.7
    * - func, slow, hold
      - 33.2
-     - 33.3
+     - 33.4
    * - func, fast, setup
      - 216.3
      - 216.0
@@ -106,15 +112,14 @@ Worst slack from each layout's own extraction, read per corner (ps):
      - 13.8
    * - shift, slow, setup and hold
      - 5,198.9 and 33.2
-     - 5,198.9 and 33.3
+     - 5,198.8 and 33.4
    * - shift, fast, setup and hold
      - 5,450.2 and 13.8
-     - 5,450.2 and 13.8
+     - 5,450.1 and 13.8
 
-The worst setup ends are the held pops' join ports and the ``available``
-counters, behind the grant as before, now a few gates later through the lead
-port, and the new registers' own next state (``edge_snooped``,
-``waited_longer``), which reads the grant too.
+The worst setup ends are the scheduler's registers behind the grant, as in
+release 1.1, now a few gates later through the lead port, and the new
+registers, whose copied cones read the grant too.
 
 Function
 --------
