@@ -12,7 +12,7 @@ Every figure here names the run that made it. The tables included from
 ``doc/tables`` are generated from the final layouts and name their commit.
 ``make hold-report`` and ``make integration-tables`` write them again, and
 ``make signoff`` runs both, so a new layout refreshes them. The layouts behind
-this version are those of release 1.2, commit @@COMMIT@@: release 1.1's
+this version are those of release 1.2, commit 26237ef: release 1.1's
 partition and the top after ECO 1, which changed the pop scheduler's read-edge
 priority (``runs/eco_1.rst``). Both levels passed the sign-off command there.
 
@@ -290,9 +290,9 @@ top (from the feed points to the partition pins and the top's own cells). At
 The drop grows with the square of the pitch. At 80 um the M7 segment would
 allow only 0.8 uW per um2, below the block's mean, and at 20 um it would use
 only a quarter of its share. The sign-off command's IR check of release 1.2 measured the top's drop from
-these feed points at @@IR@@ of the 2% that the top may
-use, with @@POWER@@ for the block from the workload's activity on its final
-netlist. The partition's own drop, @@PORT_IR@@, is in the release record
+these feed points at 1.06% on VDD and 1.47% on VSS, of the 2% that the top may
+use, with 160.8 mW for the block from the workload's activity on its final
+netlist. The partition's own drop, 0.52%, is in the release record
 (``runs/release_1_2.rst``).
 
 Hand-off views
@@ -354,7 +354,7 @@ writes from the final layouts.
 Open items
 ----------
 
-Both levels of release 1.2 (commit @@COMMIT@@) passed the sign-off command.
+Both levels of release 1.2 (commit 26237ef) passed the sign-off command.
 These items stay open:
 
 .. list-table::

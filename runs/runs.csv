@@ -39,3 +39,7 @@ top-32,rbp_top,a68c5d2+prio-1,final (rep),71175,+0.036,0.000,+0.003,not read,not
 top-33,rbp_top,af13f80,final (rec_r3),71003,+0.027,0.000,+0.005,not read,not read,11596,closure_3.rst
 port-11,rbp_port,af13f80,sign-off (release 1.1),15556,+0.035,0.000,+0.011,not read,0 (sign-off drc),2511,release_1_1.rst
 top-34,rbp_top,af13f80,sign-off (release 1.1),71003,+0.031,0.000,+0.003,not read,0 (sign-off drc),11596,release_1_1.rst
+eco-1,rbp_top_eco1,26237ef,ECO 1 layout,72592,+0.003,0.000,+0.014,not read,0 (router),11746,eco_1.rst
+port-12,rbp_port,da24d30,sign-off (release 1.2 step 1),15556,+0.035,0.000,+0.011,not read,0 (sign-off drc),2511,release_1_2.rst
+top-35,rbp_top,26237ef,sign-off (release 1.1's top in release 1.2 step 2),71003,+0.031,0.000,+0.003,not read,0 (sign-off drc),11596,release_1_2.rst
+eco-2,rbp_top_eco1,26237ef,sign-off (release 1.2 step 2),72592,+0.016,0.000,+0.008,not read,0 (sign-off drc),11746,release_1_2.rst

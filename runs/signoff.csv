@@ -27,3 +27,18 @@ rbp_top,setup_slack_ns,0.030966
 rbp_top,synth_cells,50807
 rbp_top,timed_endpoints,81182
 rbp_top,wire_length_um,1.73067e+06
+rbp_top_eco1,bench_pop_wait,14
+rbp_top_eco1,bench_rx_gbps,512
+rbp_top_eco1,cell_area_um2,11746
+rbp_top_eco1,core_area_um2,95748.2
+rbp_top_eco1,die_area_um2,98511.7
+rbp_top_eco1,excepted_endpoints,545
+rbp_top_eco1,exceptions,15
+rbp_top_eco1,hold_slack_ns,0.008456
+rbp_top_eco1,max_delays_ns,6.8888
+rbp_top_eco1,period_ns,0.8888
+rbp_top_eco1,power_mw,160.779
+rbp_top_eco1,setup_slack_ns,0.01568
+rbp_top_eco1,synth_cells,51420
+rbp_top_eco1,timed_endpoints,81343
+rbp_top_eco1,wire_length_um,1.74087e+06
