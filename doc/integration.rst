@@ -14,7 +14,8 @@ Every figure here names the run that made it. The tables included from
 ``make signoff`` runs both, so a new layout refreshes them. The layouts behind
 this version are those of release 1.2, commit 26237ef: release 1.1's
 partition and the top after ECO 1, which changed the pop scheduler's read-edge
-priority (``runs/eco_1.rst``). Both levels passed the sign-off command there.
+priority (``runs/eco_1.rst``). ECO 1's top is not signed off yet (see "Open
+items").
 
 Outline and pins
 ----------------
@@ -354,8 +355,10 @@ writes from the final layouts.
 Open items
 ----------
 
-Both levels of release 1.2 (commit 26237ef) passed the sign-off command.
-These items stay open:
+In release 1.2 (commit 26237ef) the partition and release 1.1's top passed the
+sign-off command. ECO 1's top passed 28 checks and failed the mutant draw (25
+of 30 caught against 26), so it is not signed off yet and release 1.1 stays the
+signed-off release. These items stay open:
 
 .. list-table::
    :header-rows: 1

@@ -143,3 +143,7 @@ Open and unchecked
 * The new registers are stitched into the scheduler's chains behind several of
   its registers, so chain lengths change. The scan shift simulation of the
   finished top checks every chain.
+* The sign-off command passed 28 checks of ECO 1's top and failed the mutant
+  draw, 25 of 30 against 26 (``runs/release_1_2.rst``). Survivor 30,
+  ``waited_longer[0][3]`` stuck at 0, needs a run that orders two urgent ports
+  which started waiting one after the other, port 3 first.
