@@ -1018,7 +1018,7 @@ four port numbers and every start of the turning order, and follow the pop
 scheduler's priority of ECO 1.
 ``make model`` runs all of them.
 
-.. list-table:: Results (two threads)
+.. list-table:: Results (two threads; every run of ``make model`` passed and every bad variant failed as it must, bad_urgent_late in a run of its own)
    :header-rows: 1
 
    * - run
@@ -1058,8 +1058,8 @@ scheduler's priority of ECO 1.
      - no error, every cover reached
    * - merge pipeline model, held line with a snoop
      - as above, with one snoop of the shared queue and no frame on the other queue
-     - 559,068
-     - 73 s
+     - 2,236,272
+     - 483 s
      - no error, every cover reached
 
 The protocol model checks ownership (a staged byte belongs to the message that
