@@ -1140,6 +1140,9 @@ case, where there is one.
    * - an urgent port leads the turning order
      - With four ports on one bank under the flood, the order of release 1.1, which turns every cycle from ``first_port`` alone, is at the same port at every free read edge, which comes every four cycles. That port takes every free edge, and the others wait past the bound.
      - the pop flood unit test, which fails on release 1.1's RTL (one port takes every free read edge for the 2,000 cycles of the flood while the others get none) and passes with ECO 1, and the bench's snoop_flood run of ECO 1
+   * - the order between urgent ports, by when their waits started
+     - With ``waited_longer[0][3]`` stuck at 0, neither port leads while ports 0 and 3 are both urgent, and the order falls back to ``first_port``. In the unit test's four-port flood ports 0, 2 and 3 then make 0, 1 and 0 pops in 2,000 cycles. In a settled flood the ports' turning order never has port 3 waiting right behind port 0, so only a flood's start shows it at the top: port 0's tail updates came 36 cycles apart against a limit of 32.
+     - the pop flood unit test (four ports), and the flood starts in all 24 orders of the four ports at the end of the bench's snoop_flood run of ECO 1
    * - urgency from the third cycle after a lost claim
      - From the fourth cycle, a port that lost its claim in the second of the two decision cycles of an edge sees the next free edge one cycle before it is urgent, and the port at ``first_port`` takes that edge too: two and three ports wait 7 and 11 cycles.
      - none. The unit test and the bench's flood run lose their claims in an edge's first decision cycle only.

@@ -125,10 +125,48 @@ Function
 --------
 
 The pop flood unit test passes on the patched RTL for two, three and four ports
-(6, 10 and 14 cycles) and for three and four ports with no snoop (16 cycles,
+(6, 10 and 14 cycles), for the sets of ports 0 and 3, 0, 1 and 3, and 0, 2 and
+3 (6, 10 and 10 cycles), and for three and four ports with no snoop (16 cycles,
 bound 18), and fails on release 1.1. The workload reads at all 48 seeds exactly
 as on release 1.1 (511.71 to 512.06 Gb/s). Every bench run passes, and the
 bench's new ``snoop_flood`` run gives a worst wait of 14 cycles.
+
+Survivor 30 of the sign-off command's mutant draw
+-------------------------------------------------
+
+The first sign-off run of ECO 1 caught 25 of its 30 drawn mutants, against 26.
+The new survivor was ``u_scheduler.waited_longer[0][3]`` stuck at 0: port 0
+never counts as having waited longer than port 3, so while both are urgent
+neither leads and the order falls back to ``first_port``, which under the flood
+stands at the same port at every free edge. The mutant was put into a copy of
+the patched RTL by hand and run:
+
+* The pop flood unit test's four-port run fails on it: ports 0, 2 and 3 make
+  0, 1 and 0 pops in 2,000 cycles while port 1 makes 499. The sign-off
+  command's draw runs only the top-level bench, whose runs it lists.
+* The bench's ``snoop_flood`` run passed on it. In each of its floods the
+  ports settle within the first 200 cycles, which it does not judge, into a
+  turning order that never has port 3 waiting right behind port 0, and the
+  mutant changes nothing after that. Floods of ports 0 and 3, of ports 0 and
+  3 with port 1 or 2 started a few cycles later, and floods in which one port
+  stopped sending for about 100 cycles in every 300 passed on it too: its
+  backlog in the partition kept that port popping through the pauses.
+* A flood that starts with the ports joining two cycles apart, judged from
+  each port's first tail update on, fails on it. Run in all 24 orders of the
+  four ports, ports 0 and 3 posted tail updates up to 36 cycles apart (order
+  0, 3, 2, 1 or 0, 3, 1, 2; 44 in order 1, 2, 0, 3 at seed 2) against a
+  limit of 32, at each of the Verilator seeds 1 to 6, from a zero and from a
+  random initial state, while the patched RTL keeps them at most 24 cycles
+  apart in all twelve of those runs.
+
+The last is now the end of the bench's ``snoop_flood`` run (``eco/tests.patch``).
+The limit of 32 cycles is the port's share of the free read edges (16 cycles),
+the bound (14) and the 2 cycles from a decision to the next offer: it rests on
+the same assumption as the run's steady floods, that the allocation round trip
+that paces a port is shorter than its share. The unit test also gained the sets
+of ports 0 and 3 and of 0 and 3 with port 1 or 2 (``+members``), which passed on
+the mutant as well; they stay as runs of port sets that the turning order
+treats least evenly.
 
 Open and unchecked
 ------------------
@@ -143,7 +181,12 @@ Open and unchecked
 * The new registers are stitched into the scheduler's chains behind several of
   its registers, so chain lengths change. The scan shift simulation of the
   finished top checks every chain.
-* The sign-off command passed 28 checks of ECO 1's top and failed the mutant
-  draw, 25 of 30 against 26 (``runs/release_1_2.rst``). Survivor 30,
-  ``waited_longer[0][3]`` stuck at 0, needs a run that orders two urgent ports
-  which started waiting one after the other, port 3 first.
+* The first sign-off run of ECO 1 passed 28 checks and failed the mutant draw,
+  25 of 30 against 26. Survivor 30 is answered by the bench's flood starts
+  (above).
+* The flood starts' limit of 32 cycles is not derived from the specification's
+  bound alone: it also takes the allocation round trip to be shorter than a
+  port's share, as the steady floods do. The make-only wrapper that counts
+  waits at the partitions' pins (``tb/tb_pop_pins.sv``) fails from a random
+  initial state (Verilator's ``+verilator+rand+reset+1``), since it counts pops
+  before the reset has acted; make runs it from a zero state only.
