@@ -12,10 +12,10 @@ Every figure here names the run that made it. The tables included from
 ``doc/tables`` are generated from the final layouts and name their commit.
 ``make hold-report`` and ``make integration-tables`` write them again, and
 ``make signoff`` runs both, so a new layout refreshes them. The layouts behind
-this version are those of release 1.2, commit 26237ef: release 1.1's
-partition and the top after ECO 1, which changed the pop scheduler's read-edge
-priority (``runs/eco_1.rst``). ECO 1's top is not signed off yet (see "Open
-items").
+this version are those of release 1.2, from its clean ``make signoff`` at
+dd7bbd3: release 1.1's partition and the top after ECO 1, which changed the
+pop scheduler's read-edge priority (``runs/eco_1.rst``). The partition and
+ECO 1's top are signed off (``runs/release_1_2.rst``).
 
 Outline and pins
 ----------------
@@ -355,10 +355,9 @@ writes from the final layouts.
 Open items
 ----------
 
-In release 1.2 (commit 26237ef) the partition and release 1.1's top passed the
-sign-off command. ECO 1's top passed 28 checks and failed the mutant draw (25
-of 30 caught against 26), so it is not signed off yet and release 1.1 stays the
-signed-off release. These items stay open:
+In release 1.2 (``make signoff`` at dd7bbd3) the partition, release 1.1's top
+and ECO 1's top passed the sign-off command (SIGNOFF PASS on all three). These
+items stay open beside it:
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +376,7 @@ signed-off release. These items stay open:
      - none stated
      - ``doc/design_review.rst``, rows P3 to P5
    * - cell count
-     - 134,173 routed (top 71,949, partition 15,556)
+     - 134,816 routed (top 72,592 after ECO 1, partition 15,556)
      - about 109,000 in the requirements; the locked ceilings are met
      - release 1.2 sign-off, ``make cell-growth``
 

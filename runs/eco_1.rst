@@ -64,7 +64,8 @@ Results
 
 From ``build/rbp_top_eco1/eco_report.txt`` of commit 26237ef, against release
 1.1's routed top (logic cells, fill and taps apart). The stage gives the same
-layout when it is run again, and in a clean checkout.
+layout when it is run again, and in a clean checkout: the final DEF of the
+release run at dd7bbd3 has the same SHA-256 sum as at 26237ef.
 
 .. list-table::
    :header-rows: 1
@@ -183,10 +184,11 @@ Open and unchecked
   finished top checks every chain.
 * The first sign-off run of ECO 1 passed 28 checks and failed the mutant draw,
   25 of 30 against 26. Survivor 30 is answered by the bench's flood starts
-  (above).
+  (above): in release 1.2's sign-off run at dd7bbd3 the draw caught 26 of 30
+  and 17 of 20, and the command passed ECO 1's top (``runs/release_1_2.rst``).
 * The flood starts' limit of 32 cycles is not derived from the specification's
   bound alone: it also takes the allocation round trip to be shorter than a
   port's share, as the steady floods do. The make-only wrapper that counts
-  waits at the partitions' pins (``tb/tb_pop_pins.sv``) fails from a random
+  waits at the partitions' pins (``tb_pop_pins`` in ``eco/tests.patch``) fails from a random
   initial state (Verilator's ``+verilator+rand+reset+1``), since it counts pops
   before the reset has acted; make runs it from a zero state only.

@@ -3,30 +3,31 @@ Release 1.2: release 1.1 with ECO 1, from a clean checkout
 
 Release 1.2 is release 1.1 with functional ECO 1 on its top, the pop
 scheduler's read-edge priority (``runs/eco_1.rst``). Its figures come from one
-clean checkout, in two steps.
+``make signoff SIGNOFF_FLAGS=--record`` at dd7bbd3, run in an empty folder
+with an empty build folder, which ran through in 2 hours 24 minutes and ended
+with exit status 0 (largest process 17.9 GB). It rebuilt release
+1.1 from synthesis to GDS and ECO 1 on it, with the hand-off views of both,
+ran the sign-off command on ``rbp_port``, then on ``rbp_top`` and
+``rbp_top_eco1`` side by side, and ran every own check of the partition and of
+ECO 1's top.
 
-1. ``make signoff SIGNOFF_FLAGS=--record`` at da24d30, in an empty folder with
-   an empty build folder. It rebuilt release 1.1 from synthesis to GDS and ECO 1
-   on it, with the hand-off views of both, and ran the partition's sign-off and
-   every own check. The top's rebuilt final DEF is bit for bit release 1.1's
-   (the same SHA-256 sum as in the release 1.1 run). The make ended after 1
-   hour 12 minutes: the sign-off run of release 1.1's top was killed by the
-   machine's memory limit, with three sign-off runs side by side, and the run
-   of ECO 1's top was stopped, because a trial run of the same layout had
-   failed the equivalence check (``runs/eco_1.rst``).
-2. In the same checkout, brought to 26237ef, whose only change to the build is
-   that the ECO stage copies changed cones whole, ``make VIEW_STAGE=6_final
-   eco-layout eco-handoff`` redid ECO 1, and the sign-off command ran on
-   ``rbp_top`` and ``rbp_top_eco1`` side by side with ``--record``, beside the
-   own checks of ECO 1's layout (``make eco-checks-top eco-hold-report
-   eco-integration-tables eco-scan eco-xcheck-final cell-growth``). The
-   partition's sign-off run, the own checks of the partition, the 48 workload
-   seeds, the pop flood unit test and the four-state checks of the patched RTL
-   and its synthesized netlist come from step 1, whose RTL, patches and
-   partition are the same.
+The rebuilt final DEFs have the same SHA-256 sums as in the first candidate
+run of release 1.2 at 26237ef: the partition's (6457d750...), release 1.1's
+top (ffe54a74..., bit for bit the release 1.1 layout) and ECO 1's top
+(68761366...). Only the bench and the unit test changed since then.
 
-So no single ``make signoff`` ran through at one commit. Each part of it ran
-once, in the order the make runs them.
+The first candidate
+-------------------
+
+The first candidate ran at da24d30 and 26237ef in two steps, since its make
+was stopped part way (memory limit with three sign-off runs side by side, and a
+trial run that failed equivalence). In it ``rbp_port`` and release 1.1's top
+passed, and ECO 1's top passed 28 checks and failed the mutant draw, 25 of 30
+against 26: survivor 30, ``u_scheduler.waited_longer[0][3]`` stuck at 0,
+passed every bench run. The bench's ``snoop_flood`` run now ends with flood
+starts in all 24 orders of the four ports, which fail on that mutant
+(``runs/eco_1.rst``), and the unit test gained runs of port sets. Nothing in
+the RTL, the flow or the layouts changed.
 
 Verdicts
 --------
@@ -37,29 +38,29 @@ Verdicts
    * - part
      - verdict
      - excerpt
-   * - sign-off command, ``rbp_port`` (step 1)
+   * - sign-off command, ``rbp_port``
      - SIGNOFF PASS: 27 checks passed
      - ``runs/signoff/rbp_port.txt``
-   * - sign-off command, ``rbp_top``, release 1.1's top (step 2)
+   * - sign-off command, ``rbp_top``, release 1.1's top
      - SIGNOFF PASS: 28 checks passed
      - ``runs/signoff/rbp_top.txt``
-   * - sign-off command, ``rbp_top_eco1`` (step 2)
-     - SIGNOFF FAIL: 28 checks passed; failed: mutants
+   * - sign-off command, ``rbp_top_eco1``
+     - SIGNOFF PASS: 29 checks passed
      - ``runs/signoff/rbp_top_eco1.txt``
-   * - own checks of the partition (step 1) and of ECO 1's top (step 2): floorplan and scan, cell shares, link buffers, flat timing with the four partitions
+   * - own checks of the partition and of ECO 1's top: floorplan and scan, cell shares, link buffers, flat timing with the four partitions
      - every item passed (89 flat timing items at the top, 26 in the partition)
      - ``runs/signoff/own_checks.txt``
-   * - scan shift simulation of the finished partition (step 1) and of ECO 1's top (step 2)
-     - passed, every chain, no mismatch
+   * - scan shift simulation of the finished partition and of ECO 1's top
+     - passed, every chain (2 and 12), no mismatch
      - ``runs/signoff/own_checks.txt``
-   * - four-state reset checks of the patched RTL and its synthesized top (step 1), and of ECO 1's finished netlist (step 2)
+   * - four-state reset checks of the patched RTL, its synthesized top and ECO 1's finished netlist
      - passed, no unknown control output
      - ``runs/signoff/own_checks.txt``
-   * - pop flood unit test and the workload at 48 seeds on the patched RTL (step 1)
-     - passed: 6, 10 and 14 cycles, 16 with no snoop; lowest 511.71 Gb/s at seed 5, mean 511.98
+   * - pop flood unit test and the workload at 48 seeds on the patched RTL
+     - passed: 6, 10 and 14 cycles for two, three and four ports, the three port sets with ports 0 and 3, 16 with no snoop; lowest 511.71 Gb/s at seed 5, mean 511.98
      - ``runs/signoff/own_checks.txt``
    * - hold report, integration tables, hand-off views of ECO 1's top with the partition
-     - written from ECO 1's layout; manifest made
+     - written from ECO 1's layout; manifest made; the generated tables equal the committed ones but for the commit they name
      - ``doc/hold_report.rst``, ``doc/tables``
 
 Figures
@@ -75,7 +76,7 @@ Figures
    * - verdict
      - SIGNOFF PASS rbp_port
      - SIGNOFF PASS rbp_top
-     - SIGNOFF FAIL rbp_top_eco1 (not signed off)
+     - SIGNOFF PASS rbp_top_eco1
    * - cells routed
      - 15,556
      - 71,003
@@ -91,7 +92,7 @@ Figures
    * - workload in the sign-off bench
      - 512.0 Gb/s
      - 512.0 Gb/s
-     - 512.0 Gb/s; read-edge wait in the snoop flood run 14.0 cycles
+     - 512.0 Gb/s; read-edge wait in the snoop flood run 14.0 cycles (goal at most 14)
    * - power, workload activity, typical corner
      - 20.7 mW
      - 160.7 mW for the block
@@ -107,7 +108,7 @@ Figures
    * - mutants caught, all and control logic
      - 26 of 30 and 16 of 20
      - 26 of 30 and 17 of 20
-     - 25 of 30 and 17 of 20
+     - 26 of 30 and 17 of 20 (survivors 2, 5, 12 and 18, as in release 1.1's top)
    * - DRC
      - clean on 36 of 70 windows
      - clean on 208 of 1,040 windows
@@ -117,6 +118,10 @@ Figures
      - not applicable
      - pins, pin order, outline, placement and clock tree kept but the listed exceptions; cells_added 1,591, cells_removed 38, cells_resized 505, cells_moved 0, nets_rerouted 3,839
 
+The command's own count of removed cells (38) and rerouted nets (3,839)
+differs from the ECO stage's report (2 and 2,212, ``runs/eco_1.rst``), which
+leaves fill and tap cells apart. The command's figures were not broken down
+further.
 
 Not run or not judged: the DRC deck ran on the windows the command drew, not
 on the whole die; LVS on ASAP7 traces metal and vias only, as the kit has no

@@ -43,3 +43,6 @@ eco-1,rbp_top_eco1,26237ef,ECO 1 layout,72592,+0.003,0.000,+0.014,not read,0 (ro
 port-12,rbp_port,da24d30,sign-off (release 1.2 step 1),15556,+0.035,0.000,+0.011,not read,0 (sign-off drc),2511,release_1_2.rst
 top-35,rbp_top,26237ef,sign-off (release 1.1's top in release 1.2 step 2),71003,+0.031,0.000,+0.003,not read,0 (sign-off drc),11596,release_1_2.rst
 eco-2,rbp_top_eco1,26237ef,sign-off (release 1.2 step 2),72592,+0.016,0.000,+0.008,not read,0 (sign-off drc),11746,release_1_2.rst
+port-13,rbp_port,dd7bbd3,sign-off (release 1.2),15556,+0.035,0.000,+0.011,not read,0 (sign-off drc),2511,release_1_2.rst
+top-36,rbp_top,dd7bbd3,sign-off (release 1.1's top in release 1.2),71003,+0.031,0.000,+0.003,not read,0 (sign-off drc),11596,release_1_2.rst
+eco-3,rbp_top_eco1,dd7bbd3,sign-off (release 1.2),72592,+0.016,0.000,+0.008,not read,0 (sign-off drc),11746,release_1_2.rst
