@@ -212,9 +212,6 @@ doc/images/rbp_port_routed.png: PICTURE_RESOLUTION := 0.08
 doc/images/rbp_top_routed.png: PICTURE_RESOLUTION := 0.2
 doc/images/rbp_port_routed.png: PICTURE_SCALE := 70%
 doc/images/rbp_top_routed.png: PICTURE_SCALE := 45%
-doc/images/rbp_top_eco1_routed.png: PICTURE_LEFS += $(BUILD)/rbp_port/views/rbp_port.lef
-doc/images/rbp_top_eco1_routed.png: PICTURE_RESOLUTION := 0.2
-doc/images/rbp_top_eco1_routed.png: PICTURE_SCALE := 45%
 
 doc/images/%_routed.png: $(BUILD)/%/final.def flow/picture.tcl
 	mkdir -p $(dir $@)
@@ -252,7 +249,7 @@ ci-flow: $(BUILD)/rbp_port/placed.def
 
 .PHONY: images routed-images
 images: doc/images/rbp_port_placed.png doc/images/rbp_top_placed.png
-routed-images: doc/images/rbp_port_routed.png doc/images/rbp_top_routed.png doc/images/rbp_top_eco1_routed.png
+routed-images: doc/images/rbp_port_routed.png doc/images/rbp_top_routed.png
 
 # Staging bank trials: the top synthesized with 1, 2 and 4 banks, counted with four partitions
 STAGING_TRIALS := 1 2 4
@@ -283,7 +280,6 @@ signoff-layouts:
 	$(MAKE) VIEW_STAGE=6_final $(BUILD)/rbp_top/final.def
 	$(MAKE) VIEW_STAGE=6_final handoff
 	$(PYTHON) flow/power_sources.py $(BUILD)/rbp_top/final.def -o signoff/rbp_top.power.toml
-	$(MAKE) VIEW_STAGE=6_final eco-layout eco-handoff
 
 # Cells of each finished level by origin: synthesis or the layout step that added them
 .PHONY: cell-growth
@@ -297,13 +293,12 @@ cell-growth:
 	    --macros rbp_port $(rbp_top_MACROS); } > $(SIGNOFF_OUT)/cell_growth.txt
 	cat $(SIGNOFF_OUT)/cell_growth.txt
 
-# The sign-off runs go on beside the own checks: the partition's first, since the top's checks that every
-# level's GDS was judged by a run of its own, then release 1.1's top and ECO 1's side by side. The own checks
-# judge the partition and ECO 1's top, and the hold report, the integration tables and the hand-off views come
-# from ECO 1's layout. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, after a change that
-# moves them.
+# The sign-off runs go on beside the own checks, the partition's first, since the top's checks that every
+# level's GDS was judged by a run of its own. The hold report, the integration tables and the hand-off views come
+# from the finished layouts. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, after a change
+# that moves them.
 SIGNOFF_FLAGS :=
-SIGNOFF_LEVELS := rbp_port rbp_top rbp_top_eco1
+SIGNOFF_LEVELS := rbp_port rbp_top
 signoff_run = if signoff run signoff/$(1).toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
   > $(SIGNOFF_OUT)/$(1).log 2>&1; then echo 0; else echo 1; fi > $(SIGNOFF_OUT)/$(1).status
 
@@ -311,22 +306,19 @@ signoff: signoff-layouts
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level).status)
 	failed=0; \
-	{ $(call signoff_run,rbp_port); \
-	  { $(call signoff_run,rbp_top); } & top=$$!; \
-	  $(call signoff_run,rbp_top_eco1); \
-	  wait $$top; } & runs=$$!; \
+	{ $(call signoff_run,rbp_port); $(call signoff_run,rbp_top); } & runs=$$!; \
 	$(MAKE) signoff-checks-port || failed=1; \
-	$(MAKE) eco-checks-top || failed=1; \
+	$(MAKE) signoff-checks-top || failed=1; \
 	$(MAKE) cell-growth || failed=1; \
-	$(MAKE) eco-hold-report ECO_HOLD_REPORT_RST=doc/hold_report.rst ECO_HOLD_REPORT_TABLES=doc/tables || failed=1; \
-	$(MAKE) eco-integration-tables || failed=1; \
+	$(MAKE) hold-report || failed=1; \
+	$(MAKE) integration-tables || failed=1; \
 	$(MAKE) scan-sim-port STAGE=final || failed=1; \
-	$(MAKE) eco-scan || failed=1; \
-	$(MAKE) eco-xcheck || failed=1; \
-	$(MAKE) eco-xcheck-synth || failed=1; \
-	$(MAKE) eco-xcheck-final || failed=1; \
-	$(MAKE) eco-unit || failed=1; \
-	$(MAKE) eco-seeds || failed=1; \
+	$(MAKE) scan-sim-top STAGE=final || failed=1; \
+	$(MAKE) xcheck || failed=1; \
+	$(MAKE) xcheck-synth || failed=1; \
+	$(MAKE) xcheck-final || failed=1; \
+	$(MAKE) unit-pop-flood || failed=1; \
+	$(MAKE) seeds || failed=1; \
 	wait $$runs; \
 	cat $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level).log); \
 	for level in $(SIGNOFF_LEVELS); do [ "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 ] || failed=1; done; \

@@ -121,7 +121,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=reset_min",
-      "+test=order"
+      "+test=order",
+      "+test=snoop_flood"
     ]
   },
   "spec": "doc/specification.rst",

@@ -131,22 +131,16 @@ buffer_resets() {
     make -f tests/unit/buffer/Makefile
 }
 
-# Functional ECO 1: the pop flood unit test and the snoop flood run on the patched RTL, and the design and
-# bench of its sign-off. The ECO's coverage and mutants are left to its sign-off run, since the top's draw
-# alone takes most of CI's time.
-eco_unit() {
-    needs eco/rtl.patch eco/tests.patch || return 1
-    make eco-unit
+# The pop scheduler under a snoop flood: its unit test, and the bench's snoop flood run under the wrapper that
+# also counts the waits at the partitions' pins
+pop_flood_unit() {
+    needs tests/unit/pop_flood/Makefile || return 1
+    make unit-pop-flood
 }
 
-eco_flood() {
-    needs eco/rtl.patch eco/tests.patch || return 1
-    make eco-flood
-}
-
-eco_bench() {
-    needs signoff/rbp_top_eco1.toml build/eco1/sources.done || return 1
-    signoff run signoff/rbp_top_eco1.toml --only lock,design,bench -j 2 --out build/ci/signoff_rbp_top_eco1
+snoop_flood() {
+    needs tb/tb_pop_pins.sv || return 1
+    make flood BENCH_DIR=build/ci/flood
 }
 
 model_tests() {
@@ -165,9 +159,7 @@ step lock signoff lock
 begin bench_rbp_port bench rbp_port 2
 begin bench_rbp_top bench rbp_top 5
 begin drop_counts drop_counts
-step eco_sources make eco-sources
-begin eco_flood eco_flood
-begin eco_bench_rbp_top eco_bench
+begin snoop_flood snoop_flood
 
 # the partition through global placement, its equivalence and both levels' constraints
 step flow_through_placement flow_through_placement
@@ -179,7 +171,7 @@ step floorplan_scan floorplan_scan
 step scan_shift scan_shift
 step reset_unknowns reset_unknowns
 step buffer_resets buffer_resets
-step eco_unit eco_unit
+step pop_flood_unit pop_flood_unit
 
 # own checks and the reference model
 step model_tests model_tests
@@ -188,8 +180,7 @@ step own_check_cases own_check_cases
 finish bench_rbp_port
 finish bench_rbp_top
 finish drop_counts
-finish eco_flood
-finish eco_bench_rbp_top
+finish snoop_flood
 
 if [ $failed -gt 0 ]; then
     note "failed steps: ${failures[*]}"

@@ -1,12 +1,11 @@
-# Functional ECO on the released top: the patched RTL synthesized as the top is, and its changed logic
-# patched into the routed top database
+# Functional ECO on a routed top: the patched RTL synthesized as the top is, and its changed logic patched into
+# the routed top database. Its inputs are a patch of rtl/ (ECO_RTL_PATCH, with ECO_TESTS_PATCH for tests/ and
+# tb/) and the routed top: ECO_BASE_RESULTS holds its 6_final.odb, .sdc and .v, ECO_BASE_SYNTH its synthesized
+# netlist. ECO_CUTS names nets of the patched netlist that take the place of released ones (old=new).
+# The README's section on ECOs gives the command line.
 
-ECO := eco1
-ECO_PATCH := eco/rtl.patch
-
-# The patch keeps the scheduler's lead port as a named net, which the released decision logic takes where it
-# took first_port's output.
-ECO_CUTS := u_scheduler.lead_port[0]=u_scheduler.first_port[0] u_scheduler.lead_port[1]=u_scheduler.first_port[1]
+ECO ?= eco2
+ECO_CUTS ?=
 ECO_RTL := $(BUILD)/$(ECO)/rtl
 ECO_LEVEL := rbp_top_$(ECO)
 ECO_DIR := $(BUILD)/$(ECO_LEVEL)
@@ -24,7 +23,9 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth
 
 # ECO stage on the routed top: each step saves a database in the ECO's own flow folder and is redone
 # when its inputs change
-RELEASE_RESULTS := $(call results,rbp_top)
+ECO_BASE_RESULTS ?= $(call results,rbp_top)
+ECO_BASE_SYNTH ?= $(BUILD)/rbp_top/synth.v
+RELEASE_RESULTS = $(ECO_BASE_RESULTS)
 ECO_RESULTS := $(ECO_DIR)/orfs/results/asap7/rbp_top/base
 ECO_PREFIX := $(ECO)_
 orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/rbp_top.mk \
@@ -41,12 +42,12 @@ ECO_LIBERTY := $(filter-out %SEQ_RVT_SS_nldm_220123.lib %SEQ_LVT_SS_nldm_220123.
 # with released nets reused in them by cone or by value, 24 of the new registers differed from the patched
 # netlist on patterns that random ones never set, which the sign-off command's equivalence check found.
 $(ECO_DIR)/stamps/patch: FORCE $(ECO_DIR)/synth.v
-	@$(call stamp,$(BUILD)/rbp_top/synth.v $(ECO_DIR)/synth.v $(RELEASE_RESULTS)/6_final.v flow/eco_netlist.py,$(ECO_PREFIX) $(ECO_CUTS))
+	@$(call stamp,$(ECO_BASE_SYNTH) $(ECO_DIR)/synth.v $(RELEASE_RESULTS)/6_final.v flow/eco_netlist.py,$(ECO_PREFIX) $(ECO_CUTS))
 
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/stamps/patch
-	$(PYTHON) flow/eco_netlist.py --old $(BUILD)/rbp_top/synth.v --new $(ECO_DIR)/synth.v \
+	$(PYTHON) flow/eco_netlist.py --old $(ECO_BASE_SYNTH) --new $(ECO_DIR)/synth.v \
 	  --layout $(RELEASE_RESULTS)/6_final.v --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --ignore-ports 'scan_out*' \
-	  --prefix $(ECO_PREFIX) --cut $(ECO_CUTS) --no-reuse --tcl $@ --summary $(ECO_DIR)/patch.json | tee $(ECO_DIR)/patch.log
+	  --prefix $(ECO_PREFIX) $(if $(ECO_CUTS),--cut $(ECO_CUTS)) --no-reuse --tcl $@ --summary $(ECO_DIR)/patch.json | tee $(ECO_DIR)/patch.log
 
 # the released database as the start
 $(ECO_RESULTS)/6_eco_0_start.odb: $(RELEASE_RESULTS)/6_final.odb

@@ -1,8 +1,9 @@
-# Functional ECO 1 of the top: patched sources, their bench and unit test, and the own checks of its layout
+# A functional ECO of the top: patched sources, their bench and unit test, and the own checks of its layout.
+# ECO_RTL_PATCH (and ECO_TESTS_PATCH, if the tests change) name the ECO's patches on make's command line.
 
-ECO_SOURCES := $(BUILD)/eco1
-ECO_RTL_PATCH := eco/rtl.patch
-ECO_TESTS_PATCH := eco/tests.patch
+ECO_SOURCES = $(BUILD)/$(ECO)
+ECO_RTL_PATCH ?=
+ECO_TESTS_PATCH ?=
 ECO_JOBS := 4
 
 # The patches apply to copies of rtl/, tb/ and tests/, so the release's own files never change.
@@ -12,10 +13,11 @@ $(ECO_SOURCES)/stamps/sources: FORCE
 	@$(call stamp,$(ECO_RTL_PATCH) $(ECO_TESTS_PATCH) $(ECO_ORIGINALS),)
 
 $(ECO_SOURCES)/sources.done: $(ECO_SOURCES)/stamps/sources
+	@test -n '$(ECO_RTL_PATCH)' || { echo "FAIL: no ECO patch: give ECO_RTL_PATCH=FILE"; false; }
 	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/tests
 	cp -r rtl tb tests $(ECO_SOURCES)/
 	patch -d $(ECO_SOURCES) -p1 -s -F 0 --forward --no-backup-if-mismatch < $(ECO_RTL_PATCH)
-	patch -d $(ECO_SOURCES) -p1 -s -F 0 --forward --no-backup-if-mismatch < $(ECO_TESTS_PATCH)
+	$(if $(ECO_TESTS_PATCH),patch -d $(ECO_SOURCES) -p1 -s -F 0 --forward --no-backup-if-mismatch < $(ECO_TESTS_PATCH))
 	touch $@
 
 .PHONY: eco-sources
@@ -27,10 +29,8 @@ ECO_RTL = $(ECO_SOURCES)/rtl/rbp_pkg.sv $(sort $(wildcard $(ECO_SOURCES)/rtl/com
 ECO_BENCH_FILES = $(addprefix $(ECO_SOURCES)/tb/,rbp_tb_pkg.sv clock_source.sv link_model.sv mesh_model.sv ring_controller.sv \
   tb_rbp_top.sv tb_pop_pins.sv)
 
-# The bench runs under a wrapper that also counts the snoop flood's waits at the partitions' pins, which the
-# sign-off command's bench may not reach.
 ECO_BENCH_DIR = $(ECO_SOURCES)/bench
-ECO_BENCH_TESTS = $(BENCH_TESTS) snoop_flood
+ECO_BENCH_TESTS = $(BENCH_TESTS)
 eco_bench = $(MAKE) --no-print-directory BENCH_DIR=$(ECO_BENCH_DIR) BENCH_JOBS=$(ECO_JOBS) BENCH_TOP=tb_pop_pins \
   BENCH_RTL='$(ECO_RTL)' BENCH_FILES='$(ECO_BENCH_FILES)'
 

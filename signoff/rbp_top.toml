@@ -18,6 +18,11 @@ synth = "build/rbp_top/synth.v"
 def = "build/rbp_top/final.def"
 gds = "build/rbp_top/final.gds"
 
+# the worst wait for a pop in the snoop flood run, against 4 (n - 1) + 2 cycles for four ports
+[[goal]]
+figure = "bench_pop_wait"
+max = 14
+
 # the partition, hardened once and placed four times
 [[macro]]
 name = "rbp_port"

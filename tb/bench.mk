@@ -4,7 +4,7 @@ BENCH_DIR := $(BUILD)/bench
 # drop_counts is left out of the sign-off command's list (design.json): its 65,536 drops a port take about
 # 590 us of simulation, which at the pace of the workload's run on the final netlist (52 us in 435 s) is about
 # 80 minutes a run, and the command repeats every run eight times on the netlists.
-BENCH_TESTS := workload lengths shared_queue snoops releases ring rx_reset core_reset ring_reset reset_min order drop_counts
+BENCH_TESTS := workload lengths shared_queue snoops releases ring rx_reset core_reset ring_reset reset_min order snoop_flood drop_counts
 BENCH_PERIOD_NS := 0.8888
 BENCH_SEED ?= 1
 BENCH_START ?= 0
@@ -12,11 +12,14 @@ BENCH_JOBS := 2
 
 BENCH_RTL := rtl/rbp_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 BENCH_MODELS := $(sort $(wildcard sim/macros/*.sv) $(wildcard sim/cells/*.sv))
-BENCH_TOP := tb_rbp_top
-BENCH_FILES := $(addprefix tb/,rbp_tb_pkg.sv clock_source.sv link_model.sv mesh_model.sv ring_controller.sv tb_rbp_top.sv)
+# The bench runs under a wrapper that also counts the snoop flood's waits at the partitions' pins, which the
+# sign-off command's bench may not reach.
+BENCH_TOP := tb_pop_pins
+BENCH_FILES := $(addprefix tb/,rbp_tb_pkg.sv clock_source.sv link_model.sv mesh_model.sv ring_controller.sv tb_rbp_top.sv \
+  tb_pop_pins.sv)
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 
-# A run passes when its last BENCH line is BENCH PASS, whatever the simulator prints after it. A failing run listed in tb/pending is reported but does not stop make.
+# A run passes when its last BENCH line is BENCH PASS, whatever the simulator prints after it. A failing run listed in signoff/pending is reported but does not stop make.
 define bench_verdicts
 	@failed=0; \
 	for test in $(BENCH_TESTS); do \
@@ -24,7 +27,7 @@ define bench_verdicts
 	  verdict=$$(grep '^BENCH ' $$log 2>/dev/null | tail -1); \
 	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
 	    printf '%-14s pass %s\n' $$test "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
-	  elif grep -q "^rbp_top:bench:run/test=$$test\b" tb/pending 2>/dev/null; then \
+	  elif grep -q "^rbp_top:bench:run/test=$$test\b" signoff/pending 2>/dev/null; then \
 	    printf '%-14s open %s\n' $$test "$$(grep -m1 -e 'ERROR' -e 'BENCH FAIL' $$log)"; \
 	  else \
 	    printf '%-14s FAIL %s\n' $$test "$$(grep -m1 -e 'ERROR' -e 'BENCH FAIL' -e '%Error' $$log)"; \
@@ -56,5 +59,35 @@ bench-four-state: $(BENCH_DIR)/bench.f
 	printf '%s\n' $(BENCH_TESTS) | xargs -P $(BENCH_JOBS) -I{} sh -c \
 	  '$(call four_state_run,$(BENCH_DIR)/bench.f,tb_rbp_top,$(BENCH_SEED),+test={} +period_ns=$(BENCH_PERIOD_NS)) > $(BENCH_DIR)/four_state/{}.log 2>&1 || true'
 	$(call bench_verdicts,$(BENCH_DIR)/four_state)
+
+# the snoop flood run alone
+.PHONY: flood
+flood:
+	$(MAKE) --no-print-directory BENCH_TESTS=snoop_flood bench
+
+# The workload at Verilator seeds 1 to 48, each held to the bar of 511.5 Gb/s
+SEEDS := $(shell seq 1 48)
+SEEDS_DIR = $(BENCH_DIR)/seeds
+SEEDS_JOBS := 4
+
+.PHONY: seeds
+seeds: $(BENCH_DIR)/obj/bench
+	mkdir -p $(SEEDS_DIR)
+	printf '%s\n' $(SEEDS) | xargs -P $(SEEDS_JOBS) -I{} sh -c \
+	  '$(BENCH_DIR)/obj/bench +verilator+seed+{} +verilator+rand+reset+$(BENCH_START) +test=workload +period_ns=$(BENCH_PERIOD_NS) > $(SEEDS_DIR)/{}.log 2>&1 || true'
+	@for seed in $(SEEDS); do \
+	  log=$(SEEDS_DIR)/$$seed.log; \
+	  verdict=$$(grep '^BENCH ' $$log | tail -1); \
+	  echo "$$seed $$(sed -n 's/^FIGURE rx_gbps //p' $$log | tail -1) $${verdict:-none}"; \
+	done | tee $(SEEDS_DIR)/figures.txt | awk ' \
+	  { print; if ($$2 ~ /^[0-9.]+$$/) { sum += $$2; n++; if (n == 1 || $$2 < low) { low = $$2; at = $$1 } } \
+	    if ($$2 !~ /^[0-9.]+$$/ || $$3 != "BENCH" || $$4 != "PASS") bad++ } \
+	  END { if (n > 0) printf "lowest %.2f Gb/s at seed %s, mean %.2f Gb/s over %d seeds\n", low, at, sum / n, n; \
+	        if (bad > 0 || n == 0 || low < 511.5) { printf "FAIL: %d of 48 runs failed or gave no figure, bar 511.5 Gb/s\n", bad; exit 1 } }'
+
+# The pop scheduler's unit test under a snoop flood
+.PHONY: unit-pop-flood
+unit-pop-flood:
+	$(MAKE) --no-print-directory -f tests/unit/pop_flood/Makefile BUILD=$(abspath $(BUILD))/pop_flood/unit
 
 .PHONY: bench bench-four-state

@@ -1438,6 +1438,176 @@ module tb_rbp_top;
     u_mesh.snoop_percent = 0;
   endtask
 
+  // snoop flood on one bank
+
+  localparam int FLOOD_QUEUES = 4;
+  localparam int FLOOD_SETTLE = 200;
+  localparam int FLOOD_CYCLES = 2000;
+
+  int flood_ports = 0;
+  bit flood_measuring = 0;
+  longint flood_last_tail [4];
+  int flood_tails [4];
+  int flood_longest_gap [4];
+
+  // Queues of bank 0, FLOOD_QUEUES for each port, taken in turn so that no message waits on the one before it
+  function automatic int flood_queue(int p, int k);
+    return 64 + 8 * (k % FLOOD_QUEUES) + 2 * p;
+  endfunction
+
+  function automatic int flood_port(int q);
+    return (q >= 64 && q < 64 + 8 * FLOOD_QUEUES && q % 2 == 0) ? (q % 8) / 2 : -1;
+  endfunction
+
+  // Every flood message is a single pop, its last, and its tail update leaves the east edge exactly 16 cycles
+  // after that pop is decided, so a port's tail updates are spaced as its pop decisions are. The unit test's
+  // port offers its next pop two cycles after a decision, and a gap of g cycles here holds a read-edge wait of
+  // at most g - 2 cycles as that test counts it. It is exactly g - 2 when the port has its next pop in hand by
+  // then. With three or four ports on the bank this holds for every port that the priority serves fairly,
+  // because the allocation round trip that paces a port (one message in about ten cycles here) is shorter
+  // than its share of the free read edges (12 and 16 cycles). With two ports the round trip is the longer, so
+  // the gap is no measure of the wait, and only the count at the partitions' pins in make's runs judges them.
+  always @(negedge core_clk) begin
+    if (flood_ports > 0 && mesh_tail_valid) begin
+      int p;
+      p = flood_port(int'(mesh_tail_queue));
+      if (p >= 0) begin
+        if (flood_measuring && core_cycle - flood_last_tail[p] > flood_longest_gap[p])
+          flood_longest_gap[p] = core_cycle - flood_last_tail[p];
+        if (flood_measuring) flood_tails[p]++;
+        flood_last_tail[p] = core_cycle;
+      end
+    end
+  end
+
+  // Flood starts. Four ports join a flood one after the other, two cycles apart, and each port's tail updates
+  // are spaced from its first on. Which port waits longest, and so leads, then depends on the order in which
+  // they started, and the 24 orders give every pair of ports both ways round. A gap holds the port's wait and
+  // the time it had no pop in hand, and that time is shorter than its share of the free read edges (16 cycles),
+  // as above, so no gap may be longer than 16 + 14 + 2 = 32 cycles. Each start lasts FLOOD_START_CYCLES.
+  localparam int FLOOD_START_CYCLES = 1000;
+  localparam int FLOOD_START_LIMIT = 4 * 4 + (4 * (4 - 1) + 2) + 2;
+
+  bit flood_starting = 0;
+  longint flood_start_last [4];
+  int flood_start_gap [4];
+
+  always @(negedge core_clk) begin
+    if (flood_starting && mesh_tail_valid) begin
+      int p;
+      p = flood_port(int'(mesh_tail_queue));
+      if (p >= 0) begin
+        if (flood_start_last[p] >= 0 && core_cycle - flood_start_last[p] > flood_start_gap[p])
+          flood_start_gap[p] = core_cycle - flood_start_last[p];
+        flood_start_last[p] = core_cycle;
+      end
+    end
+  end
+
+  task automatic flood_start(int order [4], output int longest);
+    int turn [4] = '{default: 0};
+    int queues [$];
+    int p;
+    phase = $sformatf("flood start in the order %0d %0d %0d %0d", order[0], order[1], order[2], order[3]);
+    for (int i = 0; i < 4; i++) for (int k = 0; k < FLOOD_QUEUES; k++) queues.push_back(flood_queue(order[i], k));
+    flood_start_gap = '{default: 0};
+    flood_start_last = '{default: -1};
+    flood_starting = 1;
+    u_mesh.snoop_queues = queues;
+    u_mesh.snoop_percent = 100;
+    for (int cycle = 0; cycle < FLOOD_START_CYCLES; cycle++) begin
+      for (int i = 0; i < 4; i++) begin
+        p = order[i];
+        if (cycle >= 2 * i) begin
+          while (board.traffic[p].directed_queue.size() < 4) begin
+            send(p, flood_queue(p, turn[p]), $urandom_range(16, 1));
+            turn[p]++;
+          end
+        end
+      end
+      @(posedge core_clk);
+    end
+    flood_starting = 0;
+    u_mesh.snoop_percent = 0;
+    longest = 0;
+    for (int i = 0; i < 4; i++) begin
+      p = order[i];
+      if (flood_start_last[p] < 0)
+        fail($sformatf("port %0d posted no tail update in the flood start in the order %0d %0d %0d %0d", p,
+                       order[0], order[1], order[2], order[3]));
+      if (flood_start_gap[p] > FLOOD_START_LIMIT)
+        fail($sformatf("port %0d posted tail updates %0d cycles apart in the flood start in the order %0d %0d %0d %0d, more than %0d",
+                       p, flood_start_gap[p], order[0], order[1], order[2], order[3], FLOOD_START_LIMIT));
+      if (flood_start_gap[p] > longest) longest = flood_start_gap[p];
+    end
+    wait_sent(20000);
+    for (int i = 0; i < 20000 && board.open_messages() > 0; i++) @(posedge core_clk);
+  endtask
+
+  // Two, three and then four ports send one-flit messages to bank 0 while the mesh snoops the bank at every
+  // chance. A message that short is one pop, a merge or a new tail, so every pop needs a frame. The flood
+  // starts in every order of the four ports follow.
+  task automatic run_snoop_flood();
+    int worst = 0;
+    int turn [4] = '{default: 0};
+    for (int p = 0; p < 4; p++) for (int k = 0; k < FLOOD_QUEUES; k++) setup_queue(flood_queue(p, k), 6);
+    core_cycles(100);
+    for (int ports = 2; ports <= 4; ports++) begin
+      int limit = 4 * (ports - 1) + 2;
+      int queues [$];
+      phase = $sformatf("snoop flood of %0d ports", ports);
+      for (int p = 0; p < ports; p++) for (int k = 0; k < FLOOD_QUEUES; k++) queues.push_back(flood_queue(p, k));
+      flood_last_tail = '{default: core_cycle};
+      flood_tails = '{default: 0};
+      flood_longest_gap = '{default: 0};
+      flood_ports = ports;
+      u_mesh.snoop_queues = queues;
+      u_mesh.snoop_percent = 100;
+      for (int cycle = 0; cycle < FLOOD_SETTLE + FLOOD_CYCLES; cycle++) begin
+        for (int p = 0; p < ports; p++) begin
+          while (board.traffic[p].directed_queue.size() < 4) begin
+            send(p, flood_queue(p, turn[p]), $urandom_range(16, 1));
+            turn[p]++;
+          end
+        end
+        flood_measuring = cycle >= FLOOD_SETTLE;
+        @(posedge core_clk);
+      end
+      flood_measuring = 0;
+      u_mesh.snoop_percent = 0;
+      for (int p = 0; p < ports; p++) begin
+        int wait_bound;
+        if (core_cycle - flood_last_tail[p] > flood_longest_gap[p]) flood_longest_gap[p] = core_cycle - flood_last_tail[p];
+        wait_bound = flood_longest_gap[p] - 2;
+        $display("- %0d ports: port %0d posted %0d tail updates in %0d cycles, at most %0d cycles apart", ports, p,
+                 flood_tails[p], FLOOD_CYCLES, flood_longest_gap[p]);
+        if (ports > 2 && wait_bound > limit)
+          fail($sformatf("port %0d waited up to %0d cycles for a read edge in the flood of %0d ports, more than %0d", p,
+                         wait_bound, ports, limit));
+        if (ports > 2 && wait_bound > worst) worst = wait_bound;
+      end
+      wait_sent(20000);
+      for (int i = 0; i < 20000 && board.open_messages() > 0; i++) @(posedge core_clk);
+    end
+    flood_ports = 0;
+    $display("FIGURE pop_wait %0d", worst);
+    begin
+      int starts = 0;
+      int start_worst = 0;
+      int longest;
+      for (int a = 0; a < 4; a++) for (int b = 0; b < 4; b++) for (int c = 0; c < 4; c++) begin
+        int order [4];
+        if (a == b || a == c || b == c) continue;
+        order = '{a, b, c, 6 - a - b - c};
+        flood_start(order, longest);
+        if (longest > start_worst) start_worst = longest;
+        starts++;
+      end
+      $display("- flood starts in %0d orders: tail updates at most %0d cycles apart, limit %0d", starts, start_worst,
+               FLOOD_START_LIMIT);
+    end
+  endtask
+
   // drop counters past their lower half
 
   localparam int DROP_RUN = 65535;
@@ -1592,6 +1762,7 @@ module tb_rbp_top;
       "ring_reset": run_ring_reset();
       "reset_min": run_reset_min();
       "order": run_order();
+      "snoop_flood": run_snoop_flood();
       "drop_counts": run_drop_counts();
       default: fail($sformatf("no test named %s", test));
     endcase

@@ -110,6 +110,8 @@ module pop_flood_tb;
   end
 
   int ports;
+  bit quiet;
+  int members[$];
   int next_message[PORTS];
   int turn;
   int pops[PORTS];
@@ -138,7 +140,7 @@ module pop_flood_tb;
 
       grant_valid <= 1'b0;
       for (int i = 0; i < ports; i++) begin
-        p = (turn + i) % ports;
+        p = members[(turn + i) % ports];
         if ((!u_scheduler.slot_valid[2 * p] || !u_scheduler.slot_valid[2 * p + 1])
             && !(grant_valid && (grant_port == 2'(p)))) begin
           grant_valid     <= 1'b1;
@@ -146,13 +148,13 @@ module pop_flood_tb;
           grant_queue     <= QUEUE_BITS'(2 * (PORTS * next_message[p] + p));
           grant_tail      <= POINTER_BITS'(LINE_BYTES * next_message[p]);
           next_message[p] <= (next_message[p] + 1) % 25;
-          turn            <= (p + 1) % ports;
+          turn            <= (((turn + i) % ports) + 1) % ports;
           break;
         end
       end
 
       for (int q = 0; q < PORTS; q++) begin
-        sched_avail[q] <= (q < ports)
+        sched_avail[q] <= (q inside {members})
                        && (u_scheduler.available[q] + sched_avail[q] == AVAILABLE_WIDTH'(u_scheduler.grant[q]));
         if (u_scheduler.grant[q]) begin
           pops[q]++;
@@ -167,18 +169,31 @@ module pop_flood_tb;
 
   initial begin
     int limit;
+    int mask;
 
-    if (!$value$plusargs("ports=%d", ports) || ports < 2 || ports > PORTS) begin
-      $display("FAIL: +ports must be 2, 3 or 4");
+    // +ports=n takes ports 0 to n - 1; +members=m takes the ports whose bits
+    // are set in m, such as 9 for ports 0 and 3, the two furthest apart in
+    // the turning order.
+    if ($value$plusargs("members=%d", mask)) begin
+      for (int q = 0; q < PORTS; q++) if (mask[q]) members.push_back(q);
+    end else if ($value$plusargs("ports=%d", ports)) begin
+      for (int q = 0; q < ports && q < PORTS; q++) members.push_back(q);
+    end
+    ports = members.size();
+    if (ports < 2 || ports > PORTS) begin
+      $display("FAIL: +ports must be 2, 3 or 4, or +members must name two to four ports");
       $error("no port count");
       $finish;
     end
-    limit = 4 * (ports - 1) + 2;
+    // Without snoops a bank's read edges come every second cycle. A port
+    // that lost one is urgent 16 cycles later and leads at the next edge.
+    quiet = $test$plusargs("quiet");
+    limit = quiet ? 18 : 4 * (ports - 1) + 2;
 
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
     repeat (100) @(posedge clk);
-    snoop_flood = 1'b1;
+    snoop_flood = !quiet;
     for (int q = 0; q < PORTS; q++) begin
       pops[q]    = 0;
       waited[q]  = 0;
@@ -186,7 +201,9 @@ module pop_flood_tb;
     end
     repeat (FLOOD_CYCLES) @(posedge clk);
 
-    for (int q = 0; q < ports; q++) begin
+    foreach (members[i]) begin
+      int q;
+      q = members[i];
       $display("port %0d: %0d pops in %0d cycles, longest wait %0d cycles", q, pops[q], FLOOD_CYCLES, longest[q]);
       check(longest[q] <= limit,
             $sformatf("port %0d waited %0d cycles for a read edge, more than %0d", q, longest[q], limit));
