@@ -347,3 +347,6 @@ test:
 
 .PHONY: all
 all: place images
+
+# figures of the recovery record: cells, repair, wire model, power and scan-link hold of a build
+include flow/recovery.mk
