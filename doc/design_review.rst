@@ -272,3 +272,112 @@ pipeline model.
      - problem, fixed
      - A port that lost its claim in the second of the two cycles in which an edge can be claimed saw the next free edge one cycle before it turned urgent, and waited 7 and 11 cycles with two and three ports. Urgency now starts a cycle earlier, at the third cycle after the lost claim, and the model's flood runs reach exactly 6, 10 and 14.
      - the merge pipeline model's flood runs
+
+Recovery pass of release 1.3
+----------------------------
+
+Before the recovery pass changed the interface between the partition and the
+top, the scan stitching and the placement settings, the plan of those changes
+was reviewed against the requirements alone by a reviewer new to the design.
+Rows A1 to A18 are its findings, with what the design now does and the test or
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - row
+     - case
+     - verdict
+     - outcome
+     - covered by
+   * - A1
+     - The offset of an answer could be taken from the tail before or after the grant, and its value on a drop and with two ports granted one queue in a row was not defined.
+     - accepted with a condition
+     - The interface document defines ``alloc_rsp_offset`` as bits 5:0 of the queue's tail as the allocator read it for the request, before the grant advances it, on grants and drops alike. Two ports on one queue are granted in turn, each with the tail that the other's grant left.
+     - partition unit test (offsets 0 to 63, behind a grant and behind a drop, with its bad copies), top control unit test (offset of every answer, with its bad copies), +test=shared_queue
+   * - A2
+     - Dropping the wrap bit is safe only if every queue is a whole number of lines.
+     - no problem
+     - Queues are 2^size lines (128 bytes at the smallest size), so a byte's place in its line is the pointer modulo 64. The top keeps the whole start pointer in its own copy of the grant.
+     - +test=lengths, partition unit test (lengths up to 130 bytes at every offset)
+   * - A3
+     - The removed register bits might feed the top's copy of each grant, a ring register or a monitor.
+     - no problem
+     - They fed only the partitions. The top's copy of the grant keeps its full-width register.
+     - sign-off equivalence and gate-level bench of both levels
+   * - A4
+     - The removed bits were the only boundary check of the pointer arithmetic in the unit tests.
+     - accepted
+     - The mutant draws of both levels run as before. A survivor gets a better test, never a design change.
+     - sign-off mutants of both levels
+   * - A5
+     - Reset state of the offset register, and an answer in flight during a reset of one level.
+     - no problem
+     - The register is loaded only with an answer and read only on ``alloc_rsp_valid``, which is reset, as before the change.
+     - four-state reset check of the RTL, the synthesized and the final netlists, +test=rx_reset, +test=core_reset
+   * - A6
+     - Pins, views, constraints and budgets of the partition all change with its ports.
+     - no problem
+     - Pins, constraints and budgets match the ports by pattern (``alloc_*``, ``alloc_rsp_*``), the remaining pins keep their edge, and make builds the views anew before the top.
+     - sign-off of both levels, the flat timing check (no undriven partition input listed)
+   * - A7
+     - Scan links from the top into a partition would have no lockup latch while the partition's clock arrives later.
+     - no problem
+     - Chains 0 to 7 hold no flop of the top: each runs from a top scan input into one partition and back to a top scan output, so no link joins a top flop to a partition flop.
+     - flat timing in shift mode at every corner
+   * - A8
+     - A lockup latch added after the tree must be clocked from the launching flop's leaf.
+     - accepted
+     - The stitch clocks each latch from the leaf net of the flop that launches into it.
+     - flat timing in shift mode, sign-off clocks and electrical checks
+   * - A9
+     - The order must follow the arrival in shift mode, and close leaves could swap between corners.
+     - accepted with a condition
+     - Shift mode uses the same trees, so the flow orders by the tree's arrival at the slow corner. Leaves within 8 ps (the hold uncertainty) are taken as one group and ordered by place. The arrival differences behind the remaining hold cells are measured at the fast corner by the recovery report.
+     - flat timing in shift mode at the fast corner, the recovery report's scan-link figures
+   * - A10
+     - Ordering by arrival could make the scan wires long.
+     - accepted with a condition
+     - Groups of leaves within 8 ps are toured nearest first, and each leaf's flops nearest first.
+     - scan wire length and overflow in the recovery record
+   * - A11
+     - Scan inputs stay open through placement, and the checks that CI runs on the placed partition see no chains.
+     - accepted
+     - Scan enable and test mode are connected at the swap, before the tree. CI takes the partition through its tree and runs the floorplan and scan check, the scan shift simulation, the equivalence check and the early sign-off there.
+     - CI steps floorplan_scan, scan_shift, equivalence and early_rbp_port
+   * - A12
+     - The scan input's load joins functional nets after placement's setup repair.
+     - accepted
+     - The stitch comes before the tree's timing repair, which sees every load.
+     - sign-off setup timing, flat timing at the slow corner
+   * - A13
+     - Chain membership, length, inversion and the exclusion of synchroniser stages must survive the new order.
+     - accepted
+     - Chains keep their members and lengths, and synchroniser stages stay out.
+     - scan shift simulation through every chain of both finished levels
+   * - A14
+     - The partition's hold margin must cover what the top adds to its hold.
+     - accepted with a condition
+     - The partition's routed repair aims at 12 ps. Its hold is read inside the top by the flat timing check at every corner in both modes.
+     - flat timing check, hold-buffer share check
+   * - A15
+     - Faster drivers and higher wires take delay off hold paths into the SRAMs and across levels.
+     - accepted with a condition
+     - Hold into the SRAMs and across levels is timed flat as before.
+     - flat timing (SRAM hold at every corner), hold cell counts in the recovery record
+   * - A16
+     - Pulling registers toward their loads would move port and boundary registers.
+     - rejected for those registers
+     - No register was pulled by script. The east-edge and port registers stay where the floorplan puts them.
+     - floorplan and scan check, port budget and skew checks of sign-off
+   * - A17
+     - A wire model calibrated on release 1.2 may not hold for release 1.3.
+     - accepted
+     - The calibrated estimate gave more repair, not less, and the platform's estimate stays (recovery record).
+     - the recovery record's attempts
+   * - A18
+     - Downsizing and threshold swaps after routing spend setup margin and can worsen hold and clock slew.
+     - accepted with a condition
+     - The stage leaves clock cells and the merge loop alone and keeps the flow's setup and hold margins. A full sign-off follows it.
+     - sign-off of both levels after the stage
