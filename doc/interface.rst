@@ -348,10 +348,10 @@ counts below are core_clk cycles.
      - in
      - 1
      - 1 granted, 0 dropped (disabled queue or too long)
-   * - alloc_rsp_tail, alloc_rsp_size
+   * - alloc_rsp_offset
      - in
-     - 19, 4
-     - start pointer and queue size of a grant
+     - 6
+     - line offset of the message's first byte (bits 5:0 of its start pointer)
    * - sched_avail
      - out
      - 1
@@ -405,8 +405,20 @@ fully popped. A request in the top's input register in cycle t is answered on
 phase. The partition lowers ``alloc_req_valid`` at the edge after its input
 register holds ``alloc_rsp_valid``, and raises a new request no earlier than
 five cycles after the answer. The top ignores a port's request for three cycles
-after answering it. The partition uses only bits 5:0 of ``alloc_rsp_tail`` and
-none of ``alloc_rsp_size``.
+after answering it.
+
+Every answer carries ``alloc_rsp_offset``, bits 5:0 of the queue's tail as the
+allocator read it for the request, before a grant advances it. For a grant this
+is the message's start pointer ``t`` modulo 64, the line position of its first
+byte (a message granted at tail 0x1234 gets offset 0x34). For a drop it is the
+same bits of the queue's tail, which the drop leaves unchanged, and the
+partition ignores them. The value counts only while ``alloc_rsp_valid`` is
+high. The top's register is not reset, so the port is unknown until its first
+answer and then keeps the last one. The line pointer and wrap bit are not
+sent. A queue is always a whole number of 64-byte lines (``2^size`` lines, 128
+bytes at the smallest size, see "Queues"), so a byte's place within its line
+is ``p mod 64`` whatever the upper bits of ``p`` are. The top keeps the whole
+start pointer in its own copy of the grant.
 
 A dropped message is read out of the buffer by the partition in read cycles
 that no pop uses. A granted message is popped only when the top says so. The

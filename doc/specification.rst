@@ -71,6 +71,13 @@ where every byte of the message goes. The partition rotates each payload flit
 to its line offset and assembles lines, and the top merges partial lines into
 the staging cache and writes complete lines east.
 
+The answer to the partition is a grant or drop and the line offset of the
+message's first byte (``alloc_rsp_offset``, bits 5:0 of its start pointer),
+because the partition needs nothing more and the top keeps the whole pointer.
+The flat timing check of release 1.2 listed 17 input ports of the partition
+that drove nothing, the rest of the tail pointer and the queue size, so they
+were taken out of the interface.
+
 .. list-table:: Units of the partition
    :header-rows: 1
 

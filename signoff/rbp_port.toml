@@ -36,11 +36,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where chain 1 passes from the rx_clk tree to the ring_clk tree"
 
-[[allow]]
-what = "unread_input"
-names = ["alloc_rsp_size*", "alloc_rsp_tail[6]", "alloc_rsp_tail[7]", "alloc_rsp_tail[8]", "alloc_rsp_tail[9]", "alloc_rsp_tail[10]", "alloc_rsp_tail[11]", "alloc_rsp_tail[12]", "alloc_rsp_tail[13]", "alloc_rsp_tail[14]", "alloc_rsp_tail[15]", "alloc_rsp_tail[16]", "alloc_rsp_tail[17]", "alloc_rsp_tail[18]"]
-reason = "the allocator's response carries the whole tail pointer and size to all four partitions, and a partition reads only the tail's line offset, bits 5:0 (interface, section 'Port to top protocol')"
-
 # Crossings between rx_clk, core_clk and ring_clk, and the asynchronous pins
 [[crossing]]
 scheme = "reset"

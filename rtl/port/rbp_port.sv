@@ -25,11 +25,7 @@ module rbp_port
   output logic [LENGTH_BITS-1:0]       alloc_req_length,
   input  logic                         alloc_rsp_valid,
   input  logic                         alloc_rsp_grant,
-  // Only the tail's offset within its line is needed here.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [POINTER_BITS-1:0]      alloc_rsp_tail,
-  input  logic [SIZE_BITS-1:0]         alloc_rsp_size,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [5:0]                   alloc_rsp_offset,
 
   // pop scheduling
   output logic                         sched_avail,
@@ -130,7 +126,7 @@ module rbp_port
 
   always_ff @(posedge core_clk) begin
     alloc_rsp_grant_q  <= alloc_rsp_grant;
-    alloc_rsp_offset_q <= alloc_rsp_tail[5:0];
+    alloc_rsp_offset_q <= alloc_rsp_offset;
   end
 
   // The core side stays in reset until the top has cleared its queue state.

@@ -122,8 +122,7 @@ module rbp_top
   logic [PORTS-1:0]                     alloc_enable;
   logic [PORTS-1:0]                     alloc_rsp_valid;
   logic [PORTS-1:0]                     alloc_rsp_grant;
-  logic [PORTS-1:0][POINTER_BITS-1:0]   alloc_rsp_tail;
-  logic [PORTS-1:0][SIZE_BITS-1:0]      alloc_rsp_size;
+  logic [PORTS-1:0][5:0]                alloc_rsp_offset;
   logic [PORTS-1:0]                     sched_pop;
 
   // ring hops: 0 leaves the top's node, N + 1 leaves partition N
@@ -273,8 +272,7 @@ module rbp_top
     .alloc_req_length (port_req_length[0]),
     .alloc_rsp_valid  (alloc_rsp_valid[0]),
     .alloc_rsp_grant  (alloc_rsp_grant[0]),
-    .alloc_rsp_tail   (alloc_rsp_tail[0]),
-    .alloc_rsp_size   (alloc_rsp_size[0]),
+    .alloc_rsp_offset (alloc_rsp_offset[0]),
     .sched_avail      (port_avail[0]),
     .sched_header     (port_header[0]),
     .sched_pop        (sched_pop[0]),
@@ -319,8 +317,7 @@ module rbp_top
     .alloc_req_length (port_req_length[1]),
     .alloc_rsp_valid  (alloc_rsp_valid[1]),
     .alloc_rsp_grant  (alloc_rsp_grant[1]),
-    .alloc_rsp_tail   (alloc_rsp_tail[1]),
-    .alloc_rsp_size   (alloc_rsp_size[1]),
+    .alloc_rsp_offset (alloc_rsp_offset[1]),
     .sched_avail      (port_avail[1]),
     .sched_header     (port_header[1]),
     .sched_pop        (sched_pop[1]),
@@ -365,8 +362,7 @@ module rbp_top
     .alloc_req_length (port_req_length[2]),
     .alloc_rsp_valid  (alloc_rsp_valid[2]),
     .alloc_rsp_grant  (alloc_rsp_grant[2]),
-    .alloc_rsp_tail   (alloc_rsp_tail[2]),
-    .alloc_rsp_size   (alloc_rsp_size[2]),
+    .alloc_rsp_offset (alloc_rsp_offset[2]),
     .sched_avail      (port_avail[2]),
     .sched_header     (port_header[2]),
     .sched_pop        (sched_pop[2]),
@@ -411,8 +407,7 @@ module rbp_top
     .alloc_req_length (port_req_length[3]),
     .alloc_rsp_valid  (alloc_rsp_valid[3]),
     .alloc_rsp_grant  (alloc_rsp_grant[3]),
-    .alloc_rsp_tail   (alloc_rsp_tail[3]),
-    .alloc_rsp_size   (alloc_rsp_size[3]),
+    .alloc_rsp_offset (alloc_rsp_offset[3]),
     .sched_avail      (port_avail[3]),
     .sched_header     (port_header[3]),
     .sched_pop        (sched_pop[3]),
@@ -553,8 +548,7 @@ module rbp_top
     .alloc_req_length       (req_length),
     .alloc_rsp_valid        (alloc_rsp_valid),
     .alloc_rsp_grant        (alloc_rsp_grant),
-    .alloc_rsp_tail         (alloc_rsp_tail),
-    .alloc_rsp_size         (alloc_rsp_size),
+    .alloc_rsp_offset       (alloc_rsp_offset),
     .grant_valid            (grant_valid),
     .grant_port             (grant_port),
     .grant_queue            (grant_queue),

@@ -21,8 +21,7 @@ module slot_allocator
   // responses to the partitions
   output logic [3:0]                          alloc_rsp_valid,
   output logic [3:0]                          alloc_rsp_grant,
-  output logic [3:0][POINTER_BITS-1:0]        alloc_rsp_tail,
-  output logic [3:0][SIZE_BITS-1:0]           alloc_rsp_size,
+  output logic [3:0][5:0]                     alloc_rsp_offset,
 
   // grant record to the pop scheduler
   output logic                                grant_valid,
@@ -429,8 +428,7 @@ module slot_allocator
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (decide_respond && s3_port == p[1:0]) begin
-        alloc_rsp_tail[p] <= s3_tail;
-        alloc_rsp_size[p] <= s3_size;
+        alloc_rsp_offset[p] <= s3_tail[5:0];
       end
     end
   end

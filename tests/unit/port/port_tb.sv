@@ -29,8 +29,7 @@ module port_tb;
   logic [LENGTH_BITS-1:0]    alloc_req_length;
   logic                      alloc_rsp_valid = 1'b0;
   logic                      alloc_rsp_grant = 1'b0;
-  logic [POINTER_BITS-1:0]   alloc_rsp_tail = '0;
-  logic [SIZE_BITS-1:0]      alloc_rsp_size = '0;
+  logic [5:0]                alloc_rsp_offset = '0;
   logic                      sched_avail;
   logic                      sched_header;
   logic                      sched_pop = 1'b0;
@@ -58,7 +57,7 @@ module port_tb;
     .rx_clk, .rx_rst_n, .rx_flit_valid, .rx_flit_data, .rx_credit, .rx_ready,
     .core_clk, .core_rst_n, .port_id, .alloc_enable,
     .alloc_req_valid, .alloc_req_queue, .alloc_req_length,
-    .alloc_rsp_valid, .alloc_rsp_grant, .alloc_rsp_tail, .alloc_rsp_size,
+    .alloc_rsp_valid, .alloc_rsp_grant, .alloc_rsp_offset,
     .sched_avail, .sched_header, .sched_pop,
     .line_valid, .line_abort, .line_mask, .line_data, .line_spill,
     .ring_clk, .ring_rst_n,
@@ -144,6 +143,11 @@ module port_tb;
     int            pops_issued;
     bit            aborted_pop[];
     bit            keep;
+    bit            drop;
+    int            offset = -1;
+    bit            probe;
+    bit            behind_drop;
+    bit            probe_seen;
 
     function int flits();
       return (length + 15) / 16;
@@ -311,10 +315,19 @@ module port_tb;
     if (m != null && m.keep) begin
       grant = 1'b1;
     end
-    alloc_rsp_valid <= 1'b1;
-    alloc_rsp_grant <= grant;
-    alloc_rsp_size  <= 4'd12;
-    alloc_rsp_tail  <= POINTER_BITS'(queue_tail[alloc_req_queue]);
+    if (m != null && m.drop) begin
+      grant = 1'b0;
+    end
+
+    // Grants to other ports move a queue's tail as well, so the model may place a message at any offset.
+    if (m != null && m.offset >= 0) begin
+      queue_tail[alloc_req_queue] = (queue_tail[alloc_req_queue] & ~(LINE_BYTES - 1)) | m.offset;
+    end
+
+    // a drop carries the queue's unchanged tail offset too
+    alloc_rsp_valid  <= 1'b1;
+    alloc_rsp_grant  <= grant;
+    alloc_rsp_offset <= 6'(queue_tail[alloc_req_queue]);
     if (grant && m != null) begin
       m.tail = queue_tail[alloc_req_queue];
       m.aborted_pop = new[m.pops()];
@@ -395,6 +408,15 @@ module port_tb;
   end
 
   // line records
+  function automatic int first_byte(input logic [LINE_BYTES-1:0] mask);
+    for (int b = 0; b < LINE_BYTES; b++) begin
+      if (mask[b]) begin
+        return b;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic void check_record(input expected_t e);
     Message m;
     int offset;
@@ -442,6 +464,19 @@ module port_tb;
     check(line_mask == mask && line_data == data && line_spill == spill,
           $sformatf("record of pop %0d of a %0d-byte message at offset %0d: mask %h, expected %h",
                     e.pop, m.length, offset, line_mask, mask));
+
+    // first byte of a sweep message
+    if (m.probe && !m.probe_seen && line_mask != '0) begin
+      string behind;
+      behind = "grant";
+      if (m.behind_drop) begin
+        behind = "drop";
+      end
+      m.probe_seen = 1'b1;
+      check(first_byte(line_mask) == offset && line_data[8 * offset +: 8] == m.data[0],
+            $sformatf("first byte of a %0d-byte message granted at offset %0d behind a %s is at line byte %0d",
+                      m.length, offset, behind, first_byte(line_mask)));
+    end
 
     if (last) begin
       check(line_abort || e.pop < m.flits_sent || m.length == 0, "a message cut by a reset ends aborted");
@@ -516,6 +551,16 @@ module port_tb;
     repeat (cycles) @(negedge core_clk);
   endtask
 
+  function automatic Message probe_message(input int offset, input int length, input bit behind_drop);
+    Message m;
+    m = make_message(length);
+    m.keep        = 1'b1;
+    m.offset      = offset;
+    m.probe       = 1'b1;
+    m.behind_drop = behind_drop;
+    return m;
+  endfunction
+
   task automatic drain();
     int idle = 0;
     for (int i = 0; i < 20000 && idle < 64; i++) begin
@@ -529,6 +574,27 @@ module port_tb;
     end
     check(idle >= 64, $sformatf("traffic drains (%0d to send, %0d granted, %0d records due)",
                                 to_send.size(), granted.size(), expected.size()));
+  endtask
+
+  // Every line offset is granted twice, once right behind a granted message and once right behind a
+  // dropped one. The drop's answer carries another offset and its payload goes through the discard path.
+  task automatic offset_sweep();
+    int     lengths[8] = '{1, 15, 16, 17, 40, 64, 65, 130};
+    Message dropped;
+    Message m;
+    for (int offset = 0; offset < LINE_BYTES; offset++) begin
+      to_send.push_back(probe_message(offset, lengths[offset % 8], 1'b0));
+
+      dropped = make_message($urandom_range(1, 100));
+      dropped.drop   = 1'b1;
+      dropped.offset = offset ^ 6'h21;
+      to_send.push_back(dropped);
+
+      m = probe_message(offset, lengths[(offset + 3) % 8], 1'b1);
+      m.queue = (dropped.queue + 1) % 256;
+      to_send.push_back(m);
+    end
+    drain();
   endtask
 
   task automatic rx_reset_mid_message(input int length, input int flits);
@@ -609,6 +675,12 @@ module port_tb;
     alloc_enable = 1'b1;
     top_hold = 1'b0;
 
+    // line offsets, behind grants and drops
+    offset_sweep();
+    if ($test$plusargs("sweep")) begin
+      finish_run();
+    end
+
     // plain traffic, with the longest lines and a message longer than the buffer
     to_send.push_back(make_message(0));
     to_send.push_back(make_message(1));
@@ -647,6 +719,10 @@ module port_tb;
     ring_read(12'h018, counter);
     check(counter == 32'(drops), "drop counter after a ring reset");
 
+    finish_run();
+  end
+
+  task automatic finish_run();
     $display("%0d messages made, %0d dropped, %0d full lines, %0d records with spill, %0d aborted records",
              messages_made, drops_total, records_full, records_spilled, records_aborted);
     $display("%0d passed, %0d failed", passed, failed);
@@ -656,7 +732,7 @@ module port_tb;
       $display("BENCH FAIL");
     end
     $finish;
-  end
+  endtask
 
   initial begin
     #50_000_000;

@@ -46,8 +46,7 @@ module top_control_tb;
   logic [PORTS-1:0][LENGTH_BITS-1:0]  request_length;
   logic [PORTS-1:0]                   alloc_rsp_valid;
   logic [PORTS-1:0]                   alloc_rsp_grant;
-  logic [PORTS-1:0][POINTER_BITS-1:0] alloc_rsp_tail;
-  logic [PORTS-1:0][SIZE_BITS-1:0]    alloc_rsp_size;
+  logic [PORTS-1:0][5:0]              alloc_rsp_offset;
 
   logic                      grant_valid;
   logic [1:0]                grant_port;
@@ -140,8 +139,7 @@ module top_control_tb;
     .alloc_req_length       (request_length),
     .alloc_rsp_valid        (alloc_rsp_valid),
     .alloc_rsp_grant        (alloc_rsp_grant),
-    .alloc_rsp_tail         (alloc_rsp_tail),
-    .alloc_rsp_size         (alloc_rsp_size),
+    .alloc_rsp_offset       (alloc_rsp_offset),
     .grant_valid            (grant_valid),
     .grant_port             (grant_port),
     .grant_queue            (grant_queue),
@@ -421,10 +419,11 @@ module top_control_tb;
           check(grant_valid == expect_grant, "grant record valid");
           if (expect_respond) begin
             check(alloc_rsp_grant[expect_port] == expect_grant, "grant or drop");
+            check(alloc_rsp_offset[expect_port] == expect_tail[5:0],
+                  $sformatf("%s offset %0d of port %0d, expected %0d", expect_grant ? "granted" : "dropped",
+                            alloc_rsp_offset[expect_port], expect_port, expect_tail[5:0]));
           end
           if (expect_grant) begin
-            check(alloc_rsp_tail[expect_port] == expect_tail && alloc_rsp_size[expect_port] == expect_size,
-                  $sformatf("granted tail %0d, expected %0d", alloc_rsp_tail[expect_port], expect_tail));
             check(grant_port == 2'(expect_port) && grant_queue == expect_request.queue &&
                   grant_tail == expect_tail && grant_length == expect_request.length &&
                   grant_size == expect_size && grant_base == expect_base, "grant record");
