@@ -56,18 +56,23 @@ $(foreach level,$(LEVELS),\
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include flow/power.mk
 
 # flow scripts of a level, by stage
 FLOORPLAN_INPUTS = tools/layout_settings.tcl flow/$*.mk flow/common.mk flow/floorplan.py flow/hooks/$*_footprint.tcl flow/place_macros.tcl flow/edge_registers.tcl flow/link_buffers.tcl flow/pin_buffers.tcl \
   flow/pin_edges.tcl flow/$*_pins.tcl flow/$*_pdn.tcl flow/scan_swap.tcl flow/hooks/post_floorplan.tcl \
   $(wildcard flow/hooks/$*_post_tapcell.tcl)
-PLACE_INPUTS = flow/$*.mk flow/common.mk flow/fastroute.tcl flow/pin_buffers.tcl flow/partition_outputs.tcl tools/upper_layer_nets.tcl flow/scan_stitch.tcl flow/hooks/post_global_place_skip_io.tcl \
+PLACE_INPUTS = flow/$*.mk flow/common.mk flow/fastroute.tcl flow/pin_buffers.tcl flow/partition_outputs.tcl tools/upper_layer_nets.tcl \
   $(wildcard flow/hooks/$*_pre_global_place.tcl)
+
+# Cells barred in layout, on make's command line since the platform sets the list. Scan flops may be resized:
+# barred, as the platform has them, a weak scan flop on a long net got a chain of repair buffers instead.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG*
 
 results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk WORK_HOME=$(abspath $(BUILD))/$(1)/orfs \
-  FLOW_BUILD=$(abspath $(BUILD))/$(1) NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT_VARIABLES)
+  FLOW_BUILD=$(abspath $(BUILD))/$(1) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(LAYOUT_VARIABLES)
 write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYOUT) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(2).log 2>&1
 
 # A stamp holds the sums of a stage's inputs and is rewritten only when they change,
@@ -88,7 +93,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth
 
 # floorplan: outline, macros, pins, supply grid and scan flops
 $(BUILD)/%/stamps/floorplan: FORCE $(BUILD)/%/synth.v
-	@$(call stamp,$(BUILD)/$*/synth.v $($*_SDC) $(FLOORPLAN_INPUTS) $(if $($*_FLOORPLAN_ARGS),$(PARTITION_VIEWS)),)
+	@$(call stamp,$(BUILD)/$*/synth.v $($*_SDC) $(FLOORPLAN_INPUTS) $(if $($*_FLOORPLAN_ARGS),$(PARTITION_VIEWS)),$(LAYOUT_DONT_USE))
 
 $(BUILD)/%/floorplan.def: $(BUILD)/%/stamps/floorplan
 	$(PYTHON) flow/floorplan.py $* $(BUILD)/$*/synth.v $(BUILD)/$*/floorplan $($*_FLOORPLAN_ARGS)
@@ -102,7 +107,7 @@ $(BUILD)/%/floorplan.def: $(BUILD)/%/stamps/floorplan
 PARTITION_VIEWS = $(addprefix $(BUILD)/rbp_port/views/,rbp_port.lef rbp_port_slow.lib rbp_port_typical.lib rbp_port_fast.lib)
 $(BUILD)/rbp_top/stamps/floorplan: $(BUILD)/rbp_port/views/rbp_port.lef
 
-# global placement with the scan chains stitched
+# global placement
 $(BUILD)/%/stamps/global_placed: FORCE $(BUILD)/%/floorplan.def
 	@$(call stamp,$(call results,$*)/2_floorplan.odb $(PLACE_INPUTS),)
 
@@ -120,8 +125,9 @@ $(BUILD)/%/placed.def: $(BUILD)/%/stamps/placed
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=place_timing \
 	  TIMING_STAGE=3_place TIMING_REPORT=$(abspath $(BUILD))/$*/reports/place_timing.rpt
 
-# clock tree, routing and the finished layout
-CTS_INPUTS = flow/$*.mk flow/common.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl tools/hold_repair.tcl $($*_CTS_INPUTS) $($*_SDC)
+# clock tree with the scan chains stitched, routing and the finished layout
+CTS_INPUTS = flow/$*.mk flow/common.mk flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/scan_stitch.tcl tools/hold_repair.tcl \
+  $($*_CTS_INPUTS) $($*_SDC)
 rbp_top_CTS_INPUTS := flow/merge_loop.tcl
 
 $(BUILD)/%/stamps/cts: FORCE $(BUILD)/%/placed.def
@@ -138,8 +144,8 @@ $(BUILD)/%/routed.def: $(BUILD)/%/stamps/route
 	$(call orfs,$*) do-route
 	$(call write_def,$(call results,$*)/5_route.odb,$@)
 
-$(BUILD)/%/final.def: $(BUILD)/%/routed.def
-	$(call orfs,$*) do-finish do-gds
+$(BUILD)/%/final.def: $(BUILD)/%/recovered.def
+	$(call finish_recovered,$*)
 	cp $(call results,$*)/6_final.def $@
 	cp $(call results,$*)/6_final.gds $(BUILD)/$*/final.gds
 
@@ -238,7 +244,8 @@ synth: synth-port synth-top
 floorplan: floorplan-port floorplan-top
 place: place-port place-top
 
-# CI: the partition through placement, held to its constraints in both modes
+# CI: the partition through placement, held to its constraints in both modes, and through its clock tree,
+# where the scan chains are stitched
 check_placed = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_$(3) \
   CHECK_STAGE=$(2) CHECK_MODE=$(3) CHECK_SDC=$(CURDIR)/constraints/$(1)_$(3).sdc $(4)
 
@@ -246,6 +253,7 @@ check_placed = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl 
 ci-flow: $(BUILD)/rbp_port/placed.def
 	$(call check_placed,rbp_port,3_place,shift)
 	$(call check_placed,rbp_port,3_place,func,CHECK_OTHER_MODES=shift)
+	$(MAKE) $(BUILD)/rbp_port/cts.def
 
 .PHONY: images routed-images
 images: doc/images/rbp_port_placed.png doc/images/rbp_top_placed.png
@@ -281,17 +289,24 @@ signoff-layouts:
 	$(MAKE) VIEW_STAGE=6_final handoff
 	$(PYTHON) flow/power_sources.py $(BUILD)/rbp_top/final.def -o signoff/rbp_top.power.toml
 
-# Cells of each finished level by origin: synthesis or the layout step that added them
+# Cells of each finished level by origin: synthesis or the layout step that added them, held to the level's
+# target of routed cells
+CELL_TARGET_rbp_port := 15000
+CELL_TARGET_rbp_top := 62000
+
 .PHONY: cell-growth
 cell-growth:
 	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
 	{ echo "Cells by origin, from the final DEF against the synthesized netlist (flow/cell_growth.py)"; \
 	  echo "== rbp_port"; \
-	  $(PYTHON) flow/cell_growth.py --synth $(BUILD)/rbp_port/synth.v --def $(BUILD)/rbp_port/final.def --macros $(rbp_port_MACROS); \
+	  $(PYTHON) flow/cell_growth.py --synth $(BUILD)/rbp_port/synth.v --def $(BUILD)/rbp_port/final.def --macros $(rbp_port_MACROS) \
+	    --max $(CELL_TARGET_rbp_port) || status=1; \
 	  echo "== rbp_top"; \
 	  $(PYTHON) flow/cell_growth.py --synth $(BUILD)/rbp_top/synth.v --def $(BUILD)/rbp_top/final.def \
-	    --macros rbp_port $(rbp_top_MACROS); } > $(SIGNOFF_OUT)/cell_growth.txt
-	cat $(SIGNOFF_OUT)/cell_growth.txt
+	    --macros rbp_port $(rbp_top_MACROS) --max $(CELL_TARGET_rbp_top) || status=1; } > $(SIGNOFF_OUT)/cell_growth.txt; \
+	cat $(SIGNOFF_OUT)/cell_growth.txt; \
+	exit $$status
 
 # The sign-off runs go on beside the own checks, the partition's first, since the top's checks that every
 # level's GDS was judged by a run of its own. The hold report, the integration tables and the hand-off views come
@@ -335,10 +350,10 @@ include eco/eco.mk
 include eco/verify.mk
 .PHONY: bench
 
-# the partition's placed netlist against the RTL
+# the partition's netlist with its chains stitched, after the clock tree, against the RTL
 .PHONY: equivalence-port
 equivalence-port:
-	$(call equivalence,rbp_port,3_place)
+	$(call equivalence,rbp_port,4_cts)
 
 # the test command that CI runs
 .PHONY: test

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The project's test steps: sign-off of the sources, the partition through placement, and own checks
+# The project's test steps: sign-off of the sources, the partition through its clock tree, and own checks
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
@@ -96,7 +96,7 @@ flow_through_placement() {
 }
 
 equivalence() {
-    needs build/rbp_port/placed.def || return 1
+    needs build/rbp_port/cts.def || return 1
     make equivalence-port
 }
 
@@ -106,13 +106,13 @@ top_synthesis() {
 }
 
 floorplan_scan() {
-    needs build/rbp_port/placed.def flow/rbp_port.mk signoff/pending || return 1
-    python3 checks/floorplan_scan.py --level rbp_port --def build/rbp_port/placed.def --settings flow/rbp_port.mk --pending signoff/pending
+    needs build/rbp_port/cts.def flow/rbp_port.mk signoff/pending || return 1
+    python3 checks/floorplan_scan.py --level rbp_port --def build/rbp_port/cts.def --settings flow/rbp_port.mk --pending signoff/pending
 }
 
 scan_shift() {
-    needs build/rbp_port/placed.def || return 1
-    make scan-sim-port && make scan-sim-bad
+    needs build/rbp_port/cts.def || return 1
+    make scan-sim-port STAGE=cts && make scan-sim-bad STAGE=cts
 }
 
 reset_unknowns() {
@@ -133,6 +133,17 @@ buffer_resets() {
 
 # The pop scheduler under a snoop flood: its unit test, and the bench's snoop flood run under the wrapper that
 # also counts the waits at the partitions' pins
+# The partition's and the top control's unit tests, with the response path's bad cases
+port_unit() {
+    needs tests/unit/port/Makefile || return 1
+    make -f tests/unit/port/Makefile BUILD=build/ci/unit_port && make -f tests/unit/port/Makefile BUILD=build/ci/unit_port bad-offset bad-discard
+}
+
+top_control_unit() {
+    needs tests/unit/top_control/Makefile || return 1
+    make -C tests/unit/top_control && make -C tests/unit/top_control bad-offset bad-drop
+}
+
 pop_flood_unit() {
     needs tests/unit/pop_flood/Makefile || return 1
     make unit-pop-flood
@@ -161,10 +172,10 @@ begin bench_rbp_top bench rbp_top 5
 begin drop_counts drop_counts
 begin snoop_flood snoop_flood
 
-# the partition through global placement, its equivalence and both levels' constraints
+# the partition through its clock tree, where the scan chains are stitched, its equivalence and both levels' constraints
 step flow_through_placement flow_through_placement
 step equivalence equivalence
-step early_rbp_port early rbp_port build/rbp_port/placed.def
+step early_rbp_port early rbp_port build/rbp_port/cts.def
 step top_synthesis top_synthesis
 step early_rbp_top early rbp_top build/rbp_top/synth.v
 step floorplan_scan floorplan_scan
@@ -172,6 +183,8 @@ step scan_shift scan_shift
 step reset_unknowns reset_unknowns
 step buffer_resets buffer_resets
 step pop_flood_unit pop_flood_unit
+step port_unit port_unit
+step top_control_unit top_control_unit
 
 # own checks and the reference model
 step model_tests model_tests

@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--synth", required=True, help="the level's synthesized netlist")
     parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF")
     parser.add_argument("--macros", nargs="*", default=[], help="masters that are macros or partitions")
+    parser.add_argument("--max", type=int, help="the level's target of routed cells; more fails")
     args = parser.parse_args()
 
     before = synthesized(args.synth)
@@ -85,6 +86,11 @@ def main():
     print(f"{'total':32} {total:8d}")
     print(f"{'added after synthesis':32} {total - counts['synthesis']:8d}")
     print(f"{'synthesized instances':32} {synth_cells:8d}")
+    if args.max is not None:
+        if total > args.max:
+            print(f"FAIL: {total} cells, over the target of {args.max}")
+            sys.exit(1)
+        print(f"PASS: {total} cells, within the target of {args.max}")
 
 
 if __name__ == "__main__":

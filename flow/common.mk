@@ -22,9 +22,8 @@ export PDN_TCL = $(FLOW_DIR)/$(DESIGN_NAME)_pdn.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 
-# scan: flops swapped after the floorplan, chains stitched after a first placement
+# scan: flops swapped after the floorplan, chains stitched after the clock tree (flow/hooks/post_cts.tcl)
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/post_floorplan.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/hooks/post_global_place_skip_io.tcl
 
 # placement, with setup repair once it is legal
 export PLACE_DENSITY = 0.60

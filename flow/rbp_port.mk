@@ -26,3 +26,10 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/rbp_port_pre_global_place.tcl
 export SHIFT_HOLD_INPUTS = rx_flit_valid rx_flit_data*
 export SHIFT_HOLD_CLOCK = rx_clk
 export SHIFT_HOLD_REFERENCE = pin
+# Hold repair mends only the ends under the margin, as at the top. Inside the top the partition's hold reads a
+# few ps lower than alone (flat timing), so the routed repair aims at 12 ps.
+export HOLD_PADDING = 0
+export ROUTED_HOLD_MARGIN = 12
+# The timing-driven placer kept its own buffers (1,255 after global placement, 595 of them to the end) on a
+# partition whose placed setup slack was 58 ps, so repair is left to the steps after it, as at the top.
+export GPL_KEEP_OVERFLOW = 0

@@ -36,8 +36,10 @@ export REPEATER_SPACING = 75
 # partition 3, which no buffer can meet; repair is left to the steps after it.
 export GPL_KEEP_OVERFLOW = 0
 
-# The channels are sized at 30% logic density for routing, so the placer spreads the logic to fill them.
-export PLACE_DENSITY = 0.40
+# The channels were sized at 30% logic density for routing, and at a placement density of 0.40 the placer
+# spread the logic to fill them: nets grew, and slew repair and hold repair on global routes took 1,300 cells
+# more than at 0.65, which routes with an overflow of one track (runs/recovery.rst).
+export PLACE_DENSITY = 0.65
 
 # Hold repair mends only the ends under the margin. Its default also pads ends that meet it narrowly, which
 # on global routes took 4,709 delay cells against 694 ends under the 10 ps margin, most of them on scan links.

@@ -1,9 +1,10 @@
-# Scan chains stitched by location after a first global placement
+# Scan chains stitched after the clock tree, in order of clock arrival
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set output_master [$db findMaster BUFx2_ASAP7_75t_R]
+set port_output_master [$db findMaster BUFx4f_ASAP7_75t_R]
 
 proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
@@ -17,7 +18,7 @@ proc driver_iterm {net} {
 # Follows a clock pin back through gates and buffers to its port.
 proc clock_root {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$net != "NULL" && $depth < 32} {incr depth} {
+  for {set depth 0} {$net != "NULL" && $depth < 64} {incr depth} {
     set bterms [$net getBTerms]
     if {[llength $bterms] > 0} {
       return [[lindex $bterms 0] getName]
@@ -39,6 +40,8 @@ proc clock_root {iterm} {
   return ""
 }
 
+# A tied output can share its net with other tied ports, and the chain then gives it a net of its own. The
+# port's net carries the port's name, which the netlist writer needs to connect the port without an assign.
 proc port_net {name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -46,9 +49,53 @@ proc port_net {name} {
     utl::error FLW 901 "scan stitch: no port $name"
   }
   set net [$bterm getNet]
+  if {$net != "NULL" && [llength [$net getBTerms]] > 1} {
+    if {[$net getName] == $name} {
+      $net rename "scan_tie_[$net getId]"
+    }
+    $bterm disconnect
+    set net NULL
+  }
   if {$net == "NULL"} {
     set net [odb::dbNet_create $block $name]
     $bterm connect $net
+  } elseif {[$net getName] != $name && [$block findNet $name] == "NULL"} {
+    $net rename $name
+  }
+  return $net
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# Port at the far end of a chain of buffers and inverters ahead of the net, or ""
+proc upstream_port {net} {
+  for {set depth 0} {$net != "NULL" && $depth < 16} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [driver_iterm $net]
+    if {$driver == "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst] && ![string match INV* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Net that a chain's last element drives: ahead of the port buffer where placement put one
+proc chain_end_net {port} {
+  set net [port_net $port]
+  set driver [driver_iterm $net]
+  while {$driver != "NULL" && [is_buffer [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [driver_iterm $net]
   }
   return $net
 }
@@ -94,67 +141,113 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine order in horizontal bands, bottom to top; the band height
-# sqrt(3 A / n) keeps the expected wire of a strip tour short.
-proc serpentine {insts} {
-  if {[llength $insts] < 2} {
-    return $insts
-  }
-  set points {}
-  foreach inst $insts {
-    lappend points [list $inst {*}[center $inst]]
-  }
-  set xs [lmap p $points {lindex $p 1}]
-  set ys [lmap p $points {lindex $p 2}]
-  set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-  set bottom [tcl::mathfunc::min {*}$ys]
-  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - $bottom)}]
-  set band [expr {max(1, sqrt(3.0 * $width * $height / [llength $points]))}]
-  set keyed {}
-  foreach p $points {
-    set row [expr {int(([lindex $p 2] - $bottom) / $band)}]
-    set x [lindex $p 1]
-    if {$row % 2} {
-      set x [expr {-$x}]
-    }
-    lappend keyed [list [lindex $p 0] $row $x]
-  }
-  set keyed [lsort -integer -index 2 $keyed]
-  set keyed [lsort -integer -index 1 $keyed]
-  return [lmap k $keyed {lindex $k 0}]
-}
-
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Up one half and down the other, for a chain whose ends are on one edge.
-proc u_order {insts} {
-  set sorted [lsort -command {apply {{a b} {
-    expr {[lindex [center $a] 0] - [lindex [center $b] 0]}
-  }}} $insts]
-  set half [expr {[llength $sorted] / 2}]
-  set up [serpentine [lrange $sorted 0 [expr {$half - 1}]]]
-  set down [lreverse [serpentine [lrange $sorted $half end]]]
-  return [concat $up $down]
+# Rising-edge arrival at a clock pin in ps, the earliest path at the corner
+proc clock_arrival {iterm corner} {
+  set pin [sta::find_pin [$iterm getName /]]
+  set vertex [lindex [$pin vertices] 0]
+  set arrival ""
+  set paths [$vertex path_iterator rise min]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_corner]} {
+      continue
+    }
+    if {$path_corner != $corner} {
+      continue
+    }
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$arrival == "" || $time < $arrival} {
+      set arrival $time
+    }
+  }
+  $paths finish
+  if {$arrival == ""} {
+    utl::error FLW 905 "scan stitch: no propagated clock at [$iterm getName /] at the $corner corner"
+  }
+  return $arrival
 }
 
-proc order_segment {insts from to} {
-  if {[llength $insts] < 2} {
-    return $insts
+# Tour through {item x y} entries, each step to the nearest one left
+proc nearest_tour {points from} {
+  set tour {}
+  lassign $from x y
+  while {[llength $points] > 0} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach point $points {
+      set d [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+      if {$d < $best_distance} {
+        set best $index
+        set best_distance $d
+      }
+      incr index
+    }
+    set point [lindex $points $best]
+    set points [lreplace $points $best $best]
+    lappend tour [lindex $point 0]
+    lassign [lrange $point 1 2] x y
   }
-  set die [[ord::get_db_block] getDieArea]
-  set same_edge [expr {[distance $from $to] < 0.25 * ([$die dy] + [$die dx])}]
-  if {$same_edge} {
-    set order [u_order $insts]
-  } else {
-    set order [serpentine $insts]
+  return $tour
+}
+
+# Latest clock first, so that no link captures later than it launches. Leaves are
+# kept whole, and leaves that arrive within the window are toured by location.
+proc arrival_order {insts from window corner} {
+  set leaves [dict create]
+  set arrivals [dict create]
+  foreach inst $insts {
+    set clock [$inst findITerm CLK]
+    set leaf [[driver_iterm [$clock getNet]] getInst]
+    dict lappend leaves $leaf $inst
+    dict lappend arrivals $leaf [clock_arrival $clock $corner]
   }
-  if {[distance $from [center [lindex $order end]]] < [distance $from [center [lindex $order 0]]]} {
-    set order [lreverse $order]
+  set ranked {}
+  dict for {leaf times} $arrivals {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set xs [lmap inst [dict get $leaves $leaf] {lindex [center $inst] 0}]
+    set ys [lmap inst [dict get $leaves $leaf] {lindex [center $inst] 1}]
+    lappend ranked [list $leaf [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $mean]
   }
+  set ranked [lsort -real -decreasing -index 3 $ranked]
+
+  set groups {}
+  set group {}
+  set top ""
+  foreach leaf $ranked {
+    if {$top != "" && $top - [lindex $leaf 3] > $window} {
+      lappend groups $group
+      set group {}
+      set top ""
+    }
+    if {$top == ""} {
+      set top [lindex $leaf 3]
+    }
+    lappend group $leaf
+  }
+  lappend groups $group
+
+  set order {}
+  set at $from
+  foreach group $groups {
+    foreach leaf [nearest_tour $group $at] {
+      set points [lmap inst [dict get $leaves $leaf] {list $inst {*}[center $inst]}]
+      foreach inst [nearest_tour $points $at] {
+        lappend order $inst
+        set at [center $inst]
+      }
+    }
+  }
+  puts [format "scan stitch: %d flops, %d leaves from %.1f to %.1f ps in %d arrival groups" [llength $insts] \
+    [dict size $leaves] [lindex $ranked end 3] [lindex $ranked 0 3] [llength $groups]]
   return $order
 }
+
 
 # scan flops by clock root
 set domains [dict create]
@@ -181,18 +274,19 @@ foreach inst [$block getInsts] {
     if {![regexp {^scan_in\[([0-9]+)\]$} $pin -> bit]} {
       continue
     }
-    set net [$iterm getNet]
-    if {$net == "NULL" || [llength [$net getBTerms]] == 0} {
+    set port [upstream_port [$iterm getNet]]
+    if {![regexp {^scan_in\[([0-9]+)\]$} $port -> chain]} {
       utl::error FLW 902 "scan stitch: [$inst getName]/$pin is not fed by a scan input port"
     }
-    regexp {^scan_in\[([0-9]+)\]$} [[lindex [$net getBTerms] 0] getName] -> chain
     set block_out [$inst findITerm "scan_out\[$bit\]"]
-    if {[$block_out getNet] != "NULL"} {
-      $block_out disconnect
+    set out_net [chain_end_net "scan_out\[$chain\]"]
+    if {[$block_out getNet] != $out_net} {
+      if {[$block_out getNet] != "NULL"} {
+        $block_out disconnect
+      }
+      free_output_net $out_net
+      $block_out connect $out_net
     }
-    set out_net [port_net "scan_out\[$chain\]"]
-    free_output_net $out_net
-    $block_out connect $out_net
     puts "scan stitch: chain $chain passes [$inst getName]"
   }
 }
@@ -227,18 +321,26 @@ if {[dict size $domains] > 0} {
   utl::error FLW 904 "scan stitch: scan flops on [dict keys $domains] belong to no chain"
 }
 
+# Arrivals are those of the slow corner: in a session of both corners the timer keeps clock paths at the
+# clock pins for that corner alone. The tree's buffers scale alike at both corners, so the order of its
+# leaves is the one that hold repair sees at the fast corner. Shift clocks enter at the functional clock
+# ports and run through the same tree. Leaves within 8 ps of each other, the hold uncertainty, count as one
+# arrival and are ordered by location, to keep the scan wires short.
+set arrival_corner slow
+set arrival_window 8.0
+sta::worst_slack_cmd min
+
 set lockups 0
 foreach entry $::env(SCAN_CHAINS) {
   lassign [split $entry :] chain roots
   set in_port "scan_in\[$chain\]"
   set out_port "scan_out\[$chain\]"
   set from [port_location $in_port]
-  set to [port_location $out_port]
   set net [port_net $in_port]
   set previous NULL
   set length 0
   foreach root [split $roots ,] {
-    set order [order_segment [dict get $segments $chain,$root] $from $to]
+    set order [arrival_order [dict get $segments $chain,$root] $from $arrival_window $arrival_corner]
 
     # Lockup latch, open while the upstream clock is low, where the chain changes tree
     if {$previous != "NULL"} {
@@ -265,14 +367,23 @@ foreach entry $::env(SCAN_CHAINS) {
     }
     set from [center $previous]
   }
-  set out_net [port_net $out_port]
+
+  set out_net [chain_end_net $out_port]
   free_output_net $out_net
-  set buffer [odb::dbInst_create $block $output_master "scan_out_buffer_$chain"]
+
+  # A tied output that placement left without its port buffer gets a strong one that repair keeps, like the
+  # level's other outputs.
+  set at_port [expr {[llength [$out_net getBTerms]] > 0}]
+  set buffer [odb::dbInst_create $block [expr {$at_port ? $port_output_master : $output_master}] "scan_out_buffer_$chain"]
   lassign [center $previous] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out_net
+  if {$at_port} {
+    $buffer setDoNotTouch 1
+    $out_net setDoNotTouch 1
+  }
   puts "scan stitch: chain $chain ($roots) holds $length flops"
 }
 

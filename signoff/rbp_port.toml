@@ -18,6 +18,15 @@ synth = "build/rbp_port/synth.v"
 def = "build/rbp_port/final.def"
 gds = "build/rbp_port/final.gds"
 
+# area and power of the recovery pass: no more than release 1.2's
+[[goal]]
+figure = "cell_area_um2"
+max = 2510.8
+
+[[goal]]
+figure = "power_mw"
+max = 20.743
+
 # elastic buffer, two per partition
 [[macro]]
 name = "fakeregfile_64x64"

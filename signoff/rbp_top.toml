@@ -23,6 +23,15 @@ gds = "build/rbp_top/final.gds"
 figure = "bench_pop_wait"
 max = 14
 
+# area and power of the recovery pass, against release 1.2's 11,746 um2 of cells and 160.78 mW
+[[goal]]
+figure = "cell_area_um2"
+max = 11000
+
+[[goal]]
+figure = "power_mw"
+max = 154
+
 # the partition, hardened once and placed four times
 [[macro]]
 name = "rbp_port"

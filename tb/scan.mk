@@ -1,9 +1,10 @@
 # Scan shift simulation of both levels, and the four-state reset check
 
 SCAN_DIR := $(BUILD)/scan2
-STAGE ?= placed
+STAGE ?= cts
 SCAN_SEED ?= 1
 SCAN_DEF_placed := placed.def
+SCAN_DEF_cts := cts.def
 SCAN_DEF_final := final.def
 
 # layout of each level at STAGE; a functional ECO of the top names its own final DEF
@@ -21,7 +22,7 @@ rbp_port_SCAN_TRACE = --chains 2 --ignored-in-shift 'rx_flit_valid' 'rx_flit_dat
 rbp_top_SCAN_TRACE = --chains 12 --ignored-in-shift 'rx*_flit_valid' 'rx*_flit_data*' \
   --partition $(SCAN_DIR)/$(STAGE)/rbp_port/chains.json
 
-scan_stage_check = case '$(STAGE)' in placed|final) ;; *) echo "STAGE must be placed or final, not $(STAGE)"; false;; esac
+scan_stage_check = case '$(STAGE)' in cts|final) ;; *) echo "STAGE must be cts or final, not $(STAGE): the chains are stitched after the clock tree"; false;; esac
 
 # Verilog netlist of level $(1) from its layout at STAGE into folder $(2)
 define scan_netlist

@@ -1,4 +1,4 @@
-# Constraints again with the tree built, then timing repair at both corners
+# Constraints again with the tree built, the scan chains, then timing repair at both corners
 
 # Clocks that reach a single pin close to their port keep no tree.
 if {[info exists ::env(UNBUFFERED_CLOCKS)]} {
@@ -24,6 +24,9 @@ read_sdc $::env(FLOW_SDC)
 # that repair gives its net (the clock gates' test enables and the reset bypass muxes) the edges that sign-off
 # asks of every net: held constant, it was skipped and reached 367 ps at the slow corner.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Scan chains in order of the tree's arrival, ahead of repair
+source [file join [file dirname [file dirname [info script]]] scan_stitch.tcl]
 
 # Hold repair may use the kit's delay cells, which the platform bars; each gives several times the delay
 # of a BUFx2 for its area.
