@@ -829,7 +829,26 @@ chain 1 holds the rx_clk flops and then the ring_clk flops behind one lockup
 latch. The top's chains 2N and 2N+1 pass through partition N, chains 8 to 10
 hold the top's core_clk flops and chain 11 its ring_clk flops. ``scan_en`` gets
 a buffer tree. Clock gates are ICG cells behind a wrapper, with their test
-enable tied to ``test_mode``.
+enable tied to ``test_mode``. The exception is the pair of gates in front of
+each register file's clocks (see "Register file clocks" below), whose test
+enable is tied low: the macro holds no scan flop, so its clocks may follow its
+enables in shift mode too.
+
+Register file clocks
+--------------------
+
+Each partition's register files are clocked through a clock gate for each of
+their clocks, which the port's own enable opens (the write enable on rx_clk,
+the read enable on core_clk). An idle port therefore sees no clock edge. The
+macro's model draws its clock energy on every edge, accessed or not, and the
+workload writes and reads each register file in about 10% of its cycles, so
+most of the partition's power was that of idle edges. The wrapper already
+states that read data is valid only in the cycle after a read, so the gates
+change nothing that the design sees. The gated clocks reach the macro later
+than the registers that write it, by the gate's delay, which the hold repair
+of its inputs covers. The top's SRAMs keep ungated clocks: gated there too,
+their gates raised the top's core_clk insertion from 332 to 364 ps against
+the 350 ps limit.
 
 Hold plan
 ---------
