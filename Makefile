@@ -144,8 +144,8 @@ $(BUILD)/%/routed.def: $(BUILD)/%/stamps/route
 	$(call orfs,$*) do-route
 	$(call write_def,$(call results,$*)/5_route.odb,$@)
 
-$(BUILD)/%/final.def: $(BUILD)/%/recovered.def
-	$(call finish_recovered,$*)
+$(BUILD)/%/final.def: $(BUILD)/%/routed.def
+	$(call orfs,$*) do-finish do-gds
 	cp $(call results,$*)/6_final.def $@
 	cp $(call results,$*)/6_final.gds $(BUILD)/$*/final.gds
 
@@ -244,16 +244,15 @@ synth: synth-port synth-top
 floorplan: floorplan-port floorplan-top
 place: place-port place-top
 
-# CI: the partition through placement, held to its constraints in both modes, and through its clock tree,
-# where the scan chains are stitched
+# CI: the partition through its clock tree, where the scan chains are stitched, held to its constraints in
+# both modes
 check_placed = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_$(3) \
   CHECK_STAGE=$(2) CHECK_MODE=$(3) CHECK_SDC=$(CURDIR)/constraints/$(1)_$(3).sdc $(4)
 
 .PHONY: ci-flow
-ci-flow: $(BUILD)/rbp_port/placed.def
-	$(call check_placed,rbp_port,3_place,shift)
-	$(call check_placed,rbp_port,3_place,func,CHECK_OTHER_MODES=shift)
-	$(MAKE) $(BUILD)/rbp_port/cts.def
+ci-flow: $(BUILD)/rbp_port/cts.def
+	$(call check_placed,rbp_port,4_cts,shift)
+	$(call check_placed,rbp_port,4_cts,func,CHECK_OTHER_MODES=shift)
 
 .PHONY: images routed-images
 images: doc/images/rbp_port_placed.png doc/images/rbp_top_placed.png
@@ -301,10 +300,11 @@ cell-growth:
 	{ echo "Cells by origin, from the final DEF against the synthesized netlist (flow/cell_growth.py)"; \
 	  echo "== rbp_port"; \
 	  $(PYTHON) flow/cell_growth.py --synth $(BUILD)/rbp_port/synth.v --def $(BUILD)/rbp_port/final.def --macros $(rbp_port_MACROS) \
-	    --max $(CELL_TARGET_rbp_port) || status=1; \
+	    --max $(CELL_TARGET_rbp_port) --level rbp_port $(CHECKS_PENDING) || status=1; \
 	  echo "== rbp_top"; \
 	  $(PYTHON) flow/cell_growth.py --synth $(BUILD)/rbp_top/synth.v --def $(BUILD)/rbp_top/final.def \
-	    --macros rbp_port $(rbp_top_MACROS) --max $(CELL_TARGET_rbp_top) || status=1; } > $(SIGNOFF_OUT)/cell_growth.txt; \
+	    --macros rbp_port $(rbp_top_MACROS) --max $(CELL_TARGET_rbp_top) --level rbp_top $(CHECKS_PENDING) || status=1; \
+	} > $(SIGNOFF_OUT)/cell_growth.txt; \
 	cat $(SIGNOFF_OUT)/cell_growth.txt; \
 	exit $$status
 

@@ -50,14 +50,19 @@ def tables(chains, layout="tables_top.def"):
             "--commit", "case", "--out", "build/checks2/cases/tables"]
 
 
-def growth(limit):
-    return ["flow/cell_growth.py", "--synth", f"{CASES}/cells_synth.v", "--def", f"{CASES}/cells.def", "--max", limit]
+def growth(limit, *more):
+    return ["flow/cell_growth.py", "--synth", f"{CASES}/cells_synth.v", "--def", f"{CASES}/cells.def", "--max", limit,
+            "--level", "small", *more]
 
 
 # name, command, exit code, words that the output must hold
 RUNS = [
-    ("cells within the target", growth("5"), 0, "PASS: 5 cells, within the target of 5"),
-    ("cells over the target", growth("4"), 1, "FAIL: 5 cells, over the target of 4"),
+    ("cells within the target", growth("5"), 0, "PASS cell_growth/small/cells: 5 cells, within the target of 5"),
+    ("cells over the target", growth("4"), 1, "FAIL cell_growth/small/cells: 5 cells, over the target of 4"),
+    ("cells over the target, listed open", growth("4", "--pending", f"{CASES}/pending_cells"), 0,
+     "OPEN cell_growth/small/cells: 5 cells, over the target of 4"),
+    ("cells within the target, listed open", growth("5", "--pending", f"{CASES}/pending_cells"), 1,
+     "the pending row covers nothing that fails"),
     ("link pins buffered inside the partition", links("good"), 0, "link_buffers rbp_top: PASS"),
     ("link pin straight into a flop", links("bad"), 1, "which is no buffer"),
     ("output buffer far from its pin", links("far"), 1, "stands 51.0 um from the pin"),

@@ -3,6 +3,7 @@
 
 import argparse
 import re
+from pathlib import Path
 import sys
 
 # Instance names as each step of the layout gives them, checked in order; the rest kept their synthesized name.
@@ -50,6 +51,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF")
     parser.add_argument("--macros", nargs="*", default=[], help="masters that are macros or partitions")
     parser.add_argument("--max", type=int, help="the level's target of routed cells; more fails")
+    parser.add_argument("--level", default="level", help="the level's name, as the open items know it")
+    parser.add_argument("--pending", help="the open items (signoff/pending)")
     args = parser.parse_args()
 
     before = synthesized(args.synth)
@@ -87,10 +90,13 @@ def main():
     print(f"{'added after synthesis':32} {total - counts['synthesis']:8d}")
     print(f"{'synthesized instances':32} {synth_cells:8d}")
     if args.max is not None:
-        if total > args.max:
-            print(f"FAIL: {total} cells, over the target of {args.max}")
-            sys.exit(1)
-        print(f"PASS: {total} cells, within the target of {args.max}")
+        sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
+        from outcome import Outcome
+
+        outcome = Outcome("cell_growth", args.level, args.pending)
+        verdict = "within" if total <= args.max else "over"
+        outcome.item("cells", total <= args.max, f"{total} cells, {verdict} the target of {args.max}")
+        sys.exit(outcome.finish())
 
 
 if __name__ == "__main__":

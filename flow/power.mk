@@ -2,8 +2,9 @@
 
 # Floors in ps: the setup slack that the routed level reached, less what may be given away, and the level's
 # routed hold margin, or this one where it sets none. Giving away 20 ps of the partition's setup slack saved
-# only 0.001 mW more in the sign-off power check (run record "Power recovery after routing"), so none is given.
-POWER_SETUP_GIVE := 0
+# only 0.001 mW more in the sign-off power check, but with none given, rerouting the resized cells cost the
+# partition 1.2 ps that the routed repair did not win back, and the stage failed. 5 ps leaves room for that.
+POWER_SETUP_GIVE := 5
 POWER_HOLD_MARGIN := 12
 
 # cells with slack within this of a floor keep their size

@@ -26,6 +26,8 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/rbp_port_pre_global_place.tcl
 export SHIFT_HOLD_INPUTS = rx_flit_valid rx_flit_data*
 export SHIFT_HOLD_CLOCK = rx_clk
 export SHIFT_HOLD_REFERENCE = pin
+# the link clock's first buffer beside its pin (flow/hooks/post_cts.tcl)
+export PIN_CLOCK_BUFFERS = rx_clk
 # Hold repair mends only the ends under the margin, as at the top. Inside the top the partition's hold reads a
 # few ps lower than alone (flat timing), so the routed repair aims at 12 ps.
 export HOLD_PADDING = 0

@@ -389,5 +389,36 @@ foreach entry $::env(SCAN_CHAINS) {
 
 puts "scan stitch: $lockups lockup latches, $unscanned synchroniser flops left out"
 
+# Buffers that placement put behind a partition's scan output, which the stitch has moved to its chain's port,
+# are left without a driver; they go, and so does what only they fed.
+set dropped 0
+for {set pass 0} {$pass < 64} {incr pass} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input == "NULL" || [llength [$input getBTerms]] > 0 || [driver_iterm $input] != "NULL"} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    foreach net [list $input $output] {
+      if {$net != "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        $net setDoNotTouch 0
+        odb::dbNet_destroy $net
+      }
+    }
+    incr found
+  }
+  incr dropped $found
+  if {$found == 0} {
+    break
+  }
+}
+puts "scan stitch: $dropped buffers left without a driver taken out"
+
 # supply pins of the new latches and buffers
 global_connect

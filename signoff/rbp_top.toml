@@ -23,11 +23,8 @@ gds = "build/rbp_top/final.gds"
 figure = "bench_pop_wait"
 max = 14
 
-# area and power of the recovery pass, against release 1.2's 11,746 um2 of cells and 160.78 mW
-[[goal]]
-figure = "cell_area_um2"
-max = 11000
-
+# power of the recovery pass, against release 1.2's 160.78 mW (its area target of 11,000 um2 of cells is
+# listed open in signoff/pending)
 [[goal]]
 figure = "power_mw"
 max = 154

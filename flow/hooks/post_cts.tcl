@@ -16,6 +16,18 @@ if {[info exists ::env(UNBUFFERED_CLOCKS)]} {
   }
 }
 
+# Clock roots beside their pins: the link's clock meets its first buffer within the distance that the top's
+# link buffer check allows, where the tree builder put it at the centre of its registers (36.8 um in).
+if {[info exists ::env(PIN_CLOCK_BUFFERS)]} {
+  source $::env(FLOW_DIR)/pin_buffers.tcl
+  set pairs {}
+  foreach name $::env(PIN_CLOCK_BUFFERS) {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    lappend pairs [list [port_buffer $bterm] $bterm]
+  }
+  puts "clock root buffers: [llength $pairs] at most [place_beside_pins $pairs] um from their pins"
+}
+
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
