@@ -259,3 +259,200 @@ Causes
   clock leaves with next to no skew.
 - Power is 91% SRAMs and partitions. Setup and slew repair draws 1.9 mW, or
   1.2% of the top's 160.8 mW.
+
+Attempts
+--------
+
+Each attempt below was laid out from synthesis in a build folder of its own
+(``build-aN`` under the build disk), with the partition's views from its
+finished layout, as the release flow builds the top. The top was judged after
+global routing and the routed repair (``routed.def``), a few after the clock
+tree (``cts.def``). Cells by origin come from ``flow/cell_growth.py``, area from
+the LEF sizes of the same cells, slack from the routed repair's last round
+(``RCX-0911``) and overflow from the global router's final report. Power was
+not measured for the attempts: the power check needs a finished layout and its
+gate-level workload run, which takes about half an hour a level, so it was run
+on release 1.2 (above) and on release 1.3 (below) only.
+
+Top
+~~~
+
+===========  ===========================================  =======  ======  =====  ======  ======  ======  ========  ======  ========
+Run          Change (on the run before, unless said)      Stage    Cells   Hold   Setup   Clock   Scan    Area um2  Setup   Overflow
+                                                                                  slew    tree    cells             ps
+===========  ===========================================  =======  ======  =====  ======  ======  ======  ========  ======  ========
+rel. 1.1     release 1.1's top, for scale                 CTS      68,607  2,948  11,784  706     676     n/a       n/a     n/a
+a1           ECO 1 folded in, scan flops may be resized   CTS      69,705  3,673  11,524  708     670     n/a       n/a     n/a
+s1           a1, chains stitched after the tree           CTS      66,141  512    11,650  692     287     n/a       n/a     n/a
+a3           s1, narrow interface, wire RC calibrated     CTS      65,783  467    11,708  660     291     n/a       n/a     n/a
+a4           a3, forecast wires, slack spent on area      CTS      67,147  684    13,069  725     296     n/a       n/a     n/a
+a6           a3 with the platform's wire RC               routed   66,545  1,725  10,960  676     285     n/a       +33.3   0
+a7           a6, placement density 0.55                   routed   65,216  727    10,713  700     285     11,214.7  +23.3   2
+a9           a7, placement repair sizes only              routed   65,710  1,083  10,987  n/a     n/a     n/a       +29.1   0
+a10          a6, placement density 0.65                   routed   64,723  759    9,936   657     281     11,173.6  +26.0   1
+a12          a6, placement density 0.75                   routed   65,364  1,139  10,375  735     285     11,257.4  +46.8   0
+a15          a10 with partition a11                       routed   65,209  765    10,499  666     291     11,236.8  +18.3   0
+a13          a15, area priced at 5% a 1% of period        routed   66,144  1,587  10,688  685     280     11,341.6  +35.4   3
+a14          a15, scan_en tree by place (fanout 48)       routed   66,592  1,807  10,441  720     605     11,333.3  +31.7   0
+===========  ===========================================  =======  ======  =====  ======  ======  ======  ========  ======  ========
+
+Scan flops that repair may resize (a1) took 260 repair cells off the top
+after the tree against release 1.1. Repair grew 1,472 of them to SDFHx2 and
+95 to SDFHx3, but still buffered the nets that are long: a wire of 150 um and
+more degrades the slew past 320 ps whatever drives it, and resizing only fixes
+the driver's own edge.
+
+The calibrated wire RC (a3: 23.0 ohm and 0.195 fF per um) found more slew
+misses on the placement, not fewer (5,975 against 5,522 with the platform's
+figures), because the slew at a weak driver follows the load, and the routed
+capacitance per um is 11% above the platform's. The router's forecast of
+routed wires, with slack beyond the target given to area (a4), gave 1,361
+more repair cells. We went back to the platform's estimate. The sampled nets
+that met their limits on the routed RC without buffers (see the breakdown)
+therefore owe that to the places and drives of the finished layout rather
+than to a wire model that is off.
+
+The placement density was the cause that paid. At 0.40 the placer spread the
+logic over the channels, which the picture shows as an even grey field, and
+both the slew repair on the placement and the hold repair on global routes
+(1,144 cells in a6) followed the longer nets. At 0.65 the logic gathers
+around its macros and ports. The top lost 1,822 cells against a6, 1,024 of
+them slew and setup repair and 966 hold cells, and global routing ended with
+an overflow of one track. At 0.75 global routing needed four extra passes (overflow 488 tracks
+after the second) and the cells rose again.
+
+.. image:: images/recovery_placed_a6.png
+   :width: 220
+
+.. image:: images/recovery_placed_a10.png
+   :width: 220
+
+Placed top at a density of 0.40 (a6, left) and 0.65 (a10, right).
+
+Three more ideas did not pay. Sizing alone in the placement's setup repair
+(a9) left the buffering to the tree's repair, which added more. A higher price
+of speed in area (a13) and a scan-enable tree built by place (a14, 380 leaves
+of BUFx8 and 25 of BUFx16f, against about 1,000 small buffers of repair) each
+ended with 400 to 1,000 more hold cells on global routes than a15, more than
+they saved, and were dropped. Runs a13 to a15 use the partition of a11.
+Against a10 the top then took 563 more slew and setup repair cells (a15), a
+difference we did not trace.
+
+Partition
+~~~~~~~~~
+
+===========  ===========================================  ======  =====  ======  ========  ======
+Run          Change                                       Cells   Hold   Setup   Area um2  Setup
+                                                                         slew              ps
+===========  ===========================================  ======  =====  ======  ========  ======
+rel. 1.2     release 1.2                                  15,556  948    662     2,510.8   +35.3
+a1           hold repair without padding, routed aim 12   15,374  682    701     n/a       n/a
+a3           narrow interface, stitched after the tree    15,134  596    629     n/a       +30.3
+a6           a3 with the platform's wire RC               15,202  581    575     n/a       +29.5
+a8           a6, no hold margin before routing            15,209  589    574     n/a       +29.4
+a11          a6, the placer keeps none of its buffers     14,887  559    423     2,415.3   +28.2
+a16          a11, scan_en tree by place (fanout 48)       14,889  558    323     2,418.7   +25.8
+===========  ===========================================  ======  =====  ======  ========  ======
+
+Of the partition's hold cells, 259 are on the link inputs, which shift mode
+gives no hold budget at the pin (``SHIFT_HOLD_INPUTS``), and stay. Without
+padding and with the routed repair aiming at 12 ps (a1), 266 cells went. A
+margin of 0 before routing (a8) changed nothing, since the ends that the tree's
+repair mends miss hold outright. The timing-driven placer had kept its own
+buffers (1,255 after global placement, 595 to the end) although the placed
+partition had 58 ps of setup slack; with ``GPL_KEEP_OVERFLOW = 0``, as at the
+top, 152 repair cells and 95 um2 went (a11).
+
+Scan chains stitched after the clock tree
+-----------------------------------------
+
+The chains used to be stitched by place right after the first global
+placement, before any tree existed, so a link's launch and capture flops often
+hung on different leaves. The stitch now runs in the tree's step
+(``flow/hooks/post_cts.tcl``, before the tree's timing repair). Within each
+stretch of a chain that stays on one clock root, the flops of one leaf stay
+together, the leaves go latest arrival first (so a link never captures later
+than it launches by more than the leaves' spread), and leaves within 8 ps of
+each other are toured by place. Chain count, membership, lengths (5,938,
+5,938, 5,939 and 330 at the top, 3,591 and 465 in the partition), lockup
+latches at every change of clock and the scan ports are as before. The
+arrivals are read at the slow corner, since the tree is the same in shift
+mode and a session with both corners keeps only the slow corner's clock paths
+at the registers.
+
+At the top, after the tree and its repair, the hold cells went from 3,673 to
+512 (a1 against s1). In a first comparison built against the placed
+partition's views (which have no tree latency, so both runs there needed
+thousands of hold cells across the partition boundary), the hold cells on scan
+links fell from 3,971 to 257, the largest capture-minus-launch difference on
+chains 8 to 10 at the fast corner from 13.4, 13.8 and 19.6 ps to 8.7, 11.8 and
+12.5 ps, the links capturing more than 8 ps late from 163 to 19, and the scan
+wiring from 68,181 to 63,888 um. CI now takes the partition through its tree,
+where the floorplan and scan check, the scan shift simulation with its bad
+cases, the equivalence check and the early sign-off read it. On the placed
+partition the floorplan and scan check now fails, as it must: its chains end
+nowhere.
+
+Partition hold and interface
+----------------------------
+
+The partition's hold repair mends only the ends under its margin, as the
+top's does, and its routed repair aims at 12 ps. The flat timing check of
+trial a11's partition inside the top read 13.1 ps (functional) and 12.9 ps
+(shift) of hold at the fast corner across both levels, so the margin is
+enough. The 259 delay cells on the link inputs for shift mode stay, since
+shift mode gives those inputs no hold budget at the pin.
+
+The 17 partition inputs that drove nothing are gone from the interface: the
+partition takes a 6-bit ``alloc_rsp_offset``. At the top, the allocator's
+answer registers for those bits, their four times 17 pins, port buffers and
+wires went with them (1,806 port buffers at the top to 1,798, 977 in the
+partition to 973).
+
+Power
+-----
+
+The breakdown put 91% of the block's 160.78 mW in SRAMs and partitions, and
+the partitions' own power is again mostly their two register files. Three
+attempts followed.
+
+Repair taken out at its causes (the layout changes above) cannot reach the
+target alone: setup and slew repair drew 1.9 mW of the top, and leakage at the
+typical corner of the power check is 0.1 mW.
+
+A stage after routing (``flow/power.mk``, ``flow/power_recovery.tcl``) swaps
+cells to a higher Vt where setup slack allows and downsizes cells on paths with
+slack, checks setup at the slow corner and hold at the fast corner after each
+batch, routes again only the nets whose pins moved, and fails if a floor (the
+level's own slack less 5 ps, and its routed hold margin) is broken. On release
+1.2's routed layouts it took the partition from 20.743 to 20.709 mW and the
+top from 77.81 to 77.71 mW (each level's power check run alone), 160.55 mW for
+the block, and 76 um2 off the partition. At the top the repair's downsizing
+took back all of its 9,000 changes because each cost the worst end a ps or
+more, so only the Vt swaps stood. On the recovery's own partition the stage
+missed its setup floor by 0.5 ps after rerouting (``build-trial``), and since
+it pays so little it is not part of the release flow; ``make power-port`` and
+``make power-top`` run it.
+
+The power check reads the SRAMs' and register files' Liberty models, which
+charge 1.345 pJ for every edge at a clock pin, accessed or not, and the
+bench's workload accesses them seldom. Counted in the RTL bench's workload run
+(``test=workload``, 63,409 core cycles, with counters in scratch copies of the
+macros' simulation models that the project does not keep), a staging data macro is enabled in
+256 to 288 cycles (0.4%), an index macro in about 720, the context and tail
+macros in 1,442 and 1,799 (2 to 3%), and each register file writes in 5,500
+of 56,350 rx cycles and reads in 5,500 core cycles (10%). So each SRAM wrapper
+was given a clock gate that the macro's own enable opens (the register file
+one gate for each clock). The macros' models state that read data is valid
+only after a read, so the gates change nothing that the design sees, and the
+test enable of these gates is tied low since the macros hold no scan flop. In
+trial ``build-gate``, with every macro gated, the partition's power check read
+10.29 mW against 20.69 mW without the gates (``build-trial``), and the top's,
+run alone, 37.91 mW against 77.81 mW in release 1.2, about 79 mW for the
+block. But the 13 gates at the top raised the top's core_clk insertion, which
+the flat timing check holds to 350 ps, from 332.3 ps (``build-trial``) to
+363.5 ps, so only the partitions' register files keep their gates. Four
+times the partition's 10.4 mW saving alone brings the block under 154 mW. The
+gates cost the partition about 330 cells (15,217 against 14,887), most of them
+hold delay at the register files' inputs, whose clocks now come one gate
+later.
