@@ -117,7 +117,8 @@ endef
 
 # Bad cases on the partition, each of which must fail for its own reason: one chain link moved past a flop,
 # which the trace must report and the simulation against the good trace must see, and the unload run
-# without its mask of macro-fed positions, which must find the unknown bits the macros give.
+# without its mask of macro-fed positions, which must find the unknown bits the macros give. The register
+# files' read clocks are gated, and idle in shift, so the bad copy holds those gates open (test enable high).
 SCAN_BAD_DIR = $(SCAN_DIR)/$(STAGE)/bad
 SCAN_BAD_CHAIN := 1
 SCAN_BAD_POSITION := 100
@@ -131,7 +132,10 @@ scan-sim-bad: scan-trace-port
 	cp $(SCAN_PORT_DIR)/scan_chains.svh $(SCAN_PORT_DIR)/threshold_cells.v $(SCAN_BAD_DIR)/link/
 	$(call scan_files,$(SCAN_BAD_DIR)/link,$(SCAN_BAD_DIR)/link/netlist.v,tb/scan/tb_scan_port.sv)
 	$(call scan_expect_failure,$(SCAN_BAD_DIR)/link,^ERROR chain $(SCAN_BAD_CHAIN) load)
-	cp $(SCAN_PORT_DIR)/netlist.v $(SCAN_BAD_DIR)/mask/
+	sed -E 's/^( *)TIELOx1_ASAP7_75t_([A-Z]+) (.u_buffer[.]u_(low|high)[.]u_read_clock_gate[.]u_cell_[0-9]+ +)[(][.]L[(]/\1TIEHIx1_ASAP7_75t_\2 \3(.H(/' \
+	  $(SCAN_PORT_DIR)/netlist.v > $(SCAN_BAD_DIR)/mask/netlist.v
+	test "$$(grep -c 'TIEHIx1_ASAP7_75t_[A-Z]* .u_buffer[.]u_[a-z]*[.]u_read_clock_gate' $(SCAN_BAD_DIR)/mask/netlist.v)" = 2 \
+	  || { echo "scan: the bad case did not open both register files' read clocks"; false; }
 	$(call scan_trace,rbp_port,$(SCAN_BAD_DIR)/mask,--no-macro-mask) > /dev/null
 	$(call scan_files,$(SCAN_BAD_DIR)/mask,$(SCAN_BAD_DIR)/mask/netlist.v,tb/scan/tb_scan_port.sv)
 	$(call scan_expect_failure,$(SCAN_BAD_DIR)/mask,^ERROR chain [0-9]* unload)

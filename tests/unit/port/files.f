@@ -3,6 +3,8 @@ rtl/common/rbp_sync2.sv
 rtl/common/rbp_reset_sync.sv
 sim/cells/INVx1_ASAP7_75t_R.sv
 sim/cells/AO22x1_ASAP7_75t_R.sv
+rtl/common/rbp_icg.sv
+sim/cells/ICGx1_ASAP7_75t_R.sv
 rtl/common/rbp_regfile_64x64.sv
 sim/macros/fakeregfile_64x64.sv
 rtl/port/event_counter.sv
