@@ -67,6 +67,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_s
 # Each rx clock runs 2 um from its pin to its partition's. The tree's root buffer, which cannot stand inside
 # the partition, took it 65 um east and back (141 ps), so it is taken out after the tree (flow/hooks/post_cts.tcl).
 export UNBUFFERED_CLOCKS = rx_clk0 rx_clk1 rx_clk2 rx_clk3
+# clock nets that span more than 60 um are routed on M6 and M7 (flow/hooks/post_cts.tcl)
+export CLOCK_TRUNK_LAYERS = M6-M7
+export CLOCK_TRUNK_SPAN = 60
 
 
 # merge loop of each staging bank, kept free of repair cells (flow/merge_loop.tcl)

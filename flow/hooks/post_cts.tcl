@@ -28,6 +28,31 @@ if {[info exists ::env(PIN_CLOCK_BUFFERS)]} {
   puts "clock root buffers: [llength $pairs] at most [place_beside_pins $pairs] um from their pins"
 }
 
+# Long clock nets on the top layers: the trunk from the south pin to the north bank reached the latest registers
+# at 352 ps against the 350 ps limit with its wires on M4 and M5, where M6 and M7 have about 60% of their
+# resistance.
+if {[info exists ::env(CLOCK_TRUNK_LAYERS)] && [info exists ::env(UPPER_LAYER_NETS_TCL)]} {
+  set upper_layer_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] != "CLOCK" || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [ord::microns_to_dbu 1.0]}]
+    if {$span > $::env(CLOCK_TRUNK_SPAN)} {
+      lappend upper_layer_nets [$net getName]
+    }
+  }
+  set upper_layers $::env(CLOCK_TRUNK_LAYERS)
+  source $::env(UPPER_LAYER_NETS_TCL)
+}
+
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
