@@ -379,5 +379,5 @@ run that covers each.
    * - A18
      - Downsizing and threshold swaps after routing spend setup margin and can worsen hold and clock slew.
      - accepted with a condition
-     - The stage leaves clock cells and the merge loop alone and keeps the flow's setup and hold margins. A full sign-off follows it.
-     - sign-off of both levels after the stage
+     - The stage leaves clock cells and the merge loop alone and fails where a setup or hold floor is broken. It paid 0.23 mW on release 1.2's layouts and missed its setup floor by 0.5 ps on the recovery's partition, so it is not part of the release flow.
+     - the recovery record's power section; the release's sign-off, which ran without it

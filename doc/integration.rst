@@ -12,10 +12,10 @@ Every figure here names the run that made it. The tables included from
 ``doc/tables`` are generated from the final layouts and name their commit.
 ``make hold-report`` and ``make integration-tables`` write them again, and
 ``make signoff`` runs both, so a new layout refreshes them. The layouts behind
-this version are those of release 1.2, from its clean ``make signoff`` at
-dd7bbd3: release 1.1's partition and the top after ECO 1, which changed the
-pop scheduler's read-edge priority (``runs/eco_1.rst``). The partition and
-ECO 1's top are signed off (``runs/release_1_2.rst``).
+this version are those of release 1.3, from its clean ``make signoff`` at
+525a83d, which folded ECO 1 into the design and recovered area and power
+(``runs/recovery.rst``). Both levels are signed off
+(``runs/release_1_3.rst``).
 
 Outline and pins
 ----------------
@@ -290,18 +290,18 @@ top (from the feed points to the partition pins and the top's own cells). At
 
 The drop grows with the square of the pitch. At 80 um the M7 segment would
 allow only 0.8 uW per um2, below the block's mean, and at 20 um it would use
-only a quarter of its share. The sign-off command's IR check of release 1.2 measured the top's drop from
-these feed points at 1.06% on VDD and 1.47% on VSS, of the 2% that the top may
-use, with 160.8 mW for the block from the workload's activity on its final
-netlist. The partition's own drop, 0.52%, is in the release record
-(``runs/release_1_2.rst``).
+only a quarter of its share. The sign-off command's IR check of release 1.3
+measured the top's drop from these feed points at 1.06% on VDD and
+1.47% on VSS, of the 2% that the top may use, with 118.30 mW for the
+block from the workload's activity on its final netlist. The partition's own
+drop, 0.17% (VDD), 0.18% (VSS), is in the release record (``runs/release_1_3.rst``).
 
 Hand-off views
 --------------
 
-Release 1.2's views are in ``build/handoff_eco1``, written by ``make
-eco-handoff`` (part of ``make signoff``): ECO 1's top beside release 1.1's
-partition, with the same files and manifest as below.
+Release 1.3's views are in ``build/handoff``, written by ``make handoff``
+(part of ``make signoff``). Release 1.2's were in ``build/handoff_eco1``: ECO
+1's top beside release 1.1's partition.
 
 ``make handoff`` finishes both levels to GDS where their inputs changed and
 collects the views of both in ``build/handoff``. ``make handoff-views``
@@ -336,8 +336,9 @@ and defaults to the current one.
 
 ``flow/handoff_manifest.py`` writes the manifest only when every view is
 there, the three Liberty views differ, and both SDC files hold nothing but SDC
-commands. On the layouts of release 1.1, and on release 1.2's partition and
-ECO 1's top, all views were written and the manifest was made. On those of release 1.0 both of the top's SDC files were
+commands. On the layouts of release 1.1, on release 1.2's partition and
+ECO 1's top, and on both levels of release 1.3, all views were written and the
+manifest was made. On those of release 1.0 both of the top's SDC files were
 also read in the open timer, with the kit's Liberty, the partition's view and
 the top's netlist, without this repository's scripts and without a warning;
 that reading was not repeated for release 1.1. The timing models leave out path exceptions that name
@@ -355,9 +356,8 @@ writes from the final layouts.
 Open items
 ----------
 
-In release 1.2 (``make signoff`` at dd7bbd3) the partition, release 1.1's top
-and ECO 1's top passed the sign-off command (SIGNOFF PASS on all three). These
-items stay open beside it:
+In release 1.3 (``make signoff`` at 525a83d) both levels passed the sign-off
+command. These items stay open beside it:
 
 .. list-table::
    :header-rows: 1
@@ -376,9 +376,14 @@ items stay open beside it:
      - none stated
      - ``doc/design_review.rst``, rows P3 to P5
    * - cell count
-     - 134,816 routed (top 72,592 after ECO 1, partition 15,556)
-     - about 109,000 in the requirements; the locked ceilings are met
-     - release 1.2 sign-off, ``make cell-growth``
+     - 126,547 routed (top 65,679, partition 15,217)
+     - about 109,000 in the requirements, and 62,000 at the top and 15,000 a partition for the recovery pass;
+       the locked ceilings are met
+     - release 1.3 sign-off, ``make cell-growth``
+   * - the top's standard-cell area
+     - 11,239.7 um2
+     - 11,000 um2 for the recovery pass
+     - release 1.3 sign-off (``cell_area_um2``)
 
 Estimates
 ---------

@@ -456,3 +456,83 @@ times the partition's 10.4 mW saving alone brings the block under 154 mW. The
 gates cost the partition about 330 cells (15,217 against 14,887), most of them
 hold delay at the register files' inputs, whose clocks now come one gate
 later.
+
+Clock insertion at the top
+--------------------------
+
+The top's insertion limit of 350 ps (own flat timing check, slow corner) had
+335 ps behind it in release 1.2. In the recovery's layouts the tree builder
+reached its latest register, in the north staging bank, at 342 to 360 ps by
+its own estimate after the tree (runs a10, a15, ``build-trial``), and at 352.0
+ps in the flat check of trial ``build-trial2``, with the same tree at
+placement densities of 0.40, 0.50 and 0.55 (354 to 361 ps). A skew limit of
+60 or 70 ps, a sink slew of 86 or 88 ps and stronger tree buffers did not
+change it or made it later, and core_clk on the east edge instead of the
+south (which the architecture allows, and which a review accepted with
+conditions) made it 383 ps. The trunk from the south pin runs about 400 um to
+the north bank on M4 and M5. Clock nets that span more than 60 um now go to
+M6 and M7, whose resistance is about 60% of M5's (``CLOCK_TRUNK_LAYERS`` in
+``flow/rbp_top.mk``), and the flat check then read 347.2 ps (trial
+``build-x10``), with every other flat item passing. The margin is small.
+
+Release 1.3 against release 1.2
+-------------------------------
+
+Release 1.3's layouts are those of its clean ``make signoff`` at 525a83d
+(``runs/release_1_3.rst``). The partition's and the top's final DEFs are the
+same, bit for bit, as those of trial ``build-x10``. Cells by origin:
+
+=====================================  ========  ========  ========  ========
+Origin                                 Port 1.2  Port 1.3  Top 1.2   Top 1.3
+=====================================  ========  ========  ========  ========
+synthesis                              12,730    12,756    51,330    50,432
+setup and slew repair                  662       504       12,012    11,151
+hold repair                            948       731       5,494     842
+port buffers                           977       973       1,806     1,798
+clock tree                             91        102       706       643
+scan buffers and lockup latches        3         3         676       287
+partition output repeaters             0         0         332       327
+ties                                   145       148       236       199
+total                                  15,556    15,217    72,592    65,679
+standard-cell area (um2)               2,510.8   2,438.6   11,746.0  11,239.7
+=====================================  ========  ========  ========  ========
+
+The top's synthesis row of release 1.2 is its 50,150 cells and ECO 1's 1,180.
+The top's hold cells on scan links fell from 4,698 to 265 (chains 8 to 11:
+55, 121, 82 and 5, the rest through the partitions), and 17,464 of its 18,073
+timed core_clk and ring_clk links now join flops on one leaf
+(``make recovery-scan`` on the release layouts). Of the setup and slew repair,
+3,768 cells stand behind SDFHx1 scan flops (4,619 in release 1.2) and 811
+behind partition pins (1,451), and ``scan_en``'s tree still takes 1,145
+(``make recovery-breakdown``).
+
+Power by group, from the power check of each level's release run (``make
+recovery-power``; the groups add up to each check's ``power_mw``):
+
+=======================  ========  ========  =========  =========
+Group (mW)               Port 1.2  Port 1.3  Top 1.2    Top 1.3
+=======================  ========  ========  =========  =========
+clock network            1.823     1.774     4.038      3.546
+registers                5.369     5.368     7.724      7.576
+combinational logic      0.129     0.113     0.753      0.732
+setup and slew repair    0.063     0.055     1.935      1.996
+hold repair              0.023     0.015     0.034      0.013
+port buffers             0.039     0.039     0.106      0.094
+SRAM macros              13.297    2.925     63.181     63.182
+four partitions          n/a       n/a       82.972     41.155
+total                    20.743    10.289    160.779    118.302
+=======================  ========  ========  =========  =========
+
+The top's ECO logic and scan buffers of release 1.2 (0.038 mW) are in its total
+only. The partition's register files drew 11.7 mW of Liberty power in release
+1.2 and 1.3 mW behind their clock gates; the stated 1.6 mW per partition
+stays.
+
+The worst paths of the release run, from its sign-off and flat timing checks:
+
+* partition: setup +10.4 ps and hold +11.4 ps, worst over modes and corners
+  (sign-off slack check);
+* top: setup +17.9 ps and hold +6.5 ps (sign-off slack check), and in the flat check
+  with the four partitions setup +12.2 ps at the slow corner, hold +8.8 ps in
+  functional and +3.8 ps in shift mode at the fast corner, core_clk insertion
+  347.2 ps and flat skew 46.8 ps.

@@ -40,25 +40,25 @@ Verdicts
      - excerpt
    * - sign-off command, ``rbp_port``
      - SIGNOFF PASS: 27 checks passed
-     - ``runs/signoff/rbp_port.txt``
+     - ``runs/signoff/release_1_2/rbp_port.txt``
    * - sign-off command, ``rbp_top``, release 1.1's top
      - SIGNOFF PASS: 28 checks passed
-     - ``runs/signoff/rbp_top.txt``
+     - ``runs/signoff/release_1_2/rbp_top.txt``
    * - sign-off command, ``rbp_top_eco1``
      - SIGNOFF PASS: 29 checks passed
-     - ``runs/signoff/rbp_top_eco1.txt``
+     - ``runs/signoff/release_1_2/rbp_top_eco1.txt``
    * - own checks of the partition and of ECO 1's top: floorplan and scan, cell shares, link buffers, flat timing with the four partitions
      - every item passed (89 flat timing items at the top, 26 in the partition)
-     - ``runs/signoff/own_checks.txt``
+     - ``runs/signoff/release_1_2/own_checks.txt``
    * - scan shift simulation of the finished partition and of ECO 1's top
      - passed, every chain (2 and 12), no mismatch
-     - ``runs/signoff/own_checks.txt``
+     - ``runs/signoff/release_1_2/own_checks.txt``
    * - four-state reset checks of the patched RTL, its synthesized top and ECO 1's finished netlist
      - passed, no unknown control output
-     - ``runs/signoff/own_checks.txt``
+     - ``runs/signoff/release_1_2/own_checks.txt``
    * - pop flood unit test and the workload at 48 seeds on the patched RTL
      - passed: 6, 10 and 14 cycles for two, three and four ports, the three port sets with ports 0 and 3, 16 with no snoop; lowest 511.71 Gb/s at seed 5, mean 511.98
-     - ``runs/signoff/own_checks.txt``
+     - ``runs/signoff/release_1_2/own_checks.txt``
    * - hold report, integration tables, hand-off views of ECO 1's top with the partition
      - written from ECO 1's layout; manifest made; the generated tables equal the committed ones but for the commit they name
      - ``doc/hold_report.rst``, ``doc/tables``

@@ -46,3 +46,27 @@ eco-2,rbp_top_eco1,26237ef,sign-off (release 1.2 step 2),72592,+0.016,0.000,+0.0
 port-13,rbp_port,dd7bbd3,sign-off (release 1.2),15556,+0.035,0.000,+0.011,not read,0 (sign-off drc),2511,release_1_2.rst
 top-36,rbp_top,dd7bbd3,sign-off (release 1.1's top in release 1.2),71003,+0.031,0.000,+0.003,not read,0 (sign-off drc),11596,release_1_2.rst
 eco-3,rbp_top_eco1,dd7bbd3,sign-off (release 1.2),72592,+0.016,0.000,+0.008,not read,0 (sign-off drc),11746,release_1_2.rst
+rec-a1,rbp_top,6d48b3f,clock tree; scan flops resizable,69705,,,,not routed,not routed,,recovery.rst
+rec-s1,rbp_top,6d48b3f,clock tree; chains stitched after the tree,66141,,,,not routed,not routed,,recovery.rst
+rec-a3,rbp_top,35d76e9,clock tree; calibrated wire RC,65783,,,,not routed,not routed,,recovery.rst
+rec-a4,rbp_top,35d76e9,clock tree; forecast wires and slack spent on area,67147,,,,not routed,not routed,,recovery.rst
+rec-a6,rbp_top,35d76e9,routed repair; density 0.40,66545,+0.033,0.000,+0.015,0,not checked,,recovery.rst
+rec-a7,rbp_top,35d76e9,routed repair; density 0.55,65216,+0.023,0.000,+0.015,2,not checked,11215,recovery.rst
+rec-a9,rbp_top,35d76e9,routed repair; density 0.55 and placement repair sizes only,65710,+0.029,0.000,+0.015,0,not checked,,recovery.rst
+rec-a10,rbp_top,35d76e9,routed repair; density 0.65,64723,+0.026,0.000,+0.015,1,not checked,11174,recovery.rst
+rec-a12,rbp_top,35d76e9,routed repair; density 0.75,65364,+0.047,0.000,+0.015,0,not checked,11257,recovery.rst
+rec-a13,rbp_top,35d76e9,routed repair; density 0.65 and a higher price of speed,66144,+0.035,0.000,+0.015,3,not checked,11342,recovery.rst
+rec-a14,rbp_top,35d76e9,routed repair; density 0.65 and scan-enable tree by place,66592,+0.032,0.000,+0.015,0,not checked,11333,recovery.rst
+rec-a15,rbp_top,35d76e9,routed repair; density 0.65 with partition rec-a11,65209,+0.018,0.000,+0.015,0,not checked,11237,recovery.rst
+rec-trial,rbp_top,35d76e9,final; flat insertion 332.3 ps,65185,+0.058,0.000,+0.014,not read (build folder removed),not checked,11250,recovery.rst
+rec-gate,rbp_top,4723250 with every SRAM gated,final; flat insertion 363.5 ps,65507,+0.033,0.000,+0.015,not read (build folder removed),not checked,11248,recovery.rst
+rec-trial2,rbp_top,4723250,final; flat insertion 352.0 ps,65677,,,,5,not checked,11256,recovery.rst
+rec-x10,rbp_top,4723250,final; clock trunk on M6 and M7 and flat insertion 347.2 ps,65679,+0.012,0.000,+0.009,5,not checked,11240,recovery.rst
+rec-a1,rbp_port,6d48b3f,final; hold without padding and routed aim 12 ps,15374,,,,not read (build folder removed),not checked,,recovery.rst
+rec-a3,rbp_port,35d76e9,final; narrow interface and chains after the tree,15134,+0.030,0.000,+0.012,not read (build folder removed),not checked,,recovery.rst
+rec-a6,rbp_port,35d76e9,final; platform wire RC,15202,+0.030,0.000,+0.012,not read (build folder removed),not checked,,recovery.rst
+rec-a8,rbp_port,35d76e9,final; no hold margin before routing,15209,+0.029,0.000,+0.012,not read (build folder removed),not checked,,recovery.rst
+rec-a11,rbp_port,35d76e9,final; placer keeps none of its buffers,14887,+0.028,0.000,+0.012,not read (build folder removed),not checked,2415,recovery.rst
+rec-a16,rbp_port,35d76e9,final; scan-enable tree by place,14889,+0.026,0.000,+0.012,not read (build folder removed),not checked,2419,recovery.rst
+rec-gate,rbp_port,4723250,final; register file clocks gated,15212,+0.032,0.000,+0.012,not read (build folder removed),not checked,2438,recovery.rst
+rec-trial2,rbp_port,4723250,final; rx_clk root beside its pin,15217,,,,0,not checked,2439,recovery.rst
