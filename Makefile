@@ -16,6 +16,13 @@ PYTHON := python3
 # the commit of the layouts, named in the hand-off manifest and the generated reports
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 
+# Core period of the layouts' constraints, in ps (constraints/*_func.sdc). The layout flow, the own checks and the
+# hand-off read it from the environment; each sign-off mode sets its own grade's period.
+CORE_PERIOD_PS := 888.8
+export CORE_PERIOD_PS
+# every layout stage is redone when the period changes
+GRADE := period $(CORE_PERIOD_PS)
+
 # threads: one level's layout at a time
 SYNTH_THREADS := 4
 LAYOUT_THREADS := 8
@@ -93,7 +100,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth
 
 # floorplan: outline, macros, pins, supply grid and scan flops
 $(BUILD)/%/stamps/floorplan: FORCE $(BUILD)/%/synth.v
-	@$(call stamp,$(BUILD)/$*/synth.v $($*_SDC) $(FLOORPLAN_INPUTS) $(if $($*_FLOORPLAN_ARGS),$(PARTITION_VIEWS)),$(LAYOUT_DONT_USE))
+	@$(call stamp,$(BUILD)/$*/synth.v $($*_SDC) $(FLOORPLAN_INPUTS) $(if $($*_FLOORPLAN_ARGS),$(PARTITION_VIEWS)),$(LAYOUT_DONT_USE) $(GRADE))
 
 $(BUILD)/%/floorplan.def: $(BUILD)/%/stamps/floorplan
 	$(PYTHON) flow/floorplan.py $* $(BUILD)/$*/synth.v $(BUILD)/$*/floorplan $($*_FLOORPLAN_ARGS)
@@ -109,7 +116,7 @@ $(BUILD)/rbp_top/stamps/floorplan: $(BUILD)/rbp_port/views/rbp_port.lef
 
 # global placement
 $(BUILD)/%/stamps/global_placed: FORCE $(BUILD)/%/floorplan.def
-	@$(call stamp,$(call results,$*)/2_floorplan.odb $(PLACE_INPUTS),)
+	@$(call stamp,$(call results,$*)/2_floorplan.odb $(PLACE_INPUTS),$(GRADE))
 
 $(BUILD)/%/global_placed.def: $(BUILD)/%/stamps/global_placed
 	$(call orfs,$*) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -117,7 +124,7 @@ $(BUILD)/%/global_placed.def: $(BUILD)/%/stamps/global_placed
 
 # legal placement after repair, the level's placed design
 $(BUILD)/%/stamps/placed: FORCE $(BUILD)/%/global_placed.def
-	@$(call stamp,$(call results,$*)/3_3_place_gp.odb flow/$*.mk flow/common.mk flow/report_timing.tcl flow/hooks/post_detail_place.tcl,)
+	@$(call stamp,$(call results,$*)/3_3_place_gp.odb flow/$*.mk flow/common.mk flow/report_timing.tcl flow/hooks/post_detail_place.tcl,$(GRADE))
 
 $(BUILD)/%/placed.def: $(BUILD)/%/stamps/placed
 	$(call orfs,$*) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -131,14 +138,14 @@ CTS_INPUTS = flow/$*.mk flow/common.mk flow/hooks/pre_cts.tcl flow/hooks/post_ct
 rbp_top_CTS_INPUTS := flow/merge_loop.tcl
 
 $(BUILD)/%/stamps/cts: FORCE $(BUILD)/%/placed.def
-	@$(call stamp,$(call results,$*)/3_place.odb $(CTS_INPUTS),)
+	@$(call stamp,$(call results,$*)/3_place.odb $(CTS_INPUTS),$(GRADE))
 
 $(BUILD)/%/cts.def: $(BUILD)/%/stamps/cts
 	$(call orfs,$*) do-cts
 	$(call write_def,$(call results,$*)/4_cts.odb,$@)
 
 $(BUILD)/%/stamps/route: FORCE $(BUILD)/%/cts.def
-	@$(call stamp,$(call results,$*)/4_cts.odb flow/$*.mk flow/common.mk flow/hooks/pre_global_route.tcl flow/hooks/pre_fillcell.tcl tools/hold_repair.tcl tools/routed_repair.tcl,)
+	@$(call stamp,$(call results,$*)/4_cts.odb flow/$*.mk flow/common.mk flow/hooks/pre_global_route.tcl flow/hooks/pre_fillcell.tcl tools/hold_repair.tcl tools/routed_repair.tcl,$(GRADE))
 
 $(BUILD)/%/routed.def: $(BUILD)/%/stamps/route
 	$(call orfs,$*) do-route
@@ -162,7 +169,7 @@ VIEW_DEF_3_place := placed.def
 VIEW_DEF_6_final := final.def
 
 $(BUILD)/rbp_port/stamps/views: FORCE $(BUILD)/rbp_port/$(VIEW_DEF_$(VIEW_STAGE))
-	@$(call stamp,$(call results,rbp_port)/$(VIEW_STAGE).odb flow/abstract.tcl $(rbp_port_SDC),$(VIEW_STAGE))
+	@$(call stamp,$(call results,rbp_port)/$(VIEW_STAGE).odb flow/abstract.tcl $(rbp_port_SDC),$(VIEW_STAGE) $(GRADE))
 
 $(BUILD)/rbp_port/views/rbp_port.lef: $(BUILD)/rbp_port/stamps/views
 	$(call write_views,rbp_port,$(VIEW_STAGE),$(dir $@))
@@ -191,7 +198,7 @@ handoff: $(BUILD)/rbp_port/final.def $(BUILD)/rbp_port/views/rbp_port.lef $(BUIL
 	$(MAKE) handoff-views
 
 handoff-views:
-	@head -1 $(BUILD)/rbp_port/stamps/views | grep -qx 6_final || \
+	@head -1 $(BUILD)/rbp_port/stamps/views | grep -qx '6_final $(GRADE)' || \
 	  { echo "FAIL: the partition's views are not from its finished layout; run make VIEW_STAGE=6_final handoff"; false; }
 	$(call write_views,rbp_top,6_final,$(BUILD)/rbp_top/views)
 	$(call handoff,rbp_port)
@@ -232,6 +239,16 @@ doc/images/%_placed.png: $(BUILD)/%/placed.def flow/picture.tcl
 	  PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 	convert $(BUILD)/$*/picture.png -resize $(PICTURE_SCALE) -colors 32 $@
+
+# Global route alone, where a change is judged before detailed routing, with its timing at each corner
+global_route = $(call orfs,$(1)) do-5_1_grt && \
+  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=grt_timing \
+    TIMING_STAGE=5_1_grt TIMING_PARASITICS=global_routing TIMING_REPORT=$(abspath $(BUILD))/$(1)/reports/grt_timing.rpt
+.PHONY: global-route-port global-route-top
+global-route-port: $(BUILD)/rbp_port/cts.def
+	$(call global_route,rbp_port)
+global-route-top: $(BUILD)/rbp_top/cts.def
+	$(call global_route,rbp_top)
 
 .PHONY: synth floorplan place synth-port floorplan-port place-port synth-top floorplan-top place-top
 synth-port: $(BUILD)/rbp_port/synth.v
@@ -354,6 +371,14 @@ include eco/verify.mk
 .PHONY: equivalence-port
 equivalence-port:
 	$(call equivalence,rbp_port,4_cts)
+
+# Design files of the 1.25 GHz grade, generated from the 1.125 GHz ones by flow/speed_grade.py
+GRADE_DESIGNS := design.json:designs/rbp_top_1250.json designs/rbp_port.json:designs/rbp_port_1250.json
+.PHONY: designs check-designs
+designs:
+	for pair in $(GRADE_DESIGNS); do $(PYTHON) flow/speed_grade.py $${pair%%:*} $${pair#*:} --core-period-ns 0.8; done
+check-designs:
+	for pair in $(GRADE_DESIGNS); do $(PYTHON) flow/speed_grade.py $${pair%%:*} $${pair#*:} --core-period-ns 0.8 --check; done
 
 # the test command that CI runs
 .PHONY: test

@@ -84,6 +84,19 @@ bench() {
     signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j "$jobs" --out "build/ci/signoff_$level"
 }
 
+# The configurations of the 1.125 GHz grade judge the same layouts: here only their lock check runs.
+lock_only() {
+    local level=$1
+    needs "signoff/$level.toml" || return 1
+    signoff run "signoff/$level.toml" --only lock --out "build/ci/lock_$level"
+}
+
+# Design files of the 1.25 GHz grade against the ones they are made from
+grade_designs() {
+    needs Makefile || return 1
+    make check-designs
+}
+
 early() {
     local level=$1 layout=$2
     needs "signoff/$level.toml" "$layout" || return 1
@@ -165,19 +178,23 @@ own_check_cases() {
 
 step setup setup
 
-# sources: the lock, design, bench, coverage and mutants of both levels, beside the flow
+# sources: the lock of all four configurations, and the design, bench, coverage and mutants of both levels at
+# the 1.25 GHz grade, beside the flow
 step lock signoff lock
-begin bench_rbp_port bench rbp_port 2
-begin bench_rbp_top bench rbp_top 5
+step lock_rbp_port lock_only rbp_port
+step lock_rbp_top lock_only rbp_top
+step grade_designs grade_designs
+begin bench_rbp_port_1250 bench rbp_port_1250 2
+begin bench_rbp_top_1250 bench rbp_top_1250 5
 begin drop_counts drop_counts
 begin snoop_flood snoop_flood
 
 # the partition through its clock tree, where the scan chains are stitched, its equivalence and both levels' constraints
 step flow_through_placement flow_through_placement
 step equivalence equivalence
-step early_rbp_port early rbp_port build/rbp_port/cts.def
+step early_rbp_port_1250 early rbp_port_1250 build/rbp_port/cts.def
 step top_synthesis top_synthesis
-step early_rbp_top early rbp_top build/rbp_top/synth.v
+step early_rbp_top_1250 early rbp_top_1250 build/rbp_top/synth.v
 step floorplan_scan floorplan_scan
 step scan_shift scan_shift
 step reset_unknowns reset_unknowns
@@ -190,8 +207,8 @@ step top_control_unit top_control_unit
 step model_tests model_tests
 step own_check_cases own_check_cases
 
-finish bench_rbp_port
-finish bench_rbp_top
+finish bench_rbp_port_1250
+finish bench_rbp_top_1250
 finish drop_counts
 finish snoop_flood
 

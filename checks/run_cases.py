@@ -55,8 +55,14 @@ def growth(limit, *more):
             "--level", "small", *more]
 
 
+def grade(out):
+    return ["flow/speed_grade.py", f"{CASES}/grade/small.json", f"{CASES}/grade/{out}.json", "--core-period-ns", "0.8", "--check"]
+
+
 # name, command, exit code, words that the output must hold
 RUNS = [
+    ("design file of the 1.25 GHz grade current", grade("small_1250"), 0, "PASS: tests/cases/checks/grade/small_1250.json follows"),
+    ("design file of the 1.25 GHz grade with a stale target", grade("small_1250_stale"), 1, "is not what tests/cases/checks/grade/small.json gives"),
     ("cells within the target", growth("5"), 0, "PASS cell_growth/small/cells: 5 cells, within the target of 5"),
     ("cells over the target", growth("4"), 1, "FAIL cell_growth/small/cells: 5 cells, over the target of 4"),
     ("cells over the target, listed open", growth("4", "--pending", f"{CASES}/pending_cells"), 0,

@@ -2,8 +2,18 @@
 
 source /opt/signoff/sdc.tcl
 
+# Core period of the speed grade, in ps: 888.8 at 1.125 GHz, 800 at 1.25 GHz. The layout flow and each
+# sign-off mode set CORE_PERIOD_PS; nothing else in the constraints depends on the grade.
+if {[info exists ::CORE_PERIOD_PS]} {
+    set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    error "CORE_PERIOD_PS is not set: the core period of the speed grade, in ps"
+}
+
 # Clocks
-create_clock -name core_clk -period 888.8 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name rx_clk -period 1000.0 [get_ports rx_clk]
 create_clock -name ring_clk -period 5000.0 [get_ports ring_clk]
 
@@ -52,9 +62,9 @@ set_output_delay -clock rx_clk -min 0.0 $link_outputs
 set east_inputs [get_ports {alloc_enable alloc_rsp_* sched_pop}]
 set east_outputs [get_ports {alloc_req_* sched_avail sched_header line_*}]
 set core_edge [at_mean_arrival core_clk]
-set_input_delay {*}$core_edge -max 444.4 $east_inputs
+set_input_delay {*}$core_edge -max [expr {$core_period / 2.0}] $east_inputs
 set_input_delay {*}$core_edge -min -80.0 $east_inputs
-set_output_delay {*}$core_edge -max 444.4 $east_outputs
+set_output_delay {*}$core_edge -max [expr {$core_period / 2.0}] $east_outputs
 set_output_delay {*}$core_edge -min 0.0 $east_outputs
 
 # Register ring, south in and north out, registered at every node
@@ -71,7 +81,7 @@ set_output_delay {*}$ring_edge -min 0.0 $ring_outputs
 # Each reset is asserted asynchronously and released through a synchroniser of its own domain,
 # so its pin is bounded by that clock's period, without latency, and has no removal check.
 set_max_delay -ignore_clock_latency 1000.0 -from [get_ports rx_rst_n]
-set_max_delay -ignore_clock_latency 888.8 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 5000.0 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rx_rst_n core_rst_n ring_rst_n}]
 
@@ -86,9 +96,9 @@ set_false_path -hold -from [get_ports port_id*]
 # scan_out shows the last flop of its chain, which the tester samples only in shift. The pins still keep the
 # shift mode's 40% of the period on each side, so that no port is left untimed and each chain's last stage and
 # its wire to the pin stay as fast as a functional output of the same clock.
-set_input_delay {*}$core_edge -max 355.5 [get_ports scan_in[0]]
+set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports scan_in[0]]
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in[0]]
-set_output_delay {*}$core_edge -max 355.5 [get_ports scan_out[0]]
+set_output_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports scan_out[0]]
 set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out[0]]
 
 set rx_edge [at_mean_arrival rx_clk]
@@ -101,10 +111,10 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports scan_out[1]]
 # Crossings between rx_clk, core_clk and ring_clk
 # The three clocks are asynchronous. Every path between them ends at a synchroniser or at data that a synchronised
 # handshake holds still, so each is bounded by the shorter period, without clock latency, and has no hold check.
-set_max_delay -ignore_clock_latency 888.8 -from [get_clocks rx_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 888.8 -from [get_clocks core_clk] -to [get_clocks rx_clk]
-set_max_delay -ignore_clock_latency 888.8 -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 888.8 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency 1000.0 -from [get_clocks rx_clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency 1000.0 -from [get_clocks ring_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]

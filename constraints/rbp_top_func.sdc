@@ -2,8 +2,18 @@
 
 source /opt/signoff/sdc.tcl
 
+# Core period of the speed grade, in ps: 888.8 at 1.125 GHz, 800 at 1.25 GHz. The layout flow and each
+# sign-off mode set CORE_PERIOD_PS; nothing else in the constraints depends on the grade.
+if {[info exists ::CORE_PERIOD_PS]} {
+    set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    error "CORE_PERIOD_PS is not set: the core period of the speed grade, in ps"
+}
+
 # Clocks
-create_clock -name core_clk -period 888.8 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 foreach link {0 1 2 3} {
     create_clock -name rx_clk$link -period 1000.0 [get_ports rx_clk$link]
 }
@@ -75,7 +85,7 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_out_*]
 foreach link {0 1 2 3} {
     set_max_delay -ignore_clock_latency 1000.0 -from [get_ports rx_rst_n$link]
 }
-set_max_delay -ignore_clock_latency 888.8 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 5000.0 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports {rx_rst_n* core_rst_n ring_rst_n}]
 
@@ -88,9 +98,9 @@ set_false_path -hold -from [get_ports {rx_rst_n* core_rst_n ring_rst_n}]
 # its wire to the pin stay as fast as a functional output of the same clock.
 set core_chains_in [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8] scan_in[9] scan_in[10]}]
 set core_chains_out [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay {*}$core_edge -max 355.5 $core_chains_in
+set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] $core_chains_in
 set_input_delay {*}$core_edge -min 0.0 $core_chains_in
-set_output_delay {*}$core_edge -max 355.5 $core_chains_out
+set_output_delay {*}$core_edge -max [expr {0.4 * $core_period}] $core_chains_out
 set_output_delay {*}$core_edge -min 0.0 $core_chains_out
 
 foreach link {0 1 2 3} {
@@ -109,7 +119,7 @@ set_output_delay {*}$ring_edge -min 0.0 $ring_chains_out
 # Crossings between ring_clk and core_clk
 # The two clocks are asynchronous. The ring node's paths into core_clk end at a synchroniser or at data that its
 # handshake holds still, and so do the counters read back, so each is bounded by the core period without clock latency.
-set_max_delay -ignore_clock_latency 888.8 -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 888.8 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

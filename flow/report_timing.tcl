@@ -1,8 +1,13 @@
-# Timing of a saved stage at each corner, with placement parasitics
+# Timing of a saved stage at each corner, with placement parasitics, or global-route ones where
+# TIMING_PARASITICS is global_routing
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TIMING_STAGE).odb $::env(TIMING_STAGE).sdc
-estimate_parasitics -placement
+if {[info exists ::env(TIMING_PARASITICS)] && $::env(TIMING_PARASITICS) eq "global_routing"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set report $::env(TIMING_REPORT)
 file mkdir [file dirname $report]
