@@ -157,6 +157,12 @@ top_control_unit() {
     make -C tests/unit/top_control && make -C tests/unit/top_control bad-offset bad-drop
 }
 
+# The free-space tracker's release buffer, with a bad copy whose first entry never matches a repeated queue
+free_space_unit() {
+    needs tests/unit/free_space/Makefile || return 1
+    make -f tests/unit/free_space/Makefile BUILD=build/ci/unit_free_space && make -f tests/unit/free_space/Makefile BUILD=build/ci/unit_free_space bad-match
+}
+
 pop_flood_unit() {
     needs tests/unit/pop_flood/Makefile || return 1
     make unit-pop-flood
@@ -202,6 +208,7 @@ step buffer_resets buffer_resets
 step pop_flood_unit pop_flood_unit
 step port_unit port_unit
 step top_control_unit top_control_unit
+step free_space_unit free_space_unit
 
 # own checks and the reference model
 step model_tests model_tests

@@ -128,3 +128,70 @@ command fails a row under which nothing fails. Survivors 12 and 95 (the drop
 counters' carry) are still caught only by ``drop_counts``, which stays out of
 the command's list, and 2, 5, 18 and 94 change nothing at the top's pins, as
 above. 106 (a release buffer entry's queue match stuck at 0) was not analysed.
+
+Survivor 105 of release 1.3
+---------------------------
+
+Release 1.3's draw at the top caught 27 of 30, and 17 of 20 in control logic,
+with survivors 94, 95 and 105 in control logic:
+
+::
+
+  PASS  mutants      2 of 2 items passed, 5949 s
+        note: survivor 105 (control): rtl/top/free_space.sv:130: 'entry_queue[i] == capture_queue' stuck at 0,
+              in the logic of u_free_space.entry_match
+
+The draw puts the fault on entry 0 of the release buffer only (the netlist's
+compare of entry 0 with the capture register), so entries 1 to 3 still merge.
+A release to the queue that waits in entry 0 no longer replaces that entry.
+It takes a free entry instead, and the buffer then holds the older and the
+newer head of one queue. This is the duplicate entry that the first pass
+found, and the tracker's own duplicate-entry assertion fires on it in RTL
+simulation.
+
+No head goes wrong. Entry 0 is the lowest entry, so it drains first, and the
+older head reaches the macro before the newer one. A read takes the highest
+matching entry, which holds the newer head, and a pointer reset discards both
+entries. What changes is the number of entries in use. The duplicate takes an
+entry and one more drain cycle, so ``mesh_rel_ready`` falls earlier and
+stays low longer. Nothing overflows, because the ready already keeps a new
+entry for every release it lets in. We ran the RTL and a copy with the fault side by side under random
+traffic, in which the mesh offered a release only while both copies were
+ready, so both took the same releases. Over 2.4 million cycles and about 1.2
+million reads, with 2 to 16 queues and reads in every cycle or every other
+cycle, ``head_value``, ``event_release`` and ``head_ready`` never differed,
+and ``mesh_rel_ready`` differed in 1,700 to 82,000 cycles a run. That
+side-by-side bench is not kept.
+
+The interface ("The mesh") says that a later release to a queue replaces an
+earlier one, and that ``mesh_rel_ready`` is low while the four-entry buffer is
+full. It does not say exactly when the ready is high. The new unit test in
+``tests/unit/free_space`` takes the buffer's room as the only reason to hold
+the mesh off. Releases of two queues use at most two entries, so they must be
+taken in every cycle. The test offers a release in every cycle over two queues
+in five orders (AB, AABB, AAB, ABBB and a random one) from either phase of the
+allocator's slots, with a read in every other cycle. It also checks that the
+ready is low while the heads are cleared, that eight queues fill the buffer
+and are held off without losing a head, one release event per release, and
+that a pointer reset discards a drained and a waiting release. Every read is
+compared with the newest head taken at an earlier edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy of the tracker
+     - unit test, seed 1
+   * - RTL
+     - 1137 passed, 0 failed
+   * - entry 0's compare at 0 (``bad-match``)
+     - 1133 passed, 4 failed, held off 1 cycle (AABB), 47 (AAB), 3 and 7 (random)
+
+Seeds 1 to 12 gave the same verdicts, and AABB and AAB fail the same way at
+every seed. Each of the test's other checks failed once on a copy made by hand
+(no read-through, ready always high, no release event, ready high while the
+heads are cleared, a reset that keeps the captured release, ready never high).
+Those copies are not in the makefile.
+
+The unit test runs outside the draw, which runs the bench at the top, so 105
+stays a survivor of that draw until the bench checks the release handshake
+this way. The test ran with Verilator only, not with the four-state simulator.
