@@ -16,11 +16,12 @@ PYTHON := python3
 # the commit of the layouts, named in the hand-off manifest and the generated reports
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 
-# Core period of the layouts' constraints, in ps (constraints/*_func.sdc). The layout flow, the own checks and the
-# hand-off read it from the environment; each sign-off mode sets its own grade's period.
-CORE_PERIOD_PS := 888.8
+# Core period of the layouts' constraints, in ps (constraints/*_func.sdc): both levels are closed at the 1.25 GHz
+# grade and signed off at both grades. The layout flow and the own checks read it from the environment, and each
+# sign-off mode and hand-off SDC sets its own grade's period.
+CORE_PERIOD_PS := 800
 export CORE_PERIOD_PS
-# every layout stage is redone when the period changes
+# synthesis, which is timed against it, and every layout stage are redone when the period changes
 GRADE := period $(CORE_PERIOD_PS)
 
 # threads: one level's layout at a time
@@ -92,7 +93,7 @@ FORCE:
 
 # synthesis
 $(BUILD)/%/stamps/synth: FORCE
-	@$(call stamp,$($*_SOURCES) $($*_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE) $($*_PARAMETERS))
+	@$(call stamp,$($*_SOURCES) $($*_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_DONT_USE) $($*_PARAMETERS) $(GRADE))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/stamps/synth
 	$(call synthesize,$*,$(BUILD)/$*/synth)
@@ -185,10 +186,11 @@ define handoff
 	cp $(call results,$(1))/6_final.spef $(call HANDOFF_DIR,$(1))/$(1).spef
 	cp $(BUILD)/$(1)/views/$(1).lef $(addprefix $(BUILD)/$(1)/views/$(1)_,$(addsuffix .lib,$(VIEW_CORNERS))) \
 	  $(call HANDOFF_DIR,$(1))/
-	for mode in func shift; do \
-	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$$mode CORNERS=slow \
-	    HANDOFF_SDC=$(CURDIR)/constraints/$(1)_$$mode.sdc HANDOFF_OUT=$(abspath $(call HANDOFF_DIR,$(1)))/$(1)_$$mode.sdc > /dev/null; \
-	done
+	for grade in 1125:888.8 1250:800; do for mode in func shift; do \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_$${grade%%:*} CORNERS=slow \
+	    CORE_PERIOD_PS=$${grade#*:} HANDOFF_SDC=$(CURDIR)/constraints/$(1)_$$mode.sdc \
+	    HANDOFF_OUT=$(abspath $(call HANDOFF_DIR,$(1)))/$(1)_$${mode}_$${grade%%:*}.sdc > /dev/null; \
+	done; done
 endef
 
 # make handoff finishes both levels first; make handoff-views collects the finished layouts as they stand,
@@ -244,6 +246,17 @@ doc/images/%_placed.png: $(BUILD)/%/placed.def flow/picture.tcl
 global_route = $(call orfs,$(1)) do-5_1_grt && \
   $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=grt_timing \
     TIMING_STAGE=5_1_grt TIMING_PARASITICS=global_routing TIMING_REPORT=$(abspath $(BUILD))/$(1)/reports/grt_timing.rpt
+# Setup slack by path class at a saved stage (CLASS_STAGE, CLASS_PARASITICS), for the run records
+CLASS_STAGE := 5_1_grt
+CLASS_PARASITICS := global_routing
+timing_classes = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/timing_classes.tcl RUN_LOG_NAME_STEM=classes_$(CLASS_STAGE) \
+  TIMING_STAGE=$(CLASS_STAGE) TIMING_PARASITICS=$(CLASS_PARASITICS) 2>&1 | grep '^CLASS\|^WINDOW' | tee $(BUILD)/$(1)/reports/classes_$(CLASS_STAGE).txt
+.PHONY: timing-classes
+timing-classes:
+	mkdir -p $(BUILD)/rbp_port/reports $(BUILD)/rbp_top/reports
+	$(call timing_classes,rbp_port)
+	$(call timing_classes,rbp_top)
+
 .PHONY: global-route-port global-route-top
 global-route-port: $(BUILD)/rbp_port/cts.def
 	$(call global_route,rbp_port)
@@ -325,12 +338,12 @@ cell-growth:
 	cat $(SIGNOFF_OUT)/cell_growth.txt; \
 	exit $$status
 
-# The sign-off runs go on beside the own checks, the partition's first, since the top's checks that every
-# level's GDS was judged by a run of its own. The hold report, the integration tables and the hand-off views come
+# The sign-off runs of each grade go on beside the own checks, the partition's first, since the top's checks that
+# every level's GDS was judged by a run of its own at its grade. The hold report, the integration tables and the hand-off views come
 # from the finished layouts. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, after a change
 # that moves them.
 SIGNOFF_FLAGS :=
-SIGNOFF_LEVELS := rbp_port rbp_top
+SIGNOFF_LEVELS := rbp_port rbp_port_1250 rbp_top rbp_top_1250
 signoff_run = if signoff run signoff/$(1).toml -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
   > $(SIGNOFF_OUT)/$(1).log 2>&1; then echo 0; else echo 1; fi > $(SIGNOFF_OUT)/$(1).status
 
@@ -339,6 +352,7 @@ signoff: signoff-layouts
 	rm -f $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level).status)
 	failed=0; \
 	{ $(call signoff_run,rbp_port); $(call signoff_run,rbp_top); } & runs=$$!; \
+	{ $(call signoff_run,rbp_port_1250); $(call signoff_run,rbp_top_1250); } & runs_1250=$$!; \
 	$(MAKE) signoff-checks-port || failed=1; \
 	$(MAKE) signoff-checks-top || failed=1; \
 	$(MAKE) cell-growth || failed=1; \
@@ -351,7 +365,8 @@ signoff: signoff-layouts
 	$(MAKE) xcheck-final || failed=1; \
 	$(MAKE) unit-pop-flood || failed=1; \
 	$(MAKE) seeds || failed=1; \
-	wait $$runs; \
+	$(MAKE) seeds BENCH_PERIOD_NS=0.8 BENCH_DIR=$(BUILD)/bench_1250 || failed=1; \
+	wait $$runs $$runs_1250; \
 	cat $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level).log); \
 	for level in $(SIGNOFF_LEVELS); do [ "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 ] || failed=1; done; \
 	exit $$failed

@@ -135,7 +135,7 @@ RUNS = [
     ("hand-off views complete", handoff("good"), 0, "hand-off views of rbp_port complete"),
     ("hand-off without the typical Liberty", handoff("missing_lib"), 1, "rbp_port_typical.lib is missing or empty"),
     ("hand-off Liberty of one corner written twice", handoff("same_corners"), 1, "the Liberty views of slow and fast hold the same timing"),
-    ("hand-off SDC that sources a script", handoff("source_in_sdc"), 1, "rbp_port_func.sdc needs commands beyond SDC"),
+    ("hand-off SDC that sources a script", handoff("source_in_sdc"), 1, "rbp_port_func_1250.sdc needs commands beyond SDC"),
     ("hand-off SDC that calls a procedure of the constraints", handoff("procedure_in_sdc"), 1, "at_mean_arrival"),
     ("integration tables of a small top", tables("chains_small.json"), 0, "tables written"),
     ("integration tables without a chain trace", tables("no_such.json"), 1, "can't read the chains"),

@@ -329,13 +329,14 @@ and defaults to the current one.
      - the final netlist; the top's has the partitions as instances
    * - ``LEVEL.spef``
      - the extracted parasitics, one set for every corner, because the kit's extraction rules hold a single corner
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the constraints of each mode, written out resolved, with the input driver and the output load, in ps and fF
+   * - ``LEVEL_func_1125.sdc``, ``LEVEL_shift_1125.sdc``, ``LEVEL_func_1250.sdc``, ``LEVEL_shift_1250.sdc``
+     - the constraints of each mode at each speed grade (core_clk at 888.8 ps or 800 ps), written out resolved,
+       with the input driver and the output load, in ps and fF
    * - ``MANIFEST``
      - every file above with its size, its SHA-256 sum and the commit of the layouts
 
 ``flow/handoff_manifest.py`` writes the manifest only when every view is
-there, the three Liberty views differ, and both SDC files hold nothing but SDC
+there, the three Liberty views differ, and every SDC file holds nothing but SDC
 commands. On the layouts of release 1.1, on release 1.2's partition and
 ECO 1's top, and on both levels of release 1.3, all views were written and the
 manifest was made. On those of release 1.0 both of the top's SDC files were

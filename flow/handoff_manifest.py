@@ -9,7 +9,8 @@ from pathlib import Path
 
 LEVELS = ("rbp_port", "rbp_top")
 CORNERS = ("slow", "typical", "fast")
-MODES = ("func", "shift")
+# both modes at both speed grades: core_clk at 1.125 GHz and at 1.25 GHz
+MODES = ("func_1125", "func_1250", "shift_1125", "shift_1250")
 
 # Commands that a plain SDC reader takes; anything else needs this project's tools to read.
 SDC_COMMANDS = {

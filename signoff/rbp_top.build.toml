@@ -14,13 +14,6 @@ gds = "build/rbp_top/final.gds"
 figure = "bench_pop_wait"
 max = 14
 
-# the partition, hardened once and placed four times
-[[macro]]
-name = "rbp_port"
-lef = "build/rbp_port/views/rbp_port.lef"
-gds = "build/rbp_port/final.gds"
-lib = { slow = "build/rbp_port/views/rbp_port_slow.lib", typical = "build/rbp_port/views/rbp_port_typical.lib", fast = "build/rbp_port/views/rbp_port_fast.lib" }
-
 # elastic buffer, inside each partition
 [[macro]]
 name = "fakeregfile_64x64"

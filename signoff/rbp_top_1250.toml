@@ -16,3 +16,11 @@ vars = { CORE_PERIOD_PS = "800" }
 [[goal]]
 figure = "power_mw"
 max = 131.4
+
+# the partition, hardened once and placed four times, judged by its own run at this grade
+[[macro]]
+name = "rbp_port"
+lef = "build/rbp_port/views/rbp_port.lef"
+gds = "build/rbp_port/final.gds"
+lib = { slow = "build/rbp_port/views/rbp_port_slow.lib", typical = "build/rbp_port/views/rbp_port_typical.lib", fast = "build/rbp_port/views/rbp_port_fast.lib" }
+report = "build/signoff/rbp_port_1250/report.json"

@@ -32,8 +32,10 @@ def views():
         f"{LEVEL}_fast.lib": lib("fast", 40),
         f"{LEVEL}.v": f"module {LEVEL} (core_clk, rx_ready);\n input core_clk;\n output rx_ready;\nendmodule\n",
         f"{LEVEL}.spef": f'*SPEF "IEEE 1481-1998"\n*DESIGN "{LEVEL}"\n',
-        f"{LEVEL}_func.sdc": SDC,
-        f"{LEVEL}_shift.sdc": SDC.replace("core_clk -period 888.8000", "core_clk -period 10000.0000"),
+        f"{LEVEL}_func_1125.sdc": SDC,
+        f"{LEVEL}_func_1250.sdc": SDC.replace("888.8000", "800.0000").replace("444.4000", "400.0000"),
+        f"{LEVEL}_shift_1125.sdc": SDC.replace("core_clk -period 888.8000", "core_clk -period 10000.0000"),
+        f"{LEVEL}_shift_1250.sdc": SDC.replace("core_clk -period 888.8000", "core_clk -period 10000.0000"),
     }
 
 
@@ -57,11 +59,11 @@ def main():
     write("same_corners", files)
 
     files = views()
-    files[f"{LEVEL}_func.sdc"] = "source /opt/signoff/sdc.tcl\n" + files[f"{LEVEL}_func.sdc"]
+    files[f"{LEVEL}_func_1250.sdc"] = "source /opt/signoff/sdc.tcl\n" + files[f"{LEVEL}_func_1250.sdc"]
     write("source_in_sdc", files)
 
     files = views()
-    files[f"{LEVEL}_shift.sdc"] = files[f"{LEVEL}_shift.sdc"].replace(
+    files[f"{LEVEL}_shift_1125.sdc"] = files[f"{LEVEL}_shift_1125.sdc"].replace(
         "-reference_pin [get_pins {u_out_reg/CLK}]", "{*}[at_mean_arrival core_clk]")
     write("procedure_in_sdc", files)
 

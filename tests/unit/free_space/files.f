@@ -1,7 +1,5 @@
 rtl/rbp_pkg.sv
-sim/cells/ICGx1_ASAP7_75t_R.sv
 sim/macros/fakeram7_256x32.sv
-rtl/common/rbp_icg.sv
 rtl/common/rbp_sram_256x32.sv
 rtl/top/free_space.sv
 tests/unit/free_space/free_space_tb.sv

@@ -1,4 +1,3 @@
-source /opt/signoff/sdc.tcl
 current_design rbp_port
 create_clock -name core_clk -period 888.8000 [get_ports {core_clk}]
 set_propagated_clock [get_clocks {core_clk}]
