@@ -7,3 +7,8 @@ set_wire_rc -clock -layer M5
 if {[info exists ::env(CTS_MAX_SLEW)]} {
   set_max_transition $::env(CTS_MAX_SLEW) -clock_path [all_clocks]
 }
+
+# The top's own clock structure (flow/clock_structure.tcl)
+if {[info exists ::env(CLOCK_STRUCTURE_TCL)]} {
+  source $::env(CLOCK_STRUCTURE_TCL)
+}
