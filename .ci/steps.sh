@@ -84,11 +84,12 @@ bench() {
     signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j "$jobs" --out "build/ci/signoff_$level"
 }
 
-# The configurations of the 1.125 GHz grade judge the same layouts: here only their lock check runs.
+# The configurations of the 1.125 GHz grade judge the same layouts: here their lock and design checks run. A run
+# of the lock alone judges nothing where the locked limits are not beside the checkout, and fails.
 lock_only() {
     local level=$1
     needs "signoff/$level.toml" || return 1
-    signoff run "signoff/$level.toml" --only lock --out "build/ci/lock_$level"
+    signoff run "signoff/$level.toml" --only lock,design --out "build/ci/lock_$level"
 }
 
 # Design files of the 1.25 GHz grade against the ones they are made from
