@@ -122,6 +122,10 @@ endef
 SCAN_BAD_DIR = $(SCAN_DIR)/$(STAGE)/bad
 SCAN_BAD_CHAIN := 1
 SCAN_BAD_POSITION := 100
+# A pattern may leave every register behind the register files disabled in the capture cycle, and then no
+# unknown bit reaches the unload (pattern 1 on the 1.25 GHz layout), so the mask's bad case runs four patterns
+# and must fail with one.
+SCAN_BAD_MASK_SEEDS := 1 2 3 4
 
 scan-sim-bad: scan-trace-port
 	mkdir -p $(SCAN_BAD_DIR)/link $(SCAN_BAD_DIR)/mask
@@ -138,7 +142,18 @@ scan-sim-bad: scan-trace-port
 	  || { echo "scan: the bad case did not open both register files' read clocks"; false; }
 	$(call scan_trace,rbp_port,$(SCAN_BAD_DIR)/mask,--no-macro-mask) > /dev/null
 	$(call scan_files,$(SCAN_BAD_DIR)/mask,$(SCAN_BAD_DIR)/mask/netlist.v,tb/scan/tb_scan_port.sv)
-	$(call scan_expect_failure,$(SCAN_BAD_DIR)/mask,^ERROR chain [0-9]* unload)
+	failed=0; \
+	for seed in $(SCAN_BAD_MASK_SEEDS); do \
+	  $(call gate_level_run,$(SCAN_BAD_DIR)/mask/files.f,tb_scan_port,$$seed) > $(SCAN_BAD_DIR)/mask/simulation_$$seed.log 2>&1 || true; \
+	  verdict=$$(grep '^SCAN ' $(SCAN_BAD_DIR)/mask/simulation_$$seed.log | tail -1 | cut -d: -f1); \
+	  echo "scan: mask bad case, pattern $$seed: $${verdict:-no verdict}"; \
+	  case "$$verdict" in \
+	    "SCAN FAIL") grep -q '^ERROR chain [0-9]* unload' $(SCAN_BAD_DIR)/mask/simulation_$$seed.log && failed=1 ;; \
+	    "SCAN PASS") ;; \
+	    *) echo "scan: the mask bad case crashed with pattern $$seed"; exit 1 ;; \
+	  esac; \
+	done; \
+	test $$failed = 1 || { echo "scan: the mask bad case passed with every pattern"; false; }
 	@echo "scan: both bad cases failed as they must"
 
 
