@@ -332,7 +332,10 @@ def write_report(path, commit, cells, figures):
         "partition's figures come from ``rbp_port`` alone, its final netlist and parasitics under its own",
         "constraints. The block's figures come from ``rbp_top`` with its four partition copies flat, under the",
         "top's constraints and its flat crossings. Slack is in ps, and each figure names the start and end point",
-        "of its worst path.", ""]
+        "of its worst path.", "",
+        "The same layouts serve both speed grades, with core_clk at 1.125 GHz and at 1.25 GHz. Every hold check",
+        "here sets launch and capture on the same edge and every crossing's bound is a hold-free maximum delay, so",
+        "no figure depends on the core period and each holds at both grades.", ""]
 
     lines += heading("Summary", "-")
     rows = []

@@ -381,3 +381,84 @@ run that covers each.
      - accepted with a condition
      - The stage leaves clock cells and the merge loop alone and fails where a setup or hold floor is broken. It paid 0.23 mW on release 1.2's layouts and missed its setup floor by 0.5 ps on the recovery's partition, so it is not part of the release flow.
      - the recovery record's power section; the release's sign-off, which ran without it
+
+Speed grade of release 1.4
+--------------------------
+
+The plan for the 1.25 GHz grade (the same layouts closed at 0.8 ns; each SRAM
+clock gated by the macro's own enable; a trunk of large buffers from the
+core_clk pin to the centre of its sinks; no other RTL change) was reviewed
+against the requirements before any change. The trials that answered the
+rows are in the run record "The 1.25 GHz speed grade". After them the SRAM
+clocks stay ungated and the tree stays the tree builder's, so rows B4 to B6,
+B8, B10 and B11 hold for the trials only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The latest top register arrives at 341.6 ps in the tree's own report, mostly as small buffers that pad ungated branches to the depth of the gated ones. Gating the SRAMs added 31.5 ps in release 1.3's trial, and a trunk that only shortens the way from the pin does not remove the padding.
+     - serious
+     - Confirmed by trials: with the SRAMs gated the flat check read 347.2 ps (gates beside their macros), 338.4 ps with leaf buffers of BUFx8 and up, 349.5 ps with only the data macros gated; the trunk read 600.8 ps (tree built on listed nets) and 435.7 ps (trunk held), copies of the wide clock gates 404.3 ps. The SRAM clocks stay ungated and the tree stays the builder's (331.8 ps in the trial).
+     - flat timing check, insertion item; the run record's trials
+   * - B2
+     - The farthest port register was 40.0 ps from the mean arrival at global route, against a window of 40 ps at 0.8 ns.
+     - serious
+     - The global route's clock wires are estimates. On the finished trial the farthest was 22.0 ps at the top and 3.9 ps in the partition, and the sign-off clock checks at 0.8 ns passed on both levels.
+     - sign-off clocks check of rbp_top_1250 and rbp_port_1250
+   * - B3
+     - East-edge output slack falls one for one with any added insertion at the output registers, and east-edge input slack with any removed.
+     - serious
+     - No change moves the tree. On the finished trial the east-edge outputs met by 29.3 ps and the inputs by 42.0 ps at the slow corner.
+     - flat timing check; sign-off slack at 0.8 ns; timing by class in the run record
+   * - B4
+     - Each SRAM enable must meet the gate's setup one gate delay earlier than the macro's own enable setup.
+     - serious
+     - The gates are not taken. In the gated trials the flat setup, which includes the gates' enables, met by 13.9 to 17.3 ps.
+     - the run record's trials A and H
+   * - B5
+     - Gating every SRAM wrapper would also gate the partitions' two-clock macros and worsen hold at their write side.
+     - minor
+     - The partitions' register files have a wrapper of their own, gated since release 1.3, and the SRAM wrappers serve only the top.
+     - hold report; partition hold-buffer share
+   * - B6
+     - Gated SRAM clocks balanced to the padded branches leave hold into the staging macros to be bought with buffers.
+     - accepted with a condition
+     - No gates are taken. SRAM input hold is timed flat at every corner.
+     - flat timing check, SRAM hold items
+   * - B7
+     - The power targets are release 1.3's figures scaled exactly by the clock, with no margin for the faster cells.
+     - minor
+     - On the trial's layouts the power check read 127.2 mW for the block and 10.99 mW for the partition at 1.25 GHz. IR drop is judged at both grades by the sign-off command.
+     - sign-off power and IR checks of all four configurations
+   * - B8
+     - In shift the gated SRAMs are clocked at random by shifting enables.
+     - accepted with a condition
+     - No gates are taken.
+     - scan shift simulation of both finished levels
+   * - B9
+     - The 14-cycle bound and the two-cycle merge loop must hold in core cycles at 0.8 ns.
+     - accepted with a condition
+     - The pipeline is unchanged. The bench runs at 0.8 ns, and the merge loop keeps its setup and no delay cell.
+     - bench of rbp_top_1250 (workload, order, snoop flood); flat merge loop items
+   * - B10
+     - A trunk from the centre changes the partitions' arrival and the hold across levels.
+     - accepted with a condition
+     - No trunk is taken. Cross-level skew and hold are read flat at every corner in both modes.
+     - flat timing check
+   * - B11
+     - A gated macro holds its output while its clock is stopped, and an unknown enable before reset reaches the macro's clock.
+     - accepted with a condition
+     - No gates are taken.
+     - four-state reset checks of the RTL and the netlists
+   * - B12
+     - The 1.125 GHz grade needs its own constraints and hand-off SDC, not only those at 0.8 ns.
+     - minor
+     - Each mode's constraints take the core period from the configuration that reads them, make signoff runs all four configurations, and the hand-off holds both modes at both grades.
+     - sign-off of rbp_port, rbp_top, rbp_port_1250 and rbp_top_1250; hand-off manifest

@@ -12,10 +12,14 @@ Every figure here names the run that made it. The tables included from
 ``doc/tables`` are generated from the final layouts and name their commit.
 ``make hold-report`` and ``make integration-tables`` write them again, and
 ``make signoff`` runs both, so a new layout refreshes them. The layouts behind
-this version are those of release 1.3, from its clean ``make signoff`` at
-525a83d, which folded ECO 1 into the design and recovered area and power
-(``runs/recovery.rst``). Both levels are signed off
-(``runs/release_1_3.rst``).
+this version are those of release 1.4, from its clean ``make signoff`` at
+a9733c9, closed with core_clk at 0.8 ns and judged at both speed grades
+(``runs/release_1_4.rst``). The block runs core_clk at 1.125 GHz or, in the
+faster grade, at 1.25 GHz, on the same layouts, and only the period differs
+between the grades' constraints. At 1.125 GHz these layouts passed the
+sign-off command at both levels. At 1.25 GHz every check of the layouts passed
+and the grade stays open for a fault of the locked testbench, so release 1.3
+(525a83d) remains the signed-off release at 1.125 GHz.
 
 Outline and pins
 ----------------
@@ -49,7 +53,8 @@ share one 10 ns waveform from one tester and are timed against each other.
      - shift clock
      - uncertainty, setup and hold
    * - ``core_clk``
-     - core_clk, 888.8 ps (1.125 GHz), from the NIC clock generator, shared with the mesh stop
+     - core_clk, 888.8 ps (1.125 GHz) or 800 ps (1.25 GHz) by speed grade, from the NIC clock generator, shared with
+       the mesh stop
      - scan_clk_core, 10 ns
      - 25 ps and 8 ps (shift 200 ps and 8 ps)
    * - ``rx_clk0`` to ``rx_clk3``
@@ -66,7 +71,7 @@ The specification allows 350 ps of insertion from the pin to a top flop and
 level, and 100 ps for core_clk over the flops of both levels. The clock path's
 slew is held to 90 ps in the constraints. The table below gives the insertion
 that the chip's clock tree must balance against, measured with the partitions
-flat in the top. The hand-off Liberty views carry the same insertion as each
+flat in the top, and it is the same at both speed grades. The hand-off Liberty views carry the same insertion as each
 clock pin's ``max_clock_tree_path`` and ``min_clock_tree_path``.
 
 .. include:: tables/clock_insertion.rst
@@ -115,8 +120,8 @@ is what the chip needs outside the block before its next edge.
      - 2.0 ns, 0
    * - ``scan_in[0,2,4,6,8,9,10]``, ``scan_out[0,2,4,6,8,9,10]``
      - core_clk, mean arrival
-     - 355.5 ps, 0
-     - 355.5 ps, 0
+     - 40% of the core period (355.5 ps, or 320 ps at 1.25 GHz), 0
+     - the same, 0
    * - ``scan_in[1,3,5,7]``
      - rx_clkN, mean arrival
      - 400 ps, 0
@@ -127,7 +132,8 @@ is what the chip needs outside the block before its next edge.
      - 2.0 ns, 0
    * - ``rx_rst_nN``, ``core_rst_n``, ``ring_rst_n``
      - none (asynchronous)
-     - at most one period of the reset's own clock to its synchroniser, with no hold or removal check
+     - at most one period of the reset's own clock to its synchroniser (core_clk's at the grade), with no hold
+       or removal check
      -
    * - ``scan_en``, ``test_mode``
      - held low
@@ -299,9 +305,10 @@ drop, 0.17% (VDD), 0.18% (VSS), is in the release record (``runs/release_1_3.rst
 Hand-off views
 --------------
 
-Release 1.3's views are in ``build/handoff``, written by ``make handoff``
-(part of ``make signoff``). Release 1.2's were in ``build/handoff_eco1``: ECO
-1's top beside release 1.1's partition.
+Release 1.4's views are in ``build/handoff``, written by ``make handoff``
+(part of ``make signoff``), with the constraints of both modes at both speed
+grades. Release 1.2's were in ``build/handoff_eco1``: ECO 1's top beside
+release 1.1's partition.
 
 ``make handoff`` finishes both levels to GDS where their inputs changed and
 collects the views of both in ``build/handoff``. ``make handoff-views``
@@ -338,8 +345,8 @@ and defaults to the current one.
 ``flow/handoff_manifest.py`` writes the manifest only when every view is
 there, the three Liberty views differ, and every SDC file holds nothing but SDC
 commands. On the layouts of release 1.1, on release 1.2's partition and
-ECO 1's top, and on both levels of release 1.3, all views were written and the
-manifest was made. On those of release 1.0 both of the top's SDC files were
+ECO 1's top, and on both levels of releases 1.3 and 1.4, all views were written and
+the manifest was made. On those of release 1.0 both of the top's SDC files were
 also read in the open timer, with the kit's Liberty, the partition's view and
 the top's netlist, without this repository's scripts and without a warning;
 that reading was not repeated for release 1.1. The timing models leave out path exceptions that name
@@ -357,8 +364,11 @@ writes from the final layouts.
 Open items
 ----------
 
-In release 1.3 (``make signoff`` at 525a83d) both levels passed the sign-off
-command. These items stay open beside it:
+In release 1.4 (``make signoff`` at a9733c9) both levels passed the sign-off
+command at 1.125 GHz, and both runs at 1.25 GHz were open for the locked
+testbench's ``rx_reset`` run, which can't find its clock phase at 0.8 ns, and
+for the coverage and mutant draws that it stops. These items stay open beside
+it:
 
 .. list-table::
    :header-rows: 1
@@ -377,14 +387,22 @@ command. These items stay open beside it:
      - none stated
      - ``doc/design_review.rst``, rows P3 to P5
    * - cell count
-     - 126,547 routed (top 65,679, partition 15,217)
+     - 126,233 routed (top 65,461, partition 15,193)
      - about 109,000 in the requirements, and 62,000 at the top and 15,000 a partition for the recovery pass;
        the locked ceilings are met
-     - release 1.3 sign-off, ``make cell-growth``
+     - release 1.4 sign-off, ``make cell-growth``
    * - the top's standard-cell area
-     - 11,239.7 um2
+     - 11,257.3 um2
      - 11,000 um2 for the recovery pass
-     - release 1.3 sign-off (``cell_area_um2``)
+     - release 1.4 sign-off (``cell_area_um2``)
+   * - the partition's hold in shift mode, rx-side ``u_ingress.ready`` into the ring's ready synchroniser
+     - +0.26 ps at the fast corner (+11.4 ps in release 1.3)
+     - at least 0
+     - release 1.4 sign-off of ``rbp_port``
+   * - SRAM clocks
+     - not gated; the block draws 127.24 mW at 1.25 GHz and 118.68 mW at 1.125 GHz
+     - gated where the top's insertion leaves room (at most 335 ps at 1.25 GHz)
+     - run record "The 1.25 GHz speed grade"
 
 Estimates
 ---------

@@ -269,7 +269,7 @@ South edge.
    * - core_clk
      - in
      - 1
-     - core clock, 1.125 GHz
+     - core clock, 1.125 GHz, or 1.25 GHz in the faster speed grade
    * - core_rst_n
      - in
      - 1

@@ -6,7 +6,8 @@ from a clean checkout of its commit, with an empty build folder. The run
 rebuilds every result from the committed files, and its figures are those of
 the release. Each release stays reproducible from its commit, and its run
 record in ``runs/`` gives the verdicts and figures in full. Releases 1.0 to 1.3
-have core_clk at 1.125 GHz (888.8 ps).
+have core_clk at 1.125 GHz (888.8 ps). Release 1.4 closes the same outlines at
+0.8 ns and judges them at 1.125 GHz and at 1.25 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -17,10 +18,10 @@ have core_clk at 1.125 GHz (888.8 ps).
      - verdict
      - run record
    * - 1.4
-     - none yet
-     - 1.25 GHz (0.8 ns)
-     - not signed off yet
-     - none yet
+     - a9733c9
+     - 1.125 GHz and 1.25 GHz (0.8 ns)
+     - ``SIGNOFF PASS`` on ``rbp_port`` (27 checks) and ``rbp_top`` (28 checks) at 1.125 GHz; ``SIGNOFF OPEN`` on ``rbp_port_1250`` and ``rbp_top_1250`` for a fault of the locked testbench
+     - "Release 1.4: both levels closed at 0.8 ns, from a clean checkout"
    * - 1.3
      - 525a83d
      - 1.125 GHz
@@ -46,28 +47,49 @@ have core_clk at 1.125 GHz (888.8 ps).
 Release 1.4
 -----------
 
-Release 1.4 is the 1.25 GHz speed grade, with core_clk at 0.8 ns. It has had
-no release run and is not signed off yet. Its targets are release 1.3's except
-for these four.
+Release 1.4 lays out both levels once, closed with core_clk at 0.8 ns, and
+signs the same layouts off at both speed grades: ``rbp_port`` and ``rbp_top``
+at 1.125 GHz, ``rbp_port_1250`` and ``rbp_top_1250`` at 1.25 GHz. ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of a9733c9, with an empty build
+folder, ran the four sign-off runs two at a time beside every own check in
+2 hours 25 minutes. At 1.125 GHz it gave ``SIGNOFF PASS`` on ``rbp_port`` (27 checks) and ``rbp_top`` (28 checks). At 1.25 GHz both runs end
+``SIGNOFF OPEN``: every check of the layouts passed, and the open items are one
+fault of the locked testbench, whose ``rx_reset`` run can't find its clock
+phase at 0.8 ns, and the coverage and mutant draws that this fault stops. The
+1.25 GHz grade is therefore not signed off, and release 1.3 stays the
+signed-off release at 1.125 GHz. The run record is "Release 1.4: both levels
+closed at 0.8 ns, from a clean checkout", and the trials before it are in "The
+1.25 GHz speed grade".
+
+The constraints take the core period from the configuration that reads them,
+so each grade's runs and hand-off SDC differ only in it. Every path class met
+at 0.8 ns without an RTL change. The SRAM clocks stay ungated, because no
+clock structure tried kept the top's insertion under its 335 ps target with
+them. The targets that differ between the grades:
 
 .. list-table::
    :header-rows: 1
 
    * - target
-     - 1.125 GHz (release 1.3)
-     - 1.25 GHz (release 1.4)
+     - 1.125 GHz
+     - 1.25 GHz
+     - release 1.4 at 1.25 GHz
    * - flat timing, setup
      - slack at least 0 at 888.8 ps
      - slack at least 0 at 0.8 ns
+     - +12.0 ps
    * - block power (``power_mw`` of the top)
      - at most 154 mW
      - at most 131.4 mW
+     - 127.24 mW
    * - partition, ``power_mw``
      - not above release 1.2's (20.74 mW)
      - at most 11.43 mW
+     - 10.99 mW
    * - core_clk insertion delay at the top's flops
      - 350 ps
      - at most 335 ps (limit 350)
+     - 331.8 ps
 
 Release 1.3
 -----------

@@ -33,7 +33,7 @@ netlist. The top holds what the ports share.
      - source
      - reaches
    * - core_clk
-     - 1.125 GHz (888.8 ps)
+     - 1.125 GHz (888.8 ps), or 1.25 GHz (800 ps) in the faster speed grade
      - NIC clock generator, shared with the mesh stop
      - the top and the core side of every partition
    * - rx_clk0 to rx_clk3
@@ -595,6 +595,15 @@ same figures. The four-state all-ones start was set through the simulator's
 own start option, since the make target has none. The runs of the final
 netlists are those of the sign-off command.
 
+At the 1.25 GHz grade every bound above stays in core cycles, and the core
+has more room. The east edge writes 640 Gb/s, so it is busy 80% of the time at
+full rate. Each read port has 1.25 core cycles for every flit, which leaves
+0.25 (F + 1) spare cycles per message (8.9 for the workload's mean message),
+and the buffer's 64 entries take 80 core cycles of flits. The grant and
+request limits give F + 1 >= 8 / 1.25 = 6.4 and F + 1 >= 10.5 / 1.25 = 8.4, so
+the shortest mean message at full rate is about 118 bytes (7.4 payload
+flits). The workload is held to the same 511.5 Gb/s there.
+
 Staging banks
 -------------
 
@@ -929,7 +938,7 @@ top's less the wire and buffers between the top's pin and the partition's pin.
    * - ``alloc_*``, ``sched_*``, ``line_*``
      - registered at the top's side
      - 444.4 ps each side, earliest input -80 ps, output minimum 0
-     - Registered on both sides, so each side gets half of 888.8 ps. The top's register may lead by up to the 100 ps cross-level skew less its 20 ps clock to output at the fast corner.
+     - Registered on both sides, so each side gets half the core period (444.4 ps, or 400 ps at 1.25 GHz). The top's register may lead by up to the 100 ps cross-level skew less its 20 ps clock to output at the fast corner.
    * - ring in
      - 2.0 ns
      - 2.5 ns each side, earliest input -60 ps

@@ -70,3 +70,15 @@ rec-a11,rbp_port,35d76e9,final; placer keeps none of its buffers,14887,+0.028,0.
 rec-a16,rbp_port,35d76e9,final; scan-enable tree by place,14889,+0.026,0.000,+0.012,not read (build folder removed),not checked,2419,recovery.rst
 rec-gate,rbp_port,4723250,final; register file clocks gated,15212,+0.032,0.000,+0.012,not read (build folder removed),not checked,2438,recovery.rst
 rec-trial2,rbp_port,4723250,final; rx_clk root beside its pin,15217,,,,0,not checked,2439,recovery.rst
+sg-trial800,rbp_port,ce9b0f2,final; constraints at 0.8 ns,15193,+0.0075,0.000,not read,2,not checked,2436,speed_grade.rst
+sg-trial800,rbp_top,ce9b0f2,final; constraints at 0.8 ns; flat insertion 331.8 ps,65461,+0.0120,0.000,+0.0067,1,not checked,11257,speed_grade.rst
+sg-A,rbp_top,ce9b0f2+SRAM gates,final; SRAM clocks gated with gates beside the macros; flat insertion 347.2 ps,64412,+0.0173,0.000,+0.0039,3,not checked,11222,speed_grade.rst
+sg-C,rbp_top,ce9b0f2+SRAM gates,final; A and a trunk of 4 BUFx16f to the sinks' centre with the tree built on listed nets; flat insertion 600.8 ps,not counted,-0.1377,,-0.0374,5,not checked,12741,speed_grade.rst
+sg-D,rbp_top,ce9b0f2+SRAM gates,final; A and the same trunk held with the tree built below it; flat insertion 435.7 ps,not counted,+0.0055,0.000,-0.0010,6,not checked,11239,speed_grade.rst
+sg-E,rbp_top,ce9b0f2+SRAM gates,final; A and copies of every clock gate over 64 registers; flat insertion 404.3 ps,not counted,-0.0038,,-0.0032,10,not checked,11404,speed_grade.rst
+sg-F,rbp_top,ce9b0f2+SRAM gates,final; A with a skew limit of 60 ps; flat insertion 347.2 ps,64412,+0.0173,0.000,+0.0039,3,not checked,11222,speed_grade.rst
+sg-H,rbp_top,ce9b0f2+SRAM gates,final; A with tree buffers of BUFx8 and up; flat insertion 338.4 ps,64634,+0.0139,0.000,+0.0026,2,not checked,11229,speed_grade.rst
+sg-I,rbp_top,ce9b0f2,final; trial800 with tree buffers of BUFx8 and up; flat insertion 334.2 ps,65274,+0.0160,0.000,-0.0029,1,not checked,11255,speed_grade.rst
+sg-J,rbp_top,ce9b0f2+data SRAM gates,final; only the eight staging data macros gated; H's tree buffers; flat insertion 349.5 ps,65205,+0.0125,0.000,-0.0010,1,not checked,11242,speed_grade.rst
+rel-1.4,rbp_port,a9733c9,final; release 1.4 sign-off at 0.8 ns (rbp_port_1250),15193,+0.0090,0.000,+0.0003,2,clean,2436,release_1_4.rst
+rel-1.4,rbp_top,a9733c9,final; release 1.4 sign-off at 0.8 ns (rbp_top_1250); flat insertion 331.8 ps,65461,+0.0173,0.000,+0.0122,1,clean,11257,release_1_4.rst

@@ -56,7 +56,7 @@ def main():
     source = (f"make signoff SIGNOFF_FLAGS=--record at commit {args.commit} in a clean checkout with an empty build "
               f"folder; runs/release_{args.release.replace('.', '_')}.rst")
     out = Path(args.out)
-    for level in ("rbp_port", "rbp_top"):
+    for level in ("rbp_port", "rbp_port_1250", "rbp_top", "rbp_top_1250"):
         head = (f"Sign-off run of {level} in release {args.release} ({source}); lines as the command printed them "
                 f"(long notes cut at {LONG} characters); the lock line, not applicable in a checkout without the "
                 f"locked limits beside it, is left out; the build folder, a link in that checkout, is written build/; "
