@@ -32,6 +32,9 @@ Verdicts
   512.00). The routed cell targets of both levels are open (``cell_growth``,
   listed in ``signoff/pending``).
 
+CI at 80a7bbe, the release record's first commit, in a fresh clone with an
+empty home folder: 24 of 24 steps in 17 minutes 2 seconds.
+
 The runs at 1.25 GHz are open, not failed, and every open item is the one
 fault of the locked testbench: its ``rx_reset`` run can't find the clock
 phase that it looks for when core_clk runs at 0.8 ns against the 1.0 ns link
