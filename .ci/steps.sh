@@ -3,6 +3,7 @@
 set -u -o pipefail
 
 cd "$(dirname "$0")/.."
+CI_MIN_FREE_GB=${CI_MIN_FREE_GB:-10}
 mkdir -p build/ci
 LOGS=build/ci
 passed=0
@@ -72,6 +73,12 @@ installed() {
 # tools and packages
 setup() {
     installed python3 make signoff yosys openroad sta verilator || return 1
+    # The steps write about 3 GB here, and a compiler that runs out of disk fails with no reason shown.
+    local free_gb
+    free_gb=$(df -Pk build | awk 'NR == 2 { print int($4 / 1048576) }')
+    [ -n "$free_gb" ] || { echo "free disk space of build/ could not be read"; return 1; }
+    echo "free disk space of build/: $free_gb GB"
+    [ "$free_gb" -ge "$CI_MIN_FREE_GB" ] || { echo "under $CI_MIN_FREE_GB GB free for build/"; return 1; }
     [ -n "${FLOW_HOME:-}" ] || { echo "FLOW_HOME is not set"; return 1; }
     python3 -m pytest --version > /dev/null 2>&1 || python3 -m pip install --quiet --no-cache-dir pytest || return 1
     python3 -m pytest --version

@@ -41,7 +41,7 @@ $(BENCH_DIR)/obj/bench: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o bench -j $(BENCH_JOBS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
-	  || { grep -m5 '%Error' $(BENCH_DIR)/build.log; false; }
+	  || { grep -m8 -E '%Error|error:|Killed|No space left' $(BENCH_DIR)/build.log; false; }
 
 bench: $(BENCH_DIR)/obj/bench
 	printf '%s\n' $(BENCH_TESTS) | xargs -P $(BENCH_JOBS) -I{} sh -c \

@@ -90,7 +90,7 @@ define scan_verilator
 	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-UNOPTFLAT -Wno-SPECIFYIGN -Wno-MULTIDRIVEN --top-module $(2) --Mdir $(1)/verilator -o simulation \
 	  -j $(SCAN_VERILATOR_JOBS) -f $(1)/files.f > $(1)/verilator_build.log 2>&1 \
-	  || { grep -m5 '%Error' $(1)/verilator_build.log; false; }
+	  || { grep -m8 -E '%Error|error:|Killed|No space left' $(1)/verilator_build.log; false; }
 	$(1)/verilator/simulation +verilator+seed+$(SCAN_SEED) +verilator+rand+reset+2 > $(1)/verilator.log 2>&1 \
 	  || { grep -m5 -e ERROR -e '%Error' $(1)/verilator.log; echo "scan: $(2) failed in Verilator"; false; }
 	@grep -e '^chain' -e '^ERROR' $(1)/verilator.log

@@ -22,4 +22,4 @@ $(BUILD)/buffer_tb: tests/unit/buffer/files.f $(shell cat tests/unit/buffer/file
 	mkdir -p $(BUILD)
 	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module buffer_tb \
 	  -f tests/unit/buffer/files.f --Mdir $(BUILD) -o buffer_tb -j 2 -O1 --x-assign unique --x-initial unique \
-	  > $(BUILD)/build.log 2>&1 || { grep -m5 '%Error' $(BUILD)/build.log; false; }
+	  > $(BUILD)/build.log 2>&1 || { grep -m8 -E '%Error|error:|Killed|No space left' $(BUILD)/build.log; false; }

@@ -19,7 +19,7 @@ all: $(BUILD)/free_space_tb
 $(BUILD)/free_space_tb: $(HERE)/files.f $(shell cat $(HERE)/files.f)
 	mkdir -p $(BUILD)
 	$(VERILATE) -f $(HERE)/files.f --Mdir $(BUILD) -o free_space_tb > $(BUILD)/build.log 2>&1 \
-	  || { grep -m5 '%Error' $(BUILD)/build.log; false; }
+	  || { grep -m8 -E '%Error|error:|Killed|No space left' $(BUILD)/build.log; false; }
 
 # bad-match never matches a release against entry 0 of the release buffer, so a release to the queue
 # waiting there takes a second entry. The bad copy runs on past the tracker's duplicate-entry assertion,

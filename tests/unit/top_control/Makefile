@@ -23,7 +23,7 @@ verilator:
 	mkdir -p $(BUILD)
 	cd $(ROOT) && verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -f $(FILES) \
 	  --top-module $(TOP) -Mdir $(BUILD)/obj -o $(TOP) -j 2 > $(BUILD)/build.log 2>&1 \
-	  || { grep -m5 '%Error' $(BUILD)/build.log; false; }
+	  || { grep -m8 -E '%Error|error:|Killed|No space left' $(BUILD)/build.log; false; }
 	cd $(ROOT) && $(BUILD)/obj/$(TOP) +verilator+seed+$(SEED) > $(BUILD)/verilator.log 2>&1 || true
 	grep -E '^[0-9]+ passed, [0-9]+ failed' $(BUILD)/verilator.log
 	grep -qx 'BENCH PASS' $(BUILD)/verilator.log
