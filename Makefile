@@ -146,10 +146,25 @@ $(BUILD)/%/cts.def: $(BUILD)/%/stamps/cts
 	$(call write_def,$(call results,$*)/4_cts.odb,$@)
 
 $(BUILD)/%/stamps/route: FORCE $(BUILD)/%/cts.def
-	@$(call stamp,$(call results,$*)/4_cts.odb flow/$*.mk flow/common.mk flow/hooks/pre_global_route.tcl flow/hooks/pre_fillcell.tcl tools/hold_repair.tcl tools/routed_repair.tcl,$(GRADE))
+	@$(call stamp,$(call results,$*)/4_cts.odb flow/$*.mk flow/common.mk flow/hooks/pre_global_route.tcl flow/hooks/pre_fillcell.tcl tools/hold_repair.tcl tools/routed_repair.tcl $($*_ROUTE_INPUTS),$(GRADE))
+
+# Hold in shift mode by an ECO on the routed partition (flow/shift_hold_eco.tcl), which takes the place of the
+# routed database: make SHIFT_HOLD_ECO=1. It is not in the release flow: it mends the partition's one shift-mode
+# end under 10 ps, but the top laid out again on the changed partition views came out with a core_clk insertion
+# of 341.2 ps, over the 335 ps target (run record "The 1.25 GHz speed grade", trials K and L).
+SHIFT_HOLD_ECO :=
+SHIFT_HOLD_ECO_MARGIN := 10
+rbp_port_ROUTE_INPUTS := $(if $(SHIFT_HOLD_ECO),flow/shift_hold_eco.tcl constraints/rbp_port_shift.sdc)
+shift_hold_eco = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold_eco.tcl RUN_LOG_NAME_STEM=5_4_shift_hold_eco \
+	  ECO_INPUT=5_route ECO_STAGE=5_4_shift_hold SHIFT_SDC=$(CURDIR)/constraints/$(1)_shift.sdc \
+	  SHIFT_HOLD_ECO_MARGIN=$(SHIFT_HOLD_ECO_MARGIN) > $(BUILD)/$(1)/shift_hold_eco.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/shift_hold_eco.log; false; }; \
+	grep '^shift hold eco' $(BUILD)/$(1)/shift_hold_eco.log; \
+	cp $(call results,$(1))/5_4_shift_hold.odb $(call results,$(1))/5_route.odb
 
 $(BUILD)/%/routed.def: $(BUILD)/%/stamps/route
 	$(call orfs,$*) do-route
+	$(if $($*_ROUTE_INPUTS),$(call shift_hold_eco,$*))
 	$(call write_def,$(call results,$*)/5_route.odb,$@)
 
 $(BUILD)/%/final.def: $(BUILD)/%/routed.def
