@@ -64,6 +64,9 @@ export CTS_MAX_SLEW = 80
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_sink_slew 80 \
   -root_buf BUFx24_ASAP7_75t_SL -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL"
 
+# clock gates swapped to the SLVT cell before the tree (flow/hooks/pre_cts.tcl)
+export CLOCK_GATE_MASTER = ICGx1_ASAP7_75t_SL
+
 # Each rx clock runs 2 um from its pin to its partition's. The tree's root buffer, which cannot stand inside
 # the partition, took it 65 um east and back (141 ps), so it is taken out after the tree (flow/hooks/post_cts.tcl).
 export UNBUFFERED_CLOCKS = rx_clk0 rx_clk1 rx_clk2 rx_clk3

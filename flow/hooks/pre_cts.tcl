@@ -8,6 +8,26 @@ if {[info exists ::env(CTS_MAX_SLEW)]} {
   set_max_transition $::env(CTS_MAX_SLEW) -clock_path [all_clocks]
 }
 
+# Clock gates in the tree's own Vt: synthesis maps them to the RVT ICGx1, which was the slowest cell of the
+# top's gated branches (51 ps at the slow corner against 25 to 35 ps for each SLVT tree buffer), and the gated
+# branches set the tree's latest arrival, to which the builder pads the rest. Only the Vt changes, so the
+# footprint stays.
+if {[info exists ::env(CLOCK_GATE_MASTER)]} {
+  set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_MASTER)]
+  if {$gate_master == "NULL"} {
+    error "clock gates: no cell $::env(CLOCK_GATE_MASTER)"
+  }
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^ICGx1_ASAP7_75t_[A-Z]+$} $name] && $name != $::env(CLOCK_GATE_MASTER)} {
+      $inst swapMaster $gate_master
+      incr swapped
+    }
+  }
+  puts "clock gates: $swapped swapped to $::env(CLOCK_GATE_MASTER)"
+}
+
 # The top's own clock structure (flow/clock_structure.tcl)
 if {[info exists ::env(CLOCK_STRUCTURE_TCL)]} {
   source $::env(CLOCK_STRUCTURE_TCL)
