@@ -146,7 +146,7 @@ $(BUILD)/%/cts.def: $(BUILD)/%/stamps/cts
 	$(call write_def,$(call results,$*)/4_cts.odb,$@)
 
 $(BUILD)/%/stamps/route: FORCE $(BUILD)/%/cts.def
-	@$(call stamp,$(call results,$*)/4_cts.odb flow/$*.mk flow/common.mk flow/hooks/pre_global_route.tcl flow/hooks/pre_fillcell.tcl tools/hold_repair.tcl tools/routed_repair.tcl $($*_ROUTE_INPUTS),$(GRADE))
+	@$(call stamp,$(call results,$*)/4_cts.odb flow/$*.mk flow/common.mk flow/hooks/pre_global_route.tcl flow/hooks/pre_fillcell.tcl tools/hold_repair.tcl tools/routed_repair.tcl $($*_ROUTE_INPUTS),$(GRADE)$(if $($*_ROUTE_INPUTS), shift hold margin $(SHIFT_HOLD_ECO_MARGIN)))
 
 # Hold in shift mode by an ECO on the routed partition (flow/shift_hold_eco.tcl), which takes the place of the
 # routed database: make SHIFT_HOLD_ECO=1. It is not in the release flow: it mends the partition's one shift-mode
@@ -155,12 +155,20 @@ $(BUILD)/%/stamps/route: FORCE $(BUILD)/%/cts.def
 SHIFT_HOLD_ECO :=
 SHIFT_HOLD_ECO_MARGIN := 10
 rbp_port_ROUTE_INPUTS := $(if $(SHIFT_HOLD_ECO),flow/shift_hold_eco.tcl constraints/rbp_port_shift.sdc)
-shift_hold_eco = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold_eco.tcl RUN_LOG_NAME_STEM=5_4_shift_hold_eco \
+shift_hold_eco_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold_eco.tcl RUN_LOG_NAME_STEM=5_4_shift_hold_eco \
 	  ECO_INPUT=5_route ECO_STAGE=5_4_shift_hold SHIFT_SDC=$(CURDIR)/constraints/$(1)_shift.sdc \
-	  SHIFT_HOLD_ECO_MARGIN=$(SHIFT_HOLD_ECO_MARGIN) > $(BUILD)/$(1)/shift_hold_eco.log 2>&1 \
-	  || { tail -30 $(BUILD)/$(1)/shift_hold_eco.log; false; }; \
-	grep '^shift hold eco' $(BUILD)/$(1)/shift_hold_eco.log; \
+	  SHIFT_HOLD_ECO_MARGIN=$(SHIFT_HOLD_ECO_MARGIN) $(2) > $(BUILD)/$(1)/shift_hold_eco.log 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/shift_hold_eco.log; false; }
+shift_hold_eco = rm -f $(call results,$(1))/5_4_shift_hold.odb && $(call shift_hold_eco_run,$(1)) && \
+	grep '^shift hold eco' $(BUILD)/$(1)/shift_hold_eco.log && \
 	cp $(call results,$(1))/5_4_shift_hold.odb $(call results,$(1))/5_route.odb
+
+# The ECO's own check must fail on the routed partition before any repair: make shift-hold-check-bad
+.PHONY: shift-hold-check-bad
+shift-hold-check-bad:
+	! $(call shift_hold_eco_run,rbp_port,SHIFT_HOLD_ECO_CHECK_ONLY=1)
+	grep -m1 'ends under $(SHIFT_HOLD_ECO_MARGIN) ps' $(BUILD)/rbp_port/shift_hold_eco.log
+	@echo "shift-hold-check-bad: the check failed on the routed partition"
 
 $(BUILD)/%/routed.def: $(BUILD)/%/stamps/route
 	$(call orfs,$*) do-route

@@ -17,15 +17,29 @@ if {[info exists ::env(CLOCK_GATE_MASTER)]} {
   if {$gate_master == "NULL"} {
     error "clock gates: no cell $::env(CLOCK_GATE_MASTER)"
   }
+  set gates 0
   set swapped 0
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[regexp {^ICGx1_ASAP7_75t_[A-Z]+$} $name] && $name != $::env(CLOCK_GATE_MASTER)} {
-      $inst swapMaster $gate_master
-      incr swapped
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} {
+      continue
     }
+    incr gates
+    if {[$master getName] == [$gate_master getName]} {
+      continue
+    }
+    if {[$master getWidth] != [$gate_master getWidth] || [$master getHeight] != [$gate_master getHeight]} {
+      error "clock gates: [$inst getName] is a [$master getName], whose footprint differs from $::env(CLOCK_GATE_MASTER)"
+    }
+    if {![$inst swapMaster $gate_master]} {
+      error "clock gates: [$inst getName] could not take $::env(CLOCK_GATE_MASTER)"
+    }
+    incr swapped
   }
-  puts "clock gates: $swapped swapped to $::env(CLOCK_GATE_MASTER)"
+  if {$gates == 0} {
+    error "clock gates: none found"
+  }
+  puts "clock gates: $swapped of $gates swapped to $::env(CLOCK_GATE_MASTER)"
 }
 
 # The top's own clock structure (flow/clock_structure.tcl)
