@@ -462,3 +462,63 @@ B8, B10 and B11 hold for the trials only.
      - minor
      - Each mode's constraints take the core period from the configuration that reads them, make signoff runs all four configurations, and the hand-off holds both modes at both grades.
      - sign-off of rbp_port, rbp_top, rbp_port_1250 and rbp_top_1250; hand-off manifest
+
+Clock gates and shift-mode hold
+-------------------------------
+
+Two flow changes after the grade's closure were reviewed against the
+requirements, with the plan and the change: the top's 24 clock gates given the
+SLVT cell of the same footprint before the tree, which the release flow takes,
+and an ECO on the routed partition that repairs hold in shift mode, which it
+does not. The trials behind them are in the run record "The 1.25 GHz speed
+grade", section "Clock gates and the partition's shift-mode hold".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B13
+     - The open shift-mode end (``u_ingress.ready`` into ``u_ring.u_ready_sync.stage1``, +0.26 ps at the fast corner) ends on an unscanned synchroniser stage and cannot corrupt a shift, but the flow's extraction reads it 1.4 ps above sign-off, so a later run may fail sign-off on it. A hold-only false path with a shift simulation that forces unknowns into the synchroniser stages was proposed.
+     - serious
+     - Not taken in this release. The end meets hold in sign-off at every corner, and the partition keeps timing the rx-to-ring pair, which its chain link needs. The end stays listed among the open items, and ``make SHIFT_HOLD_ECO=1`` mends it where the top has room.
+     - sign-off timing of rbp_port and rbp_port_1250 in shift mode
+   * - B14
+     - The top's insertion moves more with unrelated changes than the gate swap moves it (331.8, 329.5, 341.2 and 335.7 ps in trials M, N, L and O), so the swap's gain is within the noise.
+     - serious
+     - Confirmed. M and N share one placed database (the same placed DEF), and on it the swap made the gated merge registers later (292.0 to 302.9 ps, raw at the slow corner) while the latest register moved from 306.0 to 302.9 ps, so the tree builder's balancing, not the gate, sets the result. The swap is kept for the trial's figures, the spread is in the run record, and each view set was rebuilt twice to the same DEF (M against the release, N after the hook's hardening).
+     - flat timing check, insertion item; run record trials K to O
+   * - B15
+     - The flat shift hold (+12.8 ps) is better than the partition's own shift end (+0.26 ps), which a flat check of the same constraints cannot be.
+     - serious
+     - The flat shift constraints leave every rx-to-ring pair out at the top, since the ring tree reaches a partition about 200 ps after its rx tree, and the partition's sign-off times that pair with both trees. The run record now names the mode, corner and pairs of each hold figure.
+     - flat timing check; sign-off timing of the partition in shift mode
+   * - B16
+     - A failed second ECO run could leave the previous run's database to be copied over the routed one, the stage passed with ends still under its margin or with routing violations, and its margin was not in the route stamp.
+     - serious where the ECO is on
+     - The stage deletes its old database first, chains its steps, stops on routing violations and on any end left under the margin, and its margin is stamped. ``make shift-hold-check-bad`` sees the check fail on the routed partition before repair.
+     - make shift-hold-check-bad
+   * - B17
+     - The ECO read the shift constraints on top of the functional ones, whose exceptions on pins stayed in force, and it checks neither functional timing nor the typical corner after the repair.
+     - minor while the ECO is off
+     - It now reads the shift constraints alone (the crossing still reads 1.64 ps). A partition sign-off in both modes at every corner stays the acceptance of any run with the ECO on.
+     - sign-off of rbp_port_1250 on a build with SHIFT_HOLD_ECO=1
+   * - B18
+     - Capture (``scan_en`` low, ``test_mode`` high) is timed in no mode, and a path from a ring or rx scan flop into a core_clk scan flop has no hold budget there.
+     - accepted with a condition
+     - The specification names functional and shift modes only. The integration notes now say that capture must pulse one clock domain at a time, or mask captures across domains.
+     - integration notes, section "Scan"
+   * - B19
+     - The gate swap matched only ICGx1 cells and checked neither footprint nor count, so a wider target or a gate of another size would pass unseen.
+     - minor
+     - The hook takes every ICG cell, stops on a cell of another footprint or on a block with none, and reports the count (24 of 24). It stopped with ``ICGx2_ASAP7_75t_SL`` as the target, and with the hardened hook the top's DEF is unchanged.
+     - the top's clock tree log; flat timing check
+   * - B20
+     - The SLVT share before and after the swap was not given, and the ECO's delay cells may be of any Vt.
+     - accepted with a condition
+     - The top's SLVT share fell from 9.39% to 8.95% in trial N (5.47% to 5.25% over all levels), since the repair took fewer SLVT cells. The ECO takes the same delay cells as the flow's own hold repair, and added one RVT ``HB1xp67``.
+     - own SLVT share check of each level

@@ -13,7 +13,7 @@ Every figure here names the run that made it. The tables included from
 ``make hold-report`` and ``make integration-tables`` write them again, and
 ``make signoff`` runs both, so a new layout refreshes them. The layouts behind
 this version are those of release 1.4, from its clean ``make signoff`` at
-a9733c9, closed with core_clk at 0.8 ns and judged at both speed grades
+5688ae0, closed with core_clk at 0.8 ns and judged at both speed grades
 (``runs/release_1_4.rst``). The block runs core_clk at 1.125 GHz or, in the
 faster grade, at 1.25 GHz, on the same layouts, and only the period differs
 between the grades' constraints. At 1.125 GHz these layouts passed the
@@ -251,6 +251,13 @@ opens every clock gate (the test enable of each ICG cell) and makes each
 domain's reset follow its pin. In functional mode ``test_mode`` and
 ``scan_en`` must be held low.
 
+Capture (``scan_en`` low, ``test_mode`` high) is not a timed mode of the
+block, since the specification names functional and shift modes only. The
+core, rx and ring trees are not balanced against each other, so a path from
+a ring or rx scan flop into a core_clk scan flop has no hold budget in
+capture. The test program must pulse one clock domain at a time in capture,
+or mask the captures that cross domains.
+
 The scan flops give only an inverted output (``SDFHx1``), so a chain may invert
 its data. The chip's pattern generator must take each chain's length and
 polarity from the final netlist, as in this table:
@@ -364,7 +371,7 @@ writes from the final layouts.
 Open items
 ----------
 
-In release 1.4 (``make signoff`` at a9733c9) both levels passed the sign-off
+In release 1.4 (``make signoff`` at 5688ae0) both levels passed the sign-off
 command at 1.125 GHz, and both runs at 1.25 GHz were open for the locked
 testbench's ``rx_reset`` run, which can't find its clock phase at 0.8 ns, and
 for the coverage and mutant draws that it stops. These items stay open beside
@@ -387,12 +394,12 @@ it:
      - none stated
      - ``doc/design_review.rst``, rows P3 to P5
    * - cell count
-     - 126,233 routed (top 65,461, partition 15,193)
+     - 126,365 routed (top 65,593, partition 15,193)
      - about 109,000 in the requirements, and 62,000 at the top and 15,000 a partition for the recovery pass;
        the locked ceilings are met
      - release 1.4 sign-off, ``make cell-growth``
    * - the top's standard-cell area
-     - 11,257.3 um2
+     - 11,288.4 um2
      - 11,000 um2 for the recovery pass
      - release 1.4 sign-off (``cell_area_um2``)
    * - the partition's hold in shift mode, rx-side ``u_ingress.ready`` into the ring's ready synchroniser
@@ -400,7 +407,7 @@ it:
      - at least 0
      - release 1.4 sign-off of ``rbp_port``
    * - SRAM clocks
-     - not gated; the block draws 127.24 mW at 1.25 GHz and 118.68 mW at 1.125 GHz
+     - not gated; the block draws 126.82 mW at 1.25 GHz and 118.30 mW at 1.125 GHz
      - gated where the top's insertion leaves room (at most 335 ps at 1.25 GHz)
      - run record "The 1.25 GHz speed grade"
 

@@ -18,7 +18,7 @@ have core_clk at 1.125 GHz (888.8 ps). Release 1.4 closes the same outlines at
      - verdict
      - run record
    * - 1.4
-     - a9733c9
+     - 5688ae0
      - 1.125 GHz and 1.25 GHz (0.8 ns)
      - ``SIGNOFF PASS`` on ``rbp_port`` (27 checks) and ``rbp_top`` (28 checks) at 1.125 GHz; ``SIGNOFF OPEN`` on ``rbp_port_1250`` and ``rbp_top_1250`` for a fault of the locked testbench
      - "Release 1.4: both levels closed at 0.8 ns, from a clean checkout"
@@ -50,23 +50,25 @@ Release 1.4
 Release 1.4 lays out both levels once, closed with core_clk at 0.8 ns, and
 signs the same layouts off at both speed grades: ``rbp_port`` and ``rbp_top``
 at 1.125 GHz, ``rbp_port_1250`` and ``rbp_top_1250`` at 1.25 GHz. ``make signoff
-SIGNOFF_FLAGS=--record`` from a clean checkout of a9733c9, with an empty build
+SIGNOFF_FLAGS=--record`` from a clean checkout of 5688ae0, with an empty build
 folder, ran the four sign-off runs two at a time beside every own check in
-2 hours 25 minutes. At 1.125 GHz it gave ``SIGNOFF PASS`` on ``rbp_port`` (27 checks) and ``rbp_top`` (28 checks). At 1.25 GHz both runs end
+2 hours 46 minutes. At 1.125 GHz it gave ``SIGNOFF PASS`` on ``rbp_port`` (27 checks) and ``rbp_top`` (28 checks). At 1.25 GHz both runs end
 ``SIGNOFF OPEN``: every check of the layouts passed, and the open items are one
 fault of the locked testbench, whose ``rx_reset`` run can't find its clock
 phase at 0.8 ns, and the coverage and mutant draws that this fault stops. The
 1.25 GHz grade is therefore not signed off, and release 1.3 stays the
 signed-off release at 1.125 GHz. The run record is "Release 1.4: both levels
 closed at 0.8 ns, from a clean checkout", and the trials before it are in "The
-1.25 GHz speed grade". CI passed 24 of 24 steps in 17 minutes 2 seconds at
-80a7bbe, the commit that recorded the release.
+1.25 GHz speed grade".
 
 The constraints take the core period from the configuration that reads them,
 so each grade's runs and hand-off SDC differ only in it. Every path class met
 at 0.8 ns without an RTL change. The SRAM clocks stay ungated, because no
 clock structure tried kept the top's insertion under its 335 ps target with
-them. The targets that differ between the grades:
+them, and the top's clock gates take the SLVT cell of their footprint before
+the tree. The release was first recorded at a9733c9 with RVT clock gates
+(flat insertion 331.8 ps, flat setup +12.0 ps, block power 127.24 mW), and
+that record did not land. The targets that differ between the grades:
 
 .. list-table::
    :header-rows: 1
@@ -78,11 +80,11 @@ them. The targets that differ between the grades:
    * - flat timing, setup
      - slack at least 0 at 888.8 ps
      - slack at least 0 at 0.8 ns
-     - +12.0 ps
+     - +22.2 ps
    * - block power (``power_mw`` of the top)
      - at most 154 mW
      - at most 131.4 mW
-     - 127.24 mW
+     - 126.82 mW
    * - partition, ``power_mw``
      - not above release 1.2's (20.74 mW)
      - at most 11.43 mW
@@ -90,7 +92,7 @@ them. The targets that differ between the grades:
    * - core_clk insertion delay at the top's flops
      - 350 ps
      - at most 335 ps (limit 350)
-     - 331.8 ps
+     - 329.5 ps
 
 Release 1.3
 -----------

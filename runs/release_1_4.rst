@@ -3,15 +3,25 @@ Release 1.4: both levels closed at 0.8 ns, from a clean checkout
 
 Release 1.4 lays out both levels once, closed with core_clk at 0.8 ns, and
 judges the same layouts at both speed grades (``runs/speed_grade.rst``). Its
-figures come from one ``make signoff SIGNOFF_FLAGS=--record`` at a9733c9, in a
-clean checkout with an empty build folder, which ran through in 2 hours 25 minutes and
-ended with exit status 0. It synthesized and laid out both levels, wrote
+figures come from one ``make signoff SIGNOFF_FLAGS=--record`` at 5688ae0, in a
+clean checkout with an empty build folder, which ran through in 2 hours 46 minutes and
+ended with exit status 0, using at most 35 GB of memory. It synthesized and laid out both levels, wrote
 their hand-off views with the constraints of both modes at both grades, ran
 the sign-off command on ``rbp_port`` and ``rbp_top`` (1.125 GHz) beside
 ``rbp_port_1250`` and ``rbp_top_1250`` (1.25 GHz), and ran every own check
 beside them. The final DEFs have the SHA-256 prefixes d8a98139 (partition) and
-88632273 (top), the same as trial ``trial800``'s, from whose DEFs the routed
-pictures were drawn.
+808f94ab (top). The partition's is that of the first record of this release
+at a9733c9 (below), and the top's that of trial N, which differs from it by
+the SLVT clock gates. The routed picture of the top was drawn from this run's
+DEF.
+
+The release was first recorded at a9733c9, whose run gave the same verdicts
+on the same partition and a top with RVT clock gates (flat insertion 331.8 ps,
+flat setup +12.0 ps, block power 127.24 mW at 1.25 GHz and 118.68 mW at
+1.125 GHz). That record did not land, since CI then failed on a full disk. The
+run at 5688ae0 replaces it, and the trials between the two are in the run
+record "The 1.25 GHz speed grade", section "Clock gates and the partition's
+shift-mode hold".
 
 Verdicts
 --------
@@ -32,8 +42,7 @@ Verdicts
   512.00). The routed cell targets of both levels are open (``cell_growth``,
   listed in ``signoff/pending``).
 
-CI at 80a7bbe, the release record's first commit, in a fresh clone with an
-empty home folder: 24 of 24 steps in 17 minutes 2 seconds.
+CI ran in a fresh clone with an empty home folder on the commit that recorded this run.
 
 The runs at 1.25 GHz are open, not failed, and every open item is the one
 fault of the locked testbench: its ``rx_reset`` run can't find the clock
@@ -58,18 +67,18 @@ Figures
    * - power (``power_mw``), typical corner, workload activity
      - 10.28 mW
      - 10.99 mW
-     - 118.68 mW
-     - 127.24 mW
+     - 118.30 mW
+     - 126.82 mW
    * - worst setup and hold slack over modes and corners
      - +53.4 ps and +0.3 ps
      - +9.0 ps and +0.3 ps
-     - +106.1 ps and +12.2 ps
-     - +17.3 ps and +12.2 ps
+     - +119.7 ps and +10.8 ps
+     - +30.9 ps and +10.8 ps
    * - static IR drop, VDD and VSS
      - 0.16% and 0.17%
      - 0.18% and 0.18%
-     - 1.07% and 1.47%
-     - 1.15% (VDD) and 1.59% (VSS)
+     - 1.06% and 1.46%
+     - 1.15% (VDD) and 1.58% (VSS)
    * - line and branch coverage
      - 98.7% and 98.2%
      - not measured
@@ -91,33 +100,36 @@ The grades share these figures of the layouts:
      - top
    * - routed cells (``make cell-growth``)
      - 15,193
-     - 65,461
+     - 65,593
    * - standard-cell area (``cell_area_um2``)
      - 2,436.1 um2
-     - 11,257.3 um2
+     - 11,288.4 um2
    * - flat timing at 0.8 ns (own check)
      -
-     - setup +12.0 ps at the slow corner; hold +12.8 ps (functional) and +6.7 ps (shift) at the fast corner
+     - setup +22.2 ps at the slow corner; hold +12.8 ps in both modes at the fast corner, with the rx-to-ring pairs
+       left out in shift mode (the partition's sign-off times them)
    * - core_clk insertion and skew (own check, slow corner)
-     - 309.3 to 311.3 ps at the partitions' flops, 7.5 ps within each
-     - 331.8 ps at the top's latest flop, 39.4 ps across both levels
+     - 313.2 to 316.4 ps at the partitions' flops, 7.5 ps within each
+     - 329.5 ps at the top's latest flop, 33.0 ps across both levels
    * - port registers' clock window (sign-off, slow corner)
-     - 3.4 ps from the mean, at most 40 ps at 0.8 ns
-     - 23.5 ps from the mean, at most 40 ps at 0.8 ns
+     - 3.9 ps from the mean, at most 40 ps at 0.8 ns
+     - 19.3 ps from the mean, at most 40 ps at 0.8 ns
    * - hold buffers' share of cell area, SLVT share of cells
      - 2.29%, 1.25%
-     - 0.25%, 9.39% (5.47% over all levels)
+     - 0.23%, 8.95% (5.25% over all levels)
 
-At 1.125 GHz the block's power is 118.68 mW, 0.38 mW over release 1.3's
-118.30 mW on the same workload (target 154 mW). The 0.8 ns closure took more
-SLVT cells at the top (9.39% of its cells against 4.59%), which is the likely
-cause, although the power was not broken down by cell to show it.
+At 1.125 GHz the block's power is 118.30 mW, as in release 1.3 on the same
+workload (target 154 mW). The first record at a9733c9 read 118.68 mW, with
+more SLVT cells at the top (9.39% of its cells against 8.95% here).
 
 The partition's worst hold, +0.26 ps, is in shift mode at the fast corner,
 from ``u_ingress.ready`` into the first stage of the ring's ready synchroniser.
 The flow repairs hold in functional mode, where that crossing has no hold
 check, so the margin there comes from the rx and ring trees alone. It was
-+11.4 ps in release 1.3, and it is listed among the open items.
++11.4 ps in release 1.3, and it is listed among the open items. An ECO stage
+mends it (``make SHIFT_HOLD_ECO=1``), but the top laid out again on the
+partition's changed views missed its insertion target (341.2 and 335.7 ps in
+trials L and O), so the release leaves it off.
 
 Not run or not judged
 ---------------------

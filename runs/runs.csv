@@ -80,5 +80,14 @@ sg-F,rbp_top,ce9b0f2+SRAM gates,final; A with a skew limit of 60 ps; flat insert
 sg-H,rbp_top,ce9b0f2+SRAM gates,final; A with tree buffers of BUFx8 and up; flat insertion 338.4 ps,64634,+0.0139,0.000,+0.0026,2,not checked,11229,speed_grade.rst
 sg-I,rbp_top,ce9b0f2,final; trial800 with tree buffers of BUFx8 and up; flat insertion 334.2 ps,65274,+0.0160,0.000,-0.0029,1,not checked,11255,speed_grade.rst
 sg-J,rbp_top,ce9b0f2+data SRAM gates,final; only the eight staging data macros gated; H's tree buffers; flat insertion 349.5 ps,65205,+0.0125,0.000,-0.0010,1,not checked,11242,speed_grade.rst
-rel-1.4,rbp_port,a9733c9,final; release 1.4 sign-off at 0.8 ns (rbp_port_1250),15193,+0.0090,0.000,+0.0003,2,clean,2436,release_1_4.rst
-rel-1.4,rbp_top,a9733c9,final; release 1.4 sign-off at 0.8 ns (rbp_top_1250); flat insertion 331.8 ps,65461,+0.0173,0.000,+0.0122,1,clean,11257,release_1_4.rst
+rel-1.4-first,rbp_port,a9733c9,final; release 1.4 first recorded (did not land); sign-off at 0.8 ns (rbp_port_1250),15193,+0.0090,0.000,+0.0003,2,clean,2436,release_1_4.rst
+rel-1.4-first,rbp_top,a9733c9,final; release 1.4 first recorded (did not land); sign-off at 0.8 ns (rbp_top_1250); flat insertion 331.8 ps,65461,+0.0173,0.000,+0.0122,1,clean,11257,release_1_4.rst
+sg-K,rbp_port,a9733c9+shift hold after the tree,final; hold repaired in shift mode after the tree; shift hold +11.5 ps,not counted,+0.0079,0.000,+0.0069,not read,not checked,not read,speed_grade.rst
+sg-K,rbp_top,a9733c9+shift hold after the tree,final; K's partition; flat insertion 356.0 ps; clock slew 93.9 ps,not counted,+0.0174,0.000,+0.0090,not read,not checked,not read,speed_grade.rst
+sg-L,rbp_port,a3d88ce,final; release partition with the shift-mode hold ECO (SHIFT_HOLD_ECO=1); no end under 10 ps,15194,+0.0090,0.000,+0.0072,2,not checked,not read,speed_grade.rst
+sg-L,rbp_top,a3d88ce,final; L's partition; flat insertion 341.2 ps,not counted,+0.0150,0.000,+0.0049,not read,not checked,not read,speed_grade.rst
+sg-M,rbp_top,a3d88ce,final; ECO left off; both levels' DEFs equal release 1.4's; flat insertion 331.8 ps,65461,+0.0120,0.000,+0.0067,1,not checked,11257,speed_grade.rst
+sg-N,rbp_top,5688ae0,final; release partition; clock gates in SLVT; flat insertion 329.5 ps,65593,+0.0222,0.000,+0.0128,2,not checked,not read,speed_grade.rst
+sg-O,rbp_top,5688ae0,final; L's partition; clock gates in SLVT; flat insertion 335.7 ps,65442,+0.0164,0.000,+0.0072,2,not checked,not read,speed_grade.rst
+rel-1.4,rbp_port,5688ae0,final; release 1.4 sign-off at 0.8 ns (rbp_port_1250),15193,+0.0090,0.000,+0.0003,2,clean,2436,release_1_4.rst
+rel-1.4,rbp_top,5688ae0,final; release 1.4 sign-off at 0.8 ns (rbp_top_1250); flat insertion 329.5 ps,65593,+0.0309,0.000,+0.0108,2,clean,11288,release_1_4.rst

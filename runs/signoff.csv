@@ -29,34 +29,34 @@ rbp_port_1250,timed_endpoints,18208
 rbp_port_1250,wire_length_um,93358.3
 rbp_top,bench_pop_wait,14
 rbp_top,bench_rx_gbps,512
-rbp_top,cell_area_um2,11257.3
+rbp_top,cell_area_um2,11288.4
 rbp_top,core_area_um2,95853.4
 rbp_top,die_area_um2,98618
 rbp_top,excepted_endpoints,543
 rbp_top,exceptions,15
-rbp_top,hold_slack_ns,0.012171
+rbp_top,hold_slack_ns,0.010814
 rbp_top,max_delays_ns,6.8888
 rbp_top,period_ns,0.8888
-rbp_top,power_mw,118.678
-rbp_top,setup_slack_ns,0.106081
+rbp_top,power_mw,118.302
+rbp_top,setup_slack_ns,0.119712
 rbp_top,synth_cells,50828
 rbp_top,timed_endpoints,81070
-rbp_top,wire_length_um,1.57035e+06
+rbp_top,wire_length_um,1.57009e+06
 rbp_top_1250,bench_pop_wait,14
 rbp_top_1250,bench_rx_gbps,512
-rbp_top_1250,cell_area_um2,11257.3
+rbp_top_1250,cell_area_um2,11288.4
 rbp_top_1250,core_area_um2,95853.4
 rbp_top_1250,die_area_um2,98618
 rbp_top_1250,excepted_endpoints,543
 rbp_top_1250,exceptions,15
-rbp_top_1250,hold_slack_ns,0.012171
+rbp_top_1250,hold_slack_ns,0.010814
 rbp_top_1250,max_delays_ns,6.8
 rbp_top_1250,period_ns,0.8
-rbp_top_1250,power_mw,127.239
-rbp_top_1250,setup_slack_ns,0.017281
+rbp_top_1250,power_mw,126.823
+rbp_top_1250,setup_slack_ns,0.030912
 rbp_top_1250,synth_cells,50828
 rbp_top_1250,timed_endpoints,81070
-rbp_top_1250,wire_length_um,1.57035e+06
+rbp_top_1250,wire_length_um,1.57009e+06
 rbp_top_eco1,bench_pop_wait,14
 rbp_top_eco1,bench_rx_gbps,512
 rbp_top_eco1,cell_area_um2,11746

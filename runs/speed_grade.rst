@@ -285,15 +285,103 @@ No RTL change was needed for timing. Every path class met at global route,
 so no path report gave a reason to retime, and the pipeline in core cycles,
 the merge loop and the read-edge waits stay as they were.
 
+Clock gates and the partition's shift-mode hold
+-----------------------------------------------
+
+Release 1.4 was first recorded at a9733c9 with the partition's worst hold at
++0.26 ps, in shift mode at the fast corner, on the crossing from
+``u_ingress.ready`` (rx_clk) into ``u_ring.u_ready_sync.stage1`` (ring_clk).
+Shift times the rx and ring trees together because chain 1 passes from one
+to the other, and the flow repaired hold under the functional constraints
+only, where that crossing has no hold check. At the clock tree stage it read
+-5.9 ps in shift. Five trials followed, each read by the partition's sign-off
+timing at 0.8 ns and the flat timing check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - partition hold at the fast corner, func and shift (ps)
+     - flat insertion, slow corner (ps)
+     - flat setup at the slow corner, hold func and shift at the fast corner (ps)
+   * - release at a9733c9
+     - none
+     - +7.2, +0.26
+     - 331.8
+     - +12.0, +12.8, +6.7
+   * - K
+     - hold repaired in shift mode after the tree as well (the partition laid out again)
+     - +6.9, +11.5
+     - 356.0, and two clock pins at 93.9 ps of slew (limit 90)
+     - +17.4, +9.0, +9.0
+   * - L
+     - an ECO on the routed partition in shift mode (``flow/shift_hold_eco.tcl``), the top laid out again
+     - not read (the ECO left no end under 10 ps)
+     - 341.2
+     - +15.0, +12.8, +4.9
+   * - M
+     - the flow with the ECO left off
+     - the release's DEFs, bit for bit
+     - 331.8
+     - as the release
+   * - N
+     - the top's 24 clock gates in SLVT before the tree (``CLOCK_GATE_MASTER``), release partition
+     - +7.2, +0.26 (the same partition)
+     - 329.5
+     - +22.2, +12.8, +12.8
+   * - O
+     - L and N together
+     - as L
+     - 335.7
+     - +16.4, +7.2, +7.2
+
+The ECO of trial L found one end under 10 ps in the flow's extraction (the
+crossing at 1.64 ps), added one ``HB1xp67`` and routed two nets again, and
+left no end under 10 ps. The partition's timing views changed only in the
+second decimal of a few arcs and in the area, but the top laid out again on
+them moved its whole tree about 10 ps later (partition flops 278 to 286 ps
+in the release, 288 to 295 ps in L, raw arrivals at the slow corner). The
+top's insertion moves by 10 to 25 ps whenever its inputs change at all, which
+trials K and L show.
+
+The latest top registers in trials N and O sit behind clock gates, with the
+tree builder padding the ungated branches to them. The gate was the one RVT
+cell in those branches, at 51 ps against 25 to 35 ps for each SLVT tree
+buffer. Trial N gives the gates the SLVT cell of the same footprint:
+
+::
+
+  clkbuf_leaf_4_core_clk/Y (BUFx8_ASAP7_75t_SL)                   979.22
+  u_staging.g_bank[0].u_bank.u_merge_icg.u_cell/GCLK (ICGx1_ASAP7_75t_SL)  1003.37
+  clkbuf_0__023619_/Y (BUFx24_ASAP7_75t_SL)                      1029.46
+  clkbuf_2_2__f__023619_/Y (BUFx12f_ASAP7_75t_SL)                1059.32
+  clkbuf_leaf_12__023619_/Y (BUFx4_ASAP7_75t_SL)                 1106.57
+  u_staging.g_bank[0].u_bank.merge_register[268]$_DFFE_PP_/CLK   1109.42
+
+(trial O, capture side at the slow corner). Trials M and N share one placed
+database (the same placed DEF), so they compare the tree alone. There the
+swap did not make the gated branches earlier. The gated merge registers came
+out later (292.0 to 302.9 ps raw at the slow corner) and the new-tail
+registers earlier (305.8 to 298.1 ps), as the tree builder balanced the tree
+anew, and the latest register moved from 306.0 to 302.9 ps. The gain of
+2.3 ps is within the 10 to 25 ps that the tree moves with any change, so the
+swap is kept for trial N's figures rather than for a shown cause. The flat
+shift hold leaves the rx-to-ring pairs out at the top (the partition's own
+sign-off times them), which is why it reads above the partition's shift end.
+The SLVT gates are in the release flow. The ECO is not, since with it the top missed the 335 ps target in both
+L and O, and the crossing's +0.26 ps stays listed as open. ``make
+SHIFT_HOLD_ECO=1`` runs it.
+
 Release 1.4
 -----------
 
-The release run at a9733c9 reproduced trial ``trial800`` bit for bit (the same
-final DEFs) and gave ``SIGNOFF PASS`` on ``rbp_port`` and ``rbp_top`` at
-1.125 GHz and ``SIGNOFF OPEN`` on ``rbp_port_1250`` and ``rbp_top_1250``, open
-only for the testbench's fault and what it stops (run record "Release 1.4:
-both levels closed at 0.8 ns, from a clean checkout"). Against the targets of
-the grade:
+The release run at 5688ae0 reproduced trial N bit for bit (the same final
+DEFs, the partition also the same as the first record's at a9733c9) and gave
+``SIGNOFF PASS`` on ``rbp_port`` and ``rbp_top`` at 1.125 GHz and ``SIGNOFF
+OPEN`` on ``rbp_port_1250`` and ``rbp_top_1250``, open only for the
+testbench's fault and what it stops (run record "Release 1.4: both levels
+closed at 0.8 ns, from a clean checkout"). Against the targets of the grade:
 
 .. list-table::
    :header-rows: 1
@@ -303,19 +391,19 @@ the grade:
      - release 1.4
    * - flat setup at 0.8 ns, slow corner
      - at least 0
-     - +12.0 ps
+     - +22.2 ps
    * - flat hold, both modes, every corner
      - at least 0
-     - +12.8 ps (functional), +6.7 ps (shift), at the fast corner
+     - +12.8 ps in both modes at the fast corner (rx-to-ring pairs left out in shift)
    * - core_clk insertion at the top's flops
      - at most 335 ps
-     - 331.8 ps
+     - 329.5 ps
    * - core_clk insertion at the partitions' flops
      - at most 600 ps
-     - 309.3 to 311.3 ps
+     - 313.2 to 316.4 ps
    * - skew within a domain, across levels
      - 80 ps, 100 ps
-     - 39.4 ps at the top and across levels, 7.5 ps in each partition
+     - 33.0 ps at the top and across levels, 7.5 ps in each partition
    * - workload at 0.8 ns, 48 seeds
      - at least 511.5 Gb/s
      - 511.94 to 512.10 Gb/s
@@ -324,23 +412,24 @@ the grade:
      - 14, and the pop flood unit test passed
    * - block power at 1.25 GHz
      - at most 131.4 mW
-     - 127.24 mW
+     - 126.82 mW
    * - partition power at 1.25 GHz
      - at most 11.43 mW
      - 10.99 mW
    * - hold buffers' share of cell area
      - under 8% a partition, 10% at the top
-     - 2.29%, 0.25%
+     - 2.29%, 0.23%
    * - SLVT share of cells
      - at most 28%
-     - 1.25% in the partition, 9.39% at the top, 5.47% over all levels
+     - 1.25% in the partition, 8.95% at the top, 5.25% over all levels
    * - static IR drop at 1.25 GHz
      - 1% in the partition, 2% at the top
-     - 0.18% and 0.18%, 1.15% and 1.59%
+     - 0.18% and 0.18%, 1.15% and 1.58%
    * - sign-off
      - SIGNOFF PASS on all four configurations
      - PASS at 1.125 GHz, OPEN at 1.25 GHz (testbench fault)
 
 Only the sign-off target is missed, and only for the locked testbench's fault.
-The SRAM clocks stay ungated and the top's insertion keeps 3.2 ps under its
-target, which the trials showed can move by about 10 ps with small changes.
+The SRAM clocks stay ungated. The top's insertion keeps 5.5 ps under its
+target, and trials K, L and O showed it moving by 10 to 25 ps whenever the
+top's inputs change.
