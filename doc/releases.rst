@@ -59,7 +59,8 @@ phase at 0.8 ns, and the coverage and mutant draws that this fault stops. The
 1.25 GHz grade is therefore not signed off, and release 1.3 stays the
 signed-off release at 1.125 GHz. The run record is "Release 1.4: both levels
 closed at 0.8 ns, from a clean checkout", and the trials before it are in "The
-1.25 GHz speed grade".
+1.25 GHz speed grade". CI passed 24 of 24 steps in 18 minutes 13 seconds at
+c3f8d21, the commit that recorded the release.
 
 The constraints take the core period from the configuration that reads them,
 so each grade's runs and hand-off SDC differ only in it. Every path class met
