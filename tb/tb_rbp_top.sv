@@ -433,15 +433,22 @@ module tb_rbp_top;
 
   // resets
 
-  // An rx edge after which, three rx edges on, a core_clk edge follows within 20 to 150 ps
+  // An rx edge after which, three rx edges on, a core_clk edge follows within 20 to 150 ps. Where the two periods
+  // leave no phase in that window (at 0.8 ns against 1.0 ns the phase takes four values 200 ps apart), the first
+  // pass finds the closest phase from 20 ps on, and the second waits for it.
   task automatic wait_quick_phase(int p);
-    for (int i = 0; i < 100; i++) begin
+    longint closest = -1;
+    for (int i = 0; i < 200; i++) begin
       longint third;
       longint core_next;
+      longint gap;
       rx_edge(p);
       third = rx_rise_fs(p) + 3 * rx_period_fs(p);
       core_next = u_core_clock.rise_fs + ((third - u_core_clock.rise_fs) / u_core_clock.period_fs + 1) * u_core_clock.period_fs;
-      if (core_next - third >= 20_000 && core_next - third <= 150_000) return;
+      gap = core_next - third;
+      if (gap >= 20_000 && gap <= 150_000) return;
+      if (i >= 100 && gap >= 20_000 && gap <= closest + 20_000) return;
+      if (i < 100 && gap >= 20_000 && (closest < 0 || gap < closest)) closest = gap;
     end
     fail($sformatf("bench: no rx edge of port %0d found with the core edge close behind", p));
   endtask
