@@ -9,6 +9,10 @@ package rbp_pkg;
   localparam int BASE_BITS = 34;
   localparam int LENGTH_BITS = 16;
 
+  // Grants are numbered in allocation order for the egress's checks in
+  // simulation; synthesis reads none of that logic.
+  localparam int MESSAGE_SERIAL_BITS = 32;
+
   // flits and lines
   localparam int FLIT_BITS = 128;
   localparam int FLIT_BYTES = FLIT_BITS / 8;

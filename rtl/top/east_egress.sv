@@ -24,6 +24,10 @@ module east_egress
   input  logic [QUEUE_BITS-1:0]               tail_reserve_queue,
   input  logic [POINTER_BITS-1:0]             tail_reserve_pointer,
   input  logic [3:0]                          holder_load,
+`ifndef SYNTHESIS
+  input  logic [2:0][MESSAGE_SERIAL_BITS-1:0] line_reserve_serial,
+  input  logic [MESSAGE_SERIAL_BITS-1:0]      tail_reserve_serial,
+`endif
 
   // line records, after the top's input registers
   input  logic [3:0][LINE_BITS-1:0]           line_data,
@@ -271,7 +275,43 @@ module east_egress
 
   // Every line of a message leaves on mesh_wr no later than the cycle of its
   // tail update: when the tail leaves, no line of that queue lying wholly
-  // before the tail pointer may still be booked.
+  // before the tail pointer may still be booked. Only lines booked by this
+  // message or an earlier one are judged, since after a reset of the queue's
+  // pointers a later message's lines lie at pointers that alias this one's.
+`ifndef SYNTHESIS
+  logic [DEPTH-1:0][MESSAGE_SERIAL_BITS-1:0] line_serials;
+  logic [DEPTH-1:0][MESSAGE_SERIAL_BITS-1:0] tail_serials;
+  logic [MESSAGE_SERIAL_BITS-1:0]            send_serial;
+  logic [MESSAGE_SERIAL_BITS-1:0]            mesh_tail_serial;
+  logic [MESSAGE_SERIAL_BITS-1:0]            post_serial;
+
+  assign post_serial = tail_serials[now + POST_AHEAD];
+
+  always_ff @(posedge clk) begin
+    send_serial <= line_serials[now + SEND_AHEAD];
+    if (post.valid) begin
+      mesh_tail_serial <= post_serial;
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (line_reserve_valid[i]) begin
+        line_serials[now + LINE_AHEAD + 4'(i)] <= line_reserve_serial[i];
+      end
+    end
+    if (tail_reserve_valid) begin
+      tail_serials[now + TAIL_AHEAD] <= tail_reserve_serial;
+    end
+  end
+
+  function automatic logic booked_by_earlier(
+    input logic [MESSAGE_SERIAL_BITS-1:0] line_serial,
+    input logic [MESSAGE_SERIAL_BITS-1:0] tail_serial
+  );
+    logic [MESSAGE_SERIAL_BITS-1:0] distance;
+
+    distance = tail_serial - line_serial;
+    return !distance[MESSAGE_SERIAL_BITS-1];
+  endfunction
+
   function automatic logic lies_before(
     input logic [LINE_POINTER_BITS-1:0] line,
     input logic [POINTER_BITS-1:0]      pointer
@@ -285,9 +325,11 @@ module east_egress
   logic line_after_tail;
 
   always_comb begin
-    line_after_tail = send.valid && (send.queue == mesh_tail_queue) && lies_before(send.line, mesh_tail_ptr);
+    line_after_tail = send.valid && (send.queue == mesh_tail_queue) && booked_by_earlier(send_serial, mesh_tail_serial)
+                      && lies_before(send.line, mesh_tail_ptr);
     for (int i = 0; i < DEPTH; i++) begin
-      if (lines[i].valid && (lines[i].queue == mesh_tail_queue) && lies_before(lines[i].line, mesh_tail_ptr)) begin
+      if (lines[i].valid && (lines[i].queue == mesh_tail_queue) && booked_by_earlier(line_serials[i], mesh_tail_serial)
+          && lies_before(lines[i].line, mesh_tail_ptr)) begin
         line_after_tail = 1'b1;
       end
     end
@@ -295,5 +337,6 @@ module east_egress
 
   assert property (@(posedge clk) disable iff (!rst_n)
     mesh_tail_valid |-> !line_after_tail);
+`endif
 
 endmodule

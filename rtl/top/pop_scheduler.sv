@@ -68,6 +68,10 @@ module pop_scheduler
   output logic [QUEUE_BITS-1:0]                tail_reserve_queue,
   output logic [POINTER_BITS-1:0]              tail_reserve_pointer,
   output logic [3:0]                           holder_load,
+`ifndef SYNTHESIS
+  output logic [2:0][MESSAGE_SERIAL_BITS-1:0]  line_reserve_serial,
+  output logic [MESSAGE_SERIAL_BITS-1:0]       tail_reserve_serial,
+`endif
   output logic [3:0]                           held_load
 );
 
@@ -814,6 +818,45 @@ module pop_scheduler
   end
 
   // checks
+
+`ifndef SYNTHESIS
+  // Allocation order of the message that makes each booking. Pointers of a
+  // queue alias across a reset of its pointers, so the egress tells the
+  // messages apart by this number.
+  logic [MESSAGE_SERIAL_BITS-1:0]            grant_serial;
+  logic [SLOTS-1:0][MESSAGE_SERIAL_BITS-1:0] slot_serial;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_serial <= '0;
+    end else if (grant_valid) begin
+      grant_serial <= grant_serial + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_valid) begin
+      slot_serial[grant_slot] <= grant_serial;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tail_reserve_serial <= '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (grant[p] && head_needs[p].last) begin
+        tail_reserve_serial <= slot_serial[head_slot[p]];
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      line_reserve_serial[i] <= '0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (grant[p] && ((head_needs[p].east_bank && fixed_offset[i]) || (head_needs[p].east_holder && holder_offset[p][i]))) begin
+          line_reserve_serial[i] <= slot_serial[head_slot[p]];
+        end
+      end
+    end
+  end
+`endif
 
   // A partition has at most two granted messages not fully popped.
   assert property (@(posedge clk) disable iff (!rst_n)

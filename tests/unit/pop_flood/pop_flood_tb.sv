@@ -71,7 +71,9 @@ module pop_flood_tb;
     .tail_reserve_queue      (),
     .tail_reserve_pointer    (),
     .holder_load             (),
-    .held_load               ()
+    .held_load               (),
+    .line_reserve_serial     (),
+    .tail_reserve_serial     ()
   );
 
   // The mesh offers a snoop of a bank-0 queue in every cycle.

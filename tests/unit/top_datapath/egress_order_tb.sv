@@ -34,6 +34,8 @@ module egress_order_tb
     .tail_reserve_queue   (tail_reserve_queue),
     .tail_reserve_pointer (tail_reserve_pointer),
     .holder_load          (4'b0000),
+    .line_reserve_serial  ('0),
+    .tail_reserve_serial  ('0),
     .line_data            ('0),
     .line_abort           ('0),
     .merge_line           ('0),

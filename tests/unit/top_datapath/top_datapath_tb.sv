@@ -82,6 +82,8 @@ module top_datapath_tb
   logic [POINTER_BITS-1:0]                tail_reserve_pointer;
   logic [3:0]                             holder_load;
   logic [3:0]                             held_load;
+  logic [2:0][MESSAGE_SERIAL_BITS-1:0]    line_reserve_serial;
+  logic [MESSAGE_SERIAL_BITS-1:0]         tail_reserve_serial;
   logic [BANKS-1:0][LINE_BITS-1:0]        merge_line;
   logic                                   snoop_request_valid;
   logic [QUEUE_BITS-1:0]                  snoop_request_queue;
@@ -142,7 +144,9 @@ module top_datapath_tb
     .tail_reserve_queue   (tail_reserve_queue),
     .tail_reserve_pointer (tail_reserve_pointer),
     .holder_load          (holder_load),
-    .held_load            (held_load)
+    .held_load            (held_load),
+    .line_reserve_serial  (line_reserve_serial),
+    .tail_reserve_serial  (tail_reserve_serial)
   );
 
   staging_cache #(.BANKS(BANKS)) u_staging (
@@ -219,6 +223,8 @@ module top_datapath_tb
     .tail_reserve_queue   (tail_reserve_queue),
     .tail_reserve_pointer (tail_reserve_pointer),
     .holder_load          (holder_load),
+    .line_reserve_serial  (line_reserve_serial),
+    .tail_reserve_serial  (tail_reserve_serial),
     .line_data            (line_data),
     .line_abort           (line_abort),
     .merge_line           (merge_line),
@@ -346,6 +352,8 @@ module top_datapath_tb
   int                bypass_merge_count;
   int                bypass_spill_count;
   int                total_pops;
+  int                reset_first_message;
+  int                reset_aliased_waits;
 
   function automatic void check(input bit condition, input string what);
     if (condition) begin
@@ -702,6 +710,17 @@ module top_datapath_tb
         foreach (expected_lines[t.queue][i]) begin
           check(expected_lines[t.queue][i].message != t.message,
                 $sformatf("queue %0d line %0d still waits at its tail update", t.queue, expected_lines[t.queue][i].line));
+        end
+
+        // a line of a message granted after a pointer reset waits behind it
+        if (t.message == reset_first_message) begin
+          foreach (expected_lines[t.queue][i]) begin
+            if (expected_lines[t.queue][i].message > t.message
+                && expected_lines[t.queue][i].line % LINE_SPAN < (t.pointer / LINE_BYTES) % LINE_SPAN) begin
+              reset_aliased_waits++;
+              break;
+            end
+          end
         end
 
         queue_outstanding[t.queue]--;
@@ -1182,6 +1201,51 @@ module top_datapath_tb
     end
   endtask
 
+  // Reset of a queue's pointers while a port has two messages in flight to
+  // it: the first granted at a tail in the queue's second half, the second
+  // after the reset at tail 0. The reset comes 0 to 20 cycles after the
+  // first message's fifth pop. With `others` set, the other ports send to
+  // the queue right after the reset too.
+  task automatic pointer_reset_case(input int queue, input int delay, input bit others);
+    int first;
+
+    queue_size[queue] = 8;
+    queue_tail[queue] = 'h2386;
+    first = messages.size();
+    reset_first_message = first;
+    request_grant(2, queue, 'h142, 1'b0);
+    while (messages.size() <= first || messages[first].popped < 5) begin
+      @(posedge clk);
+    end
+    wait_cycles(delay);
+    clear_requests.push_back(queue);
+    while (clear_requests.size() != 0) begin
+      @(posedge clk);
+    end
+    request_grant(2, queue, 300 + 12 * delay, 1'b0);
+    if (others) begin
+      request_grant(0, queue, 100 + 8 * delay, 1'b0);
+      request_grant(1, queue, 64, 1'b0);
+      request_grant(3, queue, 200, 1'b0);
+    end
+    wait_quiet();
+    check(messages[first].tail == 'h2386, "first message not granted at 0x2386");
+    check(messages[first + 1].tail == 0, $sformatf("second message granted at %h, not at 0", messages[first + 1].tail));
+  endtask
+
+  task automatic test_pointer_reset();
+    avail_percent  = 100;
+    header_percent = 0;
+    for (int delay = 0; delay <= 20; delay++) begin
+      pointer_reset_case(3 + 4 * delay, delay, 1'b0);
+    end
+    for (int delay = 0; delay <= 20; delay += 4) begin
+      pointer_reset_case(131 + 4 * delay, delay, 1'b1);
+    end
+    check(reset_aliased_waits > 0, "no tail update left while a line of a later message at an aliased pointer waited");
+    $display("tail updates that left with a later message's line booked below their pointer: %0d", reset_aliased_waits);
+  endtask
+
   task automatic test_random(input int messages_to_send);
     random_traffic = 1'b1;
     for (int i = 0; i < 6; i++) begin
@@ -1282,6 +1346,8 @@ module top_datapath_tb
     cycle            = 0;
     passed           = 0;
     total_pops       = 0;
+    reset_first_message = -1;
+    reset_aliased_waits = 0;
     failed           = 0;
     last_grant_cycle = -10;
     random_traffic   = 1'b0;
@@ -1347,6 +1413,9 @@ module top_datapath_tb
       end
       "refused": begin
         test_hold_refused();
+      end
+      "pointer_reset": begin
+        test_pointer_reset();
       end
       default: begin
         test_directed();
