@@ -84,15 +84,21 @@ setup() {
     python3 -m pytest --version
 }
 
-# The top's draw of mutants is the longest step, so it gets most of the threads.
+# The draws of mutants are the longest steps, so they get most of the threads.
 bench() {
     local level=$1 jobs=$2
     needs "signoff/$level.toml" || return 1
     signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j "$jobs" --out "build/ci/signoff_$level"
 }
 
-# The configurations of the 1.125 GHz grade judge the same layouts: here their lock and design checks run. A run
-# of the lock alone judges nothing where the locked limits are not beside the checkout, and fails.
+# The 1.25 GHz grade runs the same RTL with core_clk at 0.8 ns. The top's bench runs there too; coverage and
+# mutants are those of the 1.125 GHz runs, and the partition's bench is the top's bench again.
+bench_only() {
+    local level=$1 jobs=$2
+    needs "signoff/$level.toml" || return 1
+    signoff run "signoff/$level.toml" --only lock,design,bench -j "$jobs" --out "build/ci/signoff_$level"
+}
+
 lock_only() {
     local level=$1
     needs "signoff/$level.toml" || return 1
@@ -141,10 +147,11 @@ reset_unknowns() {
     make xcheck && make xcheck-bad
 }
 
-# The drop counters' carry after 65,535 drops, which the sign-off's list leaves out (tb/bench.mk)
-drop_counts() {
-    needs tb/bench.mk || return 1
-    make bench BENCH_TESTS=drop_counts
+# The drop counters' carry after 65,535 drops, which the sign-off's list leaves out (tb/bench.mk), and the snoop
+# flood under the wrapper that counts waits at the partitions' pins, on one build of the bench
+own_bench_runs() {
+    needs tb/bench.mk tb/tb_pop_pins.sv || return 1
+    make bench BENCH_TESTS="drop_counts snoop_flood" BENCH_DIR=build/ci/own_bench
 }
 
 buffer_resets() {
@@ -152,8 +159,6 @@ buffer_resets() {
     make -f tests/unit/buffer/Makefile
 }
 
-# The pop scheduler under a snoop flood: its unit test, and the bench's snoop flood run under the wrapper that
-# also counts the waits at the partitions' pins
 # The partition's and the top control's unit tests, with the response path's bad cases
 port_unit() {
     needs tests/unit/port/Makefile || return 1
@@ -176,9 +181,10 @@ pop_flood_unit() {
     make unit-pop-flood
 }
 
-snoop_flood() {
-    needs tb/tb_pop_pins.sv || return 1
-    make flood BENCH_DIR=build/ci/flood
+# Pointer resets with messages in flight, at two and four banks, with the bad copy of the egress check
+pointer_reset_unit() {
+    needs tests/unit/top_datapath/Makefile || return 1
+    make -f tests/unit/top_datapath/Makefile BUILD=build/ci/unit_top_datapath pointer-reset pointer-reset-bad
 }
 
 model_tests() {
@@ -192,16 +198,15 @@ own_check_cases() {
 
 step setup setup
 
-# sources: the lock of all four configurations, and the design, bench, coverage and mutants of both levels at
-# the 1.25 GHz grade, beside the flow
+# sources: the lock of all four configurations, the design, bench, coverage and mutants of both levels at
+# 1.125 GHz, and the design of both and the top's bench at 1.25 GHz, beside the flow
 step lock signoff lock
-step lock_rbp_port lock_only rbp_port
-step lock_rbp_top lock_only rbp_top
+step lock_rbp_port_1250 lock_only rbp_port_1250
 step grade_designs grade_designs
-begin bench_rbp_port_1250 bench rbp_port_1250 2
-begin bench_rbp_top_1250 bench rbp_top_1250 5
-begin drop_counts drop_counts
-begin snoop_flood snoop_flood
+begin bench_rbp_top bench rbp_top 6
+begin bench_rbp_port bench rbp_port 5
+begin bench_rbp_top_1250 bench_only rbp_top_1250 2
+begin own_bench_runs own_bench_runs
 
 # the partition through its clock tree, where the scan chains are stitched, its equivalence and both levels' constraints
 step flow_through_placement flow_through_placement
@@ -217,15 +222,16 @@ step pop_flood_unit pop_flood_unit
 step port_unit port_unit
 step top_control_unit top_control_unit
 step free_space_unit free_space_unit
+step pointer_reset_unit pointer_reset_unit
 
 # own checks and the reference model
 step model_tests model_tests
 step own_check_cases own_check_cases
 
-finish bench_rbp_port_1250
+finish bench_rbp_top
+finish bench_rbp_port
 finish bench_rbp_top_1250
-finish drop_counts
-finish snoop_flood
+finish own_bench_runs
 
 if [ $failed -gt 0 ]; then
     note "failed steps: ${failures[*]}"
