@@ -79,6 +79,8 @@ A message of ``length`` bytes for queue ``q`` is:
   Its bytes occupy pointers ``tail`` to ``tail + length - 1`` and the tail
   advances by ``length`` at the grant.
 
+A message to a disabled queue is a disabled drop whatever its length.
+
 Grants of one queue follow allocation order, whatever the port, and so do the
 queue's bytes and tail updates. Line writes may leave out of byte order (see
 "The mesh").
@@ -204,7 +206,7 @@ East edge, clocked by ``core_clk``.
    * - mesh_tail_abort
      - out
      - 1
-     - the message was cut by a link reset and completed with zeros
+     - the message's last pop was one of the zero-filled pops after a link reset (see "Resets")
    * - mesh_snp_rsp_valid
      - out
      - 1
@@ -236,7 +238,9 @@ message's full lines can leave before the line it shares with the message
 granted before it, so the mesh takes a line as valid only once a tail update
 covers it. The line address is
 ``base + (line pointer mod 2^size)``, with the base and size read at the
-message's grant. ``mesh_tail_*`` carries one tail update per granted message,
+message's grant. A line that two messages share is written with the base and
+size of the message that completes it. ``mesh_tail_*`` carries one tail update
+per granted message,
 in allocation order within a queue, with ``mesh_tail_ptr`` the byte pointer
 just past the message (start plus length, also for an aborted message). The
 mesh stop takes a line or tail update in every cycle and has no ready signal.
@@ -255,7 +259,8 @@ are both high. It carries the queue's new head as a line pointer, and a later
 release to a queue replaces an earlier one. A release taken in cycle T is seen
 by every allocator answer that leaves the top in cycle T + 4 or later.
 ``mesh_rel_ready`` is low while the four-entry release buffer is full, and
-during a core reset until the queue state has been cleared.
+during a core reset until the queue state has been cleared. The buffer applies
+at least one release every two cycles.
 
 South edge.
 
@@ -486,14 +491,20 @@ and sets the status:
      - no such register, or a read-only register written
 
 Each node passes a packet through an input and an output register, two
-``ring_clk`` cycles per node. A write that crosses into core_clk returns status
-1 once the crossing has taken it, and is ordered with the node's later
-accesses. At node 0, ``QSEL``, ``CTX_BASE_LO``, ``CTX_BASE_HI``, ``CTX_RD_*``,
-``STATUS`` and ``ID`` are on the ring side and always answer, also while the
-core side is in reset or clearing. ``CTX_CMD``, ``CTX_READ`` and counter reads
-need the crossing and answer status 2 while a crossing is in progress or the
-core side is in reset or clearing. A counter read holds its packet at the node
-until the value has crossed back, a few ring cycles, and then answers status 1
+``ring_clk`` cycles per node, so a packet takes ten ring cycles from
+``ring_in_*`` to ``ring_out_*``. Every packet but a read answered 1 leaves a
+node with the data it brought, except that a held counter read answered 2
+carries free data. At node 0, ``QSEL``, ``CTX_BASE_LO``, ``CTX_BASE_HI``,
+``CTX_RD_*``, ``STATUS`` and ``ID`` are on the ring side and always answer,
+also while the core side is in reset or clearing. ``CTX_CMD``, ``CTX_READ`` and
+counter reads need the crossing and answer status 2 while a crossing is in
+progress or the core side is in reset or clearing. Otherwise ``CTX_CMD`` and
+``CTX_READ`` pass node 0 without waiting and answer status 1 as they pass,
+before the core side has taken them, and each is ordered with the node's later
+accesses. A context command has acted, and a context read has filled the
+``CTX_RD_*`` registers, by the time its status 1 answer leaves ``ring_out_*``.
+A counter read holds its packet at the node until the value has crossed back,
+four ring cycles, so its pass takes 14 ring cycles, and then answers status 1
 with the value, or status 2 if the core side went into reset meanwhile. A
 partition node answers status 2 while its core side is in reset or
 ``alloc_enable`` is low, and until its first counter copy after a ring reset.
@@ -501,8 +512,7 @@ partition node answers status 2 while its core side is in reset or
 Registers
 ~~~~~~~~~
 
-Top (node 0). Queue registers are addressed by ``addr[11:8] = 0`` and
-``addr[7:0]`` the queue, or by a select register, as below.
+Top (node 0). The context registers act on the queue in ``QSEL``.
 
 .. list-table::
    :header-rows: 1
@@ -518,7 +528,7 @@ Top (node 0). Queue registers are addressed by ``addr[11:8] = 0`` and
    * - 0x004
      - QSEL
      - rw
-     - queue for the context registers, bits 7:0
+     - queue for the context registers, bits 7:0 (other bits read 0)
    * - 0x008
      - CTX_BASE_LO
      - rw
@@ -526,7 +536,7 @@ Top (node 0). Queue registers are addressed by ``addr[11:8] = 0`` and
    * - 0x00C
      - CTX_BASE_HI
      - rw
-     - bits 1:0 base line address bits 33:32, bits 11:8 size (staged)
+     - bits 1:0 base line address bits 33:32, bits 11:8 size (staged, other bits read 0)
    * - 0x010
      - CTX_CMD
      - w
@@ -558,15 +568,14 @@ Top (node 0). Queue registers are addressed by ``addr[11:8] = 0`` and
    * - 0x040 to 0x05C
      - counters
      - r
-     - grants, drops for a disabled queue, drops for length, tail updates, aborts, snoops, snoop hits, releases (32 bits, wrapping)
+     - grants, drops for a disabled queue, drops for length, tail updates, aborts, snoops, snoop hits, releases taken (each one, also one that replaces an earlier one in the buffer), 32 bits, wrapping
 
 ``CTX_CMD`` acts on the queue in ``QSEL`` and its bits take effect in this
 order: write base and size, then set enable, then clear enable, so bits 1 and
 2 together leave the queue disabled. A size above 12 is stored as 12, and a
 size of 0 makes every message but a zero-length one a length drop. Bit 3 sets
 tail and head to 0, discards the queue's waiting releases and clears its staged
-fill, ordered after every merge already reserved. ``CTX_CMD`` and ``CTX_READ``
-answer status 1 when the crossing takes them. ``CTX_READ`` clears
+fill, ordered after every merge already reserved. ``CTX_READ`` clears
 ``CTX_RD_HI`` bit 31, sets it when the data has arrived, and ignores the data
 written to it. Status 3 answers a write to ``ID``, ``STATUS``, ``CTX_RD_*`` or a
 counter, a read of ``CTX_CMD`` or ``CTX_READ``, and any other address,
@@ -596,7 +605,8 @@ Partition (nodes 1 to 4).
      - flits accepted, messages framed, messages dropped, messages aborted (32 bits, wrapping)
 
 "Messages framed" counts headers read. The flit counter resets with the rx
-side, the other three with the core side or while ``alloc_enable`` is low.
+side, the other three with the core side or while ``alloc_enable`` is low. A
+partition's counters and ``STATUS`` are copies at most six ring cycles old.
 
 Where requests meet
 -------------------
@@ -668,7 +678,9 @@ A zero-length message
   and posts its tail update with the pointer unchanged.
 
 A snoop against a merge or a new tail on the same line
-  A snoop sees the bank as of its read edge. It sees every merge, new tail and
+  A snoop taken in cycle s reads its bank at s + 13 or s + 14, the even edge
+  of the two, and sees the bank as of that edge. It sees every merge, new tail
+  and
   index update whose tail update left the east edge before the snoop was taken.
   Whether it sees one whose tail update is still to come is free. Either way
   the response is a state the line really had, bytes 0 to fill - 1 of a prefix
@@ -686,6 +698,12 @@ Snoops flooding a bank while merges wait
   right after its pop (the specification, section "Pop scheduler"). Release
   1.1 let one port take every free edge. ``mesh_snp_ready`` is low only for
   the spacing and while the core side is in reset or clearing.
+
+A message's last pop against other work
+  Before its last pop a message waits for its flits and for the last pops of
+  earlier messages of its queue, and it competes with other pops for read
+  edges and for east-edge and tail-update slots. Beyond the bounds given in
+  the specification, section "Pop scheduler", that wait is free.
 
 A reset of one domain alone in mid-message
   See "Resets" below.
@@ -707,14 +725,14 @@ reset is given in the specification, section "Resets".
      - east edge
      - ring
    * - ``rx_rst_nN``
-     - ``rxN_ready`` falls with the reset and rises when the buffer's handshake has finished, 8 to 15 rx cycles after the release (the low end when the handshake has finished inside a long reset). Then 64 credits come back. Headers not yet read are lost.
+     - ``rxN_ready`` falls with the reset and rises when the buffer's handshake has finished, at the 8th to 15th rising edge of ``rx_clkN`` after the release (the 8th or 9th where the handshake has finished inside the reset). Then 64 credits come back. Messages whose request the partition has not yet raised are lost: headers not yet read, and a header read while two granted messages of the port are unfinished.
      - go on
-     - Every granted message of port N, and a request of port N still waiting at the allocator once it is granted, completes with zero data after its last real byte and a tail update with ``mesh_tail_abort``. Other queues go on.
+     - Every granted message of port N, and a request of port N still waiting at the allocator once it is granted, completes with zero data after its last real byte. ``mesh_tail_abort`` is set when the message's last pop is one of the zero-filled pops that follow the reset (for a zero-length message, its one empty pop). A message whose pops were all made before then ends normally. Other queues go on.
      - answers as before, the rx counter restarts from 0
    * - ``core_rst_n``
      - ``rxN_ready`` falls with the reset on every link and rises when the queue state has been cleared and the handshake has finished. Then 64 credits come back.
      - as link N
-     - Every message in flight is lost with no tail update and every east valid output is low. ``mesh_snp_ready`` and ``mesh_rel_ready`` are low from the reset until all 256 queues are cleared (enable 0, tail 0, head 0, staged fill 0), 260 core cycles after the release. Software must set every queue up again.
+     - Every message in flight is lost with no tail update. The east valid outputs fall at the first core_clk edge after ``core_rst_n`` is asserted, and what they carry at that edge was sent before the reset. ``mesh_snp_ready`` and ``mesh_rel_ready`` are low from the reset until all 256 queues are cleared (enable 0, size 0, base 0, tail 0, head 0, staged fill 0), 260 core cycles after the release. Software must set every queue up again.
      - answers status 2 to anything that needs the core side until the clearing is done
    * - ``ring_rst_n``
      - not affected
