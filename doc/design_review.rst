@@ -164,9 +164,9 @@ serious, O5 and O6 minor.
      - fix
      - covered by
    * - O1
-     - A is 1,024 bytes on port 0, arriving over about 88 cycles, and B is 64 bytes on port 1, granted next from byte 8 of the shared line. B's pop 4 completes the line and is its last, so it waits for A's last pop, and port 1's link goes without credit for about 15 rx cycles. The rule does not remove the stall for a B of less than about 224 bytes behind a much longer A.
+     - A is 1,024 bytes on port 0, and B is 64 bytes on port 1, granted next from byte 8 of the shared line. A's last flit arrives 85 core cycles after B's. B's pop 4 completes the line and is its last, so it waits for A's last pop, and port 1's link goes without credit for 30 rx cycles. The rule does not remove the stall for any B whose last flit arrives more than 51 core cycles before A's, and a B whose pop that completes the shared line cannot be held waits from that pop on.
      - serious
-     - None in the design. The throughput budget now counts max(0, T_A - T_B - 72) core cycles per such message, and the stall stays open. The workload meets its figure with it: over 48 seeds the minimum is 511.71 Gb/s and the mean 511.98, none under 511.5.
+     - None in the design. The throughput budget counts max(0, T_A + 21 - T_B - 72) core cycles per such message, with B's completing flit in place of its last where that pop waits, and the stall stays open. The workload meets its figure with it: over 48 seeds the minimum is 511.71 Gb/s and the mean 511.98, none under 511.5.
      - +test=workload at seeds 1 to 48, with the scoreboard matching lines by line pointer
    * - O2
      - Four 512-bit held-line registers and their select push the top past a size limit of 51,000 cells.

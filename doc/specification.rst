@@ -333,9 +333,9 @@ may then go ahead of A as follows.
    * - B's last pop, or any other pop that needs a frame
      - waits until two cycles after the last pop of every message granted before B on the queue
 
-A plain new tail is a last pop that neither starts in A's first line nor
-completes L and carries at least one byte, so A started at L's start or in an
-earlier line, and A's record of L covers bytes 0 to a1 - 1 exactly. A held pop
+A plain new tail is a last pop that lies wholly in L and carries at least one
+byte, of an A that started at L's start or in an earlier line, so A's record of
+L covers bytes 0 to a1 - 1 exactly. A held pop
 needs no frame and no east slot. Its record is loaded into the port's
 held-line register at the end of pop cycle 7, and A's last pop becomes a
 completing write that joins it (see "Staging bank"). Because A's next pop must
@@ -504,9 +504,11 @@ scheduler's losses, which are:
 * the last pop of a message behind another port's message on the same queue
   waits until two cycles after that message's last pop, and so does its
   completing pop of the shared line when that pop cannot be held,
-* the link of that port loses max(0, T_A - T_B - 72) core cycles of credit
-  for such a message, where T_A and T_B are the core cycles until the last
-  flits of the earlier message and of the waiting one arrive.
+* the link of that port loses max(0, T_A + 21 - T_B - 72) core cycles of
+  credit for such a message, where T_A and T_B are the core cycles until the
+  last flits of the earlier message A and of the waiting one B arrive at their
+  pins, and 21 cycles is the fixed path from A's last flit through A's last
+  pop and B's last pop to the first credit back at B's link.
 
 For the workload the mean message is 544 bytes, 34.5 payload flits, so each
 port has 0.125 x 35.5 = 4.4 spare cycles per message. A message needs about two
@@ -516,25 +518,38 @@ loss is about 0.8 cycles per message for frames and well under one for east
 slots, far inside the 4.4 cycles.
 
 The wait behind another port's message can be long, because that message's
-last flit comes at its own link's rate, up to 64 payload flits later.
-Everything but the last pop has gone ahead by then, and the port pops its
-messages in order, so its later messages wait too and its buffer fills with
-what its link sends meanwhile. The buffer's 64 entries take 64 x 1.125 = 72
-core cycles of flits, so the link loses credit only when the wait outlasts
-that, which gives the loss term above. For example, A is 1,024 bytes on port
-0, arriving over about 88 cycles, and B is 64 bytes on port 1, granted next
-and starting at byte 8 of L. B's pops 1 to 3 go at once, but pop 4 completes
-L and is B's last, so it waits for A's last pop. Over those 88 cycles port 1's
-link sends about 78 flits into 63 free entries, and it goes without credit
-for about 15 rx cycles. The order rule therefore does not remove this stall
-for short later messages. It remains for any B of less than about 14 flits
-(224 bytes) behind an A whose arrival is still more than 72 cycles longer,
-about 17% of the workload's messages, whenever they meet. With four ports of
-at most two messages each and queues uniform over 256, a message finds
-another port's message to its queue still in flight only a few times in a
-hundred, so the expected loss per message stays far inside the 4.4 spare
-cycles, and the 48 seeds below confirm it. The stall itself stays open. It is
-counted in the budget, not removed.
+last flit comes at its own link's rate, up to 64 payload flits later. Where
+B's pop that completes L is held or is B's last, everything but B's last pop
+has gone ahead by then. The port pops its messages in order, so its later
+messages wait too and its buffer fills with what its link sends meanwhile.
+The buffer's 64 entries take 64 x 1.125 = 72 core cycles of flits, less the
+21 cycles of the fixed path, so the link loses credit once A's last flit comes
+more than 51 cycles after B's, which gives the loss term above. For example,
+A is 1,024 bytes on port 0 and B is 64 bytes on port 1, granted next and
+starting at byte 8 of L, and A's link stalls before A's last flit, which
+arrives 85 cycles after B's. B's pops 1 to 3 go at once, but pop 4 completes
+L and is B's last, so it waits for A's last pop, and port 1's link goes
+without credit for 30 rx cycles (85 + 21 - 72 = 34 core cycles).
+
+Where B's pop that completes L cannot be held and is not B's last, that pop
+waits for A's last pop and all of B's later pops wait behind it. This happens
+when A's last pop spills into L or merges into A's own first line, when A is
+empty, and when A's next pop is already its last as B's pop is decided. The
+link then loses max(0, T_A + 21 - T_C - 72) core cycles, with T_C the arrival
+of B's flit that completes L, one rx cycle more than with T_B for every flit
+of B after that one. Behind the A above, whose last pop spills into L, a B of 400,
+512 or 700 bytes from byte 8 of L goes 50 rx cycles without credit, where
+T_B would give 29, 22 and 10.
+
+The order rule therefore does not remove this stall. It remains for every B
+whose last flit, or whose completing flit where that pop waits, arrives more
+than 51 cycles before A's last flit. With four ports of at most two messages
+each and queues uniform over 256, a message finds another port's message to
+its queue still in flight only a few times in a hundred, so the expected loss
+per message stays far inside the 4.4 spare cycles, and the 48 seeds below
+confirm it. The stall itself stays open. It is counted in the budget, not
+removed. The credit losses above were measured with the locked testbench's
+models (run record "Document figures").
 
 Short messages are limited elsewhere. The shortest mean length that still runs
 at full rate follows from three limits, each per port at full rate, where a
@@ -549,18 +564,25 @@ message of F payload flits occupies 1.125 (F + 1) core cycles:
    * - grants: one every two cycles for four ports
      - 4 x 2 = 8
      - F + 1 >= 8 / 1.125 = 7.1, so 6.1 payload flits (98 bytes)
-   * - request round trip: one request outstanding per port, answered after 5 or 6 cycles, the next raised 5 cycles after the answer
-     - 10.5 on average
-     - F + 1 >= 10.5 / 1.125 = 9.3, so 8.3 payload flits (133 bytes)
-   * - read-port spare: about one lost cycle per message
-     - 0.125 (F + 1) >= 1
-     - F + 1 >= 8, so 7 payload flits (112 bytes)
+   * - request round trip: one request outstanding per port, and the next header read only after the answer
+     - at 128 bytes, 11 for a port alone and 11.5 for each of four ports that share the allocator
+     - F + 1 >= 11.5 / 1.125 = 10.2, so 9.2 payload flits (147 bytes)
+   * - read-port spare against the losses for frames and east slots
+     - 0.125 (F + 1) >= the loss, about one cycle per message at the workload's 20% load of the read edges, 1.7 at 160 bytes (65%)
+     - 12.5 payload flits (200 bytes), measured
 
-The request round trip binds first. The shortest mean message that runs at
-full rate is therefore about 133 bytes (8.3 payload flits). Below that a port
-cannot ask for slots fast enough, and the two-cycle grant rate would bind at 98
-bytes even with more requests in flight. The workload's 544 bytes is four
-times above this limit.
+The read-port spare binds first. A message needs about two frames whatever its
+length, so the load of the banks' read edges grows as messages get shorter, and
+the losses listed above grow with it faster than the spare shrinks. A four-bank
+build, which halves that load, gives 507.46 to 511.58 Gb/s at a mean of 160
+bytes and runs 176 bytes at full rate. The shortest mean message that runs at
+full rate is therefore about 200 bytes (12.5 payload flits). With lengths
+within 10 bytes of the mean, queues uniform over 256 and 16 seeds (run record
+"Document figures"), a mean of 200 bytes gives 511.94 to 512.13 Gb/s, 192 bytes
+508.61 to 512.06 (half the seeds under 511.5), 176 bytes 504.61 to 510.72 and
+160 bytes 489.66 to 496.93. Below 147 bytes a port also cannot ask for slots
+fast enough, and the two-cycle grant rate would bind at 98 bytes even with more
+requests in flight. The workload's 544 bytes is 2.7 times above this limit.
 
 Under the earlier rule a message's first pop waited for the last pop of the
 message before it on its queue. The sign-off bench run then gave 511.81 Gb/s,
@@ -595,14 +617,18 @@ same figures. The four-state all-ones start was set through the simulator's
 own start option, since the make target has none. The runs of the final
 netlists are those of the sign-off command.
 
-At the 1.25 GHz grade every bound above stays in core cycles, and the core
-has more room. The east edge writes 640 Gb/s, so it is busy 80% of the time at
+At the 1.25 GHz grade the bounds above stay in core cycles, and the core has
+more room. The east edge writes 640 Gb/s, so it is busy 80% of the time at
 full rate. Each read port has 1.25 core cycles for every flit, which leaves
-0.25 (F + 1) spare cycles per message (8.9 for the workload's mean message),
-and the buffer's 64 entries take 80 core cycles of flits. The grant and
-request limits give F + 1 >= 8 / 1.25 = 6.4 and F + 1 >= 10.5 / 1.25 = 8.4, so
-the shortest mean message at full rate is about 118 bytes (7.4 payload
-flits). The workload is held to the same 511.5 Gb/s there.
+0.25 (F + 1) spare cycles per message (8.9 for the workload's mean message).
+The buffer's 64 entries take 80 core cycles of flits and the fixed path of
+the credit loss is 22 core cycles, so a link loses credit once A's last flit
+comes more than 58 cycles after B's. The grant and request limits give
+F + 1 >= 8 / 1.25 = 6.4 and F + 1 >= 11.5 / 1.25 = 9.2 (131 bytes), and with
+the frame losses the shortest mean message at full rate is about 152 bytes
+(9.5 payload flits). Over 16 seeds a mean of 152 bytes gives 511.84 to
+512.10 Gb/s, 144 bytes 507.97 to 512.13 and 128 bytes 481.47 to 490.21. The
+workload is held to the same 511.5 Gb/s there.
 
 Staging banks
 -------------
@@ -802,11 +828,12 @@ both allowed edges with the same placement: from the middle of the east edge
 the trunk must cross the staging data column, and the strip beside the pin is
 full of the east-edge registers, so the tree reached its last register at
 371 ps, against 325 ps from the south edge (latency of the tree as built). The
-tree builder spaces its own buffers, and aims the register clock pins at 56 ps
-at the slow corner, well under the 60 ps that they must meet at the typical
-corner. It reaches each partition's core_clk pin within about 180 ps, and every
-core_clk flop, at the top and in the partitions, arrives at 300 to 350 ps at
-the slow corner. That keeps the
+tree builder spaces its own buffers. With a sink slew limit of 80 ps it aims
+the register clock pins at 64 ps at the slow corner, about 45 ps at the typical
+corner where they must meet 60 ps, because an aim of 56 ps left it short of
+rows for its leaves and made the tree 40 ps later. It reaches each partition's
+core_clk pin within about 180 ps, and every core_clk flop, at the top and in
+the partitions, arrives at 300 to 350 ps at the slow corner. That keeps the
 cross-level spread near 60 ps of the 100 ps allowed, the top's flops under
 their 350 ps insertion limit, and the partitions' far under their 600 ps. SRAM
 clock pins hang on the register tree, not on a separate macro tree.
@@ -984,7 +1011,7 @@ accepts a transfer while the logic behind it is in reset.
    * - reset alone
      - what it does inside
    * - ``rx_rst_nN``
-     - Aborts port N's message in flight. The elastic buffer flushes through its handshake. Every granted message of the port, and a request still waiting at the allocator once it is granted, completes with zero-filled pops and a tail update with the abort flag. Headers not yet read are lost, and dropped messages are forgotten. Other ports and queues go on.
+     - Aborts port N's message in flight. The elastic buffer flushes through its handshake. Every granted message of the port, and a request still waiting at the allocator once it is granted, completes with zero-filled pops, and its tail update carries the abort flag where its last pop is one of them. Messages whose request the partition has not yet raised are lost (headers not yet read, and a header read while two granted messages of the port are unfinished), and dropped messages are forgotten. Other ports and queues go on.
    * - ``core_rst_n``
      - Resets the top and the core side of every partition, and every partition's buffer flushes through its handshake. Every message in flight is lost with no tail update. The top then clears all 256 queues (enable 0, tail 0, head 0, staged fill 0), which takes 256 cycles for the context and free-space macros and 128 for the index macros, in parallel. Until then the partitions' ``alloc_enable`` is low and the ring answers busy to anything that needs the core side. Software must set up every queue again.
    * - ``ring_rst_n``
