@@ -1013,7 +1013,7 @@ accepts a transfer while the logic behind it is in reset.
    * - ``rx_rst_nN``
      - Aborts port N's message in flight. The elastic buffer flushes through its handshake. Every granted message of the port, and a request still waiting at the allocator once it is granted, completes with zero-filled pops, and its tail update carries the abort flag where its last pop is one of them. Messages whose request the partition has not yet raised are lost (headers not yet read, and a header read while two granted messages of the port are unfinished), and dropped messages are forgotten. Other ports and queues go on.
    * - ``core_rst_n``
-     - Resets the top and the core side of every partition, and every partition's buffer flushes through its handshake. Every message in flight is lost with no tail update. The top then clears all 256 queues (enable 0, tail 0, head 0, staged fill 0), which takes 256 cycles for the context and free-space macros and 128 for the index macros, in parallel. Until then the partitions' ``alloc_enable`` is low and the ring answers busy to anything that needs the core side. Software must set up every queue again.
+     - Resets the top and the core side of every partition, and every partition's buffer flushes through its handshake. Every message in flight is lost with no tail update. The top then clears all 256 queues (enable 0, size 0, base 0, tail 0, head 0, staged fill 0), which takes 256 cycles for the context and free-space macros and 128 for the index macros, in parallel. Until then the partitions' ``alloc_enable`` is low and the ring answers busy to anything that needs the core side. Software must set up every queue again.
    * - ``ring_rst_n``
      - Resets the ring nodes and the ring side of the crossings. A packet in flight is lost, and so is one that reaches a node in the two ring cycles after the release. A context command that the core side has already taken completes. Traffic is not affected.
 
