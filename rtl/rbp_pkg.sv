@@ -9,8 +9,8 @@ package rbp_pkg;
   localparam int BASE_BITS = 34;
   localparam int LENGTH_BITS = 16;
 
-  // Grants are numbered in allocation order for the egress's checks in
-  // simulation; synthesis reads none of that logic.
+  // Grants are numbered in allocation order for the egress's checks alone,
+  // so synthesis removes the numbers as unread.
   localparam int MESSAGE_SERIAL_BITS = 32;
 
   // flits and lines

@@ -23,9 +23,13 @@ The check now judges a booked line only when the message that booked it was
 granted no later than the message of the tail update. The pop scheduler
 numbers the grant records in allocation order and hands the number of the
 booking message with each line and tail booking; the egress keeps it beside
-its booking tables. All of this is simulation-only logic (``ifndef
-SYNTHESIS``), so synthesis reads the same text as before and both levels'
-netlists are unchanged bit for bit (rbp_top 4d1c36a9, rbp_port 1717da00). The
+its booking tables. Nothing but the check reads the numbers, so synthesis
+removes them, and both levels' netlists are unchanged bit for bit (rbp_top
+4d1c36a9, rbp_port 1717da00). A first version kept the numbers inside the
+booking records, which changed the top's netlist (50,786 cells against
+50,845), and one that hid them from synthesis behind a macro failed the
+sign-off command's design check, which refuses code that one tool reads and
+another does not. The
 other checks and the logic that compare a queue's pointers were read (the
 scheduler's wait, hold and join decisions, the staging cache and banks, the
 free-space tracker, the queue context and the allocator): none compares

@@ -24,10 +24,8 @@ module east_egress
   input  logic [QUEUE_BITS-1:0]               tail_reserve_queue,
   input  logic [POINTER_BITS-1:0]             tail_reserve_pointer,
   input  logic [3:0]                          holder_load,
-`ifndef SYNTHESIS
   input  logic [2:0][MESSAGE_SERIAL_BITS-1:0] line_reserve_serial,
   input  logic [MESSAGE_SERIAL_BITS-1:0]      tail_reserve_serial,
-`endif
 
   // line records, after the top's input registers
   input  logic [3:0][LINE_BITS-1:0]           line_data,
@@ -278,7 +276,6 @@ module east_egress
   // before the tail pointer may still be booked. Only lines booked by this
   // message or an earlier one are judged, since after a reset of the queue's
   // pointers a later message's lines lie at pointers that alias this one's.
-`ifndef SYNTHESIS
   logic [DEPTH-1:0][MESSAGE_SERIAL_BITS-1:0] line_serials;
   logic [DEPTH-1:0][MESSAGE_SERIAL_BITS-1:0] tail_serials;
   logic [MESSAGE_SERIAL_BITS-1:0]            send_serial;
@@ -337,6 +334,5 @@ module east_egress
 
   assert property (@(posedge clk) disable iff (!rst_n)
     mesh_tail_valid |-> !line_after_tail);
-`endif
 
 endmodule

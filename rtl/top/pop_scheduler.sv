@@ -68,10 +68,8 @@ module pop_scheduler
   output logic [QUEUE_BITS-1:0]                tail_reserve_queue,
   output logic [POINTER_BITS-1:0]              tail_reserve_pointer,
   output logic [3:0]                           holder_load,
-`ifndef SYNTHESIS
   output logic [2:0][MESSAGE_SERIAL_BITS-1:0]  line_reserve_serial,
   output logic [MESSAGE_SERIAL_BITS-1:0]       tail_reserve_serial,
-`endif
   output logic [3:0]                           held_load
 );
 
@@ -819,7 +817,6 @@ module pop_scheduler
 
   // checks
 
-`ifndef SYNTHESIS
   // Allocation order of the message that makes each booking. Pointers of a
   // queue alias across a reset of its pointers, so the egress tells the
   // messages apart by this number.
@@ -856,7 +853,6 @@ module pop_scheduler
       end
     end
   end
-`endif
 
   // A partition has at most two granted messages not fully popped.
   assert property (@(posedge clk) disable iff (!rst_n)

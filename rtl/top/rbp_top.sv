@@ -220,10 +220,8 @@ module rbp_top
   logic [1:0]                                 tail_reserve_port;
   logic [QUEUE_BITS-1:0]                      tail_reserve_queue;
   logic [POINTER_BITS-1:0]                    tail_reserve_pointer;
-`ifndef SYNTHESIS
   logic [2:0][MESSAGE_SERIAL_BITS-1:0]        line_reserve_serial;
   logic [MESSAGE_SERIAL_BITS-1:0]             tail_reserve_serial;
-`endif
   logic [PORTS-1:0]                           holder_load;
   logic [PORTS-1:0]                           held_load;
   logic [STAGING_BANKS-1:0][LINE_BITS-1:0]    merge_line;
@@ -646,10 +644,8 @@ module rbp_top
     .tail_reserve_queue   (tail_reserve_queue),
     .tail_reserve_pointer (tail_reserve_pointer),
     .holder_load          (holder_load),
-`ifndef SYNTHESIS
     .line_reserve_serial  (line_reserve_serial),
     .tail_reserve_serial  (tail_reserve_serial),
-`endif
     .held_load            (held_load)
   );
 
@@ -727,10 +723,8 @@ module rbp_top
     .tail_reserve_queue   (tail_reserve_queue),
     .tail_reserve_pointer (tail_reserve_pointer),
     .holder_load          (holder_load),
-`ifndef SYNTHESIS
     .line_reserve_serial  (line_reserve_serial),
     .tail_reserve_serial  (tail_reserve_serial),
-`endif
     .line_data            (line_data),
     .line_abort           (line_abort),
     .merge_line           (merge_line),
