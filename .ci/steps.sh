@@ -162,7 +162,7 @@ buffer_resets() {
 # The partition's and the top control's unit tests, with the response path's bad cases
 port_unit() {
     needs tests/unit/port/Makefile || return 1
-    make -f tests/unit/port/Makefile BUILD=build/ci/unit_port && make -f tests/unit/port/Makefile BUILD=build/ci/unit_port bad-offset bad-discard
+    make -f tests/unit/port/Makefile BUILD=build/ci/unit_port && make -f tests/unit/port/Makefile BUILD=build/ci/unit_port bad-offset bad-discard bad-abort-read
 }
 
 top_control_unit() {

@@ -1,6 +1,6 @@
 # Unit testbench of rbp_port, run from the repository root: make -f tests/unit/port/Makefile
-# The offset sweep must fail on two bad copies of the partition made in the build folder:
-# make -f tests/unit/port/Makefile bad-offset bad-discard
+# The offset sweep must fail on two bad copies of the partition made in the build folder, and the
+# whole run on a third: make -f tests/unit/port/Makefile bad-offset bad-discard bad-abort-read
 
 BUILD ?= build/port/unit
 SEED  ?= 1
@@ -8,7 +8,7 @@ HERE  := tests/unit/port
 VERILATE := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module port_tb \
   -j 2 -O1 --x-assign unique --x-initial unique
 
-.PHONY: all bad-offset bad-discard
+.PHONY: all bad-offset bad-discard bad-abort-read
 all: $(BUILD)/port_tb
 	$< +verilator+seed+$(SEED) > $(BUILD)/run.log 2>&1 || true
 	grep -m20 '^FAIL' $(BUILD)/run.log || true
@@ -40,3 +40,26 @@ bad-offset bad-discard:
 	grep -E '^[0-9]+ passed, [0-9]+ failed' $(BUILD)/$@/run.log
 	! grep -qx 'BENCH PASS' $(BUILD)/$@/run.log
 	@echo "$@: the offset sweep failed on the bad copy"
+
+# bad-abort-read lets the zero-filled pops of a message cut by an rx reset read the buffer. It is built
+# without assertions, so that only the bench's own checks can catch it, and is run at both core periods.
+bad-abort-read: SOURCE := rtl/port/framer.sv
+bad-abort-read: EDIT := /assign pop_reads /s/ \&\& !slot_aborted\[head_slot\]//
+bad-abort-read: EXPECT := behind an aborted one arrives whole
+
+bad-abort-read:
+	rm -rf $(BUILD)/$@
+	mkdir -p $(BUILD)/$@
+	sed "$(EDIT)" $(SOURCE) > $(BUILD)/$@/$(notdir $(SOURCE))
+	! cmp -s $(SOURCE) $(BUILD)/$@/$(notdir $(SOURCE))
+	sed 's#^$(SOURCE)$$#$(BUILD)/$@/$(notdir $(SOURCE))#' $(HERE)/files.f > $(BUILD)/$@/files.f
+	$(VERILATE) --no-assert -f $(BUILD)/$@/files.f --Mdir $(BUILD)/$@/obj -o port_tb > $(BUILD)/$@/build.log 2>&1
+	$(BUILD)/$@/obj/port_tb +verilator+seed+$(SEED) > $(BUILD)/$@/run.log 2>&1 || true
+	grep -m5 'FAIL.*$(EXPECT)' $(BUILD)/$@/run.log
+	grep -E '^[0-9]+ passed, [0-9]+ failed' $(BUILD)/$@/run.log
+	! grep -qx 'BENCH PASS' $(BUILD)/$@/run.log
+	$(BUILD)/$@/obj/port_tb +verilator+seed+$(SEED) +core_half_ps=400 > $(BUILD)/$@/run_400.log 2>&1 || true
+	grep -m5 'FAIL.*$(EXPECT)' $(BUILD)/$@/run_400.log
+	grep -E '^[0-9]+ passed, [0-9]+ failed' $(BUILD)/$@/run_400.log
+	! grep -qx 'BENCH PASS' $(BUILD)/$@/run_400.log
+	@echo "$@: the run failed on the bad copy at both core periods"

@@ -11,8 +11,16 @@ module port_tb;
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
 
+  // The core half period can be shortened for a faster grade (+core_half_ps=400).
+  int core_half_ps = 444;
+
   always #500 rx_clk = !rx_clk;
-  always #444 core_clk = !core_clk;
+
+  initial begin
+    void'($value$plusargs("core_half_ps=%d", core_half_ps));
+    forever #(core_half_ps) core_clk = !core_clk;
+  end
+
   always #2500 ring_clk = !ring_clk;
 
   // design under test
@@ -148,6 +156,8 @@ module port_tb;
     bit            probe;
     bit            behind_drop;
     bit            probe_seen;
+    bit            damaged;
+    bit            ended;
 
     function int flits();
       return (length + 15) / 16;
@@ -278,6 +288,7 @@ module port_tb;
   int  available = 0;
   int  queue_tail[256];
   bit  answered_request = 1'b0;
+  bit  pop_hold = 1'b0;
 
   typedef struct {
     Message m;
@@ -400,7 +411,7 @@ module port_tb;
       if (sched_avail) begin
         available++;
       end
-      if (available > 0 && $urandom_range(0, 3) != 0 && !(sched_header && $urandom_range(0, 1) == 0)) begin
+      if (available > 0 && !pop_hold && $urandom_range(0, 3) != 0 && !(sched_header && $urandom_range(0, 1) == 0)) begin
         available--;
         issue_pop();
       end
@@ -461,6 +472,7 @@ module port_tb;
       end
     end
 
+    m.damaged |= !(line_mask == mask && line_data == data && line_spill == spill);
     check(line_mask == mask && line_data == data && line_spill == spill,
           $sformatf("record of pop %0d of a %0d-byte message at offset %0d: mask %h, expected %h",
                     e.pop, m.length, offset, line_mask, mask));
@@ -480,6 +492,7 @@ module port_tb;
 
     if (last) begin
       check(line_abort || e.pop < m.flits_sent || m.length == 0, "a message cut by a reset ends aborted");
+      m.ended = 1'b1;
       check(granted[0] == m, "messages end in grant order");
       granted.delete(0);
     end
@@ -597,6 +610,17 @@ module port_tb;
     drain();
   endtask
 
+  task automatic rx_reset();
+    link_hold = 1'b1;
+    @(negedge rx_clk);
+    rx_rst_n = 1'b0;
+    rx_resets++;
+    sending = null;
+    repeat (4) @(negedge rx_clk);
+    rx_rst_n = 1'b1;
+    link_hold = 1'b0;
+  endtask
+
   task automatic rx_reset_mid_message(input int length, input int flits);
     Message m;
     m = make_message(length);
@@ -610,14 +634,50 @@ module port_tb;
       end
     end
     check(sending != null, "an rx reset lands in mid-message");
-    link_hold = 1'b1;
-    @(negedge rx_clk);
-    rx_rst_n = 1'b0;
-    rx_resets++;
-    sending = null;
-    repeat (4) @(negedge rx_clk);
-    rx_rst_n = 1'b1;
-    link_hold = 1'b0;
+    rx_reset();
+  endtask
+
+  // Pops are held from the start of a long message until the buffer has restarted after the rx reset
+  // and the messages behind it have filled the buffer. The cut message's zero-filled pops are then made
+  // over those flits, and they must neither read them nor free their entries.
+  task automatic rx_reset_pops_held(input int length, input int flits);
+    Message m;
+    Message behind[$];
+    bit     was_granted;
+
+    pop_hold = 1'b1;
+    m = make_message(length);
+    m.keep = 1'b1;
+    to_send.push_back(m);
+    for (int i = 0; i < 4000; i++) begin
+      @(negedge rx_clk);
+      was_granted = 1'b0;
+      foreach (granted[g]) begin
+        was_granted |= granted[g] == m;
+      end
+      if (sending == m && m.flits_sent >= flits && was_granted) begin
+        break;
+      end
+    end
+    check(sending == m && was_granted, "a granted message is cut by an rx reset");
+    rx_reset();
+
+    for (int i = 0; i < 6; i++) begin
+      behind.push_back(make_message(16 * $urandom_range(10, 20) + $urandom_range(1, 15)));
+      behind[i].keep = 1'b1;
+      to_send.push_back(behind[i]);
+    end
+    for (int i = 0; i < 4000 && !(ready_seen && credits == 0 && sending != null); i++) begin
+      @(negedge rx_clk);
+    end
+    check(credits == 0, "the messages behind an aborted one fill the buffer");
+    pop_hold = 1'b0;
+    drain();
+
+    foreach (behind[i]) begin
+      check(behind[i].ended && !behind[i].damaged,
+            $sformatf("the %0d-byte message %0d behind an aborted one arrives whole", behind[i].length, i));
+    end
   endtask
 
   task automatic core_reset();
@@ -703,6 +763,7 @@ module port_tb;
     drain();
     rx_reset_mid_message(500, 6);
     drain();
+    rx_reset_pops_held(2000, 3);
     queue_messages(10);
     drain();
 
