@@ -7,7 +7,8 @@ rebuilds every result from the committed files, and its figures are those of
 the release. Each release stays reproducible from its commit, and its run
 record in ``runs/`` gives the verdicts and figures in full. Releases 1.0 to 1.3
 have core_clk at 1.125 GHz (888.8 ps). Release 1.4 closes the same outlines at
-0.8 ns and judges them at 1.125 GHz and at 1.25 GHz.
+0.8 ns and judges them at 1.125 GHz and at 1.25 GHz, and release 1.5 judges
+the same layouts again with the mended testbench.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +18,11 @@ have core_clk at 1.125 GHz (888.8 ps). Release 1.4 closes the same outlines at
      - core_clk
      - verdict
      - run record
+   * - 1.5
+     - a5997b9
+     - 1.125 GHz and 1.25 GHz (0.8 ns)
+     - ``SIGNOFF PASS`` on ``rbp_port`` (27 checks) and ``rbp_top`` (28 checks) at 1.125 GHz; ``SIGNOFF OPEN`` on ``rbp_port_1250`` for its draw of mutants and on ``rbp_top_1250`` for that run alone
+     - "Release 1.5: both grades judged with the mended testbench, from a clean checkout"
    * - 1.4
      - 5688ae0
      - 1.125 GHz and 1.25 GHz (0.8 ns)
@@ -43,6 +49,27 @@ have core_clk at 1.125 GHz (888.8 ps). Release 1.4 closes the same outlines at
      - ``SIGNOFF PASS`` on ``rbp_port`` (27 checks), ``SIGNOFF FAIL`` on ``rbp_top`` (levels and goals failed,
        mutants open)
      - "Release 1.0: one make signoff from a clean checkout"
+
+Release 1.5
+-----------
+
+Release 1.5 judges release 1.4's layouts at both grades with two changes that
+do not reach synthesis: the locked testbench's ``rx_reset`` run now finds a
+release phase at 0.8 ns, and the egress's order check judges a booked line
+only against tail updates of its own or a later message, so that a reset of a
+queue's pointers with messages in flight no longer stops a simulation. Both
+levels' netlists and final DEFs are bit for bit release 1.4's. ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of a5997b9, with an empty build
+folder, ran in 4 hours 38 minutes, beside a CI run for half an hour. At 1.125 GHz it gave ``SIGNOFF PASS`` on
+``rbp_port`` (27 checks) and ``rbp_top`` (28 checks), so release 1.5 is the
+signed-off release at that grade. At 1.25 GHz the partition's draw of mutants caught 25 of 30, one short of its bar, so ``rbp_port_1250`` ends ``SIGNOFF OPEN``, and ``rbp_top_1250``, whose own checks all passed with ``rx_reset`` among its runs, is open only through it. The 1.25 GHz grade is therefore not signed off. The run record is "Release
+1.5: both grades judged with the mended testbench, from a clean checkout".
+
+CI now runs the bench, coverage and mutant checks of both levels at 1.125 GHz
+and the top's bench at 1.25 GHz. CI at e5421e7, in a fresh clone with an empty home
+folder and beside this release run at a lower priority, passed 24 of 24 steps
+in 26 minutes 57 seconds, which stands as a miss against its 20-minute aim
+until it is measured on an idle machine.
 
 Release 1.4
 -----------

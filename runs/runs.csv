@@ -91,3 +91,5 @@ sg-N,rbp_top,5688ae0,final; release partition; clock gates in SLVT; flat inserti
 sg-O,rbp_top,5688ae0,final; L's partition; clock gates in SLVT; flat insertion 335.7 ps,65442,+0.0164,0.000,+0.0072,2,not checked,not read,speed_grade.rst
 rel-1.4,rbp_port,5688ae0,final; release 1.4 sign-off at 0.8 ns (rbp_port_1250),15193,+0.0090,0.000,+0.0003,2,clean,2436,release_1_4.rst
 rel-1.4,rbp_top,5688ae0,final; release 1.4 sign-off at 0.8 ns (rbp_top_1250); flat insertion 329.5 ps,65593,+0.0309,0.000,+0.0108,2,clean,11288,release_1_4.rst
+rel-1.5,rbp_port,a5997b9,final; release 1.5 sign-off at 0.8 ns (rbp_port_1250); the DEF of release 1.4,15193,+0.0090,0.000,+0.0003,2,clean,2436,release_1_5.rst
+rel-1.5,rbp_top,a5997b9,final; release 1.5 sign-off at 0.8 ns (rbp_top_1250); the DEF of release 1.4,65593,+0.0309,0.000,+0.0108,2,clean,11288,release_1_5.rst
