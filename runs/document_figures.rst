@@ -5,7 +5,12 @@ The specification's "Throughput" gave a shortest full-rate message of about
 133 bytes and a credit loss of max(0, T_A - T_B - 72) core cycles behind
 another port's message, and the interface left several timings open. These
 runs measure what the RTL of 5260bd5 does. Nothing in ``rtl/``, ``tb/`` or the
-flow was changed for them.
+flow was changed for them. The sections "Each port on a queue of its own" and
+"Counter read cut by a core reset" were added at 5103f71, whose RTL differs
+from 5260bd5's only in the egress order check's message numbers, which
+synthesis removes. Every run of the list was made again there with the probe
+as it now is, and the rate, fixed-length and stall figures below came out the
+same.
 
 The probe is ``runs/probes/probe_figures.sv``, a top module that wraps the
 locked testbench (``tb_rbp_top``) and starts its workload run. In a rate run
@@ -111,9 +116,11 @@ message of one port are:
      - 13.80 to 13.82 (link rate)
 
 The request loop is therefore 10 cycles for a port alone at its shortest and
-about 11.5 with four ports, not the 10.5 the table had. At 160 bytes and 1.125
-GHz four ports need 12.67 cycles for 11 read cycles, so the scheduler loses
-1.7 cycles a message there, where the read-port spare is 1.4. The load of the
+about 11.5 with four ports whose messages go to queues at random, not the 10.5
+the table had. With each port on a queue of its own it is 11.4 to 12 (below).
+At 160 bytes and 1.125 GHz four ports need 12.67 cycles for 11 read cycles, so
+the scheduler loses 1.7 cycles a message there, where the read-port spare is
+1.4. The load of the
 read edges is estimated, not measured: 4 / 12.4 messages a cycle, two frames
 each, over two banks of one read edge in two cycles gives 65%, against 20% for
 the workload's 0.1 messages a cycle.
@@ -124,6 +131,48 @@ The four-bank variant at 1.125 GHz, seeds 1 to 16: 160 bytes 507.46 to
 Gb/s, so the read edges bind, not the request loop. The four-bank binary was
 built before the last change to the monitors, which the rate runs do not
 use.
+
+Each port on a queue of its own
+-------------------------------
+
+Port N sends 128-byte messages to queue N only, queues 0 to 3 at size 12, and
+the bench's consumer releases each line after its tail update. The run counts
+the tail updates of each queue over 20,000 core cycles after 2,000 of
+warm-up, with the rx clocks at the bench's offsets of up to 200 ppm and again
+at exactly 1 GHz, seeds 1 to 16 (64 runs at each core clock):
+
+.. list-table:: core cycles per message of each port
+   :header-rows: 1
+
+   * - core clock
+     - one port
+     - four ports, 11.38
+     - four ports, 11.46 to 11.47
+     - four ports, 12.00
+   * - 1.125 GHz
+     - 11.00 (32 of 32 runs)
+     - 12 of 32 runs
+     - 4 of 32 runs
+     - 16 of 32 runs
+   * - 1.25 GHz
+     - 11.24 to 11.25 (link rate)
+     - none
+     - 2 of 32 runs
+     - 30 of 32 runs
+
+In every run with four ports all four settle into one pattern and keep it:
+the figures of the two halves of the window differ by 0.02 at most. 11.38 is
+8 messages in 91 cycles and 12.00 is 4 in 48. Which pattern a run takes
+depends on the seed, with the rx offsets or without them. The upper end, 12
+cycles, sets the request limit of the specification: F + 1 >= 12 / 1.125 =
+10.7 (155 bytes) and F + 1 >= 12 / 1.25 = 9.6 (138 bytes). Each of these
+runs ends in a failure of the workload's own figure, since the workload
+measures its window while the probe's traffic runs; the probe's counts come
+from the east edge's tail updates and do not use it. The probe keeps the
+traffic running past the workload's window, and prints a line when a run
+outlasts the bench's drain (45 us from the workload's start here, 5.4 us for
+the reset runs below, which must end before the bench reads the queues). No
+run above printed it; a run with a window of 60,000 cycles did.
 
 Credit loss behind a slow message
 ---------------------------------
@@ -191,7 +240,9 @@ core_reset and workload at seed 1 at both clocks. Every run ended in BENCH
 PASS.
 
 * Every ring packet took 10 ring cycles from ``ring_in_*`` to ``ring_out_*``
-  (846 packets), and every counter read of node 0 took 14 (26 reads).
+  (5,855 packets), and every counter read of node 0 took 14 (224 reads). An
+  earlier count gave 846 and 26, the numbers of the monitor's lines rather
+  than of the packets.
 * Every ``CTX_CMD`` answered 1 left ``ring_out_*`` at least 36.1 ns after the
   allocator finished the command (37.1 ns at 1.25 GHz), and every
   ``CTX_READ`` answered 1 left after ``CTX_RD_HI`` bit 31 was set.
@@ -214,6 +265,49 @@ PASS.
   from the elastic buffer (two reset synchroniser stages, two rx states, the
   core side's two stages and state change, and two stages back into the rx
   side), as the testbench's comment on that case says.
+
+Counter read cut by a core reset
+--------------------------------
+
+A read of counter 0x04C at node 0, with core_rst_n asserted for 8 core
+cycles at a set time from the ring edge at which the controller drives the
+packet onto ``ring_in_*`` (node 0 takes it at the next edge): from two ring
+cycles before that edge to five after it, in steps of 250 ps, seeds 1 to 4,
+at both core clocks (160 resets at each start cycle). The first answer of
+each read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset from the drive edge
+     - first answer
+   * - 2 to 1 ring cycles before
+     - status 2 after 10 ring cycles (122), status 2 after 12 (38)
+   * - 1 to 0 ring cycles before
+     - status 2 after 12 (125), after 13 (35)
+   * - 0 to 1 ring cycle after
+     - status 2 after 13 (125), after 14 (35)
+   * - 1 to 2 ring cycles after
+     - status 2 after 14 (121), status 1 after 14 (39)
+   * - 2 to 6 ring cycles after
+     - status 1 after 14 (640)
+
+A reset that reaches the node's synchroniser before the value has crossed
+back ends the hold as soon as the synchronised ready falls, one or two ring
+cycles sooner than a completed read, so a status 2 answer of a held read
+leaves after 12 to 14 ring cycles. A reset in force when the packet arrives
+is answered at once (10 ring cycles).
+
+In 5 of these 256 runs the locked testbench reported "port N ready high at
+edge 1 of a core reset" and "ready high before the queue state was cleared",
+once each (5 of 1,280 resets; with reset times random to the picosecond and
+rx edges every 1,000 ps, 1,280 resets on four ports are expected to meet an
+rx edge about 5 times). Its own check 1 ps after each reset
+saw every rx ready low, and rx ready falls through the reset synchroniser's
+asynchronous clear, so each of these is an rx edge in the same picosecond as
+the reset's assertion, where the testbench's rx-edge check reads ready before
+the clear has propagated. It is a race in the testbench's check, which the
+locked testbench keeps; the status answers above are unaffected.
 
 Not measured
 ------------

@@ -48,6 +48,7 @@ module probe_figures;
   int pass_fewest [string];
   int pass_most [string];
   int pass_count [string];
+  string passes [$];
   realtime command_done_at = 0;
   int command_late = 0;
   real command_margin_least = 1.0e9;
@@ -75,6 +76,7 @@ module probe_figures;
         pass_most[kind] = cycles;
       end
       pass_count[kind]++;
+      passes.push_back($sformatf("%0d status %0d", cycles, u_bench.ring_out_status));
       if (cycles < pass_fewest[kind]) pass_fewest[kind] = cycles;
       if (cycles > pass_most[kind]) pass_most[kind] = cycles;
 
@@ -181,6 +183,99 @@ module probe_figures;
              read_fewest, read_most, response_fewest, response_most);
   end
 
+
+  // own: port N sends messages of one length to queue N only, queues 0 to 3 at size 12
+  int warmup_cycles = 2000;
+  int window_cycles = 20000;
+  bit own_counting = 0;
+  longint own_tails [4];
+  longint own_tails_first_half [4];
+  longint own_edges = 0;
+  bit keep_running = 0;
+
+  always @(posedge u_bench.core_clk) begin
+    if (own_counting) begin
+      own_edges++;
+      if (u_bench.mesh_tail_valid && !u_bench.mesh_tail_abort && u_bench.mesh_tail_queue < 4) begin
+        own_tails[u_bench.mesh_tail_queue]++;
+        if (own_edges <= window_cycles / 2) own_tails_first_half[u_bench.mesh_tail_queue]++;
+      end
+    end
+  end
+
+  // The bench's drain stops the traffic once its own workload window has passed; the run goes on past it.
+  always #1 if (keep_running) for (int p = 0; p < ports; p++) board.traffic[p].running = 1;
+
+  task automatic run_own();
+    real period;
+    period = u_bench.period_ns;
+    u_bench.u_mesh.snoop_percent = 0;
+    for (int p = 0; p < 4; p++) board.traffic[p].running = 0;
+    if ($test$plusargs("rx_exact")) begin
+      u_bench.u_rx_clock0.period_fs = 1_000_000;
+      u_bench.u_rx_clock1.period_fs = 1_000_000;
+      u_bench.u_rx_clock2.period_fs = 1_000_000;
+      u_bench.u_rx_clock3.period_fs = 1_000_000;
+    end
+    for (int q = 0; q < 4; q++) u_bench.setup_queue(q, 12);
+    u_bench.core_cycles(200);
+    for (int p = 0; p < 4; p++) begin
+      board.traffic[p].queues = '{p};
+      board.traffic[p].min_length = mean;
+      board.traffic[p].max_length = mean;
+      board.traffic[p].zero_percent = 0;
+      board.traffic[p].limit = -1;
+    end
+    keep_running = 1;
+    u_bench.core_cycles(warmup_cycles);
+    own_counting = 1;
+    u_bench.core_cycles(window_cycles);
+    own_counting = 0;
+    for (int p = 0; p < ports; p++)
+      $display("PROBE own length %0d ports %0d period %.4f rx_exact %0d port %0d messages %0d core_cycles_per_message %.2f first_half %.2f second_half %.2f",
+               mean, ports, period, $test$plusargs("rx_exact"), p, own_tails[p], real'(window_cycles) / own_tails[p],
+               real'(window_cycles / 2) / own_tails_first_half[p],
+               real'(window_cycles - window_cycles / 2) / (own_tails[p] - own_tails_first_half[p]));
+  endtask
+
+  // counter_reset: a read of a node 0 counter, and core resets at five times 250 ps apart, the first a given number
+  // of ring cycles and picoseconds after the edge at which the packet is driven onto ring_in_*
+  int reset_ring_cycles = 2;
+  int reset_offset_ps = 0;
+
+  task automatic run_counter_reset();
+    int ring_cycles = reset_ring_cycles;
+    u_bench.u_mesh.snoop_percent = 0;
+    for (int p = 0; p < 4; p++) board.traffic[p].running = 0;
+    u_bench.core_cycles(200);
+    begin
+      for (int step = 0; step < 5; step++) begin
+        real delay_ns = reset_offset_ps / 1000.0 + step * 0.25;
+        int status;
+        int unsigned value;
+        passes.delete();
+        fork
+          begin
+            // a reset before the packet: the access starts that many ring cycles later
+            repeat (ring_cycles < 0 ? -ring_cycles : 0) @(posedge u_bench.ring_clk);
+            u_bench.u_ring.access(0, 0, 12'h04C, 0, status, value);
+          end
+          begin
+            // the edge at which the controller drives the packet onto ring_in_*, one before node 0 takes it
+            @(posedge u_bench.ring_clk);
+            repeat (ring_cycles > 0 ? ring_cycles : 0) @(posedge u_bench.ring_clk);
+            #(delay_ns);
+            u_bench.core_reset(CORE_RESET_CYCLES);
+          end
+        join
+        u_bench.wait_core_ready();
+        $display("PROBE counter_reset reset %0d ring cycles %.2f ns after the packet was driven, passes %p", ring_cycles, delay_ns,
+                 passes[0:passes.size() > 3 ? 2 : passes.size() - 1]);
+        #200;
+      end
+    end
+  endtask
+
   task automatic run_rate();
     longint count_start;
     longint count_end;
@@ -249,6 +344,17 @@ module probe_figures;
              ((a_last - b_last) / period > 72.0) ? (a_last - b_last) / period - 72.0 : 0.0);
   endtask
 
+  // The bench's workload checks its figure 5.5 us after its traffic starts and then drains and reads the queues
+  // over the ring; a probe that resets the core must be done by then, and one that keeps traffic running must end
+  // before the drain's 40 us wait for idle links runs out.
+  realtime workload_start = 0;
+
+  final if (workload_start > 0) begin
+    real limit_ns;
+    limit_ns = mode == "counter_reset" ? 5400.0 : (mode == "own" ? 45000.0 : 1.0e9);
+    if ($realtime - workload_start > limit_ns) $display("PROBE overran the bench's workload by %.0f ns", $realtime - workload_start - limit_ns);
+  end
+
   initial begin
     void'($value$plusargs("probe=%s", mode));
     void'($value$plusargs("mean=%d", mean));
@@ -259,15 +365,26 @@ module probe_figures;
     void'($value$plusargs("a=%d", a_length));
     void'($value$plusargs("b=%d", b_length));
     void'($value$plusargs("pause_ns=%d", pause_ns));
+    void'($value$plusargs("warmup_cycles=%d", warmup_cycles));
+    void'($value$plusargs("reset_ring_cycles=%d", reset_ring_cycles));
+    void'($value$plusargs("reset_offset_ps=%d", reset_offset_ps));
+    void'($value$plusargs("window_cycles=%d", window_cycles));
     // In a stall run the links take no message of the workload's own traffic.
     while (board == null) #0.01;
-    if (mode == "stall") for (int p = 0; p < 4; p++) board.traffic[p].limit = 0;
+    if (mode == "stall" || mode == "own" || mode == "counter_reset") for (int p = 0; p < 4; p++) board.traffic[p].limit = 0;
     while (!board.traffic[3].running) #1;
+    workload_start = $realtime;
     if (mode == "rate") begin
       run_rate();
       $finish;
     end else if (mode == "stall") begin
       run_stall();
+      $finish;
+    end else if (mode == "own") begin
+      run_own();
+      $finish;
+    end else if (mode == "counter_reset") begin
+      run_counter_reset();
       $finish;
     end
   end
