@@ -505,9 +505,10 @@ accesses. A context command has acted, and a context read has filled the
 ``CTX_RD_*`` registers, by the time its status 1 answer leaves ``ring_out_*``.
 A counter read holds its packet at the node until the value has crossed back,
 four ring cycles, so its pass takes 14 ring cycles, and then answers status 1
-with the value, or status 2 if the core side went into reset meanwhile. A
-partition node answers status 2 while its core side is in reset or
-``alloc_enable`` is low, and until its first counter copy after a ring reset.
+with the value, or status 2 if the core side went into reset meanwhile, which
+can end the hold up to two ring cycles sooner. A partition node answers status
+2 while its core side is in reset or ``alloc_enable`` is low, and until its
+first counter copy after a ring reset.
 
 Registers
 ~~~~~~~~~

@@ -565,8 +565,8 @@ message of F payload flits occupies 1.125 (F + 1) core cycles:
      - 4 x 2 = 8
      - F + 1 >= 8 / 1.125 = 7.1, so 6.1 payload flits (98 bytes)
    * - request round trip: one request outstanding per port, and the next header read only after the answer
-     - at 128 bytes, 11 for a port alone and 11.5 for each of four ports that share the allocator
-     - F + 1 >= 11.5 / 1.125 = 10.2, so 9.2 payload flits (147 bytes)
+     - at 128 bytes, 11 for a port alone and 11.4 to 12 for each of four ports that share the allocator (run record "Document figures")
+     - F + 1 >= 12 / 1.125 = 10.7, so 9.7 payload flits (155 bytes)
    * - read-port spare against the losses for frames and east slots
      - 0.125 (F + 1) >= the loss, about one cycle per message at the workload's 20% load of the read edges, 1.7 at 160 bytes (65%)
      - 12.5 payload flits (200 bytes), measured
@@ -580,7 +580,7 @@ full rate is therefore about 200 bytes (12.5 payload flits). With lengths
 within 10 bytes of the mean, queues uniform over 256 and 16 seeds (run record
 "Document figures"), a mean of 200 bytes gives 511.94 to 512.13 Gb/s, 192 bytes
 508.61 to 512.06 (half the seeds under 511.5), 176 bytes 504.61 to 510.72 and
-160 bytes 489.66 to 496.93. Below 147 bytes a port also cannot ask for slots
+160 bytes 489.66 to 496.93. Below 155 bytes a port also cannot ask for slots
 fast enough, and the two-cycle grant rate would bind at 98 bytes even with more
 requests in flight. The workload's 544 bytes is 2.7 times above this limit.
 
@@ -624,7 +624,7 @@ full rate. Each read port has 1.25 core cycles for every flit, which leaves
 The buffer's 64 entries take 80 core cycles of flits and the fixed path of
 the credit loss is 22 core cycles, so a link loses credit once A's last flit
 comes more than 58 cycles after B's. The grant and request limits give
-F + 1 >= 8 / 1.25 = 6.4 and F + 1 >= 11.5 / 1.25 = 9.2 (131 bytes), and with
+F + 1 >= 8 / 1.25 = 6.4 and F + 1 >= 12 / 1.25 = 9.6 (138 bytes), and with
 the frame losses the shortest mean message at full rate is about 152 bytes
 (9.5 payload flits). Over 16 seeds a mean of 152 bytes gives 511.84 to
 512.10 Gb/s, 144 bytes 507.97 to 512.13 and 128 bytes 481.47 to 490.21. The
