@@ -205,11 +205,9 @@ step lock_rbp_port_1250 lock_only rbp_port_1250
 step grade_designs grade_designs
 begin bench_rbp_top bench rbp_top 6
 
-# The top's draw of mutants is the longest chain, so what starts after it runs at a lower priority: the
-# partition's draw at 5, the rest at 10. From a start at 0 both renice conventions give these values.
+# The top's draw of mutants is the longest chain, so everything started after it runs at nice 5.
 renice -n 5 -p $$ > /dev/null 2>&1 || true
 begin bench_rbp_port bench rbp_port 5
-renice -n 5 -p $$ > /dev/null 2>&1 || true
 begin bench_rbp_top_1250 bench_only rbp_top_1250 2
 begin own_bench_runs own_bench_runs
 
