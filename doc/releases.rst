@@ -68,8 +68,9 @@ signed-off release at that grade. At 1.25 GHz the partition's draw of mutants ca
 CI now runs the bench, coverage and mutant checks of both levels at 1.125 GHz
 and the top's bench at 1.25 GHz. CI at e5421e7, in a fresh clone with an empty home
 folder and beside this release run at a lower priority, passed 24 of 24 steps
-in 26 minutes 57 seconds, which stands as a miss against its 20-minute aim
-until it is measured on an idle machine.
+in 26 minutes 57 seconds. On an idle machine it later took 24 minutes 41
+seconds at 69dcf75 (run record "CI time on an idle machine"), which stands as
+a miss against its 20-minute aim.
 
 Release 1.4
 -----------

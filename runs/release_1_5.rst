@@ -1,5 +1,5 @@
 Release 1.5: both grades judged with the mended testbench, from a clean checkout
-===============================================================================
+================================================================================
 
 Release 1.5 judges release 1.4's layouts again at both speed grades, with the
 locked testbench that now finds its release phase at 0.8 ns and with the
@@ -31,8 +31,9 @@ Verdicts
 
 CI at e5421e7 in a fresh clone with an empty home folder, run beside this
 release run at a lower priority: 24 of 24 steps in 26 minutes 57 seconds.
-Its time on an idle machine was not measured, so it stands as a miss against
-the 20-minute aim (``ci/duration`` in ``signoff/pending``). The draws of
+Its time on an idle machine, measured afterwards, is in the run record "CI
+time on an idle machine", and stands as a miss against the 20-minute aim
+(``ci/duration`` in ``signoff/pending``). The draws of
 mutants at 1.125 GHz end last, the top's after 26.5 minutes and the
 partition's after 21.7.
 
