@@ -4,7 +4,7 @@ CI time on an idle machine
 CI's aim is 20 minutes. Its one earlier measurement, 26 min 57 s at e5421e7,
 was made beside a release run, so we ran it again on an otherwise idle machine
 (15 cores, 47 GB): a fresh clone under ``/var/cache``, an empty home folder,
-``bash .ci/run``. Both runs passed 24 of 24 steps.
+``bash .ci/run``. Every run passed 24 of 24 steps.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +21,10 @@ was made beside a release run, so we ran it again on an otherwise idle machine
      - the top's sign-off run at 0, every step started after it at 5
      - 1,481 s (24 min 41 s)
      - 538, 545, 1,464 s
+   * - f5ba9df
+     - as at 69dcf75
+     - 1,467 s (24 min 27 s)
+     - 570, 578, 1,452 s
 
 .. code-block:: text
 
