@@ -149,6 +149,7 @@ module tb_rbp_top;
 
   int rx_reset_edges [4] = '{default: 0};
   int core_reset_rx_edges [4] = '{default: 0};
+  bit core_reset_just_asserted = 0;
   bit ready_before [4] = '{default: 0};
   int rx_release_edges [4] = '{default: -1};
   int rx_rise_fewest = 1 << 30;
@@ -156,15 +157,17 @@ module tb_rbp_top;
   int rx_rise_last [4] = '{default: -1};
 
   for (genvar p = 0; p < 4; p++) begin : g_ready
+    // An rx edge in the same time step as a core reset's assertion reads ready from before the reset, so it counts
+    // as an edge before the reset.
     always @(posedge rx_clk[p]) begin
       rx_reset_edges[p] = rx_rst_n[p] ? 0 : rx_reset_edges[p] + 1;
-      core_reset_rx_edges[p] = core_rst_n ? 0 : core_reset_rx_edges[p] + 1;
+      core_reset_rx_edges[p] = core_rst_n || core_reset_just_asserted ? 0 : core_reset_rx_edges[p] + 1;
       if (checking) begin
         if ($isunknown({rx_ready[p], rx_credit[p]})) fail($sformatf("port %0d ready or credit unknown", p));
         if (ready_before[p] && !rx_ready[p] && !ready_may_fall[p]) fail($sformatf("port %0d ready fell outside any reset", p));
         if (rx_ready[p] && rx_reset_edges[p] >= 1) fail($sformatf("port %0d ready high at edge %0d of its link reset", p, rx_reset_edges[p]));
         if (rx_ready[p] && core_reset_rx_edges[p] >= 1) fail($sformatf("port %0d ready high at edge %0d of a core reset", p, core_reset_rx_edges[p]));
-        if (rx_ready[p] && !queues_cleared) fail($sformatf("port %0d ready high before the queue state was cleared", p));
+        if (rx_ready[p] && !queues_cleared && !core_reset_just_asserted) fail($sformatf("port %0d ready high before the queue state was cleared", p));
         if (rx_release_edges[p] >= 0) rx_ready_rise(p);
       end
       ready_before[p] = rx_ready[p];
@@ -502,10 +505,12 @@ module tb_rbp_top;
     within_cycle(period_ns);
     for (int p = 0; p < 4; p++) ready_may_fall[p] = 1;
     core_rst_n = 0;
+    core_reset_just_asserted = 1;
     core_reset_asserted = 1;
     queues_cleared = 0;
     rx_release_edges = '{default: -1};
     #0.001;
+    core_reset_just_asserted = 0;
     for (int p = 0; p < 4; p++)
       if (checking && rx_ready[p]) fail($sformatf("port %0d ready did not fall with the core reset", p));
     if (checking && mesh_snp_ready) fail("snoop ready did not fall with the core reset");
