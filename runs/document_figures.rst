@@ -307,7 +307,7 @@ saw every rx ready low, and rx ready falls through the reset synchroniser's
 asynchronous clear, so each of these is an rx edge in the same picosecond as
 the reset's assertion, where the testbench's rx-edge check reads ready before
 the clear has propagated. It is a race in the testbench's check, which the
-locked testbench keeps; the status answers above are unaffected.
+locked testbench of these runs had; the status answers above are unaffected.
 
 Not measured
 ------------
